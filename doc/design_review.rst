@@ -1,0 +1,176 @@
+.. ==============================================================
+.. design_review.rst  Review findings on the plan and their cover
+.. ==============================================================
+
+===============================
+Bushchat-CPR design review table
+===============================
+
+1 Findings
+==========
+
+The plan was reviewed against the requirements before design work by
+working concrete cases through it. Each finding below states the failing
+case, its severity, the fix made in the specification (or the reason for
+none) and the test or run that covers it. Runs are named as the testbench
+plusargs (``test=NAME``) or as the flow stage.
+
+.. list-table:: Findings on the first plan
+   :header-rows: 1
+   :widths: 4 34 7 30 25
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - One carrier at full rate, 8PSK or 32APSK normal frames. With a
+       128-cycle header decode the first output of the segment closed by a
+       header is 163 cycles after it, and the next frame's first pilot
+       segment starts 127 cycles late. A single phase slot per carrier
+       would rotate about 100 symbols with the wrong step.
+     - high
+     - PLS words are read as they are written, two complex 32-point
+       Hadamard transforms run on the last word, the winner's value is the
+       PLS part of the header sum. Two segment descriptors per carrier.
+       Header budget 68 of 83 cycles to first output (spec section 4).
+     - ``test=latency`` measures every pilot (47) and header (83) latency
+       and checks every symbol.
+   * - 2
+     - Carrier 2 alone, out_valid high and out_ready low when its enable is
+       cleared. The gates close with a symbol at the output, so the
+       demapper takes it again on every cycle. With other carriers on, the
+       derotator reads a macro whose clock has stopped.
+     - high
+     - Carrier gate enabled while enabled, draining or clearing. Draining
+       drops reads in flight, descriptors, decoder and CORDIC entries and
+       ends with one clear cycle. The shared gate adds pipeline valid and
+       out_valid (spec sections 7 and 8).
+     - ``test=enable``.
+   * - 3
+     - A read whose acknowledge is in the clk_reg synchronizer when
+       rst_core_n falls raises reg_ack while the core is in reset. A write
+       whose request is in the core synchronizer when rst_reg_n falls is
+       taken with a command that is being cleared.
+     - high
+     - Held command and read data registers have no reset and change only
+       at handshake edges. Each reset reaches the other domain through a
+       synchronizer that clears that side's handshake (interface section
+       4.2).
+     - ``test=resets`` sweeps each reset over every cycle of a read and a
+       write.
+   * - 4
+     - Two 200-cycle out_ready stalls 1,000 cycles apart before a header
+       overran the 2,048-symbol ring, since the budget had left out the
+       steps after the decode.
+     - medium
+     - Budget recomputed (spec section 5). The allowance is stated as low
+       cycles within a window.
+     - ``test=allowance`` and ``test=beyond``, and the occupancy study of
+       the model.
+   * - 5
+     - A missed SOF used as a header gives a random code, frame length and
+       phase. Skipping it gives a 3,006-symbol segment.
+     - medium
+     - On a miss the previous code and timing are kept and the segment is
+       closed with e = 0. Consecutive misses end lock.
+     - ``test=slips``.
+   * - 6
+     - The outline 1,970 x 1,405 um with the plan's areas is 51.3%
+       utilization, not 53%.
+     - medium
+     - Width sqrt(1.4 A / 0.53) from the synthesized area.
+     - Floorplan check in CI.
+   * - 7
+     - Carrier counts other than six did not fit the floorplan, and eight
+       gates exceed the root fanout of 8.
+     - medium
+     - Arrangements for four, five and seven carriers. One buffer level
+       between the root and the gates.
+     - First synthesis record in runs/, and the clock tree run.
+   * - 8
+     - The PLS code spans 17 words when the header starts on a word
+       boundary, not 16.
+     - low
+     - Up to 17 PLS words a header are read (16 when the PLS starts on a
+       word boundary).
+     - ``test=modcods`` and ``test=slips`` place headers on every lane.
+   * - 9
+     - ``p + e >> Kp`` parses as ``(p + e) >> Kp``, and logical shifts
+       disagree with the model for negative errors.
+     - low
+     - Signed error, bracketed arithmetic shifts (spec section 3.5).
+     - Model tests with errors of both signs, and every bench run.
+   * - 10
+     - The SRAM read margin is 1.14 ns, not 1.4, and the tree reaches the
+       farthest capture flop over 3.17 mm.
+     - low
+     - Capture register fed directly from the macro pins, within about
+       100 um of them.
+     - Routed timing of the capture paths at slow, and the insertion and
+       skew script.
+
+2 Cases on the revised plan
+===========================
+
+A second set of cases was worked through the plan. Each is listed with the
+change it caused.
+
+.. list-table:: Cases on the revised plan
+   :header-rows: 1
+   :widths: 4 34 7 30 25
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 11
+     - Carrier A at one cycle in ten starts its PLS first, so the decoder
+       reads it as written for 640 cycles. Carrier B waits, stores 576
+       more symbols and overruns (2,108 above 2,048). If A stops in
+       mid-header, the decoder is never released.
+     - high
+     - A completely buffered header preempts one that is still arriving,
+       and the preempted header is read again later. The budget carries
+       one preempting header (spec sections 3.4 and 5).
+     - ``test=contention``.
+   * - 12
+     - After an overrun at symbol 20,000 of a QPSK frame the carrier waits
+       for an SOF at symbol 0 of its next symbol, which never comes.
+     - high
+     - After enable and after every flush the tracker correlates the SOF at
+       every symbol, starts on a hit and confirms at the next SOF (spec
+       section 3.3).
+     - ``test=slips`` (loss of lock and reacquisition), ``test=enable``.
+   * - 13
+     - rst_reg_n falling just before a clk_core edge clears the core's
+       request synchronizer asynchronously, inside the setup window of a
+       register group's clock gate.
+     - high
+     - The foreign reset passes a two-stage synchronizer on both edges and
+       clears the handshake synchronously (interface section 4.2).
+     - ``test=resets``, and the crossings check.
+   * - 14
+     - With a constant phase of 0.40 turn and Kp = 2 the first segments are
+       rotated by 0.10 to 0.175 turn, so every QPSK decision is wrong, and
+       bit-exact tests pass because the model shares the recursion.
+     - high
+     - The first header after search loads theta = m and f = 0 without the
+       gain (spec section 3.5).
+     - Model test against the transmitted constellation.
+   * - 15
+     - A request held through a core-only reset is either never answered
+       or executed after the reset without a rule.
+     - medium
+     - reg_req found high when both resets have ended is a new request and
+       is served from the start.
+     - ``test=resets``.
+   * - 16
+     - Normal QPSK frames at full load bring 14,602.5 data symbols in
+       15,000 cycles, so 400 low cycles leave a backlog that is never
+       repaid.
+     - medium
+     - Allowance set to 350 low cycles in any 15,000 (interface section 3).
+     - ``test=allowance``, ``test=beyond`` and the balance study.

@@ -1,0 +1,528 @@
+.. ==============================================================
+.. spec.rst  Bushchat-CPR design specification
+.. ==============================================================
+
+================================
+Bushchat-CPR design specification
+================================
+
+1 Design
+========
+
+Bushchat-CPR is the pilot-aided carrier phase tracker of a six-carrier
+DVB-S2X uplink demodulator. It is one hard macro, ``cpr_top``, in IHP
+SG13G2, clocked at 117.5 MHz (8.51 ns), with one 512x64 SRAM
+(RM_IHPSG13_1P_512x64_c2_bm_bist) per carrier.
+
+Matched-filtered symbols arrive at up to one per cycle across all carriers.
+Each carrier's symbols are written to its own ring buffer. A phase reference
+is measured on every pilot block and every PL header, a second-order
+recursion updates phase and frequency at each reference, and the data
+symbols between two references are read back, rotated by a phase
+interpolated across the segment and sent to the soft demapper. Pilot and
+header symbols are dropped. The block accepts one symbol every cycle and
+never stalls its input.
+
+The parameter ``CARRIERS`` (4 to 7) sets the carrier count and the number of
+buffer macros. Its value is fixed by the first synthesis (section 10).
+
+2 Frame structure
+=================
+
+Frames follow the PL framing of ETSI EN 302 307-1, section 5.5. Only the
+DVB-S2 MODCODs 1 to 28 (QPSK, 8PSK, 16APSK, 32APSK), normal and short
+frames, with pilots on, are tracked. Short frames with MODCOD 11, 17, 23
+or 28 (rate 9/10) do not exist and are not tracked. Symbols arrive
+descrambled, and the PL header is not scrambled.
+
+The structure below is counted from the first SOF symbol of a frame.
+
+======================  ==================  ==============================
+Part                    Symbols             Position of first symbol
+======================  ==================  ==============================
+PL header               90 (SOF 26, PLS 64)  0
+data segment j < P      1,440 (16 slots)    90 + 1,476 j
+pilot block j (1..P)    36                  54 + 1,476 j
+last data segment       90 r                90 + 1,476 P
+======================  ==================  ==============================
+
+S is the number of 90-symbol slots, P = floor((S - 1) / 16) the number of
+pilot blocks and r = S - 16 P the slots of the last segment. The values for
+the tracked frames are given below.
+
+============  ======  ====  ==  ===  =========
+Modulation    Frame   S     P   r    Symbols
+============  ======  ====  ==  ===  =========
+QPSK          normal  360   22  8    33,282
+8PSK          normal  240   14  16   22,194
+16APSK        normal  180   11  4    16,686
+32APSK        normal  144   8   16   13,338
+QPSK          short   90    5   10   8,370
+8PSK          short   60    3   12   5,598
+16APSK        short   45    2   13   4,212
+32APSK        short   36    2   4    3,402
+============  ======  ====  ==  ===  =========
+
+Every tracked frame has at least two pilot blocks.
+
+2.1 Header symbols
+------------------
+
+Header symbol n (0 to 89) carries bit b(n) as pi/2-BPSK. With z(n) the
+received symbol, the modulation is removed by
+
+    r(n) = z(n) (1 - j)      for even n
+    r(n) = z(n) (-1 - j)     for odd n
+
+which, in integers, is (I + Q) + j (Q - I) for even n and
+(Q - I) + j (-I - Q) for odd n. The SOF bits are 0x18D2E82, first bit
+first (0, 1, 1, 0, 0, 0, 1, 1, ...). The 64 PLS bits are the code word
+XOR the scrambling sequence 0x719D83C953422DFA, first bit first.
+
+The PLS code has seven bits b1 to b7 (b1 first). MODCOD is b1 to b5 (b1 the
+MSB), b6 is the frame size (1 short) and b7 the pilot flag (1 on). The code
+word is (y0, y0^b7, y1, y1^b7, ..., y31, y31^b7), where
+y_i = b1 i[0] ^ b2 i[1] ^ b3 i[2] ^ b4 i[3] ^ b5 i[4] ^ b6.
+``out_pls_code[6:0]`` carries b1 in bit 6 and b7 in bit 0.
+
+3 Units and pipeline
+====================
+
+The block contains the units below.
+
+=====================  =========================  =========================================
+Unit                   Copies                     Function
+=====================  =========================  =========================================
+input stage            1                          registers the symbol at the west pins and
+                                                  broadcasts it to the carrier it belongs to
+carrier front          CARRIERS                   packer, buffer port with SRAM and read
+                                                  capture, SOF correlator, frame tracker
+header decoder         1                          reads PLS words back, two complex
+                                                  32-point fast Hadamard transforms, code
+                                                  and header sum
+reference estimator    1, state per carrier       vectoring CORDIC, recursion, segment
+                                                  descriptors (two per carrier)
+derotator              1, phase per carrier       segment reads, phase accumulation, sine
+                                                  and cosine, rotation, output queue
+register port          1                          clk_reg handshake, crossing, register file
+carrier control        1                          enable, drain, clear, clock gate enables
+=====================  =========================  =========================================
+
+3.1 Input stage and packer
+--------------------------
+
+The input stage registers ``in_valid``, ``in_carrier``, ``in_i`` and
+``in_q``. A symbol is accepted when its carrier is below CARRIERS and the
+carrier is active (enabled, not draining, not clearing). Others are dropped.
+
+The packer of carrier c keeps a 12-bit write count ``wp``. Symbol k of the
+carrier lies at ring index k mod 2,048, in word (k mod 2,048) / 4 and lane
+k mod 4. Lane l occupies bits 16 l + 15 to 16 l of the word, with I in the
+upper byte. A word is written when its fourth lane arrives. At the end of
+each header and pilot block a partial word is written as well, with zeros in
+the lanes still missing. It is written again, whole, when it completes.
+
+3.2 Buffer port
+---------------
+
+Each macro serves one access a cycle. A write wins over a header read, and a
+header read over a derotator read. A refused read is asked again in a later
+cycle. A read granted in cycle k presents its address to the macro at the
+end of cycle k. The read data is registered in the capture register beside
+the macro's pins at the end of cycle k + 1, and in the consumer's bank mux
+register at the end of cycle k + 2, so it is usable in cycle k + 3.
+
+3.3 SOF correlator and frame tracker
+------------------------------------
+
+Each carrier correlates every arriving symbol against the SOF. With t the
+index of the newest symbol,
+
+    C(t) = sum over n = 0..25 of (1 - 2 sof(n)) r_t(n)
+
+where r_t(n) is symbol t - 25 + n with the modulation of header position n
+removed (section 2.1). C is complex, 16 bits a part. Its metric is
+L(t) = abs(Re C) + abs(Im C).
+
+The tracker has three states.
+
+* Search. Entered when the carrier is enabled and after every flush. The
+  first symbol t with L(t) >= SOF_THRESHOLD ends an SOF. The header starts
+  at t - 25. The frame is unconfirmed.
+* Track. The next SOF is expected to start at E, one frame length after the
+  current one. The metrics at t = E + 25 + off for off = -2 to +2 are
+  compared as they arrive, and a strictly larger one replaces the held one.
+  If the largest is at least SOF_THRESHOLD the SOF starts at E + off (a hit).
+  Otherwise the header is missed, off is taken as 0, and the previous PLS
+  code and frame timing are kept.
+* Flush. Overrun, loss of lock, a miss on an unconfirmed frame or an
+  untracked code on an unconfirmed frame ends tracking. The carrier drains
+  (section 7) and returns to search.
+
+C at the chosen t is the SOF sum S of the header. After a hit the header is
+decoded (section 3.4). A decoded code outside the tracked set counts as a
+miss. A hit confirms the frame. Consecutive misses are counted, and the
+count reaching LOCK_MISSES ends lock (flush, with the loss status set).
+
+Pilot block sums are accumulated in input order as
+
+    Pi = sum of z(n) (1 - j) = sum (I + Q) + j sum (Q - I)
+
+over the 36 symbols, 16 bits a part.
+
+3.4 Header decoder
+------------------
+
+The decoder serves one header at a time. It reads the PLS words of the
+header as soon as they are written, removes the modulation and the
+scrambling, r'(k) = (1 - 2 scr(k)) r(26 + k) for k = 0 to 63, and forms the
+pair values
+
+    u_i = r'(2i) + r'(2i + 1)      v_i = r'(2i) - r'(2i + 1)      i = 0..31
+
+On the last word it runs two complex 32-point fast Hadamard transforms,
+
+    U_w = sum over i of (-1)^popcount(w & i) u_i        V_w likewise from v
+
+with eight radix-2 butterflies a cycle. The candidates are U_0 to U_31
+(b7 = 0) and then V_0 to V_31 (b7 = 1). The largest metric
+abs(Re) + abs(Im) wins, and ties go to the earlier candidate. With W the
+winner and S the SOF sum, the projection Re W Re S + Im W Im S decides the
+complement bit: b6 = 1 and P = -W when it is negative, b6 = 0 and P = W
+otherwise. The header sum is H = S + P and the code is
+b1..b5 = w[0]..w[4], b6, b7.
+
+Headers whose PLS words are all written go first, the one whose carrier has
+the most stored symbols first. A complete header preempts a header that is
+still arriving. The preempted header is read again from its buffer, from its
+first PLS word, when the decoder is next free.
+
+3.5 Reference estimator
+-----------------------
+
+The CORDIC takes a 16-bit complex sum (X, Y), Pi or H, and gives its angle m
+as a 16-bit fraction of a turn. Pilot references go ahead of header
+references, and the lower carrier first among equals. It works on 20-bit
+signed x and y.
+
+1. If X < 0 then x = -X << 2, y = -Y << 2, z = 0x8000, else x = X << 2,
+   y = Y << 2, z = 0.
+2. For i = 0 to 15, with x and y of the previous step: if y >= 0 then
+   x += y >>> i, y -= x >>> i, z += A_i, else x -= y >>> i, y += x >>> i,
+   z -= A_i.
+3. m = z mod 2^16.
+
+A_i = round(2^16 atan(2^-i) / 2 pi), which is 8192, 4836, 2555, 1297, 651,
+326, 163, 81, 41, 20, 10, 5, 3, 1, 1, 0.
+
+The carrier state is theta (32 bits, unsigned, 2^-32 turn), f (32 bits,
+signed, 2^-32 turn a symbol), and the kind of the previous reference. The
+first header after search loads theta = m << 16 and f = 0, and closes no
+segment. Every later reference k, at distance D symbols from the centre of
+reference k - 1, updates the state, all sums modulo 2^32:
+
+    p      = theta + f D
+    e      = signed(m << 16 - p)              missed header: e = 0
+    ep     = e >>> Kp
+    theta' = p + ep
+    f'     = f + (e >>> Kf)
+    s      = f + (((ep >>> 8) recip(D)) >>> 16)
+    phase0 = theta + s d0
+
+Here >>> is an arithmetic shift, recip(D) = floor(2^24 / D + 1/2) (17 bits),
+and d0 is the distance from the centre of reference k - 1 to the first data
+symbol of the segment, 18 after a pilot block and 45 after a header. Kp (0
+to 15) and Kf (0 to 31) are the carrier's register fields, read when the
+update is made. A reference centre is its first symbol plus 18 (pilot) or 45
+(header). D is therefore 1,503 from a header to the first pilot block, 1,476
+between pilot blocks and 63 + 90 r + off from the last pilot block to the
+next header, which gives the 31 values that the recip table holds.
+
+The segment closed by reference k is stored as a descriptor: first ring
+index, length, phase0, step s, the first-of-frame flag, the frame's PLS code
+and the ring index where the next segment starts. Each carrier has a queue
+of two descriptors.
+
+3.6 Derotator
+-------------
+
+The derotator serves carriers with a descriptor one word at a time, the
+carrier with the most stored symbols first (lower carrier on a tie). Data
+symbol j of a segment is rotated by phase0 + j s (modulo 2^32). The
+per-carrier phase accumulator adds s once a symbol, in one cycle.
+
+With a the accumulator, the table phase is
+ph = ((a >> 16) + 32) >> 6 modulo 1,024. With q = ph[9:8], k = ph[7:0] and
+T[k] = round(2047 sin(2 pi k / 1,024)) for k = 0 to 256, s0 = T[k] and
+c0 = T[256 - k] give
+
+====  ======  ======
+q     sin     cos
+====  ======  ======
+0     s0      c0
+1     c0      -s0
+2     -s0     -c0
+3     -c0     s0
+====  ======  ======
+
+The output is
+
+    out_i = sat10((I cos + Q sin + 256) >>> 9)
+    out_q = sat10((Q cos - I sin + 256) >>> 9)
+
+where sat10 limits to -512 to 511. ``out_frame_start`` marks the first
+symbol of the first segment of a frame, and ``out_slot_start`` every 90th
+data symbol of a segment from its first. ``out_pls_code`` is the code of the
+frame that the segment belongs to.
+
+4 Latency
+=========
+
+The latency from the last symbol of a pilot block at the input pins to the
+first rotated symbol of the segment it closes is at most 47 cycles without
+contention. The planned budget is given below.
+
+===================================================  ======
+Step                                                 Cycles
+===================================================  ======
+input register, broadcast, pilot accumulate          3
+CORDIC, 16 iterations, queue and result              18
+recursion and step                                   5
+segment ready, derotator arbitration, read request   3
+SRAM read, capture register, bank mux register       3
+phase, sine and cosine, complex multiply             4
+round, saturate, output register                     2
+total (9 of margin)                                  38
+===================================================  ======
+
+The first segment of a frame cannot start before the previous frame's last
+segment has left. That segment holds up to 1,440 symbols, and the first
+pilot block of the new frame ends 1,476 symbols after the header. The first
+output of a segment closed by a header must therefore appear within
+83 cycles of the header's last symbol (the reference reaches the derotator
+within 71). The header budget is given below.
+
+===================================================  ======
+Step                                                 Cycles
+===================================================  ======
+last PLS word written, read and captured, pairs      5
+two complex 32-point transforms                      20
+largest metric, code, header sum                     8
+CORDIC, queue and result                             18
+recursion and step                                   5
+derotator, read, rotation, output (as above)         12
+total, against 83                                    68
+===================================================  ======
+
+5 Buffer occupancy and output allowance
+=======================================
+
+A symbol is still needed from its arrival until the derotator has read its
+word, or, for reference symbols, until their reference is measured. The
+release index of a carrier is the first symbol still needed. Occupancy is
+wp minus the release index rounded down to a word. A symbol that arrives
+when occupancy is 2,048 is an overrun. The carrier's overrun status is set,
+the symbol is dropped and the carrier is flushed.
+
+The budget for one carrier at full rate is given below.
+
+=====================================================  =======
+Item                                                   Symbols
+=====================================================  =======
+data segment                                           1,440
+header window (90 and a slip of 2)                     92
+its own header, reference and first read (section 4)   71
+one complete header that preempts it                   74
+words and write alignment                              4
+total                                                  1,681
+margin to 2,048                                        367
+=====================================================  =======
+
+The output link has only the frame's pilot and header share as spare
+capacity, which is smallest for normal QPSK frames (882 of 33,282 symbols,
+2.65%). In any 15,000 cycles at full load this gives 14,602.5 data
+symbols. ``out_ready`` may therefore be low for at most 350 cycles in any
+window of 15,000 (the allowance), which leaves 47.5 ready cycles a window.
+
+6 Resets
+========
+
+Each reset is asserted asynchronously in its own domain and released
+through a two-stage synchronizer, bypassed in test mode. Each reset also
+enters the other domain through a two-stage synchronizer there, on both
+edges, and its output is a synchronous clear of that side's handshake
+state. The behaviour seen at the ports and the minimum lengths are given in
+the interface specification.
+
+7 Carrier control
+=================
+
+A carrier is enabled by its ENABLE bit. Clearing the bit, or a flush,
+starts draining. While a carrier drains, no symbol of it is accepted, its
+descriptors and reference are dropped, the header decoder abandons its
+header, the CORDIC and recursion drop its entry, and the derotator drops
+its words in flight. When nothing of the carrier is left in flight, one
+clear cycle resets its packer, buffer port, tracker, estimator and
+derotator state. The carrier is then idle, or, if still enabled, starts in
+search. Words already in the output queue leave normally.
+
+8 Clocks, gating and test
+=========================
+
+clk_core enters at the southwest corner. One buffer level feeds one clock
+gate per carrier and one for the shared datapaths. A carrier's gate is
+enabled while the carrier is enabled, draining or clearing. The shared gate
+is enabled while any carrier is enabled, draining or clearing, while any
+pipeline stage is valid, and while ``out_valid`` is high. Below them,
+register groups that share an enable have their own gate, and multiplier,
+CORDIC and table operand registers load only on a valid symbol. At least
+90% of flip-flops are behind a gate.
+
+Clock gates are sg13g2_slgcp_1 behind the wrapper ``cpr_clock_gate``, with
+``test_mode`` on the test enable, so every gate is transparent in test. The
+SRAM wrapper holds A_MEN low in test mode.
+
+Scan is full. Chains 0 to 6 hold the clk_core flip-flops, balanced, and
+chain 7 the clk_reg flip-flops. In shift mode both clocks run at 25 MHz.
+
+9 Floorplan
+===========
+
+The core is a rectangle 1.4 times as wide as it is tall, sized so that
+standard cells and macros fill 53% of it at the first placement. With A the
+synthesized cell area plus the macro area, the core width is
+sqrt(1.4 A / 0.53) and the height is the width over 1.4. The macros stand in
+two columns flush with the west and east core edges. The arrangement for
+each carrier count, the regions and the pin sides are given in the
+floorplan section of the integration notes.
+
+10 Size
+=======
+
+The first synthesis sets CARRIERS to the count whose cell total comes
+nearest 33,000. The count, the area and the choice are recorded in runs/.
+
+11 Unit interfaces
+==================
+
+All units run on clk_core (a gated branch of it). Per-carrier buses are
+flattened, carrier c in bits [W*c +: W]. Active-high, except the resets.
+Every unit has ``clk``, ``rst_n`` (core reset, asynchronous assert) and
+``test_mode``. ``clear[c]`` is the one-cycle clear of carrier c and
+``drain[c]`` is high while carrier c drains.
+
+11.1 Input stage to carrier fronts
+----------------------------------
+
+=============  =====  ==========================================
+Signal         Width  Meaning
+=============  =====  ==========================================
+sym_valid      C      one-hot, symbol for carrier c this cycle
+sym_i, sym_q   8, 8   the symbol, shared
+=============  =====  ==========================================
+
+11.2 Carrier front (``cpr_carrier``)
+------------------------------------
+
+The carrier front has the ports below, besides the symbol input, clock,
+reset, ``clear`` and ``test_mode``. Its clock is the carrier's gated clock.
+
+==================  =====  ====  ================================================
+Signal              Width  Dir   Meaning
+==================  =====  ====  ================================================
+cfg_threshold       16     in    SOF_THRESHOLD
+cfg_lock_misses     3      in    LOCK_MISSES
+hdr_rd_req          1      in    header decoder read request
+hdr_rd_addr         9      in    its word address
+hdr_rd_grant        1      out   granted this cycle (combinational)
+rot_rd_req          1      in    derotator read request
+rot_rd_addr         9      in    its word address
+rot_rd_grant        1      out   granted this cycle (combinational)
+cap_data            64     out   capture register, read granted in cycle k is
+                                 here in cycle k + 2
+wp                  12     out   symbols accepted since the clear
+written             12     out   symbols whose word is in the macro
+occupancy           12     out   wp minus the release index rounded to a word
+rel_load            1      in    derotator moves the release index
+rel_index           12     in    new release index (ring index in 11:0 modulo)
+hdr_pending         1      out   a header awaits decoding
+hdr_pls_start       12     out   ring index of its first PLS symbol
+hdr_sof_re/im       16     out   its SOF sum S
+dec_done            1      in    decoder result for this carrier (one cycle)
+dec_code            7      in    decoded code
+dec_ok              1      in    code is tracked
+dec_sum_re/im       16     in    header sum H
+ref_valid           1      out   a reference record is offered
+ref_ready           1      in    the estimator takes it
+ref_kind            2      out   0 pilot, 1 header, 2 missed header, 3 first header
+ref_sum_re/im       16     out   Pi or H
+ref_dist            11     out   D
+ref_seg_start       11     out   ring index of the closed segment's first symbol
+ref_seg_len         11     out   its data symbols
+ref_seg_first       1      out   it is the first segment of a frame
+ref_seg_pls         7      out   its frame's PLS code
+ref_next_start      11     out   ring index where the next segment starts
+flush_req           1      out   overrun, loss of lock or unconfirmed miss (pulse)
+overrun             1      out   overrun event (pulse)
+lock_lost           1      out   loss of lock event (pulse)
+locked              1      out   tracking a confirmed frame
+pls_code            7      out   current PLS code
+==================  =====  ====  ================================================
+
+The carrier front instantiates ``cpr_ram_512x64``, the SRAM wrapper.
+
+11.3 Header decoder (``cpr_header_decoder``)
+--------------------------------------------
+
+The decoder takes ``hdr_pending``, ``hdr_pls_start``, ``hdr_sof_re/im``,
+``written`` and ``occupancy`` of every carrier, drives ``hdr_rd_req``
+(one-hot) and one shared ``hdr_rd_addr``, and reads every carrier's
+``cap_data`` through its own bank mux register. It returns one result bus,
+``dec_done`` (one-hot, one cycle), ``dec_code``, ``dec_ok`` and
+``dec_sum_re/im``, and ``dec_busy[c]`` while it holds carrier c. It drops a
+carrier whose ``drain`` is high.
+
+11.4 Reference estimator (``cpr_estimator``)
+--------------------------------------------
+
+The estimator takes the reference records of every carrier
+(``ref_valid``/``ref_ready`` handshake) and the gains ``cfg_kp`` (4 bits)
+and ``cfg_kf`` (5 bits) of every carrier. It offers each carrier's head
+descriptor, popped by the derotator.
+
+==================  =====  ====  ================================================
+Signal              Width  Dir   Meaning (per carrier)
+==================  =====  ====  ================================================
+desc_valid          1      out   a descriptor is at the head
+desc_start          11     out   ring index of the first data symbol
+desc_len            11     out   data symbols
+desc_phase          32     out   phase0
+desc_step           32     out   s
+desc_first          1      out   first segment of a frame
+desc_pls            7      out   PLS code
+desc_next           11     out   ring index where the next segment starts
+desc_pop            1      in    the derotator has taken the head
+est_busy            1      out   the carrier has a reference in the CORDIC or
+                                 recursion
+==================  =====  ====  ================================================
+
+11.5 Derotator (``cpr_derotator``)
+----------------------------------
+
+The derotator takes the head descriptors, the ``occupancy`` of every
+carrier and every carrier's ``cap_data``. It drives ``rot_rd_req``
+(one-hot), one shared ``rot_rd_addr``, ``rel_load`` (one-hot) with one
+shared ``rel_index``, ``rot_busy[c]`` while words of carrier c are in
+flight, and the output port (``out_*``). After reading a word it loads the
+release index with the first symbol of the next word, and after the last
+word of a segment with ``desc_next``.
+
+11.6 Register port and carrier control
+--------------------------------------
+
+``cpr_reg_port`` holds the clk_reg side of the handshake, ``cpr_reg_file``
+the registers in clk_core. ``cpr_carrier_control`` turns ENABLE and the
+flush requests into ``active``, ``drain``, ``clear`` and the clock gate
+enables, using ``dec_busy``, ``est_busy`` and ``rot_busy``. The wrappers
+``cpr_clock_gate``, ``cpr_sync``, ``cpr_reset_sync`` and ``cpr_ram_512x64``
+hold the kit cells and synchronizers.
