@@ -172,5 +172,97 @@ change it caused.
        15,000 cycles, so 400 low cycles leave a backlog that is never
        repaid.
      - medium
-     - Allowance set to 350 low cycles in any 15,000 (interface section 3).
+     - Allowance set below the spare capacity (300 low cycles in any
+       15,000 after case 21).
      - ``test=allowance``, ``test=beyond`` and the balance study.
+
+3 Cases on the revision
+=======================
+
+The revision that added the search, the preemption, the synchronous
+foreign reset and the fixed numeric formats was reviewed again, with only
+the requirements and the plan at hand, by working concrete cases. The
+cases below held, and the specification was changed as stated.
+
+.. list-table:: Cases on the revision
+   :header-rows: 1
+   :widths: 4 34 7 30 25
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 17
+     - Search takes the first symbol whose SOF metric reaches 1,536. QPSK
+       data crosses that on about 5.7% of symbols at a reference level of
+       90, so a carrier enabled in mid-frame locks onto data within about
+       18 symbols, and 52 of 128 random codes are tracked.
+     - high
+     - A search hit is taken only if the decoder accepts the header (code
+       tracked and winner metric at least PLS_THRESHOLD) and kept past
+       its first pilot block only if the pilot metric reaches
+       PILOT_THRESHOLD. Reset thresholds are derived from the operating
+       level (spec section 3.3).
+     - ``test=slips`` (reacquisition after loss of lock in mid-frame) and
+       the model tests on random data.
+   * - 18
+     - Only the derotator moves the release index, first about 1,598
+       symbols after a header starts, so any search longer than 450
+       symbols overruns and sets a false OVERRUN.
+     - high
+     - The release index trails wp by 26 in search, stops at the header
+       start on a hit and moves past the header when the first header's
+       reference is taken (spec section 5).
+     - ``test=slips``, ``test=enable``.
+   * - 19
+     - Six carriers, carrier 5 at full load in normal 8PSK. Its header sum
+       waits behind four pilot references (88 cycles), and with the
+       allowance on top the peak reaches 2,119 symbols.
+     - medium
+     - The CORDIC serves the carrier with the most stored symbols first.
+       The budget carries one CORDIC pass under way and a 300-cycle
+       allowance (spec sections 3.5 and 5).
+     - ``test=allowance`` and the occupancy study.
+   * - 20
+     - Every unit sits behind a gate that is off after reset, so a write to
+       ENABLE would never be acknowledged.
+     - medium
+     - The register port's core side, the register file, carrier control
+       and the input stage run on the free clock (spec section 8).
+     - ``test=resets``, and every run that enables a carrier.
+   * - 21
+     - A window of 15,000 symbols of a long frame holds ten pilot blocks
+       and no header, so its spare capacity is 360, not the 397.5 of the
+       frame average.
+     - low
+     - Allowance of 300 low cycles in any 15,000, derived from the worst
+       window (spec section 5).
+     - ``test=allowance``, ``test=beyond``.
+   * - 22
+     - With the synchronous clear, an acknowledge already in the clk_reg
+       synchronizer still reaches reg_ack 20 to 40 ns after rst_core_n
+       falls, for an access that the reset then clears.
+     - low
+     - The outcome is stated (interface section 4.2). An asynchronous
+       clear would bring back the hazard of case 13.
+     - ``test=resets`` checks the three-edge window.
+   * - 23
+     - At 25 MHz a reset of 80 ns covers two clock edges, not three.
+     - low
+     - Minimum reset length 120 ns.
+     - ``test=resets`` runs at 120 ns.
+   * - 24
+     - The header budget started at the PLS write, not at the pins.
+     - low
+     - Two input cycles added (70 of 83); occupancy row 73.
+     - ``test=latency``.
+   * - 25
+     - An untracked code after a hit left the offset rule open, and a
+       12-bit release index fed from 11-bit ring indices gives false
+       overruns when zero-extended.
+     - low
+     - A header that is not accepted is a miss with off taken as 0. The
+       release count advances to the given ring index (spec sections 3.3
+       and 5).
+     - ``test=slips``, ``test=workload``.

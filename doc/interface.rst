@@ -57,7 +57,7 @@ moves when both are high at a clk_core edge. While ``out_valid`` is high and
 ``out_ready`` is low, every ``out_`` output holds. ``out_valid`` is low
 while the core is in reset. The symbols of one carrier leave in input
 order. The order between carriers is set by the derotator's arbitration and
-is not specified. ``out_ready`` may be low for at most 350 cycles in any
+is not specified. ``out_ready`` may be low for at most 300 cycles in any
 window of 15,000 cycles at full load without an overrun.
 
 4 Register port
@@ -91,8 +91,10 @@ Event                   Outcome
 ======================  ===============================================================
 rst_core_n low          all core state is cleared at once (registers to their reset
                         values, carriers disabled, no output). Within three clk_reg
-                        edges reg_ack is low and the clk_reg side is idle. A transfer
-                        in flight is abandoned.
+                        edges reg_ack is low and the clk_reg side is idle. A request
+                        that has not reached the core is abandoned. An access that
+                        the core made before the reset may still be acknowledged in
+                        those three edges; its effect is then cleared by the reset.
 rst_reg_n low           the clk_reg side is cleared at once (reg_ack low). Within
                         three clk_core edges the core side of the handshake is idle.
                         Carriers, registers and output continue. A write whose request
@@ -102,8 +104,8 @@ both resets released    reg_ack stays low until both synchronizers have released
                         is a new request and is served from the start.
 ======================  ===============================================================
 
-Each reset must be held low for at least 80 ns, four periods of clk_reg,
-which covers three edges of each clock in every mode. No port accepts a
+Each reset must be held low for at least 120 ns, which covers three edges
+of each clock in every mode (the shift clocks run at 25 MHz). No port accepts a
 transfer while the logic behind it is in reset.
 
 5 Register map
@@ -118,12 +120,14 @@ Address  Name             Access  Reset       Fields
 0x00     ID               RO      0xC960      block identifier
 0x01     CONFIG           RO      CARRIERS    [2:0] carrier count
 0x02     ENABLE           RW      0           [C-1:0] carrier enable
-0x03     SOF_THRESHOLD    RW      0x0600      [15:0] SOF metric threshold
+0x03     SOF_THRESHOLD    RW      0x0800      [15:0] SOF metric threshold
 0x04     LOCK_MISSES      RW      3           [2:0] consecutive misses that end lock
                                               (0 counts as 1)
 0x05     OVERRUN          RW1C    0           [C-1:0] overrun seen, sticky
 0x06     LOCK_LOST        RW1C    0           [C-1:0] loss of lock seen, sticky
 0x07     STATE            RO      0           [C-1:0] locked, [C+7:8] draining
+0x08     PLS_THRESHOLD    RW      0x1000      [15:0] PLS winner metric threshold
+0x09     PILOT_THRESHOLD  RW      0x0800      [15:0] first pilot metric threshold
 0x10+c   GAIN_c           RW      0x0102      [3:0] Kp, [8:4] Kf (reset Kp 2, Kf 16)
 0x18+c   PLS_c            RO      0           [6:0] PLS code, [7] code valid
 =======  ===============  ======  ==========  ==============================================

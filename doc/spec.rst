@@ -148,7 +148,10 @@ The tracker has three states.
 
 * Search. Entered when the carrier is enabled and after every flush. The
   first symbol t with L(t) >= SOF_THRESHOLD ends an SOF. The header starts
-  at t - 25. The frame is unconfirmed.
+  at t - 25 and is decoded. The frame is taken, unconfirmed, only if the
+  decoder accepts the header (section 3.4), and it is kept past its first
+  pilot block only if that block's metric abs(Re Pi) + abs(Im Pi) is at
+  least PILOT_THRESHOLD. Otherwise the carrier is flushed.
 * Track. The next SOF is expected to start at E, one frame length after the
   current one. The metrics at t = E + 25 + off for off = -2 to +2 are
   compared as they arrive, and a strictly larger one replaces the held one.
@@ -160,9 +163,22 @@ The tracker has three states.
   (section 7) and returns to search.
 
 C at the chosen t is the SOF sum S of the header. After a hit the header is
-decoded (section 3.4). A decoded code outside the tracked set counts as a
-miss. A hit confirms the frame. Consecutive misses are counted, and the
-count reaching LOCK_MISSES ends lock (flush, with the loss status set).
+decoded (section 3.4). A header that the decoder does not accept counts as
+a miss, exactly as if the SOF had been missed (off is taken as 0, and the
+previous code and timing are kept). A hit on a tracked code confirms the
+frame. Consecutive misses are counted, and the count reaching LOCK_MISSES
+ends lock (flush, with the loss status set). A miss on an unconfirmed frame
+flushes the carrier without the loss status.
+
+The thresholds assume the operating level of the upstream gain control,
+at which pilot and header symbols have a magnitude of 64. The peak SOF
+metric is then 2,353 to 3,328, the PLS winner metric 5,793 to 8,192 and
+the pilot metric 3,258 to 4,608, depending on the carrier phase. The reset
+values of the thresholds (2,048, 4,096 and 2,048) keep random data below
+them at a false-alarm rate under one in 10^5 symbols. The residual
+frequency after coarse lock must stay below 1e-4 turn a symbol, because the
+first reference after a search starts with f = 0 and the step to the first
+pilot block must stay under a quarter turn.
 
 Pilot block sums are accumulated in input order as
 
@@ -190,7 +206,8 @@ abs(Re) + abs(Im) wins, and ties go to the earlier candidate. With W the
 winner and S the SOF sum, the projection Re W Re S + Im W Im S decides the
 complement bit: b6 = 1 and P = -W when it is negative, b6 = 0 and P = W
 otherwise. The header sum is H = S + P and the code is
-b1..b5 = w[0]..w[4], b6, b7.
+b1..b5 = w[0]..w[4], b6, b7. The decoder accepts the header when the code
+is tracked and the winner metric is at least PLS_THRESHOLD.
 
 Headers whose PLS words are all written go first, the one whose carrier has
 the most stored symbols first. A complete header preempts a header that is
@@ -201,9 +218,10 @@ first PLS word, when the decoder is next free.
 -----------------------
 
 The CORDIC takes a 16-bit complex sum (X, Y), Pi or H, and gives its angle m
-as a 16-bit fraction of a turn. Pilot references go ahead of header
-references, and the lower carrier first among equals. It works on 20-bit
-signed x and y.
+as a 16-bit fraction of a turn. The CORDIC serves the waiting reference
+whose carrier has the most stored symbols, and the lower carrier on a tie,
+so that a header held behind several pilot blocks does not wait for all of
+them. It works on 20-bit signed x and y.
 
 1. If X < 0 then x = -X << 2, y = -Y << 2, z = 0x8000, else x = X << 2,
    y = Y << 2, z = 0.
@@ -305,13 +323,14 @@ within 71). The header budget is given below.
 ===================================================  ======
 Step                                                 Cycles
 ===================================================  ======
-last PLS word written, read and captured, pairs      5
+input register, packer, last PLS word written        2
+last PLS word read and captured, pairs               5
 two complex 32-point transforms                      20
 largest metric, code, header sum                     8
 CORDIC, queue and result                             18
 recursion and step                                   5
 derotator, read, rotation, output (as above)         12
-total, against 83                                    68
+total, against 83                                    70
 ===================================================  ======
 
 5 Buffer occupancy and output allowance
@@ -319,8 +338,14 @@ total, against 83                                    68
 
 A symbol is still needed from its arrival until the derotator has read its
 word, or, for reference symbols, until their reference is measured. The
-release index of a carrier is the first symbol still needed. Occupancy is
-wp minus the release index rounded down to a word. A symbol that arrives
+release index of a carrier is the first symbol still needed, kept as a
+12-bit count like wp. In search it trails wp by 26 symbols (not below the
+clear point). At an SOF hit it stops at the header start, and when the
+first header's reference is taken it moves to the header start plus 90.
+From then on the derotator moves it. It gives a ring index, and the carrier
+advances its count to that index, since the index only moves forward and
+by less than 2,048. Occupancy is wp minus the release index rounded down to
+a word. A symbol that arrives
 when occupancy is 2,048 is an overrun. The carrier's overrun status is set,
 the symbol is dropped and the carrier is flushed.
 
@@ -331,18 +356,25 @@ Item                                                   Symbols
 =====================================================  =======
 data segment                                           1,440
 header window (90 and a slip of 2)                     92
-its own header, reference and first read (section 4)   71
+its own header, reference and first read (section 4)   73
+one CORDIC pass already under way                      17
 one complete header that preempts it                   74
 words and write alignment                              4
-total                                                  1,681
-margin to 2,048                                        367
+total                                                  1,700
+out_ready allowance (backlog)                          300
+total with the allowance                               2,000
+margin to 2,048                                        48
 =====================================================  =======
 
 The output link has only the frame's pilot and header share as spare
 capacity, which is smallest for normal QPSK frames (882 of 33,282 symbols,
 2.65%). In any 15,000 cycles at full load this gives 14,602.5 data
-symbols. ``out_ready`` may therefore be low for at most 350 cycles in any
-window of 15,000 (the allowance), which leaves 47.5 ready cycles a window.
+symbols on average. A window of 15,000 symbols of a normal QPSK, 8PSK or
+16APSK frame can hold ten pilot blocks and no header, so its spare
+capacity is only 360 symbols. ``out_ready`` may therefore be low for at
+most 300 cycles in any window of 15,000 (the allowance). The backlog that
+the allowance leaves is budgeted in the table above, and the worst window
+still repays 60 symbols.
 
 6 Resets
 ========
@@ -369,7 +401,9 @@ search. Words already in the output queue leave normally.
 8 Clocks, gating and test
 =========================
 
-clk_core enters at the southwest corner. One buffer level feeds one clock
+clk_core enters at the southwest corner. The input stage, the core side of
+the register port, the register file and carrier control run on the free
+clock, because they must answer while every carrier is disabled. One buffer level feeds one clock
 gate per carrier and one for the shared datapaths. A carrier's gate is
 enabled while the carrier is enabled, draining or clearing. The shared gate
 is enabled while any carrier is enabled, draining or clearing, while any
@@ -431,6 +465,7 @@ reset, ``clear`` and ``test_mode``. Its clock is the carrier's gated clock.
 Signal              Width  Dir   Meaning
 ==================  =====  ====  ================================================
 cfg_threshold       16     in    SOF_THRESHOLD
+cfg_pilot_threshold 16     in    PILOT_THRESHOLD
 cfg_lock_misses     3      in    LOCK_MISSES
 hdr_rd_req          1      in    header decoder read request
 hdr_rd_addr         9      in    its word address
@@ -444,7 +479,8 @@ wp                  12     out   symbols accepted since the clear
 written             12     out   symbols whose word is in the macro
 occupancy           12     out   wp minus the release index rounded to a word
 rel_load            1      in    derotator moves the release index
-rel_index           12     in    new release index (ring index in 11:0 modulo)
+rel_index           12     in    new release index, a ring index in bits 10:0
+                                 (bit 11 is ignored; the count advances to it)
 hdr_pending         1      out   a header awaits decoding
 hdr_pls_start       12     out   ring index of its first PLS symbol
 hdr_sof_re/im       16     out   its SOF sum S
@@ -480,14 +516,16 @@ The decoder takes ``hdr_pending``, ``hdr_pls_start``, ``hdr_sof_re/im``,
 ``cap_data`` through its own bank mux register. It returns one result bus,
 ``dec_done`` (one-hot, one cycle), ``dec_code``, ``dec_ok`` and
 ``dec_sum_re/im``, and ``dec_busy[c]`` while it holds carrier c. It drops a
-carrier whose ``drain`` is high.
+carrier whose ``drain`` is high. It takes ``cfg_pls_threshold`` (16 bits)
+for the acceptance test.
 
 11.4 Reference estimator (``cpr_estimator``)
 --------------------------------------------
 
 The estimator takes the reference records of every carrier
 (``ref_valid``/``ref_ready`` handshake) and the gains ``cfg_kp`` (4 bits)
-and ``cfg_kf`` (5 bits) of every carrier. It offers each carrier's head
+and ``cfg_kf`` (5 bits) and the ``occupancy`` of every carrier (for the
+CORDIC order). It offers each carrier's head
 descriptor, popped by the derotator.
 
 ==================  =====  ====  ================================================
