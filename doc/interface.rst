@@ -120,7 +120,7 @@ Address  Name             Access  Reset       Fields
 0x00     ID               RO      0xC960      block identifier
 0x01     CONFIG           RO      CARRIERS    [2:0] carrier count
 0x02     ENABLE           RW      0           [C-1:0] carrier enable
-0x03     SOF_THRESHOLD    RW      0x0800      [15:0] SOF metric threshold
+0x03     SOF_THRESHOLD    RW      0x0013      [15:0] SOF metric threshold (metric 0 to 26)
 0x04     LOCK_MISSES      RW      3           [2:0] consecutive misses that end lock
                                               (0 counts as 1)
 0x05     OVERRUN          RW1C    0           [C-1:0] overrun seen, sticky

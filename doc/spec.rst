@@ -126,8 +126,11 @@ the lanes still missing. It is written again, whole, when it completes.
 ---------------
 
 Each macro serves one access a cycle. A write wins over a header read, and a
-header read over a derotator read. A refused read is asked again in a later
-cycle. A read granted in cycle k presents its address to the macro at the
+header read over a derotator read. A refused read is asked again in the
+next cycle, for the same carrier and word. A refused derotator read must
+not pass its turn to another carrier, because a carrier with one symbol in
+ten would then take a fifth of the output and a carrier with nine in ten
+would overrun. A read granted in cycle k presents its address to the macro at the
 end of cycle k. The read data is registered in the capture register beside
 the macro's pins at the end of cycle k + 1, and in the consumer's bank mux
 register at the end of cycle k + 2, so it is usable in cycle k + 3.
@@ -135,14 +138,24 @@ register at the end of cycle k + 2, so it is usable in cycle k + 3.
 3.3 SOF correlator and frame tracker
 ------------------------------------
 
-Each carrier correlates every arriving symbol against the SOF. With t the
-index of the newest symbol,
+Each carrier correlates every arriving symbol against the SOF, on the
+signs of its parts alone, so that the 26-tap correlator per carrier stays
+small and does not depend on the signal level. With sI = +1 for I >= 0 and
+-1 otherwise, and sQ likewise, the hard-limited symbol with the modulation
+of header position n removed is
 
-    C(t) = sum over n = 0..25 of (1 - 2 sof(n)) r_t(n)
+    h(n) = a + j b          for even n
+    h(n) = b - j a          for odd n
 
-where r_t(n) is symbol t - 25 + n with the modulation of header position n
-removed (section 2.1). C is complex, 16 bits a part. Its metric is
-L(t) = abs(Re C) + abs(Im C).
+where a = (sI + sQ) / 2 and b = (sQ - sI) / 2, so exactly one of a and b is
++1 or -1 and the other is 0. With t the index of the newest symbol,
+
+    C(t) = sum over n = 0..25 of (1 - 2 sof(n)) h_t(n)
+
+where h_t(n) is symbol t - 25 + n hard-limited as above. C is complex, with
+parts from -26 to 26. Its metric is L(t) = abs(Re C) + abs(Im C), at most
+26. The partial sums are cleared by the carrier's clear, and search tests
+only symbols t at least 25 after the clear.
 
 The tracker has three states.
 
@@ -162,23 +175,25 @@ The tracker has three states.
   untracked code on an unconfirmed frame ends tracking. The carrier drains
   (section 7) and returns to search.
 
-C at the chosen t is the SOF sum S of the header. After a hit the header is
-decoded (section 3.4). A header that the decoder does not accept counts as
+After a hit the header is decoded (section 3.4), which also forms the SOF
+sum S at full precision from the buffer. A header that the decoder does not accept counts as
 a miss, exactly as if the SOF had been missed (off is taken as 0, and the
 previous code and timing are kept). A hit on a tracked code confirms the
 frame. Consecutive misses are counted, and the count reaching LOCK_MISSES
 ends lock (flush, with the loss status set). A miss on an unconfirmed frame
 flushes the carrier without the loss status.
 
-The thresholds assume the operating level of the upstream gain control,
-at which pilot and header symbols have a magnitude of 64. The peak SOF
-metric is then 2,353 to 3,328, the PLS winner metric 5,793 to 8,192 and
-the pilot metric 3,258 to 4,608, depending on the carrier phase. The reset
-values of the thresholds (2,048, 4,096 and 2,048) keep random data below
-them at a false-alarm rate under one in 10^5 symbols. The residual
-frequency after coarse lock must stay below 1e-4 turn a symbol, because the
-first reference after a search starts with f = 0 and the step to the first
-pilot block must stay under a quarter turn.
+The SOF metric is independent of the signal level. Its peak is 26, and
+the reset SOF_THRESHOLD of 19 needs at least 19 of the 26 hard-limited
+symbols to agree, which random data of any constellation reaches on fewer
+than one symbol in 10^6. The PLS and pilot thresholds assume the operating
+level of the upstream gain control, at which pilot and header symbols have
+a magnitude of 64. The PLS winner metric is then 5,793 to 8,192 and the
+pilot metric 3,258 to 4,608, depending on the carrier phase, against reset
+thresholds of 4,096 and 2,048. The residual frequency after coarse lock
+must stay below 1e-4 turn a symbol, because the first reference after a
+search starts with f = 0 and the step to the first pilot block must stay
+under a quarter turn.
 
 Pilot block sums are accumulated in input order as
 
@@ -189,10 +204,15 @@ over the 36 symbols, 16 bits a part.
 3.4 Header decoder
 ------------------
 
-The decoder serves one header at a time. It reads the PLS words of the
-header as soon as they are written, removes the modulation and the
-scrambling, r'(k) = (1 - 2 scr(k)) r(26 + k) for k = 0 to 63, and forms the
-pair values
+The decoder serves one header at a time. It reads the words of the header
+(ring indices from the header start to the start plus 89, 23 or 24 words)
+as soon as they are written. From the 26 SOF symbols it forms the SOF sum
+
+    S = sum over n = 0..25 of (1 - 2 sof(n)) r(n)
+
+with r(n) as in section 2.1 (16 bits a part). From the PLS symbols it
+removes the modulation and the scrambling,
+r'(k) = (1 - 2 scr(k)) r(26 + k) for k = 0 to 63, and forms the pair values
 
     u_i = r'(2i) + r'(2i + 1)      v_i = r'(2i) - r'(2i + 1)      i = 0..31
 
@@ -209,10 +229,11 @@ otherwise. The header sum is H = S + P and the code is
 b1..b5 = w[0]..w[4], b6, b7. The decoder accepts the header when the code
 is tracked and the winner metric is at least PLS_THRESHOLD.
 
-Headers whose PLS words are all written go first, the one whose carrier has
+Headers whose words are all written go first, the one whose carrier has
 the most stored symbols first. A complete header preempts a header that is
 still arriving. The preempted header is read again from its buffer, from its
-first PLS word, when the decoder is next free.
+first word, when the decoder is next free. The exact order of the
+transforms' butterflies is free, since every sum is exact.
 
 3.5 Reference estimator
 -----------------------
@@ -358,12 +379,12 @@ data segment                                           1,440
 header window (90 and a slip of 2)                     92
 its own header, reference and first read (section 4)   73
 one CORDIC pass already under way                      17
-one complete header that preempts it                   74
+one complete header that preempts it (24 words)        81
 words and write alignment                              4
-total                                                  1,700
+total                                                  1,707
 out_ready allowance (backlog)                          300
-total with the allowance                               2,000
-margin to 2,048                                        48
+total with the allowance                               2,007
+margin to 2,048                                        41
 =====================================================  =======
 
 The output link has only the frame's pilot and header share as spare
@@ -482,8 +503,7 @@ rel_load            1      in    derotator moves the release index
 rel_index           12     in    new release index, a ring index in bits 10:0
                                  (bit 11 is ignored; the count advances to it)
 hdr_pending         1      out   a header awaits decoding
-hdr_pls_start       12     out   ring index of its first PLS symbol
-hdr_sof_re/im       16     out   its SOF sum S
+hdr_start           12     out   ring index of its first SOF symbol (bits 10:0)
 dec_done            1      in    decoder result for this carrier (one cycle)
 dec_code            7      in    decoded code
 dec_ok              1      in    code is tracked
@@ -510,7 +530,7 @@ The carrier front instantiates ``cpr_ram_512x64``, the SRAM wrapper.
 11.3 Header decoder (``cpr_header_decoder``)
 --------------------------------------------
 
-The decoder takes ``hdr_pending``, ``hdr_pls_start``, ``hdr_sof_re/im``,
+The decoder takes ``hdr_pending``, ``hdr_start``,
 ``written`` and ``occupancy`` of every carrier, drives ``hdr_rd_req``
 (one-hot) and one shared ``hdr_rd_addr``, and reads every carrier's
 ``cap_data`` through its own bank mux register. It returns one result bus,
@@ -564,3 +584,21 @@ flush requests into ``active``, ``drain``, ``clear`` and the clock gate
 enables, using ``dec_busy``, ``est_busy`` and ``rot_busy``. The wrappers
 ``cpr_clock_gate``, ``cpr_sync``, ``cpr_reset_sync`` and ``cpr_ram_512x64``
 hold the kit cells and synchronizers.
+
+11.7 Record fields and timing
+-----------------------------
+
+A missed header (kind 2) carries a zero sum. The first header (kind 3)
+carries zero distance, segment start, length and first flag, its own code
+and a next start of the header start plus 90. A miss that ends lock, or
+that falls on an unconfirmed frame, gives a flush and no record. The
+record's fields stay valid until the carrier's next block, at least 300
+symbols later, so the estimator must take a record within that time.
+
+``written`` counts a word from the cycle in which its write is granted,
+one cycle before the macro holds it. This is safe, because reads are
+requested from flip-flops and a write wins its own cycle. ``occupancy``
+reads 0 while the release index is ahead of ``wp``, which happens when the
+derotator finishes a segment closed by a missed header before the header's
+last symbol has arrived. Bit 11 of ``rel_index`` is not used.
+
