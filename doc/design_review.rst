@@ -266,3 +266,63 @@ cases below held, and the specification was changed as stated.
        release count advances to the given ring index (spec sections 3.3
        and 5).
      - ``test=slips``, ``test=workload``.
+
+4 Cases on the hard-limited correlator
+======================================
+
+The change to a hard-limited SOF correlator, with the SOF sum formed by
+the decoder from the buffer, was reviewed by working concrete cases with
+exact enumeration and Monte Carlo runs of the specification's headers. The
+cases below held, and the specification was changed as stated.
+
+.. list-table:: Cases on the hard-limited correlator
+   :header-rows: 1
+   :widths: 4 34 7 30 25
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 26
+     - At the QPSK 1/4 operating point (Es/N0 of -2.4 dB) the true SOF
+       reaches the search threshold on only 25 to 49% of headers, so a
+       tracking carrier loses lock every few frames.
+     - high
+     - Track uses its own SOF_TRACK_THRESHOLD (reset 12), with the PLS
+       test deciding a header taken at a wrong offset (spec section 3.3).
+     - ``test=slips`` (misses and slips), model tests at low SNR.
+   * - 27
+     - Random data reaches L >= 19 on 1.76e-4 of its symbols, not under
+       1e-6, which gives about six false candidates in a normal QPSK
+       frame, and each one flushed the carrier.
+     - medium
+     - The figure is corrected. A candidate that the decoder rejects
+       returns to search without a flush.
+     - ``test=slips`` and ``test=enable`` (search over data).
+   * - 28
+     - The metric is always even, so a threshold of 19 acts as 20.
+     - low
+     - Reset value 20, and the test is stated on the metric alone.
+     - Model tests.
+   * - 29
+     - A preempting header's 24 words are read at one a cycle only if its
+       carrier writes nothing. At full rate its writes win one cycle in
+       four, so the re-read takes 32 cycles.
+     - low
+     - Budget row 89, total 2,015 with the allowance, margin 33.
+     - ``test=contention``, ``test=allowance``.
+   * - 30
+     - Two complete headers with equal stored symbols had no order.
+     - low
+     - Lower carrier on a tie.
+     - ``test=workload`` (aligned carriers).
+   * - 31
+     - With Kp = 2 and Kf = 16 a residual frequency of 1e-4 turn a symbol
+       leaves a prediction error of 0.42 turn by the sixth pilot block, so
+       QPSK decisions fail at segment ends.
+     - high
+     - The first pilot block after a search takes the whole error into
+       phase and frequency (Kp taken as 0, f' = s), spec section 3.5.
+     - Model test against the transmitted constellation at 1e-4 turn a
+       symbol.

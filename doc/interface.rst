@@ -120,7 +120,7 @@ Address  Name             Access  Reset       Fields
 0x00     ID               RO      0xC960      block identifier
 0x01     CONFIG           RO      CARRIERS    [2:0] carrier count
 0x02     ENABLE           RW      0           [C-1:0] carrier enable
-0x03     SOF_THRESHOLD    RW      0x0013      [15:0] SOF metric threshold (metric 0 to 26)
+0x03     SOF_THRESHOLD    RW      0x0014      [15:0] SOF search threshold (metric 0 to 26)
 0x04     LOCK_MISSES      RW      3           [2:0] consecutive misses that end lock
                                               (0 counts as 1)
 0x05     OVERRUN          RW1C    0           [C-1:0] overrun seen, sticky
@@ -128,6 +128,7 @@ Address  Name             Access  Reset       Fields
 0x07     STATE            RO      0           [C-1:0] locked, [C+7:8] draining
 0x08     PLS_THRESHOLD    RW      0x1000      [15:0] PLS winner metric threshold
 0x09     PILOT_THRESHOLD  RW      0x0800      [15:0] first pilot metric threshold
+0x0A     SOF_TRACK_THR    RW      0x000C      [15:0] SOF track threshold (SOF_TRACK_THRESHOLD)
 0x10+c   GAIN_c           RW      0x0102      [3:0] Kp, [8:4] Kf (reset Kp 2, Kf 16)
 0x18+c   PLS_c            RO      0           [6:0] PLS code, [7] code valid
 =======  ===============  ======  ==========  ==============================================

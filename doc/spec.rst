@@ -127,10 +127,13 @@ the lanes still missing. It is written again, whole, when it completes.
 
 Each macro serves one access a cycle. A write wins over a header read, and a
 header read over a derotator read. A refused read is asked again in the
-next cycle, for the same carrier and word. A refused derotator read must
-not pass its turn to another carrier, because a carrier with one symbol in
-ten would then take a fifth of the output and a carrier with nine in ten
-would overrun. A read granted in cycle k presents its address to the macro at the
+next cycle, for the same carrier and word. A refused derotator read keeps
+its turn for that one retry and goes behind the other carriers for one
+decision only if the retry is refused too. Passing the turn at the first
+refusal would let a carrier with one symbol in ten take a fifth of the
+output, and a carrier with nine in ten would overrun. Writes to one macro
+are at least four cycles apart, so a second refusal comes only from a
+header read. A read granted in cycle k presents its address to the macro at the
 end of cycle k. The read data is registered in the capture register beside
 the macro's pins at the end of cycle k + 1, and in the consumer's bank mux
 register at the end of cycle k + 2, so it is usable in cycle k + 3.
@@ -160,15 +163,18 @@ only symbols t at least 25 after the clear.
 The tracker has three states.
 
 * Search. Entered when the carrier is enabled and after every flush. The
-  first symbol t with L(t) >= SOF_THRESHOLD ends an SOF. The header starts
-  at t - 25 and is decoded. The frame is taken, unconfirmed, only if the
-  decoder accepts the header (section 3.4), and it is kept past its first
-  pilot block only if that block's metric abs(Re Pi) + abs(Im Pi) is at
-  least PILOT_THRESHOLD. Otherwise the carrier is flushed.
+  first symbol t with L(t) >= SOF_THRESHOLD ends a candidate SOF. The
+  header starts at t - 25 and is decoded. If the decoder does not accept
+  the header (section 3.4), search continues from the next symbol without a
+  flush, since nothing else of the carrier is in flight. An accepted header
+  starts an unconfirmed frame, which is kept past its first pilot block
+  only if that block's metric abs(Re Pi) + abs(Im Pi) is at least
+  PILOT_THRESHOLD. Otherwise the carrier is flushed.
 * Track. The next SOF is expected to start at E, one frame length after the
   current one. The metrics at t = E + 25 + off for off = -2 to +2 are
   compared as they arrive, and a strictly larger one replaces the held one.
-  If the largest is at least SOF_THRESHOLD the SOF starts at E + off (a hit).
+  If the largest is at least SOF_TRACK_THRESHOLD the SOF starts at E + off
+  (a hit).
   Otherwise the header is missed, off is taken as 0, and the previous PLS
   code and frame timing are kept.
 * Flush. Overrun, loss of lock, a miss on an unconfirmed frame or an
@@ -183,10 +189,17 @@ frame. Consecutive misses are counted, and the count reaching LOCK_MISSES
 ends lock (flush, with the loss status set). A miss on an unconfirmed frame
 flushes the carrier without the loss status.
 
-The SOF metric is independent of the signal level. Its peak is 26, and
-the reset SOF_THRESHOLD of 19 needs at least 19 of the 26 hard-limited
-symbols to agree, which random data of any constellation reaches on fewer
-than one symbol in 10^6. The PLS and pilot thresholds assume the operating
+The SOF metric is independent of the signal level. Its peak is 26 and it
+is always even. Random data of any constellation reaches 20, the reset
+SOF_THRESHOLD, on about 1.8e-4 of its symbols, so search meets about six
+false candidates in a normal QPSK frame. Each is rejected by the PLS test,
+and search is blind only for the symbols of that decode, which misses a
+true SOF on about 2% of frames. In track the position is known, so the
+lower SOF_TRACK_THRESHOLD (reset 12) is used. At the QPSK 1/4 operating
+point (Es/N0 of -2.4 dB) it misses 2 to 4% of headers and takes a wrong
+offset on 1.3 to 1.8%, depending on the carrier phase, and a header taken
+at a wrong offset usually fails the PLS test and counts as a miss.
+The PLS and pilot thresholds assume the operating
 level of the upstream gain control, at which pilot and header symbols have
 a magnitude of 64. The PLS winner metric is then 5,793 to 8,192 and the
 pilot metric 3,258 to 4,608, depending on the carrier phase, against reset
@@ -230,7 +243,7 @@ b1..b5 = w[0]..w[4], b6, b7. The decoder accepts the header when the code
 is tracked and the winner metric is at least PLS_THRESHOLD.
 
 Headers whose words are all written go first, the one whose carrier has
-the most stored symbols first. A complete header preempts a header that is
+the most stored symbols first, and the lower carrier on a tie. A complete header preempts a header that is
 still arriving. The preempted header is read again from its buffer, from its
 first word, when the decoder is next free. The exact order of the
 transforms' butterflies is free, since every sum is exact.
@@ -257,7 +270,12 @@ A_i = round(2^16 atan(2^-i) / 2 pi), which is 8192, 4836, 2555, 1297, 651,
 The carrier state is theta (32 bits, unsigned, 2^-32 turn), f (32 bits,
 signed, 2^-32 turn a symbol), and the kind of the previous reference. The
 first header after search loads theta = m << 16 and f = 0, and closes no
-segment. Every later reference k, at distance D symbols from the centre of
+segment. The next reference, the first pilot block, takes the whole error
+into both phase and frequency: the update below is made with Kp taken as
+0 and with f' = s, so that the first segment is interpolated across the
+whole measured drift and f starts from the measured frequency. Without
+this, a residual frequency of 1e-4 turn a symbol with Kp = 2 and Kf = 16
+leaves a prediction error of 0.42 turn by the sixth pilot block. Every later reference k, at distance D symbols from the centre of
 reference k - 1, updates the state, all sums modulo 2^32:
 
     p      = theta + f D
@@ -379,12 +397,13 @@ data segment                                           1,440
 header window (90 and a slip of 2)                     92
 its own header, reference and first read (section 4)   73
 one CORDIC pass already under way                      17
-one complete header that preempts it (24 words)        81
+one complete header that preempts it (24 words, its
+own writes taking one cycle in four)                   89
 words and write alignment                              4
-total                                                  1,707
+total                                                  1,715
 out_ready allowance (backlog)                          300
-total with the allowance                               2,007
-margin to 2,048                                        41
+total with the allowance                               2,015
+margin to 2,048                                        33
 =====================================================  =======
 
 The output link has only the frame's pilot and header share as spare
@@ -486,6 +505,7 @@ reset, ``clear`` and ``test_mode``. Its clock is the carrier's gated clock.
 Signal              Width  Dir   Meaning
 ==================  =====  ====  ================================================
 cfg_threshold       16     in    SOF_THRESHOLD
+cfg_track_threshold 16     in    SOF_TRACK_THRESHOLD
 cfg_pilot_threshold 16     in    PILOT_THRESHOLD
 cfg_lock_misses     3      in    LOCK_MISSES
 hdr_rd_req          1      in    header decoder read request
@@ -546,7 +566,8 @@ The estimator takes the reference records of every carrier
 (``ref_valid``/``ref_ready`` handshake) and the gains ``cfg_kp`` (4 bits)
 and ``cfg_kf`` (5 bits) and the ``occupancy`` of every carrier (for the
 CORDIC order). It offers each carrier's head
-descriptor, popped by the derotator.
+descriptor, popped by the derotator, and ``busy`` while any reference is in
+the CORDIC or the recursion.
 
 ==================  =====  ====  ================================================
 Signal              Width  Dir   Meaning (per carrier)
@@ -571,7 +592,10 @@ The derotator takes the head descriptors, the ``occupancy`` of every
 carrier and every carrier's ``cap_data``. It drives ``rot_rd_req``
 (one-hot), one shared ``rot_rd_addr``, ``rel_load`` (one-hot) with one
 shared ``rel_index``, ``rot_busy[c]`` while words of carrier c are in
-flight, and the output port (``out_*``). After reading a word it loads the
+flight, ``busy`` while any stage is valid or the output queue is not empty,
+and the output port (``out_*``). A word is issued only while the output
+queue (16 entries and the port register) has room for every symbol in
+flight plus four, and at most three words are in flight. After reading a word it loads the
 release index with the first symbol of the next word, and after the last
 word of a segment with ``desc_next``.
 
