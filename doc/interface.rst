@@ -134,7 +134,8 @@ Address  Name             Access  Reset       Fields
 =======  ===============  ======  ==========  ==============================================
 
 A write to GAIN_c takes effect at the carrier's next reference. A write to
-SOF_THRESHOLD or LOCK_MISSES takes effect at the next symbol. Setting an
+SOF_THRESHOLD or LOCK_MISSES takes effect at the next symbol, and a write
+to SOF_TRACK_THRESHOLD when the next track window closes. Setting an
 ENABLE bit of an idle carrier starts it in search at its next symbol.
 Clearing an ENABLE bit drains the carrier. Setting it again while the
 carrier drains takes effect when the drain ends. A status bit set by the

@@ -157,16 +157,19 @@ where a = (sI + sQ) / 2 and b = (sQ - sI) / 2, so exactly one of a and b is
 
 where h_t(n) is symbol t - 25 + n hard-limited as above. C is complex, with
 parts from -26 to 26. Its metric is L(t) = abs(Re C) + abs(Im C), at most
-26. The partial sums are cleared by the carrier's clear, and search tests
-only symbols t at least 25 after the clear.
+26. Search tests only symbols t at least 25 after the carrier's clear,
+when the window holds no symbol from before it, so the partial sums need
+no clear.
 
 The tracker has three states.
 
 * Search. Entered when the carrier is enabled and after every flush. The
   first symbol t with L(t) >= SOF_THRESHOLD ends a candidate SOF. The
   header starts at t - 25 and is decoded. If the decoder does not accept
-  the header (section 3.4), search continues from the next symbol without a
-  flush, since nothing else of the carrier is in flight. An accepted header
+  the header (section 3.4), search continues without a flush, since nothing
+  else of the carrier is in flight. The first symbol tested is the first
+  one accepted in or after the cycle of the decoder's answer, and the
+  release index returns at once to 26 behind wp. An accepted header
   starts an unconfirmed frame, which is kept past its first pilot block
   only if that block's metric abs(Re Pi) + abs(Im Pi) is at least
   PILOT_THRESHOLD. Otherwise the carrier is flushed.
@@ -255,7 +258,9 @@ The CORDIC takes a 16-bit complex sum (X, Y), Pi or H, and gives its angle m
 as a 16-bit fraction of a turn. The CORDIC serves the waiting reference
 whose carrier has the most stored symbols, and the lower carrier on a tie,
 so that a header held behind several pilot blocks does not wait for all of
-them. It works on 20-bit signed x and y.
+them. The choice is made on the occupancy of the cycle before the record is
+taken, and a record waits only while its carrier's descriptor queue has
+room for the result. It works on 20-bit signed x and y.
 
 1. If X < 0 then x = -X << 2, y = -Y << 2, z = 0x8000, else x = X << 2,
    y = Y << 2, z = 0.
@@ -343,13 +348,13 @@ contention. The planned budget is given below.
 Step                                                 Cycles
 ===================================================  ======
 input register, broadcast, pilot accumulate          3
-CORDIC, 16 iterations, queue and result              18
-recursion and step                                   5
+CORDIC choice, 16 iterations, result                 18
+recursion and step (one shared adder)                8
 segment ready, derotator arbitration, read request   3
 SRAM read, capture register, bank mux register       3
 phase, sine and cosine, complex multiply             4
 round, saturate, output register                     2
-total (9 of margin)                                  38
+total (6 of margin)                                  41
 ===================================================  ======
 
 The first segment of a frame cannot start before the previous frame's last
@@ -366,10 +371,10 @@ input register, packer, last PLS word written        2
 last PLS word read and captured, pairs               5
 two complex 32-point transforms                      20
 largest metric, code, header sum                     8
-CORDIC, queue and result                             18
-recursion and step                                   5
+CORDIC choice, 16 iterations, result                 18
+recursion and step                                   8
 derotator, read, rotation, output (as above)         12
-total, against 83                                    70
+total, against 83                                    73
 ===================================================  ======
 
 5 Buffer occupancy and output allowance
@@ -395,15 +400,15 @@ Item                                                   Symbols
 =====================================================  =======
 data segment                                           1,440
 header window (90 and a slip of 2)                     92
-its own header, reference and first read (section 4)   73
-one CORDIC pass already under way                      17
+its own header, reference and first read (section 4)   76
+one CORDIC and recursion pass already under way        29
 one complete header that preempts it (24 words, its
 own writes taking one cycle in four)                   89
 words and write alignment                              4
-total                                                  1,715
+total                                                  1,730
 out_ready allowance (backlog)                          300
-total with the allowance                               2,015
-margin to 2,048                                        33
+total with the allowance                               2,030
+margin to 2,048                                        18
 =====================================================  =======
 
 The output link has only the frame's pilot and header share as spare

@@ -1,0 +1,1092 @@
+# ==============================================================
+# gen_cases.py  Writes the testbench cases under tests/cases
+# ==============================================================
+
+import math
+import os
+import sys
+
+import numpy as np
+
+ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+sys.path.insert(0, os.path.join(ROOT, "model"))
+
+import cpr_model as model
+import occupancy
+from cpr_model import (HEADER_LENGTH, PILOT_LENGTH, PILOT_PERIOD, SLOT_LENGTH,
+                       SOF_LENGTH, SLOTS_PER_PILOT, EPISODE_MARK)
+
+CASES = os.path.join(ROOT, "tests", "cases")
+CARRIERS = 6
+AMPLITUDE = 64
+
+REG_ENABLE = 0x02
+REG_THRESHOLD = 0x03
+REG_LOCK_MISSES = 0x04
+REG_PLS_THRESHOLD = 0x08
+REG_PILOT_THRESHOLD = 0x09
+REG_TRACK_THRESHOLD = 0x0A
+REG_GAIN = 0x10
+
+SOF_THRESHOLD = 0x0014
+PLS_THRESHOLD = 0x1000
+PILOT_THRESHOLD = 0x0800
+TRACK_THRESHOLD = 0x000C
+
+
+# ==============================================================
+# Transmitter
+# ==============================================================
+
+# Ring radius ratios by MODCOD (ETSI EN 302 307-1, section 5.4.3, table 9,
+# and section 5.4.4, table 10)
+APSK16_RATIO = {18: 3.15, 19: 2.85, 20: 2.75, 21: 2.70, 22: 2.60, 23: 2.57}
+APSK32_RATIO = {24: (2.84, 5.27), 25: (2.72, 4.87), 26: (2.64, 4.64),
+                27: (2.54, 4.33), 28: (2.53, 4.30)}
+
+
+def ring(count, radius, offset):
+    return [radius * np.exp(1j * (offset + 2 * math.pi * k / count))
+            for k in range(count)]
+
+
+def constellation(modcod):
+    """Points of a MODCOD's constellation at unit average energy."""
+    kind = model.modulation_of(modcod)
+    if kind == "QPSK":
+        points = ring(4, 1.0, math.pi / 4)
+    elif kind == "8PSK":
+        points = ring(8, 1.0, 0.0)
+    elif kind == "16APSK":
+        gamma = APSK16_RATIO[modcod]
+        points = ring(4, 1.0, math.pi / 4) + ring(12, gamma, math.pi / 12)
+    else:
+        gamma1, gamma2 = APSK32_RATIO[modcod]
+        points = (ring(4, 1.0, math.pi / 4) + ring(12, gamma1, math.pi / 12)
+                  + ring(16, gamma2, 0.0))
+    points = np.array(points)
+    return points / math.sqrt(np.mean(np.abs(points) ** 2))
+
+
+PILOT_SYMBOL = (1 + 1j) / math.sqrt(2)
+
+
+def header_symbols(code):
+    symbols = []
+    for n, bit in enumerate(model.header_bits(code)):
+        sign = 1 - 2 * bit
+        if n % 2 == 0:
+            symbols.append(sign * (1 + 1j) / math.sqrt(2))
+        else:
+            symbols.append(sign * (-1 + 1j) / math.sqrt(2))
+    return symbols
+
+
+def data_symbols(rng, modcod, count):
+    points = constellation(modcod)
+    return list(points[rng.integers(0, len(points), count)])
+
+
+class Frame:
+    """One transmitted frame and the changes made to it.
+
+    slip inserts (positive) or deletes (negative) data symbols at the end
+    of the previous frame, and lead inserts random data before the header
+    as (MODCOD, count) pairs. corrupt_sof and corrupt_pls replace that
+    part of the header with random QPSK symbols, and corrupt_pilot replaces
+    pilot block j (1 is the first) with data. header_code replaces the PLS
+    code sent in the header, and keep cuts the frame after that many
+    symbols.
+    """
+
+    def __init__(self, code, slip=0, corrupt_sof=False, header_code=None,
+                 keep=None, corrupt_pls=False, corrupt_pilot=None, lead=()):
+        self.code = code
+        self.slip = slip
+        self.corrupt_sof = corrupt_sof
+        self.corrupt_pls = corrupt_pls
+        self.corrupt_pilot = corrupt_pilot
+        self.header_code = header_code
+        self.keep = keep
+        self.lead = lead
+
+    def lead_length(self):
+        return sum(count for _, count in self.lead)
+
+
+class Stream:
+    """Clean symbols of one carrier and the position of every part."""
+
+    def __init__(self):
+        self.symbols = []
+        self.headers = []
+        self.data = []
+
+    def add_data(self, rng, modcod, count):
+        self.symbols += data_symbols(rng, modcod, count)
+        self.data += [modcod] * count
+
+
+def build_stream(rng, frames):
+    stream = Stream()
+    previous = None
+    for frame in frames:
+        if frame.slip > 0:
+            stream.add_data(rng, previous, frame.slip)
+        elif frame.slip < 0:
+            del stream.symbols[frame.slip:]
+            del stream.data[frame.slip:]
+        for modcod, count in frame.lead:
+            stream.add_data(rng, modcod, count)
+        stream.headers.append(len(stream.symbols))
+
+        modcod = frame.code >> 2
+        sent_code = frame.code if frame.header_code is None else frame.header_code
+        symbols = header_symbols(sent_code)
+        if frame.corrupt_sof:
+            symbols[:SOF_LENGTH] = data_symbols(rng, 4, SOF_LENGTH)
+        if frame.corrupt_pls:
+            symbols[SOF_LENGTH:] = data_symbols(rng, 4, HEADER_LENGTH - SOF_LENGTH)
+        kinds = [None] * HEADER_LENGTH
+
+        slots, pilots, last = model.frame_shape(frame.code)
+        for j in range(pilots + 1):
+            count = SLOTS_PER_PILOT * SLOT_LENGTH if j < pilots else SLOT_LENGTH * last
+            symbols += data_symbols(rng, modcod, count)
+            kinds += [modcod] * count
+            if j < pilots:
+                if frame.corrupt_pilot == j + 1:
+                    symbols += data_symbols(rng, modcod, PILOT_LENGTH)
+                else:
+                    symbols += [PILOT_SYMBOL] * PILOT_LENGTH
+                kinds += [None] * PILOT_LENGTH
+
+        if frame.keep is not None:
+            symbols = symbols[:frame.keep]
+            kinds = kinds[:frame.keep]
+        stream.symbols += symbols
+        stream.data += kinds
+        previous = modcod
+    return stream
+
+
+class Channel:
+    """Carrier phase, frequency offset, phase noise and noise of one carrier.
+
+    phase is in turns, frequency in turns a symbol, phase_noise the
+    standard deviation of the Wiener increment in radians and snr the
+    symbol SNR (Es/N0) in dB.
+    """
+
+    def __init__(self, phase=0.0, frequency=0.0, phase_noise=1e-3, snr=20.0):
+        self.phase = phase
+        self.frequency = frequency
+        self.phase_noise = phase_noise
+        self.snr = snr
+
+
+def apply_channel(rng, clean, channel):
+    count = len(clean)
+    index = np.arange(count)
+    phase = 2 * math.pi * (channel.phase + channel.frequency * index)
+    phase = phase + np.cumsum(rng.normal(0.0, channel.phase_noise, count))
+    sigma = AMPLITUDE * math.sqrt(0.5 / 10 ** (channel.snr / 10))
+    noise = rng.normal(0.0, sigma, count) + 1j * rng.normal(0.0, sigma, count)
+    received = AMPLITUDE * np.array(clean) * np.exp(1j * phase) + noise
+    i = np.clip(np.floor(received.real + 0.5), -128, 127).astype(int)
+    q = np.clip(np.floor(received.imag + 0.5), -128, 127).astype(int)
+    return list(zip(i.tolist(), q.tolist()))
+
+
+def closing_header(code, tail=120):
+    """A last frame cut short after its header, to close the frame before."""
+    return Frame(code, keep=HEADER_LENGTH + tail)
+
+
+# ==============================================================
+# Stimulus
+# ==============================================================
+
+MAX_IDLE = 127
+
+
+class Stimulus:
+    """Stimulus words, with the cycle and carrier index of every symbol."""
+
+    def __init__(self):
+        self.words = []
+        self.cycle = 0
+        self.idle_run = 0
+        self.sent = {carrier: [] for carrier in range(8)}
+        self.cycles = {carrier: [] for carrier in range(8)}
+        self.word_index = {carrier: [] for carrier in range(8)}
+        self.writes = []
+
+    def wait(self, cycles):
+        self.idle_run += cycles
+
+    def hold(self):
+        if self.idle_run:
+            self.words.append(0x90000000 | self.idle_run)
+            self.cycle += self.idle_run
+            self.idle_run = 0
+
+    def send(self, carrier, symbol):
+        if self.idle_run > MAX_IDLE:
+            self.hold()
+        i, q = symbol
+        self.cycle += self.idle_run
+        self.sent[carrier].append(symbol)
+        self.cycles[carrier].append(self.cycle)
+        self.word_index[carrier].append(len(self.words))
+        self.words.append((self.idle_run << 24) | (carrier << 16)
+                          | ((i & 0xFF) << 8) | (q & 0xFF))
+        self.idle_run = 0
+        self.cycle += 1
+
+    def write(self, address, data):
+        self.hold()
+        counts = {carrier: len(self.sent[carrier]) for carrier in range(8)}
+        self.writes.append((self.cycle, address, data, counts))
+        self.words.append(0x80000000 | (address << 16) | data)
+
+    def finish(self):
+        self.hold()
+
+
+def interleave_groups(stimulus, rng, streams, events=None):
+    """Send every stream at one symbol a cycle in shuffled groups.
+
+    Each group of len(streams) cycles gives one cycle to every carrier, in
+    random order. A carrier whose stream has ended, or that is paused,
+    leaves its cycle idle. events maps (carrier, index) to a list of
+    functions called in turn before that symbol of that carrier. Each
+    returns the number of that carrier's cycles to leave idle after it.
+    """
+    events = events or {}
+    carriers = sorted(streams)
+    position = {carrier: 0 for carrier in carriers}
+    paused = {carrier: 0 for carrier in carriers}
+    while any(position[c] < len(streams[c]) for c in carriers):
+        for carrier in rng.permutation(carriers).tolist():
+            if paused[carrier] > 0:
+                paused[carrier] -= 1
+                stimulus.wait(1)
+                continue
+            key = (carrier, position[carrier])
+            if events.get(key):
+                paused[carrier] = events[key].pop(0)(stimulus)
+                if paused[carrier] > 0:
+                    paused[carrier] -= 1
+                    stimulus.wait(1)
+                    continue
+            if position[carrier] < len(streams[carrier]):
+                stimulus.send(carrier, streams[carrier][position[carrier]])
+                position[carrier] += 1
+            else:
+                stimulus.wait(1)
+
+
+# ==============================================================
+# Expected output
+# ==============================================================
+
+class CarrierPlan:
+    def __init__(self, channel, frames, kp=0, kf=11):
+        self.channel = channel
+        self.frames = frames
+        self.kp = kp
+        self.kf = kf
+
+
+def gain_word(kp, kf):
+    return kp | (kf << 4)
+
+
+def carrier_settings(stimulus, carrier, cfg):
+    values = {"threshold": SOF_THRESHOLD, "lock_misses": 3, "kp": 2, "kf": 16,
+              "pls_threshold": PLS_THRESHOLD, "pilot_threshold": PILOT_THRESHOLD,
+              "track_threshold": TRACK_THRESHOLD}
+    fields = {REG_THRESHOLD: "threshold", REG_LOCK_MISSES: "lock_misses",
+              REG_PLS_THRESHOLD: "pls_threshold", REG_PILOT_THRESHOLD: "pilot_threshold",
+              REG_TRACK_THRESHOLD: "track_threshold"}
+
+    def apply(address, data, target):
+        if address in fields:
+            target[fields[address]] = data & (7 if address == REG_LOCK_MISSES else 0xFFFF)
+        elif address == REG_GAIN + carrier:
+            target["kp"] = data & 15
+            target["kf"] = (data >> 4) & 31
+
+    for address, data in cfg:
+        apply(address, data, values)
+    settings = model.Settings(**values)
+    for cycle, address, data, counts in stimulus.writes:
+        change = {}
+        apply(address, data, change)
+        if change:
+            settings.change(counts[carrier], **change)
+    return settings
+
+
+def shifted(settings, shift):
+    moved = model.Settings()
+    moved.changes = [(index + (shift if index else 0), dict(fields))
+                     for index, fields in settings.changes]
+    return moved
+
+
+def expected_words(symbols, carrier, settings, restarts=()):
+    """Model output, checked against the uncertain timing of the hardware.
+
+    The model cannot tell how many symbols the hardware drops while a
+    flushed carrier drains, how many symbols search skips while a rejected
+    candidate is decoded, or when a register write lands. The run is
+    repeated with search restarting up to 400 symbols later after a flush
+    and 150 later after a candidate, and with writes landing 24 symbols
+    later, and must not change.
+    """
+    run = model.run_carrier(symbols, carrier, settings, restarts)
+    for restart, resume, shift in ((40, 0, 0), (400, 0, 0), (0, 40, 0), (0, 150, 0),
+                                   (0, 0, 24), (400, 150, 24)):
+        other = model.run_carrier(symbols, carrier, shifted(settings, shift), restarts,
+                                  restart_delay=restart, resume_delay=resume)
+        if other.words != run.words:
+            raise RuntimeError("carrier %d output depends on drain length %d, decode "
+                               "length %d or write delay %d"
+                               % (carrier, restart, resume, shift))
+    return run
+
+
+# ==============================================================
+# Files
+# ==============================================================
+
+def write_hex(path, words):
+    with open(path, "w") as handle:
+        handle.write("%08x\n" % len(words))
+        for word in words:
+            handle.write("%08x\n" % word)
+
+
+class Case:
+    def __init__(self, name):
+        self.name = name
+        self.cfg = []
+        self.expect = {}
+        self.refs = None
+        self.ready = None
+        self.runs = {}
+        self.notes = []
+        self.plans = {}
+        self.received = {}
+        self.layouts = {}
+        self.sent_headers = {}
+
+    def record(self, plans, streams, layouts):
+        self.plans = plans
+        self.received = dict(streams)
+        self.layouts = layouts
+
+    def write(self, stimulus):
+        folder = os.path.join(CASES, self.name)
+        os.makedirs(folder, exist_ok=True)
+        for entry in os.listdir(folder):
+            if entry.endswith(".hex"):
+                os.remove(os.path.join(folder, entry))
+        write_hex(os.path.join(folder, "stim.hex"), stimulus.words)
+        write_hex(os.path.join(folder, "cfg.hex"),
+                  [(address << 16) | data for address, data in self.cfg])
+        for carrier, words in sorted(self.expect.items()):
+            write_hex(os.path.join(folder, "expect_c%d.hex" % carrier), words)
+        if self.refs is not None:
+            write_hex(os.path.join(folder, "refs.hex"), self.refs)
+        if self.ready is not None:
+            write_hex(os.path.join(folder, "ready.hex"),
+                      [value for interval in self.ready for value in interval])
+
+
+# ==============================================================
+# Case helpers
+# ==============================================================
+
+NORMAL = 0
+SHORT = 1
+
+
+def random_code(rng, modulation, short=NORMAL):
+    first = {"QPSK": 1, "8PSK": 12, "16APSK": 18, "32APSK": 24}[modulation]
+    last = {"QPSK": 11, "8PSK": 17, "16APSK": 23, "32APSK": 28}[modulation]
+    if short:
+        last -= 1
+    return model.make_code(int(rng.integers(first, last + 1)), short)
+
+
+def make_streams(seed, plans):
+    streams = {}
+    layouts = {}
+    for carrier, plan in sorted(plans.items()):
+        rng = np.random.default_rng([seed, carrier])
+        layout = build_stream(rng, plan.frames)
+        streams[carrier] = apply_channel(rng, layout.symbols, plan.channel)
+        layouts[carrier] = layout
+    return streams, layouts
+
+
+def pad_closing(plans, rng, tail=120):
+    """Close every carrier's last frame, padded to the longest stream."""
+    lengths = {}
+    for carrier, plan in plans.items():
+        layout_length = sum(model.frame_length(frame.code) + frame.slip
+                            + frame.lead_length() for frame in plan.frames)
+        lengths[carrier] = layout_length
+    longest = max(lengths.values())
+    for carrier, plan in plans.items():
+        code = random_code(rng, "QPSK")
+        plan.frames.append(closing_header(code, tail + longest - lengths[carrier]))
+
+
+def base_cfg(plans, enable, lock_misses=None, sof_threshold=SOF_THRESHOLD):
+    """Thresholds and gains written explicitly, ENABLE last."""
+    cfg = [(REG_THRESHOLD, sof_threshold), (REG_TRACK_THRESHOLD, TRACK_THRESHOLD),
+           (REG_PLS_THRESHOLD, PLS_THRESHOLD), (REG_PILOT_THRESHOLD, PILOT_THRESHOLD)]
+    if lock_misses is not None:
+        cfg.append((REG_LOCK_MISSES, lock_misses))
+    for carrier, plan in sorted(plans.items()):
+        cfg.append((REG_GAIN + carrier, gain_word(plan.kp, plan.kf)))
+    cfg.append((REG_ENABLE, enable))
+    return cfg
+
+
+def fill_expect(case, stimulus, carriers, restarts=None):
+    restarts = restarts or {}
+    for carrier in carriers:
+        settings = carrier_settings(stimulus, carrier, case.cfg)
+        run = expected_words(stimulus.sent[carrier], carrier, settings,
+                             restarts.get(carrier, ()))
+        case.runs[carrier] = run
+        case.expect[carrier] = list(run.words)
+
+
+def header_events(run):
+    return [event for event in run.events if event.kind == "header"]
+
+
+def flush_events(run):
+    return [event for event in run.events if event.kind == "flush"]
+
+
+def check(condition, message):
+    if not condition:
+        raise RuntimeError(message)
+
+
+def data_hits(case, carrier):
+    """SOF hits in search that are not at a sent header."""
+    headers = case.sent_headers.get(carrier, case.layouts[carrier].headers)
+    return [event for event in header_events(case.runs[carrier])
+            if event.search and event.index not in headers]
+
+
+def check_flushes(case, carrier, reasons):
+    """The flushes are the listed reasons, and no candidate on data is taken.
+
+    Random data reaches SOF_THRESHOLD on about 1.8e-4 of its symbols, so
+    search over data meets false candidates, which the PLS threshold must
+    reject.
+    """
+    name = "%s carrier %d" % (case.name, carrier)
+    check(not any(event.hit for event in data_hits(case, carrier)), name + " locked on data")
+    listed = [event.reason for event in flush_events(case.runs[carrier])]
+    check(listed == reasons, "%s flushes %s" % (name, listed))
+
+
+def check_clean(case, carrier, frames):
+    """Every header found where it was sent, with its code, and no flush."""
+    run = case.runs[carrier]
+    found = [event for event in header_events(run) if event.hit]
+    name = "%s carrier %d" % (case.name, carrier)
+    check_flushes(case, carrier, [])
+    check([event.index for event in found] == case.layouts[carrier].headers,
+          name + " headers not found where sent")
+    check([event.code for event in found] == [frame.code for frame in frames],
+          name + " codes differ")
+    check(len(found) == len(header_events(run)) - len(data_hits(case, carrier)),
+          name + " missed a header")
+
+
+# The clean headers and pilot blocks of every case must pass the
+# thresholds by these margins at the case's own SNR.
+SOF_MARGIN = 4
+LEVEL_MARGIN = 1.25
+
+
+def check_margins(case):
+    """Smallest metrics of the clean references, against the thresholds."""
+    lowest = {"sof": 26, "pls": 1 << 17, "pilot": 1 << 17}
+    for carrier, plan in case.plans.items():
+        symbols = case.received[carrier]
+        metrics = model.sof_metrics(symbols)
+        headers = case.layouts[carrier].headers
+        for frame, header in zip(plan.frames, headers):
+            if header + HEADER_LENGTH > len(symbols):
+                continue
+            if not frame.corrupt_sof:
+                lowest["sof"] = min(lowest["sof"], int(metrics[header + SOF_LENGTH - 1]))
+            if not (frame.corrupt_sof or frame.corrupt_pls):
+                sof = model.sof_sum(symbols[header:header + SOF_LENGTH])
+                winner = model.decode(symbols[header + SOF_LENGTH:header + HEADER_LENGTH],
+                                      sof)[2]
+                lowest["pls"] = min(lowest["pls"], winner)
+            for j in range(1, model.frame_shape(frame.code)[1] + 1):
+                block = header + model.FIRST_PILOT + PILOT_PERIOD * (j - 1)
+                if block + PILOT_LENGTH > len(symbols) or frame.corrupt_pilot == j:
+                    continue
+                pilot = model.pilot_sum(symbols[block:block + PILOT_LENGTH])
+                lowest["pilot"] = min(lowest["pilot"], model.metric(*pilot))
+    if case.plans:
+        check(lowest["sof"] >= SOF_THRESHOLD + SOF_MARGIN,
+              "%s clean SOF metric %d" % (case.name, lowest["sof"]))
+        check(lowest["pls"] >= LEVEL_MARGIN * PLS_THRESHOLD,
+              "%s clean PLS metric %d" % (case.name, lowest["pls"]))
+        check(lowest["pilot"] >= LEVEL_MARGIN * PILOT_THRESHOLD,
+              "%s clean pilot metric %d" % (case.name, lowest["pilot"]))
+        case.notes.append("lowest SOF %d PLS %d pilot %d" % (lowest["sof"], lowest["pls"],
+                                                          lowest["pilot"]))
+    false_hits = sum(len(data_hits(case, carrier)) for carrier in case.runs)
+    if false_hits:
+        case.notes.append("false SOF hits %d" % false_hits)
+
+
+# ==============================================================
+# Cases
+# ==============================================================
+
+def case_workload():
+    case = Case("workload")
+    rng = np.random.default_rng(101)
+    mixes = [["QPSK"], ["16APSK", "16APSK"], ["32APSK", "16APSK"],
+             ["32APSK", "32APSK"], ["16APSK", "32APSK"], ["8PSK"]]
+    gains = [(2, 16), (0, 11), (1, 11), (0, 10), (1, 12), (0, 11)]
+    frequencies = [1e-6, 4e-5, -3e-5, 5e-5, -5e-5, -1e-5]
+    plans = {}
+    for carrier in range(CARRIERS):
+        frames = [Frame(random_code(rng, modulation)) for modulation in mixes[carrier]]
+        channel = Channel(phase=float(rng.random()), frequency=frequencies[carrier],
+                          snr=18.0)
+        plans[carrier] = CarrierPlan(channel, frames, *gains[carrier])
+    pad_closing(plans, rng)
+    streams, layouts = make_streams(101, plans)
+    case.record(plans, streams, layouts)
+
+    case.cfg = base_cfg(plans, 0x3F)
+    stimulus = Stimulus()
+    interleave_groups(stimulus, rng, streams)
+    stimulus.finish()
+    fill_expect(case, stimulus, range(CARRIERS))
+    for carrier in range(CARRIERS):
+        check_clean(case, carrier, plans[carrier].frames)
+    return case, stimulus
+
+
+def case_idle():
+    case = Case("idle")
+    rng = np.random.default_rng(102)
+    case.cfg = base_cfg({}, 0)
+    stimulus = Stimulus()
+    for _ in range(20000):
+        symbol = tuple(rng.integers(-128, 128, 2).tolist())
+        stimulus.send(int(rng.integers(0, 8)), symbol)
+    stimulus.finish()
+    return case, stimulus
+
+
+def case_two_carrier():
+    case = Case("two_carrier")
+    rng = np.random.default_rng(103)
+    plans = {
+        0: CarrierPlan(Channel(phase=0.2, frequency=2e-5, snr=18.0),
+                       [Frame(random_code(rng, "16APSK")),
+                        Frame(random_code(rng, "32APSK", SHORT))], 0, 11),
+        1: CarrierPlan(Channel(phase=0.7, frequency=-3e-5, snr=18.0),
+                       [Frame(random_code(rng, "32APSK")),
+                        Frame(random_code(rng, "8PSK", SHORT))], 1, 11),
+    }
+    pad_closing(plans, rng)
+    streams, layouts = make_streams(103, plans)
+    case.record(plans, streams, layouts)
+    case.cfg = base_cfg(plans, 0x03)
+
+    # one symbol in three cycles on average, carriers in random order
+    stimulus = Stimulus()
+    position = {0: 0, 1: 0}
+    while any(position[c] < len(streams[c]) for c in streams):
+        carriers = [c for c in streams if position[c] < len(streams[c])]
+        carrier = carriers[int(rng.integers(0, len(carriers)))]
+        stimulus.wait(int(rng.integers(0, 5)))
+        stimulus.send(carrier, streams[carrier][position[carrier]])
+        position[carrier] += 1
+    stimulus.finish()
+    fill_expect(case, stimulus, streams)
+    for carrier in streams:
+        check_clean(case, carrier, plans[carrier].frames)
+    return case, stimulus
+
+
+def case_latency():
+    case = Case("latency")
+    rng = np.random.default_rng(104)
+    frames = [Frame(random_code(rng, "8PSK")), Frame(random_code(rng, "8PSK")),
+              Frame(random_code(rng, "32APSK")), Frame(random_code(rng, "32APSK")),
+              closing_header(random_code(rng, "QPSK"))]
+    plans = {0: CarrierPlan(Channel(phase=0.6, frequency=-2e-5, snr=20.0), frames)}
+    streams, layouts = make_streams(104, plans)
+    case.record(plans, streams, layouts)
+    case.cfg = base_cfg(plans, 0x01)
+    stimulus = Stimulus()
+    for symbol in streams[0]:
+        stimulus.send(0, symbol)
+    stimulus.finish()
+    fill_expect(case, stimulus, [0])
+
+    run = case.runs[0]
+    check_clean(case, 0, frames)
+    case.refs = []
+    for event in run.events:
+        if event.kind == "reference" and event.reference in (model.REFERENCE_PILOT,
+                                                             model.REFERENCE_HEADER):
+            case.refs += [stimulus.word_index[0][event.index], event.output_index,
+                          event.reference]
+    return case, stimulus
+
+
+def case_slips():
+    case = Case("slips")
+    rng = np.random.default_rng(105)
+
+    def apsk32():
+        return random_code(rng, "32APSK", SHORT)
+
+    def apsk16():
+        return random_code(rng, "16APSK", SHORT)
+
+    # slips of every size, both frequency signs
+    c0 = [Frame(apsk32())]
+    for slip in (0, -2, -1, 1, 2, 0, 2, -2, 1, -1, 0):
+        c0.append(Frame(apsk32(), slip=slip))
+
+    # A first frame whose first pilot block is data fails PILOT_THRESHOLD.
+    # Search then runs over the rest of that frame.
+    c1 = [Frame(apsk16(), corrupt_pilot=1), Frame(apsk16())]
+    for slip in (0, 1, -2, 2, -1, 0, 2, 1):
+        c1.append(Frame(apsk16(), slip=slip))
+
+    # Single miss, then two in a row while LOCK_MISSES is 3, the first of
+    # them a PLS code of data that fails PLS_THRESHOLD. A lost header has
+    # its SOF and PLS code replaced by data. Random data reaches
+    # SOF_TRACK_THRESHOLD in about one window in 18, and the PLS test then
+    # rejects it, so the header is missed either way.
+    c2 = [Frame(apsk32())]
+    code = c2[0].code
+    for index in range(1, 12):
+        corrupt = index in (2, 4, 5)
+        if not corrupt:
+            code = apsk32()
+        c2.append(Frame(code, corrupt_sof=index in (2, 5), corrupt_pls=corrupt))
+
+    # loss of lock after LOCK_MISSES is set to 2, then reacquisition
+    c3 = [Frame(apsk32())]
+    code = c3[0].code
+    for index in range(1, 12):
+        corrupt = index in (7, 8)
+        if not corrupt:
+            code = apsk32()
+        c3.append(Frame(code, corrupt_sof=corrupt, corrupt_pls=corrupt))
+
+    # Miss on the unconfirmed first frame, then an untracked code one
+    # symbol late. The tracker keeps the expected timing for it and finds
+    # the following header at offset +1.
+    c4 = [Frame(apsk16())]
+    code = c4[0].code
+    for index in range(1, 10):
+        if index == 1:
+            c4.append(Frame(code, corrupt_sof=True, corrupt_pls=True))
+        elif index == 4:
+            untracked = model.make_code(code >> 2, SHORT, 0)
+            c4.append(Frame(code, slip=1, header_code=untracked))
+        else:
+            code = apsk16()
+            c4.append(Frame(code))
+
+    # random data ahead of the first SOF, then normal frames with slips at
+    # the reset gains
+    lead = ((1, 1000), (12, 1000), (24, 1200))
+    c5 = [Frame(random_code(rng, "32APSK"), lead=lead),
+          Frame(random_code(rng, "32APSK"), slip=2),
+          Frame(random_code(rng, "32APSK"), slip=-2)]
+
+    plans = {
+        0: CarrierPlan(Channel(phase=0.1, frequency=3e-5, snr=20.0), c0, 0, 11),
+        1: CarrierPlan(Channel(phase=0.8, frequency=-4e-5, snr=20.0), c1, 1, 11),
+        2: CarrierPlan(Channel(phase=0.35, frequency=-2e-5, snr=20.0), c2, 0, 10),
+        3: CarrierPlan(Channel(phase=0.45, frequency=5e-5, snr=20.0), c3, 0, 11),
+        4: CarrierPlan(Channel(phase=0.9, frequency=-5e-5, snr=20.0), c4, 1, 12),
+        5: CarrierPlan(Channel(phase=0.55, frequency=2e-6, snr=20.0), c5, 2, 16),
+    }
+    pad_closing(plans, rng)
+    streams, layouts = make_streams(105, plans)
+    case.record(plans, streams, layouts)
+    # SOF_THRESHOLD 19 acts as 20, since the metric is always even
+    case.cfg = base_cfg(plans, 0x3F, lock_misses=3, sof_threshold=0x0013)
+
+    # LOCK_MISSES drops to 2 between the double miss of carrier 2 and
+    # the double miss of carrier 3
+    write_at = layouts[3].headers[6] + 1000
+    def lower_lock_misses(stimulus):
+        stimulus.write(REG_LOCK_MISSES, 2)
+        return 0
+
+    events = {(3, write_at): [lower_lock_misses]}
+    stimulus = Stimulus()
+    interleave_groups(stimulus, rng, streams, events)
+    stimulus.finish()
+    fill_expect(case, stimulus, range(CARRIERS))
+
+    def acquired(carrier):
+        return [event.index for event in header_events(case.runs[carrier])
+                if event.search and event.hit]
+
+    def tracked(carrier):
+        return [event for event in header_events(case.runs[carrier]) if not event.search]
+
+    for carrier in (0, 5):
+        check_flushes(case, carrier, [])
+        check(acquired(carrier) == [layouts[carrier].headers[0]],
+              "slips carrier %d acquisition" % carrier)
+        offsets = [event.offset for event in tracked(carrier)]
+        slips = [frame.slip for frame in plans[carrier].frames[1:]]
+        check(offsets == slips, "slips carrier %d offsets %s" % (carrier, offsets))
+
+    check_flushes(case, 1, ["pilot"])
+    check(acquired(1) == layouts[1].headers[:2], "slips carrier 1 acquisition")
+    offsets = [event.offset for event in tracked(1)]
+    check(offsets == [frame.slip for frame in c1[2:]], "slips carrier 1 offsets %s" % offsets)
+
+    check_flushes(case, 2, [])
+    hits = [event.hit for event in header_events(case.runs[2])]
+    check(hits == [True, True, False, True, False, False] + [True] * 7,
+          "slips carrier 2 headers %s" % hits)
+    weak = header_events(case.runs[2])[4]
+    check(weak.sof_metric >= TRACK_THRESHOLD and weak.pls_metric < PLS_THRESHOLD,
+          "slips carrier 2 header 4 is not a PLS rejection")
+
+    check_flushes(case, 3, ["lock"])
+    check(acquired(3) == [0, layouts[3].headers[9]], "slips carrier 3 reacquired at %s"
+          % acquired(3))
+
+    check_flushes(case, 4, ["unconfirmed"])
+    check(acquired(4) == [0, layouts[4].headers[2]], "slips carrier 4 search")
+    hits = [event.hit for event in tracked(4)]
+    check(hits == [False, True, False] + [True] * 6, "slips carrier 4 headers %s" % hits)
+    offsets = [event.offset for event in tracked(4)[2:4]]
+    check(offsets == [1, 1], "slips carrier 4 offsets %s" % offsets)
+    return case, stimulus
+
+
+def case_modcods():
+    case = Case("modcods")
+    rng = np.random.default_rng(106)
+
+    # The last frame of each carrier is a QPSK normal frame cut after its
+    # fourth pilot block, to keep the run near 650,000 cycles.
+    cut = [model.make_code(modcod, NORMAL) for modcod in range(2, 8)]
+    whole = [code for code in range(128) if model.is_tracked(code) and code not in cut]
+    whole.sort(key=model.frame_length, reverse=True)
+    loads = [0] * CARRIERS
+    lists = [[] for _ in range(CARRIERS)]
+    for code in whole:
+        carrier = loads.index(min(loads))
+        lists[carrier].append(code)
+        loads[carrier] += model.frame_length(code)
+    longest = max(loads)
+
+    plans = {}
+    for carrier in range(CARRIERS):
+        codes = [lists[carrier][k] for k in rng.permutation(len(lists[carrier]))]
+        frames = [Frame(code) for code in codes]
+        keep = model.FIRST_PILOT + 3 * PILOT_PERIOD + PILOT_LENGTH + 200
+        frames.append(Frame(cut[carrier], keep=keep + longest - loads[carrier]))
+        channel = Channel(phase=float(rng.random()),
+                          frequency=float(rng.uniform(-5e-5, 5e-5)), snr=20.0)
+        plans[carrier] = CarrierPlan(channel, frames, int(carrier % 2), 11)
+    streams, layouts = make_streams(106, plans)
+    case.record(plans, streams, layouts)
+    case.cfg = base_cfg(plans, 0x3F)
+    stimulus = Stimulus()
+    interleave_groups(stimulus, rng, streams)
+    stimulus.finish()
+    fill_expect(case, stimulus, range(CARRIERS))
+
+    seen = set()
+    for carrier in range(CARRIERS):
+        check_clean(case, carrier, plans[carrier].frames)
+        seen.update(event.code for event in header_events(case.runs[carrier]))
+    check(len(seen) == 52, "modcods covers %d codes" % len(seen))
+    return case, stimulus
+
+
+RESUME_LEAD = 1500
+
+
+def case_enable():
+    case = Case("enable")
+    rng = np.random.default_rng(107)
+    plans = {}
+    frequencies = [2e-5, -2e-5, 4e-5, -4e-5, 1e-5, -1e-5]
+    for carrier in range(CARRIERS):
+        frames = [Frame(random_code(rng, "32APSK")), Frame(random_code(rng, "16APSK"))]
+        if carrier == 2:
+            frames = [Frame(random_code(rng, "32APSK")), Frame(random_code(rng, "32APSK")),
+                      Frame(random_code(rng, "16APSK")),
+                      closing_header(random_code(rng, "QPSK"))]
+        channel = Channel(phase=float(rng.random()), frequency=frequencies[carrier],
+                          snr=20.0)
+        plans[carrier] = CarrierPlan(channel, frames, int(carrier % 2), 11)
+    others = {carrier: plan for carrier, plan in plans.items() if carrier != 2}
+    pad_closing(others, rng, tail=2000)
+    streams, layouts = make_streams(107, plans)
+    case.record(plans, streams, layouts)
+
+    # Carrier 2 stops in the fourth segment of its second frame. Its
+    # stream resumes 1,500 symbols ahead of the SOF of its third frame, so
+    # that search runs over data and the last pilot block first.
+    stop = layouts[2].headers[1] + 90 + 3 * PILOT_PERIOD + 700
+    resume = layouts[2].headers[2] - RESUME_LEAD
+    streams[2] = streams[2][:stop] + streams[2][resume:]
+    case.cfg = base_cfg(plans, 0x3F)
+
+    ready = []
+
+    def disable(stimulus):
+        ready.append((stimulus.cycle - 40, 300))
+        stimulus.write(REG_ENABLE, 0x3B)
+        return 600
+
+    def enable(stimulus):
+        stimulus.write(REG_ENABLE, 0x3F)
+        return 400
+
+    events = {(2, stop): [disable, enable]}
+    stimulus = Stimulus()
+    interleave_groups(stimulus, rng, {c: s for c, s in streams.items()}, events)
+    stimulus.finish()
+    case.ready = ready
+    fill_expect(case, stimulus, range(CARRIERS), {2: [stop]})
+    for carrier in others:
+        check_clean(case, carrier, plans[carrier].frames)
+    run = case.runs[2]
+    case.sent_headers[2] = [header if header < stop else header - resume + stop
+                            for header in layouts[2].headers if not stop <= header < resume]
+    check_flushes(case, 2, [])
+    acquired = [event.index for event in header_events(run) if event.search and event.hit]
+    check(acquired == [0, stop + RESUME_LEAD], "enable carrier 2 not found again at its SOF")
+    check(run.words.count(EPISODE_MARK) == 1, "enable carrier 2 episodes")
+    return case, stimulus
+
+# The allowance and beyond cases send normal 32APSK and 16APSK frames in
+# turn, with out_ready low for 300 cycles in every 15,000. The occupancy
+# study finds the highest peak when a stall ends 475 to 1,925 cycles after
+# a header that closes a 32APSK frame, and the stalls are anchored at the
+# centre of that range. A stall of 470 cycles ending there overruns, and
+# beyond uses 520 to leave room for pipeline timing that differs from
+# the study.
+ALLOWANCE_OFFSET = 1200
+BEYOND_LOW = 520
+
+
+def full_rate_case(name, seed, frames, channel):
+    case = Case(name)
+    plans = {0: CarrierPlan(channel, frames)}
+    streams, layouts = make_streams(seed, plans)
+    case.record(plans, streams, layouts)
+    case.cfg = base_cfg(plans, 0x01)
+    stimulus = Stimulus()
+    for symbol in streams[0]:
+        stimulus.send(0, symbol)
+    stimulus.finish()
+    fill_expect(case, stimulus, [0])
+    check_clean(case, 0, frames)
+    return case, stimulus
+
+
+def allowance_frames(rng, pairs, tail):
+    frames = []
+    for _ in range(pairs):
+        frames += [Frame(random_code(rng, "32APSK")), Frame(random_code(rng, "16APSK"))]
+    frames.append(Frame(random_code(rng, "32APSK")))
+    frames.append(closing_header(random_code(rng, "QPSK"), tail=tail))
+    return frames
+
+
+def case_allowance():
+    rng = np.random.default_rng(108)
+    frames = allowance_frames(rng, 7, 2000)
+    case, stimulus = full_rate_case("allowance", 108, frames,
+                                    Channel(phase=0.15, frequency=1.5e-5, snr=14.0))
+    case.ready = occupancy.allowance_stalls(case.layouts[0].headers, ALLOWANCE_OFFSET,
+                                            stimulus.cycle)
+    carrier = occupancy.run_case([frame.code for frame in frames], stimulus.cycle,
+                                 case.ready)
+    check(carrier.overrun_cycle is None, "allowance overruns in the occupancy model")
+    case.notes.append("peak occupancy %d" % carrier.peak)
+    return case, stimulus
+
+
+def case_beyond():
+    rng = np.random.default_rng(109)
+    frames = allowance_frames(rng, 1, ALLOWANCE_OFFSET + 1000)
+    case, stimulus = full_rate_case("beyond", 109, frames,
+                                    Channel(phase=0.85, frequency=-1.5e-5, snr=14.0))
+
+    # the stall against the last header is stretched to BEYOND_LOW
+    end = case.layouts[0].headers[-1] + ALLOWANCE_OFFSET
+    case.ready = [(start, low) for start, low in
+                  occupancy.allowance_stalls(case.layouts[0].headers, ALLOWANCE_OFFSET,
+                                             stimulus.cycle)
+                  if start + low <= end - BEYOND_LOW]
+    case.ready.append((end - BEYOND_LOW, BEYOND_LOW))
+    codes = [frame.code for frame in frames]
+    carrier = occupancy.run_case(codes, stimulus.cycle, case.ready)
+    check(carrier.overrun_cycle is not None, "beyond does not overrun in the occupancy model")
+    case.notes.append("overrun at cycle %d" % carrier.overrun_cycle)
+    shorter = case.ready[:-1] + [(end - BEYOND_LOW + 100, BEYOND_LOW - 100)]
+    check(occupancy.run_case(codes, stimulus.cycle, shorter).overrun_cycle is None,
+          "beyond overruns with a stall 100 cycles shorter")
+
+    # the overrun ends the episode at an unknown point
+    case.expect[0].append(EPISODE_MARK)
+    return case, stimulus
+
+
+def case_contention():
+    case = Case("contention")
+    rng = np.random.default_rng(110)
+
+    def apsk32():
+        return random_code(rng, "32APSK", SHORT)
+
+    # Carrier 1 header k is paired with carrier 0 header 9k + 1. The
+    # offsets are the cycles from the first PLS symbol of carrier 1 to the
+    # last header symbol of carrier 0.
+    targets = [9, -8, 2, 20, 40, 20]
+    delay = 360
+    frames0 = [Frame(apsk32()) for _ in range(9 * len(targets) + 1)]
+    frames1 = [Frame(apsk32())]
+    frames0.append(closing_header(apsk32()))
+
+    def cycle0(index):
+        return 10 * (index // 9) + index % 9
+
+    def cycle1(index):
+        return 10 * (delay + index) + 9
+
+    def header_starts(frames):
+        starts = []
+        position = 0
+        for frame in frames:
+            position += frame.slip
+            starts.append(position)
+            position += model.frame_length(frame.code)
+        return starts
+
+    offsets = []
+    for k, target in enumerate(targets):
+        best = None
+        for slip1 in range(-2, 3) if k else (0,):
+            for slip0 in range(-2, 3):
+                if k:
+                    frames1[k].slip = slip1
+                frames0[9 * k + 1].slip = slip0
+                start1 = header_starts(frames1)[k]
+                start0 = header_starts(frames0)[9 * k + 1]
+                offset = cycle0(start0 + HEADER_LENGTH - 1) - cycle1(start1 + SOF_LENGTH)
+                if best is None or abs(offset - target) < abs(best[0] - target):
+                    best = (offset, slip1, slip0)
+        if k:
+            frames1[k].slip = best[1]
+        frames0[9 * k + 1].slip = best[2]
+        offsets.append(best[0])
+        frames1.append(Frame(apsk32()))
+    frames1.append(closing_header(apsk32()))
+    case.notes.append("header offsets %s" % offsets)
+
+    plans = {0: CarrierPlan(Channel(phase=0.3, frequency=2.5e-5, snr=20.0), frames0, 0, 11),
+             1: CarrierPlan(Channel(phase=0.8, frequency=-2.5e-5, snr=20.0), frames1, 1, 11)}
+    streams, layouts = make_streams(110, plans)
+    case.record(plans, streams, layouts)
+    case.cfg = base_cfg(plans, 0x03)
+
+    stimulus = Stimulus()
+    position = {0: 0, 1: 0}
+    cycle = 0
+    while position[0] < len(streams[0]) or position[1] < len(streams[1]):
+        if cycle % 10 == 9:
+            carrier = 1 if cycle >= cycle1(0) else None
+        else:
+            carrier = 0
+        if carrier is not None and position[carrier] < len(streams[carrier]):
+            stimulus.send(carrier, streams[carrier][position[carrier]])
+            position[carrier] += 1
+        else:
+            stimulus.wait(1)
+        cycle += 1
+    stimulus.finish()
+    fill_expect(case, stimulus, [0, 1])
+    for carrier in (0, 1):
+        check_clean(case, carrier, plans[carrier].frames)
+    for k, target in enumerate(targets):
+        start1 = layouts[1].headers[k]
+        start0 = layouts[0].headers[9 * k + 1]
+        measured = (stimulus.cycles[0][start0 + HEADER_LENGTH - 1]
+                    - stimulus.cycles[1][start1 + SOF_LENGTH])
+        check(measured == offsets[k], "contention offset %d, planned %d"
+              % (measured, offsets[k]))
+    return case, stimulus
+
+# ==============================================================
+# Main
+# ==============================================================
+
+BUILDERS = {
+    "workload": case_workload,
+    "idle": case_idle,
+    "two_carrier": case_two_carrier,
+    "latency": case_latency,
+    "slips": case_slips,
+    "modcods": case_modcods,
+    "enable": case_enable,
+    "allowance": case_allowance,
+    "beyond": case_beyond,
+    "contention": case_contention,
+}
+
+
+def main(names):
+    names = names or list(BUILDERS)
+    for name in names:
+        case, stimulus = BUILDERS[name]()
+        check_margins(case)
+        case.write(stimulus)
+        folder = os.path.join(CASES, name)
+        size = sum(os.path.getsize(os.path.join(folder, entry))
+                   for entry in os.listdir(folder))
+        symbols = sum(len(sent) for sent in stimulus.sent.values())
+        outputs = sum(sum(1 for word in words if word != EPISODE_MARK)
+                      for words in case.expect.values())
+        print("%-12s %8d cycles %8d symbols %8d outputs %6.2f MB  %s" %
+              (name, stimulus.cycle, symbols, outputs, size / 1e6,
+               " ".join(case.notes)))
+
+
+if __name__ == "__main__":
+    main(sys.argv[1:])

@@ -1,0 +1,619 @@
+# ==============================================================
+# occupancy.py  Ring buffer occupancy and output balance study
+# ==============================================================
+
+import os
+import sys
+
+ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+sys.path.insert(0, os.path.join(ROOT, "model"))
+
+import cpr_model as model
+from cpr_model import (HEADER_LENGTH, PILOT_LENGTH, PILOT_PERIOD, SLOT_LENGTH,
+                       SLOTS_PER_PILOT, RING_SYMBOLS)
+
+
+# ==============================================================
+# Timing
+# ==============================================================
+
+# pipeline steps, in cycles
+PILOT_TO_CORDIC = 3
+CORDIC_BUSY = 18
+RECURSION = 8
+DESCRIPTOR_TO_READ = 3
+READ_TO_OUTPUT = 9
+DECODE_AFTER_LAST_WORD = 33
+HEADER_PENDING_AT = 27
+
+# The derotator requests a word only while the symbols in flight and in
+# the output queue, with the new word, fit in 16 queue entries and the
+# port register.
+OUTPUT_CREDIT = 17
+
+ALLOWANCE_LOW = 300
+ALLOWANCE_WINDOW = 15000
+
+# occupancy budget of one carrier at full rate
+BUDGET = [("data segment", 1440),
+          ("header window (90 and a slip of 2)", 92),
+          ("its own header, reference and first read", 76),
+          ("one CORDIC and recursion pass already under way", 29),
+          ("one complete header that preempts it (24 words)", 89),
+          ("words and write alignment", 4)]
+
+FRAME_TYPES = [("QPSK", 0, 1), ("8PSK", 0, 12), ("16APSK", 0, 18), ("32APSK", 0, 24),
+               ("QPSK", 1, 1), ("8PSK", 1, 12), ("16APSK", 1, 18), ("32APSK", 1, 24)]
+
+
+def frame_name(modulation, short):
+    return "%s %s" % (modulation, "short" if short else "normal")
+
+
+# ==============================================================
+# Carrier layout
+# ==============================================================
+
+class Reference:
+    def __init__(self, kind, first, last, segment=None, next_start=None):
+        self.kind = kind
+        self.first = first
+        self.last = last
+        self.segment = segment
+        self.next_start = next_start
+
+
+def sequence_references(codes):
+    """References of a run of frames with the given codes, a closing
+    header after the last, and the symbol count."""
+    references = []
+    header = 0
+    for index, code in enumerate(codes + [None]):
+        if index == 0:
+            references.append(Reference("first", header, header + HEADER_LENGTH - 1,
+                                        next_start=header + HEADER_LENGTH))
+        else:
+            last = model.frame_shape(codes[index - 1])[2]
+            start = header - SLOT_LENGTH * last
+            references.append(Reference("header", header, header + HEADER_LENGTH - 1,
+                                        (start, SLOT_LENGTH * last),
+                                        header + HEADER_LENGTH))
+        if code is None:
+            break
+        for j in range(1, model.frame_shape(code)[1] + 1):
+            block = header + model.FIRST_PILOT + PILOT_PERIOD * (j - 1)
+            references.append(Reference("pilot", block, block + PILOT_LENGTH - 1,
+                                        (block - SLOTS_PER_PILOT * SLOT_LENGTH,
+                                         SLOTS_PER_PILOT * SLOT_LENGTH),
+                                        block + PILOT_LENGTH))
+        header += model.frame_length(code)
+    return references, header + HEADER_LENGTH
+
+
+def frame_references(code, frames):
+    return sequence_references([code] * frames)
+
+
+def frame_pattern(code):
+    """1 for every data symbol of one frame, 0 for header and pilot symbols."""
+    slots, pilots, last = model.frame_shape(code)
+    pattern = [0] * HEADER_LENGTH
+    for j in range(pilots + 1):
+        if j < pilots:
+            pattern += [1] * (SLOTS_PER_PILOT * SLOT_LENGTH) + [0] * PILOT_LENGTH
+        else:
+            pattern += [1] * (SLOT_LENGTH * last)
+    return pattern
+
+
+# ==============================================================
+# Simulation
+# ==============================================================
+
+class Carrier:
+    def __init__(self, number, references, arrivals):
+        self.number = number
+        self.references = references
+        self.arrivals = arrivals
+        self.wp = 0
+        self.release = 0
+        self.peak = 0
+        self.peak_cycle = 0
+        self.overrun_cycle = None
+        self.descriptors = []
+        self.reading = None
+        self.wrote = False
+        self.retry = False
+        self.behind = False
+        self.last_occupancy = 0
+        self.last_of_block = {reference.last for reference in references}
+
+    def occupancy(self):
+        return self.wp - (self.release & ~3)
+
+
+class Header:
+    """A header read by the decoder, from its first SOF word."""
+
+    def __init__(self, carrier, reference):
+        self.carrier = carrier
+        self.reference = reference
+        self.words = (reference.last // 4) - (reference.first // 4) + 1
+
+
+def simulate(carriers, ready, cycles, pass_turn=False):
+    """Run the carriers for the given cycles with out_ready from ready(cycle).
+
+    Returns the carriers with their peak occupancy and any overrun.
+    pass_turn gives a refused derotator read to the next carrier instead.
+    """
+    by_cycle = {}
+    for carrier in carriers:
+        for index, cycle in enumerate(carrier.arrivals):
+            by_cycle.setdefault(cycle, []).append((carrier, index))
+
+    # reference completions and header arrival times
+    events = {}
+    for carrier in carriers:
+        for reference in carrier.references:
+            if reference.last >= len(carrier.arrivals):
+                continue
+            if reference.kind == "pilot":
+                at = carrier.arrivals[reference.last] + PILOT_TO_CORDIC
+                events.setdefault(at, []).append(("cordic", carrier, reference))
+            else:
+                pending = carrier.arrivals[reference.first + HEADER_PENDING_AT] + 1
+                events.setdefault(pending, []).append(("pending", carrier, reference))
+
+    pending = []
+    decoder = None
+    cordic_queue = []
+    cordic_free = 0
+    recursion = []
+    output = []
+    credit = OUTPUT_CREDIT
+
+    for cycle in range(cycles):
+        busy_macros = set()
+
+        # An arriving header is read a word at a time as it is written.
+        if decoder is not None and decoder["done"] is None:
+            if decoder["header"].carrier.wrote:
+                busy_macros.add(decoder["header"].carrier.number)
+
+        # input and packer
+        for carrier in carriers:
+            carrier.wrote = False
+        for carrier, index in by_cycle.get(cycle, ()):
+            if carrier.occupancy() >= RING_SYMBOLS and carrier.overrun_cycle is None:
+                carrier.overrun_cycle = cycle
+            carrier.wp = index + 1
+            if index % 4 == 3 or index in carrier.last_of_block:
+                busy_macros.add(carrier.number)
+                carrier.wrote = True
+
+        # references and headers
+        for kind, carrier, reference in events.pop(cycle, ()):
+            if kind == "cordic":
+                cordic_queue.append((carrier, reference))
+            else:
+                pending.append(Header(carrier, reference))
+
+        # header decoder: complete headers first, the fullest buffer first
+        def complete(header):
+            return header.carrier.wp > header.reference.last
+
+        if decoder is not None and decoder["done"] is None:
+            if any(complete(header) for header in pending):
+                pending.append(decoder["header"])
+                decoder = None
+        if decoder is None and pending:
+            pending.sort(key=lambda h: (not complete(h), -h.carrier.occupancy(),
+                                        h.carrier.number))
+            header = pending.pop(0)
+            decoder = {"header": header, "start": cycle, "done": None}
+            if complete(header):
+                decoder["done"] = cycle + header.words + 2 + DECODE_AFTER_LAST_WORD
+                decoder["reads"] = cycle + header.words
+        if decoder is not None:
+            header = decoder["header"]
+            if decoder["done"] is None and complete(header):
+                last_written = header.carrier.arrivals[header.reference.last] + 1
+                decoder["done"] = last_written + DECODE_AFTER_LAST_WORD
+                decoder["reads"] = last_written + 1
+            if decoder["start"] <= cycle < decoder.get("reads", -1):
+                busy_macros.add(header.carrier.number)
+            if decoder["done"] is not None and cycle >= decoder["done"]:
+                if header.reference.kind == "first":
+                    header.carrier.release = header.reference.next_start
+                else:
+                    cordic_queue.append((header.carrier, header.reference))
+                decoder = None
+
+        # CORDIC, the fullest buffer of the cycle before first and the lower
+        # carrier on a tie, for carriers with room for one more descriptor
+        def room(carrier):
+            waiting = sum(1 for entry in recursion if entry[1] is carrier)
+            return len(carrier.descriptors) + waiting < 2
+
+        ready_entries = [entry for entry in cordic_queue if room(entry[0])]
+        if ready_entries and cycle >= cordic_free:
+            ready_entries.sort(key=lambda entry: (-entry[0].last_occupancy, entry[0].number))
+            carrier, reference = ready_entries[0]
+            cordic_queue.remove(ready_entries[0])
+            cordic_free = cycle + CORDIC_BUSY
+            recursion.append((cycle + CORDIC_BUSY + RECURSION + DESCRIPTOR_TO_READ,
+                              carrier, reference))
+        for entry in [entry for entry in recursion if entry[0] <= cycle]:
+            recursion.remove(entry)
+            entry[1].descriptors.append(entry[2])
+
+        # Derotator, one word a cycle, the carrier with most stored symbols.
+        # A refused read keeps its turn for one retry, and goes behind the
+        # other carriers for one decision if the retry is refused too.
+        candidates = [c for c in carriers if c.reading or c.descriptors]
+        if pass_turn:
+            candidates = [c for c in candidates if c.number not in busy_macros]
+        if candidates and credit > 0:
+            retrying = [c for c in candidates if c.retry]
+            if retrying:
+                carrier = retrying[0]
+            else:
+                carrier = max(candidates, key=lambda c: (not c.behind, c.occupancy(),
+                                                         -c.number))
+            for other in carriers:
+                other.behind = False
+            if carrier.reading is None:
+                reference = carrier.descriptors.pop(0)
+                carrier.reading = [reference, reference.segment[0]]
+            reference, position = carrier.reading
+            start, length = reference.segment
+            end = start + length
+            word_end = min((position // 4 + 1) * 4, end)
+            count = word_end - position
+            refused = carrier.number in busy_macros
+            if count <= credit and refused:
+                carrier.behind = carrier.retry
+                carrier.retry = not carrier.retry
+            if count <= credit and not refused:
+                carrier.retry = False
+                credit -= count
+                output.extend([cycle + READ_TO_OUTPUT] * count)
+                if word_end == end:
+                    carrier.release = reference.next_start
+                    carrier.reading = None
+                else:
+                    carrier.release = word_end
+                    carrier.reading[1] = word_end
+
+        # output port
+        if output and ready(cycle) and output[0] <= cycle:
+            output.pop(0)
+            credit += 1
+
+        for carrier in carriers:
+            occupancy = carrier.occupancy()
+            carrier.last_occupancy = occupancy
+            if occupancy > carrier.peak:
+                carrier.peak = occupancy
+                carrier.peak_cycle = cycle
+    return carriers
+
+
+# ==============================================================
+# Scenarios
+# ==============================================================
+
+def stall_pattern(intervals):
+    """out_ready low in the given (start, length) intervals."""
+    ordered = sorted(intervals)
+
+    def ready(cycle):
+        for start, length in ordered:
+            if start <= cycle < start + length:
+                return False
+        return True
+    return ready
+
+
+def periodic_stalls(first_start, cycles, low=ALLOWANCE_LOW):
+    return [(start, low) for start in range(first_start, cycles, ALLOWANCE_WINDOW)]
+
+
+def header_stalls(headers, offset, low=ALLOWANCE_LOW):
+    """The allowance placed against every header after the first.
+
+    Each stall ends offset cycles after a header starts, and one more
+    ends 15,000 cycles earlier where the spacing allows it, so that no
+    window of 15,000 cycles holds more than low cycles.
+    """
+    intervals = []
+    for header in headers[1:]:
+        for end in (header + offset - ALLOWANCE_WINDOW, header + offset):
+            start = end - low
+            if start < 0:
+                continue
+            if intervals and start < intervals[-1][0] + ALLOWANCE_WINDOW:
+                continue
+            intervals.append((start, low))
+    return intervals
+
+
+def allowance_stalls(headers, offset, end, low=ALLOWANCE_LOW):
+    """out_ready low for low cycles in every 15,000, one stall ending
+    offset cycles after the second header and the others at whole
+    windows from it, all inside the first end cycles."""
+    anchor = headers[1] + offset - low
+    first = anchor - ALLOWANCE_WINDOW * (anchor // ALLOWANCE_WINDOW)
+    return [(start, low) for start in range(first, end - low, ALLOWANCE_WINDOW)]
+
+
+# Normal 32APSK and 16APSK frames in turn take 30,024 symbols, two
+# windows and 24, so every header after a 32APSK frame meets a stall at
+# nearly the same offset.
+CASE_CODES = [model.make_code(24, 0), model.make_code(18, 0)]
+
+
+def case_pattern(pairs, offset, longest=None):
+    """Peak and overrun of the allowance case pattern.
+
+    longest, if given, stretches the stall that ends offset cycles after
+    the last header that closes a 32APSK frame and has a pair after it
+    back to that many low cycles.
+    """
+    codes = CASE_CODES * pairs + CASE_CODES[:1]
+    references, symbols = sequence_references(codes)
+    headers = [reference.first for reference in references
+               if reference.kind in ("first", "header")]
+    intervals = allowance_stalls(headers, offset, symbols)
+    if longest is not None:
+        end = headers[-3] + offset
+        intervals = [(start, low) for start, low in intervals if start + low <= end - longest]
+        intervals.append((end - longest, longest))
+    carrier = Carrier(0, references, list(range(symbols)))
+    simulate([carrier], stall_pattern(intervals), symbols + 400)
+    return carrier
+
+
+def run_case(codes, symbols, intervals):
+    """One carrier at full rate through the frames of a testbench case,
+    cut after the given number of symbols."""
+    references, _ = sequence_references(codes)
+    carrier = Carrier(0, references, list(range(symbols)))
+    simulate([carrier], stall_pattern(intervals), symbols + 400)
+    return carrier
+
+
+def frames_for(code, span):
+    return max(2, -(-span // model.frame_length(code)) + 1)
+
+
+def header_starts(code, frames):
+    return [index * model.frame_length(code) for index in range(frames + 1)]
+
+
+def one_carrier(code, frames, intervals, cycles=None):
+    references, symbols = frame_references(code, frames)
+    carrier = Carrier(0, references, list(range(symbols)))
+    simulate([carrier], stall_pattern(intervals), cycles or symbols + 400)
+    return carrier
+
+
+def worst_single(code):
+    """Worst peak of one carrier at full rate under the allowance.
+
+    The stalls are placed against every header, swept over offsets from
+    1,600 cycles before the header to 2,000 after it, past the first
+    pilot block of the frame. The worst peak holds over a range of
+    offsets, whose centre is returned. Periodic stalls at every phase of
+    a 15,000-cycle window are tried as well.
+    """
+    frames = frames_for(code, 3 * ALLOWANCE_WINDOW)
+    headers = header_starts(code, frames)
+    free = one_carrier(code, frames, []).peak
+
+    peaks = {offset: one_carrier(code, frames, header_stalls(headers, offset)).peak
+             for offset in range(-1600, 2001, 25)}
+    worst = max(peaks.values())
+    plateau = [offset for offset, peak in sorted(peaks.items()) if peak == worst]
+    centre = plateau[len(plateau) // 2]
+
+    cycles = frames * model.frame_length(code) + HEADER_LENGTH
+    periodic = max((one_carrier(code, frames, periodic_stalls(phase, cycles)).peak, phase)
+                   for phase in range(0, ALLOWANCE_WINDOW, 250))
+    return free, (worst, centre, plateau[0], plateau[-1]), periodic
+
+
+def beyond_threshold(code, offset):
+    """Shortest stall that overruns, ending offset cycles after the start
+    of the next to last header, with the allowance placed against the
+    headers before it."""
+    frames = frames_for(code, 3 * ALLOWANCE_WINDOW) + 1
+    headers = header_starts(code, frames)
+    before = header_stalls(headers[:-2], offset)
+    last_end = headers[-2] + offset
+
+    def overruns(low):
+        intervals = [(start, length) for start, length in before
+                     if start + length <= last_end - low]
+        intervals.append((last_end - low, low))
+        return one_carrier(code, frames, intervals).overrun_cycle is not None
+
+    low_bound = ALLOWANCE_LOW
+    high_bound = RING_SYMBOLS
+    if overruns(low_bound) or not overruns(high_bound):
+        return None
+    while high_bound - low_bound > 1:
+        middle = (low_bound + high_bound) // 2
+        if overruns(middle):
+            high_bound = middle
+        else:
+            low_bound = middle
+    return high_bound
+
+
+def six_aligned(code, frames, intervals):
+    """Six carriers at one symbol a cycle in total, frames aligned."""
+    references, symbols = frame_references(code, frames)
+    carriers = [Carrier(number, references, [6 * k + number for k in range(symbols)])
+                for number in range(6)]
+    simulate(carriers, stall_pattern(intervals), 6 * symbols + 400)
+    return carriers
+
+
+def fast_and_slow(fast_code, slow_code, slow_event, offset, intervals=(), pass_turn=False):
+    """Carrier 0 on nine cycles in ten, carrier 1 on the tenth.
+
+    Carrier 1 is placed so that its symbol slow_event arrives offset
+    cycles after the last symbol of the second header of carrier 0.
+    Returns the carriers and the cycle of that header end.
+    """
+    fast_refs, fast_symbols = frame_references(fast_code, 2)
+    slow_refs, slow_symbols = frame_references(slow_code, 1)
+    header_end = model.frame_length(fast_code) + HEADER_LENGTH - 1
+    groups = slow_event + 200
+    fast_arrivals = [10 * (k // 9 + groups) + k % 9 for k in range(fast_symbols)]
+    target = fast_arrivals[header_end] + offset
+    shift = (target - 9) // 10 - slow_event
+    slow_arrivals = [10 * (k + shift) + 9 for k in range(slow_symbols)]
+    carriers = [Carrier(0, fast_refs, fast_arrivals), Carrier(1, slow_refs, slow_arrivals)]
+    simulate(carriers, stall_pattern(intervals),
+             max(fast_arrivals[-1], slow_arrivals[-1]) + 400, pass_turn)
+    return carriers, fast_arrivals[header_end]
+
+
+# ==============================================================
+# Report
+# ==============================================================
+
+def worst_window_spare(code):
+    """Fewest header and pilot symbols in any 15,000 consecutive symbols."""
+    pattern = frame_pattern(code)
+    repeated = pattern * (ALLOWANCE_WINDOW // len(pattern) + 2)
+    spare = ALLOWANCE_WINDOW - sum(repeated[:ALLOWANCE_WINDOW])
+    fewest = spare
+    for start in range(1, len(pattern)):
+        spare += repeated[start - 1] - repeated[start - 1 + ALLOWANCE_WINDOW]
+        fewest = min(fewest, spare)
+    return fewest
+
+
+def balance_table():
+    print("Output balance, %d low cycles in %d, one symbol a cycle in"
+          % (ALLOWANCE_LOW, ALLOWANCE_WINDOW))
+    print("%-16s %8s %10s %10s %12s" % ("frame", "data %", "mean spare", "worst spare",
+                                        "worst repaid"))
+    for modulation, short, modcod in FRAME_TYPES:
+        code = model.make_code(modcod, short)
+        slots, pilots, last = model.frame_shape(code)
+        data = SLOT_LENGTH * slots / model.frame_length(code)
+        mean_spare = ALLOWANCE_WINDOW * (1 - data)
+        worst = worst_window_spare(code)
+        print("%-16s %8.2f %10.1f %10d %+12d" % (frame_name(modulation, short), 100 * data,
+                                                  mean_spare, worst, worst - ALLOWANCE_LOW))
+
+
+def main():
+    balance_table()
+    print()
+
+    print("Occupancy budget of one carrier at full rate")
+    total = 0
+    for item, symbols in BUDGET:
+        total += symbols
+        print("  %-50s %6d" % (item, symbols))
+    print("  %-50s %6d" % ("total", total))
+    print("  %-50s %6d" % ("with the allowance", total + ALLOWANCE_LOW))
+    print()
+
+    print("Peak occupancy, one carrier at full rate (symbols, ring of %d)" % RING_SYMBOLS)
+    print("%-16s %9s %10s %14s %10s %8s %8s" % ("frame", "no stall", "at header",
+                                                "offsets", "periodic", "phase", "margin"))
+    worst_type = None
+    for modulation, short, modcod in FRAME_TYPES:
+        code = model.make_code(modcod, short)
+        free, placed, periodic = worst_single(code)
+        worst = max(placed[0], periodic[0])
+        print("%-16s %9d %10d %6d..%-6d %10d %8d %8d" % (
+            frame_name(modulation, short), free, placed[0], placed[2], placed[3],
+            periodic[0], periodic[1], RING_SYMBOLS - worst))
+        if worst_type is None or placed[0] > worst_type[0]:
+            worst_type = (placed[0], placed[1], code, frame_name(modulation, short))
+    print()
+
+    peak, offset, code, name = worst_type
+    print("Worst placement: %s, stalls ending %d cycles after a header start, peak %d"
+          % (name, offset, peak))
+    print()
+
+    print("Allowance case pattern: normal 32APSK and 16APSK frames in turn, %d low"
+          " cycles in every %d" % (ALLOWANCE_LOW, ALLOWANCE_WINDOW))
+    peaks = {offset: case_pattern(3, offset).peak for offset in range(-1600, 2001, 25)}
+    worst = max(peaks.values())
+    plateau = [offset for offset, value in sorted(peaks.items()) if value == worst]
+    centre = plateau[len(plateau) // 2]
+    print("  peak %d for stalls ending %d to %d cycles after a 32APSK-closed header,"
+          " centre %d" % (worst, plateau[0], plateau[-1], centre))
+    low_bound = ALLOWANCE_LOW
+    high_bound = RING_SYMBOLS
+    while high_bound - low_bound > 1:
+        middle = (low_bound + high_bound) // 2
+        if case_pattern(3, centre, middle).overrun_cycle is None:
+            low_bound = middle
+        else:
+            high_bound = middle
+    print("  shortest stall ending at the centre offset that overruns: %d cycles"
+          % high_bound)
+    print()
+
+    print("Six carriers aligned, allowance stalls every 15,000 cycles")
+    print("%-16s %10s %12s" % ("frame", "no stall", "allowance"))
+    for modulation, short, modcod in FRAME_TYPES[:4]:
+        code = model.make_code(modcod, short)
+        frames = 2
+        cycles = 6 * frames * model.frame_length(code)
+        free = max(c.peak for c in six_aligned(code, frames, []))
+        worst = 0
+        for phase in range(0, ALLOWANCE_WINDOW, 1875):
+            carriers = six_aligned(code, frames, periodic_stalls(phase + 1, cycles))
+            worst = max(worst, max(c.peak for c in carriers))
+        print("%-16s %10d %12d" % (frame_name(modulation, short), free, worst))
+    print()
+
+    print("Carrier 0 at nine cycles in ten (32APSK normal), carrier 1 at one in ten"
+          " (32APSK short)")
+    print("%-30s %10s %12s %8s" % ("carrier 1 event", "offsets", "worst at", "peak"))
+    fast = model.make_code(24, 0)
+    slow = model.make_code(24, 1)
+    slow_refs, _ = frame_references(slow, 1)
+    pilot_end = [r.last for r in slow_refs if r.kind == "pilot"][-1]
+    header = [r for r in slow_refs if r.kind == "header"][0]
+    sweeps = [("header PLS start", header.first + model.SOF_LENGTH, range(-700, 101, 10)),
+              ("header end", header.last, range(-60, 61, 3)),
+              ("pilot block end", pilot_end, range(-60, 61, 3))]
+    for name, event, offsets in sweeps:
+        for stalled in (False, True):
+            worst = (0, 0)
+            for offset in offsets:
+                intervals = []
+                if stalled:
+                    reference = fast_and_slow(fast, slow, event, offset)[1]
+                    intervals = [(reference - HEADER_LENGTH - ALLOWANCE_LOW, ALLOWANCE_LOW)]
+                carriers, _ = fast_and_slow(fast, slow, event, offset, intervals)
+                worst = max(worst, (carriers[0].peak, offset))
+            label = name + (", allowance" if stalled else "")
+            print("%-30s %4d..%-5d %12d %8d" % (label, offsets[0], offsets[-1],
+                                                worst[1], worst[0]))
+
+    # a derotator that gives a refused read to another carrier
+    for pass_turn in (False, True):
+        carriers, _ = fast_and_slow(fast, slow, header.first + model.SOF_LENGTH, 0,
+                                    pass_turn=pass_turn)
+        label = "refused read passed on" if pass_turn else "refused read retried"
+        print("%-30s %10d %12s %8d" % (label, 0,
+                                       "overrun" if carriers[0].overrun_cycle else "-",
+                                       carriers[0].peak))
+
+
+if __name__ == "__main__":
+    main()

@@ -1,0 +1,1231 @@
+// ==============================================================
+// cpr_tb.sv  Self-checking top-level testbench of cpr_top
+// ==============================================================
+
+`timescale 1ns/1ps
+
+module cpr_tb;
+
+// ==============================================================
+// Settings
+// ==============================================================
+
+localparam int        CARRIERS         = 6;
+localparam int        STIM_SIZE        = 1 << 20;
+localparam int        FILE_SIZE        = 1 << 18;
+localparam bit [31:0] EPISODE_MARK     = 32'hFFFF_FFFF;
+localparam bit [31:0] NO_FILE          = 32'hFFFF_FFFE;
+localparam real       REG_HALF_NS      = 10.0;
+localparam real       RESET_NS         = 120.0;
+localparam real       REG_DRIVE_NS     = 2.0;
+localparam int        PILOT_LATENCY    = 47;
+localparam int        HEADER_LATENCY   = 83;
+localparam int        ALLOWANCE_LOW    = 300;
+localparam int        ALLOWANCE_WINDOW = 15000;
+localparam int        REG_TIMEOUT      = 100;
+localparam int        DRAIN_LIMIT      = 40000;
+localparam int        QUIET_CYCLES     = 500;
+
+// register map
+localparam bit [7:0]  ADDR_ID                  = 8'h00;
+localparam bit [7:0]  ADDR_CONFIG              = 8'h01;
+localparam bit [7:0]  ADDR_ENABLE              = 8'h02;
+localparam bit [7:0]  ADDR_SOF_THRESHOLD       = 8'h03;
+localparam bit [7:0]  ADDR_LOCK_MISSES         = 8'h04;
+localparam bit [7:0]  ADDR_OVERRUN             = 8'h05;
+localparam bit [7:0]  ADDR_LOCK_LOST           = 8'h06;
+localparam bit [7:0]  ADDR_STATE               = 8'h07;
+localparam bit [7:0]  ADDR_PLS_THRESHOLD       = 8'h08;
+localparam bit [7:0]  ADDR_PILOT_THRESHOLD     = 8'h09;
+localparam bit [7:0]  ADDR_SOF_TRACK_THRESHOLD = 8'h0A;
+localparam bit [7:0]  ADDR_GAIN                = 8'h10;
+localparam bit [7:0]  ADDR_PLS                 = 8'h18;
+localparam bit [15:0] ID_VALUE                 = 16'hC960;
+localparam int        SOF_METRIC_MAX           = 26;
+
+// symbol sources, out_ready modes and reset kinds
+localparam int        SOURCE_NONE  = 0;
+localparam int        SOURCE_CASE  = 1;
+localparam int        SOURCE_NOISE = 2;
+localparam int        READY_HIGH   = 0;
+localparam int        READY_CASE   = 1;
+localparam int        READY_RANDOM = 2;
+localparam int        KIND_CORE    = 0;
+localparam int        KIND_REG     = 1;
+localparam int        KIND_BOTH    = 2;
+
+// ==============================================================
+// Design
+// ==============================================================
+
+logic        clk_core;
+logic        rst_core_n;
+logic        clk_reg;
+logic        rst_reg_n;
+logic        in_valid;
+logic [2:0]  in_carrier;
+logic [7:0]  in_i;
+logic [7:0]  in_q;
+wire         out_valid;
+logic        out_ready;
+wire  [2:0]  out_carrier;
+wire  [9:0]  out_i;
+wire  [9:0]  out_q;
+wire         out_frame_start;
+wire         out_slot_start;
+wire  [6:0]  out_pls_code;
+logic        reg_req;
+logic        reg_write;
+logic [7:0]  reg_addr;
+logic [15:0] reg_wdata;
+wire         reg_ack;
+wire  [15:0] reg_rdata;
+logic        test_mode;
+logic        scan_enable;
+logic [7:0]  scan_in;
+wire  [7:0]  scan_out;
+
+cpr_top dut (
+    .clk_core        (clk_core),
+    .rst_core_n      (rst_core_n),
+    .clk_reg         (clk_reg),
+    .rst_reg_n       (rst_reg_n),
+    .in_valid        (in_valid),
+    .in_carrier      (in_carrier),
+    .in_i            (in_i),
+    .in_q            (in_q),
+    .out_valid       (out_valid),
+    .out_ready       (out_ready),
+    .out_carrier     (out_carrier),
+    .out_i           (out_i),
+    .out_q           (out_q),
+    .out_frame_start (out_frame_start),
+    .out_slot_start  (out_slot_start),
+    .out_pls_code    (out_pls_code),
+    .reg_req         (reg_req),
+    .reg_write       (reg_write),
+    .reg_addr        (reg_addr),
+    .reg_wdata       (reg_wdata),
+    .reg_ack         (reg_ack),
+    .reg_rdata       (reg_rdata),
+    .test_mode       (test_mode),
+    .scan_enable     (scan_enable),
+    .scan_in         (scan_in),
+    .scan_out        (scan_out)
+);
+
+// ==============================================================
+// Bench state
+// ==============================================================
+
+string     test_name;
+string     case_name;
+string     case_root;
+int        seed;
+real       period_ns;
+real       reg_phase_ns;
+int        errors;
+int        max_errors;
+bit        checks_on;
+
+// case data
+bit [31:0] stim [STIM_SIZE];
+bit [31:0] file_words [FILE_SIZE];
+bit [31:0] cfg_words [$];
+bit [31:0] expected [8][$];
+int        refs [$];
+int        ready_start [$];
+int        ready_length [$];
+int        symbol_cycle [];
+int        symbols_sent [8];
+bit [7:0]  expect_mask;
+
+// stimulus timing
+int unsigned core_cycle;
+int        stim_base;
+int        stim_end;
+int        stim_word;
+int        stim_wait;
+bit        stim_started;
+bit        stim_running;
+int        source;
+int        ready_mode;
+int        ready_index;
+bit [23:0] pending_writes [$];
+bit        write_server_idle;
+
+// scoreboard
+bit        score_on;
+bit        expect_silence;
+int        position [8];
+int        episode_jumps [8];
+int        accepted [8];
+int        output_cycle [];
+int        last_output_cycle;
+bit        held_valid;
+bit [31:0] held_word;
+
+// register port
+bit        reg_busy;
+real       request_time;
+bit [15:0] shadow [256];
+bit        ack_seen;
+int        core_reset_reg_edges;
+
+// ==============================================================
+// Reporting
+// ==============================================================
+
+function automatic void fail(string message);
+    $display("%0.2f ns  ERROR  %s", $realtime, message);
+    errors++;
+    if (errors >= max_errors) begin
+        $display("BENCH FAIL  (%0d errors, run stopped)", errors);
+        $finish;
+    end
+endfunction
+
+// $finish takes effect at the end of the time step, so the error is
+// counted to keep a later line from passing the run.
+function automatic void abort(string message);
+    $display("%0.2f ns  ERROR  %s", $realtime, message);
+    errors++;
+    $display("BENCH FAIL");
+    $finish;
+endfunction
+
+function automatic string describe(bit [31:0] word);
+    return $sformatf("c%0d i %0d q %0d frame %0b slot %0b pls 0x%02h",
+                     word[22:20], $signed(word[19:10]), $signed(word[9:0]),
+                     word[31], word[30], word[29:23]);
+endfunction
+
+// ==============================================================
+// Register map
+// ==============================================================
+
+function automatic bit [15:0] reset_value(bit [7:0] address);
+    if (address == ADDR_ID) return ID_VALUE;
+    if (address == ADDR_CONFIG) return 16'(CARRIERS);
+    if (address == ADDR_SOF_THRESHOLD) return 16'h0014;
+    if (address == ADDR_LOCK_MISSES) return 16'h0003;
+    if (address == ADDR_PLS_THRESHOLD) return 16'h1000;
+    if (address == ADDR_PILOT_THRESHOLD) return 16'h0800;
+    if (address == ADDR_SOF_TRACK_THRESHOLD) return 16'h000C;
+    if (address >= ADDR_GAIN && address < ADDR_GAIN + CARRIERS) return 16'h0102;
+    return 16'h0000;
+endfunction
+
+// bits that a write sets, zero for anything but RW registers
+function automatic bit [15:0] write_mask(bit [7:0] address);
+    if (address == ADDR_ENABLE) return 16'((1 << CARRIERS) - 1);
+    if (address == ADDR_SOF_THRESHOLD) return 16'hFFFF;
+    if (address == ADDR_LOCK_MISSES) return 16'h0007;
+    if (address == ADDR_PLS_THRESHOLD) return 16'hFFFF;
+    if (address == ADDR_PILOT_THRESHOLD) return 16'hFFFF;
+    if (address == ADDR_SOF_TRACK_THRESHOLD) return 16'hFFFF;
+    if (address >= ADDR_GAIN && address < ADDR_GAIN + CARRIERS) return 16'h01FF;
+    return 16'h0000;
+endfunction
+
+function automatic bit is_status(bit [7:0] address);
+    return address == ADDR_OVERRUN || address == ADDR_LOCK_LOST || address == ADDR_STATE
+        || (address >= ADDR_PLS && address < ADDR_PLS + CARRIERS);
+endfunction
+
+function automatic bit [7:0] random_rw_address();
+    int pick;
+    pick = $urandom_range(6 + CARRIERS - 1, 0);
+    case (pick)
+        0: return ADDR_ENABLE;
+        1: return ADDR_SOF_THRESHOLD;
+        2: return ADDR_LOCK_MISSES;
+        3: return ADDR_PLS_THRESHOLD;
+        4: return ADDR_PILOT_THRESHOLD;
+        5: return ADDR_SOF_TRACK_THRESHOLD;
+        default: return ADDR_GAIN + 8'(pick - 6);
+    endcase
+endfunction
+
+// Thresholds are often drawn small so that the noise traffic finds
+// false SOFs and keeps the decoder, estimator and drain logic busy.
+// SOF thresholds are drawn within the metric's range of 0 to 26.
+function automatic bit [15:0] random_value(bit [7:0] address);
+    bit [15:0] value;
+    value = 16'($urandom);
+    if (address == ADDR_PLS_THRESHOLD || address == ADDR_PILOT_THRESHOLD) begin
+        if ($urandom_range(1, 0) == 1) begin
+            value = 16'($urandom_range(511, 0));
+        end
+    end
+    if (address == ADDR_SOF_THRESHOLD || address == ADDR_SOF_TRACK_THRESHOLD) begin
+        if ($urandom_range(1, 0) == 1) begin
+            value = 16'($urandom_range(SOF_METRIC_MAX, 0));
+        end
+    end
+    return value;
+endfunction
+
+task automatic shadow_reset();
+    for (int a = 0; a < 256; a++) begin
+        shadow[a] = reset_value(8'(a));
+    end
+endtask
+
+// ==============================================================
+// Clocks and cycle count
+// ==============================================================
+
+task automatic run_core_clock();
+    forever begin
+        #(period_ns / 2.0);
+        clk_core = ~clk_core;
+    end
+endtask
+
+task automatic run_reg_clock();
+    #(reg_phase_ns);
+    forever begin
+        clk_reg = ~clk_reg;
+        #(REG_HALF_NS);
+    end
+endtask
+
+always @(posedge clk_core) begin
+    core_cycle <= core_cycle + 1;
+end
+
+// ==============================================================
+// Case files
+// ==============================================================
+
+task automatic load_file(string path, output int count);
+    file_words[0] = NO_FILE;
+    $readmemh(path, file_words);
+    count = int'(file_words[0]);
+    if (file_words[0] == NO_FILE) abort({"cannot read ", path});
+    if (count >= FILE_SIZE) abort({"too many words in ", path});
+endtask
+
+task automatic load_case(string name);
+    string folder;
+    int    count;
+    int    low;
+    int    most;
+    folder = {case_root, "/", name, "/"};
+
+    stim[0] = NO_FILE;
+    $readmemh({folder, "stim.hex"}, stim);
+    if (stim[0] == NO_FILE) abort({"cannot read ", folder, "stim.hex"});
+    if (int'(stim[0]) >= STIM_SIZE) abort("stimulus too long");
+    symbol_cycle = new[int'(stim[0]) + 1];
+
+    load_file({folder, "cfg.hex"}, count);
+    expect_mask = 0;
+    for (int k = 1; k <= count; k++) begin
+        cfg_words.push_back(file_words[k]);
+        if (file_words[k][23:16] == ADDR_ENABLE) begin
+            expect_mask |= file_words[k][7:0];
+        end
+    end
+
+    // expected output of every carrier enabled by the configuration
+    for (int c = 0; c < 8; c++) begin
+        if (expect_mask[c]) begin
+            load_file($sformatf("%sexpect_c%0d.hex", folder, c), count);
+            for (int k = 1; k <= count; k++) begin
+                expected[c].push_back(file_words[k]);
+            end
+        end
+    end
+    output_cycle = new[expected[0].size()];
+    foreach (output_cycle[k]) output_cycle[k] = -1;
+
+    if (name == "latency") begin
+        load_file({folder, "refs.hex"}, count);
+        for (int k = 1; k <= count; k++) begin
+            refs.push_back(int'(file_words[k]));
+        end
+    end
+
+    if (name == "enable" || name == "allowance" || name == "beyond") begin
+        load_file({folder, "ready.hex"}, count);
+        for (int k = 1; k + 1 <= count; k += 2) begin
+            ready_start.push_back(int'(file_words[k]));
+            ready_length.push_back(int'(file_words[k + 1]));
+        end
+        ready_mode = READY_CASE;
+    end
+
+    // worst window of the out_ready pattern
+    most = 0;
+    foreach (ready_start[i]) begin
+        low = 0;
+        foreach (ready_start[j]) begin
+            if (ready_start[j] >= ready_start[i]
+                && ready_start[j] < ready_start[i] + ALLOWANCE_WINDOW) begin
+                low += (ready_start[j] + ready_length[j] <= ready_start[i] + ALLOWANCE_WINDOW)
+                     ? ready_length[j]
+                     : ready_start[i] + ALLOWANCE_WINDOW - ready_start[j];
+            end
+        end
+        if (low > most) most = low;
+    end
+    if (ready_start.size() > 0) begin
+        $display("out_ready pattern: %0d intervals, at most %0d low cycles in %0d",
+                 ready_start.size(), most, ALLOWANCE_WINDOW);
+    end
+    if (name == "allowance" && most > ALLOWANCE_LOW) begin
+        fail($sformatf("allowance pattern has %0d low cycles in a window, the allowance is %0d",
+                       most, ALLOWANCE_LOW));
+    end
+endtask
+
+// ==============================================================
+// Symbol input and out_ready
+// ==============================================================
+
+// Next symbol of the case, {valid, carrier, I, Q}. Register writes take
+// no cycle, a hold or the idle count of a symbol takes that many.
+function automatic bit [19:0] stimulus_symbol();
+    bit [31:0] word;
+    while (stim_word <= int'(stim[0])) begin
+        word = stim[stim_word];
+        if (word[31] && word[30:28] == 3'd0) begin
+            pending_writes.push_back(word[23:0]);
+            stim_word++;
+            continue;
+        end
+        if (word[31] && word[30:28] != 3'd1) begin
+            abort($sformatf("stimulus word %0d has opcode %0d", stim_word, word[30:28]));
+            return 20'h00000;
+        end
+        if (stim_wait < 0) stim_wait = word[31] ? int'(word[23:0]) : int'(word[30:24]);
+        if (stim_wait > 0) begin
+            stim_wait--;
+            if (word[31] && stim_wait == 0) begin
+                stim_word++;
+                stim_wait = -1;
+            end
+            return 20'h00000;
+        end
+        stim_wait = -1;
+        stim_word++;
+        if (!word[31]) begin
+            symbol_cycle[stim_word - 1] = int'(core_cycle);
+            symbols_sent[word[18:16]]++;
+            return {1'b1, word[18:16], word[15:8], word[7:0]};
+        end
+    end
+    stim_end     = int'(core_cycle);
+    stim_running = 0;
+    source       = SOURCE_NONE;
+    return 20'h00000;
+endfunction
+
+// random symbols on random carriers, three cycles in four
+function automatic bit [19:0] noise_symbol();
+    return {$urandom_range(3, 0) != 0, 3'($urandom), 8'($urandom_range(80, 0) - 40),
+            8'($urandom_range(80, 0) - 40)};
+endfunction
+
+// the random mode is low on one cycle in four
+function automatic bit ready_value();
+    int cycle;
+    if (ready_mode == READY_RANDOM) return $urandom_range(3, 0) != 0;
+    if (ready_mode != READY_CASE || !stim_started) return 1;
+    cycle = int'(core_cycle) - stim_base;
+    while (ready_index < ready_start.size()
+           && cycle >= ready_start[ready_index] + ready_length[ready_index]) begin
+        ready_index++;
+    end
+    return !(ready_index < ready_start.size() && cycle >= ready_start[ready_index]);
+endfunction
+
+// ==============================================================
+// Output checks
+// ==============================================================
+
+function automatic bit [31:0] output_word();
+    return {out_frame_start, out_slot_start, out_pls_code, out_carrier, out_i, out_q};
+endfunction
+
+// Episodes are separated by marks. A carrier may leave an episode
+// early, and then must continue exactly at the start of the next one.
+function automatic void score(bit [31:0] word);
+    int c;
+    int p;
+    int next;
+    c = int'(word[22:20]);
+    p = position[c];
+    if (!expect_mask[c]) begin
+        fail($sformatf("output for carrier %0d, which expects none: %s", c, describe(word)));
+        return;
+    end
+    if (p < expected[c].size() && expected[c][p] != EPISODE_MARK && expected[c][p] == word) begin
+        if (c == 0) output_cycle[p] = int'(core_cycle);
+        position[c] = p + 1;
+        accepted[c]++;
+        return;
+    end
+    next = p;
+    while (next < expected[c].size() && expected[c][next] != EPISODE_MARK) next++;
+    while (next < expected[c].size() && expected[c][next] == EPISODE_MARK) next++;
+    if (next < expected[c].size() && expected[c][next] == word) begin
+        $display("%0.2f ns  carrier %0d leaves its episode at output %0d, next episode at %0d",
+                 $realtime, c, p, next);
+        if (c == 0) output_cycle[next] = int'(core_cycle);
+        position[c] = next + 1;
+        episode_jumps[c]++;
+        accepted[c]++;
+        return;
+    end
+    if (p < expected[c].size() && expected[c][p] != EPISODE_MARK) begin
+        fail($sformatf("carrier %0d output %0d: got %s, expected %s", c, p, describe(word),
+                       describe(expected[c][p])));
+    end else begin
+        fail($sformatf("carrier %0d output %0d: got %s after its expected output", c, p,
+                       describe(word)));
+    end
+endfunction
+
+function automatic void check_outputs(bit ready);
+    if (!rst_core_n) begin
+        if (out_valid) fail("out_valid high during core reset");
+        held_valid = 0;
+        return;
+    end
+    if (held_valid && (!out_valid || output_word() != held_word)) begin
+        fail($sformatf("out_ changed while stalled: %s, was %s", describe(output_word()),
+                       describe(held_word)));
+    end
+    if (out_valid && expect_silence) begin
+        fail($sformatf("output after core reset: %s", describe(output_word())));
+    end
+    held_valid = out_valid && !ready;
+    held_word  = output_word();
+    if (out_valid && ready) begin
+        last_output_cycle = int'(core_cycle);
+        if (score_on) score(output_word());
+    end
+endfunction
+
+// Inputs change on the falling edge, half a cycle clear of the rising
+// edge. The outputs seen here move at the next rising edge if out_ready,
+// driven now, is high. A separate drive step a little after the rising
+// edge would cost about a third of the run time.
+always @(negedge clk_core) begin
+    bit        ready;
+    bit [19:0] symbol;
+    ready = ready_value();
+    if (checks_on) check_outputs(ready);
+    symbol = 20'h00000;
+    if (source == SOURCE_CASE) begin
+        if (!stim_started) begin
+            stim_started = 1;
+            stim_base    = int'(core_cycle);
+        end
+        symbol = stimulus_symbol();
+    end else if (source == SOURCE_NOISE) begin
+        symbol = noise_symbol();
+    end
+    out_ready  = ready;
+    in_valid   = symbol[19];
+    in_carrier = symbol[18:16];
+    in_i       = symbol[15:8];
+    in_q       = symbol[7:0];
+end
+
+always @(negedge rst_core_n) begin
+    held_valid = 0;
+    #0.5;
+    if (checks_on && out_valid) fail("out_valid not cleared at once by rst_core_n");
+end
+
+task automatic play_stimulus();
+    stim_word    = 1;
+    stim_wait    = -1;
+    stim_running = 1;
+    source       = SOURCE_CASE;
+    while (stim_running) @(posedge clk_core);
+endtask
+
+// ==============================================================
+// Register port checks
+// ==============================================================
+
+always @(posedge clk_reg) begin
+    if (!rst_core_n) core_reset_reg_edges++;
+end
+
+always @(negedge rst_core_n) begin
+    core_reset_reg_edges = 0;
+end
+
+always @(negedge rst_reg_n) begin
+    #0.5;
+    if (checks_on && reg_ack) fail("reg_ack not cleared at once by rst_reg_n");
+end
+
+// An access made before a core reset may still be acknowledged within
+// three clk_reg edges. From then until both resets end reg_ack is low.
+always @(negedge clk_reg) begin
+    if (checks_on) begin
+        if (!rst_reg_n && reg_ack) begin
+            fail("reg_ack high during register-port reset");
+        end
+        if (!rst_core_n && core_reset_reg_edges >= 3 && reg_ack) begin
+            fail($sformatf("reg_ack high %0d clk_reg edges into core reset", core_reset_reg_edges));
+        end
+        if (reg_ack && !ack_seen && !reg_req) begin
+            fail("reg_ack raised without reg_req");
+        end
+        ack_seen = reg_ack;
+    end
+end
+
+// ==============================================================
+// Register master
+// ==============================================================
+
+// Raises reg_req in the clk_reg cycle after the call and holds it,
+// through any reset, until reg_ack is seen.
+task automatic reg_access(input bit write, input bit [7:0] address, input bit [15:0] data,
+                          output bit [15:0] rdata, output real ack_time);
+    int waited;
+    while (reg_busy) @(posedge clk_reg);
+    reg_busy = 1;
+    @(posedge clk_reg);
+    #(REG_DRIVE_NS);
+    reg_req      = 1;
+    reg_write    = write;
+    reg_addr     = address;
+    reg_wdata    = data;
+    request_time = $realtime;
+
+    waited = 0;
+    do begin
+        @(negedge clk_reg);
+        waited++;
+        if (waited > REG_TIMEOUT) begin
+            abort($sformatf("no reg_ack for %s of 0x%02h", write ? "write" : "read", address));
+        end
+    end while (!reg_ack);
+    rdata    = reg_rdata;
+    ack_time = $realtime;
+
+    // the command is free once acknowledged
+    @(posedge clk_reg);
+    #(REG_DRIVE_NS);
+    reg_req   = 0;
+    reg_write = 1'($urandom);
+    reg_addr  = 8'($urandom);
+    reg_wdata = 16'($urandom);
+
+    waited = 0;
+    do begin
+        @(negedge clk_reg);
+        waited++;
+        if (waited > REG_TIMEOUT) abort("reg_ack stays high after reg_req fell");
+    end while (reg_ack);
+    reg_busy = 0;
+endtask
+
+task automatic reg_write_word(bit [7:0] address, bit [15:0] data);
+    bit [15:0] rdata;
+    real       ack_time;
+    reg_access(1, address, data, rdata, ack_time);
+    if (write_mask(address) != 0) shadow[address] = data & write_mask(address);
+endtask
+
+task automatic reg_read_word(bit [7:0] address, output bit [15:0] data);
+    real ack_time;
+    reg_access(0, address, 16'($urandom), data, ack_time);
+endtask
+
+task automatic check_register(bit [7:0] address, bit [15:0] value, string when);
+    bit [15:0] data;
+    reg_read_word(address, data);
+    if (data !== value) begin
+        fail($sformatf("register 0x%02h reads 0x%04h, expected 0x%04h (%s)", address, data,
+                       value, when));
+    end
+endtask
+
+task automatic check_rw_registers(string when);
+    check_register(ADDR_ID, ID_VALUE, when);
+    check_register(ADDR_CONFIG, 16'(CARRIERS), when);
+    for (int a = 0; a < 256; a++) begin
+        if (write_mask(8'(a)) != 0) check_register(8'(a), shadow[a], when);
+    end
+endtask
+
+// every register at its reset value, with the RW registers as in shadow
+task automatic check_after_core_reset(string when);
+    check_rw_registers(when);
+    for (int a = 0; a < 32; a++) begin
+        if (is_status(8'(a))) check_register(8'(a), 16'h0000, when);
+    end
+    check_register(8'h0B, 16'h0000, when);
+    check_register(8'h1F, 16'h0000, when);
+    check_register(8'h42, 16'h0000, when);
+endtask
+
+task automatic write_server();
+    bit [23:0] request;
+    forever begin
+        write_server_idle = 1;
+        while (pending_writes.size() == 0) @(posedge clk_reg);
+        write_server_idle = 0;
+        request = pending_writes.pop_front();
+        reg_write_word(request[23:16], request[15:0]);
+    end
+endtask
+
+// ==============================================================
+// Register map in idle
+// ==============================================================
+
+task automatic register_map_pass(string when);
+    bit [7:0]  addresses [$];
+    bit [15:0] value;
+    for (int a = 0; a < 32; a++) addresses.push_back(8'(a));
+    addresses.push_back(8'hFF);
+    for (int b = 5; b < 8; b++) begin
+        addresses.push_back(8'(1 << b) | ADDR_ENABLE);
+        addresses.push_back(8'(1 << b) | ADDR_GAIN);
+        addresses.push_back(8'(1 << b) | ADDR_PLS);
+        addresses.push_back(8'(1 << b) | ADDR_ID);
+        addresses.push_back(8'(1 << b) | ADDR_SOF_TRACK_THRESHOLD);
+    end
+    foreach (addresses[k]) begin
+        value = write_mask(addresses[k]) != 0 ? shadow[addresses[k]] : reset_value(addresses[k]);
+        check_register(addresses[k], value, when);
+    end
+endtask
+
+// ENABLE keeps its zero, so no carrier runs. The aliases above 0x1F
+// are written first, while the registers below still hold other values,
+// so that a write decoded on the low address bits alone shows.
+task automatic register_map_sweep();
+    register_map_pass("map after configuration");
+    for (int a = 32; a < 256; a++) begin
+        if (a[4:0] == 5'h00 || a[4:0] == 5'h02 || a[4:0] == 5'h0A || a[4:0] == 5'h10
+            || a[4:0] == 5'h18 || a == 255) begin
+            reg_write_word(8'(a), 16'hFFFF);
+        end
+    end
+    register_map_pass("map after writing ones above 0x1F");
+
+    for (int a = 0; a < 32; a++) begin
+        if (a != ADDR_ENABLE) reg_write_word(8'(a), 16'hFFFF);
+    end
+    register_map_pass("map after writing ones");
+endtask
+
+// ==============================================================
+// Case run
+// ==============================================================
+
+task automatic apply_cfg();
+    register_map_pass("map at reset");
+    foreach (cfg_words[k]) begin
+        reg_write_word(cfg_words[k][23:16], cfg_words[k][15:0]);
+    end
+    foreach (cfg_words[k]) begin
+        check_register(cfg_words[k][23:16], shadow[cfg_words[k][23:16]], "configuration");
+    end
+endtask
+
+function automatic bit carrier_done(int c);
+    int size;
+    size = expected[c].size();
+    if (!expect_mask[c] || size == 0) return 1;
+    if (expected[c][size - 1] == EPISODE_MARK) return 1;
+    return position[c] == size;
+endfunction
+
+task automatic drain_outputs();
+    int  start;
+    bit  done;
+    start = int'(core_cycle);
+    forever begin
+        @(posedge clk_core);
+        done = 1;
+        for (int c = 0; c < 8; c++) done &= carrier_done(c);
+        if (done && int'(core_cycle) - last_output_cycle >= QUIET_CYCLES
+            && int'(core_cycle) - start >= QUIET_CYCLES) break;
+        if (int'(core_cycle) - start > DRAIN_LIMIT) begin
+            for (int c = 0; c < 8; c++) begin
+                if (!carrier_done(c)) begin
+                    fail($sformatf("carrier %0d stopped at output %0d of %0d", c, position[c],
+                                   expected[c].size()));
+                end
+            end
+            break;
+        end
+    end
+endtask
+
+// an open episode at the end of a file accepts any prefix
+task automatic check_positions();
+    int size;
+    int last_start;
+    for (int c = 0; c < 8; c++) begin
+        size = expected[c].size();
+        if (expect_mask[c] && size > 0) begin
+            $display("carrier %0d: %0d outputs of %0d expected words, %0d episode changes",
+                     c, accepted[c], size, episode_jumps[c]);
+            if (expected[c][size - 1] == EPISODE_MARK) begin
+                last_start = size - 1;
+                while (last_start > 0 && expected[c][last_start - 1] == EPISODE_MARK) last_start--;
+                while (last_start > 0 && expected[c][last_start - 1] != EPISODE_MARK) last_start--;
+                if (position[c] < last_start) begin
+                    fail($sformatf("carrier %0d ended at output %0d, before its last episode at %0d",
+                                   c, position[c], last_start));
+                end
+            end else if (position[c] != size) begin
+                fail($sformatf("carrier %0d ended at output %0d of %0d", c, position[c], size));
+            end
+        end
+    end
+endtask
+
+task automatic check_latency();
+    int symbol;
+    int index;
+    int latency;
+    int worst [2];
+    int count [2];
+    worst = '{0, 0};
+    count = '{0, 0};
+    if (refs.size() == 0) fail("latency case has no references");
+    for (int k = 0; k + 2 < refs.size(); k += 3) begin
+        symbol = refs[k] + 1;
+        index  = refs[k + 1];
+        if (symbol >= symbol_cycle.size() || index >= output_cycle.size()
+            || refs[k + 2] > 1) begin
+            fail($sformatf("reference %0d is outside the case", k / 3));
+        end else if (output_cycle[index] < 0) begin
+            fail($sformatf("output %0d, closed by stimulus word %0d, never left", index, refs[k]));
+        end else begin
+            latency = output_cycle[index] - symbol_cycle[symbol];
+            count[refs[k + 2]]++;
+            if (latency > worst[refs[k + 2]]) worst[refs[k + 2]] = latency;
+            if (latency > (refs[k + 2] == 0 ? PILOT_LATENCY : HEADER_LATENCY)) begin
+                fail($sformatf("%s ending at stimulus word %0d: first output after %0d cycles",
+                               refs[k + 2] == 0 ? "pilot block" : "header", refs[k], latency));
+            end
+        end
+    end
+    $display("latency: %0d pilot blocks, worst %0d cycles (limit %0d)", count[0], worst[0],
+             PILOT_LATENCY);
+    $display("latency: %0d headers, worst %0d cycles (limit %0d)", count[1], worst[1],
+             HEADER_LATENCY);
+endtask
+
+// writing 0 keeps a sticky bit, writing 1 clears it
+task automatic check_clear(bit [7:0] address, bit [15:0] bits);
+    reg_write_word(address, 16'h0000);
+    check_register(address, bits, "sticky after writing 0");
+    reg_write_word(address, bits);
+    check_register(address, 16'h0000, "after writing 1");
+endtask
+
+task automatic final_checks();
+    bit [15:0] overrun;
+    bit [15:0] lost;
+    bit [15:0] locked;
+    bit [15:0] state;
+    bit [15:0] pls;
+    bit [15:0] lossless;
+    longint    carried;
+
+    check_rw_registers("end of run");
+
+    overrun = test_name == "beyond" ? 16'h0001 : 16'h0000;
+    lost    = test_name == "slips" ? 16'h0008 : 16'h0000;
+    check_register(ADDR_OVERRUN, overrun, "end of run");
+    check_register(ADDR_LOCK_LOST, lost, "end of run");
+    if (overrun != 0) check_clear(ADDR_OVERRUN, overrun);
+    if (lost != 0) check_clear(ADDR_LOCK_LOST, lost);
+
+    // every carrier that tracked to the end holds a confirmed frame
+    locked = test_name == "beyond" ? 16'h0000 : 16'(expect_mask);
+    reg_read_word(ADDR_STATE, state);
+    if (state[15:8] != 0) fail($sformatf("STATE 0x%04h: carriers still draining", state));
+    if (test_name != "beyond" && state[7:0] != locked[7:0]) begin
+        fail($sformatf("STATE 0x%04h, expected locked 0x%02h", state, locked[7:0]));
+    end
+    for (int c = 0; c < CARRIERS; c++) begin
+        reg_read_word(ADDR_PLS + 8'(c), pls);
+        if (pls[15:8] != 0 || (locked[c] && !pls[7]) || (expect_mask == 0 && pls != 0)) begin
+            fail($sformatf("PLS_%0d reads 0x%04h", c, pls));
+        end
+    end
+
+    if (test_name == "latency") check_latency();
+
+    if (test_name == "workload") begin
+        carried  = 0;
+        lossless = 16'(expect_mask) & ~overrun;
+        for (int c = 0; c < 8; c++) begin
+            if (lossless[c] && carrier_done(c)) carried += symbols_sent[c];
+        end
+        $display("FIGURE symbols_per_kcycle %0d", (carried * 1000) / (stim_end - stim_base));
+    end
+endtask
+
+task automatic run_case();
+    case_name = test_name;
+    load_case(case_name);
+    fork
+        watchdog(int'(stim[0]) * 4 + 100000);
+    join_none
+    score_on = 1;
+    if (test_name == "two_carrier") ready_mode = READY_RANDOM;
+    fork
+        write_server();
+    join_none
+    apply_cfg();
+    if (test_name == "idle") begin
+        fork
+            register_map_sweep();
+            play_stimulus();
+        join
+    end else begin
+        play_stimulus();
+    end
+    while (pending_writes.size() != 0 || !write_server_idle) @(posedge clk_reg);
+    drain_outputs();
+    check_positions();
+    final_checks();
+endtask
+
+// ==============================================================
+// Resets run
+// ==============================================================
+
+int        episodes [3];
+int        held_through [3];
+int        first_cycle [3];
+int        late_acks;
+
+function automatic string kind_name(int kind);
+    if (kind == KIND_CORE) return "core";
+    if (kind == KIND_REG) return "register-port";
+    return "full";
+endfunction
+
+// Longest read across the crossing, from reg_req rising to reg_ack falling.
+task automatic measure_transfer(output real longest);
+    bit [15:0] data;
+    real       ack_time;
+    real       start;
+    longest = 0.0;
+    repeat (4) begin
+        @(posedge clk_reg);
+        start = $realtime;
+        reg_access(0, ADDR_ID, 16'h0000, data, ack_time);
+        if ($realtime - start > longest) longest = $realtime - start;
+    end
+endtask
+
+task automatic random_state();
+    bit [7:0]  address;
+    repeat (3) begin
+        address = random_rw_address();
+        reg_write_word(address, random_value(address));
+    end
+    if ($urandom_range(2, 0) == 0) begin
+        case ($urandom_range(3, 0))
+            0: address = ADDR_ID;
+            1: address = ADDR_STATE;
+            2: address = ADDR_PLS + 8'($urandom_range(CARRIERS - 1, 0));
+            default: address = 8'h20 + 8'($urandom_range(200, 0));
+        endcase
+        reg_write_word(address, 16'($urandom));
+    end
+endtask
+
+// One transfer with a reset of the given kind asserted offset_ns after
+// the call. With keep set, writes repeat the value already held, so the
+// output of the workload is not disturbed.
+task automatic reset_episode(int kind, bit write, real offset_ns, bit keep);
+    bit [7:0]  address;
+    bit [7:0]  first_address;
+    bit [15:0] data;
+    bit [15:0] first_data;
+    bit [15:0] rdata;
+    bit [15:0] check;
+    bit [15:0] previous [256];
+    real       ack_time;
+    real       held_request;
+    real       first_ack;
+    real       assert_time;
+    real       release_time;
+    bit        done;
+    bit        first_access;
+
+    if (!keep) random_state();
+    address = random_rw_address();
+    if (!write && $urandom_range(3, 0) == 0) address = $urandom_range(1, 0) ? ADDR_ID : ADDR_CONFIG;
+    data    = keep ? shadow[address] : random_value(address);
+    previous = shadow;
+    episodes[kind]++;
+
+    @(posedge clk_reg);
+    #(REG_DRIVE_NS);
+    done         = 0;
+    first_access = 0;
+    fork
+        begin
+            reg_access(write, address, data, rdata, ack_time);
+            held_request = request_time;
+            done         = 1;
+        end
+        begin
+            #(offset_ns);
+            assert_time = $realtime;
+            if (kind != KIND_REG) rst_core_n = 0;
+            if (kind != KIND_CORE) rst_reg_n = 0;
+            #(RESET_NS);
+            rst_core_n   = 1;
+            rst_reg_n    = 1;
+            release_time = $realtime;
+            if (done) begin
+                first_access  = 1;
+                first_address = random_rw_address();
+                if (kind != KIND_REG) begin
+                    first_data = keep ? reset_value(first_address) : random_value(first_address);
+                end else begin
+                    first_data = keep ? shadow[first_address] : random_value(first_address);
+                end
+                reg_access(1, first_address, first_data, check, first_ack);
+                reg_read_word(first_address, check);
+                if (check != (first_data & write_mask(first_address))) begin
+                    fail($sformatf("write of 0x%04h to 0x%02h in the first cycle after reset reads 0x%04h",
+                                   first_data, first_address, check));
+                end
+            end
+        end
+    join
+
+    if (ack_time >= release_time) held_through[kind]++;
+    if (first_access) first_cycle[kind]++;
+    if (kind != KIND_REG && ack_time >= assert_time && ack_time < release_time) begin
+        late_acks++;
+        if (held_request >= assert_time) begin
+            fail($sformatf("request raised %0.1f ns into a core reset acknowledged during it",
+                           held_request - assert_time));
+        end
+    end
+
+    // expected register state
+    if (kind != KIND_REG) shadow_reset();
+    if (write && (kind == KIND_REG || ack_time >= release_time)) begin
+        shadow[address] = data & write_mask(address);
+    end
+    if (!write) begin
+        check = (kind == KIND_REG || ack_time < release_time) ? previous[address] : reset_value(address);
+        if (rdata != check) begin
+            fail($sformatf("read of 0x%02h across a %s reset at %0.1f ns returns 0x%04h, expected 0x%04h",
+                           address, kind_name(kind), offset_ns, rdata, check));
+        end
+    end
+    if (first_access) shadow[first_address] = first_data & write_mask(first_address);
+
+    if (kind != KIND_REG) begin
+        check_after_core_reset("after core reset");
+    end else begin
+        check_rw_registers("after register-port reset");
+    end
+endtask
+
+task automatic sweep(int kind, bit write, real transfer_ns, bit keep);
+    real span;
+    span = 2.0 * REG_HALF_NS + transfer_ns + 6.0 * REG_HALF_NS;
+    for (real offset = 0.0; offset < span; offset += 0.9 * period_ns) begin
+        reset_episode(kind, write, offset, keep);
+    end
+endtask
+
+task automatic run_resets();
+    real transfer_ns;
+    case_name = "workload";
+    load_case(case_name);
+    fork
+        watchdog(600000);
+    join_none
+    score_on = 1;
+    fork
+        write_server();
+    join_none
+    apply_cfg();
+    fork
+        play_stimulus();
+    join_none
+
+    // register-port resets while the workload is carried exactly
+    while (accepted[0] + accepted[1] + accepted[2] < 300) @(posedge clk_reg);
+    measure_transfer(transfer_ns);
+    $display("%0.2f ns  transfer takes up to %0.1f ns, %0d outputs so far", $realtime,
+             transfer_ns, accepted[0] + accepted[1] + accepted[2] + accepted[3]
+             + accepted[4] + accepted[5]);
+    sweep(KIND_REG, 0, transfer_ns, 1);
+    sweep(KIND_REG, 1, transfer_ns, 1);
+    if (!stim_running) fail("workload ended before the register-port resets did");
+    $display("%0.2f ns  register-port resets done, %0d outputs exact", $realtime,
+             accepted[0] + accepted[1] + accepted[2] + accepted[3] + accepted[4] + accepted[5]);
+
+    // core reset while an output waits
+    do @(negedge clk_core); while (!out_valid);
+    #(0.1 * $urandom_range(8, 1));
+    score_on       = 0;
+    expect_silence = 1;
+    stim_running   = 0;
+    source         = SOURCE_NOISE;
+    rst_core_n = 0;
+    #(RESET_NS);
+    rst_core_n = 1;
+    shadow_reset();
+    check_after_core_reset("after core reset in the workload");
+    expect_silence = 0;
+
+    // every kind of reset in every cycle of a transfer
+    ready_mode = READY_RANDOM;
+    for (int kind = 0; kind < 3; kind++) begin
+        sweep(kind, 0, transfer_ns, 0);
+        sweep(kind, 1, transfer_ns, 0);
+    end
+
+    $display("resets: episodes core %0d, register port %0d, both %0d", episodes[KIND_CORE],
+             episodes[KIND_REG], episodes[KIND_BOTH]);
+    $display("resets: held through core %0d, register port %0d, both %0d", held_through[KIND_CORE],
+             held_through[KIND_REG], held_through[KIND_BOTH]);
+    $display("resets: first-cycle access core %0d, register port %0d, both %0d",
+             first_cycle[KIND_CORE], first_cycle[KIND_REG], first_cycle[KIND_BOTH]);
+    $display("resets: %0d accesses acknowledged early in a core reset", late_acks);
+    for (int kind = 0; kind < 3; kind++) begin
+        if (held_through[kind] == 0 || first_cycle[kind] == 0) begin
+            fail($sformatf("%s reset never held a request through or never had a first-cycle access",
+                           kind_name(kind)));
+        end
+    end
+endtask
+
+// ==============================================================
+// Main
+// ==============================================================
+
+task automatic watchdog(int cycles);
+    #(period_ns * cycles);
+    abort($sformatf("watchdog: run still going after %0d cycles", cycles));
+endtask
+
+initial begin
+    errors            = 0;
+    checks_on         = 0;
+    core_cycle        = 0;
+    stim_base         = 0;
+    stim_end          = 0;
+    stim_word         = 1;
+    stim_wait         = -1;
+    stim_started      = 0;
+    stim_running      = 0;
+    source            = SOURCE_NONE;
+    ready_mode        = READY_HIGH;
+    ready_index       = 0;
+    write_server_idle = 1;
+    score_on          = 0;
+    expect_silence    = 0;
+    last_output_cycle = 0;
+    held_valid        = 0;
+    held_word         = 0;
+    reg_busy          = 0;
+    ack_seen          = 0;
+    core_reset_reg_edges = 0;
+    late_acks         = 0;
+    for (int c = 0; c < 8; c++) begin
+        position[c]      = 0;
+        episode_jumps[c] = 0;
+        accepted[c]      = 0;
+        symbols_sent[c]  = 0;
+    end
+    for (int kind = 0; kind < 3; kind++) begin
+        episodes[kind]     = 0;
+        held_through[kind] = 0;
+        first_cycle[kind]  = 0;
+    end
+
+    test_name = "workload";
+    case_root = "tests/cases";
+    seed      = 1;
+    period_ns = 8.51;
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("cases=%s", case_root));
+    void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("period_ns=%f", period_ns));
+    max_errors = 5;
+    void'($value$plusargs("max_errors=%d", max_errors));
+    void'($urandom(seed));
+    reg_phase_ns = 0.01 * $urandom_range(1990, 10);
+    $display("test %s, seed %0d, clk_core %0.3f ns, clk_reg phase %0.2f ns", test_name, seed,
+             period_ns, reg_phase_ns);
+
+    clk_core    = 0;
+    clk_reg     = 0;
+    rst_core_n  = 1;
+    rst_reg_n   = 1;
+    in_valid    = 0;
+    in_carrier  = 0;
+    in_i        = 0;
+    in_q        = 0;
+    out_ready   = 1;
+    reg_req     = 0;
+    reg_write   = 0;
+    reg_addr    = 0;
+    reg_wdata   = 0;
+    test_mode   = 0;
+    scan_enable = 0;
+    scan_in     = 0;
+    shadow_reset();
+    fork
+        run_core_clock();
+        run_reg_clock();
+    join_none
+
+    // Both synchronizers are let out of reset before the first assertion.
+    // A synchronizer that starts at 0 gives no falling edge, and flops on
+    // closed clock gates would then miss their reset.
+    #(100.0 + 0.1 * $urandom_range(100, 0));
+    rst_core_n = 0;
+    rst_reg_n  = 0;
+    #1.0;
+    checks_on = 1;
+    #(200.0 + 0.1 * $urandom_range(100, 0));
+    rst_reg_n = 1;
+    #(0.1 * $urandom_range(300, 0));
+    rst_core_n = 1;
+    repeat (4) @(posedge clk_reg);
+
+    if (test_name == "resets") begin
+        run_resets();
+    end else if (test_name == "workload" || test_name == "idle" || test_name == "two_carrier"
+                 || test_name == "modcods" || test_name == "slips" || test_name == "enable"
+                 || test_name == "latency" || test_name == "allowance" || test_name == "beyond"
+                 || test_name == "contention") begin
+        run_case();
+    end else begin
+        abort({"unknown test ", test_name});
+    end
+
+    if (errors == 0) begin
+        $display("BENCH PASS");
+    end else begin
+        $display("BENCH FAIL  (%0d errors)", errors);
+    end
+    $finish;
+end
+
+endmodule
