@@ -12,8 +12,11 @@
     "rtl/cpr_frame_table.v",
     "rtl/cpr_frame_tracker.v",
     "rtl/cpr_hadamard.v",
+    "rtl/cpr_hadamard_commutator.v",
+    "rtl/cpr_hadamard_stage.v",
     "rtl/cpr_header_decoder.v",
     "rtl/cpr_input_stage.v",
+    "rtl/cpr_octant_table.v",
     "rtl/cpr_output_queue.v",
     "rtl/cpr_packer.v",
     "rtl/cpr_ram_512x64.v",
@@ -26,7 +29,6 @@
     "rtl/cpr_reset_sync.v",
     "rtl/cpr_rotator.v",
     "rtl/cpr_sincos.v",
-    "rtl/cpr_sine_table.v",
     "rtl/cpr_sof_correlator.v",
     "rtl/cpr_sync.v",
     "rtl/cpr_top.v"

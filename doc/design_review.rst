@@ -31,10 +31,11 @@ plusargs (``test=NAME``) or as the flow stage.
        segment starts 127 cycles late. A single phase slot per carrier
        would rotate about 100 symbols with the wrong step.
      - high
-     - PLS words are read as they are written, two complex 32-point
-       Hadamard transforms run on the last word, the winner's value is the
-       PLS part of the header sum. Two segment descriptors per carrier.
-       Header budget 68 of 83 cycles to first output (spec section 4).
+     - Header words are read as they are written, two complex 32-point
+       Hadamard transforms work on the pairs as they arrive, and the
+       winner's value is the PLS part of the header sum. Two segment
+       descriptors per carrier. Header budget 72 of 83 cycles to first
+       output (spec section 4).
      - ``test=latency`` measures every pilot (47) and header (83) latency
        and checks every symbol.
    * - 2
@@ -326,3 +327,14 @@ cases below held, and the specification was changed as stated.
        phase and frequency (Kp taken as 0, f' = s), spec section 3.5.
      - Model test against the transmitted constellation at 1e-4 turn a
        symbol.
+   * - 32
+     - A track hit at the track threshold on a noise-only SOF with an
+       intact PLS code decodes the real code against a random S, so the
+       complement bit (frame size) can flip and still be accepted. The
+       model met one such header (code 87 decoded as 85) while generating
+       cases, which led to a loss of lock.
+     - low
+     - None in the logic. The frame then ends at the wrong place, its next
+       SOF is missed and lock is regained by search. It is listed as a
+       known weakness in the integration notes.
+     - ``test=slips`` (loss of lock and reacquisition).

@@ -135,7 +135,9 @@ Address  Name             Access  Reset       Fields
 
 A write to GAIN_c takes effect at the carrier's next reference. A write to
 SOF_THRESHOLD or LOCK_MISSES takes effect at the next symbol, and a write
-to SOF_TRACK_THRESHOLD when the next track window closes. Setting an
+to SOF_TRACK_THRESHOLD when the next track window closes. PLS_THRESHOLD
+is read at the last symbol of a header and PILOT_THRESHOLD at the last
+symbol of a pilot block. Setting an
 ENABLE bit of an idle carrier starts it in search at its next symbol.
 Clearing an ENABLE bit drains the carrier. Setting it again while the
 carrier drains takes effect when the drain ends. A status bit set by the

@@ -24,7 +24,8 @@ header symbols are dropped. The block accepts one symbol every cycle and
 never stalls its input.
 
 The parameter ``CARRIERS`` (4 to 7) sets the carrier count and the number of
-buffer macros. Its value is fixed by the first synthesis (section 10).
+buffer macros. The trial synthesis fixed it at 4 (section 10), so the block
+carries four carriers, with four macros.
 
 2 Frame structure
 =================
@@ -180,8 +181,8 @@ The tracker has three states.
   (a hit).
   Otherwise the header is missed, off is taken as 0, and the previous PLS
   code and frame timing are kept.
-* Flush. Overrun, loss of lock, a miss on an unconfirmed frame or an
-  untracked code on an unconfirmed frame ends tracking. The carrier drains
+* Flush. Overrun, loss of lock, a miss on an unconfirmed frame or a weak
+  first pilot block ends tracking. The carrier drains
   (section 7) and returns to search.
 
 After a hit the header is decoded (section 3.4), which also forms the SOF
@@ -232,11 +233,12 @@ r'(k) = (1 - 2 scr(k)) r(26 + k) for k = 0 to 63, and forms the pair values
 
     u_i = r'(2i) + r'(2i + 1)      v_i = r'(2i) - r'(2i + 1)      i = 0..31
 
-On the last word it runs two complex 32-point fast Hadamard transforms,
+It runs two complex 32-point fast Hadamard transforms,
 
     U_w = sum over i of (-1)^popcount(w & i) u_i        V_w likewise from v
 
-with eight radix-2 butterflies a cycle. The candidates are U_0 to U_31
+with radix-2 butterflies that work on the pair values as the words arrive,
+so only the last stages remain after the last word. The candidates are U_0 to U_31
 (b7 = 0) and then V_0 to V_31 (b7 = 1). The largest metric
 abs(Re) + abs(Im) wins, and ties go to the earlier candidate. With W the
 winner and S the SOF sum, the projection Re W Re S + Im W Im S decides the
@@ -259,7 +261,7 @@ as a 16-bit fraction of a turn. The CORDIC serves the waiting reference
 whose carrier has the most stored symbols, and the lower carrier on a tie,
 so that a header held behind several pilot blocks does not wait for all of
 them. The choice is made on the occupancy of the cycle before the record is
-taken, and a record waits only while its carrier's descriptor queue has
+taken, and a record is taken only while its carrier's descriptor queue has
 room for the result. It works on 20-bit signed x and y.
 
 1. If X < 0 then x = -X << 2, y = -Y << 2, z = 0x8000, else x = X << 2,
@@ -352,9 +354,8 @@ CORDIC choice, 16 iterations, result                 18
 recursion and step (one shared adder)                8
 segment ready, derotator arbitration, read request   3
 SRAM read, capture register, bank mux register       3
-phase, sine and cosine, complex multiply             4
-round, saturate, output register                     2
-total (6 of margin)                                  41
+phase, table, complex multiply, round, output        3
+total (9 of margin)                                  38
 ===================================================  ======
 
 The first segment of a frame cannot start before the previous frame's last
@@ -368,13 +369,12 @@ within 71). The header budget is given below.
 Step                                                 Cycles
 ===================================================  ======
 input register, packer, last PLS word written        2
-last PLS word read and captured, pairs               5
-two complex 32-point transforms                      20
-largest metric, code, header sum                     8
+last word read and captured, last transform
+stages, winner, code, header sum (measured 31 to 35) 35
 CORDIC choice, 16 iterations, result                 18
 recursion and step                                   8
-derotator, read, rotation, output (as above)         12
-total, against 83                                    73
+derotator, read, rotation, output (as above)         9
+total, against 83                                    72
 ===================================================  ======
 
 5 Buffer occupancy and output allowance
@@ -478,8 +478,24 @@ floorplan section of the integration notes.
 10 Size
 =======
 
-The first synthesis sets CARRIERS to the count whose cell total comes
-nearest 33,000. The count, the area and the choice are recorded in runs/.
+The first full synthesis (run r01, six carriers) gave 81,836 logic cells,
+which led to the hard-limited correlator and to smaller transform,
+recursion and rotation datapaths. The revised RTL was synthesized with the
+flow's settings at every accepted carrier count (run r02). The counts below
+leave out buffers and ties.
+
+========  ===========  ==============
+Carriers  Logic cells  Logic area
+========  ===========  ==============
+4         31,275       561,852 um2
+5         35,565       638,300 um2
+6         39,694       713,923 um2
+7         43,843       789,704 um2
+========  ===========  ==============
+
+Four carriers come nearest 33,000 cells, so CARRIERS is 4. Each further
+carrier costs about 4,200 cells and 76,000 um2 of logic besides its
+150,102 um2 macro.
 
 11 Unit interfaces
 ==================
@@ -570,7 +586,7 @@ for the acceptance test.
 The estimator takes the reference records of every carrier
 (``ref_valid``/``ref_ready`` handshake) and the gains ``cfg_kp`` (4 bits)
 and ``cfg_kf`` (5 bits) and the ``occupancy`` of every carrier (for the
-CORDIC order). It offers each carrier's head
+CORDIC order). The head descriptor's fields hold until ``desc_pop``. It offers each carrier's head
 descriptor, popped by the derotator, and ``busy`` while any reference is in
 the CORDIC or the recursion.
 
@@ -598,9 +614,15 @@ carrier and every carrier's ``cap_data``. It drives ``rot_rd_req``
 (one-hot), one shared ``rot_rd_addr``, ``rel_load`` (one-hot) with one
 shared ``rel_index``, ``rot_busy[c]`` while words of carrier c are in
 flight, ``busy`` while any stage is valid or the output queue is not empty,
-and the output port (``out_*``). A word is issued only while the output
-queue (16 entries and the port register) has room for every symbol in
-flight plus four, and at most three words are in flight. After reading a word it loads the
+and the output port (``out_*``). A word is issued only while fewer than
+three words are in flight from the read request to the serializer. The
+serializer waits while the stages, the output queue (four entries) and the
+port register hold five symbols, so at most 17 symbols lie between the read
+request and the port. A segment starts from the head descriptor once the
+previous segment's last word has been requested. Its phase, step, code and
+first flag are taken for its first symbol, and ``desc_pop`` follows one
+cycle later. There is no pop while the carrier drains or clears. After
+reading a word it loads the
 release index with the first symbol of the next word, and after the last
 word of a segment with ``desc_next``.
 

@@ -17,7 +17,8 @@ from cpr_model import (HEADER_LENGTH, PILOT_LENGTH, PILOT_PERIOD, SLOT_LENGTH,
                        SOF_LENGTH, SLOTS_PER_PILOT, EPISODE_MARK)
 
 CASES = os.path.join(ROOT, "tests", "cases")
-CARRIERS = 6
+CARRIERS = model.CARRIERS
+ALL_CARRIERS = (1 << CARRIERS) - 1
 AMPLITUDE = 64
 
 REG_ENABLE = 0x02
@@ -96,11 +97,12 @@ class Frame:
     part of the header with random QPSK symbols, and corrupt_pilot replaces
     pilot block j (1 is the first) with data. header_code replaces the PLS
     code sent in the header, and keep cuts the frame after that many
-    symbols.
+    symbols. snr, when given, replaces the channel's SNR over the frame
+    and its lead.
     """
 
     def __init__(self, code, slip=0, corrupt_sof=False, header_code=None,
-                 keep=None, corrupt_pls=False, corrupt_pilot=None, lead=()):
+                 keep=None, corrupt_pls=False, corrupt_pilot=None, lead=(), snr=None):
         self.code = code
         self.slip = slip
         self.corrupt_sof = corrupt_sof
@@ -109,6 +111,7 @@ class Frame:
         self.header_code = header_code
         self.keep = keep
         self.lead = lead
+        self.snr = snr
 
     def lead_length(self):
         return sum(count for _, count in self.lead)
@@ -121,10 +124,12 @@ class Stream:
         self.symbols = []
         self.headers = []
         self.data = []
+        self.snr = []
 
-    def add_data(self, rng, modcod, count):
+    def add_data(self, rng, modcod, count, snr=None):
         self.symbols += data_symbols(rng, modcod, count)
         self.data += [modcod] * count
+        self.snr += [snr] * count
 
 
 def build_stream(rng, frames):
@@ -136,8 +141,9 @@ def build_stream(rng, frames):
         elif frame.slip < 0:
             del stream.symbols[frame.slip:]
             del stream.data[frame.slip:]
+            del stream.snr[frame.slip:]
         for modcod, count in frame.lead:
-            stream.add_data(rng, modcod, count)
+            stream.add_data(rng, modcod, count, frame.snr)
         stream.headers.append(len(stream.symbols))
 
         modcod = frame.code >> 2
@@ -166,6 +172,7 @@ def build_stream(rng, frames):
             kinds = kinds[:frame.keep]
         stream.symbols += symbols
         stream.data += kinds
+        stream.snr += [frame.snr] * len(symbols)
         previous = modcod
     return stream
 
@@ -185,12 +192,22 @@ class Channel:
         self.snr = snr
 
 
-def apply_channel(rng, clean, channel):
+def noise_sigma(snr):
+    return AMPLITUDE * math.sqrt(0.5 / 10 ** (snr / 10))
+
+
+def apply_channel(rng, clean, channel, snr=None):
     count = len(clean)
     index = np.arange(count)
     phase = 2 * math.pi * (channel.phase + channel.frequency * index)
     phase = phase + np.cumsum(rng.normal(0.0, channel.phase_noise, count))
-    sigma = AMPLITUDE * math.sqrt(0.5 / 10 ** (channel.snr / 10))
+    sigma = noise_sigma(channel.snr)
+
+    # Take the per-symbol path only where a frame sets its own SNR, so
+    # that the noise of every other stream stays as it was
+    if snr is not None and any(value is not None for value in snr):
+        sigma = np.array([noise_sigma(channel.snr if value is None else value)
+                          for value in snr])
     noise = rng.normal(0.0, sigma, count) + 1j * rng.normal(0.0, sigma, count)
     received = AMPLITUDE * np.array(clean) * np.exp(1j * phase) + noise
     i = np.clip(np.floor(received.real + 0.5), -128, 127).astype(int)
@@ -343,12 +360,15 @@ def expected_words(symbols, carrier, settings, restarts=()):
     flushed carrier drains, how many symbols search skips while a rejected
     candidate is decoded, or when a register write lands. The run is
     repeated with search restarting up to 400 symbols later after a flush
-    and 150 later after a candidate, and with writes landing 24 symbols
-    later, and must not change.
+    and up to 150 later after a rejected candidate, in steps of 10, and
+    with writes landing 24 symbols later, and must not change.
     """
     run = model.run_carrier(symbols, carrier, settings, restarts)
-    for restart, resume, shift in ((40, 0, 0), (400, 0, 0), (0, 40, 0), (0, 150, 0),
-                                   (0, 0, 24), (400, 150, 24)):
+    variants = [(40, 0, 0), (400, 0, 0), (0, 0, 24), (400, 150, 24)]
+    if any(event.kind == "header" and event.search and not event.hit
+           for event in run.events):
+        variants += [(0, resume, 0) for resume in range(10, 151, 10)]
+    for restart, resume, shift in variants:
         other = model.run_carrier(symbols, carrier, shifted(settings, shift), restarts,
                                   restart_delay=restart, resume_delay=resume)
         if other.words != run.words:
@@ -428,7 +448,7 @@ def make_streams(seed, plans):
     for carrier, plan in sorted(plans.items()):
         rng = np.random.default_rng([seed, carrier])
         layout = build_stream(rng, plan.frames)
-        streams[carrier] = apply_channel(rng, layout.symbols, plan.channel)
+        streams[carrier] = apply_channel(rng, layout.symbols, plan.channel, layout.snr)
         layouts[carrier] = layout
     return streams, layouts
 
@@ -516,7 +536,8 @@ def check_clean(case, carrier, frames):
 
 
 # The clean headers and pilot blocks of every case must pass the
-# thresholds by these margins at the case's own SNR.
+# thresholds by these margins at the case's own SNR. Frames sent at an SNR
+# of their own are left out.
 SOF_MARGIN = 4
 LEVEL_MARGIN = 1.25
 
@@ -529,7 +550,7 @@ def check_margins(case):
         metrics = model.sof_metrics(symbols)
         headers = case.layouts[carrier].headers
         for frame, header in zip(plan.frames, headers):
-            if header + HEADER_LENGTH > len(symbols):
+            if header + HEADER_LENGTH > len(symbols) or frame.snr is not None:
                 continue
             if not frame.corrupt_sof:
                 lowest["sof"] = min(lowest["sof"], int(metrics[header + SOF_LENGTH - 1]))
@@ -540,7 +561,8 @@ def check_margins(case):
                 lowest["pls"] = min(lowest["pls"], winner)
             for j in range(1, model.frame_shape(frame.code)[1] + 1):
                 block = header + model.FIRST_PILOT + PILOT_PERIOD * (j - 1)
-                if block + PILOT_LENGTH > len(symbols) or frame.corrupt_pilot == j:
+                end = len(symbols) if frame.keep is None else header + frame.keep
+                if block + PILOT_LENGTH > end or frame.corrupt_pilot == j:
                     continue
                 pilot = model.pilot_sum(symbols[block:block + PILOT_LENGTH])
                 lowest["pilot"] = min(lowest["pilot"], model.metric(*pilot))
@@ -565,10 +587,10 @@ def check_margins(case):
 def case_workload():
     case = Case("workload")
     rng = np.random.default_rng(101)
-    mixes = [["QPSK"], ["16APSK", "16APSK"], ["32APSK", "16APSK"],
-             ["32APSK", "32APSK"], ["16APSK", "32APSK"], ["8PSK"]]
-    gains = [(2, 16), (0, 11), (1, 11), (0, 10), (1, 12), (0, 11)]
-    frequencies = [1e-6, 4e-5, -3e-5, 5e-5, -5e-5, -1e-5]
+    mixes = [["QPSK", "16APSK"], ["16APSK", "16APSK", "16APSK"],
+             ["32APSK", "32APSK", "8PSK"], ["8PSK", "8PSK"]]
+    gains = [(2, 16), (0, 11), (1, 11), (0, 10)]
+    frequencies = [1e-6, 4e-5, -3e-5, 5e-5]
     plans = {}
     for carrier in range(CARRIERS):
         frames = [Frame(random_code(rng, modulation)) for modulation in mixes[carrier]]
@@ -579,7 +601,7 @@ def case_workload():
     streams, layouts = make_streams(101, plans)
     case.record(plans, streams, layouts)
 
-    case.cfg = base_cfg(plans, 0x3F)
+    case.cfg = base_cfg(plans, ALL_CARRIERS)
     stimulus = Stimulus()
     interleave_groups(stimulus, rng, streams)
     stimulus.finish()
@@ -587,6 +609,7 @@ def case_workload():
     for carrier in range(CARRIERS):
         check_clean(case, carrier, plans[carrier].frames)
     return case, stimulus
+
 
 
 def case_idle():
@@ -660,6 +683,41 @@ def case_latency():
     return case, stimulus
 
 
+# Es/N0 of the QPSK 1/4 operating point, in dB
+LOW_SNR = -2.4
+LOW_SNR_FRAMES = 2
+
+# Random data ahead of the first SOF, as (MODCOD, count). This order
+# meets one false candidate with the case's seed.
+SLIPS_LEAD = ((24, 1200), (12, 1000), (1, 1000))
+
+
+def add_event(events, key, action):
+    events.setdefault(key, []).append(action)
+
+
+def stray_events(events, layouts, seed):
+    """Symbols for carriers CARRIERS to 7, which the block drops.
+
+    One is sent inside the SOF, one inside the PLS code and one inside the
+    first pilot block of every frame, in a cycle of its own.
+    """
+    rng = np.random.default_rng(seed)
+    count = [0]
+
+    def stray(stimulus):
+        carrier = CARRIERS + count[0] % (8 - CARRIERS)
+        stimulus.send(carrier, tuple(rng.integers(-128, 128, 2).tolist()))
+        count[0] += 1
+        return 0
+
+    for carrier, layout in layouts.items():
+        for header in layout.headers:
+            for offset in (13, 50, model.FIRST_PILOT + 18):
+                add_event(events, (carrier, header + offset), stray)
+    return count
+
+
 def case_slips():
     case = Case("slips")
     rng = np.random.default_rng(105)
@@ -674,83 +732,80 @@ def case_slips():
     c0 = [Frame(apsk32())]
     for slip in (0, -2, -1, 1, 2, 0, 2, -2, 1, -1, 0):
         c0.append(Frame(apsk32(), slip=slip))
+    c0.append(Frame(random_code(rng, "32APSK"), slip=2))
 
     # A first frame whose first pilot block is data fails PILOT_THRESHOLD.
-    # Search then runs over the rest of that frame.
+    # Search then runs over the rest of that frame. Two QPSK 1/4 frames at
+    # the operating point of -2.4 dB follow, where the SOF metric falls
+    # below SOF_THRESHOLD and the window still hits on SOF_TRACK_THRESHOLD.
     c1 = [Frame(apsk16(), corrupt_pilot=1), Frame(apsk16())]
     for slip in (0, 1, -2, 2, -1, 0, 2, 1):
         c1.append(Frame(apsk16(), slip=slip))
+    weak_start = len(c1)
+    c1 += [Frame(model.make_code(1, SHORT), snr=LOW_SNR) for _ in range(LOW_SNR_FRAMES)]
 
     # Single miss, then two in a row while LOCK_MISSES is 3, the first of
-    # them a PLS code of data that fails PLS_THRESHOLD. A lost header has
-    # its SOF and PLS code replaced by data. Random data reaches
-    # SOF_TRACK_THRESHOLD in about one window in 18, and the PLS test then
-    # rejects it, so the header is missed either way.
+    # them a PLS code of data that fails PLS_THRESHOLD. After LOCK_MISSES
+    # is written to 2, two more in a row end lock, and search takes the
+    # next header. A lost header has its SOF and PLS code replaced by
+    # data. Random data reaches SOF_TRACK_THRESHOLD in about one window in
+    # 18, and the PLS test then rejects it, so the header is missed either
+    # way.
     c2 = [Frame(apsk32())]
     code = c2[0].code
-    for index in range(1, 12):
-        corrupt = index in (2, 4, 5)
+    for index in range(1, 15):
+        corrupt = index in (2, 4, 5, 10, 11)
         if not corrupt:
             code = apsk32()
-        c2.append(Frame(code, corrupt_sof=index in (2, 5), corrupt_pls=corrupt))
+        c2.append(Frame(code, corrupt_sof=corrupt and index != 4, corrupt_pls=corrupt))
 
-    # loss of lock after LOCK_MISSES is set to 2, then reacquisition
-    c3 = [Frame(apsk32())]
+    # Random data ahead of the first SOF. Then a miss on the unconfirmed
+    # first frame, and later an untracked code one symbol late. The
+    # tracker keeps the expected timing for it and finds the following
+    # header at offset +1. A normal 32APSK frame two symbols early ends
+    # the stream.
+    c3 = [Frame(apsk16(), lead=SLIPS_LEAD)]
     code = c3[0].code
-    for index in range(1, 12):
-        corrupt = index in (7, 8)
-        if not corrupt:
-            code = apsk32()
-        c3.append(Frame(code, corrupt_sof=corrupt, corrupt_pls=corrupt))
-
-    # Miss on the unconfirmed first frame, then an untracked code one
-    # symbol late. The tracker keeps the expected timing for it and finds
-    # the following header at offset +1.
-    c4 = [Frame(apsk16())]
-    code = c4[0].code
     for index in range(1, 10):
         if index == 1:
-            c4.append(Frame(code, corrupt_sof=True, corrupt_pls=True))
+            c3.append(Frame(code, corrupt_sof=True, corrupt_pls=True))
         elif index == 4:
             untracked = model.make_code(code >> 2, SHORT, 0)
-            c4.append(Frame(code, slip=1, header_code=untracked))
+            c3.append(Frame(code, slip=1, header_code=untracked))
         else:
             code = apsk16()
-            c4.append(Frame(code))
-
-    # random data ahead of the first SOF, then normal frames with slips at
-    # the reset gains
-    lead = ((1, 1000), (12, 1000), (24, 1200))
-    c5 = [Frame(random_code(rng, "32APSK"), lead=lead),
-          Frame(random_code(rng, "32APSK"), slip=2),
-          Frame(random_code(rng, "32APSK"), slip=-2)]
+            c3.append(Frame(code))
+    c3.append(Frame(random_code(rng, "32APSK"), slip=-2))
 
     plans = {
         0: CarrierPlan(Channel(phase=0.1, frequency=3e-5, snr=20.0), c0, 0, 11),
         1: CarrierPlan(Channel(phase=0.8, frequency=-4e-5, snr=20.0), c1, 1, 11),
         2: CarrierPlan(Channel(phase=0.35, frequency=-2e-5, snr=20.0), c2, 0, 10),
-        3: CarrierPlan(Channel(phase=0.45, frequency=5e-5, snr=20.0), c3, 0, 11),
-        4: CarrierPlan(Channel(phase=0.9, frequency=-5e-5, snr=20.0), c4, 1, 12),
-        5: CarrierPlan(Channel(phase=0.55, frequency=2e-6, snr=20.0), c5, 2, 16),
+        3: CarrierPlan(Channel(phase=0.9, frequency=-5e-5, snr=20.0), c3, 2, 16),
     }
     pad_closing(plans, rng)
     streams, layouts = make_streams(105, plans)
     case.record(plans, streams, layouts)
     # SOF_THRESHOLD 19 acts as 20, since the metric is always even
-    case.cfg = base_cfg(plans, 0x3F, lock_misses=3, sof_threshold=0x0013)
+    case.cfg = base_cfg(plans, ALL_CARRIERS, lock_misses=3, sof_threshold=0x0013)
 
-    # LOCK_MISSES drops to 2 between the double miss of carrier 2 and
-    # the double miss of carrier 3
-    write_at = layouts[3].headers[6] + 1000
+    # LOCK_MISSES drops to 2 between the two double misses of carrier 2
+    write_at = layouts[2].headers[7] + 1000
+
     def lower_lock_misses(stimulus):
         stimulus.write(REG_LOCK_MISSES, 2)
         return 0
 
-    events = {(3, write_at): [lower_lock_misses]}
+    events = {}
+    strays = stray_events(events, layouts, 1105)
+    add_event(events, (2, write_at), lower_lock_misses)
     stimulus = Stimulus()
     interleave_groups(stimulus, rng, streams, events)
     stimulus.finish()
     fill_expect(case, stimulus, range(CARRIERS))
+    sent = sum(len(stimulus.sent[carrier]) for carrier in range(CARRIERS, 8))
+    check(sent == strays[0] > 0, "slips stray symbols")
+    case.notes.append("carriers %d to 7: %d symbols" % (CARRIERS, sent))
 
     def acquired(carrier):
         return [event.index for event in header_events(case.runs[carrier])
@@ -759,79 +814,169 @@ def case_slips():
     def tracked(carrier):
         return [event for event in header_events(case.runs[carrier]) if not event.search]
 
-    for carrier in (0, 5):
-        check_flushes(case, carrier, [])
-        check(acquired(carrier) == [layouts[carrier].headers[0]],
-              "slips carrier %d acquisition" % carrier)
-        offsets = [event.offset for event in tracked(carrier)]
-        slips = [frame.slip for frame in plans[carrier].frames[1:]]
-        check(offsets == slips, "slips carrier %d offsets %s" % (carrier, offsets))
+    check_flushes(case, 0, [])
+    check(acquired(0) == [0], "slips carrier 0 acquisition")
+    offsets = [event.offset for event in tracked(0)]
+    slips = [frame.slip for frame in c0[1:]]
+    check(offsets == slips, "slips carrier 0 offsets %s" % offsets)
 
     check_flushes(case, 1, ["pilot"])
     check(acquired(1) == layouts[1].headers[:2], "slips carrier 1 acquisition")
     offsets = [event.offset for event in tracked(1)]
-    check(offsets == [frame.slip for frame in c1[2:]], "slips carrier 1 offsets %s" % offsets)
+    check(offsets == [frame.slip for frame in c1[2:]],
+          "slips carrier 1 offsets %s" % offsets)
+    weak_headers = layouts[1].headers[weak_start:weak_start + LOW_SNR_FRAMES]
+    weak_metrics = [event.sof_metric for event in tracked(1) if event.index in weak_headers]
+    check(len(weak_metrics) == LOW_SNR_FRAMES
+          and any(TRACK_THRESHOLD <= value < SOF_THRESHOLD for value in weak_metrics),
+          "slips carrier 1 low-SNR SOF metrics %s" % weak_metrics)
+    case.notes.append("low-SNR SOF metrics %s" % weak_metrics)
 
-    check_flushes(case, 2, [])
-    hits = [event.hit for event in header_events(case.runs[2])]
-    check(hits == [True, True, False, True, False, False] + [True] * 7,
-          "slips carrier 2 headers %s" % hits)
-    weak = header_events(case.runs[2])[4]
-    check(weak.sof_metric >= TRACK_THRESHOLD and weak.pls_metric < PLS_THRESHOLD,
+    check_flushes(case, 2, ["lock"])
+    hits = [event.hit for event in header_events(case.runs[2]) if not event.search]
+    check(hits == [True, False, True, False, False] + [True] * 4 + [False, False]
+          + [True] * 3, "slips carrier 2 headers %s" % hits)
+    rejected = header_events(case.runs[2])[4]
+    check(rejected.sof_metric >= TRACK_THRESHOLD and rejected.pls_metric < PLS_THRESHOLD,
           "slips carrier 2 header 4 is not a PLS rejection")
+    check(acquired(2) == [0, layouts[2].headers[12]], "slips carrier 2 reacquired at %s"
+          % acquired(2))
 
-    check_flushes(case, 3, ["lock"])
-    check(acquired(3) == [0, layouts[3].headers[9]], "slips carrier 3 reacquired at %s"
-          % acquired(3))
+    check_flushes(case, 3, ["unconfirmed"])
+    check(acquired(3) == [layouts[3].headers[0], layouts[3].headers[2]],
+          "slips carrier 3 search %s" % acquired(3))
+    hits = [event.hit for event in tracked(3)]
+    check(hits == [False, True, False] + [True] * 7, "slips carrier 3 headers %s" % hits)
+    offsets = [event.offset for event in tracked(3)[2:4]]
+    check(offsets == [1, 1], "slips carrier 3 offsets %s" % offsets)
 
-    check_flushes(case, 4, ["unconfirmed"])
-    check(acquired(4) == [0, layouts[4].headers[2]], "slips carrier 4 search")
-    hits = [event.hit for event in tracked(4)]
-    check(hits == [False, True, False] + [True] * 6, "slips carrier 4 headers %s" % hits)
-    offsets = [event.offset for event in tracked(4)[2:4]]
-    check(offsets == [1, 1], "slips carrier 4 offsets %s" % offsets)
+    # Lost headers must give both a window miss and a PLS rejection
+    lost = []
+    for carrier, plan in plans.items():
+        lost_starts = [header for frame, header in zip(plan.frames, layouts[carrier].headers)
+                       if frame.corrupt_sof]
+        lost += [event for event in tracked(carrier) if not event.hit
+                 and (event.index in lost_starts
+                      or any(abs(event.index - start) <= 2 for start in lost_starts))]
+    windows = sum(1 for event in lost if event.pls_metric is None)
+    check(0 < windows < len(lost), "slips lost headers: %d of %d missed in the window"
+          % (windows, len(lost)))
+    case.notes.append("lost headers %d, %d missed in the window" % (len(lost), windows))
+    lead_end = layouts[3].headers[0]
+    candidates = [event.index < lead_end for event in data_hits(case, 3)]
+    check(True in candidates and False in candidates,
+          "slips carrier 3 false candidates %s" % candidates)
     return case, stimulus
+
+
+
+class EnableMask:
+    def __init__(self, value):
+        self.value = value
+
+
+def restart_actions(mask, carrier, settle, drain, restart):
+    """Pause, disable, pause, enable and pause again, in carrier cycles."""
+    bit = 1 << carrier
+
+    def wait(stimulus):
+        return settle
+
+    def disable(stimulus):
+        mask.value &= ~bit
+        stimulus.write(REG_ENABLE, mask.value)
+        return drain
+
+    def enable(stimulus):
+        mask.value |= bit
+        stimulus.write(REG_ENABLE, mask.value)
+        return restart
+
+    return [wait, disable, enable]
+
+
+# Every normal QPSK frame is cut short to keep modcods under 500,000
+# cycles. A frame cut inside a stream keeps its header, two pilot blocks
+# and the data after them, and the carrier is then disabled and enabled
+# again so that search takes the next frame. The pause before the disable
+# lets the segment closed by the second pilot block leave first. The last
+# frame of each carrier is cut 200 symbols after its second pilot block
+# and padded to the longest carrier.
+CUT_KEEP = HEADER_LENGTH + 2 * PILOT_PERIOD + SLOTS_PER_PILOT * SLOT_LENGTH
+LAST_KEEP = HEADER_LENGTH + 2 * PILOT_PERIOD + 200
+SETTLE = 200
+DRAIN = 150
+RESTART = 100
+WRITE_SPACING = 400
 
 
 def case_modcods():
     case = Case("modcods")
     rng = np.random.default_rng(106)
 
-    # The last frame of each carrier is a QPSK normal frame cut after its
-    # fourth pilot block, to keep the run near 650,000 cycles.
-    cut = [model.make_code(modcod, NORMAL) for modcod in range(2, 8)]
+    cut = [model.make_code(modcod, NORMAL) for modcod in range(1, 12)]
+    cut = [cut[k] for k in rng.permutation(len(cut))]
+    last, inner = cut[:CARRIERS], cut[CARRIERS:]
     whole = [code for code in range(128) if model.is_tracked(code) and code not in cut]
-    whole.sort(key=model.frame_length, reverse=True)
+    pause = SETTLE + DRAIN + RESTART
+    items = [(model.frame_length(code), code, None) for code in whole]
+    items += [(CUT_KEEP + pause, code, CUT_KEEP) for code in inner]
+    items.sort(key=lambda item: item[0], reverse=True)
+
+    # longest first onto the least loaded carrier
     loads = [0] * CARRIERS
     lists = [[] for _ in range(CARRIERS)]
-    for code in whole:
+    for item in items:
         carrier = loads.index(min(loads))
-        lists[carrier].append(code)
-        loads[carrier] += model.frame_length(code)
+        lists[carrier].append(item)
+        loads[carrier] += item[0]
     longest = max(loads)
+    channels = [Channel(phase=float(rng.random()),
+                        frequency=float(rng.uniform(-5e-5, 5e-5)), snr=20.0)
+                for _ in range(CARRIERS)]
 
-    plans = {}
-    for carrier in range(CARRIERS):
-        codes = [lists[carrier][k] for k in rng.permutation(len(lists[carrier]))]
-        frames = [Frame(code) for code in codes]
-        keep = model.FIRST_PILOT + 3 * PILOT_PERIOD + PILOT_LENGTH + 200
-        frames.append(Frame(cut[carrier], keep=keep + longest - loads[carrier]))
-        channel = Channel(phase=float(rng.random()),
-                          frequency=float(rng.uniform(-5e-5, 5e-5)), snr=20.0)
-        plans[carrier] = CarrierPlan(channel, frames, int(carrier % 2), 11)
-    streams, layouts = make_streams(106, plans)
+    # Orders are drawn again until every register write is clear of the
+    # one before by WRITE_SPACING cycles.
+    for attempt in range(20):
+        plans = {}
+        for carrier in range(CARRIERS):
+            order = [lists[carrier][k] for k in rng.permutation(len(lists[carrier]))]
+            frames = [Frame(code, keep=keep) for _, code, keep in order]
+            frames.append(Frame(last[carrier], keep=LAST_KEEP + longest - loads[carrier]))
+            plans[carrier] = CarrierPlan(channels[carrier], frames, int(carrier % 2), 11)
+        streams, layouts = make_streams(106, plans)
+
+        mask = EnableMask(ALL_CARRIERS)
+        events = {}
+        restarts = {}
+        for carrier, plan in plans.items():
+            headers = layouts[carrier].headers
+            restarts[carrier] = [headers[k + 1] for k, frame in enumerate(plan.frames)
+                                 if frame.keep == CUT_KEEP]
+            for index in restarts[carrier]:
+                events[(carrier, index)] = restart_actions(mask, carrier, SETTLE, DRAIN,
+                                                           RESTART)
+        stimulus = Stimulus()
+        interleave_groups(stimulus, rng, streams, events)
+        stimulus.finish()
+        cycles = [cycle for cycle, _, _, _ in stimulus.writes]
+        if all(later - earlier >= WRITE_SPACING for earlier, later in zip(cycles, cycles[1:])):
+            break
+    else:
+        raise RuntimeError("modcods register writes too close")
+
     case.record(plans, streams, layouts)
-    case.cfg = base_cfg(plans, 0x3F)
-    stimulus = Stimulus()
-    interleave_groups(stimulus, rng, streams)
-    stimulus.finish()
-    fill_expect(case, stimulus, range(CARRIERS))
+    case.cfg = base_cfg(plans, ALL_CARRIERS)
+    fill_expect(case, stimulus, range(CARRIERS), restarts)
 
     seen = set()
     for carrier in range(CARRIERS):
         check_clean(case, carrier, plans[carrier].frames)
         seen.update(event.code for event in header_events(case.runs[carrier]))
+        episodes = case.runs[carrier].words.count(EPISODE_MARK) + 1
+        check(episodes == len(restarts[carrier]) + 1, "modcods carrier %d episodes" % carrier)
     check(len(seen) == 52, "modcods covers %d codes" % len(seen))
+    case.notes.append("restarts %s" % [len(restarts[c]) for c in range(CARRIERS)])
     return case, stimulus
 
 
@@ -842,7 +987,7 @@ def case_enable():
     case = Case("enable")
     rng = np.random.default_rng(107)
     plans = {}
-    frequencies = [2e-5, -2e-5, 4e-5, -4e-5, 1e-5, -1e-5]
+    frequencies = [2e-5, -2e-5, 4e-5, -4e-5]
     for carrier in range(CARRIERS):
         frames = [Frame(random_code(rng, "32APSK")), Frame(random_code(rng, "16APSK"))]
         if carrier == 2:
@@ -863,17 +1008,17 @@ def case_enable():
     stop = layouts[2].headers[1] + 90 + 3 * PILOT_PERIOD + 700
     resume = layouts[2].headers[2] - RESUME_LEAD
     streams[2] = streams[2][:stop] + streams[2][resume:]
-    case.cfg = base_cfg(plans, 0x3F)
+    case.cfg = base_cfg(plans, ALL_CARRIERS)
 
     ready = []
 
     def disable(stimulus):
         ready.append((stimulus.cycle - 40, 300))
-        stimulus.write(REG_ENABLE, 0x3B)
+        stimulus.write(REG_ENABLE, ALL_CARRIERS & ~(1 << 2))
         return 600
 
     def enable(stimulus):
-        stimulus.write(REG_ENABLE, 0x3F)
+        stimulus.write(REG_ENABLE, ALL_CARRIERS)
         return 400
 
     events = {(2, stop): [disable, enable]}
@@ -893,11 +1038,12 @@ def case_enable():
     check(run.words.count(EPISODE_MARK) == 1, "enable carrier 2 episodes")
     return case, stimulus
 
+
 # The allowance and beyond cases send normal 32APSK and 16APSK frames in
 # turn, with out_ready low for 300 cycles in every 15,000. The occupancy
 # study finds the highest peak when a stall ends 475 to 1,925 cycles after
 # a header that closes a 32APSK frame, and the stalls are anchored at the
-# centre of that range. A stall of 470 cycles ending there overruns, and
+# centre of that range. A stall of 459 cycles ending there overruns, and
 # beyond uses 520 to leave room for pipeline timing that differs from
 # the study.
 ALLOWANCE_OFFSET = 1200

@@ -1,5 +1,5 @@
 # ==============================================================
-# gen_tables.py  Writes the reciprocal and sine table RTL
+# gen_tables.py  Writes the reciprocal and octant table RTL
 # ==============================================================
 
 import math
@@ -10,6 +10,9 @@ ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 sys.path.insert(0, os.path.join(ROOT, "model"))
 
 import cpr_model
+
+# first octant and its end point, 0 to 128
+OCTANT_ENTRIES = 129
 
 
 def banner(name, description):
@@ -43,22 +46,27 @@ def recip_table():
     return lines
 
 
-def sine_table():
-    lines = banner("cpr_sine_table.v", "Quarter-wave sine table, 2047 full scale")
+def octant_table():
+    lines = banner("cpr_octant_table.v", "First-octant sine and cosine table")
     lines += [
-        "module cpr_sine_table (",
-        "    input  wire [8:0]  index,",
-        "    output reg  [10:0] value",
+        "// Entry k holds round(2047 sin(2 pi k / 1024)) in bits 21:11 and",
+        "// round(2047 sin(2 pi (256 - k) / 1024)) in bits 10:0.",
+        "",
+        "module cpr_octant_table (",
+        "    input  wire [7:0]  index,",
+        "    output reg  [21:0] value",
         ");",
         "",
         "    always @(*) begin",
         "        case (index)",
     ]
-    for k, value in enumerate(cpr_model.SINE_TABLE):
-        label = "9'd%d:" % k
-        lines.append("            %-9s value = 11'd%d;" % (label, value))
+    table = cpr_model.SINE_TABLE
+    for k in range(OCTANT_ENTRIES):
+        label = "8'd%d:" % k
+        sine = "11'd%d," % table[k]
+        lines.append("            %-9s value = {%-9s 11'd%d};" % (label, sine, table[256 - k]))
     lines += [
-        "            %-9s value = 11'd0;" % "default:",
+        "            %-9s value = 22'd0;" % "default:",
         "        endcase",
         "    end",
         "",
@@ -75,7 +83,7 @@ def write(path, lines):
 def main():
     rtl = os.path.join(ROOT, "rtl")
     write(os.path.join(rtl, "cpr_recip_table.v"), recip_table())
-    write(os.path.join(rtl, "cpr_sine_table.v"), sine_table())
+    write(os.path.join(rtl, "cpr_octant_table.v"), octant_table())
 
 
 if __name__ == "__main__":

@@ -39,7 +39,7 @@ BUDGET = [("data segment", 1440),
           ("header window (90 and a slip of 2)", 92),
           ("its own header, reference and first read", 76),
           ("one CORDIC and recursion pass already under way", 29),
-          ("one complete header that preempts it (24 words)", 89),
+          ("one complete header that preempts it (24 words, own writes)", 89),
           ("words and write alignment", 4)]
 
 FRAME_TYPES = [("QPSK", 0, 1), ("8PSK", 0, 12), ("16APSK", 0, 18), ("32APSK", 0, 24),
@@ -452,12 +452,13 @@ def beyond_threshold(code, offset):
     return high_bound
 
 
-def six_aligned(code, frames, intervals):
-    """Six carriers at one symbol a cycle in total, frames aligned."""
+def aligned(code, frames, intervals):
+    """Every carrier at one symbol a cycle in total, frames aligned."""
     references, symbols = frame_references(code, frames)
-    carriers = [Carrier(number, references, [6 * k + number for k in range(symbols)])
-                for number in range(6)]
-    simulate(carriers, stall_pattern(intervals), 6 * symbols + 400)
+    carriers = [Carrier(number, references,
+                        [model.CARRIERS * k + number for k in range(symbols)])
+                for number in range(model.CARRIERS)]
+    simulate(carriers, stall_pattern(intervals), model.CARRIERS * symbols + 400)
     return carriers
 
 
@@ -521,9 +522,9 @@ def main():
     total = 0
     for item, symbols in BUDGET:
         total += symbols
-        print("  %-50s %6d" % (item, symbols))
-    print("  %-50s %6d" % ("total", total))
-    print("  %-50s %6d" % ("with the allowance", total + ALLOWANCE_LOW))
+        print("  %-62s %6d" % (item, symbols))
+    print("  %-62s %6d" % ("total", total))
+    print("  %-62s %6d" % ("with the allowance", total + ALLOWANCE_LOW))
     print()
 
     print("Peak occupancy, one carrier at full rate (symbols, ring of %d)" % RING_SYMBOLS)
@@ -566,16 +567,16 @@ def main():
           % high_bound)
     print()
 
-    print("Six carriers aligned, allowance stalls every 15,000 cycles")
+    print("%d carriers aligned, allowance stalls every 15,000 cycles" % model.CARRIERS)
     print("%-16s %10s %12s" % ("frame", "no stall", "allowance"))
     for modulation, short, modcod in FRAME_TYPES[:4]:
         code = model.make_code(modcod, short)
         frames = 2
-        cycles = 6 * frames * model.frame_length(code)
-        free = max(c.peak for c in six_aligned(code, frames, []))
+        cycles = model.CARRIERS * frames * model.frame_length(code)
+        free = max(c.peak for c in aligned(code, frames, []))
         worst = 0
         for phase in range(0, ALLOWANCE_WINDOW, 1875):
-            carriers = six_aligned(code, frames, periodic_stalls(phase + 1, cycles))
+            carriers = aligned(code, frames, periodic_stalls(phase + 1, cycles))
             worst = max(worst, max(c.peak for c in carriers))
         print("%-16s %10d %12d" % (frame_name(modulation, short), free, worst))
     print()

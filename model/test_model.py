@@ -151,17 +151,51 @@ def test_rotation_rounds_half_up_and_saturates():
     assert model.rotate(-128, 0, 0x20000000) == (-362, 362)
 
 
-def table_values(name, pattern):
+def rtl_text(name):
     with open(os.path.join(ROOT, "rtl", name)) as handle:
-        text = handle.read()
-    return {int(key): int(value) for key, value in re.findall(pattern, text)}
+        return handle.read()
+
+
+def octant_entries():
+    pattern = r"8'd(\d+):\s+value = \{11'd(\d+),\s+11'd(\d+)\};"
+    found = re.findall(pattern, rtl_text("cpr_octant_table.v"))
+    return {int(k): (int(sine), int(cosine)) for k, sine, cosine in found}, len(found)
 
 
 def test_rtl_tables_match_model():
-    recip = table_values("cpr_recip_table.v", r"11'd(\d+):\s+reciprocal = 17'd(\d+);")
-    sine = table_values("cpr_sine_table.v", r"9'd(\d+):\s+value = 11'd(\d+);")
+    found = re.findall(r"11'd(\d+):\s+reciprocal = 17'd(\d+);", rtl_text("cpr_recip_table.v"))
+    recip = {int(key): int(value) for key, value in found}
     assert recip == {d: math.floor(2 ** 24 / d + 0.5) for d in model.reference_distances()}
-    assert sine == {k: round(2047 * math.sin(2 * math.pi * k / 1024)) for k in range(257)}
+
+    entries, count = octant_entries()
+    assert count == 129
+    exact = {k: (round(2047 * math.sin(2 * math.pi * k / 1024)),
+                 round(2047 * math.sin(2 * math.pi * (256 - k) / 1024))) for k in range(129)}
+    assert entries == exact
+    assert re.search(r"default:\s+value = 22'd0;", rtl_text("cpr_octant_table.v"))
+
+
+def test_octant_fold_gives_model_sine_and_cosine():
+    """The derotator's fold of the octant table, at every table phase."""
+    entries, _ = octant_entries()
+    for phase in range(1024):
+        offset = phase & 255
+        quadrant = phase >> 8
+        index = (256 - offset) & 255 if offset & 128 else offset
+        exchange = bool(offset & 128) ^ bool(quadrant & 1)
+        high, low = entries[index]
+        sine, cosine = (low, high) if exchange else (high, low)
+        if quadrant & 2:
+            sine = -sine
+        if (quadrant >> 1) ^ (quadrant & 1):
+            cosine = -cosine
+        assert (sine, cosine) == model.sincos(phase << 22)
+
+
+def test_rtl_tables_are_generated():
+    import gen_tables
+    assert rtl_text("cpr_recip_table.v") == "\n".join(gen_tables.recip_table()) + "\n"
+    assert rtl_text("cpr_octant_table.v") == "\n".join(gen_tables.octant_table()) + "\n"
 
 
 # ==============================================================
@@ -550,6 +584,22 @@ def test_rejected_candidate_leaves_search_blind_for_its_header():
         found = resume + int(np.argmax(metrics[resume:] >= 0x14))
         assert candidate == found - model.SOF_LENGTH + 1
         resume = candidate + model.HEADER_LENGTH
+
+
+def test_header_inside_a_rejected_candidate_is_not_seen():
+    """An SOF that ends before the candidate's header has ended falls in
+    the blind span, and search takes the header after it."""
+    rng = np.random.default_rng(34)
+    code = cases.random_code(rng, "8PSK", SHORT)
+    frames = [Frame(code, corrupt_pls=True, keep=50), Frame(code), Frame(code),
+              cases.closing_header(code)]
+    layout, run = transmit(34, frames, Channel(phase=0.5, snr=25.0))
+    assert layout.headers[:2] == [0, 50]
+    first = headers(run)[0]
+    assert first.index == 0 and not first.hit
+    assert layout.headers[1] not in [event.index for event in headers(run)]
+    assert acquired(run)[0] == layout.headers[2]
+    assert not flushes(run)
 
 
 @pytest.mark.parametrize("threshold, hit", [(0x0C, True), (0x10, True), (0x12, False)])

@@ -28,8 +28,8 @@ module cpr_derotator #(
     input  wire [64*CARRIERS-1:0] cap_data,
     output reg  [CARRIERS-1:0]    rel_load,
     output reg  [11:0]            rel_index,
-    output wire [CARRIERS-1:0]    rot_busy,
-    output wire                   busy,
+    output reg  [CARRIERS-1:0]    rot_busy,
+    output reg                    busy,
 
     output wire                   out_valid,
     input  wire                   out_ready,
@@ -41,268 +41,255 @@ module cpr_derotator #(
     output wire [6:0]             out_pls_code
 );
 
-    // Three words may be in flight from request to serializer: one in
-    // the serializer and two in the word queue.
-    localparam WORDS       = 3;
-    localparam QUEUE_BITS  = 4;
-    localparam QUEUE_SPACE = (1 << QUEUE_BITS) + 1;
+    // Words from the read request to the serializer
+    localparam WORDS = 3;
+
+    // Output queue entries besides the port register. Four keep the port
+    // fed for the five cycles from the serializer to the port when the
+    // serializer restarts after a stall.
+    localparam QUEUE_DEPTH = 4;
 
     // ==========================================================
-    // Shared pipeline registers
+    // Shared registers and buses
     // ==========================================================
+
+    wire [CARRIERS-1:0] stop;
+    wire [CARRIERS-1:0] granted_carrier;
+    wire                granted;
+    wire                request_valid;
+
+    assign stop            = drain | clear;
+    assign granted_carrier = rot_rd_req & rot_rd_grant;
+    assign granted         = |granted_carrier;
+    assign request_valid   = |rot_rd_req;
 
     // read request
-    reg  [2:0]  request_carrier;
-    reg  [1:0]  request_lane_first;
+    reg  [1:0]  request_lane;
     reg  [2:0]  request_count;
     reg         request_last;
-    reg         request_first_word;
-    wire        request_valid;
-    wire        granted;
+    reg  [10:0] request_remaining;
 
-    assign request_valid = |rot_rd_req;
-    assign granted       = |(rot_rd_req & rot_rd_grant);
+    // new read position of the requesting carrier
+    wire [8:0]  update_word;
+    wire [1:0]  update_lane;
+    wire [10:0] update_remaining;
+    wire        update_fresh;
 
-    // read in the macro, then in the capture register
-    reg         read_valid;
-    reg  [2:0]  read_carrier;
-    reg  [1:0]  read_lane_first;
-    reg  [2:0]  read_count;
-    reg         read_first_word;
-    reg         capture_valid;
-    reg  [2:0]  capture_carrier;
-    reg  [1:0]  capture_lane_first;
-    reg  [2:0]  capture_count;
-    reg         capture_first_word;
+    // read and capture stages
+    reg  [CARRIERS-1:0] read_select;
+    reg  [CARRIERS-1:0] capture_select;
+    wire                capture_valid;
 
-    // word queue
-    reg                 queue_write_pointer;
-    reg                 queue_read_pointer;
-    wire [1:0]          queue_occupied;
-    wire [127:0]        queue_data;
-    wire [5:0]          queue_carrier;
-    wire [3:0]          queue_lane_first;
-    wire [5:0]          queue_count;
-    wire [1:0]          queue_first_word;
+    // word buffers
+    reg  [WORDS-1:0]          allocate_pointer;
+    reg  [WORDS-1:0]          fill_pointer;
+    reg  [WORDS-1:0]          read_pointer;
+    reg  [WORDS-1:0]          allocated;
+    reg  [WORDS-1:0]          filled;
+    wire [CARRIERS*WORDS-1:0] buffer_carrier;
+    wire [2*WORDS-1:0]        buffer_lane;
+    wire [3*WORDS-1:0]        buffer_count;
+    wire [WORDS-1:0]          buffer_first;
+    wire [64*WORDS-1:0]       buffer_data;
 
-    // serializer word
-    reg                 head_valid;
-    reg  [63:0]         head_data;
-    reg  [2:0]          head_carrier;
-    reg  [CARRIERS-1:0] head_select;
-    reg  [1:0]          head_lane;
-    reg  [2:0]          head_count;
-    reg                 head_first;
+    // serializer
+    reg                 begun;
+    reg  [CARRIERS-1:0] take_descriptor;
+    reg  [CARRIERS-1:0] take_carrier;
+    reg  [1:0]          work_lane;
+    reg  [2:0]          work_left;
+    wire                emit;
+    wire                segment_start;
+    wire [CARRIERS-1:0] current_carrier;
+    wire [2:0]          left_now;
+    reg  [15:0]         high_now;
+    reg  [15:0]         low_now;
+    reg                 carry_now;
+    reg  [31:0]         step_now;
+    reg  [6:0]          slot_symbol_now;
+    reg  [6:0]          pls_now;
+    reg                 frame_now;
+    wire [15:0]         next_high;
+    wire [15:0]         next_low;
+    wire                next_carry;
+    wire [6:0]          next_slot_symbol;
 
     // symbol stages
-    reg         phase_valid;
-    reg  [10:0] phase_value;
-    reg  [15:0] phase_symbol;
-    reg  [2:0]  phase_carrier;
-    reg         phase_frame_start;
-    reg         phase_slot_start;
-    reg  [6:0]  phase_pls;
-    reg         index_valid;
-    reg  [15:0] index_symbol;
-    reg  [2:0]  index_carrier;
-    reg         index_frame_start;
-    reg         index_slot_start;
-    reg  [6:0]  index_pls;
-    reg         table_valid;
-    reg  [2:0]  table_carrier;
-    reg         table_frame_start;
-    reg         table_slot_start;
-    reg  [6:0]  table_pls;
-    reg         rotate_valid;
-    reg  [2:0]  rotate_carrier;
-    reg         rotate_frame_start;
-    reg         rotate_slot_start;
-    reg  [6:0]  rotate_pls;
-
-    // serializer phase
-    reg  [15:0] work_high;
-    reg  [15:0] work_low;
-    reg         work_carry;
-    reg  [31:0] work_step;
-    reg  [6:0]  work_slot;
-    reg  [6:0]  work_pls;
-    reg         work_frame;
-    wire        emit;
-    wire [15:0] next_high;
-    wire [15:0] next_low;
-    wire        next_carry;
-    wire [6:0]  next_slot;
-
-    // per-carrier flags indexed by a three-bit carrier tag
-    wire [7:0]  drain_tag;
-
-    assign drain_tag = {{(8-CARRIERS){1'b0}}, drain};
+    reg                 index_valid;
+    reg  [15:0]         index_symbol;
+    reg  [CARRIERS-1:0] index_carrier;
+    reg                 index_frame_start;
+    reg                 index_slot_start;
+    reg  [6:0]          index_pls;
+    reg                 table_valid;
+    reg  [15:0]         table_symbol;
+    reg  [CARRIERS-1:0] table_carrier;
+    reg                 table_frame_start;
+    reg                 table_slot_start;
+    reg  [6:0]          table_pls;
+    reg                 rotate_valid;
+    reg  [CARRIERS-1:0] rotate_carrier;
+    reg                 rotate_frame_start;
+    reg                 rotate_slot_start;
+    reg  [6:0]          rotate_pls;
+    wire [3:0]          queue_level;
 
     // ==========================================================
-    // Carrier working state
+    // Carrier state
     // ==========================================================
 
-    wire [CARRIERS-1:0]    segment_active;
-    wire [CARRIERS-1:0]    segment_pending;
-    wire [CARRIERS-1:0]    candidate;
-    wire [CARRIERS-1:0]    waiting;
+    // A carrier starts a segment from the head descriptor and keeps it
+    // in the queue until the segment's first symbol has left the
+    // serializer, which takes phase0, step, PLS code and frame flag
+    // from it. Only then is the head popped.
+    wire [CARRIERS-1:0]    active;
+    wire [CARRIERS-1:0]    fresh_all;
     wire [9*CARRIERS-1:0]  word_all;
-    wire [2*CARRIERS-1:0]  lane_first_all;
-    wire [3*CARRIERS-1:0]  count_all;
-    wire [CARRIERS-1:0]    last_all;
-    wire [CARRIERS-1:0]    first_word_all;
+    wire [2*CARRIERS-1:0]  lane_all;
+    wire [11*CARRIERS-1:0] remaining_all;
     wire [11*CARRIERS-1:0] next_all;
-    wire [32*CARRIERS-1:0] segment_phase_all;
-    wire [32*CARRIERS-1:0] segment_step_all;
-    wire [CARRIERS-1:0]    segment_first_all;
-    wire [7*CARRIERS-1:0]  segment_pls_all;
     wire [16*CARRIERS-1:0] high_all;
     wire [16*CARRIERS-1:0] low_all;
     wire [CARRIERS-1:0]    carry_all;
     wire [32*CARRIERS-1:0] step_all;
-    wire [7*CARRIERS-1:0]  slot_all;
+    wire [7*CARRIERS-1:0]  slot_symbol_all;
     wire [7*CARRIERS-1:0]  pls_all;
 
     genvar c;
     generate
         for (c = 0; c < CARRIERS; c = c + 1) begin : g_carrier
-            reg        active;
-            reg        pending;
-            reg        first_word;
+            reg        segment_active;
+            reg        holding;
+            reg        pop;
+            reg        fresh;
             reg [8:0]  word;
             reg [1:0]  lane;
             reg [10:0] remaining;
             reg [10:0] next_start;
-            reg [31:0] segment_phase;
-            reg [31:0] segment_step;
-            reg        segment_first;
-            reg [6:0]  segment_pls;
             reg [15:0] high;
             reg [15:0] low;
             reg        carry;
+            reg [6:0]  slot_symbol;
             reg [31:0] step;
-            reg [6:0]  slot;
             reg [6:0]  pls;
+            wire       start;
+            wire       empty;
+            wire       serialized;
 
-            wire       stop;
-            wire       load;
-            wire       grant;
-            wire [2:0] available;
-            wire       last;
-            wire       emit_here;
-
-            assign stop      = drain[c] | clear[c];
-            assign load      = desc_valid[c] & ~active & ~pending & ~stop;
-            assign grant     = rot_rd_req[c] & rot_rd_grant[c];
-            assign available = 3'd4 - {1'b0, lane};
-            assign last      = (remaining <= {8'd0, available});
-            assign emit_here = emit & head_select[c];
+            assign start      = desc_valid[c] & ~segment_active & ~holding & ~stop[c];
+            assign empty      = (desc_len[11*c +: 11] == 11'd0);
+            assign serialized = emit & current_carrier[c];
 
             // Control
             always @(posedge clk or negedge rst_n) begin
                 if (!rst_n) begin
-                    active     <= 1'b0;
-                    pending    <= 1'b0;
-                    first_word <= 1'b0;
-                end else if (stop) begin
-                    active     <= 1'b0;
-                    pending    <= 1'b0;
-                    first_word <= 1'b0;
-                end else if (load) begin
-                    active     <= (desc_len[11*c +: 11] != 11'd0);
-                    pending    <= (desc_len[11*c +: 11] != 11'd0);
-                    first_word <= 1'b1;
+                    segment_active <= 1'b0;
+                    holding        <= 1'b0;
+                    pop            <= 1'b0;
                 end else begin
-                    if (grant & last)
-                        active <= 1'b0;
-                    if (grant)
-                        first_word <= 1'b0;
-                    if (emit_here & head_first)
-                        pending <= 1'b0;
+                    pop <= (start & empty) | (serialized & segment_start);
+
+                    if (stop[c])
+                        segment_active <= 1'b0;
+                    else if (start)
+                        segment_active <= ~empty;
+                    else if (granted_carrier[c] & request_last)
+                        segment_active <= 1'b0;
+
+                    if (stop[c] | pop)
+                        holding <= 1'b0;
+                    else if (start)
+                        holding <= 1'b1;
                 end
             end
 
-            // Descriptor copy
-            wire descriptor_clk;
-
-            cpr_clock_gate u_descriptor_gate (
-                .clk       (clk),
-                .enable    (load),
-                .test_mode (test_mode),
-                .gated_clk (descriptor_clk)
-            );
-
-            always @(posedge descriptor_clk) begin
-                next_start    <= desc_next[11*c +: 11];
-                segment_phase <= desc_phase[32*c +: 32];
-                segment_step  <= desc_step[32*c +: 32];
-                segment_first <= desc_first[c];
-                segment_pls   <= desc_pls[7*c +: 7];
-            end
-
-            // Read position
+            // Read position of the next word. The gate opens for every
+            // request, and a refused one writes the carrier's own values
+            // back through the update bus.
             wire position_clk;
 
             cpr_clock_gate u_position_gate (
                 .clk       (clk),
-                .enable    (load | rot_rd_req[c]),
+                .enable    (start | rot_rd_req[c]),
                 .test_mode (test_mode),
                 .gated_clk (position_clk)
             );
 
             always @(posedge position_clk) begin
-                if (load) begin
+                if (start) begin
                     word      <= desc_start[11*c+2 +: 9];
                     lane      <= desc_start[11*c +: 2];
                     remaining <= desc_len[11*c +: 11];
-                end else if (grant) begin
-                    word      <= word + 9'd1;
-                    lane      <= 2'd0;
-                    remaining <= remaining - {8'd0, available};
+                    fresh     <= 1'b1;
+                end else begin
+                    word      <= update_word;
+                    lane      <= update_lane;
+                    remaining <= update_remaining;
+                    fresh     <= update_fresh;
                 end
             end
 
-            // Symbol phase
+            // Start of the following segment, for the release
+            wire next_clk;
+
+            cpr_clock_gate u_next_gate (
+                .clk       (clk),
+                .enable    (start),
+                .test_mode (test_mode),
+                .gated_clk (next_clk)
+            );
+
+            always @(posedge next_clk) begin
+                next_start <= desc_next[11*c +: 11];
+            end
+
+            // Phase accumulator and slot count of the next symbol
             wire symbol_clk;
 
             cpr_clock_gate u_symbol_gate (
                 .clk       (clk),
-                .enable    (emit_here),
+                .enable    (serialized),
                 .test_mode (test_mode),
                 .gated_clk (symbol_clk)
             );
 
             always @(posedge symbol_clk) begin
-                high  <= next_high;
-                low   <= next_low;
-                carry <= next_carry;
-                step  <= work_step;
-                slot  <= next_slot;
-                pls   <= work_pls;
+                high        <= next_high;
+                low         <= next_low;
+                carry       <= next_carry;
+                slot_symbol <= next_slot_symbol;
             end
 
-            assign desc_pop[c]          = load;
-            assign segment_active[c]    = active;
-            assign segment_pending[c]   = pending;
-            assign candidate[c]         = active & ~stop & ~grant;
-            assign waiting[c]           = active & ~stop;
-            assign last_all[c]          = last;
-            assign first_word_all[c]    = first_word;
-            assign segment_first_all[c] = segment_first;
-            assign carry_all[c]         = carry;
+            // Segment constants, taken with the first symbol
+            wire segment_clk;
 
-            assign word_all[9*c +: 9]            = word;
-            assign lane_first_all[2*c +: 2]      = lane;
-            assign count_all[3*c +: 3]           = last ? remaining[2:0] : available;
-            assign next_all[11*c +: 11]          = next_start;
-            assign segment_phase_all[32*c +: 32] = segment_phase;
-            assign segment_step_all[32*c +: 32]  = segment_step;
-            assign segment_pls_all[7*c +: 7]     = segment_pls;
-            assign high_all[16*c +: 16]          = high;
-            assign low_all[16*c +: 16]           = low;
-            assign step_all[32*c +: 32]          = step;
-            assign slot_all[7*c +: 7]            = slot;
-            assign pls_all[7*c +: 7]             = pls;
+            cpr_clock_gate u_segment_gate (
+                .clk       (clk),
+                .enable    (serialized & segment_start),
+                .test_mode (test_mode),
+                .gated_clk (segment_clk)
+            );
+
+            always @(posedge segment_clk) begin
+                step <= step_now;
+                pls  <= pls_now;
+            end
+
+            // no pop while the estimator flushes the carrier's queue
+            assign desc_pop[c]  = pop & ~stop[c];
+            assign active[c]    = segment_active;
+            assign fresh_all[c] = fresh;
+            assign carry_all[c] = carry;
+
+            assign word_all[9*c +: 9]        = word;
+            assign lane_all[2*c +: 2]        = lane;
+            assign remaining_all[11*c +: 11] = remaining;
+            assign next_all[11*c +: 11]      = next_start;
+            assign high_all[16*c +: 16]      = high;
+            assign low_all[16*c +: 16]       = low;
+            assign step_all[32*c +: 32]      = step;
+            assign slot_symbol_all[7*c +: 7] = slot_symbol;
+            assign pls_all[7*c +: 7]         = pls;
         end
     endgenerate
 
@@ -310,120 +297,97 @@ module cpr_derotator #(
     // Arbitration
     // ==========================================================
 
-    // Every pair is compared at once, so the winner is one comparator
-    // and an AND deep. A carrier whose read is refused in this cycle
-    // goes behind the others, so that a busy macro does not block the
-    // rest. The lower carrier wins a tie.
-    wire [CARRIERS-1:0]          refused;
+    // The carrier with a request out this cycle is left out of the
+    // comparison. If its read is refused a second time it is issued
+    // again only when no other carrier waits, which puts it behind the
+    // others without the grant entering the comparators.
+    wire [CARRIERS-1:0]          other;
     wire [CARRIERS*CARRIERS-1:0] beats;
+    wire [CARRIERS-1:0]          best;
+    wire                         any_other;
 
-    assign refused = rot_rd_req & ~rot_rd_grant;
+    assign other     = active & ~stop & ~rot_rd_req;
+    assign any_other = |other;
 
+    // Every pair is compared once. The lower carrier wins a tie.
     genvar d;
     generate
         for (c = 0; c < CARRIERS; c = c + 1) begin : g_row
             for (d = 0; d < CARRIERS; d = d + 1) begin : g_column
-                if (c < d) begin : g_lower
-                    assign beats[CARRIERS*c + d] = ~candidate[d] | (~refused[c] & refused[d]) |
-                        (~(refused[c] & ~refused[d]) & (occupancy[12*c +: 12] >= occupancy[12*d +: 12]));
-                end else if (c > d) begin : g_upper
-                    assign beats[CARRIERS*c + d] = ~candidate[d] | (~refused[c] & refused[d]) |
-                        (~(refused[c] & ~refused[d]) & (occupancy[12*c +: 12] > occupancy[12*d +: 12]));
-                end else begin : g_self
-                    assign beats[CARRIERS*c + d] = candidate[c];
+                if (c < d) begin : g_pair
+                    wire ahead;
+
+                    assign ahead                 = (occupancy[12*c +: 12] >= occupancy[12*d +: 12]);
+                    assign beats[CARRIERS*c + d] = ~other[d] | ahead;
+                    assign beats[CARRIERS*d + c] = ~other[c] | ~ahead;
+                end else if (c == d) begin : g_self
+                    assign beats[CARRIERS*c + c] = other[c];
                 end
             end
+
+            assign best[c] = &beats[CARRIERS*c +: CARRIERS];
         end
     endgenerate
 
+    wire [CARRIERS-1:0] refused;
+    wire [CARRIERS-1:0] again;
     wire [CARRIERS-1:0] winner;
+    wire                hold;
+    wire                room;
+    wire                issue;
+    reg                 retry;
 
-    generate
-        for (c = 0; c < CARRIERS; c = c + 1) begin : g_winner
-            assign winner[c] = &beats[CARRIERS*c +: CARRIERS];
-        end
-    endgenerate
+    // A refused read is asked again once in the next cycle
+    assign refused = rot_rd_req & ~rot_rd_grant;
+    assign again   = refused & active & ~stop;
+    assign hold    = (|(refused & ~stop)) & ~retry;
+    assign winner  = any_other ? best : again;
+    assign issue   = room & (any_other | (|again));
 
-    // Room for the words and symbols in flight, summed as a tree
-    wire [2:0] request_lanes;
-    wire [2:0] read_lanes;
-    wire [2:0] capture_lanes;
-    wire [2:0] queue_lanes_0;
-    wire [2:0] queue_lanes_1;
-    wire [2:0] head_lanes;
-    wire [2:0] stage_lanes;
-    wire [3:0] lanes_a;
-    wire [3:0] lanes_b;
-    wire [3:0] lanes_c;
-    wire [4:0] lanes_ab;
-    wire [4:0] lanes_cd;
-    wire [5:0] in_flight;
-    wire [2:0] words_in_flight;
-
-    assign request_lanes = request_valid ? request_count : 3'd0;
-    assign read_lanes    = read_valid ? read_count : 3'd0;
-    assign capture_lanes = capture_valid ? capture_count : 3'd0;
-    assign queue_lanes_0 = queue_occupied[0] ? queue_count[2:0] : 3'd0;
-    assign queue_lanes_1 = queue_occupied[1] ? queue_count[5:3] : 3'd0;
-    assign head_lanes    = head_valid ? head_count : 3'd0;
-    assign stage_lanes   = {2'd0, phase_valid} + {2'd0, index_valid} +
-                           {2'd0, table_valid} + {2'd0, rotate_valid};
-
-    assign lanes_a   = {1'b0, request_lanes} + {1'b0, read_lanes};
-    assign lanes_b   = {1'b0, capture_lanes} + {1'b0, queue_lanes_0};
-    assign lanes_c   = {1'b0, queue_lanes_1} + {1'b0, head_lanes};
-    assign lanes_ab  = {1'b0, lanes_a} + {1'b0, lanes_b};
-    assign lanes_cd  = {1'b0, lanes_c} + {2'd0, stage_lanes};
-    assign in_flight = {1'b0, lanes_ab} + {1'b0, lanes_cd};
-
-    assign words_in_flight = {2'd0, request_valid} + {2'd0, read_valid} + {2'd0, capture_valid} +
-                             {2'd0, queue_occupied[0]} + {2'd0, queue_occupied[1]} + {2'd0, head_valid};
-
-    wire [QUEUE_BITS+1:0] queue_level;
-    wire                  room;
-    wire                  issue;
-
-    assign room  = ({1'b0, in_flight} + {1'b0, queue_level} + 7'd4 <= QUEUE_SPACE) &
-                   (words_in_flight < WORDS);
-    assign issue = room & (|winner);
-
-    // Winner's read position
-    reg [8:0] pick_word;
-    reg [2:0] pick_carrier;
-    reg [1:0] pick_lane_first;
-    reg [2:0] pick_count;
-    reg       pick_last;
-    reg       pick_first_word;
-    integer   k;
+    // Read position of the best other carrier
+    reg [8:0]  pick_word;
+    reg [1:0]  pick_lane;
+    reg [10:0] pick_remaining;
+    integer    k;
 
     always @(*) begin
-        pick_word       = 9'd0;
-        pick_carrier    = 3'd0;
-        pick_lane_first = 2'd0;
-        pick_count      = 3'd0;
-        pick_last       = 1'b0;
-        pick_first_word = 1'b0;
+        pick_word      = 9'd0;
+        pick_lane      = 2'd0;
+        pick_remaining = 11'd0;
         for (k = 0; k < CARRIERS; k = k + 1) begin
-            pick_word       = pick_word | ({9{winner[k]}} & word_all[9*k +: 9]);
-            pick_carrier    = pick_carrier | ({3{winner[k]}} & k[2:0]);
-            pick_lane_first = pick_lane_first | ({2{winner[k]}} & lane_first_all[2*k +: 2]);
-            pick_count      = pick_count | ({3{winner[k]}} & count_all[3*k +: 3]);
-            pick_last       = pick_last | (winner[k] & last_all[k]);
-            pick_first_word = pick_first_word | (winner[k] & first_word_all[k]);
+            pick_word      = pick_word | ({9{best[k]}} & word_all[9*k +: 9]);
+            pick_lane      = pick_lane | ({2{best[k]}} & lane_all[2*k +: 2]);
+            pick_remaining = pick_remaining | ({11{best[k]}} & remaining_all[11*k +: 11]);
         end
     end
 
+    wire [2:0] available;
+    wire       pick_last;
+    wire [2:0] pick_count;
+
+    assign available  = 3'd4 - {1'b0, pick_lane};
+    assign pick_last  = (pick_remaining <= {8'd0, available});
+    assign pick_count = pick_last ? pick_remaining[2:0] : available;
+
     // ==========================================================
-    // Read request and release
+    // Issue rule
     // ==========================================================
 
-    // A refused read is asked again in the next cycle, once, so that a
-    // refusal every other cycle cannot starve a carrier. If the retry
-    // is refused too, the carrier goes through arbitration again.
-    reg  retry;
-    wire hold;
+    // A word is issued while fewer than three words are between the read
+    // request and the end of the serializer. The serializer keeps at most
+    // five symbols in the stages, the queue and the port register, and
+    // two words hold at most eight, so the 17 symbol places of the queue
+    // rule always have room for the new word as well.
+    wire [2:0] words_in_flight;
 
-    assign hold = |(refused & ~drain & ~clear) & ~retry;
+    assign words_in_flight = {2'd0, request_valid} + {2'd0, allocated[0]} + {2'd0, allocated[1]} +
+                             {2'd0, allocated[2]};
+
+    assign room = (words_in_flight < WORDS);
+
+    // ==========================================================
+    // Read request
+    // ==========================================================
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -440,41 +404,73 @@ module cpr_derotator #(
         end
     end
 
+    // A carrier issued again after a second refusal keeps the position
+    // already held here.
     wire request_clk;
 
     cpr_clock_gate u_request_gate (
         .clk       (clk),
-        .enable    (|waiting),
+        .enable    (any_other),
         .test_mode (test_mode),
         .gated_clk (request_clk)
     );
 
     always @(posedge request_clk) begin
         if (!hold) begin
-            rot_rd_addr        <= pick_word;
-            request_carrier    <= pick_carrier;
-            request_lane_first <= pick_lane_first;
-            request_count      <= pick_count;
-            request_last       <= pick_last;
-            request_first_word <= pick_first_word;
+            rot_rd_addr       <= pick_word;
+            request_lane      <= pick_lane;
+            request_count     <= pick_count;
+            request_last      <= pick_last;
+            request_remaining <= pick_remaining;
         end
     end
+
+    // Values of the requesting carrier
+    reg        select_fresh;
+    reg [10:0] select_next;
+    integer    m;
+
+    always @(*) begin
+        select_fresh = 1'b0;
+        select_next  = 11'd0;
+        for (m = 0; m < CARRIERS; m = m + 1) begin
+            select_fresh = select_fresh | (rot_rd_req[m] & fresh_all[m]);
+            select_next  = select_next | ({11{rot_rd_req[m]}} & next_all[11*m +: 11]);
+        end
+    end
+
+    assign update_word      = granted ? rot_rd_addr + 9'd1 : rot_rd_addr;
+    assign update_lane      = granted ? 2'd0 : request_lane;
+    assign update_remaining = granted ? request_remaining - {8'd0, request_count} : request_remaining;
+    assign update_fresh     = ~granted & select_fresh;
+
+    // ==========================================================
+    // Release
+    // ==========================================================
 
     // The release moves as soon as the read is granted, because the
     // macro has taken the address at the end of the grant cycle.
     always @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
-            rel_load  <= {CARRIERS{1'b0}};
-            rel_index <= 12'd0;
-        end else begin
-            rel_load <= rot_rd_req & rot_rd_grant & ~drain & ~clear;
-            if (request_valid) begin
-                if (request_last)
-                    rel_index <= {1'b0, next_all[11*request_carrier +: 11]};
-                else
-                    rel_index <= {1'b0, rot_rd_addr + 9'd1, 2'b00};
-            end
-        end
+        if (!rst_n)
+            rel_load <= {CARRIERS{1'b0}};
+        else
+            rel_load <= granted_carrier & ~stop;
+    end
+
+    wire release_clk;
+
+    cpr_clock_gate u_release_gate (
+        .clk       (clk),
+        .enable    (request_valid),
+        .test_mode (test_mode),
+        .gated_clk (release_clk)
+    );
+
+    always @(posedge release_clk) begin
+        if (request_last)
+            rel_index <= {1'b0, select_next};
+        else
+            rel_index <= {1'b0, rot_rd_addr + 9'd1, 2'b00};
     end
 
     // ==========================================================
@@ -483,342 +479,269 @@ module cpr_derotator #(
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            read_valid    <= 1'b0;
-            capture_valid <= 1'b0;
+            read_select    <= {CARRIERS{1'b0}};
+            capture_select <= {CARRIERS{1'b0}};
         end else begin
-            read_valid    <= granted & ~drain_tag[request_carrier];
-            capture_valid <= read_valid & ~drain_tag[read_carrier];
+            read_select    <= granted_carrier;
+            capture_select <= read_select;
         end
     end
 
-    always @(posedge clk) begin
-        if (request_valid) begin
-            read_carrier    <= request_carrier;
-            read_lane_first <= request_lane_first;
-            read_count      <= request_count;
-            read_first_word <= request_first_word;
-        end
-        if (read_valid) begin
-            capture_carrier    <= read_carrier;
-            capture_lane_first <= read_lane_first;
-            capture_count      <= read_count;
-            capture_first_word <= read_first_word;
-        end
+    assign capture_valid = |capture_select;
+
+    // Bank mux
+    reg [63:0] bank_data;
+    integer    n;
+
+    always @(*) begin
+        bank_data = 64'd0;
+        for (n = 0; n < CARRIERS; n = n + 1)
+            bank_data = bank_data | ({64{capture_select[n]}} & cap_data[64*n +: 64]);
     end
 
     // ==========================================================
-    // Bank mux and word queue
+    // Word buffers
     // ==========================================================
 
-    wire        word_arrives;
-    wire [63:0] bank_data;
-    wire        head_drop;
-    wire        head_done;
-    wire        pop;
-    wire        head_free;
-    wire        from_queue;
-    wire        bypass;
-    wire        enqueue;
-
-    assign word_arrives = capture_valid & ~drain_tag[capture_carrier];
-    assign bank_data    = cap_data[64*capture_carrier +: 64];
-
-    assign head_free  = ~head_valid | pop;
-    assign from_queue = head_free & (|queue_occupied);
-    assign bypass     = head_free & ~(|queue_occupied) & word_arrives;
-    assign enqueue    = word_arrives & ~bypass;
-
+    // A buffer is taken at the grant, when the request's values are
+    // written, and filled two cycles later from the bank mux. Every
+    // granted word reaches the serializer, which drops the words of a
+    // draining carrier.
     genvar w;
     generate
-        for (w = 0; w < 2; w = w + 1) begin : g_queue
-            reg        occupied;
-            reg [63:0] data;
-            reg [2:0]  carrier;
-            reg [1:0]  lane_first;
-            reg [2:0]  count;
-            reg        first_word;
+        for (w = 0; w < WORDS; w = w + 1) begin : g_buffer
+            reg [CARRIERS-1:0] carrier;
+            reg [1:0]          lane;
+            reg [2:0]          count;
+            reg                first;
+            reg [63:0]         data;
 
-            always @(posedge clk or negedge rst_n) begin
-                if (!rst_n)
-                    occupied <= 1'b0;
-                else if (enqueue & (queue_write_pointer == w))
-                    occupied <= 1'b1;
-                else if (from_queue & (queue_read_pointer == w))
-                    occupied <= 1'b0;
-            end
+            // Written for every request, granted or not, since only a
+            // grant marks the buffer taken.
+            wire meta_clk;
 
-            // written on every arriving word, so the gate does not wait
-            // for the serializer's pop
-            wire entry_clk;
-
-            cpr_clock_gate u_entry_gate (
+            cpr_clock_gate u_meta_gate (
                 .clk       (clk),
-                .enable    (capture_valid & (queue_write_pointer == w)),
+                .enable    (request_valid & allocate_pointer[w]),
                 .test_mode (test_mode),
-                .gated_clk (entry_clk)
+                .gated_clk (meta_clk)
             );
 
-            always @(posedge entry_clk) begin
-                data       <= bank_data;
-                carrier    <= capture_carrier;
-                lane_first <= capture_lane_first;
-                count      <= capture_count;
-                first_word <= capture_first_word;
+            always @(posedge meta_clk) begin
+                carrier <= rot_rd_req;
+                lane    <= request_lane;
+                count   <= request_count;
+                first   <= select_fresh;
             end
 
-            assign queue_occupied[w]          = occupied;
-            assign queue_data[64*w +: 64]     = data;
-            assign queue_carrier[3*w +: 3]    = carrier;
-            assign queue_lane_first[2*w +: 2] = lane_first;
-            assign queue_count[3*w +: 3]      = count;
-            assign queue_first_word[w]        = first_word;
+            wire data_clk;
+
+            cpr_clock_gate u_data_gate (
+                .clk       (clk),
+                .enable    (capture_valid & fill_pointer[w]),
+                .test_mode (test_mode),
+                .gated_clk (data_clk)
+            );
+
+            always @(posedge data_clk) begin
+                data <= bank_data;
+            end
+
+            assign buffer_carrier[CARRIERS*w +: CARRIERS] = carrier;
+            assign buffer_lane[2*w +: 2]                  = lane;
+            assign buffer_count[3*w +: 3]                 = count;
+            assign buffer_first[w]                        = first;
+            assign buffer_data[64*w +: 64]                = data;
         end
     endgenerate
 
-    always @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
-            queue_write_pointer <= 1'b0;
-            queue_read_pointer  <= 1'b0;
-        end else begin
-            if (enqueue)
-                queue_write_pointer <= ~queue_write_pointer;
-            if (from_queue)
-                queue_read_pointer <= ~queue_read_pointer;
-        end
-    end
-
     // ==========================================================
-    // Serializer word
+    // Serializer
     // ==========================================================
 
-    wire [63:0]         load_data;
-    wire [2:0]          load_carrier;
-    wire [1:0]          load_lane_first;
-    wire [2:0]          load_count;
-    wire                load_first_word;
-    wire                head_load;
-    reg  [CARRIERS-1:0] load_select;
-    integer             j;
-
-    // The next word is chosen from registers alone, and only the load
-    // strobe waits for the serializer's pop.
-    wire queue_ready;
-
-    assign queue_ready     = |queue_occupied;
-    assign head_load       = from_queue | bypass;
-    assign load_data       = queue_ready ? queue_data[64*queue_read_pointer +: 64] : bank_data;
-    assign load_carrier    = queue_ready ? queue_carrier[3*queue_read_pointer +: 3] : capture_carrier;
-    assign load_lane_first = queue_ready ? queue_lane_first[2*queue_read_pointer +: 2] : capture_lane_first;
-    assign load_count      = queue_ready ? queue_count[3*queue_read_pointer +: 3] : capture_count;
-    assign load_first_word = queue_ready ? queue_first_word[queue_read_pointer] : capture_first_word;
+    reg [1:0] current_lane;
+    reg [2:0] current_count;
+    integer   p;
 
     always @(*) begin
-        for (j = 0; j < CARRIERS; j = j + 1)
-            load_select[j] = (load_carrier == j[2:0]);
-    end
-
-    always @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
-            head_valid  <= 1'b0;
-            head_lane   <= 2'd0;
-            head_count  <= 3'd0;
-            head_first  <= 1'b0;
-            head_select <= {CARRIERS{1'b0}};
-        end else if (head_load) begin
-            head_valid  <= 1'b1;
-            head_lane   <= load_lane_first;
-            head_count  <= load_count;
-            head_first  <= load_first_word;
-            head_select <= load_select;
-        end else if (pop) begin
-            head_valid  <= 1'b0;
-            head_count  <= 3'd0;
-            head_select <= {CARRIERS{1'b0}};
-        end else if (emit) begin
-            head_lane  <= head_lane + 2'd1;
-            head_count <= head_count - 3'd1;
-            head_first <= 1'b0;
+        current_lane  = 2'd0;
+        current_count = 3'd0;
+        for (p = 0; p < WORDS; p = p + 1) begin
+            current_lane  = current_lane | ({2{read_pointer[p]}} & buffer_lane[2*p +: 2]);
+            current_count = current_count | ({3{read_pointer[p]}} & buffer_count[3*p +: 3]);
         end
     end
 
-    wire head_clk;
+    // The serializer waits while the stages, the queue and the port
+    // register hold as many symbols as the queue and the port can take.
+    wire [3:0] symbols_moving;
+    wire       word_ready;
+    wire       word_drop;
+    wire       space;
+    wire       word_done;
+    wire [1:0] lane_now;
 
-    cpr_clock_gate u_head_gate (
-        .clk       (clk),
-        .enable    (head_load),
-        .test_mode (test_mode),
-        .gated_clk (head_clk)
-    );
+    assign symbols_moving = {3'd0, index_valid} + {3'd0, table_valid} + {3'd0, rotate_valid} + queue_level;
+    assign word_ready     = |(read_pointer & filled);
+    assign word_drop      = word_ready & (|(current_carrier & drain));
+    assign space          = (symbols_moving <= QUEUE_DEPTH);
+    assign emit           = word_ready & ~word_drop & space;
+    assign lane_now       = begun ? work_lane : current_lane;
+    assign left_now       = begun ? work_left : current_count;
+    assign word_done      = word_drop | (emit & (left_now == 3'd1));
 
-    always @(posedge head_clk) begin
-        head_data    <= load_data;
-        head_carrier <= load_carrier;
-    end
-
-    // words of a draining carrier leave the serializer one a cycle, unread
-    assign head_drop = |(head_select & drain);
-    assign head_done = (head_count == 3'd1);
-    assign emit      = head_valid & ~head_drop;
-    assign pop       = head_valid & (head_drop | head_done);
-
-    // ==========================================================
-    // Phase accumulation
-    // ==========================================================
-
-    // The carrier's phase state is copied into the work registers when
-    // its word reaches the serializer, so the carrier mux stays out of
-    // the accumulation loop. A word that follows its own carrier takes
-    // the values being written back in the same cycle.
-    reg [15:0] select_high;
-    reg [15:0] select_low;
-    reg        select_carry;
-    reg [31:0] select_step;
-    reg [6:0]  select_slot;
-    reg [6:0]  select_pls;
-    reg [31:0] select_segment_phase;
-    reg [31:0] select_segment_step;
-    reg [6:0]  select_segment_pls;
-    reg        select_segment_first;
-    integer    i;
+    // Accumulator of the word's carrier, or the head descriptor for the
+    // first symbol of a segment
+    integer j;
 
     always @(*) begin
-        select_high          = 16'd0;
-        select_low           = 16'd0;
-        select_carry         = 1'b0;
-        select_step          = 32'd0;
-        select_slot          = 7'd0;
-        select_pls           = 7'd0;
-        select_segment_phase = 32'd0;
-        select_segment_step  = 32'd0;
-        select_segment_pls   = 7'd0;
-        select_segment_first = 1'b0;
-        for (i = 0; i < CARRIERS; i = i + 1) begin
-            select_high          = select_high | ({16{load_select[i]}} & high_all[16*i +: 16]);
-            select_low           = select_low | ({16{load_select[i]}} & low_all[16*i +: 16]);
-            select_carry         = select_carry | (load_select[i] & carry_all[i]);
-            select_step          = select_step | ({32{load_select[i]}} & step_all[32*i +: 32]);
-            select_slot          = select_slot | ({7{load_select[i]}} & slot_all[7*i +: 7]);
-            select_pls           = select_pls | ({7{load_select[i]}} & pls_all[7*i +: 7]);
-            select_segment_phase = select_segment_phase | ({32{load_select[i]}} & segment_phase_all[32*i +: 32]);
-            select_segment_step  = select_segment_step | ({32{load_select[i]}} & segment_step_all[32*i +: 32]);
-            select_segment_pls   = select_segment_pls | ({7{load_select[i]}} & segment_pls_all[7*i +: 7]);
-            select_segment_first = select_segment_first | (load_select[i] & segment_first_all[i]);
-        end
-    end
-
-    // Values for a word that enters the serializer. They depend on
-    // registers only, and the late load strobe picks them last.
-    wire        follow;
-    wire [15:0] load_high;
-    wire [15:0] load_low;
-    wire        load_carry;
-    wire [31:0] load_step;
-    wire [6:0]  load_slot;
-    wire [6:0]  load_pls;
-    wire        load_frame;
-
-    assign follow = emit & (head_carrier == load_carrier);
-
-    assign load_high  = load_first_word ? select_segment_phase[31:16] : follow ? next_high : select_high;
-    assign load_low   = load_first_word ? select_segment_phase[15:0] : follow ? next_low : select_low;
-    assign load_carry = load_first_word ? 1'b0 : follow ? next_carry : select_carry;
-    assign load_step  = load_first_word ? select_segment_step : follow ? work_step : select_step;
-    assign load_slot  = load_first_word ? 7'd0 : follow ? next_slot : select_slot;
-    assign load_pls   = load_first_word ? select_segment_pls : follow ? work_pls : select_pls;
-    assign load_frame = load_first_word & select_segment_first;
-
-    wire work_clk;
-
-    cpr_clock_gate u_work_gate (
-        .clk       (clk),
-        .enable    (head_load | emit),
-        .test_mode (test_mode),
-        .gated_clk (work_clk)
-    );
-
-    always @(posedge work_clk) begin
-        if (head_load) begin
-            work_high  <= load_high;
-            work_low   <= load_low;
-            work_carry <= load_carry;
-            work_step  <= load_step;
-            work_slot  <= load_slot;
-            work_pls   <= load_pls;
-            work_frame <= load_frame;
-        end else begin
-            work_high  <= next_high;
-            work_low   <= next_low;
-            work_carry <= next_carry;
-            work_slot  <= next_slot;
-            work_frame <= 1'b0;
+        high_now        = 16'd0;
+        low_now         = 16'd0;
+        carry_now       = 1'b0;
+        step_now        = 32'd0;
+        slot_symbol_now = 7'd0;
+        pls_now         = 7'd0;
+        frame_now       = 1'b0;
+        for (j = 0; j < CARRIERS; j = j + 1) begin
+            if (take_descriptor[j]) begin
+                high_now  = high_now | desc_phase[32*j+16 +: 16];
+                low_now   = low_now | desc_phase[32*j +: 16];
+                step_now  = step_now | desc_step[32*j +: 32];
+                pls_now   = pls_now | desc_pls[7*j +: 7];
+                frame_now = frame_now | desc_first[j];
+            end
+            if (take_carrier[j]) begin
+                high_now        = high_now | high_all[16*j +: 16];
+                low_now         = low_now | low_all[16*j +: 16];
+                carry_now       = carry_now | carry_all[j];
+                step_now        = step_now | step_all[32*j +: 32];
+                slot_symbol_now = slot_symbol_now | slot_symbol_all[7*j +: 7];
+                pls_now         = pls_now | pls_all[7*j +: 7];
+            end
         end
     end
 
     // The accumulator is kept as two halves, and the carry out of the
-    // low half enters the high half one symbol later, so both adds are
-    // 16 bits wide.
-    wire [10:0] phase_top;
+    // low half enters the high half one symbol later, so that both adds
+    // are 16 bits wide.
+    wire carry_at_table;
 
-    assign {next_carry, next_low} = {1'b0, work_low} + {1'b0, work_step[15:0]};
-    assign next_high              = work_high + work_step[31:16] + {15'd0, work_carry};
-    assign next_slot              = (work_slot == 7'd89) ? 7'd0 : work_slot + 7'd1;
+    assign {next_carry, next_low} = {1'b0, low_now} + {1'b0, step_now[15:0]};
+    assign next_high              = high_now + step_now[31:16] + {15'd0, carry_now};
+    assign next_slot_symbol       = (slot_symbol_now == 7'd89) ? 7'd0 : slot_symbol_now + 7'd1;
 
-    // accumulator bits 31:21 with the pending carry included
-    assign phase_top              = work_high[15:5] + {10'd0, work_carry & (&work_high[4:0])};
+    // the pending carry reaches bit 21 only through ones in bits 20:16
+    assign carry_at_table = carry_now & (&high_now[4:0]);
+
+    // Symbol of the current lane
+    reg [15:0] symbol_now;
+    integer    q;
+    integer    r;
+
+    always @(*) begin
+        symbol_now = 16'd0;
+        for (q = 0; q < WORDS; q = q + 1) begin
+            for (r = 0; r < 4; r = r + 1) begin
+                if (read_pointer[q] && (lane_now == r[1:0]))
+                    symbol_now = symbol_now | buffer_data[64*q+16*r +: 16];
+            end
+        end
+    end
+
+    // Carrier of the word at the serializer, and whether its next symbol
+    // starts a segment, registered for the next cycle. These select the
+    // accumulator and fan out widely, so they come straight from flops.
+    // A buffer's values are written in its grant cycle and its data
+    // arrives two cycles later, so a stale selection lasts only while
+    // the serializer cannot emit from it.
+    wire [WORDS-1:0]    next_pointer;
+    wire                next_begun;
+    reg  [CARRIERS-1:0] next_carrier;
+    reg                 next_first;
+    integer             h;
+
+    assign next_pointer = word_done ? {read_pointer[WORDS-2:0], read_pointer[WORDS-1]} : read_pointer;
+    assign next_begun   = ~word_done & (emit | begun);
+
+    always @(*) begin
+        next_carrier = {CARRIERS{1'b0}};
+        next_first   = 1'b0;
+        for (h = 0; h < WORDS; h = h + 1) begin
+            next_carrier = next_carrier | ({CARRIERS{next_pointer[h]}} & buffer_carrier[CARRIERS*h +: CARRIERS]);
+            next_first   = next_first | (next_pointer[h] & buffer_first[h]);
+        end
+    end
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            take_descriptor <= {CARRIERS{1'b0}};
+            take_carrier    <= {CARRIERS{1'b0}};
+        end else begin
+            take_descriptor <= next_carrier & {CARRIERS{next_first & ~next_begun}};
+            take_carrier    <= next_carrier & {CARRIERS{~(next_first & ~next_begun)}};
+        end
+    end
+
+    assign current_carrier = take_descriptor | take_carrier;
+    assign segment_start   = |take_descriptor;
+
+    // Buffer pointers and flags
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            allocate_pointer <= {{(WORDS-1){1'b0}}, 1'b1};
+            fill_pointer     <= {{(WORDS-1){1'b0}}, 1'b1};
+            read_pointer     <= {{(WORDS-1){1'b0}}, 1'b1};
+            allocated        <= {WORDS{1'b0}};
+            filled           <= {WORDS{1'b0}};
+            begun            <= 1'b0;
+        end else begin
+            if (granted)
+                allocate_pointer <= {allocate_pointer[WORDS-2:0], allocate_pointer[WORDS-1]};
+            if (capture_valid)
+                fill_pointer <= {fill_pointer[WORDS-2:0], fill_pointer[WORDS-1]};
+            if (word_done)
+                read_pointer <= {read_pointer[WORDS-2:0], read_pointer[WORDS-1]};
+
+            allocated <= (allocated & ~({WORDS{word_done}} & read_pointer)) | ({WORDS{granted}} & allocate_pointer);
+            filled    <= (filled & ~({WORDS{word_done}} & read_pointer)) | ({WORDS{capture_valid}} & fill_pointer);
+            begun     <= next_begun;
+        end
+    end
+
+    // Symbol out
+    wire emit_clk;
+
+    cpr_clock_gate u_emit_gate (
+        .clk       (clk),
+        .enable    (emit),
+        .test_mode (test_mode),
+        .gated_clk (emit_clk)
+    );
+
+    always @(posedge emit_clk) begin
+        work_lane         <= lane_now + 2'd1;
+        work_left         <= left_now - 3'd1;
+        index_symbol      <= symbol_now;
+        index_carrier     <= current_carrier;
+        index_frame_start <= frame_now;
+        index_slot_start  <= (slot_symbol_now == 7'd0);
+        index_pls         <= pls_now;
+    end
 
     // ==========================================================
-    // Symbol pipeline
+    // Symbol stages
     // ==========================================================
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            phase_valid  <= 1'b0;
             index_valid  <= 1'b0;
             table_valid  <= 1'b0;
             rotate_valid <= 1'b0;
         end else begin
-            phase_valid  <= emit;
-            index_valid  <= phase_valid & ~drain_tag[phase_carrier];
-            table_valid  <= index_valid & ~drain_tag[index_carrier];
-            rotate_valid <= table_valid & ~drain_tag[table_carrier];
+            index_valid  <= emit;
+            table_valid  <= index_valid;
+            rotate_valid <= table_valid;
         end
-    end
-
-    // Phase
-    wire phase_clk;
-
-    cpr_clock_gate u_phase_gate (
-        .clk       (clk),
-        .enable    (emit),
-        .test_mode (test_mode),
-        .gated_clk (phase_clk)
-    );
-
-    always @(posedge phase_clk) begin
-        phase_value       <= phase_top;
-        phase_symbol      <= head_data[16*head_lane +: 16];
-        phase_carrier     <= head_carrier;
-        phase_frame_start <= work_frame;
-        phase_slot_start  <= (work_slot == 7'd0);
-        phase_pls         <= work_pls;
-    end
-
-    // Table index
-    wire index_clk;
-
-    cpr_clock_gate u_index_gate (
-        .clk       (clk),
-        .enable    (phase_valid),
-        .test_mode (test_mode),
-        .gated_clk (index_clk)
-    );
-
-    always @(posedge index_clk) begin
-        index_symbol      <= phase_symbol;
-        index_carrier     <= phase_carrier;
-        index_frame_start <= phase_frame_start;
-        index_slot_start  <= phase_slot_start;
-        index_pls         <= phase_pls;
     end
 
     // Sine and cosine
@@ -832,6 +755,7 @@ module cpr_derotator #(
     );
 
     always @(posedge table_clk) begin
+        table_symbol      <= index_symbol;
         table_carrier     <= index_carrier;
         table_frame_start <= index_frame_start;
         table_slot_start  <= index_slot_start;
@@ -846,8 +770,9 @@ module cpr_derotator #(
     cpr_sincos u_sincos (
         .clk             (clk),
         .test_mode       (test_mode),
-        .phase_load      (phase_valid),
-        .phase           (phase_value),
+        .phase_load      (emit),
+        .phase           (high_now[15:5]),
+        .phase_carry     (carry_at_table),
         .table_load      (index_valid),
         .sine_negative   (sine_negative),
         .cosine_negative (cosine_negative),
@@ -856,13 +781,20 @@ module cpr_derotator #(
     );
 
     // Rotation
-    always @(posedge clk) begin
-        if (table_valid) begin
-            rotate_carrier     <= table_carrier;
-            rotate_frame_start <= table_frame_start;
-            rotate_slot_start  <= table_slot_start;
-            rotate_pls         <= table_pls;
-        end
+    wire rotate_clk;
+
+    cpr_clock_gate u_rotate_gate (
+        .clk       (clk),
+        .enable    (table_valid),
+        .test_mode (test_mode),
+        .gated_clk (rotate_clk)
+    );
+
+    always @(posedge rotate_clk) begin
+        rotate_carrier     <= table_carrier;
+        rotate_frame_start <= table_frame_start;
+        rotate_slot_start  <= table_slot_start;
+        rotate_pls         <= table_pls;
     end
 
     wire [9:0] rotated_i;
@@ -871,12 +803,11 @@ module cpr_derotator #(
     cpr_rotator u_rotator (
         .clk             (clk),
         .test_mode       (test_mode),
-        .symbol_load     (index_valid),
-        .symbol_i        (index_symbol[15:8]),
-        .symbol_q        (index_symbol[7:0]),
+        .product_load    (table_valid),
+        .symbol_i        (table_symbol[15:8]),
+        .symbol_q        (table_symbol[7:0]),
         .sine_negative   (sine_negative),
         .cosine_negative (cosine_negative),
-        .product_load    (table_valid),
         .sine            (sine),
         .cosine          (cosine),
         .rotated_i       (rotated_i),
@@ -887,17 +818,26 @@ module cpr_derotator #(
     // Output queue
     // ==========================================================
 
+    // symbols of a draining carrier still in the stages are dropped here
     wire        push;
+    reg  [2:0]  rotate_tag;
+    integer     t;
     wire [31:0] push_data;
     wire [31:0] out_data;
 
-    assign push      = rotate_valid & ~drain_tag[rotate_carrier];
-    assign push_data = {rotate_frame_start, rotate_slot_start, rotate_pls,
-                        rotate_carrier, rotated_i, rotated_q};
+    assign push = rotate_valid & ~(|(rotate_carrier & drain));
+
+    always @(*) begin
+        rotate_tag = 3'd0;
+        for (t = 0; t < CARRIERS; t = t + 1)
+            rotate_tag = rotate_tag | ({3{rotate_carrier[t]}} & t[2:0]);
+    end
+
+    assign push_data = {rotate_frame_start, rotate_slot_start, rotate_pls, rotate_tag, rotated_i, rotated_q};
 
     cpr_output_queue #(
-        .WIDTH     (32),
-        .ADDR_BITS (QUEUE_BITS)
+        .WIDTH (32),
+        .DEPTH (QUEUE_DEPTH)
     ) u_output_queue (
         .clk       (clk),
         .rst_n     (rst_n),
@@ -921,26 +861,28 @@ module cpr_derotator #(
     // Busy flags
     // ==========================================================
 
+    // Registered from this cycle's contents and the descriptors taken
+    // in it, which covers everything present in the next cycle.
     reg [CARRIERS-1:0] carrier_busy;
-    integer            m;
+    integer            u;
 
     always @(*) begin
-        for (m = 0; m < CARRIERS; m = m + 1) begin
-            carrier_busy[m] = segment_active[m] | segment_pending[m];
-            carrier_busy[m] = carrier_busy[m] | rot_rd_req[m] | rel_load[m];
-            carrier_busy[m] = carrier_busy[m] | (read_valid & (read_carrier == m[2:0]));
-            carrier_busy[m] = carrier_busy[m] | (capture_valid & (capture_carrier == m[2:0]));
-            carrier_busy[m] = carrier_busy[m] | (queue_occupied[0] & (queue_carrier[2:0] == m[2:0]));
-            carrier_busy[m] = carrier_busy[m] | (queue_occupied[1] & (queue_carrier[5:3] == m[2:0]));
-            carrier_busy[m] = carrier_busy[m] | head_select[m];
-            carrier_busy[m] = carrier_busy[m] | (phase_valid & (phase_carrier == m[2:0]));
-            carrier_busy[m] = carrier_busy[m] | (index_valid & (index_carrier == m[2:0]));
-            carrier_busy[m] = carrier_busy[m] | (table_valid & (table_carrier == m[2:0]));
-            carrier_busy[m] = carrier_busy[m] | (rotate_valid & (rotate_carrier == m[2:0]));
-        end
+        carrier_busy = active | rot_rd_req | rel_load | read_select | capture_select;
+        carrier_busy = carrier_busy | ({CARRIERS{index_valid}} & index_carrier);
+        carrier_busy = carrier_busy | ({CARRIERS{table_valid}} & table_carrier);
+        carrier_busy = carrier_busy | ({CARRIERS{rotate_valid}} & rotate_carrier);
+        for (u = 0; u < WORDS; u = u + 1)
+            carrier_busy = carrier_busy | ({CARRIERS{allocated[u]}} & buffer_carrier[CARRIERS*u +: CARRIERS]);
     end
 
-    assign rot_busy = carrier_busy;
-    assign busy     = (|carrier_busy) | (queue_level != 0);
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            rot_busy <= {CARRIERS{1'b0}};
+            busy     <= 1'b0;
+        end else begin
+            rot_busy <= carrier_busy | desc_pop;
+            busy     <= (|carrier_busy) | (|desc_pop) | (queue_level != 4'd0);
+        end
+    end
 
 endmodule

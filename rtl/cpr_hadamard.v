@@ -1,5 +1,5 @@
 // ==============================================================
-// cpr_hadamard.v  Streaming 16-point Hadamard transform of rows
+// cpr_hadamard.v  Streaming Hadamard transform of the PLS rows
 // ==============================================================
 
 module cpr_hadamard (
@@ -9,12 +9,12 @@ module cpr_hadamard (
     input  wire [87:0]  load_data,
     input  wire         tick,
     input  wire [3:0]   tick_count,
-    output wire [59:0]  result_top,
-    output wire [59:0]  result_bottom
+    output wire [55:0]  operand_first,
+    output wire [55:0]  operand_second
 );
 
-    // Row register, path 0 in bits 43:0 and path 1 in bits 87:44,
-    // lanes U real, U imaginary, V real and V imaginary
+    // Row register, path 0 in bits 43:0 and path 1 in bits 87:44, lanes
+    // U real, U imaginary, V real and V imaginary
     wire        row_clk;
     reg  [87:0] row;
 
@@ -29,18 +29,22 @@ module cpr_hadamard (
         row <= load_data;
     end
 
-    // Commutator phases. Stages 3 and 4 sit one tick behind the
-    // middle register.
-    wire [1:0] late_count = tick_count[1:0] - 2'd1;
-
     // ==========================================================
-    // Stages 1 and 2, delays 8 and 4
+    // Delay commutator stages
     // ==========================================================
 
+    // Row m enters in tick m. A stage of delay D pairs the rows m and
+    // m + D of each path. It is straight in the first D ticks of every
+    // 2D and crossed in the others. The largest delay comes first, where
+    // the values are narrowest.
     wire [47:0] first_sum;
     wire [47:0] first_difference;
     wire [51:0] second_sum;
     wire [51:0] second_difference;
+    wire [55:0] third_sum;
+    wire [55:0] third_difference;
+    wire [55:0] last_earlier;
+    wire [55:0] last_later;
 
     cpr_hadamard_stage #(
         .DELAY (8),
@@ -70,32 +74,6 @@ module cpr_hadamard (
         .difference_out (second_difference)
     );
 
-    // Middle register
-    wire        middle_clk;
-    reg  [51:0] middle_top;
-    reg  [51:0] middle_bottom;
-
-    cpr_clock_gate u_middle_gate (
-        .clk       (clk),
-        .enable    (tick),
-        .test_mode (test_mode),
-        .gated_clk (middle_clk)
-    );
-
-    always @(posedge middle_clk) begin
-        middle_top    <= second_sum;
-        middle_bottom <= second_difference;
-    end
-
-    // ==========================================================
-    // Stages 3 and 4, delays 2 and 1
-    // ==========================================================
-
-    wire [55:0] third_sum;
-    wire [55:0] third_difference;
-    wire [59:0] fourth_sum;
-    wire [59:0] fourth_difference;
-
     cpr_hadamard_stage #(
         .DELAY (2),
         .WIDTH (13)
@@ -103,31 +81,34 @@ module cpr_hadamard (
         .clk            (clk),
         .test_mode      (test_mode),
         .tick           (tick),
-        .straight       (~late_count[1]),
-        .top_in         (middle_top),
-        .bottom_in      (middle_bottom),
+        .straight       (~tick_count[1]),
+        .top_in         (second_sum),
+        .bottom_in      (second_difference),
         .sum_out        (third_sum),
         .difference_out (third_difference)
     );
 
-    cpr_hadamard_stage #(
+    // The last butterfly is left to the metric, which works on its two
+    // operands. A slot holds the candidates first + second (top) and
+    // first - second (bottom).
+    cpr_hadamard_commutator #(
         .DELAY (1),
         .WIDTH (14)
-    ) u_stage_4 (
-        .clk            (clk),
-        .test_mode      (test_mode),
-        .tick           (tick),
-        .straight       (~late_count[0]),
-        .top_in         (third_sum),
-        .bottom_in      (third_difference),
-        .sum_out        (fourth_sum),
-        .difference_out (fourth_difference)
+    ) u_commutator_4 (
+        .clk         (clk),
+        .test_mode   (test_mode),
+        .tick        (tick),
+        .straight    (~tick_count[0]),
+        .top_in      (third_sum),
+        .bottom_in   (third_difference),
+        .earlier_out (last_earlier),
+        .later_out   (last_later)
     );
 
     // Result register
     wire        result_clk;
-    reg  [59:0] result_top_reg;
-    reg  [59:0] result_bottom_reg;
+    reg  [55:0] result_first;
+    reg  [55:0] result_second;
 
     cpr_clock_gate u_result_gate (
         .clk       (clk),
@@ -137,11 +118,11 @@ module cpr_hadamard (
     );
 
     always @(posedge result_clk) begin
-        result_top_reg    <= fourth_sum;
-        result_bottom_reg <= fourth_difference;
+        result_first  <= last_earlier;
+        result_second <= last_later;
     end
 
-    assign result_top    = result_top_reg;
-    assign result_bottom = result_bottom_reg;
+    assign operand_first  = result_first;
+    assign operand_second = result_second;
 
 endmodule

@@ -16,46 +16,22 @@ module cpr_hadamard_stage #(
     output wire [4*WIDTH+3:0] difference_out
 );
 
-    localparam WORD = 4 * WIDTH;
-    localparam LINE = DELAY * WORD;
+    wire [4*WIDTH-1:0] earlier;
+    wire [4*WIDTH-1:0] later;
 
-    wire             line_clk;
-    reg  [LINE-1:0]  top_line;
-    reg  [LINE-1:0]  bottom_line;
-
-    wire [WORD-1:0]  upper     = top_line[LINE-1 -: WORD];
-    wire [WORD-1:0]  later     = straight ? upper : bottom_in;
-    wire [WORD-1:0]  lower_out = straight ? bottom_in : upper;
-    wire [WORD-1:0]  earlier   = bottom_line[LINE-1 -: WORD];
-
-    // ==========================================================
-    // Delay lines
-    // ==========================================================
-
-    cpr_clock_gate u_line_gate (
-        .clk       (clk),
-        .enable    (tick),
-        .test_mode (test_mode),
-        .gated_clk (line_clk)
+    cpr_hadamard_commutator #(
+        .DELAY (DELAY),
+        .WIDTH (WIDTH)
+    ) u_commutator (
+        .clk         (clk),
+        .test_mode   (test_mode),
+        .tick        (tick),
+        .straight    (straight),
+        .top_in      (top_in),
+        .bottom_in   (bottom_in),
+        .earlier_out (earlier),
+        .later_out   (later)
     );
-
-    generate
-        if (DELAY == 1) begin : gen_single
-            always @(posedge line_clk) begin
-                top_line    <= top_in;
-                bottom_line <= lower_out;
-            end
-        end else begin : gen_shift
-            always @(posedge line_clk) begin
-                top_line    <= {top_line[LINE-WORD-1:0], top_in};
-                bottom_line <= {bottom_line[LINE-WORD-1:0], lower_out};
-            end
-        end
-    endgenerate
-
-    // ==========================================================
-    // Butterflies
-    // ==========================================================
 
     genvar lane;
     generate

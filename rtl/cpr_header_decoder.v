@@ -34,8 +34,8 @@ module cpr_header_decoder #(
     localparam [1:0] STATE_READ    = 2'd1;
     localparam [1:0] STATE_COMPUTE = 2'd2;
 
-    localparam [4:0] STEP_MAC    = 5'd19;
-    localparam [4:0] STEP_FINISH = 5'd23;
+    localparam [4:0] STEP_MAC    = 5'd18;
+    localparam [4:0] STEP_FINISH = 5'd25;
 
     // Carrier buses are padded to eight so that a 3-bit index never
     // selects outside them.
@@ -43,11 +43,8 @@ module cpr_header_decoder #(
 
     localparam [CARRIERS-1:0] FIRST_CARRIER = {{(CARRIERS-1){1'b0}}, 1'b1};
 
-    wire [7:0]   drain_all     = {{PAD{1'b0}}, drain};
-    wire [95:0]  written_all   = {{(12*PAD){1'b0}}, written};
     wire [95:0]  occupancy_all = {{(12*PAD){1'b0}}, occupancy};
     wire [95:0]  start_all     = {{(12*PAD){1'b0}}, hdr_start};
-    wire [511:0] cap_data_all  = {{(64*PAD){1'b0}}, cap_data};
 
     reg  [1:0]          state;
     reg  [2:0]          serving;
@@ -55,8 +52,8 @@ module cpr_header_decoder #(
     reg  [CARRIERS-1:0] done_flag;
     reg  [CARRIERS-1:0] complete_flag;
     reg  [10:0]         header_start;
-    reg  signed [15:0]  sof_re;
-    reg  signed [15:0]  sof_im;
+    reg  signed [13:0]  sof_re;
+    reg  signed [13:0]  sof_im;
 
     wire [CARRIERS-1:0] serving_onehot = FIRST_CARRIER << serving;
 
@@ -158,10 +155,25 @@ module cpr_header_decoder #(
         end
     end
 
+    // Serving carrier selects. dec_busy is one-hot on the serving
+    // carrier while a header is held.
+    reg  [10:0] serving_written;
+    reg  [63:0] bank_next;
+    integer     carrier;
+
+    always @(*) begin
+        serving_written = 11'd0;
+        bank_next       = 64'd0;
+
+        for (carrier = 0; carrier < CARRIERS; carrier = carrier + 1) begin
+            serving_written = serving_written | (written[12*carrier +: 11] & {11{dec_busy[carrier]}});
+            bank_next       = bank_next | (cap_data[64*carrier +: 64] & {64{dec_busy[carrier]}});
+        end
+    end
+
     // Written span of the header being read. It is taken modulo 2048,
     // because hdr_start carries a ring index and the span of a pending
     // header never leaves 0 to 2047.
-    wire [10:0] serving_written = written_all[12*serving +: 11];
     wire [10:0] written_span    = serving_written - header_start;
     wire        span_long       = (written_span[10:7] != 4'd0);
     wire        serving_done    = span_long | (written_span[6:0] >= 7'd90);
@@ -170,7 +182,7 @@ module cpr_header_decoder #(
     wire pick_ready = pick_valid & eligible_all[pick_index];
     wire preempt    = (state == STATE_READ) & ~serving_done & pick_complete & (pick_index != serving) & pick_ready;
     wire take       = ((state == STATE_IDLE) & pick_ready) | preempt;
-    wire drop       = (state != STATE_IDLE) & drain_all[serving];
+    wire drop       = |(drain & dec_busy);
     wire cancel     = take | drop;
 
     // ==========================================================
@@ -320,7 +332,7 @@ module cpr_header_decoder #(
     );
 
     always @(posedge bank_clk) begin
-        bank_word <= cap_data_all[64*serving +: 64];
+        bank_word <= bank_next;
     end
 
     // Previous word, lanes 1 to 3
@@ -357,31 +369,32 @@ module cpr_header_decoder #(
     // Header positions -2 and -1 of block 0 are masked
     wire [63:0] block_symbols = first_block ? {aligned[63:32], 32'd0} : aligned;
 
-    // Modulation and sign removal. Each part of r' is kept as a value and
-    // a negate flag, r' = (value ^ flag) + flag, and the flags enter the
-    // pair sums as carries.
-    wire [35:0] symbol_value_re;
-    wire [35:0] symbol_value_im;
+    // Modulation and sign removal. Every r(n) carries the factor 1 - j,
+    // so the decode runs on r(n) / (1 - j), which is z(n) for even n and
+    // -j z(n) for odd n, with the SOF or scrambling sign. S', W' and H'
+    // below lack the factor, and only H is multiplied back. Each part is
+    // kept as a value and a negate flag, (value ^ flag) + flag, and the
+    // flags enter the pair sums as carries.
+    wire [31:0] symbol_value_re;
+    wire [31:0] symbol_value_im;
     wire [3:0]  symbol_negate_re;
     wire [3:0]  symbol_negate_im;
 
     genvar t;
     generate
         for (t = 0; t < 4; t = t + 1) begin : gen_symbol
-            wire [7:0] in_i  = block_symbols[16*t + 8 +: 8];
-            wire [7:0] in_q  = block_symbols[16*t +: 8];
-            wire [8:0] plus  = {in_i[7], in_i} + {in_q[7], in_q};
-            wire [8:0] minus = {in_q[7], in_q} - {in_i[7], in_i};
-            wire       flip  = block_signs[3-t];
+            wire [7:0] in_i = block_symbols[16*t + 8 +: 8];
+            wire [7:0] in_q = block_symbols[16*t +: 8];
+            wire       flip = block_signs[3-t];
 
             if (t % 2 == 0) begin : gen_even
-                assign symbol_value_re[9*t +: 9] = plus;
-                assign symbol_value_im[9*t +: 9] = minus;
+                assign symbol_value_re[8*t +: 8] = in_i;
+                assign symbol_value_im[8*t +: 8] = in_q;
                 assign symbol_negate_re[t]       = flip;
                 assign symbol_negate_im[t]       = flip;
             end else begin : gen_odd
-                assign symbol_value_re[9*t +: 9] = minus;
-                assign symbol_value_im[9*t +: 9] = plus;
+                assign symbol_value_re[8*t +: 8] = in_q;
+                assign symbol_value_im[8*t +: 8] = in_i;
                 assign symbol_negate_re[t]       = flip;
                 assign symbol_negate_im[t]       = ~flip;
             end
@@ -394,18 +407,18 @@ module cpr_header_decoder #(
 
     generate
         for (t = 0; t < 2; t = t + 1) begin : gen_part
-            wire [35:0]  value     = (t == 0) ? symbol_value_re : symbol_value_im;
+            wire [31:0]  value     = (t == 0) ? symbol_value_re : symbol_value_im;
             wire [3:0]   negate    = (t == 0) ? symbol_negate_re : symbol_negate_im;
-            wire [8:0]   r0        = value[8:0] ^ {9{negate[0]}};
-            wire [8:0]   r1        = value[17:9] ^ {9{negate[1]}};
-            wire [8:0]   r1_minus  = value[17:9] ^ {9{~negate[1]}};
-            wire [8:0]   r2        = value[26:18] ^ {9{negate[2]}};
-            wire [8:0]   r3        = value[35:27] ^ {9{negate[3]}};
-            wire [8:0]   r3_minus  = value[35:27] ^ {9{~negate[3]}};
-            wire [9:0]   sum_low   = {r0[8], r0} + {r1[8], r1} + {8'd0, negate[0] & negate[1], negate[0] ^ negate[1]};
-            wire [9:0]   diff_low  = {r0[8], r0} + {r1_minus[8], r1_minus} + {8'd0, negate[0] & ~negate[1], negate[0] ^ ~negate[1]};
-            wire [9:0]   sum_high  = {r2[8], r2} + {r3[8], r3} + {8'd0, negate[2] & negate[3], negate[2] ^ negate[3]};
-            wire [9:0]   diff_high = {r2[8], r2} + {r3_minus[8], r3_minus} + {8'd0, negate[2] & ~negate[3], negate[2] ^ ~negate[3]};
+            wire [7:0]   r0        = value[7:0] ^ {8{negate[0]}};
+            wire [7:0]   r1        = value[15:8] ^ {8{negate[1]}};
+            wire [7:0]   r1_minus  = value[15:8] ^ {8{~negate[1]}};
+            wire [7:0]   r2        = value[23:16] ^ {8{negate[2]}};
+            wire [7:0]   r3        = value[31:24] ^ {8{negate[3]}};
+            wire [7:0]   r3_minus  = value[31:24] ^ {8{~negate[3]}};
+            wire [9:0]   sum_low   = {{2{r0[7]}}, r0} + {{2{r1[7]}}, r1} + {8'd0, negate[0] & negate[1], negate[0] ^ negate[1]};
+            wire [9:0]   diff_low  = {{2{r0[7]}}, r0} + {{2{r1_minus[7]}}, r1_minus} + {8'd0, negate[0] & ~negate[1], negate[0] ^ ~negate[1]};
+            wire [9:0]   sum_high  = {{2{r2[7]}}, r2} + {{2{r3[7]}}, r3} + {8'd0, negate[2] & negate[3], negate[2] ^ negate[3]};
+            wire [9:0]   diff_high = {{2{r2[7]}}, r2} + {{2{r3_minus[7]}}, r3_minus} + {8'd0, negate[2] & ~negate[3], negate[2] ^ ~negate[3]};
             wire [10:0]  u_even    = {sum_low[9], sum_low} + {sum_high[9], sum_high};
             wire [10:0]  u_odd     = {sum_low[9], sum_low} - {sum_high[9], sum_high};
             wire [10:0]  v_even    = {diff_low[9], diff_low} + {diff_high[9], diff_high};
@@ -455,11 +468,11 @@ module cpr_header_decoder #(
 
     always @(posedge sof_clk) begin
         if (take) begin
-            sof_re <= 16'sd0;
-            sof_im <= 16'sd0;
+            sof_re <= 14'sd0;
+            sof_im <= 14'sd0;
         end else begin
-            sof_re <= sof_re + {{5{share_re[10]}}, share_re};
-            sof_im <= sof_im + {{5{share_im[10]}}, share_im};
+            sof_re <= sof_re + {{3{share_re[10]}}, share_re};
+            sof_im <= sof_im + {{3{share_im[10]}}, share_im};
         end
     end
 
@@ -468,16 +481,16 @@ module cpr_header_decoder #(
     // ==========================================================
 
     // Rows 0 to 15 are the PLS blocks. Row m enters the transform in
-    // the tick after its load, and ticks 16 to 31 run every cycle after
-    // the last row. The result register holds four candidates after
-    // each of ticks 16 to 31.
+    // the tick after its load, and ticks 16 to 30 run every cycle after
+    // the last row. The result register holds the operands of four
+    // candidates after each of ticks 15 to 30.
     reg        row_valid;
     reg  [4:0] tick_count;
     reg        scan_valid;
     reg  [3:0] scan_slot;
 
     wire       pls_load = load_valid & (load_block >= 5'd7) & (state == STATE_READ);
-    wire       flushing = compute & (step >= 5'd1) & (step <= 5'd16);
+    wire       flushing = compute & (step >= 5'd1) & (step <= 5'd15);
     wire       tick     = row_valid | flushing;
 
     always @(posedge clk or negedge rst_n) begin
@@ -488,8 +501,8 @@ module cpr_header_decoder #(
             scan_slot  <= 4'd0;
         end else begin
             row_valid  <= pls_load & ~cancel;
-            scan_valid <= tick & tick_count[4] & ~cancel;
-            scan_slot  <= tick_count[3:0];
+            scan_valid <= tick & (tick_count >= 5'd15) & ~cancel;
+            scan_slot  <= tick_count[3:0] + 4'd1;
 
             if (take) begin
                 tick_count <= 5'd0;
@@ -499,54 +512,72 @@ module cpr_header_decoder #(
         end
     end
 
-    wire [59:0] result_top;
-    wire [59:0] result_bottom;
+    wire [55:0] operand_first;
+    wire [55:0] operand_second;
 
     cpr_hadamard u_hadamard (
-        .clk           (clk),
-        .test_mode     (test_mode),
-        .load          (pls_load),
-        .load_data     (load_data),
-        .tick          (tick),
-        .tick_count    (tick_count[3:0]),
-        .result_top    (result_top),
-        .result_bottom (result_bottom)
+        .clk            (clk),
+        .test_mode      (test_mode),
+        .load           (pls_load),
+        .load_data      (load_data),
+        .tick           (tick),
+        .tick_count     (tick_count[3:0]),
+        .operand_first  (operand_first),
+        .operand_second (operand_second)
     );
 
     // ==========================================================
     // Largest metric
     // ==========================================================
 
-    // Slot j holds candidates w = {~j[2:0], 0, ~j[3]} (top) and w + 2
-    // (bottom) of U and V. |Re| + |Im| is at most 32 x 512 = 16384, so
-    // 15 bits hold the metric exactly.
-    wire [59:0] metric_next;
+    // Slot j holds candidates w = {~j[2:0], 0, ~j[3]} (top, first +
+    // second) and w + 2 (bottom, first - second) of U and V. With the
+    // factor 1 - j restored, a candidate x + jy has |Re| + |Im| =
+    // 2 max(|x|, |y|), so the metric is kept as max(|x|, |y|) in 14 bits.
+    //
+    // For one part, max(|a + b|, |a - b|) = |a| + |b|, and the top
+    // candidate reaches it unless a and b have opposite signs. The better
+    // candidate of a pair therefore has the metric
+    // max(|a_re| + |b_re|, |a_im| + |b_im|), and the top one keeps a tie.
+    wire [27:0] family_metric;
+    wire [1:0]  family_top;
 
     genvar k;
     generate
-        for (k = 0; k < 4; k = k + 1) begin : gen_metric
-            wire [29:0] value    = (k % 2 == 0) ? result_top[30*(k/2) +: 30] : result_bottom[30*(k/2) +: 30];
-            wire [14:0] value_re = value[14:0];
-            wire [14:0] value_im = value[29:15];
-            wire [14:0] ones_re  = value_re ^ {15{value_re[14]}};
-            wire [14:0] ones_im  = value_im ^ {15{value_im[14]}};
-            wire [14:0] carries  = {13'd0, value_re[14] & value_im[14], value_re[14] ^ value_im[14]};
+        for (k = 0; k < 2; k = k + 1) begin : gen_family
+            wire [13:0] first_re   = operand_first[28*k +: 14];
+            wire [13:0] first_im   = operand_first[28*k + 14 +: 14];
+            wire [13:0] second_re  = operand_second[28*k +: 14];
+            wire [13:0] second_im  = operand_second[28*k + 14 +: 14];
 
-            assign metric_next[15*k +: 15] = ones_re + ones_im + carries;
+            // |a| + |b| as (a ^ sa) + (b ^ sb) + sa + sb
+            wire [13:0] ones_first_re  = first_re ^ {14{first_re[13]}};
+            wire [13:0] ones_first_im  = first_im ^ {14{first_im[13]}};
+            wire [13:0] ones_second_re = second_re ^ {14{second_re[13]}};
+            wire [13:0] ones_second_im = second_im ^ {14{second_im[13]}};
+            wire [13:0] carries_re     = {12'd0, first_re[13] & second_re[13], first_re[13] ^ second_re[13]};
+            wire [13:0] carries_im     = {12'd0, first_im[13] & second_im[13], first_im[13] ^ second_im[13]};
+
+            wire [13:0] metric_re = ones_first_re + ones_second_re + carries_re;
+            wire [13:0] metric_im = ones_first_im + ones_second_im + carries_im;
+
+            wire        top_re = (first_re[13] == second_re[13]) | (first_re == 14'd0) | (second_re == 14'd0);
+            wire        top_im = (first_im[13] == second_im[13]) | (first_im == 14'd0) | (second_im == 14'd0);
+            wire        re_max = metric_re >= metric_im;
+            wire        im_max = metric_im >= metric_re;
+
+            assign family_metric[14*k +: 14] = re_max ? metric_re : metric_im;
+            assign family_top[k]             = (re_max & top_re) | (im_max & top_im);
         end
     endgenerate
 
-    // Top against bottom, for U and for V. The top candidate has the
-    // lower index and keeps a tie.
-    wire        u_bottom_wins = metric_next[29:15] > metric_next[14:0];
-    wire        v_bottom_wins = metric_next[59:45] > metric_next[44:30];
-
+    // Survivors of U and V, with the operands of their pair
     wire        survivor_clk;
-    reg  [14:0] u_metric;
-    reg  [29:0] u_value;
+    reg  [13:0] u_metric;
+    reg  [55:0] u_operands;
     reg         u_bottom;
-    reg  [14:0] v_metric;
-    reg  [29:0] v_value;
+    reg  [13:0] v_metric;
+    reg  [55:0] v_operands;
     reg         v_bottom;
     reg  [3:0]  survivor_slot;
 
@@ -558,12 +589,12 @@ module cpr_header_decoder #(
     );
 
     always @(posedge survivor_clk) begin
-        u_metric      <= u_bottom_wins ? metric_next[29:15] : metric_next[14:0];
-        u_value       <= u_bottom_wins ? result_bottom[29:0] : result_top[29:0];
-        u_bottom      <= u_bottom_wins;
-        v_metric      <= v_bottom_wins ? metric_next[59:45] : metric_next[44:30];
-        v_value       <= v_bottom_wins ? result_bottom[59:30] : result_top[59:30];
-        v_bottom      <= v_bottom_wins;
+        u_metric      <= family_metric[13:0];
+        u_operands    <= {operand_second[27:0], operand_first[27:0]};
+        u_bottom      <= ~family_top[0];
+        v_metric      <= family_metric[27:14];
+        v_operands    <= {operand_second[55:28], operand_first[55:28]};
+        v_bottom      <= ~family_top[1];
         survivor_slot <= scan_slot;
     end
 
@@ -580,15 +611,25 @@ module cpr_header_decoder #(
     // Running best. Slots do not run in candidate order, so a tie is
     // settled by the index.
     wire               best_clk;
-    reg         [14:0] best_metric;
+    reg         [13:0] best_metric;
     reg         [5:0]  best_index;
     reg  signed [14:0] winner_re;
     reg  signed [14:0] winner_im;
 
     wire               v_wins      = v_metric > u_metric;
-    wire        [14:0] slot_metric = v_wins ? v_metric : u_metric;
-    wire        [5:0]  slot_index  = {v_wins, ~survivor_slot[2:0], v_wins ? v_bottom : u_bottom, ~survivor_slot[3]};
+    wire        [13:0] slot_metric = v_wins ? v_metric : u_metric;
+    wire               slot_bottom = v_wins ? v_bottom : u_bottom;
+    wire        [55:0] slot_pair   = v_wins ? v_operands : u_operands;
+    wire        [5:0]  slot_index  = {v_wins, ~survivor_slot[2:0], slot_bottom, ~survivor_slot[3]};
     wire               replace     = (survivor_slot == 4'd0) | (slot_metric > best_metric) | ((slot_metric == best_metric) & (slot_index < best_index));
+
+    // Winner, first plus or minus second
+    wire        [13:0] pair_first_re  = slot_pair[13:0];
+    wire        [13:0] pair_first_im  = slot_pair[27:14];
+    wire        [13:0] pair_second_re = slot_pair[41:28] ^ {14{slot_bottom}};
+    wire        [13:0] pair_second_im = slot_pair[55:42] ^ {14{slot_bottom}};
+    wire        [14:0] slot_re        = {pair_first_re[13], pair_first_re} + {pair_second_re[13], pair_second_re} + {14'd0, slot_bottom};
+    wire        [14:0] slot_im        = {pair_first_im[13], pair_first_im} + {pair_second_im[13], pair_second_im} + {14'd0, slot_bottom};
 
     cpr_clock_gate u_best_gate (
         .clk       (clk),
@@ -600,53 +641,38 @@ module cpr_header_decoder #(
     always @(posedge best_clk) begin
         best_metric <= slot_metric;
         best_index  <= slot_index;
-        winner_re   <= v_wins ? v_value[14:0] : u_value[14:0];
-        winner_im   <= v_wins ? v_value[29:15] : u_value[29:15];
+        winner_re   <= slot_re;
+        winner_im   <= slot_im;
     end
 
     // ==========================================================
     // Complement and header sum
     // ==========================================================
 
-    // The sign of Re W Re S + Im W Im S comes from a radix-4 Booth
-    // multiply accumulate over four cycles, two digits of each part of S
-    // a cycle, least significant first. The four bits shifted out each
+    // The sign of Re W' Re S' + Im W' Im S' comes from a radix-4 Booth
+    // multiply accumulate over seven cycles, one digit of each part of
+    // S' a cycle, least significant first. The two bits shifted out each
     // cycle are final, so the sign of the last sum is that of the full
     // projection.
 
     // Digit selects, one cycle ahead
-    wire [1:0]  mac_cycle_next = step[1:0] - STEP_MAC[1:0] + 2'd1;
-    reg  [4:0]  window_re;
-    reg  [4:0]  window_im;
+    wire [2:0]  mac_cycle_next = step[2:0] - STEP_MAC[2:0] + 3'd1;
+    wire [15:0] sof_re_padded  = {sof_re[13], sof_re, 1'b0};
+    wire [15:0] sof_im_padded  = {sof_im[13], sof_im, 1'b0};
+    wire [2:0]  triple_re      = sof_re_padded[2*mac_cycle_next +: 3];
+    wire [2:0]  triple_im      = sof_im_padded[2*mac_cycle_next +: 3];
 
-    always @(*) begin
-        case (mac_cycle_next)
-            2'd0:    window_re = {sof_re[3:0], 1'b0};
-            2'd1:    window_re = sof_re[7:3];
-            2'd2:    window_re = sof_re[11:7];
-            default: window_re = sof_re[15:11];
-        endcase
-
-        case (mac_cycle_next)
-            2'd0:    window_im = {sof_im[3:0], 1'b0};
-            2'd1:    window_im = sof_im[7:3];
-            2'd2:    window_im = sof_im[11:7];
-            default: window_im = sof_im[15:11];
-        endcase
-    end
-
-    wire [3:0] select_one_next;
-    wire [3:0] select_two_next;
-    wire [3:0] negate_next;
-    reg  [3:0] select_one;
-    reg  [3:0] select_two;
-    reg  [3:0] negate;
+    wire [1:0] select_one_next;
+    wire [1:0] select_two_next;
+    wire [1:0] negate_next;
+    reg  [1:0] select_one;
+    reg  [1:0] select_two;
+    reg  [1:0] negate;
 
     genvar d;
     generate
-        for (d = 0; d < 4; d = d + 1) begin : gen_booth_code
-            wire [4:0] window = (d < 2) ? window_re : window_im;
-            wire [2:0] triple = (d % 2 == 0) ? window[2:0] : window[4:2];
+        for (d = 0; d < 2; d = d + 1) begin : gen_booth_code
+            wire [2:0] triple = (d == 0) ? triple_re : triple_im;
 
             assign select_one_next[d] = triple[0] ^ triple[1];
             assign select_two_next[d] = (triple == 3'b011) | (triple == 3'b100);
@@ -664,30 +690,25 @@ module cpr_header_decoder #(
     end
 
     // Booth terms
-    wire [87:0] term;
+    wire [33:0] term;
 
     generate
-        for (d = 0; d < 4; d = d + 1) begin : gen_booth
-            wire [14:0] operand  = (d < 2) ? winner_re : winner_im;
-            wire [21:0] extended = {{7{operand[14]}}, operand};
-            wire [21:0] chosen   = select_two[d] ? {extended[20:0], 1'b0} : (select_one[d] ? extended : 22'd0);
-            wire [21:0] flipped  = chosen ^ {22{negate[d]}};
+        for (d = 0; d < 2; d = d + 1) begin : gen_booth
+            wire [14:0] operand  = (d == 0) ? winner_re : winner_im;
+            wire [16:0] extended = {{2{operand[14]}}, operand};
+            wire [16:0] chosen   = select_two[d] ? {extended[15:0], 1'b0} : (select_one[d] ? extended : 17'd0);
 
-            assign term[22*d +: 22] = (d % 2 == 0) ? flipped : {flipped[19:0], 2'b00};
+            assign term[17*d +: 17] = chosen ^ {17{negate[d]}};
         end
     endgenerate
-
-    // Carries of the negated terms
-    wire [1:0]  carry_high = {1'b0, negate[1]} + {1'b0, negate[3]};
-    wire [1:0]  carry_low  = {1'b0, negate[0]} + {1'b0, negate[2]};
-    wire [21:0] carry_in   = {18'd0, carry_high, carry_low};
 
     // Accumulator
     wire               mac       = compute & (step >= STEP_MAC) & (step < STEP_FINISH);
     wire               mac_clk;
-    reg  signed [21:0] accumulator;
+    reg  signed [16:0] accumulator;
 
-    wire signed [21:0] accumulator_shifted = mac_first ? 22'sd0 : (accumulator >>> 4);
+    wire signed [16:0] accumulator_shifted = mac_first ? 17'sd0 : (accumulator >>> 2);
+    wire        [16:0] carry_in            = {15'd0, negate[0] & negate[1], negate[0] ^ negate[1]};
 
     cpr_clock_gate u_mac_gate (
         .clk       (clk),
@@ -697,21 +718,25 @@ module cpr_header_decoder #(
     );
 
     always @(posedge mac_clk) begin
-        accumulator <= accumulator_shifted + term[21:0] + term[43:22] + term[65:44] + term[87:66] + carry_in;
+        accumulator <= accumulator_shifted + term[16:0] + term[33:17] + carry_in;
     end
 
-    wire complement = accumulator[21];
+    wire complement = accumulator[16];
 
     // Code {w[0], .., w[4], b6, b7}, MODCOD is w bit-reversed
     wire [4:0]  modcod   = {best_index[0], best_index[1], best_index[2], best_index[3], best_index[4]};
     wire        pilots   = best_index[5];
     wire        in_range = (modcod != 5'd0) & (modcod <= 5'd28);
     wire        no_short = (modcod == 5'd11) | (modcod == 5'd17) | (modcod == 5'd23) | (modcod == 5'd28);
-    wire        passes   = ({1'b0, best_metric} >= cfg_pls_threshold);
-    wire [15:0] plus_re  = sof_re + {winner_re[14], winner_re};
-    wire [15:0] plus_im  = sof_im + {winner_im[14], winner_im};
-    wire [15:0] minus_re = sof_re - {winner_re[14], winner_re};
-    wire [15:0] minus_im = sof_im - {winner_im[14], winner_im};
+    wire        passes   = ({1'b0, best_metric, 1'b0} >= cfg_pls_threshold);
+
+    // H = (1 - j) (S' + P'), with P' the winner or its negative
+    wire [15:0] flip_re  = {winner_re[14], winner_re} ^ {16{complement}};
+    wire [15:0] flip_im  = {winner_im[14], winner_im} ^ {16{complement}};
+    wire [15:0] inner_re = {{2{sof_re[13]}}, sof_re} + flip_re + {15'd0, complement};
+    wire [15:0] inner_im = {{2{sof_im[13]}}, sof_im} + flip_im + {15'd0, complement};
+    wire [15:0] header_re = inner_re + inner_im;
+    wire [15:0] header_im = inner_im - inner_re;
 
     // Result bus
     wire result_clk;
@@ -733,8 +758,8 @@ module cpr_header_decoder #(
         end else begin
             dec_code   <= {modcod, complement, pilots};
             dec_ok     <= pilots & in_range & ~(complement & no_short) & passes;
-            dec_sum_re <= complement ? minus_re : plus_re;
-            dec_sum_im <= complement ? minus_im : plus_im;
+            dec_sum_re <= header_re;
+            dec_sum_im <= header_im;
         end
     end
 

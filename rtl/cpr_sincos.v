@@ -1,32 +1,30 @@
 // ==============================================================
-// cpr_sincos.v  Sine and cosine from the quarter-wave table
+// cpr_sincos.v  Sine and cosine from the octant table
 // ==============================================================
 
 module cpr_sincos (
-    input  wire               clk,
-    input  wire               test_mode,
-    input  wire               phase_load,
-    input  wire [10:0]        phase,
-    input  wire               table_load,
-    output wire               sine_negative,
-    output wire               cosine_negative,
-    output reg  [10:0]        sine,
-    output reg  [10:0]        cosine
+    input  wire        clk,
+    input  wire        test_mode,
+    input  wire        phase_load,
+    input  wire [10:0] phase,
+    input  wire        phase_carry,
+    input  wire        table_load,
+    output reg         sine_negative,
+    output reg         cosine_negative,
+    output reg  [10:0] sine,
+    output reg  [10:0] cosine
 );
 
     // ==========================================================
-    // Table index
+    // Table phase
     // ==========================================================
 
-    // phase holds accumulator bits 31:21, and adding bit 21 to bits
-    // 31:22 is the same as ((a >> 16) + 32) >> 6 modulo 1024
-    wire [9:0] table_phase;
-    wire [7:0] offset;
-    wire [8:0] offset_cosine;
+    // phase holds accumulator bits 31:21 and phase_carry a carry still
+    // to be added at bit 21. ((a >> 16) + 32) >> 6 modulo 1024 is then
+    // bits 31:22 plus one if bit 21 or the carry is set.
+    wire [9:0] rounded;
 
-    assign table_phase   = phase[10:1] + {9'd0, phase[0]};
-    assign offset        = table_phase[7:0];
-    assign offset_cosine = 9'd256 - {1'b0, offset};
+    assign rounded = phase[10:1] + {9'd0, phase[0] | phase_carry};
 
     wire index_clk;
 
@@ -37,31 +35,32 @@ module cpr_sincos (
         .gated_clk (index_clk)
     );
 
-    reg [1:0] quadrant;
-    reg [8:0] sine_index;
-    reg [8:0] cosine_index;
+    reg [9:0] table_phase;
 
     always @(posedge index_clk) begin
-        quadrant     <= table_phase[9:8];
-        sine_index   <= {1'b0, offset};
-        cosine_index <= offset_cosine;
+        table_phase <= rounded;
     end
 
     // ==========================================================
-    // Lookup and quadrant
+    // Lookup
     // ==========================================================
 
-    wire [10:0] sine_value;
-    wire [10:0] cosine_value;
+    // Offsets past 128 read the table at 256 - offset with sine and
+    // cosine exchanged. The exchange cancels against the one of an
+    // odd quadrant.
+    wire [7:0] offset;
+    wire [7:0] index;
+    wire       exchange;
 
-    cpr_sine_table u_sine_table (
-        .index (sine_index),
-        .value (sine_value)
-    );
+    assign offset   = table_phase[7:0];
+    assign index    = offset[7] ? 8'd0 - offset : offset;
+    assign exchange = offset[7] ^ table_phase[8];
 
-    cpr_sine_table u_cosine_table (
-        .index (cosine_index),
-        .value (cosine_value)
+    wire [21:0] value;
+
+    cpr_octant_table u_table (
+        .index (index),
+        .value (value)
     );
 
     wire value_clk;
@@ -73,14 +72,11 @@ module cpr_sincos (
         .gated_clk (value_clk)
     );
 
-    // The signs leave one cycle ahead of the magnitudes, so that the
-    // rotator can apply them to the symbol while the table is read.
-    assign sine_negative   = quadrant[1];
-    assign cosine_negative = quadrant[1] ^ quadrant[0];
-
     always @(posedge value_clk) begin
-        sine   <= quadrant[0] ? cosine_value : sine_value;
-        cosine <= quadrant[0] ? sine_value : cosine_value;
+        sine            <= exchange ? value[10:0] : value[21:11];
+        cosine          <= exchange ? value[21:11] : value[10:0];
+        sine_negative   <= table_phase[9];
+        cosine_negative <= table_phase[9] ^ table_phase[8];
     end
 
 endmodule

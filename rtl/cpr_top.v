@@ -3,7 +3,7 @@
 // ==============================================================
 
 module cpr_top #(
-    parameter CARRIERS = 6
+    parameter CARRIERS = 4
 ) (
     input  wire        clk_core,
     input  wire        rst_core_n,

@@ -10,7 +10,7 @@ module cpr_tb;
 // Settings
 // ==============================================================
 
-localparam int        CARRIERS         = 6;
+localparam int        CARRIERS         = 4;
 localparam int        STIM_SIZE        = 1 << 20;
 localparam int        FILE_SIZE        = 1 << 18;
 localparam bit [31:0] EPISODE_MARK     = 32'hFFFF_FFFF;
@@ -844,14 +844,17 @@ task automatic final_checks();
     check_rw_registers("end of run");
 
     overrun = test_name == "beyond" ? 16'h0001 : 16'h0000;
-    lost    = test_name == "slips" ? 16'h0008 : 16'h0000;
+    lost    = test_name == "slips" ? 16'h0004 : 16'h0000;
     check_register(ADDR_OVERRUN, overrun, "end of run");
     check_register(ADDR_LOCK_LOST, lost, "end of run");
     if (overrun != 0) check_clear(ADDR_OVERRUN, overrun);
     if (lost != 0) check_clear(ADDR_LOCK_LOST, lost);
 
-    // every carrier that tracked to the end holds a confirmed frame
+    // A frame is confirmed by the next header hit in track. Carrier 2 of
+    // modcods ends in the first frame after its last restart, so it is
+    // still unconfirmed.
     locked = test_name == "beyond" ? 16'h0000 : 16'(expect_mask);
+    if (test_name == "modcods") locked[2] = 1'b0;
     reg_read_word(ADDR_STATE, state);
     if (state[15:8] != 0) fail($sformatf("STATE 0x%04h: carriers still draining", state));
     if (test_name != "beyond" && state[7:0] != locked[7:0]) begin
@@ -1067,16 +1070,15 @@ task automatic run_resets();
     join_none
 
     // register-port resets while the workload is carried exactly
-    while (accepted[0] + accepted[1] + accepted[2] < 300) @(posedge clk_reg);
+    while (accepted.sum() < 300) @(posedge clk_reg);
     measure_transfer(transfer_ns);
     $display("%0.2f ns  transfer takes up to %0.1f ns, %0d outputs so far", $realtime,
-             transfer_ns, accepted[0] + accepted[1] + accepted[2] + accepted[3]
-             + accepted[4] + accepted[5]);
+             transfer_ns, accepted.sum());
     sweep(KIND_REG, 0, transfer_ns, 1);
     sweep(KIND_REG, 1, transfer_ns, 1);
     if (!stim_running) fail("workload ended before the register-port resets did");
     $display("%0.2f ns  register-port resets done, %0d outputs exact", $realtime,
-             accepted[0] + accepted[1] + accepted[2] + accepted[3] + accepted[4] + accepted[5]);
+             accepted.sum());
 
     // core reset while an output waits
     do @(negedge clk_core); while (!out_valid);

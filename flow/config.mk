@@ -1,0 +1,92 @@
+# ==============================================================
+# config.mk  ORFS settings of cpr_top on IHP SG13G2
+# ==============================================================
+
+PROJECT_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+FLOW_DIR     := $(PROJECT_ROOT)/flow
+SRAM_NAME    := RM_IHPSG13_1P_512x64_c2_bm_bist
+SRAM_VIEWS   := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+
+# ==============================================================
+# Design
+# ==============================================================
+
+export DESIGN_NAME   = cpr_top
+export PLATFORM      = ihp-sg13g2
+export VERILOG_FILES ?= $(sort $(wildcard $(PROJECT_ROOT)/rtl/*.v))
+export SDC_FILE      = $(FLOW_DIR)/cpr_top.sdc
+
+# ==============================================================
+# Libraries and corners
+# ==============================================================
+
+# SRAM views come from the kit, whose slow Liberty gives the pins their
+# real 64 fF capacitance limit.
+export ADDITIONAL_LEFS      = $(SRAM_VIEWS)/lef/$(SRAM_NAME).lef
+export ADDITIONAL_GDS       = $(SRAM_VIEWS)/gds/$(SRAM_NAME).gds
+export ADDITIONAL_TYP_LIBS  = $(SRAM_VIEWS)/lib/$(SRAM_NAME)_typ_1p20V_25C.lib
+export ADDITIONAL_SLOW_LIBS = $(SRAM_VIEWS)/lib/$(SRAM_NAME)_slow_1p08V_125C.lib
+export ADDITIONAL_FAST_LIBS = $(SRAM_VIEWS)/lib/$(SRAM_NAME)_fast_1p32V_m55C.lib
+export CORNERS              = slow fast
+
+# ==============================================================
+# Synthesis
+# ==============================================================
+
+# On one RTL snapshot taken through placement, the ABC area script (which
+# maps for delay on this kit) reached WNS -1.13 ns with 54,187 logic cells.
+# The speed script reached -2.20 ns with 49,587 cells and 4.5% more area.
+# ABC buffers are removed at the floorplan, and cell counts leave them out.
+export SYNTH_SCRIPT           = $(FLOW_DIR)/synth.tcl
+export ABC_CLOCK_PERIOD_IN_PS = 8510
+export ABC_AREA               ?= 1
+export REMOVE_ABC_BUFFERS     ?= 1
+export SYNTH_ARGS             ?=
+
+# ==============================================================
+# Floorplan
+# ==============================================================
+
+export PRE_FLOORPLAN_TCL   = $(FLOW_DIR)/floorplan.tcl
+export POST_FLOORPLAN_TCL  = $(FLOW_DIR)/scan_replace.tcl
+export MAKE_TRACKS         = $(FLOW_DIR)/tracks.tcl
+export FASTROUTE_TCL       = $(FLOW_DIR)/fastroute.tcl
+export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macros.tcl
+export PDN_TCL             = $(FLOW_DIR)/pdn.tcl
+
+# Outline. FP_CORE_AREA (x0 y0 x1 y1 in um) takes over from the computed
+# outline once the RTL is frozen.
+export FP_UTILIZATION = 0.53
+export FP_ASPECT      = 1.4
+export FP_MARGIN      = 10.0
+export FP_CORE_AREA   ?=
+
+# Macro keep-outs in um. The pin edge gets the wider halo for the 348
+# Metal2 pins of each SRAM. The back-to-back middle rows stand FP_BACK_GAP
+# apart, because both of those edges carry Metal2 shapes within 0.03 um of
+# the boundary. FP_NORTH_SHARE is the part of the free height that goes to
+# the north channel.
+export FP_HALO_PIN    = 20.0
+export FP_HALO_EDGE   = 10.0
+export FP_BACK_GAP    = 10.0
+export FP_NORTH_SHARE = 0.40
+
+# ==============================================================
+# Scan
+# ==============================================================
+
+export SCAN_CORE_CHAINS              = 7
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scan_stitch.tcl
+
+# ==============================================================
+# Placement
+# ==============================================================
+
+export PRE_IO_PLACEMENT_TCL   = $(FLOW_DIR)/pins.tcl
+export PRE_GLOBAL_PLACE_TCL   = $(FLOW_DIR)/capture_place.tcl
+export POST_DETAIL_PLACE_TCL  = $(FLOW_DIR)/place_connect.tcl
+export PLACE_DENSITY          ?= 0.60
+export GPL_TIMING_DRIVEN      ?= 1
+export GPL_ROUTABILITY_DRIVEN ?= 1
+export MIN_ROUTING_LAYER      = Metal2
+export MAX_ROUTING_LAYER      = Metal5
