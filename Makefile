@@ -111,3 +111,12 @@ check-cases:
 
 fourstate:
 	tests/fourstate/run.sh
+
+# ==============================================================
+# Landing checks
+# ==============================================================
+
+.PHONY: ci
+
+ci:
+	scripts/ci.sh

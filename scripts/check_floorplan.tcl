@@ -154,8 +154,23 @@ dict for {name entry} $macro_boxes {
     verdict "pins_face_channel $name" $open "pins facing $facing"
 }
 
-verdict spine_width [expr {$spine_x1 - $spine_x0 >= 300.0}] \
-    [format "%.1f um between the columns, at least 300" [expr {$spine_x1 - $spine_x0}]]
+# With four macros the north and south channels run the full width and
+# carry the shared datapaths, so the spine may be narrower than the 300 um
+# that five or more macros need.
+set spine_minimum 300.0
+if {[dict size $macro_boxes] == 4} {
+    set spine_minimum 200.0
+    set channels_open 1
+    dict for {name entry} $macro_boxes {
+        lassign $entry x0 y0 x1 y1
+        if {$y1 > $core_y1 - 100.0 || $y0 < $core_y0 + 100.0} {
+            set channels_open 0
+        }
+    }
+    verdict full_width_channels $channels_open "no SRAM within 100 um of the north or south core edge"
+}
+verdict spine_width [expr {$spine_x1 - $spine_x0 >= $spine_minimum}] \
+    [format "%.1f um between the columns, at least %.0f" [expr {$spine_x1 - $spine_x0}] $spine_minimum]
 
 set corner [list $core_x0 $core_y0 [expr {$core_x0 + 300.0}] [expr {$core_y0 + 300.0}]]
 set corner_free 1
