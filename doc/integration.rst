@@ -13,13 +13,20 @@ Bushchat-CPR integration notes
 (CARRIERS = 4) and four RM_IHPSG13_1P_512x64_c2_bm_bist ring buffers.
 Signals use Metal1 to Metal5. The supply grid uses Metal1 rails, Metal5
 straps over the macros and TopMetal1 straps, which are the block's VDD and
-VSS pins. TopMetal2 is left to the chip.
+VSS pins. TopMetal2 is left to the chip. Over the standard cells the rails
+join the TopMetal1 straps through via stacks, because east-west Metal5
+straps would run parallel to the rails and never cross them. Over the
+macros, east-west Metal5 straps cross the macros' Metal4 supply pins and
+rise to TopMetal1.
 
 2 Floorplan
 ===========
 
 The core is 1.4 times as wide as it is tall and is sized for 53% use by
-the synthesized cells with their scan twins and the macros. With the
+the synthesized cells and the macros, with every flip-flop counted at the
+size of its scan twin, since the flow swaps them before placement. The
+floorplan check holds this to 53% within one point and the total with
+buffers to at most 60%. With the
 areas of run r02 (561,852 um2 of logic, 99,647 um2 added by scan and
 600,410 um2 of macros) the core is 1,826.40 x 1,304.10 um, inside a
 10 um margin. The outline is fixed at RTL freeze through ``FP_CORE_AREA``

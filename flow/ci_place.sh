@@ -13,10 +13,8 @@ rm -rf "$work"
 mkdir -p "$work"
 start=$SECONDS
 
-# Flow, from a clean folder. CI places to check structure, not slack, so
-# global placement runs without its timing-driven passes. That saves about
-# 130 s of 530 s in placement and changes no check made here.
-make place FLOW_WORK="$work" GPL_TIMING_DRIVEN=0 > "$log" 2>&1 || {
+# Flow, from a clean folder
+make place FLOW_WORK="$work" > "$log" 2>&1 || {
     tail -40 "$log"
     echo "ci_place: the flow failed, see $log"
     exit 1

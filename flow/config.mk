@@ -36,7 +36,8 @@ export CORNERS              = slow fast
 # On one RTL snapshot taken through placement, the ABC area script (which
 # maps for delay on this kit) reached WNS -1.13 ns with 54,187 logic cells.
 # The speed script reached -2.20 ns with 49,587 cells and 4.5% more area.
-# ABC buffers are removed at the floorplan, and cell counts leave them out.
+# Removing the ABC buffers at the floorplan reached -1.13 ns, against
+# -2.39 ns when they were kept and repaired. Cell counts leave them out.
 export SYNTH_SCRIPT           = $(FLOW_DIR)/synth.tcl
 export ABC_CLOCK_PERIOD_IN_PS = 8510
 export ABC_AREA               ?= 1

@@ -62,8 +62,7 @@ proc orient_facing {facing facing_r0} {
 set halo_pin  [expr {round($::env(FP_HALO_PIN) * $dbu)}]
 set halo_edge [expr {round($::env(FP_HALO_EDGE) * $dbu)}]
 set back_gap  [expr {round($::env(FP_BACK_GAP) * $dbu)}]
-set row_step  [[lindex [$block getRows] 0] getSite]
-set row_step  [$row_step getHeight]
+set row_step  [[[lindex [$block getRows] 0] getSite] getHeight]
 
 set has_north [expr {$carriers >= 5}]
 set has_south [expr {$carriers == 7}]

@@ -259,6 +259,28 @@ proc output_net {block inst} {
     return $net
 }
 
+# Removes the tie, and any buffers after it, that drove a net nothing
+# reads any longer
+proc remove_dead_driver {net} {
+    while {$net ne "NULL" && [llength [$net getBTerms]] == 0 && [llength [signal_loads $net]] == 0} {
+        set driver [driver_of $net]
+        set next NULL
+        if {$driver ne ""} {
+            set inst [$driver getInst]
+            set inputs [lmap iterm [$inst getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+            if {[llength $inputs] > 1} {
+                error "scan_stitch.tcl: [$inst getName] drove a scan output and is neither a tie nor a buffer"
+            }
+            if {[llength $inputs] == 1} {
+                set next [[lindex $inputs 0] getNet]
+            }
+            odb::dbInst_destroy $inst
+        }
+        odb::dbNet_destroy $net
+        set net $next
+    }
+}
+
 proc stitch {block index units} {
     set insts {}
     foreach unit $units {
@@ -281,19 +303,7 @@ proc stitch {block index units} {
     set old_net [$scan_out getNet]
     $scan_out disconnect
     $scan_out connect $net
-    if {$old_net ne "NULL" && [llength [$old_net getBTerms]] == 0 && [llength [signal_loads $old_net]] == 0} {
-        set driver [driver_of $old_net]
-        if {$driver ne ""} {
-            set tie [$driver getInst]
-            foreach iterm [$tie getITerms] {
-                if {[$iterm isInputSignal]} {
-                    error "scan_stitch.tcl: scan_out\[$index\] is driven by [$tie getName], not by a tie"
-                }
-            }
-            odb::dbInst_destroy $tie
-        }
-        odb::dbNet_destroy $old_net
-    }
+    remove_dead_driver $old_net
     return $insts
 }
 

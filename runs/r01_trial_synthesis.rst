@@ -60,3 +60,25 @@ decoder forming the full-precision SOF sum from the buffer (reviewed as
 cases 26 to 31 of the review table), and the decoder, estimator and
 derotator were restructured for area without changing a result bit.
 CARRIERS is chosen after that resynthesis (run r02).
+
+4 Settings measured on a six-carrier snapshot
+=============================================
+
+An intermediate six-carrier snapshot of the RTL (54,187 logic cells, with
+the reduced carrier fronts and estimator) was placed with four settings to
+choose the flow's synthesis and placement options. The placed setup
+figures at slow are given below.
+
+=====================================  ===================
+Setting                                WNS / TNS (ns)
+=====================================  ===================
+ABC area script (kept)                 -1.13 / -39.8
+ABC speed script                       -2.20 / -473
+ABC buffers kept and repaired          -2.39 / -696
+global placement not timing-driven     -7.40 / -10,085
+=====================================  ===================
+
+The same netlist placed twice gave -3.35 and -2.29 ns before the read
+capture registers were fixed beside their SRAM pins, so single-run
+differences under about 1 ns are noise. Fixing the capture registers
+before global placement removed every SRAM read violation.
