@@ -7,15 +7,16 @@ cpr_top flow runs
 =====================
 
 Each run is listed with the last stage it reached. Slack is at the slow
-corner with scan, OCV and uncertainty, before the clock tree (ideal
-clocks). Overflow and DRC counts need global and detailed routing, which
-no run has reached yet.
+corner with scan, OCV and uncertainty, with ideal clocks before the tree
+and propagated after it (r03). Overflow is the count of overflowed global
+cells. No run has reached detailed routing, so there is no DRC count.
 
 =====  ==========  ========  ======  ============  ========  ===  ===========  ======================================
 Run    Stage       WNS (ns)  TNS     Hold (ns)     Overflow  DRC  Cell area    Record
 =====  ==========  ========  ======  ============  ========  ===  ===========  ======================================
 r01    placement   -3.35     -1,402  not recorded  n/a       n/a  1,289,965    r01_trial_synthesis.rst (6 carriers)
 r02    placement   0.00      0.00    -0.66         n/a       n/a  561,852      r02_four_carriers.rst (4 carriers)
+r03    global rte  -0.92     -25.5   +0.05         7,555     n/a  561,852      r03_global_route.rst (stopped)
 =====  ==========  ========  ======  ============  ========  ===  ===========  ======================================
 
 Cell area is the synthesized logic area in um2, buffers and ties aside.
