@@ -101,11 +101,14 @@ model-test:
 cases:
 	python3 model/gen_tables.py
 	python3 model/gen_cases.py
+	python3 model/gen_directed.py
 
 # It rewrites the files in place, so run it on a clean checkout.
 check-cases:
 	python3 model/gen_tables.py
 	python3 model/gen_cases.py
+	python3 model/gen_directed.py
+	python3 model/gen_directed.py
 	git diff --quiet --exit-code -- tests/cases rtl/cpr_recip_table.v rtl/cpr_octant_table.v \
 		|| { echo "generated files differ from the committed ones"; exit 1; }
 

@@ -79,7 +79,8 @@
       "+test=allowance",
       "+test=beyond",
       "+test=contention",
-      "+test=resets +seed=7"
+      "+test=resets +seed=7",
+      "+test=directed"
     ]
   },
   "spec": "doc/spec.rst",

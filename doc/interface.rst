@@ -99,9 +99,11 @@ rst_reg_n low           the clk_reg side is cleared at once (reg_ack low). Withi
                         three clk_core edges the core side of the handshake is idle.
                         Carriers, registers and output continue. A write whose request
                         had reached the core before this may have been made.
-both resets released    reg_ack stays low until both synchronizers have released
-                        (about three edges of each clock). ``reg_req`` found high then
-                        is a new request and is served from the start.
+both resets released    reg_ack stays low until both synchronizers have released.
+                        After rst_reg_n rises, a request is taken no earlier than the
+                        5th clk_reg edge and reg_ack rises no earlier than the 8th.
+                        ``reg_req`` found high then is a new request and is served
+                        from the start.
 ======================  ===============================================================
 
 Each reset must be held low for at least 120 ns, which covers three edges

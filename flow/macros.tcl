@@ -93,6 +93,19 @@ if {$carriers == 7} {
     lappend slots [list $x_east $core_y0 north]
 }
 
+# Four carriers with FP_FOUR_ROWS = edges: rows against the north and south
+# edges, pins facing one central channel, so that no net crosses a macro
+# row. The south row stands east by a pocket that keeps the southwest
+# corner free for the clock and symbol pins.
+if {$carriers == 4 && [env_var_equals FP_FOUR_ROWS edges]} {
+    set x_pocket [expr {$x_east - $width - 2 * $halo_edge}]
+    set slots [list \
+        [list $x_pocket $core_y0 north] \
+        [list $x_east   $core_y0 north] \
+        [list $x_west   $y_north south] \
+        [list $x_east   $y_north south]]
+}
+
 # ==============================================================
 # Placement and keep-outs
 # ==============================================================

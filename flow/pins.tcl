@@ -29,12 +29,14 @@ foreach inst [$block getInsts] {
     set x0 [expr {double([$box xMin]) / $dbu}]
     set x1 [expr {double([$box xMax]) / $dbu}]
     set span [list [expr {double([$box yMin]) / $dbu - $halo_pin}] [expr {double([$box yMax]) / $dbu + $halo_pin}]]
-    if {$x1 < $middle} {
+    if {$x0 <= $core_x0 + 0.01} {
         set spine_x0 [expr {max($spine_x0, $x1 + $halo_edge)}]
         lappend west_spans $span
-    } else {
+    } elseif {$x1 >= $core_x1 - 0.01} {
         set spine_x1 [expr {min($spine_x1, $x0 - $halo_edge)}]
         lappend east_spans $span
+    } else {
+        set pocket_x1 [expr {$x0 - $halo_edge}]
     }
 }
 
@@ -92,7 +94,13 @@ set_io_pin_constraint -pin_names $corner_pins   -region [format "left:0-%.2f" $c
 set_io_pin_constraint -pin_names $symbol_pins   -region [format "left:%.2f-%.2f" $corner_top $symbol_top]
 set_io_pin_constraint -pin_names $demapper_pins -region [format "right:%.2f-%.2f" $east_low $east_high]
 set_io_pin_constraint -pin_names $register_pins -region [format "top:%.2f-%.2f" $spine_x0 $spine_x1]
-set_io_pin_constraint -pin_names $test_pins     -region [format "bottom:%.2f-%.2f" $spine_x0 $spine_x1]
+# With the south row shifted east, the south edge is free only in the
+# southwest pocket.
+if {[info exists pocket_x1]} {
+    set_io_pin_constraint -pin_names $test_pins -region [format "bottom:%.2f-%.2f" $core_x0 $pocket_x1]
+} else {
+    set_io_pin_constraint -pin_names $test_pins -region [format "bottom:%.2f-%.2f" $spine_x0 $spine_x1]
+}
 
 puts [format "Pins: spine %.1f-%.1f um, west channel %.1f-%.1f um, east channel %.1f-%.1f um" \
     $spine_x0 $spine_x1 $west_low $west_high $east_low $east_high]

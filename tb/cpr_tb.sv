@@ -25,6 +25,7 @@ localparam int        ALLOWANCE_WINDOW = 15000;
 localparam int        REG_TIMEOUT      = 100;
 localparam int        DRAIN_LIMIT      = 40000;
 localparam int        QUIET_CYCLES     = 500;
+localparam int        RELEASE_TO_ACK   = 8;
 
 // register map
 localparam bit [7:0]  ADDR_ID                  = 8'h00;
@@ -43,13 +44,22 @@ localparam bit [7:0]  ADDR_PLS                 = 8'h18;
 localparam bit [15:0] ID_VALUE                 = 16'hC960;
 localparam int        SOF_METRIC_MAX           = 26;
 
+// frame content of the directed run
+localparam bit [25:0] SOF_BITS     = 26'h18D2E82;
+localparam bit [63:0] PLS_SCRAMBLE = 64'h719D83C953422DFA;
+localparam bit [7:0]  UNIT         = 8'd45;
+localparam bit [6:0]  CODE_QPSK    = 7'h11;
+localparam bit [6:0]  CODE_APSK32  = 7'h63;
+
 // symbol sources, out_ready modes and reset kinds
 localparam int        SOURCE_NONE  = 0;
 localparam int        SOURCE_CASE  = 1;
 localparam int        SOURCE_NOISE = 2;
+localparam int        SOURCE_QUEUE = 3;
 localparam int        READY_HIGH   = 0;
 localparam int        READY_CASE   = 1;
 localparam int        READY_RANDOM = 2;
+localparam int        READY_LOW    = 3;
 localparam int        KIND_CORE    = 0;
 localparam int        KIND_REG     = 1;
 localparam int        KIND_BOTH    = 2;
@@ -164,6 +174,17 @@ int        output_cycle [];
 int        last_output_cycle;
 bit        held_valid;
 bit [31:0] held_word;
+int        carrier_outputs [8];
+int        mark_carrier;
+int        mark_cycle;
+int        mark_output;
+int        first_output [8];
+
+// directed symbols, {mark, valid, carrier, I, Q}, and one lane per
+// carrier while lanes are built for interleaving
+bit [20:0] directed_symbols [$];
+bit [20:0] lane_symbols [8][$];
+bit        build_lanes;
 
 // register port
 bit        reg_busy;
@@ -171,6 +192,8 @@ real       request_time;
 bit [15:0] shadow [256];
 bit        ack_seen;
 int        core_reset_reg_edges;
+int        reg_release_edges;
+int        earliest_release_ack;
 
 // ==============================================================
 // Reporting
@@ -433,6 +456,7 @@ endfunction
 function automatic bit ready_value();
     int cycle;
     if (ready_mode == READY_RANDOM) return $urandom_range(3, 0) != 0;
+    if (ready_mode == READY_LOW) return 0;
     if (ready_mode != READY_CASE || !stim_started) return 1;
     cycle = int'(core_cycle) - stim_base;
     while (ready_index < ready_start.size()
@@ -506,6 +530,9 @@ function automatic void check_outputs(bit ready);
     held_word  = output_word();
     if (out_valid && ready) begin
         last_output_cycle = int'(core_cycle);
+        carrier_outputs[out_carrier]++;
+        if (int'(out_carrier) == mark_carrier && mark_output < 0) mark_output = int'(core_cycle);
+        if (first_output[out_carrier] == -1) first_output[out_carrier] = int'(core_cycle);
         if (score_on) score(output_word());
     end
 endfunction
@@ -517,6 +544,7 @@ endfunction
 always @(negedge clk_core) begin
     bit        ready;
     bit [19:0] symbol;
+    bit [20:0] entry;
     ready = ready_value();
     if (checks_on) check_outputs(ready);
     symbol = 20'h00000;
@@ -528,6 +556,13 @@ always @(negedge clk_core) begin
         symbol = stimulus_symbol();
     end else if (source == SOURCE_NOISE) begin
         symbol = noise_symbol();
+    end else if (source == SOURCE_QUEUE && directed_symbols.size() != 0) begin
+        entry = directed_symbols.pop_front();
+        if (entry[20]) begin
+            mark_cycle  = int'(core_cycle);
+            mark_output = -1;
+        end
+        symbol = entry[19:0];
     end
     out_ready  = ready;
     in_valid   = symbol[19];
@@ -562,6 +597,14 @@ always @(negedge rst_core_n) begin
     core_reset_reg_edges = 0;
 end
 
+always @(posedge clk_reg) begin
+    if (rst_reg_n && reg_release_edges < 1000) reg_release_edges++;
+end
+
+always @(negedge rst_reg_n) begin
+    reg_release_edges = 0;
+end
+
 always @(negedge rst_reg_n) begin
     #0.5;
     if (checks_on && reg_ack) fail("reg_ack not cleared at once by rst_reg_n");
@@ -579,6 +622,18 @@ always @(negedge clk_reg) begin
         end
         if (reg_ack && !ack_seen && !reg_req) begin
             fail("reg_ack raised without reg_req");
+        end
+
+        // The port's own synchronizer releases at the second clk_reg edge
+        // after rst_reg_n rises. Its copy of the core reset, cleared with
+        // it, takes two more, so a request is taken at the fifth edge and
+        // acknowledged at the eighth at the earliest.
+        if (reg_ack && !ack_seen && reg_release_edges < earliest_release_ack) begin
+            earliest_release_ack = reg_release_edges;
+        end
+        if (reg_ack && !ack_seen && reg_release_edges < RELEASE_TO_ACK) begin
+            fail($sformatf("reg_ack %0d clk_reg edges after rst_reg_n rose, expected %0d or more",
+                           reg_release_edges, RELEASE_TO_ACK));
         end
         ack_seen = reg_ack;
     end
@@ -1108,10 +1163,292 @@ task automatic run_resets();
     $display("resets: first-cycle access core %0d, register port %0d, both %0d",
              first_cycle[KIND_CORE], first_cycle[KIND_REG], first_cycle[KIND_BOTH]);
     $display("resets: %0d accesses acknowledged early in a core reset", late_acks);
+    $display("resets: earliest reg_ack %0d clk_reg edges after rst_reg_n rose (limit %0d)",
+             earliest_release_ack, RELEASE_TO_ACK);
     for (int kind = 0; kind < 3; kind++) begin
         if (held_through[kind] == 0 || first_cycle[kind] == 0) begin
             fail($sformatf("%s reset never held a request through or never had a first-cycle access",
                            kind_name(kind)));
+        end
+    end
+endtask
+
+// ==============================================================
+// Directed run
+// ==============================================================
+
+function automatic bit header_bit(bit [6:0] code, int n);
+    bit [4:0] pair;
+    bit       y;
+    if (n < 26) return SOF_BITS[25 - n];
+    pair = 5'((n - 26) / 2);
+    y = (code[6] & pair[0]) ^ (code[5] & pair[1]) ^ (code[4] & pair[2]) ^ (code[3] & pair[3])
+      ^ (code[2] & pair[4]) ^ code[1];
+    if ((n - 26) % 2 == 1) y ^= code[0];
+    return y ^ PLS_SCRAMBLE[63 - (n - 26)];
+endfunction
+
+function automatic bit [7:0] level(bit negative);
+    return negative ? -UNIT : UNIT;
+endfunction
+
+task automatic send(int carrier, bit [7:0] i, bit [7:0] q, bit mark);
+    if (build_lanes) lane_symbols[carrier].push_back({mark, 1'b1, 3'(carrier), i, q});
+    else directed_symbols.push_back({mark, 1'b1, 3'(carrier), i, q});
+endtask
+
+// one symbol of each lane in turn, an idle cycle for an empty lane
+task automatic merge_lanes(int order [$]);
+    bit pending;
+    build_lanes = 0;
+    do begin
+        pending = 0;
+        foreach (order[k]) pending |= lane_symbols[order[k]].size() != 0;
+        if (pending) begin
+            foreach (order[k]) begin
+                if (lane_symbols[order[k]].size() != 0) begin
+                    directed_symbols.push_back(lane_symbols[order[k]].pop_front());
+                end else begin
+                    directed_symbols.push_back(21'd0);
+                end
+            end
+        end
+    end while (pending);
+endtask
+
+task automatic send_idle(int cycles);
+    repeat (cycles) directed_symbols.push_back(21'd0);
+endtask
+
+task automatic send_data(int carrier, int count);
+    repeat (count) send(carrier, level(1'($urandom)), level(1'($urandom)), 0);
+endtask
+
+task automatic send_pilot(int carrier);
+    repeat (36) send(carrier, UNIT, UNIT, 0);
+endtask
+
+// With turn set, I of SOF symbol 21 is negated. That costs one count of
+// Re C + Im C and none of Re C - Im C, so the metric stays 26 only if
+// every tap of the difference chain counts. With decoy set, I of SOF
+// symbol 4 is negated as well, which costs one count of Re C - Im C, and
+// the metric falls to 24.
+task automatic send_header(int carrier, bit [6:0] code, bit turn, bit decoy, bit mark);
+    bit b;
+    for (int n = 0; n < 90; n++) begin
+        b = header_bit(code, n);
+        if (n % 2 == 0) begin
+            send(carrier, level(b ^ (decoy && n == 4)), level(b), 0);
+        end else begin
+            send(carrier, level(!b ^ ((turn || decoy) && n == 21)), level(b), mark && n == 89);
+        end
+    end
+endtask
+
+// PLS symbols at magnitudes 10 and 12 in each pair, so that every
+// pair value u is -2 and every v is 22. U0 then stays at 64 against 704
+// for the sent code, and a U lane that loses bit 7 turns the result.
+task automatic send_uneven_header(int carrier, bit [6:0] code);
+    bit       b;
+    bit       y;
+    bit [7:0] half;
+    for (int n = 0; n < 90; n++) begin
+        b = header_bit(code, n);
+        if (n < 26) begin
+            half = UNIT;
+        end else begin
+            y    = b ^ PLS_SCRAMBLE[63 - (n - 26)] ^ ((n - 26) % 2 == 1);
+            half = (y ^ ((n - 26) % 2 == 1)) ? 8'd6 : 8'd5;
+        end
+        if (b) half = -half;
+        if (n % 2 == 0) send(carrier, half, half, 0);
+        else send(carrier, -half, half, 0);
+    end
+endtask
+
+// 32APSK short frame after its header
+task automatic send_frame_body(int carrier);
+    send_data(carrier, 1440);
+    send_pilot(carrier);
+    send_data(carrier, 1440);
+    send_pilot(carrier);
+    send_data(carrier, 360);
+endtask
+
+task automatic play_directed();
+    source = SOURCE_QUEUE;
+    while (directed_symbols.size() != 0) @(posedge clk_core);
+    repeat (200) @(posedge clk_core);
+endtask
+
+task automatic check_latency_mark(string when);
+    int latency;
+    latency = mark_output - mark_cycle;
+    $display("directed: header of %s to its first output %0d cycles (limit %0d)", when, latency,
+             HEADER_LATENCY);
+    if (mark_output < 0 || latency > HEADER_LATENCY) begin
+        fail($sformatf("header of %s: first output after %0d cycles", when, latency));
+    end
+endtask
+
+task automatic wait_drained(string when);
+    bit [15:0] state;
+    int        polls;
+    polls = 0;
+    do begin
+        reg_read_word(ADDR_STATE, state);
+        polls++;
+    end while (state[15:8] != 0 && polls < 200);
+    if (state[15:8] != 0) fail($sformatf("STATE 0x%04h: carriers still draining (%s)", state, when));
+endtask
+
+task automatic run_directed();
+    bit [15:0] state;
+    int        lead_symbols [3];
+    lead_symbols = '{44, 40, 40};
+
+    // model case first, then the bench's own frames from a core reset
+    run_case();
+    score_on = 0;
+    rst_core_n = 0;
+    #(RESET_NS);
+    rst_core_n = 1;
+    shadow_reset();
+    repeat (4) @(posedge clk_reg);
+    for (int c = 0; c < 8; c++) carrier_outputs[c] = 0;
+
+    fork
+        watchdog(80000);
+    join_none
+    reg_write_word(ADDR_SOF_THRESHOLD, 16'(SOF_METRIC_MAX));
+    reg_write_word(ADDR_SOF_TRACK_THRESHOLD, 16'd20);
+    reg_write_word(ADDR_PLS_THRESHOLD, 16'h0200);
+    reg_write_word(ADDR_LOCK_MISSES, 16'd2);
+    reg_write_word(ADDR_ENABLE, 16'h000F);
+
+    // search at the full metric
+    for (int c = 0; c < 4; c++) begin
+        send_data(c, 40);
+        send_header(c, CODE_APSK32, 0, 1, 0);
+    end
+    play_directed();
+    for (int c = 0; c < 4; c++) check_register(ADDR_PLS + 8'(c), 16'h0000, "SOF at metric 24");
+    send_data(0, 40);
+    send_header(0, CODE_QPSK, 1, 0, 0);
+    send_data(0, 1000);
+    send_data(1, 40);
+    send_header(1, CODE_APSK32, 1, 0, 0);
+    send_data(2, 40);
+    send_header(2, CODE_APSK32, 0, 0, 0);
+    send_data(3, 41);
+    send_uneven_header(3, CODE_APSK32);
+    play_directed();
+    check_register(ADDR_PLS + 0, {9'd1, CODE_QPSK}, "SOF at metric 26 on carrier 0");
+    check_register(ADDR_PLS + 1, {9'd1, CODE_APSK32}, "SOF at metric 26 on carrier 1");
+    check_register(ADDR_PLS + 2, {9'd1, CODE_APSK32}, "clean SOF on carrier 2");
+    check_register(ADDR_PLS + 3, {9'd1, CODE_APSK32},
+                   "PLS pairs of unequal magnitude, last word partial");
+
+    // two lost headers after a confirmed frame
+    send_data(3, 1000);
+    send_frame_body(1);
+    send_header(1, CODE_APSK32, 0, 0, 0);
+    send_frame_body(1);
+    send_data(1, 90);
+    send_frame_body(1);
+    send_data(1, 300);
+    play_directed();
+    check_register(ADDR_LOCK_LOST, 16'h0002, "two lost headers at LOCK_MISSES 2");
+    check_clear(ADDR_LOCK_LOST, 16'h0002);
+    wait_drained("after loss of lock");
+
+    // Carriers 0 and 3 hold a thousand symbols each and have nothing in
+    // flight, and carrier 1 is in search, so the header of carrier 2 meets
+    // no contention. It comes one symbol late.
+    mark_carrier = 2;
+    send_frame_body(2);
+    send_idle(1600);
+    send_data(2, 1);
+    send_header(2, CODE_APSK32, 0, 0, 1);
+    send_data(2, 1440);
+    send_pilot(2);
+    send_data(2, 1000);
+    play_directed();
+    check_latency_mark("carrier 2 beside fuller carriers 0 and 3");
+    reg_read_word(ADDR_STATE, state);
+    if (state != 16'h0004) fail($sformatf("STATE 0x%04h after a confirmed frame on carrier 2", state));
+
+    // the same for carrier 3, with carrier 2 now the fuller one
+    mark_carrier = 3;
+    send_data(3, 440);
+    send_pilot(3);
+    send_data(3, 1440);
+    send_pilot(3);
+    send_data(3, 360);
+    send_idle(1600);
+    send_header(3, CODE_APSK32, 0, 0, 1);
+    send_data(3, 200);
+    play_directed();
+    check_latency_mark("carrier 3 beside a fuller carrier 2");
+    reg_read_word(ADDR_STATE, state);
+    if (state != 16'h000C) fail($sformatf("STATE 0x%04h after a confirmed frame on carrier 3", state));
+
+    // overrun of carrier 1 behind a stalled output
+    send_data(1, 40);
+    send_header(1, CODE_APSK32, 0, 0, 0);
+    play_directed();
+    ready_mode = READY_LOW;
+    send_data(1, 1440);
+    send_pilot(1);
+    send_data(1, 1000);
+    play_directed();
+    ready_mode = READY_HIGH;
+    check_register(ADDR_OVERRUN, 16'h0002, "carrier 1 behind out_ready low");
+    check_clear(ADDR_OVERRUN, 16'h0002);
+    wait_drained("after overrun");
+
+    reg_write_word(ADDR_ENABLE, 16'h0000);
+    wait_drained("after disable");
+    $display("directed: outputs carrier 0 %0d, carrier 1 %0d, carrier 2 %0d", carrier_outputs[0],
+             carrier_outputs[1], carrier_outputs[2]);
+    if (carrier_outputs[0] != 0 || carrier_outputs[1] == 0 || carrier_outputs[2] == 0) begin
+        fail("outputs missing or on the wrong carrier");
+    end
+    for (int c = 0; c < 8; c++) carrier_outputs[c] = 0;
+
+    // First pilot blocks of carriers 1, 2 and 0 end within 14 cycles, so
+    // that carriers 2 and 0 wait behind carrier 1 for the CORDIC. Carrier
+    // 2 then holds four symbols more than carrier 0 and goes first.
+    reg_write_word(ADDR_ENABLE, 16'h0007);
+    build_lanes = 1;
+    foreach (lead_symbols[c]) begin
+        send_data(c, lead_symbols[c]);
+        send_header(c, CODE_APSK32, 0, 0, 0);
+        send_data(c, 1440);
+        send_pilot(c);
+        send_data(c, 200);
+    end
+    merge_lanes('{1, 2, 0});
+    for (int c = 0; c < 8; c++) first_output[c] = -1;
+    play_directed();
+    repeat (5000) @(posedge clk_core);
+    $display("directed: first outputs after three pilot blocks, carrier 1 at %0d, 2 at %0d, 0 at %0d",
+             first_output[1], first_output[2], first_output[0]);
+    if (first_output[1] < 0 || first_output[2] < 0 || first_output[0] < 0
+        || first_output[2] > first_output[0]) begin
+        fail("carrier 2, with more symbols stored, was not served before carrier 0");
+    end
+    for (int c = 0; c < 8; c++) first_output[c] = -2;
+
+    // disable and check the idle state
+    reg_write_word(ADDR_ENABLE, 16'h0000);
+    wait_drained("after disable");
+    check_register(ADDR_STATE, 16'h0000, "end of run");
+    for (int c = 0; c < 4; c++) check_register(ADDR_PLS + 8'(c), 16'h0000, "end of run");
+    check_rw_registers("end of run");
+    for (int c = 0; c < 3; c++) begin
+        if (carrier_outputs[c] != 1440) begin
+            fail($sformatf("carrier %0d gave %0d outputs for one segment", c, carrier_outputs[c]));
         end
     end
 endtask
@@ -1147,8 +1484,16 @@ initial begin
     reg_busy          = 0;
     ack_seen          = 0;
     core_reset_reg_edges = 0;
+    reg_release_edges = 1000;
+    earliest_release_ack = 1000;
     late_acks         = 0;
+    mark_carrier      = -1;
+    mark_cycle        = 0;
+    mark_output       = 0;
+    build_lanes       = 0;
     for (int c = 0; c < 8; c++) begin
+        carrier_outputs[c] = 0;
+        first_output[c]    = -2;
         position[c]      = 0;
         episode_jumps[c] = 0;
         accepted[c]      = 0;
@@ -1213,6 +1558,8 @@ initial begin
 
     if (test_name == "resets") begin
         run_resets();
+    end else if (test_name == "directed") begin
+        run_directed();
     end else if (test_name == "workload" || test_name == "idle" || test_name == "two_carrier"
                  || test_name == "modcods" || test_name == "slips" || test_name == "enable"
                  || test_name == "latency" || test_name == "allowance" || test_name == "beyond"
