@@ -338,3 +338,33 @@ cases below held, and the specification was changed as stated.
        SOF is missed and lock is regained by search. It is listed as a
        known weakness in the integration notes.
      - ``test=slips`` (loss of lock and reacquisition).
+
+5 Cases on the four-carrier floorplan
+=====================================
+
+The trial synthesis set four carriers, and the plan's four-carrier
+arrangement failed global routing (run r03). The change to edge rows was
+reviewed by working its coordinates, pin regions, clock reach and routing
+resources. The cases below held.
+
+.. list-table:: Cases on the four-carrier floorplan
+   :header-rows: 1
+   :widths: 4 34 7 30 25
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 33
+     - Rows moved to the north and south edges for four carriers: the
+       south-west macro then fills the southwest corner, where the clock,
+       reset and symbol pins and the input stage must go. At a buffer
+       distance of 100 um the clock reaches the farthest capture register
+       (about 2.9 mm) with about 4.3 ns of insertion at slow.
+     - high
+     - The south row stands east of a 237 um pocket at the southwest
+       corner. Trunk buffers 500 um apart (CTS_BUF_DISTANCE) for an
+       estimated 2.2 to 2.4 ns of insertion.
+     - Floorplan check in CI (edge rows, corner, pin sides), run r04, and
+       the insertion and skew script (not yet written).

@@ -33,26 +33,36 @@ areas of run r02 (561,852 um2 of logic, 99,647 um2 added by scan and
 in flow/config.mk, which is still empty, so the outline above is the
 computed one.
 
-The macros stand in two columns flush with the west and east core edges.
-The arrangement for each carrier count is given below.
+The macros stand in two columns at the west and east core edges. The
+arrangement for each carrier count is given below.
 
 ========  =====================================================================
 Carriers  Macro rows
 ========  =====================================================================
-4         two middle rows back to back, the upper facing north, the lower
-          south, with full-width north and south channels
-5         as 4, plus one macro against the north edge at the northwest,
+4         one row against the north edge with pins facing south, one against
+          the south edge with pins facing north, all logic in one central
+          channel; the south row stands east of a 237 um pocket at the
+          southwest corner
+5         two middle rows back to back, the upper facing north and the lower
+          south, plus one macro against the north edge at the northwest,
           facing south
 6         as 5, with the north row complete
 7         as 6, plus one macro at the southeast corner facing north
 ========  =====================================================================
 
+For four carriers the plan first placed the two rows back to back in the
+middle, with full-width north and south channels. That arrangement failed
+global routing (run r03), because every net between the channels had to
+cross the macro band, where the macros block Metal2 to Metal4 and only the
+spine is left. With the rows at the edges no net crosses a macro, and
+global routing finished with no overflow (run r04). The pocket keeps the
+southwest corner free for the clock root, the input stage and the clock
+and symbol pins.
+
 Macros keep their R0 or MX orientation, with a 20 um halo on the pin edge
 and 10 um elsewhere. The read capture registers stand within 100 um of
-their macro's pins. With four carriers the columns leave a 257 um spine
-between them. The 300 um spine of the six-carrier plan is not needed,
-because the north and south channels run the full width and carry the
-shared datapaths.
+their macro's pins. The north row leaves a 257 um gap between its
+macros, where the register port pins enter.
 
 Pins are placed by side, as given below.
 
@@ -63,7 +73,7 @@ clk_core, rst_core_n                       west, at the southwest corner
 in_*                                       west, just above the corner
 out_*                                      east, in the south channel
 reg_*, clk_reg, rst_reg_n                  north, within the spine
-scan_*, test_*                             south, within the spine
+scan_*, test_*                             south, in the southwest pocket
 =========================================  ======================================
 
 3 Timing

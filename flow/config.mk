@@ -72,6 +72,10 @@ export FP_HALO_EDGE   = 10.0
 export FP_BACK_GAP    = 10.0
 export FP_NORTH_SHARE = 0.40
 
+# Four carriers: macro rows against the north and south edges (edges), or
+# back to back in the middle (middle), which failed global routing in r03.
+export FP_FOUR_ROWS   ?= edges
+
 # ==============================================================
 # Scan
 # ==============================================================
@@ -91,3 +95,14 @@ export GPL_TIMING_DRIVEN      ?= 1
 export GPL_ROUTABILITY_DRIVEN ?= 1
 export MIN_ROUTING_LAYER      = Metal2
 export MAX_ROUTING_LAYER      = Metal5
+
+# ==============================================================
+# Clock tree
+# ==============================================================
+
+# The fanout limit of 8 binds the tree. Trunk buffers 500 um apart keep
+# the reach from the southwest corner to the farthest capture register
+# (about 2.9 mm) inside the 2.7 ns insertion limit at slow.
+export CTS_CLUSTER_SIZE  ?= 8
+export CTS_BUF_DISTANCE  ?= 500
+export HOLD_SLACK_MARGIN ?= 0.05

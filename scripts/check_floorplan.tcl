@@ -114,8 +114,11 @@ foreach inst $macros {
     verdict "orient $name" [expr {$orient in {R0 MX}}] $orient
     verdict "inside $name" [expr {$x0 >= $core_x0 && $x1 <= $core_x1 && $y0 >= $core_y0 && $y1 <= $core_y1}] \
         [format "(%.2f %.2f) (%.2f %.2f)" $x0 $y0 $x1 $y1]
-    verdict "column $name" [expr {abs($x0 - $core_x0) < 0.01 || abs($x1 - $core_x1) < 0.01}] \
-        "flush with the west or east core edge"
+    # The south-west SRAM of the four-carrier rows stands east of the corner
+    # pocket, one halo pair from its neighbour.
+    set beside [expr {abs($y0 - $core_y0) < 0.01 && abs($x1 + 2 * $::env(FP_HALO_EDGE) + ($x1 - $x0) - $core_x1) < 0.01}]
+    verdict "column $name" [expr {abs($x0 - $core_x0) < 0.01 || abs($x1 - $core_x1) < 0.01 || $beside}] \
+        "flush with the west or east core edge, or beside the south-east SRAM"
     verdict "fixed $name" [expr {[$inst getPlacementStatus] in {FIRM LOCKED}}] [$inst getPlacementStatus]
 
     set faces_south [expr {($orient in {R0 MY}) == $r0_pins_south}]
@@ -127,9 +130,9 @@ foreach inst $macros {
         set pin_strip [list $x0 $y1 $x1 [expr {$y1 + $halo_pin}]]
     }
     dict set macro_boxes $name [list $x0 $y0 $x1 $y1 $facing $pin_strip]
-    if {$x1 < $middle} {
+    if {$x0 <= $core_x0 + 0.01} {
         set spine_x0 [expr {max($spine_x0, $x1)}]
-    } else {
+    } elseif {$x1 >= $core_x1 - 0.01} {
         set spine_x1 [expr {min($spine_x1, $x0)}]
     }
 }
@@ -154,32 +157,35 @@ dict for {name entry} $macro_boxes {
     verdict "pins_face_channel $name" $open "pins facing $facing"
 }
 
-# With four macros the north and south channels run the full width and
-# carry the shared datapaths, so the spine may be narrower than the 300 um
-# that five or more macros need.
+# With four macros the rows stand against the north and south edges and
+# face one central channel, so no net crosses a macro row. The spine then
+# only separates the north row and may be narrower than the 300 um that
+# five or more macros need.
 set spine_minimum 300.0
+set corner_size   300.0
 if {[dict size $macro_boxes] == 4} {
     set spine_minimum 200.0
-    set channels_open 1
+    set corner_size   200.0
+    set on_edges 1
     dict for {name entry} $macro_boxes {
         lassign $entry x0 y0 x1 y1
-        if {$y1 > $core_y1 - 100.0 || $y0 < $core_y0 + 100.0} {
-            set channels_open 0
+        if {$y1 < $core_y1 - 0.01 && $y0 > $core_y0 + 0.01} {
+            set on_edges 0
         }
     }
-    verdict full_width_channels $channels_open "no SRAM within 100 um of the north or south core edge"
+    verdict edge_rows $on_edges "every SRAM against the north or south core edge"
 }
 verdict spine_width [expr {$spine_x1 - $spine_x0 >= $spine_minimum}] \
     [format "%.1f um between the columns, at least %.0f" [expr {$spine_x1 - $spine_x0}] $spine_minimum]
 
-set corner [list $core_x0 $core_y0 [expr {$core_x0 + 300.0}] [expr {$core_y0 + 300.0}]]
+set corner [list $core_x0 $core_y0 [expr {$core_x0 + $corner_size}] [expr {$core_y0 + $corner_size}]]
 set corner_free 1
 dict for {name entry} $macro_boxes {
     if {[overlaps $corner [lrange $entry 0 3]]} {
         set corner_free 0
     }
 }
-verdict southwest_corner $corner_free "no SRAM within 300 um of the southwest corner"
+verdict southwest_corner $corner_free [format "no SRAM within %.0f um of the southwest corner" $corner_size]
 
 # ==============================================================
 # Keep-outs
@@ -341,12 +347,24 @@ proc pin_place {bterm} {
     return [list none 0 none]
 }
 
+# Test pins sit on the south edge within the spine, or in the southwest
+# pocket when the south row stands east of it.
+set test_x0 $spine_x0
+set test_x1 $spine_x1
+dict for {name entry} $macro_boxes {
+    lassign $entry x0 y0 x1 y1
+    if {abs($y0 - $core_y0) < 0.01 && $x0 > $core_x0 + 0.01 && $x0 < $spine_x1} {
+        set test_x0 $core_x0
+        set test_x1 [expr {$x0 - $halo_edge}]
+    }
+}
+
 set rules [list \
     {clk_core rst_core_n}       west  0.0 [expr {$core_y0 + 10.0}] \
     {in_*}                      west  $west_low $west_high \
     {out_*}                     east  $east_low $east_high \
     {reg_* clk_reg rst_reg_n}   north $spine_x0 $spine_x1 \
-    {scan_* test_*}             south $spine_x0 $spine_x1]
+    {scan_* test_*}             south $test_x0 $test_x1]
 set misplaced {}
 set pin_layers {}
 foreach bterm [$block getBTerms] {

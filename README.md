@@ -10,21 +10,24 @@ updates phase and frequency, and the data symbols between two references
 are read back, rotated by the interpolated phase and sent to the soft
 demapper as 10-bit I and Q.
 
-![Placed cpr_top, run r02](doc/cpr_top_placed.png)
+![Placed cpr_top, run r04](doc/cpr_top_placed.png)
 
-The picture is the placed layout of run r02 (commit e91ad51): four
-macros in two back-to-back middle rows, with the logic in full-width north
-and south channels and the spine between the columns.
+The picture is the placed layout of run r04: four macros in rows against
+the north and south edges, facing one central channel that holds all the
+logic, with a pocket at the southwest corner for the clock root and the
+symbol inputs.
 
 ## Status
 
 The design is not signed off. The RTL, model, testbench, constraints and
-the flow through placement are in place. The clock tree, routing, GDS,
-the full sign-off run, the power figures and the static drop are open.
+the flow through placement are in place, and run r04 took the design
+through the clock tree and global routing with no overflow and setup met.
+Detailed routing, GDS, the full sign-off run, the power figures and the
+static drop are open.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Core clock | 117.5 MHz (8.51 ns) | placed WNS 0.00 ns, minimum period 8.13 ns at slow, ideal clocks | run r02, commit e91ad51 |
+| Core clock | 117.5 MHz (8.51 ns) | placed WNS 0.00 ns, minimum period 8.13 ns at slow, ideal clocks; WNS +0.003 ns after the tree and global route | runs r02 (commit e91ad51) and r04 |
 | Register port clock | 50 MHz (20 ns) | minimum period 10.75 ns at slow, ideal clocks | run r02 |
 | Throughput | a symbol every cycle without loss | 1000 symbols per kcycle (`test=workload`) | sign-off bench, commit e91ad51 |
 | Pilot latency | at most 47 cycles | 40 cycles, worst of 44 pilot blocks | `test=latency`, commit e91ad51 |
@@ -32,22 +35,24 @@ the full sign-off run, the power figures and the static drop are open.
 | Size | about 33,000 cells | 31,275 logic cells, 561,852 um2 | run r02 |
 | Utilization at first placement | 53% | 53.03% | run r02 |
 | Aspect ratio | 1.4:1 | 1,826.40 x 1,304.10 um core | run r02 |
-| Coverage | 90% lines and branches | passed | sign-off function group, commit e91ad51 |
-| Mutants | 26 of 30, 14 of 20 control | passed, 10 survivors listed | sign-off function group |
+| Coverage | 90% lines and branches | 98.3% lines, 96.8% branches | sign-off function group, commit 869aa7f |
+| Mutants | 26 of 30, 14 of 20 control | 30 of 30 and 18 of 20; two survivors change no specified behaviour | sign-off function group, commit 869aa7f |
 | Insertion delay, skew | 2.7 ns, 0.6 ns | not measured (no clock tree yet) | open |
 | Static IR drop | 2% per rail | not analysed | open |
 | Idle power | at most 15% of full load | not measured | open |
 | Two carriers on a third of the cycles | at most 45% of full load | not measured | open |
 | Flops behind clock gates | at least 90% | not measured at the top (the units report 94 to 98%) | open |
+| Routing | no overflow | 0 overflowed global cells (Metal2 to Metal5) | run r04 |
 | Sign-off | SIGNOFF PASS | PARTIAL: lock, design, bench, coverage, mutants pass; early run on the placed database passes | CI |
 
 Closed: the specification and interface (doc/), the review table, the
-bit-exact model and its cases, the full RTL, the testbench with eleven
+bit-exact model and its cases, the full RTL, the testbench with twelve
 runs, constraints for both modes, the floorplan, grid, scan insertion and
-placement scripts, and the CI checks through placement.
+placement scripts, the CI checks through placement, and a first clock tree
+and global route without overflow.
 
-Open: clock tree with its insertion and skew script, routing, antenna
-repair, fill and GDS, the full `signoff run signoff/cpr_top.toml` in both
+Open: the project's post-tree hook and its insertion and skew script,
+detailed routing, antenna repair, fill and GDS, the full `signoff run signoff/cpr_top.toml` in both
 modes, the scan shift simulation of the final netlist, the power figures
 and the static drop, `make signoff`, and the hand-off views. The locked
 planned size (66,000 cells) disagrees with the specification's 33,000 and
