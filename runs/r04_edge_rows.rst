@@ -53,5 +53,33 @@ floorplan check passes 46 of 46 with its rules for edge rows.
 The clock insertion and skew were not measured with the project's own
 script, which does not exist yet. The constraints were not sourced again
 after the tree, so the port budgets after the tree are counted from the
-ideal clock. Detailed routing was started after this record and had not
-finished when the record was written.
+ideal clock.
+
+4 Detailed routing and GDS
+==========================
+
+The same run was then taken through detailed routing, antenna repair,
+fill and GDS with the stock stages (``finish``), and the final report was
+made afterwards (``do-6_report``). The figures are given below.
+
+======================================  ==========================
+Figure                                  Value
+======================================  ==========================
+detailed route violations (final)       0
+antenna violations (final check)        0 nets, 0 pins
+setup WNS / TNS at slow (flow SDC)      -0.45 ns / -0.59 ns
+max slew violations                     0
+max fanout violations (limit 8)         26
+flow's static drop, stock feed          16.7 mV worst on VDD (1.4%)
+total power, flow default activity      61.9 mW
+======================================  ==========================
+
+The worst setup path starts at the ``test_mode`` port, which the flow SDC
+leaves free so that shift paths are repaired too. In the functional mode
+that port is held at 0 by case analysis, so the functional slack has to
+come from the sign-off run, which was not made. The flow's drop figure
+feeds the grid over every top strap and is not the chip feed of the
+specification. The 26 fanout violations were not read yet. The full
+``signoff run`` on this GDS, the insertion and skew script and the chip
+feed for the drop are open.
+

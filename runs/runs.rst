@@ -9,7 +9,8 @@ cpr_top flow runs
 Each run is listed with the last stage it reached. Slack is at the slow
 corner with scan, OCV and uncertainty, with ideal clocks before the tree
 and propagated after it (r03). Overflow is the count of overflowed global
-cells. No run has reached detailed routing, so there is no DRC count.
+cells, and DRC the detailed router's final violation count. The r04 slack
+is the final report's, with the flow SDC (test_mode and scan_enable free).
 
 =====  ==========  ========  ======  ============  ========  ===  ===========  ======================================
 Run    Stage       WNS (ns)  TNS     Hold (ns)     Overflow  DRC  Cell area    Record
@@ -17,7 +18,7 @@ Run    Stage       WNS (ns)  TNS     Hold (ns)     Overflow  DRC  Cell area    R
 r01    placement   -3.35     -1,402  not recorded  n/a       n/a  1,289,965    r01_trial_synthesis.rst (6 carriers)
 r02    placement   0.00      0.00    -0.66         n/a       n/a  561,852      r02_four_carriers.rst (4 carriers)
 r03    global rte  -0.92     -25.5   +0.05         7,555     n/a  561,852      r03_global_route.rst (stopped)
-r04    global rte  +0.003    0.00    +0.05         0         n/a  561,852      r04_edge_rows.rst (edge rows)
+r04    GDS         -0.45     -0.59   +0.05         0         0    561,852      r04_edge_rows.rst (edge rows)
 =====  ==========  ========  ======  ============  ========  ===  ===========  ======================================
 
 Cell area is the synthesized logic area in um2, buffers and ties aside.

@@ -21,9 +21,10 @@ symbol inputs.
 
 The design is not signed off. The RTL, model, testbench, constraints and
 the flow through placement are in place, and run r04 took the design
-through the clock tree and global routing with no overflow and setup met.
-Detailed routing, GDS, the full sign-off run, the power figures and the
-static drop are open.
+through the clock tree and global routing with no overflow, and on with
+the stock stages to a GDS with no detailed-route or antenna violation.
+The full sign-off run, the post-tree constraint hook, the power figures
+and the static drop at the chip's feed are open.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
@@ -42,7 +43,8 @@ static drop are open.
 | Idle power | at most 15% of full load | not measured | open |
 | Two carriers on a third of the cycles | at most 45% of full load | not measured | open |
 | Flops behind clock gates | at least 90% | not measured at the top (the units report 94 to 98%) | open |
-| Routing | no overflow | 0 overflowed global cells (Metal2 to Metal5) | run r04 |
+| Routing | no overflow, no DRC | 0 overflowed global cells, 0 detailed-route violations, 0 antenna violations | run r04 |
+| Routed setup | met at slow | -0.45 ns WNS with the flow SDC (worst path from the free test_mode port) | run r04, final report |
 | Sign-off | SIGNOFF PASS | PARTIAL: lock, design, bench, coverage, mutants pass; early run on the placed database passes | CI |
 
 Closed: the specification and interface (doc/), the review table, the
@@ -52,7 +54,7 @@ placement scripts, the CI checks through placement, and a first clock tree
 and global route without overflow.
 
 Open: the project's post-tree hook and its insertion and skew script,
-detailed routing, antenna repair, fill and GDS, the full `signoff run signoff/cpr_top.toml` in both
+the sign-off run on the r04 GDS, the full `signoff run signoff/cpr_top.toml` in both
 modes, the scan shift simulation of the final netlist, the power figures
 and the static drop, `make signoff`, and the hand-off views. The locked
 planned size (66,000 cells) disagrees with the specification's 33,000 and
