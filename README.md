@@ -67,8 +67,8 @@ it needs. It runs the model tests, checks that the committed cases are what
 the generator makes, runs the sign-off function group (lock, design,
 bench, coverage, mutants), the four-state reset check, the flow through
 placement with its structural checks, the floorplan check with its failing
-input, and the early sign-off run on the placed database. It takes about
-20 minutes.
+input, and the early sign-off run on the placed database. It took
+about 13 minutes on a clean checkout of commit 1b021f2.
 
 | Command | What it does |
 |---|---|
