@@ -119,6 +119,11 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(FLOW_DIR)/post_cts.tcl
 export CPR_SDC_FILE           = $(FLOW_DIR)/cpr_top.sdc
 
+# Sign-off's slow corner takes the maximum RC. In run r06 the long nets
+# that the flow had left at +0.25 ns read -0.28 ns there, so the repair
+# after the tree and after global routing keeps a setup margin.
+export SETUP_SLACK_MARGIN ?= 0.30
+
 # ==============================================================
 # Routing and finish
 # ==============================================================

@@ -19,7 +19,8 @@ module cpr_buffer_port (
     input  wire [8:0]  rot_rd_addr,
     output wire        rot_rd_grant,
 
-    output reg  [63:0] cap_data
+    output reg  [63:0] cap_data,
+    output reg         read_issued
 );
 
     // ==========================================================
@@ -53,8 +54,6 @@ module cpr_buffer_port (
     // ==========================================================
     // Read capture
     // ==========================================================
-
-    reg read_issued;
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin

@@ -52,6 +52,7 @@ module cpr_carrier (
     output wire [10:0] ref_next_start,
 
     output wire        flush_req,
+    output wire        pending,
     output wire        overrun,
     output wire        lock_lost,
     output wire        locked,
@@ -67,6 +68,8 @@ module cpr_carrier (
     wire [63:0] write_data;
 
     wire        metric_valid;
+    wire        read_issued;
+    wire        tracker_pending;
     wire        metric_primed;
     wire [4:0]  metric;
 
@@ -104,7 +107,8 @@ module cpr_carrier (
         .rot_rd_req    (rot_rd_req),
         .rot_rd_addr   (rot_rd_addr),
         .rot_rd_grant  (rot_rd_grant),
-        .cap_data      (cap_data)
+        .cap_data      (cap_data),
+        .read_issued   (read_issued)
     );
 
     // ==========================================================
@@ -139,6 +143,7 @@ module cpr_carrier (
         .sym_q               (sym_q),
         .wp                  (wp),
         .accept              (accept),
+        .pulse_pending       (tracker_pending),
         .primed              (primed),
         .block_end           (block_end),
         .metric_valid        (metric_valid),
@@ -176,5 +181,8 @@ module cpr_carrier (
         .pls_valid           (pls_valid),
         .pls_code            (pls_code)
     );
+
+    // Edges that the carrier's gate must pass besides the symbols
+    assign pending = metric_valid | write_req | read_issued | tracker_pending;
 
 endmodule

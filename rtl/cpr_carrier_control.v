@@ -12,14 +12,22 @@ module cpr_carrier_control #(
     input  wire [CARRIERS-1:0] dec_busy,
     input  wire [CARRIERS-1:0] est_busy,
     input  wire [CARRIERS-1:0] rot_busy,
-    input  wire                estimator_busy,
+    input  wire [CARRIERS-1:0] arrive,
+    input  wire [CARRIERS-1:0] carrier_pending,
+    input  wire [CARRIERS-1:0] ref_valid,
+    input  wire [CARRIERS-1:0] hdr_pending,
+    input  wire [CARRIERS-1:0] hdr_rd_req,
+    input  wire [CARRIERS-1:0] rot_rd_req,
+    input  wire [CARRIERS-1:0] dec_strobe,
+    input  wire [CARRIERS-1:0] desc_valid,
+    input  wire                decoder_work,
+    input  wire                estimator_work,
     input  wire                derotator_busy,
-    input  wire                out_valid,
     output wire [CARRIERS-1:0] active,
     output wire [CARRIERS-1:0] drain,
     output wire [CARRIERS-1:0] clear,
     output wire [CARRIERS-1:0] carrier_clock_enable,
-    output reg                 shared_clock_enable
+    output wire                shared_clock_enable
 );
 
     localparam [1:0] IDLE   = 2'd0;
@@ -33,8 +41,6 @@ module cpr_carrier_control #(
     localparam [1:0] DRAIN_LAST = 2'd3;
 
     wire [CARRIERS-1:0] busy;
-    wire [CARRIERS-1:0] running;
-    wire [CARRIERS-1:0] running_next;
 
     assign busy = dec_busy | est_busy | rot_busy;
 
@@ -45,7 +51,6 @@ module cpr_carrier_control #(
             reg [1:0] state;
             reg [1:0] state_next;
             reg [1:0] drain_count;
-            reg       gate_on;
 
             always @(*) begin
                 state_next = state;
@@ -75,10 +80,8 @@ module cpr_carrier_control #(
                 if (!rst_n) begin
                     state       <= IDLE;
                     drain_count <= 2'd0;
-                    gate_on     <= 1'b0;
                 end else begin
-                    state   <= state_next;
-                    gate_on <= (state_next != IDLE);
+                    state <= state_next;
                     if (state != DRAIN)
                         drain_count <= 2'd0;
                     else if (drain_count != DRAIN_LAST)
@@ -88,24 +91,25 @@ module cpr_carrier_control #(
 
             // drain stays high through the clear cycle, so that no shared
             // unit picks up the carrier's state while it is being cleared
-            assign active[c]               = (state == ACTIVE);
-            assign drain[c]                = state[1];
-            assign clear[c]                = (state == CLEAR);
-            assign carrier_clock_enable[c] = gate_on;
-            assign running[c]              = gate_on;
-            assign running_next[c]         = (state_next != IDLE);
+            assign active[c] = (state == ACTIVE);
+            assign drain[c]  = state[1];
+            assign clear[c]  = (state == CLEAR);
+
+            // The carrier's clock runs only in cycles in which one of its
+            // registers must change. Every term is a register output, so
+            // the enable is settled early in the cycle. The release index
+            // load of the derotator is left out, because it comes with
+            // read_issued, which is part of carrier_pending.
+            assign carrier_clock_enable[c] = arrive[c] | carrier_pending[c] | ref_valid[c] |
+                                             hdr_rd_req[c] | rot_rd_req[c] | dec_strobe[c] | drain[c];
         end
     endgenerate
 
     // Shared gate
-    // The busy flags and out_valid are sampled one cycle late, so the gate
-    // also stays open for one cycle after the last carrier goes idle.
-    always @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
-            shared_clock_enable <= 1'b0;
-        end else begin
-            shared_clock_enable <= (|running_next) | (|running) | (|busy) | estimator_busy | derotator_busy | out_valid;
-        end
-    end
+    // Open while the decoder, the estimator or the derotator has work, and
+    // while any carrier drains, so that each unit drops the carrier's
+    // entries as it would with a free clock.
+    assign shared_clock_enable = decoder_work | (|hdr_pending) | estimator_work |
+                                 derotator_busy | (|desc_valid) | (|drain);
 
 endmodule

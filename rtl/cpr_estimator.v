@@ -36,7 +36,7 @@ module cpr_estimator #(
     output wire [11*CARRIERS-1:0] desc_next,
     input  wire [CARRIERS-1:0]    desc_pop,
     output wire [CARRIERS-1:0]    est_busy,
-    output wire                   busy
+    output wire                   work
 );
 
     genvar g;
@@ -288,6 +288,6 @@ module cpr_estimator #(
         end
     endgenerate
 
-    assign busy = engine_active;
+    assign work = candidate | engine_active | (|(ref_valid & ~queue_full)) | (|desc_pop);
 
 endmodule

@@ -13,6 +13,7 @@ module cpr_frame_tracker (
     input  wire [7:0]  sym_q,
     input  wire [11:0] wp,
     output wire        accept,
+    output wire        pulse_pending,
     output wire        primed,
     output wire        block_end,
 
@@ -287,6 +288,9 @@ module cpr_frame_tracker (
             end
         end
     end
+
+    assign pulse_pending = window_done | pilot_wait | pilot_check | frame_load | segment_load |
+                           flush_req | overrun | lock_lost;
 
     assign locked    = confirmed & tracking;
     assign pls_valid = tracking;

@@ -23,7 +23,9 @@ module cpr_header_decoder #(
     output reg                    dec_ok,
     output reg  [15:0]            dec_sum_re,
     output reg  [15:0]            dec_sum_im,
-    output reg  [CARRIERS-1:0]    dec_busy
+    output reg  [CARRIERS-1:0]    dec_busy,
+    output wire [CARRIERS-1:0]    dec_strobe,
+    output wire                   work
 );
 
     // Signs of header positions -2 to 89, position -2 in bit 91: two
@@ -777,5 +779,8 @@ module cpr_header_decoder #(
 
     // A carrier that starts to drain in the strobe cycle gets no result.
     assign dec_done = done_flag & ~drain;
+
+    assign dec_strobe = done_flag;
+    assign work       = (|dec_busy) | (|done_flag) | pick_valid;
 
 endmodule

@@ -15,6 +15,7 @@ module cpr_input_stage #(
     input  wire [CARRIERS-1:0] enable,
     input  wire [CARRIERS-1:0] active,
     output wire [CARRIERS-1:0] sym_valid,
+    output reg  [CARRIERS-1:0] arrive,
     output wire [7:0]          sym_i,
     output wire [7:0]          sym_q
 );
@@ -50,6 +51,18 @@ module cpr_input_stage #(
         carrier_reg <= in_carrier;
         i_reg       <= in_i;
         q_reg       <= in_q;
+    end
+
+    // Arrival, one flop per carrier
+    integer a;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            arrive <= {CARRIERS{1'b0}};
+        end else begin
+            for (a = 0; a < CARRIERS; a = a + 1)
+                arrive[a] <= in_valid & (in_carrier == a[2:0]) & (enable[a] | active[a]);
+        end
     end
 
     // Carrier select

@@ -144,8 +144,17 @@ module cpr_top #(
     wire [C-1:0] dec_busy;
     wire [C-1:0] est_busy;
     wire [C-1:0] rot_busy;
-    wire         estimator_busy;
     wire         derotator_busy;
+    wire [C-1:0] arrive;
+    wire [C-1:0] carrier_pending;
+    wire [C-1:0] hdr_pending;
+    wire [C-1:0] hdr_rd_req;
+    wire [C-1:0] rot_rd_req;
+    wire [C-1:0] ref_valid;
+    wire [C-1:0] dec_strobe;
+    wire [C-1:0] desc_valid;
+    wire         decoder_work;
+    wire         estimator_work;
     wire [C-1:0] carrier_clock_enable;
     wire         shared_clock_enable;
     wire [C-1:0] carrier_clk;
@@ -161,9 +170,17 @@ module cpr_top #(
         .dec_busy             (dec_busy),
         .est_busy             (est_busy),
         .rot_busy             (rot_busy),
-        .estimator_busy       (estimator_busy),
+        .arrive               (arrive),
+        .carrier_pending      (carrier_pending),
+        .ref_valid            (ref_valid),
+        .hdr_pending          (hdr_pending),
+        .hdr_rd_req           (hdr_rd_req),
+        .rot_rd_req           (rot_rd_req),
+        .dec_strobe           (dec_strobe),
+        .desc_valid           (desc_valid),
+        .decoder_work         (decoder_work),
+        .estimator_work       (estimator_work),
         .derotator_busy       (derotator_busy),
-        .out_valid            (out_valid),
         .active               (active),
         .drain                (drain),
         .clear                (clear),
@@ -199,6 +216,7 @@ module cpr_top #(
         .enable     (cfg_enable),
         .active     (active),
         .sym_valid  (sym_valid),
+        .arrive     (arrive),
         .sym_i      (sym_i),
         .sym_q      (sym_q)
     );
@@ -207,10 +225,8 @@ module cpr_top #(
     // Carrier fronts
     // ==========================================================
 
-    wire [C-1:0]    hdr_rd_req;
     wire [8:0]      hdr_rd_addr;
     wire [C-1:0]    hdr_rd_grant;
-    wire [C-1:0]    rot_rd_req;
     wire [8:0]      rot_rd_addr;
     wire [C-1:0]    rot_rd_grant;
     wire [64*C-1:0] cap_data;
@@ -219,7 +235,6 @@ module cpr_top #(
     wire [C-1:0]    rel_load;
     wire [11:0]     rel_index;
 
-    wire [C-1:0]    hdr_pending;
     wire [12*C-1:0] hdr_start;
     wire [C-1:0]    dec_done;
     wire [6:0]      dec_code;
@@ -227,7 +242,6 @@ module cpr_top #(
     wire [15:0]     dec_sum_re;
     wire [15:0]     dec_sum_im;
 
-    wire [C-1:0]    ref_valid;
     wire [C-1:0]    ref_ready;
     wire [2*C-1:0]  ref_kind;
     wire [16*C-1:0] ref_sum_re;
@@ -292,6 +306,7 @@ module cpr_top #(
                 .ref_seg_pls     (ref_seg_pls[7*c +: 7]),
                 .ref_next_start  (ref_next_start[11*c +: 11]),
                 .flush_req       (flush_req[c]),
+                .pending         (carrier_pending[c]),
                 .overrun         (overrun[c]),
                 .lock_lost       (lock_lost[c]),
                 .locked          (locked[c]),
@@ -326,14 +341,15 @@ module cpr_top #(
         .dec_ok        (dec_ok),
         .dec_sum_re    (dec_sum_re),
         .dec_sum_im    (dec_sum_im),
-        .dec_busy      (dec_busy)
+        .dec_busy      (dec_busy),
+        .dec_strobe    (dec_strobe),
+        .work          (decoder_work)
     );
 
     // ==========================================================
     // Reference estimator
     // ==========================================================
 
-    wire [C-1:0]    desc_valid;
     wire [11*C-1:0] desc_start;
     wire [11*C-1:0] desc_len;
     wire [32*C-1:0] desc_phase;
@@ -375,7 +391,7 @@ module cpr_top #(
         .desc_next      (desc_next),
         .desc_pop       (desc_pop),
         .est_busy       (est_busy),
-        .busy           (estimator_busy)
+        .work           (estimator_work)
     );
 
     // ==========================================================
