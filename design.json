@@ -70,7 +70,7 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload",
-      "+test=idle",
+      "+test=idle,gap",
       "+test=two_carrier +seed=3",
       "+test=modcods",
       "+test=slips",

@@ -26,6 +26,10 @@ localparam int        REG_TIMEOUT      = 100;
 localparam int        DRAIN_LIMIT      = 40000;
 localparam int        QUIET_CYCLES     = 500;
 localparam int        RELEASE_TO_ACK   = 8;
+localparam int        GAP_CYCLES       = 200;
+localparam int        GAP_CLEAR        = 150;
+localparam int        GAP_SETTLE       = 64;
+localparam int        GAP_LAG          = 1100;
 
 // register map
 localparam bit [7:0]  ADDR_ID                  = 8'h00;
@@ -63,6 +67,9 @@ localparam int        READY_LOW    = 3;
 localparam int        KIND_CORE    = 0;
 localparam int        KIND_REG     = 1;
 localparam int        KIND_BOTH    = 2;
+localparam int        EVENT_PILOT  = 0;
+localparam int        EVENT_HEADER = 1;
+localparam int        EVENT_DATA   = 2;
 
 // ==============================================================
 // Design
@@ -128,6 +135,8 @@ cpr_top dut (
 // Bench state
 // ==============================================================
 
+string     test_list;
+string     test_names [$];
 string     test_name;
 string     case_name;
 string     case_root;
@@ -137,6 +146,7 @@ real       reg_phase_ns;
 int        errors;
 int        max_errors;
 bit        checks_on;
+int        watchdog_generation;
 
 // case data
 bit [31:0] stim [STIM_SIZE];
@@ -1454,17 +1464,352 @@ task automatic run_directed();
 endtask
 
 // ==============================================================
+// Gap run
+// ==============================================================
+
+typedef struct {
+    int word;
+    int event_kind;
+    bit quiet;
+} gap_entry;
+
+gap_entry  gap_plan [2][$];
+int        gap_next [2];
+int        gap_cursor [2];
+int        gap_symbols;
+int        gap_first_header;
+
+function automatic string event_name(int event_kind);
+    if (event_kind == EVENT_PILOT) return "pilot block";
+    if (event_kind == EVENT_HEADER) return "header";
+    return "data segment";
+endfunction
+
+// outputs of every segment closed by the symbols already sent
+function automatic int gap_due(int c);
+    for (int k = 0; k + 2 < refs.size(); k += 3) begin
+        if (refs[k] >= gap_cursor[c]) return refs[k + 1];
+    end
+    return expected[c].size();
+endfunction
+
+function automatic int symbols_to_reference(int c);
+    for (int k = 0; k + 2 < refs.size(); k += 3) begin
+        if (refs[k] >= gap_cursor[c]) return refs[k] - gap_cursor[c];
+    end
+    return STIM_SIZE;
+endfunction
+
+function automatic bit gap_waiting(int c);
+    return gap_next[c] < gap_plan[c].size() && gap_cursor[c] == gap_plan[c][gap_next[c]].word;
+endfunction
+
+// A carrier is clear when it owes no output and can bring no reference
+// of its own into the CORDIC or decoder within the latency budget of the
+// other. A carrier held at its own gap point sends nothing, so it is clear
+// once its outputs have left.
+function automatic bit gap_clear(int c);
+    if (position[c] != gap_due(c)) return 0;
+    if (gap_cursor[c] == 0 || gap_cursor[c] >= gap_symbols || gap_waiting(c)) return 1;
+    if (gap_cursor[c] <= gap_first_header + GAP_SETTLE) return 0;
+    return symbols_to_reference(c) >= GAP_CLEAR;
+endfunction
+
+function automatic void gap_add(int c, int word, int event_kind, bit quiet);
+    gap_plan[c].push_back('{word, event_kind, quiet});
+endfunction
+
+// Carriers 0 and 1 both replay the latency case, carrier 1 lagging by
+// GAP_LAG symbols, on alternate cycles. The input stops after the last
+// symbol of a pilot block, a header or a data segment of one carrier,
+// either for both carriers (quiet) or for that carrier alone. Each gap
+// lasts until the segments it closed have left and GAP_CYCLES more cycles
+// have passed without output, so that a pulse left set under a closed
+// clock gate shows as a late or missing record.
+task automatic run_gap();
+    bit [31:0] settings [$];
+    string     scenario;
+    bit [31:0] word;
+    bit [20:0] entry;
+    int        turn;
+    int        c;
+    int        other;
+    int        holder;
+    int        kind;
+    int        limit;
+    int        age;
+    int        done_age;
+    int        due;
+    int        start_position;
+    int        start_outputs;
+    int        start_other;
+    int        latency;
+    int        gaps;
+    int        worst [2];
+    bit        quiet;
+    bit        measured;
+    bit        spurious;
+    bit        found;
+    bit        open;
+
+    case_name = "latency";
+    load_case(case_name);
+    gap_symbols = int'(stim[0]);
+    for (int k = 1; k <= gap_symbols; k++) begin
+        if (stim[k][31] || stim[k][30:24] != 0) abort("latency case holds more than symbols");
+    end
+
+    // carrier 1 takes the same symbols, gain and expected output
+    foreach (expected[0][k]) begin
+        word = expected[0][k];
+        word[22:20] = 3'd1;
+        expected[1].push_back(word);
+    end
+    expect_mask = 8'h03;
+    foreach (cfg_words[k]) begin
+        word = cfg_words[k];
+        if (word[23:16] == ADDR_ENABLE) begin
+            word[15:0] = 16'h0003;
+        end
+        settings.push_back(word);
+        if (word[23:16] == ADDR_GAIN) begin
+            word[23:16] = ADDR_GAIN + 8'd1;
+            settings.push_back(word);
+        end
+    end
+    cfg_words = settings;
+
+    // The first pilot block ends 1,476 symbols after the first header.
+    gap_first_header = refs[0] - 1476;
+
+    // gap points, as stimulus words of the last symbol before the gap
+    gap_add(0, 1565, EVENT_PILOT, 1);
+    gap_add(0, 5957, EVENT_DATA, 0);
+    gap_add(0, 8945, EVENT_PILOT, 0);
+    gap_add(0, 22193, EVENT_DATA, 1);
+    gap_add(0, 22283, EVENT_HEADER, 1);
+    gap_add(0, 57815, EVENT_HEADER, 0);
+    gap_add(1, 1565, EVENT_PILOT, 0);
+    gap_add(1, 5957, EVENT_DATA, 1);
+    gap_add(1, 8945, EVENT_PILOT, 1);
+    gap_add(1, 22283, EVENT_HEADER, 0);
+    gap_add(1, 44387, EVENT_DATA, 0);
+    gap_add(1, 44477, EVENT_HEADER, 1);
+    for (int carrier = 0; carrier < 2; carrier++) begin
+        foreach (gap_plan[carrier][k]) begin
+            found = gap_plan[carrier][k].event_kind == EVENT_DATA;
+            for (int r = 0; r + 2 < refs.size(); r += 3) begin
+                found |= refs[r] == gap_plan[carrier][k].word
+                         && refs[r + 2] == gap_plan[carrier][k].event_kind;
+            end
+            if (!found) abort($sformatf("gap plan: word %0d is no %s", gap_plan[carrier][k].word,
+                                        event_name(gap_plan[carrier][k].event_kind)));
+        end
+    end
+
+    fork
+        watchdog(4 * gap_symbols + 100000);
+    join_none
+    score_on = 1;
+    apply_cfg();
+
+    gap_next   = '{0, 0};
+    gap_cursor = '{0, 0};
+    worst      = '{0, 0};
+    gaps       = 0;
+    turn       = 0;
+    holder     = -1;
+    source     = SOURCE_QUEUE;
+    while (gap_cursor[0] < gap_symbols || gap_cursor[1] < gap_symbols || holder >= 0) begin
+        @(posedge clk_core);
+
+        // watch the open gap
+        if (holder >= 0) begin
+            age++;
+            other = 1 - holder;
+            limit = kind == EVENT_PILOT ? PILOT_LATENCY : HEADER_LATENCY;
+            if (!spurious && carrier_outputs[holder] - start_outputs > due - start_position) begin
+                spurious = 1;
+                fail($sformatf("carrier %0d: output beyond the %0d due in the gap after the %s ending at word %0d",
+                               holder, due - start_position, event_name(kind),
+                               gap_plan[holder][gap_next[holder]].word));
+            end
+            if (!spurious && quiet && carrier_outputs[other] != start_other) begin
+                spurious = 1;
+                fail($sformatf("carrier %0d: output in the gap of carrier %0d with no input",
+                               other, holder));
+            end
+            if (kind != EVENT_DATA && latency < 0 && mark_output >= 0) begin
+                latency = mark_output - mark_cycle;
+                if (latency > worst[kind]) worst[kind] = latency;
+                if (!measured && latency > limit) begin
+                    fail($sformatf("carrier %0d %s ending at word %0d: first output after %0d cycles (limit %0d)",
+                                   holder, event_name(kind), gap_plan[holder][gap_next[holder]].word,
+                                   latency, limit));
+                end
+                measured = 1;
+            end
+            if (kind != EVENT_DATA && !measured && age - 1 >= limit) begin
+                measured = 1;
+                fail($sformatf("carrier %0d %s ending at word %0d: no record or output within %0d cycles of the gap",
+                               holder, event_name(kind), gap_plan[holder][gap_next[holder]].word, limit));
+            end
+            if (done_age < 0 && position[holder] >= due) done_age = age;
+
+            // At one output a cycle, shared by two carriers, the segment
+            // has left within twice its length after the budget.
+            if (done_age < 0 && age > limit + 2 * (due - start_position)) begin
+                fail($sformatf("carrier %0d: %0d of %0d outputs left in %0d cycles after the %s ending at word %0d",
+                               holder, position[holder] - start_position, due - start_position, age,
+                               event_name(kind), gap_plan[holder][gap_next[holder]].word));
+                done_age = age;
+            end
+            if (done_age >= 0 && age >= GAP_CYCLES && age - done_age >= GAP_CYCLES) begin
+                scenario = quiet ? "no input" : "other carrier sending";
+                if (kind != EVENT_DATA && latency >= 0) begin
+                    scenario = $sformatf("%s, first output after %0d cycles", scenario, latency);
+                end else if (kind != EVENT_DATA) begin
+                    scenario = {scenario, ", no output in the gap"};
+                end
+                $display("gap: carrier %0d %s ending at word %0d, %s, %0d outputs due, idle %0d cycles",
+                         holder, event_name(kind), gap_plan[holder][gap_next[holder]].word, scenario,
+                         due - start_position, age);
+                gaps++;
+                gap_next[holder]++;
+                holder = -1;
+            end
+        end
+
+        // one slot per carrier in turn
+        c     = turn;
+        other = 1 - c;
+        turn  = other;
+        open  = gap_cursor[c] < gap_symbols && (holder < 0 || holder == other && !quiet);
+        if (c == 1 && gap_cursor[0] < GAP_LAG) open = 0;
+        if (open && gap_waiting(c)) begin
+            open = holder < 0 && position[c] == gap_due(c) && gap_clear(other);
+        end
+        if (!open) begin
+            directed_symbols.push_back(21'd0);
+            continue;
+        end
+
+        entry = {1'b0, 1'b1, 3'(c), stim[gap_cursor[c] + 1][15:0]};
+        if (gap_waiting(c)) begin
+            holder         = c;
+            kind           = gap_plan[c][gap_next[c]].event_kind;
+            quiet          = gap_plan[c][gap_next[c]].quiet;
+            start_position = position[c];
+            start_outputs  = carrier_outputs[c];
+            start_other    = carrier_outputs[other];
+            age            = 0;
+            done_age       = -1;
+            measured       = 0;
+            spurious       = 0;
+            latency        = -1;
+            mark_carrier   = c;
+            entry[20]      = 1'b1;
+        end
+        directed_symbols.push_back(entry);
+        gap_cursor[c]++;
+        if (holder == c && age == 0) due = gap_due(c);
+    end
+
+    drain_outputs();
+    check_positions();
+    final_checks();
+    $display("gap: %0d gaps held, worst pilot latency %0d cycles (limit %0d), worst header latency %0d cycles (limit %0d)",
+             gaps, worst[EVENT_PILOT], PILOT_LATENCY, worst[EVENT_HEADER], HEADER_LATENCY);
+    if (gaps != gap_plan[0].size() + gap_plan[1].size()) begin
+        fail($sformatf("gap: %0d of %0d gaps held", gaps, gap_plan[0].size() + gap_plan[1].size()));
+    end
+endtask
+
+// ==============================================================
 // Main
 // ==============================================================
 
+// A watchdog of an earlier test in the same run is let go at the restart.
 task automatic watchdog(int cycles);
+    int generation;
+    generation = watchdog_generation;
     #(period_ns * cycles);
-    abort($sformatf("watchdog: run still going after %0d cycles", cycles));
+    if (generation == watchdog_generation) begin
+        abort($sformatf("watchdog: run still going after %0d cycles", cycles));
+    end
+endtask
+
+// next test of a list, from a core reset and an empty scoreboard
+task automatic restart_core();
+    score_on     = 0;
+    stim_running = 0;
+    source       = SOURCE_NONE;
+    while (pending_writes.size() != 0 || !write_server_idle) @(posedge clk_reg);
+    repeat (2) @(posedge clk_core);
+    rst_core_n = 0;
+    #(RESET_NS);
+    rst_core_n = 1;
+    shadow_reset();
+    repeat (4) @(posedge clk_reg);
+
+    watchdog_generation++;
+    cfg_words.delete();
+    refs.delete();
+    ready_start.delete();
+    ready_length.delete();
+    directed_symbols.delete();
+    for (int c = 0; c < 8; c++) begin
+        expected[c].delete();
+        position[c]        = 0;
+        episode_jumps[c]   = 0;
+        accepted[c]        = 0;
+        symbols_sent[c]    = 0;
+        carrier_outputs[c] = 0;
+        first_output[c]    = -2;
+    end
+    expect_mask  = 0;
+    ready_mode   = READY_HIGH;
+    ready_index  = 0;
+    stim_started = 0;
+    stim_word    = 1;
+    stim_wait    = -1;
+    mark_carrier = -1;
+    last_output_cycle = int'(core_cycle);
+endtask
+
+// several tests, separated by commas, run in turn
+function automatic void split_tests(string list);
+    int from;
+    from = 0;
+    for (int k = 0; k <= list.len(); k++) begin
+        if (k == list.len() || list[k] == ",") begin
+            test_names.push_back(list.substr(from, k - 1));
+            from = k + 1;
+        end
+    end
+endfunction
+
+task automatic run_test();
+    if (test_name == "resets") begin
+        run_resets();
+    end else if (test_name == "directed") begin
+        run_directed();
+    end else if (test_name == "gap") begin
+        run_gap();
+    end else if (test_name == "workload" || test_name == "idle" || test_name == "two_carrier"
+                 || test_name == "modcods" || test_name == "slips" || test_name == "enable"
+                 || test_name == "latency" || test_name == "allowance" || test_name == "beyond"
+                 || test_name == "contention") begin
+        run_case();
+    end else begin
+        abort({"unknown test ", test_name});
+    end
 endtask
 
 initial begin
     errors            = 0;
     checks_on         = 0;
+    watchdog_generation = 0;
     core_cycle        = 0;
     stim_base         = 0;
     stim_end          = 0;
@@ -1505,11 +1850,11 @@ initial begin
         first_cycle[kind]  = 0;
     end
 
-    test_name = "workload";
+    test_list = "workload";
     case_root = "tests/cases";
     seed      = 1;
     period_ns = 8.51;
-    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("test=%s", test_list));
     void'($value$plusargs("cases=%s", case_root));
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("period_ns=%f", period_ns));
@@ -1517,8 +1862,9 @@ initial begin
     void'($value$plusargs("max_errors=%d", max_errors));
     void'($urandom(seed));
     reg_phase_ns = 0.01 * $urandom_range(1990, 10);
-    $display("test %s, seed %0d, clk_core %0.3f ns, clk_reg phase %0.2f ns", test_name, seed,
+    $display("test %s, seed %0d, clk_core %0.3f ns, clk_reg phase %0.2f ns", test_list, seed,
              period_ns, reg_phase_ns);
+    split_tests(test_list);
 
     clk_core    = 0;
     clk_reg     = 0;
@@ -1556,17 +1902,10 @@ initial begin
     rst_core_n = 1;
     repeat (4) @(posedge clk_reg);
 
-    if (test_name == "resets") begin
-        run_resets();
-    end else if (test_name == "directed") begin
-        run_directed();
-    end else if (test_name == "workload" || test_name == "idle" || test_name == "two_carrier"
-                 || test_name == "modcods" || test_name == "slips" || test_name == "enable"
-                 || test_name == "latency" || test_name == "allowance" || test_name == "beyond"
-                 || test_name == "contention") begin
-        run_case();
-    end else begin
-        abort({"unknown test ", test_name});
+    foreach (test_names[k]) begin
+        if (k > 0) restart_core();
+        test_name = test_names[k];
+        run_test();
     end
 
     if (errors == 0) begin
