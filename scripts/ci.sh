@@ -40,6 +40,8 @@ step model      make --no-print-directory model-test
 step cases      make --no-print-directory check-cases
 step function   signoff_verdict build/ci/function.log --only lock,design,bench,coverage,mutants
 step fourstate  make --no-print-directory fourstate
+step gating     make --no-print-directory check-gating
+step gating_bad make --no-print-directory check-gating-bad
 step place      make --no-print-directory ci-place
 step floorplan  make --no-print-directory check-floorplan
 step floorplan_bad make --no-print-directory check-floorplan-bad

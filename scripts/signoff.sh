@@ -38,6 +38,11 @@ if [ "$failed" -ne 0 ]; then
     exit 1
 fi
 
+# Hold proofs of the clock gate enables
+step gating        make --no-print-directory check-gating
+step gating_bad    make --no-print-directory check-gating-bad
+step gating_shared make --no-print-directory check-gating-shared
+
 # Own figures on the final layout, which is the eco variant
 final=FLOW_RESULTS=build/flow/results/ihp-sg13g2/cpr_top/eco
 step clock       make --no-print-directory check-clock "$final"

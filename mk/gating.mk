@@ -1,0 +1,41 @@
+# ==============================================================
+# gating.mk  Hold proofs of the coarse clock gate enables
+# ==============================================================
+
+GATING_WORK       ?= build/gating-proof
+GATING_EXCEPTIONS  = tests/cases/gating_exceptions.txt
+GATING_BAD         = tests/cases/gating_bad
+GATING_TIMEOUT     = 240
+
+GATING_RUN = python3 scripts/gating_proof.py --threads $(NUM_CORES) --timeout $(GATING_TIMEOUT) \
+	--exceptions $(GATING_EXCEPTIONS)
+
+.PHONY: check-gating check-gating-shared check-gating-bad
+
+check-gating:
+	mkdir -p $(GATING_WORK)
+	set -o pipefail; $(GATING_RUN) --rtl rtl --work $(GATING_WORK)/good \
+		--only carrier --only invariants | tee $(GATING_WORK)/gating_proof.log
+
+# The shared units' enable terms are registered summaries of their state,
+# so the one-step proof also meets states that the design never reaches.
+# This target fails until those units are proven.
+check-gating-shared:
+	mkdir -p $(GATING_WORK)
+	set -o pipefail; $(GATING_RUN) --rtl rtl --work $(GATING_WORK)/shared \
+		--only header_decoder --only estimator --only derotator \
+		| tee $(GATING_WORK)/gating_proof_shared.log
+
+# The proofs must fail on the carrier once tracker_pending is dropped from
+# pending, and name a flop of the frame tracker.
+check-gating-bad:
+	mkdir -p $(GATING_WORK)/bad
+	$(GATING_BAD)/damage.sh rtl $(GATING_WORK)/bad/rtl
+	! $(GATING_RUN) --rtl $(GATING_WORK)/bad/rtl --work $(GATING_WORK)/bad \
+		> $(GATING_WORK)/bad/gating_proof.log 2>&1
+	while IFS= read -r expected; do \
+		grep -q -- "^$$expected" $(GATING_WORK)/bad/gating_proof.log \
+			|| { echo "gating_proof.py missed: $$expected"; exit 1; }; \
+	done < $(GATING_BAD)/expected.txt
+	grep '^FAIL gating carrier' $(GATING_WORK)/bad/gating_proof.log
+	grep -E '^  changed u_tracker\.\S+ \[[^]]*\] NOT LISTED' $(GATING_WORK)/bad/gating_proof.log
