@@ -268,6 +268,113 @@ foreach clock [lsort [dict keys $arrivals]] {
     puts $report ""
 }
 close $report
+
+# ==============================================================
+# SRAM windows
+# ==============================================================
+
+# Each SRAM clock pin must arrive between sram_lead ahead of the earliest
+# register on its own pins and the latest of them. The lead holds at slow
+# and scales with the mean clk_core insertion delay against slow, which
+# the slow session leaves in the work folder for the other corners.
+set sram_lead 0.45
+set core_arrivals [lmap entry [dict get $arrivals $limited_clock] {lindex $entry 0}]
+set mean_insertion [expr {[tcl::mathop::+ {*}$core_arrivals] / [llength $core_arrivals]}]
+set mean_file $::env(CLOCK_WORK)/clock_mean_slow_$mode.txt
+if {$corner eq "slow"} {
+    set channel [open $mean_file w]
+    puts $channel [format %.6f $mean_insertion]
+    close $channel
+}
+if {![file readable $mean_file]} {
+    fail "$tag: no mean insertion delay at slow in $mean_file, so the SRAM window cannot be scaled"
+}
+set channel [open $mean_file r]
+set slow_mean [string trim [read $channel]]
+close $channel
+if {![string is double -strict $slow_mean] || $slow_mean <= 0.0} {
+    fail "$tag: unreadable mean insertion delay '$slow_mean' in $mean_file"
+}
+set window [expr {$sram_lead * $mean_insertion / $slow_mean}]
+
+# Clock arrival and clock of every sink, by cell
+set sink_of [dict create]
+dict for {clock entries} $arrivals {
+    foreach entry $entries {
+        lassign $entry arrival name pin
+        dict set sink_of [get_full_name [get_cells -of_objects $pin]] [list $arrival $clock]
+    }
+}
+
+# Registers that launch into the macro's inputs or capture its outputs.
+# Both searches stop at the first register, and constant pins (the
+# test-mode holds) are not crossed.
+set report [open $report_file a]
+puts $report [format "SRAM windows  mean insertion %.3f ns, slow %.3f ns  window 0 to %.3f ns" \
+    $mean_insertion $slow_mean $window]
+set window_missed 0
+set macro_count 0
+foreach entry [dict get $arrivals $limited_clock] {
+    lassign $entry sram_arrival - clock_pin
+    if {![[[[sta::sta_to_db_pin $clock_pin] getInst] getMaster] isBlock]} {
+        continue
+    }
+    incr macro_count
+    set macro [get_cells -of_objects $clock_pin]
+    set macro_name [get_full_name $macro]
+    set inputs [get_pins -of_objects $macro -filter "direction == input"]
+    set outputs [get_pins -of_objects $macro -filter "direction == output"]
+    set cells [concat \
+        [get_fanin -to $inputs -flat -only_cells -startpoints_only] \
+        [get_fanout -from $outputs -flat -only_cells -endpoints_only]]
+
+    set offsets {}
+    set foreign 0
+    foreach name [lsort -unique [lmap cell $cells {get_full_name $cell}]] {
+        if {$name eq $macro_name || ![dict exists $sink_of $name]} {
+            continue
+        }
+        lassign [dict get $sink_of $name] arrival clock
+        if {$clock ne $limited_clock} {
+            incr foreign
+            continue
+        }
+        lappend offsets [list [expr {$arrival - $sram_arrival}] $name]
+    }
+    if {[llength $offsets] == 0} {
+        incr window_missed
+        puts "FAIL sram_window $tag $macro_name  no $limited_clock registers found on its pins"
+        continue
+    }
+
+    set offsets [lsort -real -index 0 $offsets]
+    lassign [lindex $offsets 0] low low_register
+    lassign [lindex $offsets end] high high_register
+    set ok [expr {$low >= 0.0 && $high <= $window}]
+    if {!$ok} {
+        incr window_missed
+    }
+    puts [format "%s sram_window %s %s  offset %.3f to %.3f ns  registers %4d  pin %.3f ns  (window 0 / %.3f ns)" \
+        [expr {$ok ? "PASS" : "FAIL"}] $tag $macro_name $low $high [llength $offsets] $sram_arrival $window]
+    puts $report "  $macro_name  A_CLK [format %.3f $sram_arrival] ns  registers [llength $offsets]\
+        ($foreign on other clocks)"
+    puts $report [format "    earliest %+.3f ns  %s" $low $low_register]
+    puts $report [format "    latest   %+.3f ns  %s" $high $high_register]
+}
+close $report
+
+if {$macro_count != $macros || $macro_count == 0} {
+    fail "$tag: $macro_count SRAM clock pins on $limited_clock, against $macros SRAMs"
+}
+set figures [format "%s all %d SRAMs  (window 0 / %.3f ns, scale %.3f)" \
+    $tag $macro_count $window [expr {$mean_insertion / $slow_mean}]]
+if {$window_missed > 0} {
+    incr missed
+    puts "FAIL sram_window $figures  $window_missed outside"
+} else {
+    puts "PASS sram_window $figures"
+}
+
 puts "clock_tree $tag: report in $report_file"
 
 if {$missed > 0} {
