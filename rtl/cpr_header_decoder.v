@@ -138,7 +138,10 @@ module cpr_header_decoder #(
     end
 
     // The pick is registered and checked again against the live
-    // eligible mask when it is taken.
+    // eligible mask when it is taken. A carrier's complete flag is
+    // cleared in the cycle before its hdr_pending falls, because the
+    // shared clock may stop right after and the flag would then be stale
+    // when the next header of that carrier is picked.
     reg       pick_valid;
     reg       pick_complete;
     reg [2:0] pick_index;
@@ -150,7 +153,7 @@ module cpr_header_decoder #(
             pick_complete <= 1'b0;
             pick_index    <= 3'd0;
         end else begin
-            complete_flag <= header_complete;
+            complete_flag <= header_complete & ~done_flag & ~drain;
             pick_valid    <= root_valid;
             pick_complete <= root_complete;
             pick_index    <= root_index;
