@@ -412,10 +412,11 @@ requirements and the plan alone by working the cases below. Figures under
        hold.
      - high
      - A window for each macro (SRAM pin 0 to 0.45 ns ahead of every
-       register on its pins, scaled by corner) is to be checked by the
-       clock script. Not yet written; sign-off's setup and hold on the
-       macro pins stand in and pass.
-     - Open. Sign-off slack, run r06.
+       register on its pins, scaled by mean insertion delay at typical
+       and fast) is checked by the clock script.
+     - ``make check-clock``: run r06 passes at every corner and mode
+       (slow func offsets 0.086 to 0.370 ns, 158 registers a macro). It
+       fails with a delay cell ahead of one A_CLK.
    * - 37
      - The skew figure counts the SRAM pins, which are early by design,
        so the figure mixes a designed offset with balance.
@@ -487,3 +488,122 @@ requirements and the plan alone by working the cases below. Figures under
      - low
      - Kept as the conservative figure.
      - Sign-off setup at slow, run r06.
+
+7 Cases on the clock gate enables
+=================================
+
+The carrier and shared gates of run r07 open only in cycles with work
+(spec section 8, commit 2291b0e). The change was reviewed against the
+requirements, the plan and the enable proposal alone, by working the
+cases below on paper. The review read no RTL and ran nothing. Its 83-cycle
+header figure is the specification's, against the plan's 71 cycles with
+56 budgeted.
+
+.. list-table:: Cases on the clock gate enables
+   :header-rows: 1
+   :widths: 4 34 7 30 25
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 47
+     - A missing enable term shows only when no later symbol reopens the
+       gate. With the tracker pulses left out, the record of a pilot
+       block followed by 200 idle cycles would load about 200 cycles late,
+       and the 12 bench runs did not catch it.
+     - high
+     - Directed gap run added to the testbench.
+     - ``+test=gap`` (paired with idle): 12 gaps pass, pilot worst 40
+       cycles, header worst 70. It fails on RTL without the tracker
+       pulses in the enable.
+   * - 48
+     - The pulse list in the enable and the proposal's event table name
+       different registers (``close_start``, search hit, record load). A
+       one-cycle register outside the list would stay set through a gap
+       and act again.
+     - high
+     - Every carrier register is held to the enable by proof, not by list.
+     - ``make check-gating``: every one of 507 carrier flop bits holds
+       while the enable is low, apart from ``pilot_strong`` and
+       ``release_count``, listed with reasons. It fails on RTL without
+       the tracker pulses.
+   * - 49
+     - Shared registers that follow carrier pulses while the shared gate
+       is still closed (three cycles after a last pilot symbol).
+     - medium
+     - The shared enable takes ``ref_valid``, ``hdr_pending``,
+       ``desc_valid`` and drain from the carriers.
+     - Not proven. ``make check-gating-shared`` fails, because the shared
+       units' enable terms are registered summaries and the one-step proof
+       meets unreachable states. A lockstep run of all 12 bench runs
+       against the RTL of e91ad51 (scratch harness, not committed) saw no
+       mismatch on 65 inter-unit buses and ports in 2.03 million cycles.
+   * - 50
+     - ``arrive`` must cover ``sym_valid`` at an enable or disable edge, or
+       the first SOF symbol after an enable is lost.
+     - high
+     - ``arrive`` is qualified by the same ``enable | active`` rule as the
+       input register.
+     - ``make check-gating``: invariant proven by induction from reset;
+       bench run ``enable``.
+   * - 51
+     - ``rel_load`` is left out of the carrier enable. A release update
+       without a read would be lost.
+     - medium
+     - None in the RTL. The update comes only with a read grant.
+     - ``make check-gating``: ``rel_load`` implies the carrier's
+       ``read_issued`` and ``derotator_busy``, proven by induction.
+   * - 52
+     - Register-port writes to flops under a closed gate would be lost.
+     - medium
+     - None needed. Every configuration register is in the register file
+       on the free clock, and status reads are taken from held flops.
+     - RTL read of ``cpr_reg_file``; bench runs ``enable`` and ``resets``
+       access registers while carriers are idle.
+   * - 53
+     - An enable term without reset would leave a gated clock unknown
+       after reset.
+     - medium
+     - Every term is a flop with an asynchronous reset (RTL read).
+     - ``make fourstate`` passes on commit 2291b0e. It samples control
+       outputs, not the gate enables themselves.
+   * - 54
+     - The enable paths cross the block to the hub gates, with about 5 ns
+       at slow, and hold from the new flops beside the hub.
+     - medium
+     - None beyond the flow's repair.
+     - Sign-off clock-gating setup and hold checks in both modes, run r07.
+   * - 55
+     - The power estimate rests on the r05 tree (40.6% with one shared
+       gate, 4.4 points of margin).
+     - medium
+     - Measured on the built layout.
+     - ``make power``, run r07.
+   * - 56
+     - The ungated flop count in the proposal leaves out the clk_reg
+       flops.
+     - low
+     - None.
+     - ``make check-gated``, run r07.
+   * - 57
+     - The enable logic is not observed by scan, because the gates are
+       transparent in test mode.
+     - low
+     - None. Listed as a scan coverage gap.
+     - Not covered.
+   * - 58
+     - The proposal's evidence came from a copy of the RTL outside the
+       repository.
+     - low
+     - Repeated on the committed RTL.
+     - All 12 bench runs and the lockstep run pass on commit 2291b0e.
+   * - 59
+     - With one shared gate, RTL whose shared enable leaves out
+       ``desc_valid`` passes every bench run, the gap run included, so the
+       term is not shown to be needed by any test.
+     - low
+     - The term stays, because a descriptor that waits with the derotator
+       idle needs an edge to be popped.
+     - Not covered. Listed as a weakness of the testbench.

@@ -449,10 +449,33 @@ search. Words already in the output queue leave normally.
 clk_core enters at the southwest corner. The input stage, the core side of
 the register port, the register file and carrier control run on the free
 clock, because they must answer while every carrier is disabled. One buffer level feeds one clock
-gate per carrier and one for the shared datapaths. A carrier's gate is
-enabled while the carrier is enabled, draining or clearing. The shared gate
-is enabled while any carrier is enabled, draining or clearing, while any
-pipeline stage is valid, and while ``out_valid`` is high. Below them,
+gate per carrier and one for the shared datapaths. Each gate is enabled
+only in the cycles in which a register below it must change, and every
+term of an enable is a register output, so the enable is settled early in
+the cycle. The terms are listed below.
+
+=================  ==============================================================
+Gate               Enable terms
+=================  ==============================================================
+carrier c          a symbol of carrier c in the input register (``arrive``, set
+                   only for an enabled or active carrier), the carrier's pulse
+                   registers (``metric_valid``, ``write_req``, ``read_issued``
+                   and the frame tracker's ``window_done``, ``pilot_wait``,
+                   ``pilot_check``, ``frame_load``, ``segment_load``,
+                   ``flush_req``, ``overrun``, ``lock_lost``), its reference
+                   record (``ref_valid``), its buffer read requests from the
+                   decoder and the derotator, the decoder's result strobe, and
+                   drain or clear
+shared             decoder work (busy, result strobe, pick), any ``hdr_pending``,
+                   estimator work (candidate, engine, a record waiting with room
+                   in its queue, a descriptor pop), ``derotator_busy`` (which
+                   covers ``out_valid``), any ``desc_valid``, and any drain
+=================  ==============================================================
+
+The derotator's release update (``rel_load``) is not a term, because it is
+set only together with the carrier's ``read_issued``. While a carrier
+receives no symbols its gate stays closed, and its write pointer, release
+index and tracker state hold. Below them,
 register groups that share an enable have their own gate, and multiplier,
 CORDIC and table operand registers load only on a valid symbol. At least
 90% of flip-flops are behind a gate.

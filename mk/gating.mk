@@ -18,12 +18,12 @@ check-gating:
 		--only carrier --only invariants | tee $(GATING_WORK)/gating_proof.log
 
 # The shared units' enable terms are registered summaries of their state,
-# so the one-step proof also meets states that the design never reaches.
-# This target fails until those units are proven.
+# so these units are proven from reset with sby and abc pdr, under the
+# drain and queue rules that carrier_control and the estimator prove.
 check-gating-shared:
 	mkdir -p $(GATING_WORK)
 	set -o pipefail; $(GATING_RUN) --rtl rtl --work $(GATING_WORK)/shared \
-		--only header_decoder --only estimator --only derotator \
+		--only header_decoder --only estimator --only derotator --only carrier_control \
 		| tee $(GATING_WORK)/gating_proof_shared.log
 
 # The proofs must fail on the carrier once tracker_pending is dropped from

@@ -9,6 +9,7 @@ import glob
 import json
 import os
 import re
+import shutil
 import subprocess
 import sys
 import time
@@ -20,6 +21,7 @@ parser.add_argument("--exceptions", default="tests/cases/gating_exceptions.txt")
 parser.add_argument("--threads", type=int, default=4)
 parser.add_argument("--timeout", type=int, default=240)
 parser.add_argument("--only", action="append", default=[])
+parser.add_argument("--reach-timeout", type=int, default=600)
 args = parser.parse_args()
 
 SCRIPTS = os.path.dirname(os.path.abspath(__file__))
@@ -37,6 +39,18 @@ class ProofError(Exception):
 # ==============================================================
 
 CARRIERS = 4
+
+# Rules of the shared units' neighbours, from one cycle to the next,
+# bit by bit for each carrier. The carrier control and the estimator
+# prove them, and the shared units assume them.
+DRAIN_RULES = [
+    {"if": ["drain", "~clear"], "then": ["drain"], "text": "drain falls only after clear"},
+    {"if": ["~drain"], "then": ["~clear"], "text": "clear follows a drain cycle"},
+    {"if": ["clear"], "then": ["~clear"], "text": "clear lasts one cycle"},
+]
+
+QUEUE_RULE = {"if": ["desc_valid", "~desc_pop", "~drain"], "then": ["desc_valid"],
+              "text": "a descriptor stays until popped or drained"}
 
 # Hold proofs: with the gate's enable terms at 0, every flop of the
 # module must keep its value. The settings are the enable terms that are
@@ -61,10 +75,10 @@ HOLD_PROOFS = [
         "parameters": {"CARRIERS": 4},
         "clock": "clk",
         "reset": "rst_n",
-        "settings": {
-            "work": 0, "hdr_pending": 0, "drain": 0,
-            "test_mode": 0, "rst_n": 1,
-        },
+        "reach": True,
+        "settings": {"test_mode": 0, "rst_n": 1},
+        "assume_next": [],
+        "closed": {"work": 0, "hdr_pending": 0, "drain": 0},
     },
     {
         "name": "estimator",
@@ -72,10 +86,12 @@ HOLD_PROOFS = [
         "parameters": {"CARRIERS": 4},
         "clock": "clk",
         "reset": "rst_n",
-        "settings": {
-            "work": 0, "drain": 0, "clear": 0, "desc_pop": 0,
-            "test_mode": 0, "rst_n": 1,
-        },
+        "reach": True,
+        "settings": {"test_mode": 0, "rst_n": 1},
+        "assume": [("clear", "drain")],
+        "assume_next": DRAIN_RULES,
+        "assert_next": [QUEUE_RULE],
+        "closed": {"work": 0, "drain": 0, "desc_pop": 0},
     },
     {
         "name": "derotator",
@@ -83,15 +99,21 @@ HOLD_PROOFS = [
         "parameters": {"CARRIERS": 4},
         "clock": "clk",
         "reset": "rst_n",
-        "settings": {
-            "busy": 0, "desc_valid": 0, "drain": 0, "clear": 0,
-            "test_mode": 0, "rst_n": 1,
-        },
-        "hypotheses": [(flag, "busy") for flag in [
-            "active", "rot_rd_req", "rel_load", "read_select", "capture_select",
-            "allocated", "filled", "index_valid", "table_valid", "rotate_valid",
-            "u_output_queue.count", "u_output_queue.out_valid", "rot_busy", "retry",
-        ] + [f"g_carrier[{c}].pop" for c in range(CARRIERS)]],
+        "reach": True,
+        "settings": {"test_mode": 0, "rst_n": 1},
+        "assume": [("clear", "drain")],
+        "assume_next": DRAIN_RULES + [QUEUE_RULE],
+        "closed": {"busy": 0, "desc_valid": 0, "drain": 0},
+    },
+    {
+        "name": "carrier_control",
+        "top": "cpr_carrier_control",
+        "parameters": {"CARRIERS": 4},
+        "clock": "clk",
+        "reset": "rst_n",
+        "reach": True,
+        "settings": {"rst_n": 1},
+        "assert_next": DRAIN_RULES,
     },
 ]
 
@@ -451,7 +473,32 @@ def equals(netlist, settings):
     return netlist.reduce_and(terms)
 
 
-def build_reach(module, proof, path):
+def conjunction(netlist, terms):
+    result = None
+    for term in terms:
+        bits = netlist.bits(term.lstrip("~"))
+        if term.startswith("~"):
+            bits = netlist.gate("$not", bits)
+        result = bits if result is None else netlist.gate("$and", result, bits)
+    return result
+
+
+def next_cycle(netlist, rule, clock):
+    # A registered copy of the condition, zero in the first cycle
+    condition = conjunction(netlist, rule["if"])
+    held = netlist.new_bits(len(condition))
+    netlist.add_cell("$dff", {"CLK": clock, "D": condition, "Y": held},
+                     {"CLK_POLARITY": 1, "WIDTH": len(condition)})
+    cell = netlist.cells[f"$gating${netlist.cell_count}"]
+    cell["connections"]["Q"] = cell["connections"].pop("Y")
+    cell["port_directions"] = {"CLK": "input", "D": "input", "Q": "output"}
+    netlist.netnames[f"gating_assume_{netlist.cell_count}"] = {
+        "hide_name": 0, "bits": held, "attributes": {"init": "0" * len(held)}}
+    consequent = conjunction(netlist, rule["then"])
+    return netlist.gate("$or", netlist.gate("$not", held), consequent)
+
+
+def build_reach(module, proof, path, listed):
     netlist = Netlist(module)
     flops = resolve_clocks(netlist, proof)
     reset_bits = netlist.bits(proof["reset"])
@@ -480,26 +527,34 @@ def build_reach(module, proof, path):
         cell["connections"] = {"CLK": clock, "D": d, "Q": q}
         cell["port_directions"] = {"CLK": "input", "D": "input", "Q": "output"}
 
-    # Environment and closed gate
+    # Environment
     holds = [equals(netlist, proof["settings"])[0]]
     holds += implications(netlist, proof.get("assume", []), "assumptions")
+    for rule in proof.get("assume_next", []):
+        holds += netlist.reduce_and(next_cycle(netlist, rule, clock))
     netlist.add_cell("$assume", {"A": netlist.reduce_and(holds), "EN": ["1"]}, {})
-    closed = equals(netlist, proof["closed"])
-    netlist.add_net("gating_closed", closed)
-    netlist.add_net("gating_change", change)
 
-    # One assertion per register
+    # Properties: the rules the unit guarantees to its neighbours, then
+    # one hold check for each listed register and one for all others
+    properties = []
+    for number, rule in enumerate(proof.get("assert_next", [])):
+        properties.append((f"rule {number}", netlist.reduce_and(next_cycle(netlist, rule, clock))))
     checks = {}
-    for position, (name, _) in enumerate(registers):
-        checks.setdefault(name, []).append(change[position])
-    for number, (name, bits) in enumerate(sorted(checks.items())):
-        held = netlist.gate("$not", netlist.gate("$and", closed, [netlist.reduce_or(bits)[0]]))
-        netlist.cells[f"gating_hold_{number}"] = {
+    if proof.get("closed"):
+        closed = equals(netlist, proof["closed"])
+        for position, (name, _) in enumerate(registers):
+            key = name if listed(name) else None
+            checks.setdefault(key, []).append(change[position])
+        for name, bits in sorted(checks.items(), key=lambda item: item[0] or ""):
+            held = netlist.gate("$not", netlist.gate("$and", closed, netlist.reduce_or(bits)))
+            properties.append((name, held))
+    for number, (_, held) in enumerate(properties):
+        netlist.cells[f"gating_property_{number}"] = {
             "hide_name": 0, "type": "$assert", "parameters": {}, "attributes": {},
             "port_directions": {"A": "input", "EN": "input"},
             "connections": {"A": held, "EN": ["1"]}}
     netlist.write(proof["top"], path)
-    return registers, sorted(checks)
+    return registers, [name for name, _ in properties]
 
 
 # ==============================================================
@@ -559,6 +614,97 @@ def run_hold(proof, rtl_files):
         "registers": registers,
         "changed": sorted(changed),
         "rounds": rounds,
+        "seconds": time.time() - start,
+    }
+
+
+SBY_FILE = """[options]
+mode prove
+vcd off
+timeout {timeout}
+
+[engines]
+abc --keep-going pdr
+
+[script]
+read_json reach.json
+prep -top {top}
+techmap
+opt -fast
+setundef -anyseq
+
+[files]
+reach.json
+"""
+
+
+def run_sby(proof, design, work, names):
+    with open(os.path.join(work, "reach.sby"), "w") as file:
+        file.write(SBY_FILE.format(timeout=args.reach_timeout, top=proof["top"]))
+    shutil.copy(design, os.path.join(work, "reach.json"))
+    try:
+        result = subprocess.run(["sby", "-f", "reach.sby"], cwd=work, capture_output=True,
+                                text=True, timeout=args.reach_timeout + 120)
+    except FileNotFoundError:
+        raise ProofError("sby not found")
+    except subprocess.TimeoutExpired:
+        raise ProofError(f"sby timed out after {args.reach_timeout + 120} s")
+    with open(os.path.join(work, "sby.log"), "w") as file:
+        file.write(result.stdout + result.stderr)
+    if "DONE (ERROR" in result.stdout or result.returncode not in (0, 2, 8):
+        raise ProofError(f"sby exit {result.returncode}, see {work}/sby.log")
+
+    # The order of the AIGER outputs is the order of the asserts in the map.
+    with open(os.path.join(work, "reach", "model", "design_aiger.ywa")) as file:
+        order = [int(path[-1].rpartition("_")[2]) for path in json.load(file)["asserts"]]
+    if sorted(order) != list(range(len(names))):
+        raise ProofError("sby lost a property")
+    verdicts = {}
+    for line in result.stdout.splitlines():
+        match = re.search(r"Proved output +(\d+) in frame", line)
+        if match:
+            verdicts[order[int(match.group(1))]] = "proven"
+        match = re.search(r"Output +(\d+) was asserted in frame +(\d+)", line)
+        if match:
+            verdicts[order[int(match.group(1))]] = f"fails in cycle {match.group(2)}"
+    return {name: verdicts.get(number, "undecided") for number, name in enumerate(names)}
+
+
+def run_reach(proof, rtl_files, entries):
+    work = os.path.join(args.work, proof["name"])
+    os.makedirs(work, exist_ok=True)
+    start = time.time()
+    module = elaborate(proof, rtl_files, work)
+    patterns = [entry["pattern"] for entry in entries or [] if entry["domain"] == proof["name"]]
+    design = os.path.join(work, "reach_design.json")
+    registers, names = build_reach(json.loads(json.dumps(module)), proof, design,
+                                   lambda name: any(pattern.fullmatch(name) for pattern in patterns))
+    verdicts = run_sby(proof, design, work, names)
+
+    # A change outside the list is named by a second run with one check
+    # for each register.
+    runs = 1
+    if verdicts.get(None, "proven") != "proven":
+        runs += 1
+        each = os.path.join(work, "each")
+        os.makedirs(each, exist_ok=True)
+        registers, names = build_reach(module, proof, os.path.join(each, "reach_design.json"),
+                                       lambda name: True)
+        verdicts.update(run_sby(proof, os.path.join(each, "reach_design.json"), each, names))
+    changed = [position for position, (name, _) in enumerate(registers)
+               if verdicts.get(name, "proven").startswith("fails")]
+    open_checks = [name or "unlisted registers" for name, verdict in verdicts.items()
+                   if verdict == "undecided" or (name is None and runs == 1 and verdict != "proven")]
+    rules = [(name, verdict) for name, verdict in verdicts.items()
+             if isinstance(name, str) and name.startswith("rule ")]
+    return {
+        "name": proof["name"],
+        "verdicts": [],
+        "rules": rules,
+        "undecided": sorted(set(open_checks)),
+        "registers": registers,
+        "changed": changed,
+        "rounds": runs,
         "seconds": time.time() - start,
     }
 
@@ -691,7 +837,8 @@ except (OSError, ProofError) as error:
     failures += 1
 
 with concurrent.futures.ThreadPoolExecutor(max_workers=max(1, args.threads)) as pool:
-    hold_jobs = [(proof, pool.submit(run_hold, proof, rtl_files)) for proof in selected]
+    hold_jobs = [(proof, pool.submit(run_reach, proof, rtl_files, entries) if proof.get("reach")
+                  else pool.submit(run_hold, proof, rtl_files)) for proof in selected]
     top_job = pool.submit(run_top, rtl_files) if with_invariants else None
 
     for proof, job in hold_jobs:
@@ -711,8 +858,15 @@ with concurrent.futures.ThreadPoolExecutor(max_workers=max(1, args.threads)) as 
             lines.insert(0, f"  hypothesis {check} {'proven' if verdict else 'FAILS'}")
             if not verdict:
                 problems.append(f"hypothesis {check} fails")
+        for name, verdict in result.get("rules", []):
+            lines.insert(0, f"  {name} {proof['assert_next'][int(name.split()[1])]['text']} {verdict}")
+            if verdict != "proven":
+                problems.append(f"{name} {verdict}")
+        for name in result.get("undecided", []):
+            lines.insert(0, f"  {name} undecided")
+            problems.append(f"{name} undecided")
         summary = (f"{register_count} registers, {bit_count} flops, {len(result['changed'])} change, "
-                   f"{result['rounds']} SAT runs, {result['seconds']:.0f} s")
+                   f"{result['rounds']} {'sby' if proof.get('reach') else 'SAT'} runs, {result['seconds']:.0f} s")
         if problems:
             failures += 1
             shown = "; ".join(problems[:3]) + (f"; {len(problems) - 3} more" if len(problems) > 3 else "")

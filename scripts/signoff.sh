@@ -58,8 +58,9 @@ step views       make --no-print-directory views check-views "$final"
 step views_bad   make --no-print-directory check-views-bad "$final"
 step sources_bad make --no-print-directory check-power-sources-bad "$final"
 
-# Sign-off command; OPEN means every failure stands in signoff/pending
-step signoff signoff run signoff/cpr_top.toml
+# Sign-off command, which renews runs/signoff.csv. OPEN means every
+# failure stands in signoff/pending.
+step signoff signoff run signoff/cpr_top.toml --record
 
 echo
 for name in "${failures[@]}"; do

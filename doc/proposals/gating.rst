@@ -6,10 +6,12 @@
 Bushchat-CPR clock gates that follow the work
 =============================================
 
-Status: proposal for the next pass. Not implemented in ``rtl/``. The
-enables below were tried on a scratch copy of the RTL with the RTL
-testbench (section 8). Nothing was synthesized, placed or run through the
-power script with them, so every power figure here is an estimate.
+Status: implemented in ``rtl/`` with one shared gate (section 4.2) from
+commit 2291b0e on, without the ``rel_load`` term, and described in section
+8 of the specification. The split of section 4.3 was not taken. The text
+below is the proposal as it was worked out on a scratch copy of the RTL
+(section 8), so every power figure here is an estimate. The figures of the
+built design are those of run r07 in runs/.
 
 1 Design
 ========
