@@ -31,7 +31,7 @@ check-gating-shared:
 check-gating-bad:
 	mkdir -p $(GATING_WORK)/bad
 	$(GATING_BAD)/damage.sh rtl $(GATING_WORK)/bad/rtl
-	! $(GATING_RUN) --rtl $(GATING_WORK)/bad/rtl --work $(GATING_WORK)/bad \
+	! $(GATING_RUN) --rtl $(GATING_WORK)/bad/rtl --work $(GATING_WORK)/bad --only carrier \
 		> $(GATING_WORK)/bad/gating_proof.log 2>&1
 	while IFS= read -r expected; do \
 		grep -q -- "^$$expected" $(GATING_WORK)/bad/gating_proof.log \
@@ -39,3 +39,25 @@ check-gating-bad:
 	done < $(GATING_BAD)/expected.txt
 	grep '^FAIL gating carrier' $(GATING_WORK)/bad/gating_proof.log
 	grep -E '^  changed u_tracker\.\S+ \[[^]]*\] NOT LISTED' $(GATING_WORK)/bad/gating_proof.log
+
+# ==============================================================
+# Clock gate edges in the idle and gap runs
+# ==============================================================
+
+.PHONY: check-gate-quiet check-gate-quiet-bad
+
+check-gate-quiet:
+	GATE_QUIET_WORK=$(abspath build/gate-quiet) tests/gating/run.sh rtl
+
+# The check must fail once every carrier's pending term is stuck at 1,
+# which keeps the carrier gates open in every cycle.
+check-gate-quiet-bad:
+	rm -rf build/gate-quiet-bad/rtl
+	mkdir -p build/gate-quiet-bad/rtl
+	cp rtl/*.v build/gate-quiet-bad/rtl/
+	sed -i 's/assign pending = metric_valid | write_req/assign pending = 1'"'"'b1 | write_req/' \
+		build/gate-quiet-bad/rtl/cpr_carrier.v
+	! grep -q 'assign pending = metric_valid' build/gate-quiet-bad/rtl/cpr_carrier.v
+	! GATE_QUIET_WORK=$(abspath build/gate-quiet-bad) tests/gating/run.sh build/gate-quiet-bad/rtl \
+		> build/gate-quiet-bad/run.log 2>&1
+	grep -E 'clock gate of carrier [0-3] .* passed an edge' build/gate-quiet-bad/run.log | head -3

@@ -42,6 +42,8 @@ step function   signoff_verdict build/ci/function.log --only lock,design,bench,c
 step fourstate  make --no-print-directory fourstate
 step gating     make --no-print-directory check-gating
 step gating_bad make --no-print-directory check-gating-bad
+step gate_quiet make --no-print-directory check-gate-quiet
+step gate_quiet_bad make --no-print-directory check-gate-quiet-bad
 step place      make --no-print-directory ci-place
 step floorplan  make --no-print-directory check-floorplan
 step floorplan_bad make --no-print-directory check-floorplan-bad

@@ -42,6 +42,8 @@ fi
 step gating        make --no-print-directory check-gating
 step gating_bad    make --no-print-directory check-gating-bad
 step gating_shared make --no-print-directory check-gating-shared
+step gate_quiet    make --no-print-directory check-gate-quiet
+step gate_quiet_bad make --no-print-directory check-gate-quiet-bad
 
 # Own figures on the final layout, which is the eco variant
 final=FLOW_RESULTS=build/flow/results/ihp-sg13g2/cpr_top/eco

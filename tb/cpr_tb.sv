@@ -30,6 +30,8 @@ localparam int        GAP_CYCLES       = 200;
 localparam int        GAP_CLEAR        = 150;
 localparam int        GAP_SETTLE       = 64;
 localparam int        GAP_LAG          = 1100;
+localparam int        GATE_SETTLE      = 100;
+localparam int        SHARED_GATE      = CARRIERS;
 
 // register map
 localparam bit [7:0]  ADDR_ID                  = 8'h00;
@@ -231,6 +233,68 @@ function automatic string describe(bit [31:0] word);
     return $sformatf("c%0d i %0d q %0d frame %0b slot %0b pls 0x%02h",
                      word[22:20], $signed(word[19:10]), $signed(word[9:0]),
                      word[31], word[30], word[29:23]);
+endfunction
+
+// ==============================================================
+// Clock gate check
+// ==============================================================
+
+// A coarse clock gate may pass an edge only in a cycle in which a
+// register below it must change. The runs mark the cycles in which that
+// cannot be so, and a probe bound to every gate cell reports its edges
+// through gate_edge. The probe is not part of the sign-off bench, which
+// must not reach inside the design, so there the check is skipped.
+int        gate_probes;
+bit        gate_closed [CARRIERS + 1];
+bit        gate_reported [CARRIERS + 1];
+int        gate_checked [CARRIERS + 1];
+string     gate_when [CARRIERS + 1];
+
+function automatic string gate_name(int index);
+    if (index == SHARED_GATE) return "shared clock gate (u_shared_gate)";
+    return $sformatf("clock gate of carrier %0d (g_carrier[%0d].u_gate)", index, index);
+endfunction
+
+// called by the probe of a coarse gate at each edge it passes
+function automatic void gate_edge(int index);
+    if (index < 0 || index > SHARED_GATE || !gate_closed[index]) return;
+    if (!gate_reported[index]) begin
+        fail($sformatf("%s passed an edge %s", gate_name(index), gate_when[index]));
+    end
+    gate_reported[index] = 1;
+endfunction
+
+function automatic void gate_register(int index);
+    if (index >= 0 && index <= SHARED_GATE) gate_probes++;
+endfunction
+
+function automatic void gate_close(int index, string when);
+    if (!gate_closed[index]) gate_reported[index] = 0;
+    gate_closed[index] = 1;
+    gate_when[index]   = when;
+endfunction
+
+function automatic void gate_open_all();
+    for (int g = 0; g <= SHARED_GATE; g++) gate_closed[g] = 0;
+endfunction
+
+always @(posedge clk_core) begin
+    for (int g = 0; g <= SHARED_GATE; g++) gate_checked[g] += gate_closed[g];
+end
+
+function automatic void gate_summary(string run);
+    if (gate_probes == 0) begin
+        $display("%s: clock gate check skipped, no gate probes in this build", run);
+        return;
+    end
+    if (gate_probes != SHARED_GATE + 1) begin
+        fail($sformatf("%s: %0d clock gate probes, expected %0d", run, gate_probes,
+                       SHARED_GATE + 1));
+    end
+    $display("%s: clock gates held closed for %0d, %0d, %0d, %0d cycles (carriers 0 to 3), %0d (shared)",
+             run, gate_checked[0], gate_checked[1], gate_checked[2], gate_checked[3],
+             gate_checked[SHARED_GATE]);
+    for (int g = 0; g <= SHARED_GATE; g++) gate_checked[g] = 0;
 endfunction
 
 // ==============================================================
@@ -957,6 +1021,7 @@ task automatic run_case();
     join_none
     apply_cfg();
     if (test_name == "idle") begin
+        for (int g = 0; g <= SHARED_GATE; g++) gate_close(g, "in the idle run, every carrier disabled");
         fork
             register_map_sweep();
             play_stimulus();
@@ -968,6 +1033,10 @@ task automatic run_case();
     drain_outputs();
     check_positions();
     final_checks();
+    if (test_name == "idle") begin
+        gate_open_all();
+        gate_summary("idle");
+    end
 endtask
 
 // ==============================================================
@@ -1403,6 +1472,21 @@ task automatic run_directed();
     reg_read_word(ADDR_STATE, state);
     if (state != 16'h000C) fail($sformatf("STATE 0x%04h after a confirmed frame on carrier 3", state));
 
+    // carrier 3 loses lock the same way, while carrier 2 stays locked
+    send_data(3, 1240);
+    send_pilot(3);
+    send_data(3, 1440);
+    send_pilot(3);
+    send_data(3, 360);
+    send_data(3, 90);
+    send_frame_body(3);
+    send_data(3, 300);
+    play_directed();
+    check_register(ADDR_LOCK_LOST, 16'h0008, "two lost headers on carrier 3");
+    check_clear(ADDR_LOCK_LOST, 16'h0008);
+    wait_drained("after loss of lock on carrier 3");
+    check_register(ADDR_STATE, 16'h0004, "carrier 3 back in search");
+
     // overrun of carrier 1 behind a stalled output
     send_data(1, 40);
     send_header(1, CODE_APSK32, 0, 0, 0);
@@ -1520,7 +1604,8 @@ function automatic void gap_add(int c, int word, int event_kind, bit quiet);
 endfunction
 
 // Carriers 0 and 1 both replay the latency case, carrier 1 lagging by
-// GAP_LAG symbols, on alternate cycles. The input stops after the last
+// GAP_LAG symbols, on alternate cycles, and carrier 2 is enabled but
+// never given a symbol. The input stops after the last
 // symbol of a pilot block, a header or a data segment of one carrier,
 // either for both carriers (quiet) or for that carrier alone. Each gap
 // lasts until the segments it closed have left and GAP_CYCLES more cycles
@@ -1569,7 +1654,7 @@ task automatic run_gap();
     foreach (cfg_words[k]) begin
         word = cfg_words[k];
         if (word[23:16] == ADDR_ENABLE) begin
-            word[15:0] = 16'h0003;
+            word[15:0] = 16'h0007;
         end
         settings.push_back(word);
         if (word[23:16] == ADDR_GAIN) begin
@@ -1612,6 +1697,8 @@ task automatic run_gap();
     join_none
     score_on = 1;
     apply_cfg();
+    gate_close(2, "in the gap run, carrier 2 enabled and given no symbols");
+    gate_close(3, "in the gap run, carrier 3 disabled");
 
     gap_next   = '{0, 0};
     gap_cursor = '{0, 0};
@@ -1664,7 +1751,20 @@ task automatic run_gap();
                                event_name(kind), gap_plan[holder][gap_next[holder]].word));
                 done_age = age;
             end
+            // gating rule, once the outputs have left and the budgets have passed
+            if (done_age >= 0 && age - done_age == GATE_SETTLE) begin
+                scenario = $sformatf("in the gap after carrier %0d's %s ending at word %0d", holder,
+                                     event_name(kind), gap_plan[holder][gap_next[holder]].word);
+                gate_close(holder, scenario);
+                if (quiet) begin
+                    gate_close(other, {scenario, ", no input"});
+                    gate_close(SHARED_GATE, {scenario, ", no input"});
+                end
+            end
+
             if (done_age >= 0 && age >= GAP_CYCLES && age - done_age >= GAP_CYCLES) begin
+                for (int g = 0; g < 2; g++) gate_closed[g] = 0;
+                gate_closed[SHARED_GATE] = 0;
                 scenario = quiet ? "no input" : "other carrier sending";
                 if (kind != EVENT_DATA && latency >= 0) begin
                     scenario = $sformatf("%s, first output after %0d cycles", scenario, latency);
@@ -1716,8 +1816,10 @@ task automatic run_gap();
     end
 
     drain_outputs();
+    gate_open_all();
     check_positions();
     final_checks();
+    gate_summary("gap");
     $display("gap: %0d gaps held, worst pilot latency %0d cycles (limit %0d), worst header latency %0d cycles (limit %0d)",
              gaps, worst[EVENT_PILOT], PILOT_LATENCY, worst[EVENT_HEADER], HEADER_LATENCY);
     if (gaps != gap_plan[0].size() + gap_plan[1].size()) begin
@@ -1836,6 +1938,12 @@ initial begin
     mark_cycle        = 0;
     mark_output       = 0;
     build_lanes       = 0;
+    gate_probes       = 0;
+    for (int g = 0; g <= SHARED_GATE; g++) begin
+        gate_closed[g]   = 0;
+        gate_reported[g] = 0;
+        gate_checked[g]  = 0;
+    end
     for (int c = 0; c < 8; c++) begin
         carrier_outputs[c] = 0;
         first_output[c]    = -2;
