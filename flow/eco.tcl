@@ -1,5 +1,5 @@
 # ==============================================================
-# eco.tcl  Hold repair on the routed database
+# eco.tcl  Design and timing repair on the routed database
 # ==============================================================
 
 # Sourced ahead of filler placement in the eco variant, on the routed
@@ -18,22 +18,27 @@ report_worst_slack -max
 # Cells before the repair
 set block [ord::get_db_block]
 foreach inst [$block getInsts] {
-    set ::eco_location([$inst getName]) [$inst getLocation]
+    set ::eco_location([$inst getName]) [list [$inst getLocation] [[$inst getMaster] getName]]
 }
 
 # Repair
+# Capacitance and slew are repaired first, because the maximum RC can put
+# a small driver over its limit where the flow's extraction did not (run
+# r08: a sg13g2_buf_1 at 308 fF against 300).
 source $::env(FASTROUTE_TCL)
 global_route -start_incremental
+repair_design -verbose
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -verbose
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
 detailed_placement
 check_placement -verbose
 
-# Wires of every net on a new or moved cell
+# Wires of every net on a new, moved or resized cell
 set touched [dict create]
 foreach inst [$block getInsts] {
     set name [$inst getName]
-    if {[info exists ::eco_location($name)] && $::eco_location($name) eq [$inst getLocation]} {
+    if {[info exists ::eco_location($name)]
+            && $::eco_location($name) eq [list [$inst getLocation] [[$inst getMaster] getName]]} {
         continue
     }
     foreach iterm [$inst getITerms] {
