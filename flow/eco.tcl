@@ -21,13 +21,51 @@ foreach inst [$block getInsts] {
     set ::eco_location([$inst getName]) [list [$inst getLocation] [[$inst getMaster] getName]]
 }
 
+# Capacitance at the maximum RC
+# The flow judges capacitance on its own extraction, about 12% under
+# sign-off's slow corner, so a small driver can end over its limit there
+# (run r08: a sg13g2_buf_1 at 308 fF against 300). Each driver over its
+# limit on sign-off's slow parasitics takes the next drive strength of its
+# own function. repair_design is not used, because it judges the same
+# nets on its own estimate and counts antenna diodes as fanout.
+set capacitance_report $::env(REPORTS_DIR)/eco_capacitance.rpt
+report_check_types -max_capacitance -violators > $capacitance_report
+set resized 0
+set file [open $capacitance_report]
+foreach line [split [read $file] "\n"] {
+    if {![regexp {^(\S+)/(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> name pin]} {
+        continue
+    }
+    set name [string map {\\ ""} $name]
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+        error "eco: no instance $name for capacitance violation"
+    }
+    set master [[$inst getMaster] getName]
+    if {![regexp {^(.*_)([0-9]+)$} $master -> stem strength]} {
+        error "eco: no drive strength in $master"
+    }
+    set larger ""
+    foreach step {2 4 8 16} {
+        set candidate [[ord::get_db] findMaster $stem[expr {$strength * $step}]]
+        if {$candidate ne "NULL"} {
+            set larger $candidate
+            break
+        }
+    }
+    if {$larger eq ""} {
+        error "eco: no larger cell than $master for $name"
+    }
+    $inst swapMaster $larger
+    puts "eco: $name $master -> [$larger getName]"
+    incr resized
+}
+close $file
+puts "eco: $resized drivers resized for capacitance"
+
 # Repair
-# Capacitance and slew are repaired first, because the maximum RC can put
-# a small driver over its limit where the flow's extraction did not (run
-# r08: a sg13g2_buf_1 at 308 fF against 300).
 source $::env(FASTROUTE_TCL)
 global_route -start_incremental
-repair_design -verbose
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -verbose
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
 detailed_placement
