@@ -414,9 +414,9 @@ requirements and the plan alone by working the cases below. Figures under
      - A window for each macro (SRAM pin 0 to 0.45 ns ahead of every
        register on its pins, scaled by mean insertion delay at typical
        and fast) is checked by the clock script.
-     - ``make check-clock``: run r06 passes at every corner and mode
-       (slow func offsets 0.086 to 0.370 ns, 158 registers a macro). It
-       fails with a delay cell ahead of one A_CLK.
+     - ``make check-clock``: runs r06 and r08 pass at every corner and
+       mode (r08 slow func offsets 0.042 to 0.398 ns, 158 registers a
+       macro). It fails with a delay cell ahead of one A_CLK.
    * - 37
      - The skew figure counts the SRAM pins, which are early by design,
        so the figure mixes a designed offset with balance.
@@ -535,11 +535,13 @@ header figure is the specification's, against the plan's 71 cycles with
      - medium
      - The shared enable takes ``ref_valid``, ``hdr_pending``,
        ``desc_valid`` and drain from the carriers.
-     - Not proven. ``make check-gating-shared`` fails, because the shared
-       units' enable terms are registered summaries and the one-step proof
-       meets unreachable states. A lockstep run of all 12 bench runs
-       against the RTL of e91ad51 (scratch harness, not committed) saw no
-       mismatch on 65 inter-unit buses and ports in 2.03 million cycles.
+     - ``make check-gating-shared`` proves the header decoder and the
+       estimator from reset (sby, abc pdr), which found case 60. The
+       derotator does not decide within the limit, run r08, and is listed
+       in signoff/pending. A lockstep run of the 12 bench runs and the gap
+       run against the RTL of e91ad51 (scratch harness, not committed)
+       saw no mismatch on 65 inter-unit buses and ports in 2.20 million
+       cycles on commit 61b768e.
    * - 50
      - ``arrive`` must cover ``sym_valid`` at an enable or disable edge, or
        the first SOF symbol after an enable is lost.
@@ -574,19 +576,20 @@ header figure is the specification's, against the plan's 71 cycles with
        at slow, and hold from the new flops beside the hub.
      - medium
      - None beyond the flow's repair.
-     - Sign-off clock-gating setup and hold checks in both modes, run r07.
+     - Sign-off setup and hold, which include the gate enable checks,
+       pass in both modes at every corner, run r08.
    * - 55
      - The power estimate rests on the r05 tree (40.6% with one shared
        gate, 4.4 points of margin).
      - medium
      - Measured on the built layout.
-     - ``make power``, run r07.
+     - ``make power``, run r08: 39.3% of full load (9.73 of 24.76 mW).
    * - 56
      - The ungated flop count in the proposal leaves out the clk_reg
        flops.
      - low
      - None.
-     - ``make check-gated``, run r07.
+     - ``make check-gated``, run r08: 99.34% (6,819 of 6,864).
    * - 57
      - The enable logic is not observed by scan, because the gates are
        transparent in test mode.
@@ -598,7 +601,8 @@ header figure is the specification's, against the plan's 71 cycles with
        repository.
      - low
      - Repeated on the committed RTL.
-     - All 12 bench runs and the lockstep run pass on commit 2291b0e.
+     - All 12 bench runs and the lockstep run pass on commits 2291b0e
+       and 61b768e.
    * - 59
      - With one shared gate, RTL whose shared enable leaves out
        ``desc_valid`` passes every bench run, the gap run included, so the
@@ -607,3 +611,21 @@ header figure is the specification's, against the plan's 71 cycles with
      - The term stays, because a descriptor that waits with the derotator
        idle needs an edge to be popped.
      - Not covered. Listed as a weakness of the testbench.
+   * - 60
+     - Found by the hold proof of the header decoder: ``complete_flag``
+       was loaded with 1 in the cycle of a result or a clear, and the
+       shared gate could close right after, so the next header of that
+       carrier was picked as complete in the first cycle after the gap.
+     - medium
+     - The flag is cleared with ``done_flag`` and drain (commit 61b768e).
+     - ``make check-gating-shared`` (decoder proven, 68 s). Not shown by
+       any bench run.
+   * - 61
+     - A gating fault that leaves a gate open costs only power, so no
+       port-level test catches it (sign-off mutant 23 survived).
+     - low
+     - The testbench marks the cycles in which each coarse gate must be
+       closed, and an edge probe on the gates, which the sign-off bench
+       may not bind, checks them.
+     - ``make check-gate-quiet`` in CI, which fails on RTL whose pending
+       term is stuck at 1.

@@ -91,21 +91,24 @@ period.
 The clk_core tree is given below as measured by ``make check-clock`` on
 the final layout (late arrivals at every register and SRAM clock pin,
 5% OCV, one corner a session, RC of the flow's extraction rules). The
-figures are from run r06 after its ECO, and are the same in the func
+figures are from run r08 after its ECO, and are the same in the func
 and shift modes.
 
 =======  =================  ===========  =================
 Corner   Insertion (ns)     Skew (ns)    clk_reg insertion
 =======  =================  ===========  =================
-slow     2.394              0.518        0.843
-typical  1.561              0.331        0.548
-fast     1.079              0.218        0.375
+slow     2.397              0.500        0.839
+typical  1.548              0.291        0.546
+fast     1.091              0.211        0.375
 =======  =================  ===========  =================
 
-The limits are 2.7 ns and 0.6 ns. The latest sink is a header decoder
-register behind two gate levels, and the earliest is the clock pin of
-carrier 0's SRAM, which is clocked ahead of its write-data registers on
-purpose (spec section 8).
+The limits are 2.7 ns and 0.6 ns. The latest sink is an ``arrive``
+register of the input stage, and the earliest is a correlator register
+of carrier 0 at slow and typical and the clock pin of carrier 1's SRAM at
+fast. Each SRAM clock pin is held by the same script 0 to 0.45 ns ahead
+of its own registers at slow (the window scaled by insertion delay at
+typical and fast). In run r08 those registers arrive 0.042 to 0.398 ns
+after their SRAM pin at slow and 0.017 to 0.176 ns at fast.
 
 The design is flat, so sign-off's timing is the flat timing of the block
 and no separate check across a hierarchy exists.
@@ -175,6 +178,10 @@ Net    Drop         Drop (%)  Worst point (um)
 VDD    0.77 mV      0.064     1,664.4, 551.4 (clock buffer)
 VSS    0.82 mV      0.068     1,835.5, 517.6 (east output buffer)
 =====  ===========  ========  ===================================
+
+On the final layout of run r08, whose gates open only with work, the
+drops were 0.89 mV (0.074%) on VDD and 1.29 mV (0.108%) on VSS. Their
+worst points were not extracted.
 
 The drop on run r04's layout was also analysed for coarser feeds, which
 gave 0.120% on VDD at a 604.8 um pitch and 0.362% with a single pair at
@@ -261,26 +268,27 @@ timed input or output. ``make check-views-bad`` runs it on a damaged copy
 Power is given at typical from testbench activity on the final netlist
 (``make power``: Verilator with cells from Liberty, SAIF over a steady
 window of each run, OpenROAD's report_power with the flow's extraction).
-The ratio targets count standard cells only. The figures are from run r06
-after its ECO.
+The ratio targets count standard cells only. The figures are from run r08
+after its ECO (commit 61b768e).
 
 ============  =============  =======  ==========  =====  =====  ========  ======
 Run           Window (us)    Total    Std cells   SRAM   Clock  Ratio     Target
 ============  =============  =======  ==========  =====  =====  ========  ======
-workload      100 to 1,700   32.05    27.72       4.33   12.82  100%      full load
-idle          20 to 170      1.39     1.39        0.00   1.05   5.0%      15%
-two_carrier   100 to 1,000   15.50    14.00       1.51   7.58   50.5%     45%
+workload      100 to 1,700   27.34    24.76       2.58   11.00  100%      full load
+idle          20 to 170      1.47     1.47        0.00   1.13   5.9%      15%
+two_carrier   100 to 1,000   10.36    9.73        0.63   4.79   39.3%     45%
 ============  =============  =======  ==========  =====  =====  ========  ======
 
 Power is in mW. The clock column is the clock network (buffers, delay
 buffers and gates), with the flip-flops' own clock pins counted under the
-cells.
+cells. The activity of each run comes from the testbench's ``workload``,
+``idle`` and ``two_carrier +seed=3`` runs on the final netlist, over the
+window given.
 
-The two-carrier case misses its target because the carrier gates and the
-shared gate follow the carrier enables, so they stay open in every cycle
-of that run, while each carrier receives a symbol on about one cycle in
-six. A change of the gate enables to follow the work in flight is worked
-out in doc/proposals/gating.rst and is not implemented.
+The carrier gates and the shared gate open only in cycles with work (spec
+section 8). In run r06, whose gates followed the carrier enables, the
+two-carrier case took 50.5% of full load (27.72 mW) and missed its
+target.
 
 8 Known weaknesses
 ==================
@@ -294,3 +302,15 @@ reacquires through search.
 A carrier reacquiring after a flush is blind for the symbols of each false
 candidate's decode, which misses a true SOF on about 2% of frames and
 delays lock by one frame.
+
+The enable logic of the clock gates cannot be observed by scan, because
+every gate is transparent in test mode. A stuck enable term costs power
+or drops an edge in functional mode and passes every scan pattern.
+
+The hold proof of the gated domains (``make check-gating``,
+``make check-gating-shared``) covers the carriers, the header decoder and
+the estimator. The derotator's proof does not decide within its limit,
+so the rule that its flops need no edge while the shared gate is closed
+rests on the bench, the gap run and a lockstep comparison with the
+ungated RTL. No bench run shows that the ``desc_valid`` term of the shared
+enable is needed.

@@ -540,9 +540,12 @@ carrier costs about 4,200 cells and 76,000 um2 of logic besides its
 -----------
 
 The first full pass to GDS (run r05) used the RTL of commit e91ad51,
-which is the RTL of every later run. Its synthesis gave the areas below,
+which is also the RTL of run r06. Its synthesis gave the areas below,
 from which the floorplan computes the outline. The outline is fixed in
 flow/config.mk (``FP_CORE_AREA``), so later netlists are placed in it.
+The clock gate enables of commit 2291b0e and the decoder change of
+commit 61b768e (run r08) gave 31,260 logic cells and 562,275 um2 of
+logic, 53.00% of the frozen core at first placement.
 
 ==============================  ==========================
 Figure                          Value

@@ -10,99 +10,109 @@ updates phase and frequency, and the data symbols between two references
 are read back, rotated by the interpolated phase and sent to the soft
 demapper as 10-bit I and Q.
 
-![Routed cpr_top, run r06](doc/cpr_top_routed.png)
+![Routed cpr_top, run r08](doc/cpr_top_routed.png)
 
-The picture is the routed layout of run r06 after its ECO: four macros in
+The picture is the routed layout of run r08 after its ECO: four macros in
 rows against the north and south edges, facing one central channel that
 holds all the logic (Metal3 in yellow), with a pocket at the southwest
 corner for the clock root and the symbol inputs.
 
 ## Status
 
-The design is not signed off. The full `signoff run signoff/cpr_top.toml`
-on the routed, streamed layout of run r06 (after its ECO) gave SIGNOFF
-PASS, every check in both modes at all three corners, DRC and LVS
-included, but the project's own scripts pass all but one: two carriers on a third of the
-cycles take 50.5% of full-load power against 45%. That miss stands in
-signoff/pending with its cause, and an RTL change of the clock-gate
-enables that should close it is worked out in doc/proposals/gating.rst
-but not implemented. The locked planned size (66,000 cells) disagrees
-with the specification's 33,000 and is also listed in signoff/pending.
+The design is not signed off. Run r08 built cpr_top with one
+`make signoff` from a clean checkout: the flow to GDS, the ECO stage and
+every own script passed except the hold proof of the derotator's clock
+gate (`make check-gating-shared`), which does not decide within its
+limit. Its sign-off run failed one check: at the slow corner, which takes
+the maximum RC, one buffer drives 308.2 fF against its 300 fF limit
+(electrical, both modes). The run was stopped during DRC with 26 checks
+passed. The ECO stage now sizes up such drivers on sign-off's own
+parasitics (run r09 tried repair_design first, which made it worse), and
+run r10 with that stage had not ended at this commit. The clock gates now
+open only in cycles with work, so the two-carrier power target is met
+(39.3% against 45%). signoff/pending lists the electrical miss, the
+derotator proof and the locked planned size (66,000 cells), which
+disagrees with the specification's 33,000.
 
-All figures below come from commit e91ad51's RTL (the RTL of every run
-since r02) built with the flow scripts of this commit. The figures of run
-r06 are from its layout after the ECO.
+All figures below come from run r08, which `make signoff` made from a
+clean checkout of commit 3e69ac7 (RTL of commit 61b768e), unless the
+source says otherwise. Later commits changed the testbench and the own
+checks (commit 524d282, whose figures are those of its CI run) and the
+ECO stage (runs r09 and r10).
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Core clock | 117.5 MHz (8.51 ns) | setup WNS +0.223 ns at slow, hold +0.045 ns at fast, both modes | sign-off, run r06 |
-| Register port clock | 50 MHz (20 ns) | met in sign-off, both modes | sign-off, run r06 |
-| Throughput | a symbol every cycle without loss | 1000 symbols per kcycle (`test=workload`), also on the final netlist (gatesim) | sign-off, run r06 |
-| Pilot latency | at most 47 cycles | 40 cycles, worst of 44 pilot blocks | `test=latency`, commit e91ad51 |
-| Header latency to first output | at most 83 cycles | 70 cycles, worst of 4 headers | `test=latency` |
-| Size | about 33,000 cells | 31,209 logic cells, 563,021 um2 | synthesis, run r05 |
-| Utilization at first placement | 53% | 53.03% | floorplan check, run r05 |
+| Core clock | 117.5 MHz (8.51 ns) | setup WNS +0.469 ns at slow, hold +0.044 ns at fast, both modes | sign-off, run r08 |
+| Register port clock | 50 MHz (20 ns) | met in sign-off, both modes | sign-off, run r08 |
+| Throughput | a symbol every cycle without loss | 1000 symbols per kcycle (`test=workload`), also on the final netlist (gatesim) | sign-off, run r08 |
+| Pilot latency | at most 47 cycles | 40 cycles, worst of 44 pilot blocks, and 40 after 200 idle cycles (`test=gap`) | bench, CI run of commit 524d282 |
+| Header latency to first output | at most 83 cycles | 70 cycles, also after 200 idle cycles | bench, CI run of commit 524d282 |
+| Size | about 33,000 cells | 31,260 logic cells, 562,275 um2 | synthesis, run r08 |
+| Utilization at first placement | 53% | 53.00% in the outline frozen at run r05 (53.03% there) | floorplan check, run r08 |
 | Outline | 1.4:1, fixed at freeze | core 1,826.40 x 1,304.10 um, die 1,846.56 x 1,326.78 um (2,449,979 um2) | run r05, frozen in flow/config.mk |
-| Insertion delay, skew | 2.7 ns, 0.6 ns | 2.394 ns, 0.518 ns at slow (typical 1.561 / 0.331, fast 1.079 / 0.218) | `make check-clock`, run r06 |
-| Flops behind clock gates | at least 90% | 99.33% (6,819 of 6,865) | `make check-gated`, run r06 |
-| Static IR drop | 2% per rail | 0.064% VDD, 0.068% VSS, fed from TopMetal2 straps at a 302.4 um pitch | sign-off ir, run r06 |
-| Idle power | at most 15% of full load | 5.0% (1.39 of 27.72 mW, standard cells, typical) | `make power`, run r06 |
-| Two carriers on a third of the cycles | at most 45% of full load | **50.5% (missed)** | `make power`, run r06 |
-| Scan | full, chains shift | 8 chains (973 to 974 flops, and 50 on clk_reg) return their pattern | `make scan-shift`, run r06 |
-| Routing | Metal1 to Metal5, no DRC | 0 overflow, 0 router violations, 0 antenna, KLayout DRC and LVS pass | sign-off, run r06 |
-| Coverage | 90% lines and branches | 98.3% lines, 96.8% branches | sign-off, run r06 |
-| Mutants | 26 of 30, 14 of 20 control | 30 of 30 and 18 of 20 | sign-off, run r06 |
-| Sign-off | SIGNOFF PASS and every own script | SIGNOFF PASS (29 checks passed); own scripts pass except the two-carrier power figure | `signoff run --record`, run r06 |
+| Insertion delay, skew | 2.7 ns, 0.6 ns | 2.397 ns, 0.500 ns at slow (typical 1.548 / 0.291, fast 1.091 / 0.211); each SRAM pin 0.042 to 0.398 ns ahead of its registers at slow | `make check-clock`, run r08 |
+| Flops behind clock gates | at least 90% | 99.34% (6,819 of 6,864) | `make check-gated`, run r08 |
+| Static IR drop | 2% per rail | 0.074% VDD (0.89 mV), 0.108% VSS (1.29 mV), fed from TopMetal2 straps at a 302.4 um pitch | sign-off ir, run r08 |
+| Idle power | at most 15% of full load | 5.9% (1.47 of 24.76 mW, standard cells, typical) | `make power`, run r08 |
+| Two carriers on a third of the cycles | at most 45% of full load | 39.3% (9.73 of 24.76 mW) | `make power`, run r08 |
+| Scan | full, chains shift | 8 chains (973 to 974 flops, and 50 on clk_reg) return their pattern | `make scan-shift`, run r08 |
+| Routing | Metal1 to Metal5, no DRC | 0 overflow, 0 router violations, 0 antenna, LVS passes; KLayout DRC not run to its end in r08 (it passed in run r06) | sign-off, run r08 |
+| Coverage | 90% lines and branches | 98.3% lines, 96.8% branches | sign-off, CI run of commit 524d282 |
+| Mutants | 26 of 30, 14 of 20 control | 29 of 30 and 18 of 20 | sign-off, CI run of commit 524d282 |
+| Sign-off | SIGNOFF PASS and every own script | **not met**: electrical failed (308.2 fF against 300 fF at slow), run stopped during DRC with 26 checks passed; own scripts pass except `check-gating-shared` | `make signoff`, run r08 |
 
 The design is flat, so sign-off's timing is the flat timing of the block.
 
 Closed: the specification and interface, the review table, the model and
 its cases, the RTL and testbench, constraints for both modes, scan
-insertion, the floorplan, grid, own clock trunk, routing and ECO scripts,
-the full sign-off run in both modes, the own figures (clock tree, gating,
-scan shift, power, chip feed for the drop), the hand-off views and
-`make signoff`.
+insertion, the floorplan, grid, own clock trunk with its SRAM windows,
+routing and ECO scripts, clock gates that follow the work, the full
+sign-off run in both modes, the own figures (clock tree, gating, scan
+shift, power, chip feed for the drop), the hand-off views, and
+`make signoff`, which run r08 took from a clean checkout through every
+stage up to a sign-off run that was stopped during DRC.
 
-Open: the two-carrier power figure (an RTL change of the gate enables),
-a setup margin for sign-off's maximum-RC corner in the flow's own repair,
-without which the ECO stage is needed after every route
-(runs/r06_clock_trunk.rst), and a check that each SRAM clock pin stays
-within its window ahead of its own registers (review case 36). Run r06
-made the stages of `make signoff` one target at a time (its placement is
-that of run r05, from a clean folder); `make signoff` itself has not yet
-been run end to end.
+Open: the capacitance miss at sign-off's slow corner (run r10 with the
+resizing ECO stage), the derotator's hold proof, a sign-off run that
+ends with SIGNOFF PASS on the final layout, and `make signoff` end to end
+with the current ECO stage. Runs r09 and r10 took r08's routed database
+through the changed ECO stage one target at a time.
 
 ## Use
 
 The test command is `make ci`, which `.ci/run` calls after installing what
 it needs. It runs the model tests, checks that the committed cases are what
 the generator makes, runs the sign-off function group (lock, design,
-bench, coverage, mutants), the four-state reset check, the flow through
-placement with its structural checks, the floorplan check with its failing
-input, the clock-gating check on the placed database with its failing
-input, and the early sign-off run on the placed database. It took
-about 13 minutes on a clean checkout of commit 1b021f2, before the
-clock-gating check joined it (a few seconds more).
+bench, coverage, mutants), the four-state reset check, the hold proof of
+the carrier gates with its failing input, the clock gate edge check of
+the idle and gap runs with its failing input, the flow through placement
+with its structural checks, the floorplan check with its failing input,
+the clock-gating check on the placed database with its failing input,
+and the early sign-off run on the placed database. It took 17 minutes on a
+clean checkout of commit 524d282.
 
 | Command | What it does |
 |---|---|
 | `make ci` | the landing checks above |
 | `make synth` ... `make finish` | the flow stages under build/flow (synth, floorplan, place, cts, route, finish) |
 | `make eco` | setup and hold repair on the routed database with sign-off's parasitics (variant eco) |
-| `make signoff` | clean build to GDS, the ECO, every own check with its failing input, and `signoff run`; about three hours on 8 cores |
-| `make check-clock`, `make check-gated` | insertion delay and skew at every corner and mode, flops behind clock gates |
+| `make signoff` | clean build to GDS, the ECO, the gating proofs, every own check with its failing input, and `signoff run --record`; about three and a half hours on 8 cores |
+| `make check-clock`, `make check-gated` | insertion delay, skew and SRAM clock windows at every corner and mode, flops behind clock gates |
 | `make scan-shift` | shifts a pattern through every scan chain of the final netlist |
 | `make power` | full-load, idle and two-carrier power at typical from testbench activity |
 | `make power-sources`, `make check-power-sources` | the chip's TopMetal2 feed points for sign-off's drop analysis |
 | `make views`, `make check-views` | GDS, LEF, netlist, SPEF, SDC and Liberty for integration |
 | `make cases` | regenerates the tables and tests/cases from the model |
 | `make check-floorplan` | holds the placed design to the floorplan and scan targets |
+| `make check-gating`, `make check-gating-shared` | proofs that no flop under a carrier gate, or under the shared gate, needs an edge while its enable is low |
+| `make check-gate-quiet` | the idle and gap runs with an edge probe on every coarse clock gate |
 | `signoff run signoff/cpr_top.toml --only function` | the testbench, coverage and mutants |
 
 The project needs the machine's tools where they are installed: the
 `signoff` command (the project's sign-off), OpenROAD-flow-scripts with
-OpenROAD and Yosys, Verilator, Icarus Verilog, KLayout, the IHP SG13G2
-kit, and Python 3 with NumPy and pytest. Build results go to `build/`.
+OpenROAD and Yosys, SymbiYosys with ABC (for `make check-gating-shared`),
+Verilator, Icarus Verilog, KLayout, the IHP SG13G2 kit, and Python 3 with
+NumPy and pytest. Build results go to `build/`.
 
 ## Documents
 
@@ -111,7 +121,7 @@ kit, and Python 3 with NumPy and pytest. Build results go to `build/`.
 | doc/spec.rst | the design specification, with the numeric formats, budgets and size |
 | doc/interface.rst | ports, protocols, register map and resets |
 | doc/integration.rst | floorplan, pins, timing, clock tree, supply, scan, views and power for chip integration |
-| doc/proposals/gating.rst | the clock-gate enable change for the two-carrier power target (not implemented) |
+| doc/proposals/gating.rst | the clock-gate enable change for the two-carrier power target, as proposed (implemented in commit 2291b0e) |
 | doc/design_review.rst | the review findings and the tests that cover them |
 | runs/runs.rst | the table of flow runs and their records |
 | tests/cases/README.rst | the case files and the model's rules |
