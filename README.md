@@ -23,43 +23,44 @@ The design is not signed off. Run r08 built cpr_top with one
 `make signoff` from a clean checkout: the flow to GDS, the ECO stage and
 every own script passed except the hold proof of the derotator's clock
 gate (`make check-gating-shared`), which does not decide within its
-limit. Its sign-off run failed one check: at the slow corner, which takes
-the maximum RC, one buffer drives 308.2 fF against its 300 fF limit
-(electrical, both modes). The run was stopped during DRC with 26 checks
-passed. The ECO stage now sizes up such drivers on sign-off's own
-parasitics (run r09 tried repair_design first, which made it worse), and
-run r10 with that stage had not ended at this commit. The clock gates now
-open only in cycles with work, so the two-carrier power target is met
-(39.3% against 45%). signoff/pending lists the electrical miss, the
-derotator proof and the locked planned size (66,000 cells), which
-disagrees with the specification's 33,000.
+limit. Its sign-off run found one buffer at 308.2 fF against its 300 fF
+limit at the slow corner, which takes the maximum RC, and was stopped.
+The ECO stage now sizes up such drivers on sign-off's own parasitics.
+Run r10 took r08's routed database through that stage, the own layout
+checks (all pass) and the full `signoff run --record`, which gave
+SIGNOFF FAIL: 27 checks passed, capacitance included, and the kit's DRC
+deck found one Metal2 spacing marker (M2.b) that the router had not
+reported. The clock gates now open only in cycles with work, so the
+two-carrier power target is met (39.3% against 45%). signoff/pending
+lists the DRC marker, the derotator proof and the locked planned size
+(66,000 cells), which disagrees with the specification's 33,000.
 
-All figures below come from run r08, which `make signoff` made from a
-clean checkout of commit 3e69ac7 (RTL of commit 61b768e), unless the
-source says otherwise. Later commits changed the testbench and the own
-checks (commit 524d282, whose figures are those of its CI run) and the
-ECO stage (runs r09 and r10).
+The figures below come from run r10 (RTL of commit 61b768e, placed and
+routed by run r08 from a clean checkout of commit 3e69ac7, ECO of commit
+f423672), or from the run or commit that the source names. Commit 524d282
+changed the testbench and own checks after run r08, and its figures are
+those of its CI run. The picture is run r08's layout after its first ECO.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Core clock | 117.5 MHz (8.51 ns) | setup WNS +0.469 ns at slow, hold +0.044 ns at fast, both modes | sign-off, run r08 |
-| Register port clock | 50 MHz (20 ns) | met in sign-off, both modes | sign-off, run r08 |
-| Throughput | a symbol every cycle without loss | 1000 symbols per kcycle (`test=workload`), also on the final netlist (gatesim) | sign-off, run r08 |
+| Core clock | 117.5 MHz (8.51 ns) | setup WNS +0.469 ns at slow, hold +0.042 ns at fast, both modes | sign-off, run r10 |
+| Register port clock | 50 MHz (20 ns) | met in sign-off, both modes | sign-off, run r10 |
+| Throughput | a symbol every cycle without loss | 1000 symbols per kcycle (`test=workload`), also on the final netlist (gatesim) | sign-off, run r10 |
 | Pilot latency | at most 47 cycles | 40 cycles, worst of 44 pilot blocks, and 40 after 200 idle cycles (`test=gap`) | bench, CI run of commit 524d282 |
 | Header latency to first output | at most 83 cycles | 70 cycles, also after 200 idle cycles | bench, CI run of commit 524d282 |
 | Size | about 33,000 cells | 31,260 logic cells, 562,275 um2 | synthesis, run r08 |
 | Utilization at first placement | 53% | 53.00% in the outline frozen at run r05 (53.03% there) | floorplan check, run r08 |
 | Outline | 1.4:1, fixed at freeze | core 1,826.40 x 1,304.10 um, die 1,846.56 x 1,326.78 um (2,449,979 um2) | run r05, frozen in flow/config.mk |
-| Insertion delay, skew | 2.7 ns, 0.6 ns | 2.397 ns, 0.500 ns at slow (typical 1.548 / 0.291, fast 1.091 / 0.211); each SRAM pin 0.042 to 0.398 ns ahead of its registers at slow | `make check-clock`, run r08 |
-| Flops behind clock gates | at least 90% | 99.34% (6,819 of 6,864) | `make check-gated`, run r08 |
-| Static IR drop | 2% per rail | 0.074% VDD (0.89 mV), 0.108% VSS (1.29 mV), fed from TopMetal2 straps at a 302.4 um pitch | sign-off ir, run r08 |
-| Idle power | at most 15% of full load | 5.9% (1.47 of 24.76 mW, standard cells, typical) | `make power`, run r08 |
-| Two carriers on a third of the cycles | at most 45% of full load | 39.3% (9.73 of 24.76 mW) | `make power`, run r08 |
-| Scan | full, chains shift | 8 chains (973 to 974 flops, and 50 on clk_reg) return their pattern | `make scan-shift`, run r08 |
-| Routing | Metal1 to Metal5, no DRC | 0 overflow, 0 router violations, 0 antenna, LVS passes; KLayout DRC not run to its end in r08 (it passed in run r06) | sign-off, run r08 |
+| Insertion delay, skew | 2.7 ns, 0.6 ns | 2.397 ns, 0.500 ns at slow (typical 1.548 / 0.291, fast 1.091 / 0.211); each SRAM pin 0.041 to 0.399 ns ahead of its registers at slow | `make check-clock`, run r10 |
+| Flops behind clock gates | at least 90% | 99.34% (6,819 of 6,864) | `make check-gated`, run r10 |
+| Static IR drop | 2% per rail | 0.074% VDD (0.89 mV), 0.108% VSS (1.29 mV), fed from TopMetal2 straps at a 302.4 um pitch | sign-off ir, run r10 |
+| Idle power | at most 15% of full load | 5.9% (1.47 of 24.76 mW, standard cells, typical) | `make power`, run r10 |
+| Two carriers on a third of the cycles | at most 45% of full load | 39.3% (9.73 of 24.76 mW) | `make power`, run r10 |
+| Scan | full, chains shift | 8 chains (973 to 974 flops, and 50 on clk_reg) return their pattern | `make scan-shift`, run r10 |
+| Routing | Metal1 to Metal5, no DRC | 0 overflow, 0 router violations, 0 antenna, LVS passes; **KLayout DRC: one M2.b marker** | sign-off, run r10 |
 | Coverage | 90% lines and branches | 98.3% lines, 96.8% branches | sign-off, CI run of commit 524d282 |
 | Mutants | 26 of 30, 14 of 20 control | 29 of 30 and 18 of 20 | sign-off, CI run of commit 524d282 |
-| Sign-off | SIGNOFF PASS and every own script | **not met**: electrical failed (308.2 fF against 300 fF at slow), run stopped during DRC with 26 checks passed; own scripts pass except `check-gating-shared` | `make signoff`, run r08 |
+| Sign-off | SIGNOFF PASS and every own script | **SIGNOFF FAIL**: 27 checks pass, drc fails on one marker; own scripts pass except `check-gating-shared` | `signoff run --record`, run r10; `make signoff`, run r08 |
 
 The design is flat, so sign-off's timing is the flat timing of the block.
 
@@ -72,11 +73,11 @@ shift, power, chip feed for the drop), the hand-off views, and
 `make signoff`, which run r08 took from a clean checkout through every
 stage up to a sign-off run that was stopped during DRC.
 
-Open: the capacitance miss at sign-off's slow corner (run r10 with the
-resizing ECO stage), the derotator's hold proof, a sign-off run that
-ends with SIGNOFF PASS on the final layout, and `make signoff` end to end
-with the current ECO stage. Runs r09 and r10 took r08's routed database
-through the changed ECO stage one target at a time.
+Open: the M2.b marker of run r10 (an ECO round and a full sign-off run),
+the derotator's hold proof, a sign-off run that ends with SIGNOFF PASS on
+the final layout, and one `make signoff` from a clean checkout with the
+current ECO stage. Runs r09 and r10 took r08's routed database through
+the changed ECO stage one target at a time.
 
 ## Use
 
