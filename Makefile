@@ -54,6 +54,7 @@ eco:
 		NUM_CORES=$(NUM_CORES) \
 		VERILOG_FILES="$(abspath $(RTL_FILES))" \
 		PRE_FILLCELL_TCL=$(CURDIR)/flow/eco.tcl \
+		ECO_REROUTE=$(CURDIR)/flow/eco_reroute.txt \
 		ECO_PARASITICS=$(abspath $(ECO_WORK))/signoff/parasitics \
 		ECO_SETUP_MARGIN=0.05 \
 		ECO_HOLD_MARGIN=0.05 \

@@ -86,6 +86,24 @@ foreach inst [$block getInsts] {
         }
     }
 }
+# Nets at a sign-off DRC marker of an earlier run (flow/eco_reroute.txt)
+set rerouted 0
+set file [open $::env(ECO_REROUTE)]
+foreach line [split [read $file] "\n"] {
+    if {[regexp {^\s*(#|$)} $line]} {
+        continue
+    }
+    set name [lindex [regexp -inline {^\S+} $line] 0]
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+        error "eco: no net $name from $::env(ECO_REROUTE)"
+    }
+    dict set touched [$net getName] $net
+    incr rerouted
+}
+close $file
+puts "eco: $rerouted nets rerouted for DRC markers"
+
 foreach net [dict values $touched] {
     set wire [$net getWire]
     if {$wire ne "NULL"} {
