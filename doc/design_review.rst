@@ -535,13 +535,15 @@ header figure is the specification's, against the plan's 71 cycles with
      - medium
      - The shared enable takes ``ref_valid``, ``hdr_pending``,
        ``desc_valid`` and drain from the carriers.
-     - ``make check-gating-shared`` proves the header decoder and the
-       estimator from reset (sby, abc pdr), which found case 60. The
-       derotator does not decide within the limit, run r08, and is listed
-       in signoff/pending. A lockstep run of the 12 bench runs and the gap
-       run against the RTL of e91ad51 (scratch harness, not committed)
-       saw no mismatch on 65 inter-unit buses and ports in 2.20 million
-       cycles on commit 61b768e.
+     - ``make check-gating-shared`` proves the header decoder, the
+       estimator and the derotator from reset (sby, abc pdr), which found
+       case 60. The derotator's hold checks assume seven lemmas on its
+       carrier tags, proven first in a run of their own. It fails on the
+       two damaged copies of ``make check-gating-shared-bad``. A lockstep
+       run of the 12 bench runs and the gap run against the RTL of
+       e91ad51 (scratch harness, not committed) saw no mismatch on 65
+       inter-unit buses and ports in 2.20 million cycles on commit
+       61b768e.
    * - 50
      - ``arrive`` must cover ``sym_valid`` at an enable or disable edge, or
        the first SOF symbol after an enable is lost.

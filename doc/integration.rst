@@ -308,9 +308,9 @@ every gate is transparent in test mode. A stuck enable term costs power
 or drops an edge in functional mode and passes every scan pattern.
 
 The hold proof of the gated domains (``make check-gating``,
-``make check-gating-shared``) covers the carriers, the header decoder and
-the estimator. The derotator's proof does not decide within its limit,
-so the rule that its flops need no edge while the shared gate is closed
-rests on the bench, the gap run and a lockstep comparison with the
-ungated RTL. No bench run shows that the ``desc_valid`` term of the shared
-enable is needed.
+``make check-gating-shared``) covers the carriers, the header decoder,
+the estimator and the derotator. The derotator's hold checks assume
+seven lemmas, which say that every symbol and word in flight carries a
+carrier tag, so ``busy`` covers it. The lemmas are proven from reset in
+a run of their own before they are assumed. No bench run shows that the
+``desc_valid`` term of the shared enable is needed.

@@ -5,12 +5,13 @@
 GATING_WORK       ?= build/gating-proof
 GATING_EXCEPTIONS  = tests/cases/gating_exceptions.txt
 GATING_BAD         = tests/cases/gating_bad
+GATING_SHARED_BAD  = tests/cases/gating_shared_bad
 GATING_TIMEOUT     = 240
 
 GATING_RUN = python3 scripts/gating_proof.py --threads $(NUM_CORES) --timeout $(GATING_TIMEOUT) \
 	--exceptions $(GATING_EXCEPTIONS)
 
-.PHONY: check-gating check-gating-shared check-gating-bad
+.PHONY: check-gating check-gating-shared check-gating-bad check-gating-shared-bad
 
 check-gating:
 	mkdir -p $(GATING_WORK)
@@ -20,6 +21,8 @@ check-gating:
 # The shared units' enable terms are registered summaries of their state,
 # so these units are proven from reset with sby and abc pdr, under the
 # drain and queue rules that carrier_control and the estimator prove.
+# The derotator's hold checks also assume its lemmas, which a first sby
+# run proves from reset.
 check-gating-shared:
 	mkdir -p $(GATING_WORK)
 	set -o pipefail; $(GATING_RUN) --rtl rtl --work $(GATING_WORK)/shared \
@@ -39,6 +42,22 @@ check-gating-bad:
 	done < $(GATING_BAD)/expected.txt
 	grep '^FAIL gating carrier' $(GATING_WORK)/bad/gating_proof.log
 	grep -E '^  changed u_tracker\.\S+ \[[^]]*\] NOT LISTED' $(GATING_WORK)/bad/gating_proof.log
+
+# The derotator's proof must fail once the rotate stage is left out of
+# busy, naming a flop of the output queue, and once the first symbol of
+# a segment loses its carrier tag, on the index stage lemma.
+check-gating-shared-bad:
+	mkdir -p $(GATING_WORK)/shared-bad
+	$(GATING_SHARED_BAD)/damage.sh rtl $(GATING_WORK)/shared-bad
+	! $(GATING_RUN) --rtl $(GATING_WORK)/shared-bad/busy --work $(GATING_WORK)/shared-bad/busy-proof \
+		--only derotator > $(GATING_WORK)/shared-bad/busy.log 2>&1
+	grep '^FAIL gating derotator: ' $(GATING_WORK)/shared-bad/busy.log
+	grep -E '^  lemma [0-9]+ .* proven$$' $(GATING_WORK)/shared-bad/busy.log
+	grep -E '^  changed u_output_queue\.\S+ \[[^]]*\] NOT LISTED' $(GATING_WORK)/shared-bad/busy.log
+	! $(GATING_RUN) --rtl $(GATING_WORK)/shared-bad/tag --work $(GATING_WORK)/shared-bad/tag-proof \
+		--only derotator > $(GATING_WORK)/shared-bad/tag.log 2>&1
+	grep -E '^FAIL gating derotator: ProofError lemma 0 \(a symbol in the index stage has a carrier\) fails in cycle' \
+		$(GATING_WORK)/shared-bad/tag.log
 
 # ==============================================================
 # Clock gate edges in the idle and gap runs

@@ -52,6 +52,19 @@ DRAIN_RULES = [
 QUEUE_RULE = {"if": ["desc_valid", "~desc_pop", "~drain"], "then": ["desc_valid"],
               "text": "a descriptor stays until popped or drained"}
 
+# Lemmas of the derotator: every symbol and word in flight has a
+# carrier, so busy covers it. They are proven from reset first and then
+# assumed by the hold checks, which pdr does not decide without them.
+DEROTATOR_LEMMAS = [
+    {"if": ["index_valid"], "then": ["|index_carrier"], "text": "a symbol in the index stage has a carrier"},
+    {"if": ["table_valid"], "then": ["|table_carrier"], "text": "a symbol in the table stage has a carrier"},
+    {"if": ["rotate_valid"], "then": ["|rotate_carrier"], "text": "a symbol in the rotate stage has a carrier"},
+    {"if": ["filled"], "then": ["allocated"], "text": "a filled word buffer is allocated"},
+] + [
+    {"if": [f"allocated[{word}]"], "then": [f"|g_buffer[{word}].carrier"],
+     "text": f"word buffer {word} has a carrier while allocated"} for word in range(3)
+]
+
 # Hold proofs: with the gate's enable terms at 0, every flop of the
 # module must keep its value. The settings are the enable terms that are
 # ports of the module, the stated input assumptions, and test and reset.
@@ -103,6 +116,7 @@ HOLD_PROOFS = [
         "settings": {"test_mode": 0, "rst_n": 1},
         "assume": [("clear", "drain")],
         "assume_next": DRAIN_RULES + [QUEUE_RULE],
+        "lemmas": DEROTATOR_LEMMAS,
         "closed": {"busy": 0, "desc_valid": 0, "drain": 0},
     },
     {
@@ -474,9 +488,13 @@ def equals(netlist, settings):
 
 
 def conjunction(netlist, terms):
+    # A term is a net or a bit, with ~ for its inverse and | for the OR
+    # of its bits.
     result = None
     for term in terms:
-        bits = netlist.bits(term.lstrip("~"))
+        bits = netlist.bits(term.lstrip("~|"))
+        if term.lstrip("~").startswith("|"):
+            bits = netlist.reduce_or(bits)
         if term.startswith("~"):
             bits = netlist.gate("$not", bits)
         result = bits if result is None else netlist.gate("$and", result, bits)
@@ -498,7 +516,15 @@ def next_cycle(netlist, rule, clock):
     return netlist.gate("$or", netlist.gate("$not", held), consequent)
 
 
-def build_reach(module, proof, path, listed):
+def lemma_holds(netlist, lemma):
+    condition = conjunction(netlist, lemma["if"])
+    consequent = conjunction(netlist, lemma["then"])
+    if len(condition) != len(consequent):
+        raise ProofError(f"lemma '{lemma['text']}' has sides of unequal width")
+    return netlist.reduce_and(netlist.gate("$or", netlist.gate("$not", condition), consequent))
+
+
+def build_reach(module, proof, path, listed, lemmas=None):
     netlist = Netlist(module)
     flops = resolve_clocks(netlist, proof)
     reset_bits = netlist.bits(proof["reset"])
@@ -532,15 +558,23 @@ def build_reach(module, proof, path, listed):
     holds += implications(netlist, proof.get("assume", []), "assumptions")
     for rule in proof.get("assume_next", []):
         holds += netlist.reduce_and(next_cycle(netlist, rule, clock))
+    if lemmas == "assume":
+        for lemma in proof.get("lemmas", []):
+            holds += lemma_holds(netlist, lemma)
     netlist.add_cell("$assume", {"A": netlist.reduce_and(holds), "EN": ["1"]}, {})
 
-    # Properties: the rules the unit guarantees to its neighbours, then
-    # one hold check for each listed register and one for all others
+    # Properties: the lemmas alone, or the rules the unit guarantees to
+    # its neighbours, then one hold check for each listed register and
+    # one for all others
     properties = []
-    for number, rule in enumerate(proof.get("assert_next", [])):
-        properties.append((f"rule {number}", netlist.reduce_and(next_cycle(netlist, rule, clock))))
+    if lemmas == "prove":
+        for number, lemma in enumerate(proof["lemmas"]):
+            properties.append((f"lemma {number}", lemma_holds(netlist, lemma)))
+    else:
+        for number, rule in enumerate(proof.get("assert_next", [])):
+            properties.append((f"rule {number}", netlist.reduce_and(next_cycle(netlist, rule, clock))))
     checks = {}
-    if proof.get("closed"):
+    if proof.get("closed") and lemmas != "prove":
         closed = equals(netlist, proof["closed"])
         for position, (name, _) in enumerate(registers):
             key = name if listed(name) else None
@@ -675,10 +709,28 @@ def run_reach(proof, rtl_files, entries):
     os.makedirs(work, exist_ok=True)
     start = time.time()
     module = elaborate(proof, rtl_files, work)
+
+    # Lemmas, on their own model. The hold checks assume them only once
+    # every one is proven.
+    lemmas = []
+    assumed = None
+    if proof.get("lemmas"):
+        lemma_work = os.path.join(work, "lemmas")
+        os.makedirs(lemma_work, exist_ok=True)
+        design = os.path.join(lemma_work, "reach_design.json")
+        _, names = build_reach(json.loads(json.dumps(module)), proof, design, lambda name: False, "prove")
+        lemmas = list(run_sby(proof, design, lemma_work, names).items())
+        open_lemmas = [f"{name} ({proof['lemmas'][int(name.split()[1])]['text']}) {verdict}"
+                       for name, verdict in lemmas if verdict != "proven"]
+        if open_lemmas:
+            raise ProofError("; ".join(open_lemmas) + "; hold checks not run")
+        assumed = "assume"
+
     patterns = [entry["pattern"] for entry in entries or [] if entry["domain"] == proof["name"]]
     design = os.path.join(work, "reach_design.json")
     registers, names = build_reach(json.loads(json.dumps(module)), proof, design,
-                                   lambda name: any(pattern.fullmatch(name) for pattern in patterns))
+                                   lambda name: any(pattern.fullmatch(name) for pattern in patterns),
+                                   assumed)
     verdicts = run_sby(proof, design, work, names)
 
     # A change outside the list is named by a second run with one check
@@ -689,7 +741,7 @@ def run_reach(proof, rtl_files, entries):
         each = os.path.join(work, "each")
         os.makedirs(each, exist_ok=True)
         registers, names = build_reach(module, proof, os.path.join(each, "reach_design.json"),
-                                       lambda name: True)
+                                       lambda name: True, assumed)
         verdicts.update(run_sby(proof, os.path.join(each, "reach_design.json"), each, names))
     changed = [position for position, (name, _) in enumerate(registers)
                if verdicts.get(name, "proven").startswith("fails")]
@@ -700,11 +752,12 @@ def run_reach(proof, rtl_files, entries):
     return {
         "name": proof["name"],
         "verdicts": [],
+        "lemmas": lemmas,
         "rules": rules,
         "undecided": sorted(set(open_checks)),
         "registers": registers,
         "changed": changed,
-        "rounds": runs,
+        "rounds": runs + (1 if lemmas else 0),
         "seconds": time.time() - start,
     }
 
@@ -862,6 +915,8 @@ with concurrent.futures.ThreadPoolExecutor(max_workers=max(1, args.threads)) as 
             lines.insert(0, f"  {name} {proof['assert_next'][int(name.split()[1])]['text']} {verdict}")
             if verdict != "proven":
                 problems.append(f"{name} {verdict}")
+        lines[0:0] = [f"  {name} {proof['lemmas'][int(name.split()[1])]['text']} {verdict}"
+                      for name, verdict in result.get("lemmas", [])]
         for name in result.get("undecided", []):
             lines.insert(0, f"  {name} undecided")
             problems.append(f"{name} undecided")

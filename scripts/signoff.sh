@@ -42,6 +42,7 @@ fi
 step gating        make --no-print-directory check-gating
 step gating_bad    make --no-print-directory check-gating-bad
 step gating_shared make --no-print-directory check-gating-shared
+step gating_shared_bad make --no-print-directory check-gating-shared-bad
 step gate_quiet    make --no-print-directory check-gate-quiet
 step gate_quiet_bad make --no-print-directory check-gate-quiet-bad
 

@@ -31,9 +31,12 @@ checks (all pass) and the full `signoff run --record`, which gave
 SIGNOFF FAIL: 27 checks passed, capacitance included, and the kit's DRC
 deck found one Metal2 spacing marker (M2.b) that the router had not
 reported. The clock gates now open only in cycles with work, so the
-two-carrier power target is met (39.3% against 45%). signoff/pending
-lists the DRC marker, the derotator proof and the locked planned size
-(66,000 cells), which disagrees with the specification's 33,000.
+two-carrier power target is met (39.3% against 45%). The derotator's
+hold proof now decides, with lemmas on its carrier tags proven first
+(`make check-gating-shared` passes in about two minutes on 4 cores), but
+no `make signoff` has run since. signoff/pending lists the DRC marker
+and the locked planned size (66,000 cells), which disagrees with the
+specification's 33,000.
 
 The figures below come from run r10 (RTL of commit 61b768e, placed and
 routed by run r08 from a clean checkout of commit 3e69ac7, ECO of commit
