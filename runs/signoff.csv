@@ -8,8 +8,8 @@ cpr_top,exceptions,10
 cpr_top,hold_slack_ns,0.042417
 cpr_top,max_delays_ns,48.51
 cpr_top,period_ns,8.51
-cpr_top,power_mw,26.3561
-cpr_top,setup_slack_ns,0.469147
+cpr_top,power_mw,26.3558
+cpr_top,setup_slack_ns,0.469142
 cpr_top,synth_cells,39776
 cpr_top,timed_endpoints,30206
 cpr_top,wire_length_um,2.47595e+06

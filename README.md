@@ -10,77 +10,79 @@ updates phase and frequency, and the data symbols between two references
 are read back, rotated by the interpolated phase and sent to the soft
 demapper as 10-bit I and Q.
 
-![Routed cpr_top, run r08](doc/cpr_top_routed.png)
+![Routed cpr_top, run r11](doc/cpr_top_routed.png)
 
-The picture is the routed layout of run r08 after its ECO: four macros in
+The picture is the routed layout of run r11 after its ECO: four macros in
 rows against the north and south edges, facing one central channel that
 holds all the logic (Metal3 in yellow), with a pocket at the southwest
 corner for the clock root and the symbol inputs.
 
 ## Status
 
-The design is not signed off. Run r08 built cpr_top with one
-`make signoff` from a clean checkout: the flow to GDS, the ECO stage and
-every own script passed except the hold proof of the derotator's clock
-gate (`make check-gating-shared`), which does not decide within its
-limit. Its sign-off run found one buffer at 308.2 fF against its 300 fF
-limit at the slow corner, which takes the maximum RC, and was stopped.
-The ECO stage now sizes up such drivers on sign-off's own parasitics.
-Run r10 took r08's routed database through that stage, the own layout
-checks (all pass) and the full `signoff run --record`, which gave
-SIGNOFF FAIL: 27 checks passed, capacitance included, and the kit's DRC
-deck found one Metal2 spacing marker (M2.b) that the router had not
-reported. The clock gates now open only in cycles with work, so the
-two-carrier power target is met (39.3% against 45%). The derotator's
-hold proof now decides, with lemmas on its carrier tags proven first
-(`make check-gating-shared` passes in about two minutes on 4 cores), but
-no `make signoff` has run since. signoff/pending lists the DRC marker
-and the locked planned size (66,000 cells), which disagrees with the
-specification's 33,000.
+Run r11 built cpr_top with one `make signoff` from a clean checkout: the
+flow to GDS, the ECO stage, every own script with its failing input and
+the full `signoff run --record` in both modes, which ended with SIGNOFF
+PASS: 28 checks passed, and lock, frozen, rebuilt, levels, faults and
+record had nothing to judge, each with its reason in the run's log (a
+clean checkout holds no locked limits to compare, and `signoff lock`
+passes separately on the project's checkout). The ECO stage now also
+reroutes the nets listed at a sign-off DRC marker, which removed the
+single Metal2 spacing marker (M2.b) of run r10. The one own script that
+failed in run r11 is the hold proof of the shared clock gate, which the
+run's commit could not decide for the derotator. Commit 3ee1548 proves
+seven lemmas on the derotator's carrier tags first and assumes them, and
+the proof now decides every register in about a minute (`make
+check-gating-shared`, part of CI). signoff/pending keeps one row, the
+locked planned size (66,000 cells), which disagrees with the
+specification's 33,000 cells. The clock gates open only in cycles with
+work, so the two-carrier power target is met (39.3% against 45%).
 
-The figures below come from run r10 (RTL of commit 61b768e, placed and
-routed by run r08 from a clean checkout of commit 3e69ac7, ECO of commit
-f423672), or from the run or commit that the source names. Commit 524d282
-changed the testbench and own checks after run r08, and its figures are
-those of its CI run. The picture is run r08's layout after its first ECO.
+The figures below come from run r11, one `make signoff` from a clean
+checkout of commit 3c90daa (RTL of commit 61b768e) with the
+signoff/pending of commit df7bdbd, or from the run or commit that the
+source names. The hold proof of the shared gate was changed after run
+r11 (commit 3ee1548), and its figure is that of the CI run of commit
+df7bdbd, which also gave the utilization at first placement.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Core clock | 117.5 MHz (8.51 ns) | setup WNS +0.469 ns at slow, hold +0.042 ns at fast, both modes | sign-off, run r10 |
-| Register port clock | 50 MHz (20 ns) | met in sign-off, both modes | sign-off, run r10 |
-| Throughput | a symbol every cycle without loss | 1000 symbols per kcycle (`test=workload`), also on the final netlist (gatesim) | sign-off, run r10 |
-| Pilot latency | at most 47 cycles | 40 cycles, worst of 44 pilot blocks, and 40 after 200 idle cycles (`test=gap`) | bench, CI run of commit 524d282 |
-| Header latency to first output | at most 83 cycles | 70 cycles, also after 200 idle cycles | bench, CI run of commit 524d282 |
-| Size | about 33,000 cells | 31,260 logic cells, 562,275 um2 | synthesis, run r08 |
-| Utilization at first placement | 53% | 53.00% in the outline frozen at run r05 (53.03% there) | floorplan check, run r08 |
+| Core clock | 117.5 MHz (8.51 ns) | setup WNS +0.469 ns at slow, hold +0.042 ns at fast, both modes | sign-off, run r11 |
+| Register port clock | 50 MHz (20 ns) | met in sign-off, both modes | sign-off, run r11 |
+| Throughput | a symbol every cycle without loss | 1000 symbols per kcycle (`test=workload`), also on the final netlist (gatesim) | sign-off, run r11 |
+| Pilot latency | at most 47 cycles | 40 cycles, worst of 44 pilot blocks, and 40 after 200 idle cycles (`test=gap`) | bench in sign-off, run r11 |
+| Header latency to first output | at most 83 cycles | 70 cycles, also after 200 idle cycles | bench in sign-off, run r11 |
+| Size | about 33,000 cells | 31,260 logic cells, 562,275 um2 | synthesis, run r11 |
+| Utilization at first placement | 53% | 53.00% in the outline frozen at run r05 (53.03% there) | `make check-floorplan`, CI run of commit df7bdbd |
 | Outline | 1.4:1, fixed at freeze | core 1,826.40 x 1,304.10 um, die 1,846.56 x 1,326.78 um (2,449,979 um2) | run r05, frozen in flow/config.mk |
-| Insertion delay, skew | 2.7 ns, 0.6 ns | 2.397 ns, 0.500 ns at slow (typical 1.548 / 0.291, fast 1.091 / 0.211); each SRAM pin 0.041 to 0.399 ns ahead of its registers at slow | `make check-clock`, run r10 |
-| Flops behind clock gates | at least 90% | 99.34% (6,819 of 6,864) | `make check-gated`, run r10 |
-| Static IR drop | 2% per rail | 0.074% VDD (0.89 mV), 0.108% VSS (1.29 mV), fed from TopMetal2 straps at a 302.4 um pitch | sign-off ir, run r10 |
-| Idle power | at most 15% of full load | 5.9% (1.47 of 24.76 mW, standard cells, typical) | `make power`, run r10 |
-| Two carriers on a third of the cycles | at most 45% of full load | 39.3% (9.73 of 24.76 mW) | `make power`, run r10 |
-| Scan | full, chains shift | 8 chains (973 to 974 flops, and 50 on clk_reg) return their pattern | `make scan-shift`, run r10 |
-| Routing | Metal1 to Metal5, no DRC | 0 overflow, 0 router violations, 0 antenna, LVS passes; **KLayout DRC: one M2.b marker** | sign-off, run r10 |
-| Coverage | 90% lines and branches | 98.3% lines, 96.8% branches | sign-off, CI run of commit 524d282 |
-| Mutants | 26 of 30, 14 of 20 control | 29 of 30 and 18 of 20 | sign-off, CI run of commit 524d282 |
-| Sign-off | SIGNOFF PASS and every own script | **SIGNOFF FAIL**: 27 checks pass, drc fails on one marker; own scripts pass except `check-gating-shared` | `signoff run --record`, run r10; `make signoff`, run r08 |
+| Insertion delay, skew | 2.7 ns, 0.6 ns | 2.397 ns, 0.500 ns at slow (typical 1.548 / 0.291, fast 1.091 / 0.211); each SRAM pin 0.041 to 0.399 ns ahead of its registers at slow | `make check-clock`, run r11 |
+| Flops behind clock gates | at least 90% | 99.34% (6,819 of 6,864) | `make check-gated`, run r11 |
+| Static IR drop | 2% per rail | 0.074% VDD (0.89 mV), 0.108% VSS (1.29 mV), fed from TopMetal2 straps at a 302.4 um pitch | sign-off ir, run r11 |
+| Idle power | at most 15% of full load | 5.9% (1.47 of 24.76 mW, standard cells, typical) | `make power`, run r11 |
+| Two carriers on a third of the cycles | at most 45% of full load | 39.3% (9.73 of 24.76 mW) | `make power`, run r11 |
+| Scan | full, chains shift | 8 chains (973 to 974 flops, and 50 on clk_reg) return their pattern | `make scan-shift`, run r11 |
+| Routing | Metal1 to Metal5, no DRC | 0 overflow, 0 router violations, 0 antenna, KLayout DRC clean, LVS passes | sign-off, run r11 |
+| Coverage | 90% lines and branches | 98.3% lines (1,301 of 1,323), 96.8% branches (644 of 665) | sign-off, run r11 |
+| Mutants | 85% of all, 70% of control | 29 of 30 and 18 of 20 | sign-off, run r11 |
+| Sign-off | SIGNOFF PASS and every own script | **SIGNOFF PASS**, 28 checks; own scripts pass, `check-gating-shared` from commit 3ee1548 on | `make signoff`, run r11; `make check-gating-shared`, CI run of commit df7bdbd |
 
 The design is flat, so sign-off's timing is the flat timing of the block.
 
 Closed: the specification and interface, the review table, the model and
 its cases, the RTL and testbench, constraints for both modes, scan
 insertion, the floorplan, grid, own clock trunk with its SRAM windows,
-routing and ECO scripts, clock gates that follow the work, the full
-sign-off run in both modes, the own figures (clock tree, gating, scan
-shift, power, chip feed for the drop), the hand-off views, and
-`make signoff`, which run r08 took from a clean checkout through every
-stage up to a sign-off run that was stopped during DRC.
+routing and ECO scripts, clock gates that follow the work and their hold
+proofs, the full sign-off run in both modes with SIGNOFF PASS, the own
+figures (clock tree, gating, scan shift, power, chip feed for the drop),
+the hand-off views, and `make signoff` from a clean checkout (run r11).
 
-Open: the M2.b marker of run r10 (an ECO round and a full sign-off run),
-the derotator's hold proof, a sign-off run that ends with SIGNOFF PASS on
-the final layout, and one `make signoff` from a clean checkout with the
-current ECO stage. Runs r09 and r10 took r08's routed database through
-the changed ECO stage one target at a time.
+Open: the locked planned size, which stands in signoff/pending. The
+shared gating proof of commit 3ee1548 has passed on its own and in CI,
+but not yet inside one `make signoff` run. Two control mutants survive
+every bench run (91, carrier 1's `confirmed` never reset in the frame
+tracker, and 101, `pair_valid[0]` stuck at 1 in the header decoder's
+candidate sort), within the bars, and no test catches them yet. Mutant
+23 of all (a carrier's pending term stuck at 1) survives at the ports and
+is caught by `make check-gate-quiet`.
 
 ## Use
 
@@ -88,18 +90,19 @@ The test command is `make ci`, which `.ci/run` calls after installing what
 it needs. It runs the model tests, checks that the committed cases are what
 the generator makes, runs the sign-off function group (lock, design,
 bench, coverage, mutants), the four-state reset check, the hold proof of
-the carrier gates with its failing input, the clock gate edge check of
-the idle and gap runs with its failing input, the flow through placement
+the carrier gates with its failing input, the hold proof of the shared
+gate (header decoder, estimator, derotator, carrier control), the clock
+gate edge check of the idle and gap runs with its failing input, the flow through placement
 with its structural checks, the floorplan check with its failing input,
 the clock-gating check on the placed database with its failing input,
 and the early sign-off run on the placed database. It took 17 minutes on a
-clean checkout of commit 524d282.
+clean checkout of commit df7bdbd.
 
 | Command | What it does |
 |---|---|
 | `make ci` | the landing checks above |
 | `make synth` ... `make finish` | the flow stages under build/flow (synth, floorplan, place, cts, route, finish) |
-| `make eco` | setup and hold repair on the routed database with sign-off's parasitics (variant eco) |
+| `make eco` | capacitance, setup and hold repair on the routed database with sign-off's parasitics, and a new route of the nets in flow/eco_reroute.txt (variant eco) |
 | `make signoff` | clean build to GDS, the ECO, the gating proofs, every own check with its failing input, and `signoff run --record`; about three and a half hours on 8 cores |
 | `make check-clock`, `make check-gated` | insertion delay, skew and SRAM clock windows at every corner and mode, flops behind clock gates |
 | `make scan-shift` | shifts a pattern through every scan chain of the final netlist |
@@ -108,7 +111,7 @@ clean checkout of commit 524d282.
 | `make views`, `make check-views` | GDS, LEF, netlist, SPEF, SDC and Liberty for integration |
 | `make cases` | regenerates the tables and tests/cases from the model |
 | `make check-floorplan` | holds the placed design to the floorplan and scan targets |
-| `make check-gating`, `make check-gating-shared` | proofs that no flop under a carrier gate, or under the shared gate, needs an edge while its enable is low |
+| `make check-gating`, `make check-gating-shared` | proofs that no flop under a carrier gate, or under the shared gate, needs an edge while its enable is low (failing inputs: `make check-gating-bad`, `make check-gating-shared-bad`) |
 | `make check-gate-quiet` | the idle and gap runs with an edge probe on every coarse clock gate |
 | `signoff run signoff/cpr_top.toml --only function` | the testbench, coverage and mutants |
 
