@@ -80,7 +80,7 @@
       "+test=beyond",
       "+test=contention",
       "+test=resets +seed=7",
-      "+test=directed"
+      "+test=directed,header_order"
     ]
   },
   "spec": "doc/spec.rst",

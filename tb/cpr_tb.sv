@@ -1548,6 +1548,68 @@ task automatic run_directed();
 endtask
 
 // ==============================================================
+// Header order run
+// ==============================================================
+
+localparam bit [6:0] CODE_NO_PILOTS = 7'h62;
+
+// Carrier 2 is tracked and carrier 0 searches. Each pass sends the next
+// header of carrier 2 beside an SOF on carrier 0 whose code has no
+// pilots, so carrier 0 is rejected and stays in search. The SOF of
+// carrier 0 ends 1 to 5 cycles after the SOF window of carrier 2, so
+// carrier 2 has its hit first or in the same cycle, and it holds the
+// longer segment. Its header must then go first and meet the header
+// latency. A third lane is left empty to shift the lanes by one cycle.
+task automatic run_header_order();
+    bit [15:0] state;
+    int        passes [6][4];
+    int        order [$];
+
+    // lanes, lane order, lead of carrier 0, for 1, 3, 1, 2, 4 and 5 cycles
+    passes = '{'{2, 0, 2, 3}, '{2, 2, 0, 3}, '{3, 2, 0, 2},
+               '{3, 0, 2, 3}, '{3, 2, 0, 3}, '{3, 0, 2, 4}};
+
+    fork
+        watchdog(80000);
+    join_none
+    reg_write_word(ADDR_SOF_THRESHOLD, 16'(SOF_METRIC_MAX));
+    reg_write_word(ADDR_SOF_TRACK_THRESHOLD, 16'd20);
+    reg_write_word(ADDR_PLS_THRESHOLD, 16'h0200);
+    reg_write_word(ADDR_LOCK_MISSES, 16'd2);
+    reg_write_word(ADDR_ENABLE, 16'h0005);
+
+    // first frame of carrier 2, then its output backlog drains
+    send_data(2, 40);
+    send_header(2, CODE_APSK32, 0, 0, 0);
+    send_frame_body(2);
+    send_idle(1600);
+    play_directed();
+
+    foreach (passes[p]) begin
+        order = '{passes[p][1], passes[p][2]};
+        if (passes[p][0] == 3) order.push_back(1);
+        mark_carrier = 2;
+        build_lanes  = 1;
+        send_header(2, CODE_APSK32, 0, 0, 1);
+        send_data(0, passes[p][3]);
+        send_header(0, CODE_NO_PILOTS, 0, 0, 0);
+        send_data(0, 40);
+        merge_lanes(order);
+        send_frame_body(2);
+        send_idle(1600);
+        play_directed();
+        check_latency_mark($sformatf("carrier 2 beside an SOF on carrier 0 (lanes %0d, order %0d %0d, lead %0d)",
+                                     passes[p][0], passes[p][1], passes[p][2], passes[p][3]));
+    end
+
+    reg_read_word(ADDR_STATE, state);
+    if (state != 16'h0004) fail($sformatf("STATE 0x%04h, carrier 2 should be locked alone", state));
+    check_register(ADDR_PLS + 0, 16'h0000, "carrier 0 after headers without pilots");
+    reg_write_word(ADDR_ENABLE, 16'h0000);
+    wait_drained("end of header order run");
+endtask
+
+// ==============================================================
 // Gap run
 // ==============================================================
 
@@ -1898,6 +1960,8 @@ task automatic run_test();
         run_directed();
     end else if (test_name == "gap") begin
         run_gap();
+    end else if (test_name == "header_order") begin
+        run_header_order();
     end else if (test_name == "workload" || test_name == "idle" || test_name == "two_carrier"
                  || test_name == "modcods" || test_name == "slips" || test_name == "enable"
                  || test_name == "latency" || test_name == "allowance" || test_name == "beyond"

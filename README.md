@@ -77,12 +77,25 @@ the hand-off views, and `make signoff` from a clean checkout (run r11).
 
 Open: the locked planned size, which stands in signoff/pending. The
 shared gating proof of commit 3ee1548 has passed on its own and in CI,
-but not yet inside one `make signoff` run. Two control mutants survive
-every bench run (91, carrier 1's `confirmed` never reset in the frame
-tracker, and 101, `pair_valid[0]` stuck at 1 in the header decoder's
-candidate sort), within the bars, and no test catches them yet. Mutant
-23 of all (a carrier's pending term stuck at 1) survives at the ports and
-is caught by `make check-gate-quiet`.
+but not yet inside one `make signoff` run. Two control mutants survived
+every bench run of run r11. Mutant 101 (`quad_valid[0]` held at 1 in the
+header decoder's candidate sort, so a searching carrier's header is
+taken a cycle early) fails the `header_order` run added after run r11,
+in a rerun of the bench on run r11's mutant netlist; sign-off's mutant
+draw has not been run again with it. Mutant 91 (carrier 1's `confirmed`
+never reset in the frame tracker) is taken as equivalent at the ports by
+reasoning, since every path from reset to a read of the flag passes the
+decoder answer that rewrites it, and no test catches it. Mutant 23 of
+all (a carrier's pending term stuck at 1) survives at the ports and is
+caught by `make check-gate-quiet`.
+
+The header latency is met without contention (70 cycles against 83).
+With another carrier's header served first, a probe sweep, which is not
+committed, measured 97 and 128 cycles. The specification states the
+83-cycle limit without a contention case, and whether the ring margin
+holds under that contention has not been analysed. The sign-off bench
+prints that its clock gate check is skipped, because the gate probes are
+bound only in `make check-gate-quiet`.
 
 ## Use
 
