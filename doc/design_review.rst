@@ -631,3 +631,16 @@ header figure is the specification's, against the plan's 71 cycles with
        may not bind, checks them.
      - ``make check-gate-quiet`` in CI, which fails on RTL whose pending
        term is stuck at 1.
+   * - 62
+     - Found by a probe sweep of the ``header_order`` run: with another
+       carrier's header served first in the decoder, a header's first
+       output came 97 and 128 cycles after its last symbol, against the
+       83 cycles that section 4 had stated without a contention case.
+     - low
+     - None yet. The requirement bounds the pilot latency only without
+       contention, and section 5 carries one waiting header in the
+       buffer budget, but whether a 128-cycle wait stays inside that
+       budget, and so whether the 83-cycle limit needs a contention
+       case, has not been worked through.
+     - Not covered. ``test=header_order`` checks 83 cycles only where the
+       carrier's header must go first. The probe is not committed.

@@ -92,8 +92,8 @@ caught by `make check-gate-quiet`.
 The header latency is met without contention (70 cycles against 83).
 With another carrier's header served first, a probe sweep, which is not
 committed, measured 97 and 128 cycles. The specification states the
-83-cycle limit without a contention case, and whether the ring margin
-holds under that contention has not been analysed. The sign-off bench
+83-cycle limit without a contention case, and whether the buffer budget
+holds a 128-cycle wait has not been worked through (review finding 62). The sign-off bench
 prints that its clock gate check is skipped, because the gate probes are
 bound only in `make check-gate-quiet`.
 
