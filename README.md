@@ -62,7 +62,7 @@ df7bdbd, which also gave the utilization at first placement.
 | Scan | full, chains shift | 8 chains (973 to 974 flops, and 50 on clk_reg) return their pattern | `make scan-shift`, run r11 |
 | Routing | Metal1 to Metal5, no DRC | 0 overflow, 0 router violations, 0 antenna, KLayout DRC clean, LVS passes | sign-off, run r11 |
 | Coverage | 90% lines and branches | 98.3% lines (1,301 of 1,323), 96.8% branches (644 of 665) | sign-off, run r11 |
-| Mutants | 85% of all, 70% of control | 29 of 30 and 18 of 20 | sign-off, run r11 |
+| Mutants | 85% of all, 70% of control | 29 of 30 and 18 of 20 (19 of 20 with `test=header_order`) | sign-off, run r11; CI run of commit 41cbb58 |
 | Sign-off | SIGNOFF PASS and every own script | **SIGNOFF PASS**, 28 checks; own scripts pass, `check-gating-shared` from commit 3ee1548 on | `make signoff`, run r11; `make check-gating-shared`, CI run of commit df7bdbd |
 
 The design is flat, so sign-off's timing is the flat timing of the block.
@@ -81,8 +81,8 @@ but not yet inside one `make signoff` run. Two control mutants survived
 every bench run of run r11. Mutant 101 (`quad_valid[0]` held at 1 in the
 header decoder's candidate sort, so a searching carrier's header is
 taken a cycle early) fails the `header_order` run added after run r11,
-in a rerun of the bench on run r11's mutant netlist; sign-off's mutant
-draw has not been run again with it. Mutant 91 (carrier 1's `confirmed`
+and sign-off's mutant draw in the CI run of commit 41cbb58 caught it
+(18 of 20 control mutants in run r11, 19 of 20 there). Mutant 91 (carrier 1's `confirmed`
 never reset in the frame tracker) is taken as equivalent at the ports by
 reasoning, since every path from reset to a read of the flag passes the
 decoder answer that rewrites it, and no test catches it. Mutant 23 of
@@ -93,9 +93,9 @@ The header latency is met without contention (70 cycles against 83).
 With another carrier's header served first, a probe sweep, which is not
 committed, measured 97 and 128 cycles. The specification states the
 83-cycle limit without a contention case, and whether the buffer budget
-holds a 128-cycle wait has not been worked through (review finding 62). The sign-off bench
-prints that its clock gate check is skipped, because the gate probes are
-bound only in `make check-gate-quiet`.
+holds a 128-cycle wait has not been worked through (review finding 62).
+The sign-off bench prints that its clock gate check is skipped, because
+the gate probes are bound only in `make check-gate-quiet`.
 
 ## Use
 
