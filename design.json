@@ -80,7 +80,7 @@
       "+test=beyond",
       "+test=contention",
       "+test=resets +seed=7",
-      "+test=directed,header_order"
+      "+test=directed,header_order,header_wait"
     ]
   },
   "spec": "doc/spec.rst",

@@ -637,10 +637,17 @@ header figure is the specification's, against the plan's 71 cycles with
        output came 97 and 128 cycles after its last symbol, against the
        83 cycles that section 4 had stated without a contention case.
      - low
-     - None yet. The requirement bounds the pilot latency only without
-       contention, and section 5 carries one waiting header in the
-       buffer budget, but whether a 128-cycle wait stays inside that
-       budget, and so whether the 83-cycle limit needs a contention
-       case, has not been worked through.
-     - Not covered. ``test=header_order`` checks 83 cycles only where the
-       carrier's header must go first. The probe is not committed.
+     - None in the RTL. The 83-cycle limit stays the uncontended one.
+       Section 4.1 bounds the contended case for the fullest carrier: one
+       other header ahead in the decoder, its own header read again and
+       one CORDIC pass ahead give at most 206 cycles to the first output.
+       At full rate that is at most 190 symbols after the header, which
+       the three wait rows of section 5 (194) carry, 2,026 of 2,048 with
+       the allowance.
+     - ``test=header_wait`` (run ``directed,header_order,header_wait``):
+       three preemption and three idle-path passes, each with a pilot
+       block of carrier 1 taking the CORDIC a cycle before the header's
+       reference. Worst 188 cycles against 206, at most 1,718 symbols
+       written since the segment start at the first output, every output
+       bit-exact, no overrun. The derotator step of the bound rests on
+       its issue rule and is not reached by the run.

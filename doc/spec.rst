@@ -377,6 +377,47 @@ derotator, read, rotation, output (as above)            9
 total, against 83                                       72
 ======================================================  ======
 
+4.1 Header latency under contention
+-----------------------------------
+
+The 83-cycle limit holds while the header decoder and the CORDIC are free.
+The decoder takes complete headers before arriving ones, so a complete
+header of another carrier can take it up to three cycles after the last
+symbol of a header, either from the header itself while it is read as it
+arrives, or before the header's complete flag has reached the registered
+pick. The header is then read again from its first word. Once the flag is
+set, the carrier with the most stored symbols is taken first, so no
+second header goes ahead of the fullest carrier, and the CORDIC and the
+derotator serve that carrier first in the same way. For the fullest
+carrier the first output therefore follows the last header symbol within
+206 cycles, as summed below.
+
+======================================================  ======  ======================
+Step                                                    Cycles  Unit
+======================================================  ======  ======================
+input register, written count, complete flag and pick,  3       input stage, carrier
+the other header taken at the latest                            front, header decoder
+other header: 24 word reads, one in four refused by     63      header decoder
+its own writes, read pipeline, 26 steps, result
+own header read again from its first word, the same     63      header decoder
+result to reference record                              1       carrier front
+CORDIC and recursion pass of another carrier taken a    30      reference estimator
+cycle earlier (29), then the choice (1)
+take to descriptor                                      24      reference estimator
+descriptor to first output, behind three words and      22      derotator
+five symbols of another carrier
+total                                                   206
+======================================================  ======  ======================
+
+The bench run ``header_wait`` of the working tree based on commit 300c395
+drives both orders of the decoder (a complete header of carrier 3 taking
+the decoder from the arriving header, and a complete header of carrier 0
+taken in the idle decoder just before the complete flag of the header
+reaches the pick), each with a pilot block of another carrier taking the
+CORDIC one cycle before the header's reference. Its six headers reached
+their first output after 186 to 188 cycles. The derotator step is bounded
+by its issue rule, and the run does not reach that bound.
+
 5 Buffer occupancy and output allowance
 =======================================
 
@@ -410,6 +451,18 @@ out_ready allowance (backlog)                          300
 total with the allowance                               2,030
 margin to 2,048                                        18
 =====================================================  =======
+
+The three rows after the header window carry the header latency under
+contention of section 4.1 (194 symbols). At full rate the fullest
+carrier's first read is granted at most 191 cycles after its last header
+symbol, since the other header then has no writes of its own and the read
+comes at least seven cycles before the output. One of those cycles
+carries the other carrier's pilot symbol, so at most 190 symbols of the
+carrier arrive after its header, and its occupancy stays at or below
+1,726, or 2,026 with the allowance. In the bench run ``header_wait`` of
+the working tree based on commit 300c395, at most 1,718 symbols had been
+written since the first word of the closed segment when its first output
+left.
 
 The output link has only the frame's pilot and header share as spare
 capacity, which is smallest for normal QPSK frames (882 of 33,282 symbols,

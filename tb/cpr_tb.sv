@@ -20,8 +20,10 @@ localparam real       RESET_NS         = 120.0;
 localparam real       REG_DRIVE_NS     = 2.0;
 localparam int        PILOT_LATENCY    = 47;
 localparam int        HEADER_LATENCY   = 83;
+localparam int        HEADER_WAIT      = 206;
 localparam int        ALLOWANCE_LOW    = 300;
 localparam int        ALLOWANCE_WINDOW = 15000;
+localparam int        RING_SYMBOLS     = 2048;
 localparam int        REG_TIMEOUT      = 100;
 localparam int        DRAIN_LIMIT      = 40000;
 localparam int        QUIET_CYCLES     = 500;
@@ -190,6 +192,9 @@ int        carrier_outputs [8];
 int        mark_carrier;
 int        mark_cycle;
 int        mark_output;
+int        mark_position;
+int        mark_stored;
+int        queue_sent [8];
 int        first_output [8];
 
 // directed symbols, {mark, valid, carrier, I, Q}, and one lane per
@@ -605,7 +610,11 @@ function automatic void check_outputs(bit ready);
     if (out_valid && ready) begin
         last_output_cycle = int'(core_cycle);
         carrier_outputs[out_carrier]++;
-        if (int'(out_carrier) == mark_carrier && mark_output < 0) mark_output = int'(core_cycle);
+        if (int'(out_carrier) == mark_carrier && mark_output < 0) begin
+            mark_output   = int'(core_cycle);
+            mark_position = position[out_carrier];
+            mark_stored   = queue_sent[out_carrier];
+        end
         if (first_output[out_carrier] == -1) first_output[out_carrier] = int'(core_cycle);
         if (score_on) score(output_word());
     end
@@ -637,6 +646,7 @@ always @(negedge clk_core) begin
             mark_output = -1;
         end
         symbol = entry[19:0];
+        if (entry[19]) queue_sent[entry[18:16]]++;
     end
     out_ready  = ready;
     in_valid   = symbol[19];
@@ -1610,6 +1620,229 @@ task automatic run_header_order();
 endtask
 
 // ==============================================================
+// Header wait run
+// ==============================================================
+
+localparam bit [6:0] CODE_APSK32_NORMAL = 7'h61;
+localparam int       WAIT_AFTER         = 300;
+
+typedef struct packed {
+    bit        idle_path;
+    bit [7:0]  decoding;
+    bit [7:0]  waiting;
+    bit [7:0]  pilot;
+} wait_pass;
+
+int        lane_sent [8];
+
+// Clean frames keep every phase estimate at zero, so a data symbol at
+// level 45 leaves the derotator at 180 in each part.
+function automatic bit [9:0] clean_output(bit [7:0] part);
+    return part[7] ? 10'h34C : 10'h0B4;
+endfunction
+
+task automatic send_segment(int carrier, int length, bit first, bit [6:0] code, bit scored);
+    bit [7:0] i;
+    bit [7:0] q;
+    for (int j = 0; j < length; j++) begin
+        i = level(1'($urandom));
+        q = level(1'($urandom));
+        send(carrier, i, q, 0);
+        if (scored) begin
+            expected[carrier].push_back({first && j == 0, j % 90 == 0, code, 3'(carrier),
+                                         clean_output(i), clean_output(q)});
+        end
+    end
+endtask
+
+task automatic emit(int carrier, int count);
+    repeat (count) begin
+        if (lane_symbols[carrier].size() == 0) abort($sformatf("lane of carrier %0d is empty", carrier));
+        directed_symbols.push_back(lane_symbols[carrier].pop_front());
+        lane_sent[carrier]++;
+    end
+endtask
+
+task automatic emit_alternate(int first, int second, int pairs);
+    repeat (pairs) begin
+        emit(first, 1);
+        emit(second, 1);
+    end
+endtask
+
+// Symbols of the main lane in every cycle, except at the given offsets
+// from its symbol number lead (offset 0), where another lane sends one.
+task automatic emit_around(int main, int lead, int after, int offsets [$], int lanes [$]);
+    int from;
+    int lane;
+    from = -lead;
+    foreach (offsets[k]) if (offsets[k] < 0) from--;
+    for (int offset = from; offset <= after; offset++) begin
+        lane = main;
+        foreach (offsets[k]) if (offsets[k] == offset) lane = lanes[k];
+        emit(lane, 1);
+    end
+endtask
+
+// Carrier 2 is tracked on normal 32APSK frames, so that its header closes
+// a segment of 1,440 symbols and its buffer is the fullest. It sends in
+// every cycle from its last header symbol to its first output but one, in
+// which a pilot block of carrier 1 (short frames) ends, so that this
+// reference takes the CORDIC just before the header's own. Carriers 0 and
+// 3 search and send SOFs of a code without pilots, which the decoder reads
+// whole and rejects. In a preemption pass the header of carrier 3
+// completes while the decoder reads that of carrier 2 as it arrives and
+// takes the decoder from it, and carrier 0 waits complete beside it. In
+// an idle-path pass the decoder reads carrier 3 until carrier 2 has
+// completed, and takes carrier 0 before the complete flag of carrier 2
+// reaches its pick.
+task automatic run_header_wait();
+    wait_pass  wait_passes [6];
+    int        header_start [$];
+    int        segment_output [$];
+    int        pilot_end [$];
+    int        offsets [$];
+    int        lanes [$];
+    int        lead;
+    int        latency;
+    int        stored;
+    int        segment_start;
+    int        worst_latency;
+    int        worst_stored;
+    string     kind;
+    string     name;
+
+    // idle path, ends of carriers 3 and 0 before, end of the pilot block after
+    wait_passes = '{'{0, 8'd3, 8'd2, 8'd114}, '{0, 8'd4, 8'd3, 8'd112}, '{0, 8'd5, 8'd4, 8'd112},
+                    '{1, 8'd30, 8'd2, 8'd115}, '{1, 8'd31, 8'd2, 8'd116}, '{1, 8'd32, 8'd2, 8'd113}};
+
+    fork
+        watchdog(20000 * $size(wait_passes) + 40000);
+    join_none
+    score_on    = 1;
+    expect_mask = 8'h06;
+    reg_write_word(ADDR_SOF_THRESHOLD, 16'(SOF_METRIC_MAX));
+    reg_write_word(ADDR_SOF_TRACK_THRESHOLD, 16'd20);
+    reg_write_word(ADDR_PLS_THRESHOLD, 16'h0200);
+    reg_write_word(ADDR_LOCK_MISSES, 16'd2);
+    reg_write_word(ADDR_ENABLE, 16'h000F);
+
+    // carrier 2, one normal frame a pass
+    build_lanes = 1;
+    for (int c = 0; c < 8; c++) lane_sent[c] = 0;
+    send_data(2, 43);
+    for (int p = 0; p <= $size(wait_passes); p++) begin
+        header_start.push_back(lane_symbols[2].size());
+        send_header(2, CODE_APSK32_NORMAL, 0, 0, p > 0);
+        if (p == $size(wait_passes)) break;
+        for (int j = 0; j < 8; j++) begin
+            send_segment(2, 1440, j == 0, CODE_APSK32_NORMAL, 1);
+            send_pilot(2);
+        end
+        segment_output.push_back(expected[2].size());
+        send_segment(2, 1440, 0, CODE_APSK32_NORMAL, 1);
+    end
+    send_data(2, 2 * WAIT_AFTER);
+
+    // carrier 1, short frames up to the pilot block of the last pass
+    send_data(1, 40);
+    pilot_end.push_back(-1);
+    while (pilot_end.size() <= $size(wait_passes)) begin
+        send_header(1, CODE_APSK32, 0, 0, 0);
+        for (int j = 0; j < 2 && pilot_end.size() <= $size(wait_passes); j++) begin
+            send_segment(1, 1440, j == 0, CODE_APSK32, 1);
+            send_pilot(1);
+            if (pilot_end[0] < 0) pilot_end[0] = 0;
+            else pilot_end.push_back(lane_symbols[1].size() - 1);
+        end
+        if (pilot_end.size() <= $size(wait_passes)) send_segment(1, 360, 0, CODE_APSK32, 1);
+    end
+
+    // carriers 0 and 3, an SOF in every pass
+    send_data(0, 43);
+    send_data(3, 43);
+    foreach (wait_passes[p]) begin
+        send_header(0, CODE_NO_PILOTS, 0, 0, 0);
+        send_data(0, 40);
+        send_header(3, CODE_NO_PILOTS, 0, 0, 0);
+        send_data(3, 40);
+    end
+
+    // first headers, then both carriers up to the first pass
+    emit(0, 43);
+    emit(3, 43);
+    emit(2, 133);
+    emit(1, 130);
+    emit_alternate(1, 2, pilot_end[1] - lane_sent[1]);
+    emit(2, header_start[1] - lane_sent[2]);
+    play_directed();
+
+    worst_latency = 0;
+    worst_stored  = 0;
+    mark_carrier  = 2;
+    foreach (wait_passes[p]) begin
+        if (wait_passes[p].idle_path) begin
+            kind = "idle path";
+            lead = 44;
+        end else begin
+            kind = "preemption";
+            lead = 10;
+        end
+        name = $sformatf("%s, carrier 3 ending %0d and carrier 0 %0d before, pilot block of carrier 1 %0d after",
+                         kind, wait_passes[p].decoding, wait_passes[p].waiting, wait_passes[p].pilot);
+        offsets = '{-int'(wait_passes[p].decoding), -int'(wait_passes[p].waiting), int'(wait_passes[p].pilot)};
+        lanes   = '{3, 0, 1};
+
+        // the header of carrier 2 around its last symbol
+        if (wait_passes[p].idle_path) emit(3, 89);
+        emit(0, 25);
+        if (!wait_passes[p].idle_path) emit(3, 25);
+        emit(2, 30);
+        emit_alternate(0, 2, 59 - lead);
+        emit(0, 5 + lead);
+        if (!wait_passes[p].idle_path) emit(3, 64);
+        emit_around(2, lead, WAIT_AFTER, offsets, lanes);
+
+        // rest of the frame, and carrier 1 up to its next pilot block
+        emit_alternate(0, 2, 40);
+        emit_alternate(3, 2, 40);
+        if (p + 1 < $size(wait_passes)) begin
+            emit_alternate(1, 2, pilot_end[p + 2] - lane_sent[1]);
+            emit(2, header_start[p + 2] - lane_sent[2]);
+        end else begin
+            emit(2, lane_symbols[2].size());
+        end
+        play_directed();
+
+        latency       = mark_output - mark_cycle;
+        segment_start = header_start[p + 1] - 1440;
+        stored        = mark_stored - (segment_start & ~3);
+        if (latency > worst_latency) worst_latency = latency;
+        if (stored > worst_stored) worst_stored = stored;
+        $display("header_wait: %s: first output after %0d cycles (limit %0d), %0d symbols stored",
+                 name, latency, HEADER_WAIT, stored);
+        if (mark_output < 0 || latency > HEADER_WAIT) begin
+            fail($sformatf("header of carrier 2 (%s): first output after %0d cycles", name, latency));
+        end
+        if (mark_output >= 0 && mark_position != segment_output[p]) begin
+            fail($sformatf("header of carrier 2 (%s): first output is output %0d, expected %0d", name,
+                           mark_position, segment_output[p]));
+        end
+        if (stored + ALLOWANCE_LOW > RING_SYMBOLS) begin
+            fail($sformatf("header of carrier 2 (%s): %0d symbols stored at the first output, with the allowance over %0d",
+                           name, stored, RING_SYMBOLS));
+        end
+    end
+    build_lanes = 0;
+
+    drain_outputs();
+    check_positions();
+    final_checks();
+    $display("header_wait: %0d headers, worst first output after %0d cycles (limit %0d), worst %0d symbols stored",
+             $size(wait_passes), worst_latency, HEADER_WAIT, worst_stored);
+endtask
+
+// ==============================================================
 // Gap run
 // ==============================================================
 
@@ -1930,6 +2163,7 @@ task automatic restart_core();
         symbols_sent[c]    = 0;
         carrier_outputs[c] = 0;
         first_output[c]    = -2;
+        queue_sent[c]      = 0;
     end
     expect_mask  = 0;
     ready_mode   = READY_HIGH;
@@ -1962,6 +2196,8 @@ task automatic run_test();
         run_gap();
     end else if (test_name == "header_order") begin
         run_header_order();
+    end else if (test_name == "header_wait") begin
+        run_header_wait();
     end else if (test_name == "workload" || test_name == "idle" || test_name == "two_carrier"
                  || test_name == "modcods" || test_name == "slips" || test_name == "enable"
                  || test_name == "latency" || test_name == "allowance" || test_name == "beyond"
@@ -2011,6 +2247,7 @@ initial begin
     for (int c = 0; c < 8; c++) begin
         carrier_outputs[c] = 0;
         first_output[c]    = -2;
+        queue_sent[c]      = 0;
         position[c]      = 0;
         episode_jumps[c] = 0;
         accepted[c]      = 0;

@@ -90,10 +90,11 @@ all (a carrier's pending term stuck at 1) survives at the ports and is
 caught by `make check-gate-quiet`.
 
 The header latency is met without contention (70 cycles against 83).
-With another carrier's header served first, a probe sweep, which is not
-committed, measured 97 and 128 cycles. The specification states the
-83-cycle limit without a contention case, and whether the buffer budget
-holds a 128-cycle wait has not been worked through (review finding 62).
+Under contention the specification bounds it at 206 cycles for the
+fullest carrier, which the buffer budget carries (2,026 of 2,048 symbols
+with the output allowance), and the `header_wait` bench run measures 186
+to 188 cycles (review finding 62). That run was added after run r11,
+so no `make signoff` run holds it yet.
 The sign-off bench prints that its clock gate check is skipped, because
 the gate probes are bound only in `make check-gate-quiet`.
 
