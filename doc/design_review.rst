@@ -651,3 +651,7 @@ header figure is the specification's, against the plan's 71 cycles with
        written since the segment start at the first output, every output
        bit-exact, no overrun. The derotator step of the bound rests on
        its issue rule and is not reached by the run.
+       The occupancy model test ``test_contention_allowance`` adds the
+       300-cycle allowance stall at its worst alignment to the preemption
+       order: peak 1,996 of 2,048 symbols (2,030 budgeted), no overrun, in
+       the abstract model of the working tree based on commit 947d71a.

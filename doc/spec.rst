@@ -464,6 +464,24 @@ the working tree based on commit 300c395, at most 1,718 symbols had been
 written since the first word of the closed segment when its first output
 left.
 
+The occupancy model adds the worst allowance stall to this wait. Carrier 3
+receives normal 32APSK frames in every cycle that carriers 1 and 2 leave.
+A complete header of carrier 2 takes the decoder from the header of
+carrier 3 one cycle before its last symbol, a pilot block of carrier 1
+ends 113 cycles after that symbol and takes the CORDIC first, and
+``out_ready`` is low for 300 cycles ending 460 cycles after it. This is the
+worst alignment that the model's search found. The backlog of the wait
+and the stall is repaid only by pilot symbols, so the occupancy peaks at
+1,996 symbols 1,480 cycles after the header end, at the next pilot
+block. That is 52 below 2,048 and inside the 2,030 of the budget, and a
+stall from the same start must last 352 cycles to overrun. The figures
+come from the occupancy model of the working tree based on commit 947d71a,
+whose model test ``test_contention_allowance`` runs this case and its
+neighbours. The model is abstract. Its pipeline steps are the cycle
+constants at the head of ``model/occupancy.py``, and it has no delay from
+a complete header to the decoder's pick, so the idle-path order of the
+bench run is not part of it.
+
 The output link has only the frame's pilot and header share as spare
 capacity, which is smallest for normal QPSK frames (882 of 33,282 symbols,
 2.65%). In any 15,000 cycles at full load this gives 14,602.5 data

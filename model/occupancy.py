@@ -483,6 +483,123 @@ def fast_and_slow(fast_code, slow_code, slow_event, offset, intervals=(), pass_t
     return carriers, fast_arrivals[header_end]
 
 
+CONTENTION_FRAMES = 2
+CONTENTION_WIDE = range(-1600, 2001, 25)
+CONTENTION_TIMING = [(lead, header_lead, pilot_after) for lead in range(4)
+                     for header_lead in range(1, 5) for pilot_after in range(100, 126)]
+
+# worst stall end and header timing found by worst_contention
+CONTENTION_WORST = (460, (3, 1, 113))
+
+
+def shifted(references, lead):
+    return [Reference(reference.kind, reference.first + lead, reference.last + lead,
+                      reference.segment and (reference.segment[0] + lead, reference.segment[1]),
+                      reference.next_start and reference.next_start + lead)
+            for reference in references]
+
+
+def contention_allowance(stall_end, header_lead=1, pilot_after=113, lead=3, low=ALLOWANCE_LOW):
+    """Header wait of the fullest carrier under contention, with the allowance.
+
+    Carrier 3 sends normal 32APSK frames, led by lead data symbols, in
+    every cycle that the other carriers leave. Its header that closes
+    frame CONTENTION_FRAMES is read as it arrives, and a header of
+    carrier 2 completes header_lead cycles before its last symbol and
+    preempts it. Carrier 1 sends a first header, a 1,440-symbol segment
+    and a pilot block whose last symbol arrives pilot_after cycles after
+    that header end. out_ready is low for low cycles ending stall_end
+    cycles after the header end, and at whole windows of 15,000 cycles
+    from there.
+
+    Returns the carriers and the cycle of the header end.
+    """
+    code = model.make_code(24, 0)
+    main_refs, main_symbols = frame_references(code, CONTENTION_FRAMES + 1)
+    main_refs = shifted(main_refs, lead)
+    main_symbols += lead
+    header = [reference for reference in main_refs
+              if reference.kind == "header"][CONTENTION_FRAMES - 1]
+
+    pilot_refs = frame_references(code, 1)[0][:2]
+    pilot_symbols = pilot_refs[1].last + 1
+
+    # three data symbols spread the preempting header over 24 words
+    header_refs = [Reference("first", 3, 2 + HEADER_LENGTH, next_start=3 + HEADER_LENGTH)]
+    header_symbols = 3 + HEADER_LENGTH
+
+    # The other carriers send every symbol that is not timed against the
+    # header at the start, where no cycle of carrier 3 is lost to them.
+    # The preempting header becomes pending only inside the header of
+    # carrier 3, so that the decoder is reading carrier 3 when it completes.
+    early = 3 + HEADER_PENDING_AT
+    order = [1] * (pilot_symbols - 1) + [2] * early
+    order += [3] * (header.last + 1 - header_lead)
+    order += [2] * (header_symbols - early)
+    order += [3] * header_lead
+    header_end = len(order) - 1
+    order += [3] * (pilot_after - 1) + [1]
+    order += [3] * (main_symbols - header.last - 1)
+
+    arrivals = {number: [] for number in (1, 2, 3)}
+    for cycle, number in enumerate(order):
+        arrivals[number].append(cycle)
+    carriers = [Carrier(1, pilot_refs, arrivals[1]),
+                Carrier(2, header_refs, arrivals[2]),
+                Carrier(3, main_refs, arrivals[3])]
+
+    anchor = header_end + stall_end - low
+    first = anchor - ALLOWANCE_WINDOW * (anchor // ALLOWANCE_WINDOW)
+    intervals = [(start, low) for start in range(first, len(order), ALLOWANCE_WINDOW)]
+    simulate(carriers, stall_pattern(intervals), len(order) + 400)
+    return carriers, header_end
+
+
+def contention_peak(stall_end, timing, low=ALLOWANCE_LOW):
+    """Peak of carrier 3, its cycle after the header end, and any overrun."""
+    lead, header_lead, pilot_after = timing
+    carriers, header_end = contention_allowance(stall_end, header_lead, pilot_after, lead, low)
+    main = carriers[-1]
+    overrun = any(carrier.overrun_cycle is not None for carrier in carriers)
+    return main.peak, main.peak_cycle - header_end, overrun
+
+
+def worst_contention():
+    """Worst stall end and header timing of contention_allowance.
+
+    The header timing is searched without a stall, the stall end over
+    CONTENTION_WIDE, the header timing again with the stall at the centre
+    of the worst range, and last the stall end in steps of five cycles
+    over the range within 8 symbols of the worst.
+    """
+    timing = max(CONTENTION_TIMING, key=lambda t: contention_peak(0, t, 0)[0])
+    peaks = {end: contention_peak(end, timing)[0] for end in CONTENTION_WIDE}
+    worst = max(peaks.values())
+    plateau = [end for end, peak in sorted(peaks.items()) if peak == worst]
+    centre = plateau[len(plateau) // 2]
+
+    timing = max(CONTENTION_TIMING, key=lambda t: contention_peak(centre, t)[0])
+    peaks = {end: contention_peak(end, timing)[0] for end in CONTENTION_WIDE}
+    worst = max(peaks.values())
+    plateau = [end for end, peak in sorted(peaks.items()) if worst - peak <= 8]
+    fine = range(plateau[0] - 25, plateau[-1] + 26, 5)
+    end = max(fine, key=lambda end: contention_peak(end, timing)[0])
+    return end, timing, plateau[0], plateau[-1]
+
+
+def contention_beyond(stall_end, timing):
+    """Shortest stall from the same start as the worst one that overruns.
+
+    The peak is not monotonic in the stall length, because of the word
+    alignment of the release, so every length is tried in turn.
+    """
+    start = stall_end - ALLOWANCE_LOW
+    for low in range(ALLOWANCE_LOW, RING_SYMBOLS):
+        if contention_peak(start + low, timing, low)[2]:
+            return low
+    return None
+
+
 # ==============================================================
 # Report
 # ==============================================================
@@ -614,6 +731,22 @@ def main():
         print("%-30s %10d %12s %8d" % (label, 0,
                                        "overrun" if carriers[0].overrun_cycle else "-",
                                        carriers[0].peak))
+    print()
+
+    print("Header wait under contention with the allowance, carrier 3 on normal 32APSK frames")
+    end, timing, first, last = worst_contention()
+    peak, at, overrun = contention_peak(end, timing)
+    print("  lead %d, other header complete at the header end minus %d, pilot block"
+          " end %d cycles after it" % timing)
+    print("  stall ends %d to %d cycles after the header end within 8 of the worst"
+          % (first, last))
+    print("  worst stall end %d, peak %d at %d cycles after the header end, %s, margin %d"
+          % (end, peak, at, "overrun" if overrun else "no overrun", RING_SYMBOLS - peak))
+    print("  shortest stall from the same start that overruns: %s cycles"
+          % contention_beyond(end, timing))
+    if (end, timing) != CONTENTION_WORST:
+        print("  differs from CONTENTION_WORST %s, which the model test runs"
+              % (CONTENTION_WORST,))
 
 
 if __name__ == "__main__":

@@ -15,6 +15,7 @@ sys.path.insert(0, os.path.join(ROOT, "model"))
 
 import cpr_model as model
 import gen_cases as cases
+import occupancy
 from gen_cases import Channel, Frame, SHORT, NORMAL
 
 
@@ -727,3 +728,20 @@ def test_refused_read_keeps_its_turn(pass_turn, overrun):
     carriers, _ = occupancy.fast_and_slow(fast, slow, header.first + model.SOF_LENGTH, 0,
                                           pass_turn=pass_turn)
     assert (carriers[0].overrun_cycle is not None) == overrun
+
+
+def contention_cases():
+    end, (lead, header_lead, pilot_after) = occupancy.CONTENTION_WORST
+    runs = [(end + step, (lead, header_lead, pilot_after + shift))
+            for step in (-5, 0, 5) for shift in (-1, 0, 1)]
+    runs.append((end, (lead, header_lead + 1, pilot_after)))
+    return runs
+
+
+@pytest.mark.parametrize("stall_end, timing", contention_cases())
+def test_contention_allowance(stall_end, timing):
+    """Worst header wait under contention of the occupancy study, and its
+    neighbours, with the allowance stall."""
+    peak, _, overrun = occupancy.contention_peak(stall_end, timing)
+    assert not overrun
+    assert peak <= model.RING_SYMBOLS
