@@ -10,60 +10,61 @@ updates phase and frequency, and the data symbols between two references
 are read back, rotated by the interpolated phase and sent to the soft
 demapper as 10-bit I and Q.
 
-![Routed cpr_top, run r11](doc/cpr_top_routed.png)
+![Routed cpr_top, run r12](doc/cpr_top_routed.png)
 
-The picture is the routed layout of run r11 after its ECO: four macros in
+The picture is the routed layout of run r12 after its ECO: four macros in
 rows against the north and south edges, facing one central channel that
 holds all the logic (Metal3 in yellow), with a pocket at the southwest
 corner for the clock root and the symbol inputs.
 
 ## Status
 
-Run r11 built cpr_top with one `make signoff` from a clean checkout: the
-flow to GDS, the ECO stage, every own script with its failing input and
-the full `signoff run --record` in both modes, which ended with SIGNOFF
-PASS: 28 checks passed, and lock, frozen, rebuilt, levels, faults and
-record had nothing to judge, each with its reason in the run's log (a
-clean checkout holds no locked limits to compare, and `signoff lock`
-passes separately on the project's checkout). The ECO stage now also
-reroutes the nets listed at a sign-off DRC marker, which removed the
-single Metal2 spacing marker (M2.b) of run r10. The one own script that
-failed in run r11 is the hold proof of the shared clock gate, which the
-run's commit could not decide for the derotator. Commit 3ee1548 proves
-seven lemmas on the derotator's carrier tags first and assumes them, and
-the proof now decides every register in about a minute (`make
-check-gating-shared`, part of CI). signoff/pending keeps one row, the
-locked planned size (66,000 cells), which disagrees with the
-specification's 33,000 cells. The clock gates open only in cycles with
-work, so the two-carrier power target is met (39.3% against 45%).
+cpr_top is signed off. Run r12 built it with one `make signoff` from a
+clean checkout of commit 300c395: the flow to GDS, the ECO stage, the
+gating proofs, every own script with its failing input and the full
+`signoff run --record` in both modes. The sign-off run ended with
+SIGNOFF PASS (28 checks passed, and lock, frozen, rebuilt, levels,
+faults and record had nothing to judge, each with its reason in the
+run's log), and all 21 own scripts passed. A clean checkout holds no
+locked limits to compare, and `signoff lock` passes separately on the
+project's checkout. signoff/pending keeps one row, the locked planned
+size (66,000 cells), which disagrees with the specification's 33,000
+cells.
 
-The figures below come from run r11, one `make signoff` from a clean
-checkout of commit 3c90daa (RTL of commit 61b768e) with the
-signoff/pending of commit df7bdbd, or from the run or commit that the
-source names. The hold proof of the shared gate was changed after run
-r11 (commit 3ee1548), and its figure is that of the CI run of commit
-df7bdbd, which also gave the utilization at first placement.
+Two later commits add checks and change no RTL, constraint or flow
+script. Commit 947d71a bounds the header latency under contention
+(specification section 4.1) and adds the `header_wait` bench run, and
+commit bf3f354 adds the same case with the output allowance stall to the
+occupancy model. Run r12b ran sign-off's design, bench and gatesim checks
+of commit bf3f354 on the build of run r12, and CI ran its function group
+and model tests.
+
+The figures below come from run r12 (commit 300c395, RTL of commit
+61b768e), or from the run or commit that the source names. The layout of
+run r12 is the same as that of run r11, DEF for DEF.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Core clock | 117.5 MHz (8.51 ns) | setup WNS +0.469 ns at slow, hold +0.042 ns at fast, both modes | sign-off, run r11 |
-| Register port clock | 50 MHz (20 ns) | met in sign-off, both modes | sign-off, run r11 |
-| Throughput | a symbol every cycle without loss | 1000 symbols per kcycle (`test=workload`), also on the final netlist (gatesim) | sign-off, run r11 |
-| Pilot latency | at most 47 cycles | 40 cycles, worst of 44 pilot blocks, and 40 after 200 idle cycles (`test=gap`) | bench in sign-off, run r11 |
-| Header latency to first output | at most 83 cycles | 70 cycles, also after 200 idle cycles | bench in sign-off, run r11 |
-| Size | about 33,000 cells | 31,260 logic cells, 562,275 um2 | synthesis, run r11 |
-| Utilization at first placement | 53% | 53.00% in the outline frozen at run r05 (53.03% there) | `make check-floorplan`, CI run of commit df7bdbd |
+| Core clock | 117.5 MHz (8.51 ns) | setup WNS +0.469 ns at slow, hold +0.042 ns at fast, both modes | sign-off, run r12 |
+| Register port clock | 50 MHz (20 ns) | met in sign-off, both modes | sign-off, run r12 |
+| Throughput | a symbol every cycle without loss | 1000 symbols per kcycle (`test=workload`), also on the final netlist (gatesim) | sign-off, run r12 |
+| Pilot latency | at most 47 cycles | 40 cycles, worst of 44 pilot blocks, and 40 after 200 idle cycles (`test=gap`) | bench in sign-off, run r12 |
+| Header latency to first output | at most 83 cycles | 70 cycles, also after 200 idle cycles | bench in sign-off, run r12 |
+| Header latency under contention | at most 206 cycles (section 4.1, from the buffer budget) | 188 cycles, worst of 6 headers, with at most 1,718 symbols stored, on RTL and on the synthesized and final netlists | bench and gatesim, run r12b |
+| Buffer occupancy | 2,048 symbols, 2,030 budgeted with the allowance | 1,996 at the worst contention with the 300-cycle stall (abstract occupancy model) | `test_contention_allowance`, commit bf3f354 |
+| Size | about 33,000 cells | 31,255 logic cells (31,260 in the synthesis report), 562,275 um2 | sign-off size check and synthesis, run r12 |
+| Utilization at first placement | 53% | 53.00% in the outline frozen at run r05 (53.03% there) | `make check-floorplan`, CI run of commit bf3f354 |
 | Outline | 1.4:1, fixed at freeze | core 1,826.40 x 1,304.10 um, die 1,846.56 x 1,326.78 um (2,449,979 um2) | run r05, frozen in flow/config.mk |
-| Insertion delay, skew | 2.7 ns, 0.6 ns | 2.397 ns, 0.500 ns at slow (typical 1.548 / 0.291, fast 1.091 / 0.211); each SRAM pin 0.041 to 0.399 ns ahead of its registers at slow | `make check-clock`, run r11 |
-| Flops behind clock gates | at least 90% | 99.34% (6,819 of 6,864) | `make check-gated`, run r11 |
-| Static IR drop | 2% per rail | 0.074% VDD (0.89 mV), 0.108% VSS (1.29 mV), fed from TopMetal2 straps at a 302.4 um pitch | sign-off ir, run r11 |
-| Idle power | at most 15% of full load | 5.9% (1.47 of 24.76 mW, standard cells, typical) | `make power`, run r11 |
-| Two carriers on a third of the cycles | at most 45% of full load | 39.3% (9.73 of 24.76 mW) | `make power`, run r11 |
-| Scan | full, chains shift | 8 chains (973 to 974 flops, and 50 on clk_reg) return their pattern | `make scan-shift`, run r11 |
-| Routing | Metal1 to Metal5, no DRC | 0 overflow, 0 router violations, 0 antenna, KLayout DRC clean, LVS passes | sign-off, run r11 |
-| Coverage | 90% lines and branches | 98.3% lines (1,301 of 1,323), 96.8% branches (644 of 665) | sign-off, run r11 |
-| Mutants | 85% of all, 70% of control | 29 of 30 and 18 of 20 (19 of 20 with `test=header_order`) | sign-off, run r11; CI run of commit 41cbb58 |
-| Sign-off | SIGNOFF PASS and every own script | **SIGNOFF PASS**, 28 checks; own scripts pass, `check-gating-shared` from commit 3ee1548 on | `make signoff`, run r11; `make check-gating-shared`, CI run of commit df7bdbd |
+| Insertion delay, skew | 2.7 ns, 0.6 ns | 2.397 ns, 0.500 ns at slow (typical 1.548 / 0.291, fast 1.091 / 0.211); each SRAM pin 0.041 to 0.399 ns ahead of its registers at slow | `make check-clock`, run r12 |
+| Flops behind clock gates | at least 90% | 99.34% (6,819 of 6,864) | `make check-gated`, run r12 |
+| Static IR drop | 2% per rail | 0.074% VDD (0.89 mV), 0.108% VSS (1.29 mV), fed from TopMetal2 straps at a 302.4 um pitch | sign-off ir, run r12 |
+| Idle power | at most 15% of full load | 5.9% (1.47 of 24.76 mW, standard cells, typical) | `make power`, run r12 |
+| Two carriers on a third of the cycles | at most 45% of full load | 39.3% (9.73 of 24.76 mW) | `make power`, run r12 |
+| Scan | full, chains shift | 8 chains (973 to 974 flops, and 50 on clk_reg) return their pattern | `make scan-shift`, run r12 |
+| Routing | Metal1 to Metal5, no DRC | 0 overflow, 0 router violations, 0 antenna, KLayout DRC clean, LVS passes | sign-off, run r12 |
+| Coverage | 90% lines and branches | 98.3% lines (1,301 of 1,323), 96.8% branches (644 of 665) | sign-off, run r12 |
+| Mutants | 85% of all, 70% of control | 29 of 30 and 19 of 20 | sign-off, run r12 |
+| Sign-off | SIGNOFF PASS and every own script | **SIGNOFF PASS**, 28 checks; 21 of 21 own scripts pass | `make signoff`, run r12 |
 
 The design is flat, so sign-off's timing is the flat timing of the block.
 
@@ -73,30 +74,33 @@ insertion, the floorplan, grid, own clock trunk with its SRAM windows,
 routing and ECO scripts, clock gates that follow the work and their hold
 proofs, the full sign-off run in both modes with SIGNOFF PASS, the own
 figures (clock tree, gating, scan shift, power, chip feed for the drop),
-the hand-off views, and `make signoff` from a clean checkout (run r11).
+the hand-off views, and `make signoff` from a clean checkout with every
+own script passing (run r12).
 
 Open: the locked planned size, which stands in signoff/pending. The
-shared gating proof of commit 3ee1548 has passed on its own and in CI,
-but not yet inside one `make signoff` run. Two control mutants survived
-every bench run of run r11. Mutant 101 (`quad_valid[0]` held at 1 in the
-header decoder's candidate sort, so a searching carrier's header is
-taken a cycle early) fails the `header_order` run added after run r11,
-and sign-off's mutant draw in the CI run of commit 41cbb58 caught it
-(18 of 20 control mutants in run r11, 19 of 20 there). Mutant 91 (carrier 1's `confirmed`
-never reset in the frame tracker) is taken as equivalent at the ports by
-reasoning, since every path from reset to a read of the flag passes the
-decoder answer that rewrites it, and no test catches it. Mutant 23 of
-all (a carrier's pending term stuck at 1) survives at the ports and is
-caught by `make check-gate-quiet`.
+`header_wait` bench run and the occupancy model test came after the
+commit of run r12, so no `make signoff` run holds them yet (run r12b and
+CI ran them). Control mutant 91 (carrier 1's `confirmed` never reset in
+the frame tracker) survives every bench run and is taken as equivalent
+at the ports by reasoning. The flag is read only in the tracking state
+and at a pilot block of the first frame, both of which follow the
+decoder answer that rewrites it, and that first pilot block comes 1,530
+symbols after the header start, far beyond the decoder's answer. No
+proof or test shows this. Mutant 23 of all (a carrier's pending term
+stuck at 1) survives at the ports and is caught by
+`make check-gate-quiet`.
 
 The header latency is met without contention (70 cycles against 83).
-Under contention the specification bounds it at 206 cycles for the
-fullest carrier, which the buffer budget carries (2,026 of 2,048 symbols
-with the output allowance), and the `header_wait` bench run measures 186
-to 188 cycles (review finding 62). That run was added after run r11,
-so no `make signoff` run holds it yet.
-The sign-off bench prints that its clock gate check is skipped, because
-the gate probes are bound only in `make check-gate-quiet`.
+With another carrier's header ahead in the decoder and a CORDIC pass
+ahead, specification section 4.1 bounds it at 206 cycles for the fullest
+carrier, which the buffer budget of section 5 carries. The bound's
+derotator step rests on its issue rule and is not reached by the
+`header_wait` run, the write refusals of the other header are not
+exercised there, and the allowance stall is combined with the contention
+only in the abstract occupancy model. The latency of a pilot block under
+contention has not been analysed. The sign-off bench prints that its
+clock gate check is skipped, because the gate probes are bound only in
+`make check-gate-quiet`.
 
 ## Use
 
@@ -117,7 +121,7 @@ clean checkout of commit df7bdbd.
 | `make ci` | the landing checks above |
 | `make synth` ... `make finish` | the flow stages under build/flow (synth, floorplan, place, cts, route, finish) |
 | `make eco` | capacitance, setup and hold repair on the routed database with sign-off's parasitics, and a new route of the nets in flow/eco_reroute.txt (variant eco) |
-| `make signoff` | clean build to GDS, the ECO, the gating proofs, every own check with its failing input, and `signoff run --record`; about three and a half hours on 8 cores |
+| `make signoff` | clean build to GDS, the ECO, the gating proofs, every own check with its failing input, and `signoff run --record`; about three hours on 8 cores |
 | `make check-clock`, `make check-gated` | insertion delay, skew and SRAM clock windows at every corner and mode, flops behind clock gates |
 | `make scan-shift` | shifts a pattern through every scan chain of the final netlist |
 | `make power` | full-load, idle and two-carrier power at typical from testbench activity |
