@@ -91,7 +91,7 @@ period.
 The clk_core tree is given below as measured by ``make check-clock`` on
 the final layout (late arrivals at every register and SRAM clock pin,
 5% OCV, one corner a session, RC of the flow's extraction rules). The
-figures are from run r08 after its ECO, and are the same in the func
+figures are from run r12 after its ECO, and are the same in the func
 and shift modes.
 
 =======  =================  ===========  =================
@@ -107,8 +107,8 @@ register of the input stage, and the earliest is a correlator register
 of carrier 0 at slow and typical and the clock pin of carrier 1's SRAM at
 fast. Each SRAM clock pin is held by the same script 0 to 0.45 ns ahead
 of its own registers at slow (the window scaled by insertion delay at
-typical and fast). In run r08 those registers arrive 0.042 to 0.398 ns
-after their SRAM pin at slow and 0.017 to 0.176 ns at fast.
+typical and fast). In run r12 those registers arrive 0.041 to 0.399 ns
+after their SRAM pin at slow and 0.016 to 0.177 ns at fast.
 
 The design is flat, so sign-off's timing is the flat timing of the block
 and no separate check across a hierarchy exists.
@@ -179,7 +179,7 @@ VDD    0.77 mV      0.064     1,664.4, 551.4 (clock buffer)
 VSS    0.82 mV      0.068     1,835.5, 517.6 (east output buffer)
 =====  ===========  ========  ===================================
 
-On the final layout of run r08, whose gates open only with work, the
+On the final layout of run r12, whose gates open only with work, the
 drops were 0.89 mV (0.074%) on VDD and 1.29 mV (0.108%) on VSS. Their
 worst points were not extracted.
 
@@ -268,8 +268,8 @@ timed input or output. ``make check-views-bad`` runs it on a damaged copy
 Power is given at typical from testbench activity on the final netlist
 (``make power``: Verilator with cells from Liberty, SAIF over a steady
 window of each run, OpenROAD's report_power with the flow's extraction).
-The ratio targets count standard cells only. The figures are from run r08
-after its ECO (commit 61b768e).
+The ratio targets count standard cells only. The figures are from run r12
+after its ECO (RTL of commit 61b768e), and run r08 gave the same.
 
 ============  =============  =======  ==========  =====  =====  ========  ======
 Run           Window (us)    Total    Std cells   SRAM   Clock  Ratio     Target
