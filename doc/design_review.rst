@@ -645,11 +645,15 @@ header figure is the specification's, against the plan's 71 cycles with
        the three wait rows of section 5 (194) carry, 2,026 of 2,048 with
        the allowance.
      - ``test=header_wait`` (run ``directed,header_order,header_wait``):
-       three preemption and three idle-path passes, each with a pilot
+       five preemption and five idle-path passes, each with a pilot
        block of carrier 1 taking the CORDIC a cycle before the header's
-       reference. Worst 188 cycles against 206, at most 1,718 symbols
+       reference. In two passes of each order the carrier of the other
+       header sends in every cycle while that header is read, so its own
+       writes refuse its reads. Worst 188 cycles against 206 with that
+       carrier silent and 201 with it sending, at most 1,718 symbols
        written since the segment start at the first output, every output
-       bit-exact, no overrun. The derotator step of the bound rests on
+       bit-exact, no overrun (bench run header_wait of the working tree
+       based on commit 2748628). The derotator step of the bound rests on
        its issue rule and is not reached by the run.
        The occupancy model test ``test_contention_allowance`` adds the
        300-cycle allowance stall at its worst alignment to the preemption

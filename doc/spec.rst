@@ -409,14 +409,19 @@ five symbols of another carrier
 total                                                   206
 ======================================================  ======  ======================
 
-The bench run ``header_wait`` of the working tree based on commit 300c395
+The bench run ``header_wait`` of the working tree based on commit 2748628
 drives both orders of the decoder (a complete header of carrier 3 taking
 the decoder from the arriving header, and a complete header of carrier 0
 taken in the idle decoder just before the complete flag of the header
 reaches the pick), each with a pilot block of another carrier taking the
-CORDIC one cycle before the header's reference. Its six headers reached
-their first output after 186 to 188 cycles. The derotator step is bounded
-by its issue rule, and the run does not reach that bound.
+CORDIC one cycle before the header's reference. In six passes the carrier
+of the other header is silent while it is read, and those headers reached
+their first output after 186 to 188 cycles. In four more passes that
+carrier sends a symbol in every cycle for 32 or 34 cycles after the last
+header symbol, so its own writes refuse its header reads, and those
+headers reached their first output after 197 to 201 cycles. The
+derotator step is bounded by its issue rule, and the run does not reach
+that bound.
 
 5 Buffer occupancy and output allowance
 =======================================
@@ -460,9 +465,10 @@ comes at least seven cycles before the output. One of those cycles
 carries the other carrier's pilot symbol, so at most 190 symbols of the
 carrier arrive after its header, and its occupancy stays at or below
 1,726, or 2,026 with the allowance. In the bench run ``header_wait`` of
-the working tree based on commit 300c395, at most 1,718 symbols had been
+the working tree based on commit 2748628, at most 1,718 symbols had been
 written since the first word of the closed segment when its first output
-left.
+left (at most 1,700 in the passes in which the other header's carrier
+sends, since carrier 2 is then idle for those cycles).
 
 The occupancy model adds the worst allowance stall to this wait. Carrier 3
 receives normal 32APSK frames in every cycle that carriers 1 and 2 leave.

@@ -1631,6 +1631,7 @@ typedef struct packed {
     bit [7:0]  decoding;
     bit [7:0]  waiting;
     bit [7:0]  pilot;
+    bit [7:0]  busy;
 } wait_pass;
 
 int        lane_sent [8];
@@ -1695,15 +1696,20 @@ endtask
 // takes the decoder from it, and carrier 0 waits complete beside it. In
 // an idle-path pass the decoder reads carrier 3 until carrier 2 has
 // completed, and takes carrier 0 before the complete flag of carrier 2
-// reaches its pick.
+// reaches its pick. In a busy pass the carrier whose header is decoded
+// first sends in every cycle from the one after the last header symbol of
+// carrier 2, so that its own writes refuse one word read in four, and its
+// headers start in lane 3, so that they take 24 word reads.
 task automatic run_header_wait();
-    wait_pass  wait_passes [6];
+    wait_pass  wait_passes [10];
     int        header_start [$];
+    int        search_start [4][$];
     int        segment_output [$];
     int        pilot_end [$];
     int        offsets [$];
     int        lanes [$];
     int        lead;
+    int        sender;
     int        latency;
     int        stored;
     int        segment_start;
@@ -1712,9 +1718,13 @@ task automatic run_header_wait();
     string     kind;
     string     name;
 
-    // idle path, ends of carriers 3 and 0 before, end of the pilot block after
-    wait_passes = '{'{0, 8'd3, 8'd2, 8'd114}, '{0, 8'd4, 8'd3, 8'd112}, '{0, 8'd5, 8'd4, 8'd112},
-                    '{1, 8'd30, 8'd2, 8'd115}, '{1, 8'd31, 8'd2, 8'd116}, '{1, 8'd32, 8'd2, 8'd113}};
+    // idle path, ends of carriers 3 and 0 before, end of the pilot block
+    // after, cycles after in which the decoded carrier sends
+    wait_passes = '{'{0, 8'd3, 8'd2, 8'd114, 8'd0}, '{0, 8'd4, 8'd3, 8'd112, 8'd0},
+                    '{0, 8'd5, 8'd4, 8'd112, 8'd0}, '{1, 8'd30, 8'd2, 8'd115, 8'd0},
+                    '{1, 8'd31, 8'd2, 8'd116, 8'd0}, '{1, 8'd32, 8'd2, 8'd113, 8'd0},
+                    '{0, 8'd3, 8'd2, 8'd124, 8'd32}, '{0, 8'd3, 8'd2, 8'd125, 8'd34},
+                    '{1, 8'd30, 8'd2, 8'd126, 8'd34}, '{1, 8'd30, 8'd2, 8'd127, 8'd32}};
 
     fork
         watchdog(20000 * $size(wait_passes) + 40000);
@@ -1762,10 +1772,14 @@ task automatic run_header_wait();
     send_data(0, 43);
     send_data(3, 43);
     foreach (wait_passes[p]) begin
-        send_header(0, CODE_NO_PILOTS, 0, 0, 0);
-        send_data(0, 40);
-        send_header(3, CODE_NO_PILOTS, 0, 0, 0);
-        send_data(3, 40);
+        sender = wait_passes[p].idle_path ? 0 : 3;
+        for (int c = 0; c < 4; c += 3) begin
+            if (wait_passes[p].busy != 0) send_data(c, (3 - lane_symbols[c].size()) & 3);
+            search_start[c].push_back(lane_symbols[c].size());
+            send_header(c, CODE_NO_PILOTS, 0, 0, 0);
+            send_data(c, 40);
+            if (c == sender) send_data(c, wait_passes[p].busy);
+        end
     end
 
     // first headers, then both carriers up to the first pass
@@ -1793,6 +1807,16 @@ task automatic run_header_wait();
         offsets = '{-int'(wait_passes[p].decoding), -int'(wait_passes[p].waiting), int'(wait_passes[p].pilot)};
         lanes   = '{3, 0, 1};
 
+        // the decoded carrier in the cycles after
+        sender = wait_passes[p].idle_path ? 0 : 3;
+        if (wait_passes[p].busy != 0) begin
+            name = $sformatf("%s, carrier %0d sending %0d after", name, sender, wait_passes[p].busy);
+        end
+        for (int offset = 1; offset <= wait_passes[p].busy; offset++) begin
+            offsets.push_back(offset);
+            lanes.push_back(sender);
+        end
+
         // the header of carrier 2 around its last symbol
         if (wait_passes[p].idle_path) emit(3, 89);
         emit(0, 25);
@@ -1804,8 +1828,10 @@ task automatic run_header_wait();
         emit_around(2, lead, WAIT_AFTER, offsets, lanes);
 
         // rest of the frame, and carrier 1 up to its next pilot block
-        emit_alternate(0, 2, 40);
-        emit_alternate(3, 2, 40);
+        for (int c = 0; c < 4; c += 3) begin
+            if (p + 1 < $size(wait_passes)) emit_alternate(c, 2, search_start[c][p + 1] - lane_sent[c]);
+            else emit_alternate(c, 2, lane_symbols[c].size());
+        end
         if (p + 1 < $size(wait_passes)) begin
             emit_alternate(1, 2, pilot_end[p + 2] - lane_sent[1]);
             emit(2, header_start[p + 2] - lane_sent[2]);

@@ -95,9 +95,12 @@ With another carrier's header ahead in the decoder and a CORDIC pass
 ahead, specification section 4.1 bounds it at 206 cycles for the fullest
 carrier, which the buffer budget of section 5 carries. The bound's
 derotator step rests on its issue rule and is not reached by the
-`header_wait` run, the write refusals of the other header are not
-exercised there, and the allowance stall is combined with the contention
-only in the abstract occupancy model. The latency of a pilot block under
+`header_wait` run. The passes of that run in which the other header's
+carrier sends while it is read, so that its own writes refuse the
+decoder's reads (worst 201 cycles, bench run header_wait of the working
+tree based on commit 2748628), have run on RTL only, not on the netlists.
+The allowance stall is combined with the contention only in the abstract
+occupancy model. The latency of a pilot block under
 contention has not been analysed. The sign-off bench prints that its
 clock gate check is skipped, because the gate probes are bound only in
 `make check-gate-quiet`.
