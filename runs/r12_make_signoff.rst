@@ -79,6 +79,15 @@ start states:
    PASS  bench        16 of 16 items passed, 46 s
    PASS  gatesim      24 of 24 items passed, 608 s
 
+Run r12c repeated run r12b for commit c77cc75, whose ``header_wait`` run
+has four more passes in which the other header's carrier keeps sending.
+All three checks passed again, on RTL and on both netlists:
+
+.. code-block:: text
+
+   header_wait: 10 headers, worst first output after 201 cycles (limit 206), worst 1718 symbols stored
+   PASS  gatesim      24 of 24 items passed, 620 s
+
 3 Not met or not run
 ====================
 

@@ -31,13 +31,14 @@ project's checkout. signoff/pending keeps one row, the locked planned
 size (66,000 cells), which disagrees with the specification's 33,000
 cells.
 
-Two later commits add checks and change no RTL, constraint or flow
+Three later commits add checks and change no RTL, constraint or flow
 script. Commit 947d71a bounds the header latency under contention
-(specification section 4.1) and adds the `header_wait` bench run, and
-commit bf3f354 adds the same case with the output allowance stall to the
-occupancy model. Run r12b ran sign-off's design, bench and gatesim checks
-of commit bf3f354 on the build of run r12, and CI ran its function group
-and model tests.
+(specification section 4.1) and adds the `header_wait` bench run, commit
+bf3f354 adds the same case with the output allowance stall to the
+occupancy model, and commit c77cc75 adds passes in which the other
+header's carrier keeps sending. Runs r12b and r12c ran sign-off's design,
+bench and gatesim checks of commits bf3f354 and c77cc75 on the build of
+run r12, and CI ran their function group and model tests.
 
 The figures below come from run r12 (commit 300c395, RTL of commit
 61b768e), or from the run or commit that the source names. The layout of
@@ -50,7 +51,7 @@ run r12 is the same as that of run r11, DEF for DEF.
 | Throughput | a symbol every cycle without loss | 1000 symbols per kcycle (`test=workload`), also on the final netlist (gatesim) | sign-off, run r12 |
 | Pilot latency | at most 47 cycles | 40 cycles, worst of 44 pilot blocks, and 40 after 200 idle cycles (`test=gap`) | bench in sign-off, run r12 |
 | Header latency to first output | at most 83 cycles | 70 cycles, also after 200 idle cycles | bench in sign-off, run r12 |
-| Header latency under contention | at most 206 cycles (section 4.1, from the buffer budget) | 188 cycles, worst of 6 headers, with at most 1,718 symbols stored, on RTL and on the synthesized and final netlists | bench and gatesim, run r12b |
+| Header latency under contention | at most 206 cycles (section 4.1, from the buffer budget) | 201 cycles, worst of 10 headers, with at most 1,718 symbols stored, on RTL and on the synthesized and final netlists | bench and gatesim, run r12c |
 | Buffer occupancy | 2,048 symbols, 2,030 budgeted with the allowance | 1,996 at the worst contention with the 300-cycle stall (abstract occupancy model) | `test_contention_allowance`, commit bf3f354 |
 | Size | about 33,000 cells | 31,255 logic cells (31,260 in the synthesis report), 562,275 um2 | sign-off size check and synthesis, run r12 |
 | Utilization at first placement | 53% | 53.00% in the outline frozen at run r05 (53.03% there) | `make check-floorplan`, CI run of commit bf3f354 |
@@ -79,8 +80,8 @@ own script passing (run r12).
 
 Open: the locked planned size, which stands in signoff/pending. The
 `header_wait` bench run and the occupancy model test came after the
-commit of run r12, so no `make signoff` run holds them yet (run r12b and
-CI ran them). Control mutant 91 (carrier 1's `confirmed` never reset in
+commit of run r12, so no `make signoff` run holds them yet (runs r12b
+and r12c and CI ran them). Control mutant 91 (carrier 1's `confirmed` never reset in
 the frame tracker) survives every bench run and is taken as equivalent
 at the ports by reasoning. The flag is read only in the tracking state
 and at a pilot block of the first frame, both of which follow the
@@ -95,13 +96,11 @@ With another carrier's header ahead in the decoder and a CORDIC pass
 ahead, specification section 4.1 bounds it at 206 cycles for the fullest
 carrier, which the buffer budget of section 5 carries. The bound's
 derotator step rests on its issue rule and is not reached by the
-`header_wait` run. The passes of that run in which the other header's
-carrier sends while it is read, so that its own writes refuse the
-decoder's reads (worst 201 cycles, bench run header_wait of the working
-tree based on commit 2748628), have run on RTL only, not on the netlists.
-The allowance stall is combined with the contention only in the abstract
-occupancy model. The latency of a pilot block under
-contention has not been analysed. The sign-off bench prints that its
+`header_wait` run. The run's worst pass, with the other header's carrier
+sending so that its own writes refuse the decoder's reads, comes within
+5 cycles of the bound (201 cycles). The allowance stall is combined with
+the contention only in the abstract occupancy model. The latency of a
+pilot block under contention has not been analysed. The sign-off bench prints that its
 clock gate check is skipped, because the gate probes are bound only in
 `make check-gate-quiet`.
 
