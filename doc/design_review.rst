@@ -653,8 +653,14 @@ header figure is the specification's, against the plan's 71 cycles with
        carrier silent and 201 with it sending, at most 1,718 symbols
        written since the segment start at the first output, every output
        bit-exact, no overrun (bench run header_wait of the working tree
-       based on commit 2748628). The derotator step of the bound rests on
-       its issue rule and is not reached by the run.
+       based on commit 2748628). Seven later passes move the word
+       boundaries of carrier 1's segment in the derotator against the
+       header's descriptor, one of them after an ``out_ready`` stall that
+       leaves three words and five symbols ahead: worst 202 cycles, so
+       the derotator step's 22 cycles are not reached. Four of them hold
+       ``out_ready`` low for 300 cycles: peak 2,003 stored symbols of
+       carrier 2, no overrun (bench run header_wait of the working tree
+       based on commit 7073fba).
        The occupancy model test ``test_contention_allowance`` adds the
        300-cycle allowance stall at its worst alignment to the preemption
        order: peak 1,996 of 2,048 symbols (2,030 budgeted), no overrun, in

@@ -390,7 +390,11 @@ set, the carrier with the most stored symbols is taken first, so no
 second header goes ahead of the fullest carrier, and the CORDIC and the
 derotator serve that carrier first in the same way. For the fullest
 carrier the first output therefore follows the last header symbol within
-206 cycles, as summed below.
+206 cycles, as summed below. The sum holds while ``out_ready`` is high
+from the last header symbol on and the segment before the header has
+left by then. Output that an ``out_ready`` stall holds back delays the
+first output as well, and section 5 carries the symbols that arrive
+meanwhile.
 
 ======================================================  ======  ======================
 Step                                                    Cycles  Unit
@@ -409,19 +413,30 @@ five symbols of another carrier
 total                                                   206
 ======================================================  ======  ======================
 
-The bench run ``header_wait`` of the working tree based on commit 2748628
+The bench run ``header_wait`` of the working tree based on commit 7073fba
 drives both orders of the decoder (a complete header of carrier 3 taking
 the decoder from the arriving header, and a complete header of carrier 0
 taken in the idle decoder just before the complete flag of the header
-reaches the pick), each with a pilot block of another carrier taking the
-CORDIC one cycle before the header's reference. In six passes the carrier
-of the other header is silent while it is read, and those headers reached
-their first output after 186 to 188 cycles. In four more passes that
-carrier sends a symbol in every cycle for 32 or 34 cycles after the last
-header symbol, so its own writes refuse its header reads, and those
-headers reached their first output after 197 to 201 cycles. The
-derotator step is bounded by its issue rule, and the run does not reach
-that bound.
+reaches the pick), each with a pilot block of carrier 1 taking the CORDIC
+one cycle before the header's reference. The segment that this pilot block
+closes is read first, so two or three of its words are in the derotator
+when the header's descriptor arrives. In six passes the carrier of the
+other header is silent while it is read, and those headers reached their
+first output after 186 to 188 cycles. In four more passes that carrier
+sends a symbol in every cycle for 32 or 34 cycles after the last header
+symbol, so its own writes refuse its header reads, and those headers
+reached their first output after 197 to 201 cycles. In seven further
+passes carrier 0 sends for 32 cycles, and carrier 1 also sends four data
+symbols whose write refuses the first read of its segment, which moves the
+word boundaries of that segment by one cycle against the descriptor. The
+three of them without an ``out_ready`` stall reached their first output
+after 200 to 202 cycles. In one pass ``out_ready`` is low for 300 cycles
+that end 184 cycles after the last header symbol, as the descriptor
+arrives, so the derotator then holds three words and five symbols of
+carrier 1, the case of the derotator row. That header reached its first
+output after 200 cycles. The worst of the run is 202 cycles, 4 below the
+bound. The run thus reaches the case of the derotator row, but not its 22
+cycles.
 
 5 Buffer occupancy and output allowance
 =======================================
@@ -465,7 +480,7 @@ comes at least seven cycles before the output. One of those cycles
 carries the other carrier's pilot symbol, so at most 190 symbols of the
 carrier arrive after its header, and its occupancy stays at or below
 1,726, or 2,026 with the allowance. In the bench run ``header_wait`` of
-the working tree based on commit 2748628, at most 1,718 symbols had been
+the working tree based on commit 7073fba, at most 1,718 symbols had been
 written since the first word of the closed segment when its first output
 left (at most 1,700 in the passes in which the other header's carrier
 sends, since carrier 2 is then idle for those cycles).
@@ -487,6 +502,39 @@ neighbours. The model is abstract. Its pipeline steps are the cycle
 constants at the head of ``model/occupancy.py``, and it has no delay from
 a complete header to the decoder's pick, so the idle-path order of the
 bench run is not part of it.
+
+The bench run ``header_wait`` combines the stall with the contention at
+RTL. In four of its passes ``out_ready`` is low for 300 cycles, ending at
+the last header symbol of carrier 2, 184 cycles after it, 460 cycles after
+it (the model's alignment) and 800 cycles after it. The pass before each
+of them ends without idle cycles, so that the stall meets the output
+backlog, and carrier 2 sends in every cycle for 1,600 cycles after its
+header, past its next pilot block. The other passes end with 200 idle
+cycles. The run counts the stored symbols of carriers 1 and 2 in every
+cycle at the ports, from the oldest symbol that has not left, rounded down
+to a word. Because the derotator releases a word when it reads it, the
+count is at least the occupancy, and it exceeds it by the symbols that
+have been read and have not left. The results of the working tree based on
+commit 7073fba are given below.
+
+===========================  ===============  ===============  ============
+Stall ends after the header  Peak, carrier 1  Peak, carrier 2  First output
+===========================  ===============  ===============  ============
+0 cycles                     1,488            1,692            197 cycles
+184 cycles                   1,497            1,695            200 cycles
+460 cycles                   1,482            1,969            474 cycles
+800 cycles                   1,635            2,003            200 cycles
+===========================  ===============  ===============  ============
+
+The peak of 2,003 symbols came 1,535 cycles after the header, just after
+the next pilot block of carrier 2, and is 45 below 2,048. It lies 7
+above the model's 1,996, which is given as a comparison only. No carrier
+overran, and every output was bit-exact. A stall that ends by 184 cycles
+after the header, before the derotator row of section 4.1 begins, or
+that starts 206 cycles or more after it, leaves the bound of section 4.1
+in force, and the run holds those headers to 206 cycles. The stall
+ending 460 cycles after the header lies across the wait and holds the
+first output back to 474 cycles.
 
 The output link has only the frame's pilot and header share as spare
 capacity, which is smallest for normal QPSK frames (882 of 33,282 symbols,

@@ -46,6 +46,9 @@ step gating_shared_bad make --no-print-directory check-gating-shared-bad
 step gate_quiet    make --no-print-directory check-gate-quiet
 step gate_quiet_bad make --no-print-directory check-gate-quiet-bad
 
+# Failing inputs of the bench's header wait checks
+step header_wait_bad make --no-print-directory check-header-wait-bad NUM_CORES="${NUM_CORES:-8}"
+
 # Own figures on the final layout, which is the eco variant
 final=FLOW_RESULTS=build/flow/results/ihp-sg13g2/cpr_top/eco
 step clock       make --no-print-directory check-clock "$final"

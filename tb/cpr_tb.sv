@@ -1625,16 +1625,30 @@ endtask
 
 localparam bit [6:0] CODE_APSK32_NORMAL = 7'h61;
 localparam int       WAIT_AFTER         = 300;
+localparam int       STALL_AFTER        = 1600;
+localparam int       MODEL_PEAK         = 1996;
+localparam int       DEROTATOR_STEP     = 22;
 
 typedef struct packed {
-    bit        idle_path;
-    bit [7:0]  decoding;
-    bit [7:0]  waiting;
-    bit [7:0]  pilot;
-    bit [7:0]  busy;
+    bit               idle_path;
+    bit [7:0]         decoding;
+    bit [7:0]         waiting;
+    bit [7:0]         pilot;
+    bit [7:0]         busy;
+    bit [7:0]         word;
+    bit [8:0]         stall;
+    bit signed [15:0] stall_end;
 } wait_pass;
 
 int        lane_sent [8];
+int        output_symbol [8][$];
+int        peak_stored [8];
+int        peak_cycle [8];
+int        low_start [$];
+int        low_length [$];
+int        segment_target;
+int        segment_cycle;
+bit        watching;
 
 // Clean frames keep every phase estimate at zero, so a data symbol at
 // level 45 leaves the derotator at 180 in each part.
@@ -1648,6 +1662,7 @@ task automatic send_segment(int carrier, int length, bit first, bit [6:0] code, 
     for (int j = 0; j < length; j++) begin
         i = level(1'($urandom));
         q = level(1'($urandom));
+        if (scored) output_symbol[carrier].push_back(lane_symbols[carrier].size());
         send(carrier, i, q, 0);
         if (scored) begin
             expected[carrier].push_back({first && j == 0, j % 90 == 0, code, 3'(carrier),
@@ -1685,6 +1700,45 @@ task automatic emit_around(int main, int lead, int after, int offsets [$], int l
     end
 endtask
 
+// Symbols stored, counted at the ports from the oldest symbol that has
+// not left yet. The derotator releases a word when it reads it, so this
+// is at least the occupancy of the buffer.
+task automatic watch_stored();
+    int stored;
+    while (watching) begin
+        @(posedge clk_core);
+        for (int c = 0; c < 8; c++) begin
+            if (position[c] < output_symbol[c].size()) begin
+                stored = queue_sent[c] - (output_symbol[c][position[c]] & ~3);
+                if (stored > peak_stored[c]) begin
+                    peak_stored[c] = stored;
+                    peak_cycle[c]  = int'(core_cycle);
+                end
+            end
+        end
+        if (segment_cycle < 0 && position[2] > segment_target) segment_cycle = int'(core_cycle);
+        if (!out_ready) begin
+            if (low_start.size() != 0 && low_start[$] + low_length[$] == int'(core_cycle)) begin
+                low_length[$]++;
+            end else begin
+                low_start.push_back(int'(core_cycle));
+                low_length.push_back(1);
+            end
+        end
+    end
+endtask
+
+// out_ready low from the given queue entries of the run, counted from the
+// first entry of the passes
+task automatic stall_output(int total, int starts [$], int lengths [$]);
+    foreach (starts[k]) begin
+        while (total - directed_symbols.size() < starts[k]) @(posedge clk_core);
+        ready_mode = READY_LOW;
+        repeat (lengths[k]) @(posedge clk_core);
+        ready_mode = READY_HIGH;
+    end
+endtask
+
 // Carrier 2 is tracked on normal 32APSK frames, so that its header closes
 // a segment of 1,440 symbols and its buffer is the fullest. It sends in
 // every cycle from its last header symbol to its first output but one, in
@@ -1700,34 +1754,86 @@ endtask
 // first sends in every cycle from the one after the last header symbol of
 // carrier 2, so that its own writes refuse one word read in four, and its
 // headers start in lane 3, so that they take 24 word reads.
+//
+// The segment that the pilot block of carrier 1 closes is read ahead of
+// the header's, so the derotator holds two or three of its words when the
+// header's descriptor arrives. In a word pass carrier 1 also sends its
+// next four data symbols, the last at the given offset, so that their
+// write refuses the first read of that segment and moves its word
+// boundaries by one cycle. In a stall pass out_ready is low for the given
+// cycles, and carrier 2 sends in every cycle up to its next pilot block,
+// where the backlog peaks. A pass ends with 200 idle cycles unless the
+// next one stalls, so that a stall before a header finds a backlog.
 task automatic run_header_wait();
-    wait_pass  wait_passes [10];
+    wait_pass  wait_passes [$];
     int        header_start [$];
     int        search_start [4][$];
     int        segment_output [$];
     int        pilot_end [$];
+    int        pass_start [$];
+    int        pass_mark [$];
+    string     pass_name [$];
+    int        stall_start [$];
+    int        stall_length [$];
     int        offsets [$];
     int        lanes [$];
     int        lead;
+    int        after;
     int        sender;
+    int        first;
+    int        pad;
+    int        stalls;
+    bit        held;
+    int        total;
     int        latency;
     int        stored;
     int        segment_start;
     int        worst_latency;
     int        worst_stored;
+    int        worst_peak [8];
+    int        wait_limit;
+    int        stored_limit;
+    int        stall_window;
+    int        stall_cycles;
+    int        length;
+    int        most_low;
+    int        low;
     string     kind;
     string     name;
 
     // idle path, ends of carriers 3 and 0 before, end of the pilot block
-    // after, cycles after in which the decoded carrier sends
-    wait_passes = '{'{0, 8'd3, 8'd2, 8'd114, 8'd0}, '{0, 8'd4, 8'd3, 8'd112, 8'd0},
-                    '{0, 8'd5, 8'd4, 8'd112, 8'd0}, '{1, 8'd30, 8'd2, 8'd115, 8'd0},
-                    '{1, 8'd31, 8'd2, 8'd116, 8'd0}, '{1, 8'd32, 8'd2, 8'd113, 8'd0},
-                    '{0, 8'd3, 8'd2, 8'd124, 8'd32}, '{0, 8'd3, 8'd2, 8'd125, 8'd34},
-                    '{1, 8'd30, 8'd2, 8'd126, 8'd34}, '{1, 8'd30, 8'd2, 8'd127, 8'd32}};
+    // after, cycles after in which the decoded carrier sends, end of the
+    // word of carrier 1, cycles and end of the stall
+    wait_passes = '{'{0, 8'd3, 8'd2, 8'd114, 8'd0, 8'd0, 9'd0, 16'sd0},
+                    '{0, 8'd4, 8'd3, 8'd112, 8'd0, 8'd0, 9'd0, 16'sd0},
+                    '{0, 8'd5, 8'd4, 8'd112, 8'd0, 8'd0, 9'd0, 16'sd0},
+                    '{1, 8'd30, 8'd2, 8'd115, 8'd0, 8'd0, 9'd0, 16'sd0},
+                    '{1, 8'd31, 8'd2, 8'd116, 8'd0, 8'd0, 9'd0, 16'sd0},
+                    '{1, 8'd32, 8'd2, 8'd113, 8'd0, 8'd0, 9'd0, 16'sd0},
+                    '{0, 8'd3, 8'd2, 8'd124, 8'd32, 8'd0, 9'd0, 16'sd0},
+                    '{0, 8'd3, 8'd2, 8'd125, 8'd34, 8'd0, 9'd0, 16'sd0},
+                    '{1, 8'd30, 8'd2, 8'd126, 8'd34, 8'd0, 9'd0, 16'sd0},
+                    '{1, 8'd30, 8'd2, 8'd127, 8'd32, 8'd0, 9'd0, 16'sd0},
+                    '{1, 8'd30, 8'd2, 8'd125, 8'd32, 8'd154, 9'd0, 16'sd0},
+                    '{1, 8'd30, 8'd2, 8'd127, 8'd32, 8'd158, 9'd0, 16'sd0},
+                    '{1, 8'd30, 8'd2, 8'd125, 8'd32, 8'd154, 9'd300, 16'sd0},
+                    '{1, 8'd30, 8'd2, 8'd127, 8'd32, 8'd156, 9'd0, 16'sd0},
+                    '{1, 8'd30, 8'd2, 8'd125, 8'd32, 8'd154, 9'd300, 16'sd184},
+                    '{1, 8'd30, 8'd2, 8'd127, 8'd32, 8'd158, 9'd300, 16'sd800},
+                    '{1, 8'd30, 8'd2, 8'd125, 8'd32, 8'd154, 9'd300, 16'sd460}};
+
+    // limits and stalls, changed only to show that the checks fail
+    wait_limit   = HEADER_WAIT;
+    stored_limit = RING_SYMBOLS;
+    stall_window = ALLOWANCE_WINDOW;
+    stall_cycles = 0;
+    void'($value$plusargs("wait_limit=%d", wait_limit));
+    void'($value$plusargs("stored_limit=%d", stored_limit));
+    void'($value$plusargs("stall_window=%d", stall_window));
+    void'($value$plusargs("stall_cycles=%d", stall_cycles));
 
     fork
-        watchdog(20000 * $size(wait_passes) + 40000);
+        watchdog(20000 * wait_passes.size() + 40000);
     join_none
     score_on    = 1;
     expect_mask = 8'h06;
@@ -1737,14 +1843,21 @@ task automatic run_header_wait();
     reg_write_word(ADDR_LOCK_MISSES, 16'd2);
     reg_write_word(ADDR_ENABLE, 16'h000F);
 
-    // carrier 2, one normal frame a pass
+    // carrier 2, one normal frame a pass and the first segment of another
     build_lanes = 1;
-    for (int c = 0; c < 8; c++) lane_sent[c] = 0;
+    for (int c = 0; c < 8; c++) begin
+        lane_sent[c] = 0;
+        output_symbol[c].delete();
+        peak_stored[c] = 0;
+        worst_peak[c]  = 0;
+    end
+    low_start.delete();
+    low_length.delete();
     send_data(2, 43);
-    for (int p = 0; p <= $size(wait_passes); p++) begin
+    for (int p = 0; p <= wait_passes.size(); p++) begin
         header_start.push_back(lane_symbols[2].size());
         send_header(2, CODE_APSK32_NORMAL, 0, 0, p > 0);
-        if (p == $size(wait_passes)) break;
+        if (p == wait_passes.size()) break;
         for (int j = 0; j < 8; j++) begin
             send_segment(2, 1440, j == 0, CODE_APSK32_NORMAL, 1);
             send_pilot(2);
@@ -1752,21 +1865,24 @@ task automatic run_header_wait();
         segment_output.push_back(expected[2].size());
         send_segment(2, 1440, 0, CODE_APSK32_NORMAL, 1);
     end
+    send_segment(2, 1440, 1, CODE_APSK32_NORMAL, 1);
+    send_pilot(2);
     send_data(2, 2 * WAIT_AFTER);
 
     // carrier 1, short frames up to the pilot block of the last pass
     send_data(1, 40);
     pilot_end.push_back(-1);
-    while (pilot_end.size() <= $size(wait_passes)) begin
+    while (pilot_end.size() <= wait_passes.size()) begin
         send_header(1, CODE_APSK32, 0, 0, 0);
-        for (int j = 0; j < 2 && pilot_end.size() <= $size(wait_passes); j++) begin
+        for (int j = 0; j < 2 && pilot_end.size() <= wait_passes.size(); j++) begin
             send_segment(1, 1440, j == 0, CODE_APSK32, 1);
             send_pilot(1);
             if (pilot_end[0] < 0) pilot_end[0] = 0;
             else pilot_end.push_back(lane_symbols[1].size() - 1);
         end
-        if (pilot_end.size() <= $size(wait_passes)) send_segment(1, 360, 0, CODE_APSK32, 1);
+        if (pilot_end.size() <= wait_passes.size()) send_segment(1, 360, 0, CODE_APSK32, 1);
     end
+    send_data(1, 8);
 
     // carriers 0 and 3, an SOF in every pass
     send_data(0, 43);
@@ -1791,9 +1907,10 @@ task automatic run_header_wait();
     emit(2, header_start[1] - lane_sent[2]);
     play_directed();
 
-    worst_latency = 0;
-    worst_stored  = 0;
-    mark_carrier  = 2;
+    // ----------------------------------------------------------
+    // Passes, queued whole before the first is applied
+    // ----------------------------------------------------------
+
     foreach (wait_passes[p]) begin
         if (wait_passes[p].idle_path) begin
             kind = "idle path";
@@ -1817,6 +1934,25 @@ task automatic run_header_wait();
             lanes.push_back(sender);
         end
 
+        // a data word of carrier 1 after its pilot block
+        if (wait_passes[p].word != 0) begin
+            name = $sformatf("%s, word of carrier 1 ending %0d after", name, wait_passes[p].word);
+            for (int offset = int'(wait_passes[p].word) - 3; offset <= int'(wait_passes[p].word); offset++) begin
+                offsets.push_back(offset);
+                lanes.push_back(1);
+            end
+        end
+
+        after  = WAIT_AFTER;
+        length = stall_cycles != 0 ? stall_cycles : int'(wait_passes[p].stall);
+        if (wait_passes[p].stall != 0) begin
+            name  = $sformatf("%s, out_ready low for %0d ending %0d after", name, length,
+                              wait_passes[p].stall_end);
+            after = STALL_AFTER;
+        end
+        pass_name.push_back(name);
+        pass_start.push_back(directed_symbols.size());
+
         // the header of carrier 2 around its last symbol
         if (wait_passes[p].idle_path) emit(3, 89);
         emit(0, 25);
@@ -1825,47 +1961,153 @@ task automatic run_header_wait();
         emit_alternate(0, 2, 59 - lead);
         emit(0, 5 + lead);
         if (!wait_passes[p].idle_path) emit(3, 64);
-        emit_around(2, lead, WAIT_AFTER, offsets, lanes);
+        emit_around(2, lead, after, offsets, lanes);
 
         // rest of the frame, and carrier 1 up to its next pilot block
         for (int c = 0; c < 4; c += 3) begin
-            if (p + 1 < $size(wait_passes)) emit_alternate(c, 2, search_start[c][p + 1] - lane_sent[c]);
+            if (p + 1 < wait_passes.size()) emit_alternate(c, 2, search_start[c][p + 1] - lane_sent[c]);
             else emit_alternate(c, 2, lane_symbols[c].size());
         end
-        if (p + 1 < $size(wait_passes)) begin
+        if (p + 1 < wait_passes.size()) begin
             emit_alternate(1, 2, pilot_end[p + 2] - lane_sent[1]);
             emit(2, header_start[p + 2] - lane_sent[2]);
         end else begin
+            emit(1, lane_symbols[1].size());
             emit(2, lane_symbols[2].size());
         end
-        play_directed();
+        pass_mark.push_back(pass_start[p]);
+        while (!directed_symbols[pass_mark[p]][20]) pass_mark[p]++;
 
-        latency       = mark_output - mark_cycle;
-        segment_start = header_start[p + 1] - 1440;
-        stored        = mark_stored - (segment_start & ~3);
-        if (latency > worst_latency) worst_latency = latency;
-        if (stored > worst_stored) worst_stored = stored;
-        $display("header_wait: %s: first output after %0d cycles (limit %0d), %0d symbols stored",
-                 name, latency, HEADER_WAIT, stored);
-        if (mark_output < 0 || latency > HEADER_WAIT) begin
-            fail($sformatf("header of carrier 2 (%s): first output after %0d cycles", name, latency));
+        // A stall nearer than the allowance window to the one before is
+        // put back by idle cycles ahead of it.
+        if (wait_passes[p].stall != 0) begin
+            first = pass_mark[p] + int'(wait_passes[p].stall_end) - length;
+            if (stall_start.size() != 0 && first - stall_start[$] < stall_window) begin
+                pad = stall_window - (first - stall_start[$]);
+                repeat (pad) directed_symbols.insert(first < pass_start[p] ? first : pass_start[p], 21'd0);
+                first         += pad;
+                pass_mark[p]  += pad;
+                pass_start[p] += pad;
+            end
+            stall_start.push_back(first);
+            stall_length.push_back(length);
         end
-        if (mark_output >= 0 && mark_position != segment_output[p]) begin
-            fail($sformatf("header of carrier 2 (%s): first output is output %0d, expected %0d", name,
-                           mark_position, segment_output[p]));
+        if (p + 1 < wait_passes.size() && wait_passes[p + 1].stall == 0) send_idle(200);
+    end
+    total = directed_symbols.size();
+
+    segment_target = segment_output[0];
+    segment_cycle  = -1;
+    watching       = 1;
+    fork
+        watch_stored();
+        stall_output(total, stall_start, stall_length);
+    join_none
+
+    // ----------------------------------------------------------
+    // Results of each pass, taken at the start of the next
+    // ----------------------------------------------------------
+
+    worst_latency = 0;
+    worst_stored  = 0;
+    mark_carrier  = 2;
+    stalls        = 0;
+    foreach (wait_passes[p]) begin
+        if (p + 1 < wait_passes.size()) begin
+            while (total - directed_symbols.size() < pass_start[p + 1]) @(posedge clk_core);
+        end else begin
+            play_directed();
         end
-        if (stored + ALLOWANCE_LOW > RING_SYMBOLS) begin
-            fail($sformatf("header of carrier 2 (%s): %0d symbols stored at the first output, with the allowance over %0d",
-                           name, stored, RING_SYMBOLS));
+        name = pass_name[p];
+
+        // first output of the segment that the header closes
+        latency        = segment_cycle - mark_cycle;
+        segment_cycle  = -1;
+        segment_target = p + 1 < wait_passes.size() ? segment_output[p + 1] : expected[2].size();
+        if (latency < 0) fail($sformatf("header of carrier 2 (%s): no output of its segment", name));
+
+        // A stall that ends before the derotator step of the bound begins,
+        // or starts after the bound, leaves the bound in force.
+        length = stall_cycles != 0 ? stall_cycles : int'(wait_passes[p].stall);
+        held   = wait_passes[p].stall == 0 || int'(wait_passes[p].stall_end) <= HEADER_WAIT - DEROTATOR_STEP
+              || int'(wait_passes[p].stall_end) - length >= HEADER_WAIT;
+        if (wait_passes[p].stall != 0) begin
+            if (low_start.size() <= stalls) begin
+                fail($sformatf("header of carrier 2 (%s): out_ready was not low", name));
+            end else begin
+                $display("header_wait: %s: out_ready low from %0d to %0d after", name,
+                         low_start[stalls] - mark_cycle, low_start[stalls] + low_length[stalls] - 1 - mark_cycle);
+            end
+            stalls++;
         end
+        if (wait_passes[p].stall == 0) begin
+            segment_start = header_start[p + 1] - 1440;
+            stored        = mark_stored - (segment_start & ~3);
+            if (stored > worst_stored) worst_stored = stored;
+            $display("header_wait: %s: first output after %0d cycles (limit %0d), %0d symbols stored",
+                     name, latency, wait_limit, stored);
+            if (stored + ALLOWANCE_LOW > RING_SYMBOLS) begin
+                fail($sformatf("header of carrier 2 (%s): %0d symbols stored at the first output, with the allowance over %0d",
+                               name, stored, RING_SYMBOLS));
+            end
+            if (mark_position != segment_output[p]) begin
+                fail($sformatf("header of carrier 2 (%s): first output is output %0d, expected %0d", name,
+                               mark_position, segment_output[p]));
+            end
+        end else if (held) begin
+            $display("header_wait: %s: first output after %0d cycles (limit %0d)", name, latency, wait_limit);
+        end else begin
+            $display("header_wait: %s: first output after %0d cycles, not held to the limit", name, latency);
+        end
+        if (held) begin
+            if (latency > worst_latency) worst_latency = latency;
+            if (latency > wait_limit) begin
+                fail($sformatf("header of carrier 2 (%s): first output after %0d cycles", name, latency));
+            end
+        end
+
+        // peak of the stored symbols since the previous pass
+        $display("header_wait: %s: peak stored symbols, carrier 1 %0d, carrier 2 %0d at %0d after (limit %0d)",
+                 name, peak_stored[1], peak_stored[2], peak_cycle[2] - mark_cycle, stored_limit);
+        for (int c = 0; c < 8; c++) begin
+            if (peak_stored[c] > worst_peak[c]) worst_peak[c] = peak_stored[c];
+            if (peak_stored[c] > stored_limit) begin
+                fail($sformatf("carrier %0d (%s): %0d symbols stored, over %0d", c, name, peak_stored[c],
+                               stored_limit));
+            end
+            peak_stored[c] = 0;
+        end
+        if (wait_passes[p].stall != 0) check_register(ADDR_OVERRUN, 16'h0000, {"after ", name});
     end
     build_lanes = 0;
 
     drain_outputs();
+    watching = 0;
     check_positions();
     final_checks();
+
+    // out_ready low cycles in any window
+    most_low = 0;
+    foreach (low_start[i]) begin
+        low = 0;
+        foreach (low_start[j]) begin
+            if (low_start[j] >= low_start[i] && low_start[j] < low_start[i] + ALLOWANCE_WINDOW) begin
+                low += (low_start[j] + low_length[j] <= low_start[i] + ALLOWANCE_WINDOW)
+                     ? low_length[j]
+                     : low_start[i] + ALLOWANCE_WINDOW - low_start[j];
+            end
+        end
+        if (low > most_low) most_low = low;
+    end
+    if (most_low > ALLOWANCE_LOW) begin
+        fail($sformatf("header_wait: %0d low cycles of out_ready in a window of %0d, the allowance is %0d",
+                       most_low, ALLOWANCE_WINDOW, ALLOWANCE_LOW));
+    end
+
     $display("header_wait: %0d headers, worst first output after %0d cycles (limit %0d), worst %0d symbols stored",
-             $size(wait_passes), worst_latency, HEADER_WAIT, worst_stored);
+             wait_passes.size(), worst_latency, wait_limit, worst_stored);
+    $display("header_wait: peak stored symbols, carrier 1 %0d, carrier 2 %0d (limit %0d, occupancy model %0d), out_ready low at most %0d cycles in %0d",
+             worst_peak[1], worst_peak[2], stored_limit, MODEL_PEAK, most_low, ALLOWANCE_WINDOW);
 endtask
 
 // ==============================================================

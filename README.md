@@ -94,12 +94,16 @@ stuck at 1) survives at the ports and is caught by
 The header latency is met without contention (70 cycles against 83).
 With another carrier's header ahead in the decoder and a CORDIC pass
 ahead, specification section 4.1 bounds it at 206 cycles for the fullest
-carrier, which the buffer budget of section 5 carries. The bound's
-derotator step rests on its issue rule and is not reached by the
-`header_wait` run. The run's worst pass, with the other header's carrier
-sending so that its own writes refuse the decoder's reads, comes within
-5 cycles of the bound (201 cycles). The allowance stall is combined with
-the contention only in the abstract occupancy model. The latency of a
+carrier, which the buffer budget of section 5 carries. In the
+`header_wait` run of the working tree based on commit 7073fba, the
+derotator holds words of another carrier's segment when the header's
+descriptor arrives, and in one pass also a full output queue after an
+`out_ready` stall. Its worst pass comes within 4 cycles of the bound (202
+cycles), so the derotator step's 22 cycles are not reached. Four passes
+add the 300-cycle allowance stall to the contention at RTL: carrier 2
+peaked at 2,003 stored symbols against 2,048 (the abstract occupancy
+model gives 1,996), with no overrun. These passes have not run on the
+netlists. The latency of a
 pilot block under contention has not been analysed. The sign-off bench prints that its
 clock gate check is skipped, because the gate probes are bound only in
 `make check-gate-quiet`.
@@ -121,6 +125,7 @@ clean checkout of commit df7bdbd.
 | Command | What it does |
 |---|---|
 | `make ci` | the landing checks above |
+| `make check-header-wait-bad` | the `header_wait` run as committed, then with each failing input of tests/cases/header_wait_bad |
 | `make synth` ... `make finish` | the flow stages under build/flow (synth, floorplan, place, cts, route, finish) |
 | `make eco` | capacitance, setup and hold repair on the routed database with sign-off's parasitics, and a new route of the nets in flow/eco_reroute.txt (variant eco) |
 | `make signoff` | clean build to GDS, the ECO, the gating proofs, every own check with its failing input, and `signoff run --record`; about three hours on 8 cores |
