@@ -665,3 +665,24 @@ header figure is the specification's, against the plan's 71 cycles with
        300-cycle allowance stall at its worst alignment to the preemption
        order: peak 1,996 of 2,048 symbols (2,030 budgeted), no overrun, in
        the abstract model of the working tree based on commit 947d71a.
+   * - 63
+     - Control mutant 91 (carrier 1's ``confirmed`` left out of the
+       reset of the frame tracker) passes every bench run, so no test
+       shows whether the reset is needed.
+     - low
+     - None in the RTL. The flag is read only in the tracking state,
+       which is entered only through the decoder answer that writes it,
+       and at the first pilot block of an unconfirmed frame, which ends
+       at least 1,512 symbols after the SOF hit. The decoder answers
+       within 270 accepted symbols of the hit (64 header symbols and the
+       206 cycles of section 4.1).
+     - ``make check-confirmed-proof``: k-induction on Yices and Z3 that a
+       tracker (with its packer) without that reset gives the same value
+       on every output in every cycle as the one written, from a common
+       reset and under free inputs, with the decoder answer bounded at
+       270 symbols. ``make check-confirmed-proof-bad`` raises the bound
+       to 1,600 symbols, where the induction fails and a trace from reset
+       differs in ``ref_valid`` in cycle 1,568 (both run on the working tree
+       based on commit 7073fba). Section 4.1 states its bound for the
+       fullest carrier only, so for the others the 270 symbols rest on
+       the decoder's order rule.

@@ -43,6 +43,8 @@ step fourstate  make --no-print-directory fourstate
 step gating     make --no-print-directory check-gating
 step gating_bad make --no-print-directory check-gating-bad
 step gating_shared make --no-print-directory check-gating-shared
+step confirmed  make --no-print-directory check-confirmed-proof
+step confirmed_bad make --no-print-directory check-confirmed-proof-bad
 step gate_quiet make --no-print-directory check-gate-quiet
 step gate_quiet_bad make --no-print-directory check-gate-quiet-bad
 step place      make --no-print-directory ci-place

@@ -46,6 +46,10 @@ step gating_shared_bad make --no-print-directory check-gating-shared-bad
 step gate_quiet    make --no-print-directory check-gate-quiet
 step gate_quiet_bad make --no-print-directory check-gate-quiet-bad
 
+# Proof that the tracker needs no reset of confirmed
+step confirmed     make --no-print-directory check-confirmed-proof
+step confirmed_bad make --no-print-directory check-confirmed-proof-bad
+
 # Failing inputs of the bench's header wait checks
 step header_wait_bad make --no-print-directory check-header-wait-bad NUM_CORES="${NUM_CORES:-8}"
 
