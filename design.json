@@ -75,7 +75,7 @@
       "+test=modcods",
       "+test=slips",
       "+test=enable",
-      "+test=latency",
+      "+test=latency,pilot_wait",
       "+test=allowance",
       "+test=beyond",
       "+test=contention",

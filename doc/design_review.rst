@@ -686,3 +686,30 @@ header figure is the specification's, against the plan's 71 cycles with
        based on commit 7073fba). Section 4.1 states its bound for the
        fullest carrier only, so for the others the 270 symbols rest on
        the decoder's order rule.
+   * - 64
+     - The latency of a pilot block under contention had no bound. With
+       four carriers sending in turn and their pilot blocks ending in
+       consecutive cycles, the carrier with the fewest stored symbols
+       waits for three CORDIC passes, and a header segment of another
+       carrier taken just before it holds up to 60 symbols more at the
+       derotator. A carrier that stops sending after a pilot block is not
+       read until the others' segments are out, and its segment then
+       leaves at about 100 symbols in 4,428 cycles.
+     - medium
+     - None in the RTL. Section 4.2 bounds the carrier taken last at 138
+       cycles, and at 182 beside a header segment, and the fullest
+       carrier at 78. It states that a carrier holding fewer symbols than
+       the others has no fixed limit at the derotator, why its wait ends,
+       and that no carrier holds more than the fullest one, whose pilot
+       wait adds less occupancy than the header case of section 5.
+     - ``test=pilot_wait`` (run ``latency,pilot_wait``): eight passes of
+       pilot blocks ending in consecutive cycles, four of them with a
+       header of another carrier taken first, second or third, worst 136
+       cycles against 138 and 165 against 182, and two passes in which
+       carrier 3 sends one symbol in 100 cycles or nothing, which waited
+       623 and 4,359 cycles, every output bit-exact, no overrun (bench run
+       pilot_wait of the working tree based on commit 7073fba).
+       ``make check-pilot-wait-bad`` shows that the run fails with each
+       limit one below its worst wait. The header row of the bound is not
+       reached, and the first pilot block after a contended header is not
+       driven.

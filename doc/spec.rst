@@ -438,6 +438,122 @@ output after 200 cycles. The worst of the run is 202 cycles, 4 below the
 bound. The run thus reaches the case of the derotator row, but not its 22
 cycles.
 
+4.2 Pilot latency under contention
+----------------------------------
+
+The 47-cycle limit holds while the CORDIC and the derotator are free. A
+pilot block's record waits in the CORDIC for the pass in progress and for
+one pass of every other carrier whose record holds more stored symbols
+(section 3.5). A carrier offers one record at a time, and its references
+end at least 450 symbols apart, so no carrier offers a second record while
+another waits, and at most CARRIERS - 1 = 3 passes precede a record. At the
+derotator the segment's first word is read once its carrier holds the most
+stored symbols of the carriers with an open segment and fewer than three
+words are in flight. Both units give ties to the lower carrier, so among
+carriers with equal occupancy carrier 3 is served last.
+
+The carrier with the most stored symbols waits only for the pass in
+progress, and its first output follows the last pilot symbol within 78
+cycles (2, 30, 24 and 22 cycles in the steps below). The carrier with the
+fewest waits longest. With all carriers sending in turn, one symbol in four
+cycles each, and their pilot blocks ending in consecutive cycles (the
+closest they can end, since the input carries one symbol a cycle), the
+carrier taken last reaches the derotator after the other pilot segments
+have been read below it. Its wait is summed below, without and with a
+header segment of another carrier among them.
+
+======================================================  ======  ======================
+Step                                                    Cycles  Unit
+======================================================  ======  ======================
+input register, broadcast, pilot accumulate, record     2       input stage, carrier
+on offer                                                        front
+passes of three other carriers, the first taken in the  90      reference estimator
+cycle that the record is offered (29 and the choice),
+then 30 each
+take to descriptor                                      24      reference estimator
+descriptor to first output, behind three words and      22      derotator
+five symbols of other carriers
+total                                                   138
+eleven words of a header segment taken just before      44      derotator
+total beside a header segment                           182
+======================================================  ======  ======================
+
+A header segment holds more symbols than a pilot segment closed at the
+same time. Its 1,440 data symbols and a header window of 92 stand against
+1,476, the word alignment of the two segment starts adds up to 3 and the
+order of their ends 1, so it holds at most 60 symbols more. Its record is
+taken just before the pilot block's when it is offered between the second
+and the third choice. In the 30 cycles between the two descriptors the
+derotator reads at least five of its words, because it is then the fullest
+carrier with an open segment. The pilot segment then waits for at most
+eleven of its words (40 symbols, and one word more for a tie to the lower
+carrier), at four cycles a word, since both carriers receive a symbol in
+that time. The pilot segments taken earlier have been read below it by
+then.
+
+The bench run ``pilot_wait`` of the working tree based on commit 7073fba
+drives four carriers on normal 32APSK frames. In four passes their pilot
+blocks end in consecutive cycles, in three orders, and the carrier
+taken last reached its first output after at most 136 cycles. In two
+passes a header of another carrier is taken third, and the pilot block
+after it reached its first output after 158 and 165 cycles. With the
+header taken second or first the worst was 142 and 130 cycles. The header
+carriers themselves, the fullest, reached their first output after 70 to
+106 cycles, inside section 4.1. At most 1,517 symbols had been written
+since the start of a pilot segment at its first output, and every output
+is bit-exact. The orders and leads of the passes gave the longest waits of
+a sweep. The header row counts only five of the header segment's words as
+read before the pilot segment's descriptor, and the run does not reach
+that bound.
+
+A carrier that holds fewer symbols than another carrier with an open
+segment is not read until it holds the most. Its wait has no fixed limit.
+It depends on how far the other carriers are above it and how fast it
+gains on them, which is its own symbol rate plus the rate at which they
+are read down (their pilot and header share of the input less the time
+that ``out_ready`` is low). No carrier waits without end. The waiting
+carrier's occupancy never falls while it waits, the others stay ahead of it
+only while they hold more, and over any 15,000 cycles in which the
+derotator reads only them their total falls by at least the spare capacity
+of section 5 (60 symbols at full load). A carrier is also read whenever no
+other carrier has an open segment. The same holds for a header that closes a
+short last segment (r = 4) beside carriers with full segments, which the
+bench does not drive.
+
+In the same run carrier 3 ends a pilot block with the three others and
+then sends nothing while they share the input. Read fullest first at the
+full input rate, they stay just above its 1,477 symbols until their own
+segments are out, and its first output came 4,359 cycles after its pilot
+block. The segment then gets only the derotator time that the others'
+pilot blocks leave, and 14,000 cycles after the block 323 of its 1,440
+symbols had left, about 100 in each pilot period of the others (4,428
+cycles). At that rate the whole segment leaves about 60,000 cycles
+(0.5 ms) after its pilot block. Sending one symbol in 100 cycles instead,
+carrier 3 gains a few symbols on the others and was read after 623 cycles. This
+long output delay of a slow or stopped carrier is a property of the
+fullest-first rule, and a demapper cannot count on a bounded delay for
+each carrier.
+
+A pilot segment also starts only after its carrier's previous segment has
+been read. After a header that waited as in section 4.1, the first pilot
+block of a frame whose last segment holds 1,440 symbols waits for that
+backlog, up to 206 + 1,440 - 1,476 = 170 cycles at full rate, and up to
+300 more when an allowance stall falls in between. The occupancy model of section 5 counts this
+case, whose peak falls at that pilot block. The ``pilot_wait`` run does
+not drive it.
+
+The occupancy that these waits add stays inside the budget of section 5,
+which carries the header case at 1,726 symbols, or 2,026 with the
+allowance. The fullest carrier's first read comes at most 71 cycles after
+its last pilot symbol, since the read comes at least seven cycles before
+the output, so at full rate it holds at most 1,476 + 3 + 71 = 1,550
+symbols, or 1,850 with the allowance. A carrier held for the whole
+182-cycle bound while it received a symbol in every cycle would hold at
+most 1,654, or 1,954. While a carrier waits at the derotator another
+carrier holds at least as many symbols, so no carrier holds more than the
+fullest one, and a carrier that sends nothing cannot overrun (carrier 3
+kept 1,477 symbols in the run, with no overrun).
+
 5 Buffer occupancy and output allowance
 =======================================
 

@@ -50,8 +50,9 @@ step gate_quiet_bad make --no-print-directory check-gate-quiet-bad
 step confirmed     make --no-print-directory check-confirmed-proof
 step confirmed_bad make --no-print-directory check-confirmed-proof-bad
 
-# Failing inputs of the bench's header wait checks
+# Failing inputs of the bench's wait checks
 step header_wait_bad make --no-print-directory check-header-wait-bad NUM_CORES="${NUM_CORES:-8}"
+step pilot_wait_bad  make --no-print-directory check-pilot-wait-bad NUM_CORES="${NUM_CORES:-8}"
 
 # Own figures on the final layout, which is the eco variant
 final=FLOW_RESULTS=build/flow/results/ihp-sg13g2/cpr_top/eco

@@ -194,6 +194,10 @@ int        mark_cycle;
 int        mark_output;
 int        mark_position;
 int        mark_stored;
+int        carrier_mark_cycle [8];
+int        carrier_mark_output [8];
+int        carrier_mark_position [8];
+int        carrier_mark_stored [8];
 int        queue_sent [8];
 int        first_output [8];
 
@@ -615,6 +619,11 @@ function automatic void check_outputs(bit ready);
             mark_position = position[out_carrier];
             mark_stored   = queue_sent[out_carrier];
         end
+        if (carrier_mark_output[out_carrier] == -1) begin
+            carrier_mark_output[out_carrier]   = int'(core_cycle);
+            carrier_mark_position[out_carrier] = position[out_carrier];
+            carrier_mark_stored[out_carrier]   = queue_sent[out_carrier];
+        end
         if (first_output[out_carrier] == -1) first_output[out_carrier] = int'(core_cycle);
         if (score_on) score(output_word());
     end
@@ -644,6 +653,8 @@ always @(negedge clk_core) begin
         if (entry[20]) begin
             mark_cycle  = int'(core_cycle);
             mark_output = -1;
+            carrier_mark_cycle[entry[18:16]]  = int'(core_cycle);
+            carrier_mark_output[entry[18:16]] = -1;
         end
         symbol = entry[19:0];
         if (entry[19]) queue_sent[entry[18:16]]++;
@@ -2111,6 +2122,294 @@ task automatic run_header_wait();
 endtask
 
 // ==============================================================
+// Pilot wait run
+// ==============================================================
+
+localparam int PILOT_WAIT        = 138;
+localparam int PILOT_WAIT_HEADER = 182;
+localparam int PILOT_ROUNDS      = 40;
+localparam int PILOT_FRAMES      = 3;
+
+int        reference_end [4][$];
+int        reference_output [4][$];
+int        reference_start [4][$];
+bit        reference_header [4][$];
+
+task automatic add_reference(int carrier, bit header, int output_index, int segment);
+    reference_end[carrier].push_back(lane_symbols[carrier].size() - 1);
+    reference_output[carrier].push_back(output_index);
+    reference_start[carrier].push_back(segment);
+    reference_header[carrier].push_back(header);
+endtask
+
+// Normal 32APSK frames, so that a header closes a segment of 1,440
+// symbols, and a last header that closes the last segment
+task automatic send_reference_lane(int carrier, int lead);
+    int output_index;
+    int segment;
+    output_index = -1;
+    segment      = -1;
+    send_data(carrier, lead);
+    for (int f = 0; f <= PILOT_FRAMES; f++) begin
+        send_header(carrier, CODE_APSK32_NORMAL, 0, 0, 0);
+        add_reference(carrier, 1, output_index, segment);
+        if (f == PILOT_FRAMES) break;
+        for (int j = 0; j <= 8; j++) begin
+            output_index = expected[carrier].size();
+            segment      = lane_symbols[carrier].size();
+            send_segment(carrier, 1440, j == 0, CODE_APSK32_NORMAL, 1);
+            if (j == 8) break;
+            send_pilot(carrier);
+            add_reference(carrier, 0, output_index, segment);
+        end
+    end
+    send_data(carrier, 40);
+endtask
+
+// first reference of the kind asked that ends at or after from
+function automatic int next_reference(int carrier, bit header, int from);
+    foreach (reference_end[carrier][k]) begin
+        if (reference_header[carrier][k] == header && reference_end[carrier][k] >= from
+            && reference_output[carrier][k] >= 0) return k;
+    end
+    return -1;
+endfunction
+
+// lanes in turn, each up to its own target
+task automatic emit_until(int target [4]);
+    bit pending;
+    do begin
+        pending = 0;
+        for (int c = 0; c < 4; c++) begin
+            if (lane_sent[c] < target[c]) begin
+                emit(c, 1);
+                pending = 1;
+            end
+        end
+    end while (pending);
+endtask
+
+// a cycle for each character, the next symbol of that carrier
+task automatic emit_pattern(string text, int cycles);
+    for (int n = 0; n < cycles; n++) emit(int'(text[n % text.len()]) - 48, 1);
+endtask
+
+// All four carriers track normal 32APSK frames. In each pass their
+// references end in the last of PILOT_ROUNDS rounds in which they send in
+// the pass's order, so that pilot blocks end in consecutive cycles. A
+// header of one carrier may end some rounds earlier (later if negative),
+// which sets its place in the CORDIC. The pass goes on with its after
+// pattern, in which the waiting carrier sends nothing or seldom.
+task automatic run_pilot_wait();
+    string     order [10];
+    string     after [10];
+    int        header_carrier [10];
+    int        early [10];
+    int        after_cycles [10];
+    int        waiting [10];
+    int        leads [4];
+    int        event_index [4];
+    int        anchor [4];
+    int        target [4];
+    int        position_then [4];
+    int        bound;
+    int        header_bound;
+    int        waited;
+    int        latency;
+    int        stored;
+    int        limit;
+    int        worst;
+    int        worst_header;
+    int        worst_stored;
+    int        blocks;
+    int        quiet_wait;
+    int        quiet_out;
+    int        slow_wait;
+    int        segments_ahead;
+    int        ahead_index;
+    bit        sampled;
+    bit        header;
+    string     slow;
+    string     name;
+
+    slow = "";
+    for (int k = 0; k < 33; k++) slow = {slow, "012"};
+    slow = {slow, "3"};
+
+    // Orders and leads give the longest waits of a sweep, which is not
+    // committed. The header of passes 2 and 4 is taken third in the
+    // CORDIC, that of pass 6 second and that of pass 7 first.
+    order[0] = "1302";  header_carrier[0] = -1;  early[0] = 0;   after[0] = "0123";  after_cycles[0] = 400;   waiting[0] = -1;
+    order[1] = "1203";  header_carrier[1] = -1;  early[1] = 0;   after[1] = "0123";  after_cycles[1] = 400;   waiting[1] = -1;
+    order[2] = "0312";  header_carrier[2] = 2;   early[2] = -1;  after[2] = "0123";  after_cycles[2] = 400;   waiting[2] = -1;
+    order[3] = "0312";  header_carrier[3] = -1;  early[3] = 0;   after[3] = "0123";  after_cycles[3] = 400;   waiting[3] = -1;
+    order[4] = "0213";  header_carrier[4] = 3;   early[4] = 1;   after[4] = "0123";  after_cycles[4] = 400;   waiting[4] = -1;
+    order[5] = "1203";  header_carrier[5] = -1;  early[5] = 0;   after[5] = "0123";  after_cycles[5] = 400;   waiting[5] = -1;
+    order[6] = "1320";  header_carrier[6] = 1;   early[6] = 5;   after[6] = "0123";  after_cycles[6] = 400;   waiting[6] = -1;
+    order[7] = "1203";  header_carrier[7] = 0;   early[7] = 9;   after[7] = "0123";  after_cycles[7] = 400;   waiting[7] = -1;
+    order[8] = "0312";  header_carrier[8] = -1;  early[8] = 0;   after[8] = slow;    after_cycles[8] = 3000;  waiting[8] = 3;
+    order[9] = "0312";  header_carrier[9] = -1;  early[9] = 0;   after[9] = "012";   after_cycles[9] = 14000; waiting[9] = 3;
+    leads    = '{41, 41, 40, 41};
+
+    // lower limits show that the run fails above them
+    bound          = PILOT_WAIT;
+    header_bound   = PILOT_WAIT_HEADER;
+    segments_ahead = 1;
+    void'($value$plusargs("pilot_limit=%d", bound));
+    void'($value$plusargs("pilot_header_limit=%d", header_bound));
+    void'($value$plusargs("pilot_segments_ahead=%d", segments_ahead));
+
+    fork
+        watchdog(400000);
+    join_none
+    score_on    = 1;
+    expect_mask = 8'h0F;
+    reg_write_word(ADDR_SOF_THRESHOLD, 16'(SOF_METRIC_MAX));
+    reg_write_word(ADDR_SOF_TRACK_THRESHOLD, 16'd20);
+    reg_write_word(ADDR_PLS_THRESHOLD, 16'h0200);
+    reg_write_word(ADDR_LOCK_MISSES, 16'd2);
+    reg_write_word(ADDR_ENABLE, 16'h000F);
+
+    build_lanes = 1;
+    for (int c = 0; c < 8; c++) lane_sent[c] = 0;
+    for (int c = 0; c < 4; c++) begin
+        lane_symbols[c].delete();
+        reference_end[c].delete();
+        reference_output[c].delete();
+        reference_start[c].delete();
+        reference_header[c].delete();
+        send_reference_lane(c, leads[c]);
+        carrier_mark_output[c] = -2;
+    end
+
+    worst        = 0;
+    worst_header = 0;
+    worst_stored = 0;
+    blocks       = 0;
+    quiet_wait   = -1;
+    quiet_out    = 0;
+    slow_wait    = -1;
+    foreach (order[p]) begin
+
+        // lanes up to the rounds, then the previous segments out
+        for (int c = 0; c < 4; c++) begin
+            header         = (c == header_carrier[p]);
+            event_index[c] = next_reference(c, header, lane_sent[c] + PILOT_ROUNDS - (header ? early[p] : 0));
+            if (event_index[c] < 0) abort($sformatf("pilot_wait pass %0d: lane of carrier %0d too short", p, c));
+            anchor[c] = reference_end[c][event_index[c]] + (header ? early[p] : 0);
+            target[c] = anchor[c] - PILOT_ROUNDS;
+        end
+        emit_until(target);
+        play_directed();
+        for (int c = 0; c < 4; c++) begin
+            waited = 0;
+            while (position[c] < reference_output[c][event_index[c]] && waited < 20000) begin
+                @(posedge clk_core);
+                waited++;
+            end
+            if (position[c] < reference_output[c][event_index[c]]) begin
+                fail($sformatf("pilot_wait pass %0d: carrier %0d stopped at output %0d", p, c, position[c]));
+            end
+            lane_symbols[c][reference_end[c][event_index[c]] - lane_sent[c]][20] = 1'b1;
+            carrier_mark_output[c] = -2;
+        end
+
+        // Rounds and the after pattern. The other carriers' positions are
+        // taken at the waiting carrier's first output.
+        for (int r = 0; r <= PILOT_ROUNDS; r++) emit_pattern(order[p], order[p].len());
+        emit_pattern(after[p], after_cycles[p]);
+        sampled = 0;
+        waited  = 0;
+        source  = SOURCE_QUEUE;
+        while (directed_symbols.size() != 0 || waited < 200) begin
+            @(posedge clk_core);
+            if (directed_symbols.size() == 0) waited++;
+            if (waiting[p] >= 0 && after[p] == "012" && waited == 1) begin
+                quiet_out = position[waiting[p]] - reference_output[waiting[p]][event_index[waiting[p]]];
+            end
+            if (waiting[p] >= 0 && !sampled && carrier_mark_output[waiting[p]] >= 0) begin
+                for (int c = 0; c < 4; c++) position_then[c] = position[c];
+                sampled = 1;
+            end
+        end
+
+        for (int c = 0; c < 4; c++) begin
+            waited = 0;
+            while (carrier_mark_output[c] < 0 && waited < 20000) begin
+                @(posedge clk_core);
+                waited++;
+            end
+            header  = reference_header[c][event_index[c]];
+            latency = carrier_mark_output[c] - carrier_mark_cycle[c];
+            stored  = carrier_mark_stored[c] - (reference_start[c][event_index[c]] & ~3);
+            limit   = header ? HEADER_WAIT : (header_carrier[p] >= 0 ? header_bound : bound);
+            name    = $sformatf("pass %0d, order %s", p, order[p]);
+            if (header_carrier[p] >= 0) begin
+                name = $sformatf("%s, header of carrier %0d %0d rounds early", name, header_carrier[p], early[p]);
+            end
+            if (waiting[p] >= 0) begin
+                name = $sformatf("%s, carrier %0d then sending %s", name, waiting[p],
+                                 after[p] == "012" ? "nothing" : $sformatf("one symbol in %0d cycles", after[p].len()));
+            end
+            name = $sformatf("%s: %s of carrier %0d", name, header ? "header" : "pilot block", c);
+            if (carrier_mark_output[c] < 0) begin
+                fail($sformatf("%s: no first output", name));
+                continue;
+            end
+            $display("pilot_wait: %s: first output after %0d cycles (%s), %0d symbols stored", name, latency,
+                     c == waiting[p] ? "no fixed limit" : $sformatf("limit %0d", limit), stored);
+            if (carrier_mark_position[c] != reference_output[c][event_index[c]]) begin
+                fail($sformatf("%s: first output is output %0d, expected %0d", name,
+                               carrier_mark_position[c], reference_output[c][event_index[c]]));
+            end
+            if (stored + ALLOWANCE_LOW > RING_SYMBOLS) begin
+                fail($sformatf("%s: %0d symbols stored at the first output, with the allowance over %0d",
+                               name, stored, RING_SYMBOLS));
+            end
+            if (stored > worst_stored) worst_stored = stored;
+
+            // The waiting carrier has no fixed limit. It must be served
+            // before any other carrier starts its next segment, because
+            // the others' segments are read out before their next pilot
+            // blocks end, and it is then the only carrier with one open.
+            if (c == waiting[p]) begin
+                if (after[p] == "012") quiet_wait = latency;
+                else slow_wait = latency;
+                for (int other = 0; other < 4; other++) begin
+                    ahead_index = event_index[other] + segments_ahead;
+                    if (other != c && (!sampled || ahead_index >= reference_output[other].size()
+                                       || position_then[other] > reference_output[other][ahead_index])) begin
+                        fail($sformatf("%s: first output after carrier %0d reached output %0d", name, other,
+                                       ahead_index < reference_output[other].size()
+                                       ? reference_output[other][ahead_index] : -1));
+                    end
+                end
+            end else if (latency > limit) begin
+                fail($sformatf("%s: first output after %0d cycles (limit %0d)", name, latency, limit));
+            end
+            if (c != waiting[p] && !header) begin
+                blocks++;
+                if (header_carrier[p] >= 0 && latency > worst_header) worst_header = latency;
+                if (header_carrier[p] < 0 && latency > worst) worst = latency;
+            end
+        end
+    end
+
+    for (int c = 0; c < 4; c++) target[c] = lane_sent[c] + lane_symbols[c].size();
+    emit_until(target);
+    play_directed();
+    build_lanes = 0;
+
+    drain_outputs();
+    check_positions();
+    final_checks();
+    $display("pilot_wait: %0d pilot blocks, worst first output after %0d cycles (limit %0d), %0d beside a header segment (limit %0d), worst %0d symbols stored",
+             blocks, worst, bound, worst_header, header_bound, worst_stored);
+    $display("pilot_wait: carrier 3 waited %0d cycles sending nothing (%0d symbols of its segment out when the others stopped), %0d cycles sending one symbol in %0d",
+             quiet_wait, quiet_out, slow_wait, slow.len());
+endtask
+
+// ==============================================================
 // Gap run
 // ==============================================================
 
@@ -2466,6 +2765,8 @@ task automatic run_test();
         run_header_order();
     end else if (test_name == "header_wait") begin
         run_header_wait();
+    end else if (test_name == "pilot_wait") begin
+        run_pilot_wait();
     end else if (test_name == "workload" || test_name == "idle" || test_name == "two_carrier"
                  || test_name == "modcods" || test_name == "slips" || test_name == "enable"
                  || test_name == "latency" || test_name == "allowance" || test_name == "beyond"

@@ -38,7 +38,10 @@ bf3f354 adds the same case with the output allowance stall to the
 occupancy model, and commit c77cc75 adds passes in which the other
 header's carrier keeps sending. Runs r12b and r12c ran sign-off's design,
 bench and gatesim checks of commits bf3f354 and c77cc75 on the build of
-run r12, and CI ran their function group and model tests.
+run r12, and CI ran their function group and model tests. The working
+tree based on commit 7073fba bounds the pilot-block latency under
+contention (specification section 4.2) and adds the `pilot_wait` bench
+run. Of sign-off's checks only design and bench have run it.
 
 The figures below come from run r12 (commit 300c395, RTL of commit
 61b768e), or from the run or commit that the source names. The layout of
@@ -52,6 +55,7 @@ run r12 is the same as that of run r11, DEF for DEF.
 | Pilot latency | at most 47 cycles | 40 cycles, worst of 44 pilot blocks, and 40 after 200 idle cycles (`test=gap`) | bench in sign-off, run r12 |
 | Header latency to first output | at most 83 cycles | 70 cycles, also after 200 idle cycles | bench in sign-off, run r12 |
 | Header latency under contention | at most 206 cycles (section 4.1, from the buffer budget) | 201 cycles, worst of 10 headers, with at most 1,718 symbols stored, on RTL and on the synthesized and final netlists | bench and gatesim, run r12c |
+| Pilot latency under contention | 138 cycles for the carrier taken last, 182 beside a header segment (section 4.2) | 136 and 165 cycles, worst of 34 pilot blocks; a carrier that stops sending waited 4,359 cycles | bench run `pilot_wait`, working tree based on commit 7073fba |
 | Buffer occupancy | 2,048 symbols, 2,030 budgeted with the allowance | 1,996 at the worst contention with the 300-cycle stall (abstract occupancy model) | `test_contention_allowance`, commit bf3f354 |
 | Size | about 33,000 cells | 31,255 logic cells (31,260 in the synthesis report), 562,275 um2 | sign-off size check and synthesis, run r12 |
 | Utilization at first placement | 53% | 53.00% in the outline frozen at run r05 (53.03% there) | `make check-floorplan`, CI run of commit bf3f354 |
@@ -103,10 +107,23 @@ cycles), so the derotator step's 22 cycles are not reached. Four passes
 add the 300-cycle allowance stall to the contention at RTL: carrier 2
 peaked at 2,003 stored symbols against 2,048 (the abstract occupancy
 model gives 1,996), with no overrun. These passes have not run on the
-netlists. The latency of a
-pilot block under contention has not been analysed. The sign-off bench prints that its
-clock gate check is skipped, because the gate probes are bound only in
-`make check-gate-quiet`.
+netlists.
+
+Section 4.2 bounds the pilot-block latency under contention at 138
+cycles for the carrier taken last in the CORDIC, and at 182 cycles beside
+a header segment of another carrier. The `pilot_wait` run measures 136 and
+165 cycles, and its header row is not reached. A carrier that holds fewer
+symbols than the others has no fixed limit at the derotator. In the run a
+carrier that stopped sending after a pilot block waited 4,359 cycles for
+its first output, and while three carriers used the full input its segment
+left at about 100 symbols in 4,428 cycles, so the whole segment would take
+about 0.5 ms. This follows from the fullest-first rule and is a weakness
+for a demapper that expects a bounded delay per carrier. The first pilot
+block after a contended header, which waits for the header's backlog (up
+to 170 cycles), is not driven by any bench run.
+
+The sign-off bench prints that its clock gate check is skipped, because
+the gate probes are bound only in `make check-gate-quiet`.
 
 ## Use
 
@@ -138,6 +155,7 @@ clean checkout of commit df7bdbd.
 | `make check-floorplan` | holds the placed design to the floorplan and scan targets |
 | `make check-gating`, `make check-gating-shared` | proofs that no flop under a carrier gate, or under the shared gate, needs an edge while its enable is low (failing inputs: `make check-gating-bad`, `make check-gating-shared-bad`) |
 | `make check-gate-quiet` | the idle and gap runs with an edge probe on every coarse clock gate |
+| `make check-pilot-wait-bad` | the `pilot_wait` run with each limit one below its worst wait, which must fail |
 | `signoff run signoff/cpr_top.toml --only function` | the testbench, coverage and mutants |
 
 The project needs the machine's tools where they are installed: the
