@@ -60,6 +60,13 @@ order. The order between carriers is set by the derotator's arbitration and
 is not specified. ``out_ready`` may be low for at most 300 cycles in any
 window of 15,000 cycles at full load without an overrun.
 
+The derotator serves the carrier with the most stored symbols first, so
+the delay of a carrier that sends slowly or stops is not bounded by the
+latencies of specification section 4. A carrier that stops after a pilot
+block while the others share the full input rate can hold its last
+segment for about 0.5 ms (specification section 4.2), so the demapper
+must not expect a bounded delay for each carrier.
+
 4 Register port
 ===============
 

@@ -1,0 +1,58 @@
+.. ==============================================================
+.. r13_make_signoff.rst  make signoff of the header wait commit
+.. ==============================================================
+
+====================================
+r13 make signoff of commit 7073fba
+====================================
+
+1 What was run
+==============
+
+Run r13 built cpr_top with one ``make signoff`` at 8 threads from a clean
+checkout of commit 7073fba: synthesis to GDS, the ECO stage, the gating
+proofs, every own check with its failing input and
+``signoff run signoff/cpr_top.toml --record``. Its RTL, constraints, flow
+and ECO scripts are those of run r12. It is the first ``make signoff``
+run whose bench holds the ``header_wait`` run of specification section
+4.1, with the ten passes of commit c77cc75.
+
+2 Result
+========
+
+The sign-off run passed, and so did all 21 own scripts:
+
+.. code-block:: text
+
+   SIGNOFF PASS cpr_top: 28 passed; not applicable: lock, frozen, rebuilt, levels, faults, record
+
+   21 passed, 0 failed
+
+The DEF files of run r13, with the date lines left out, are the same as
+those of run r12 for the base and the ECO layout, and every layout,
+timing, clock, power and drop figure of run r13 is that of run r12
+(setup WNS +0.469 ns, hold WNS +0.042 ns, 0 DRC markers, 31,255 logic
+cells). The ``header_wait`` run passed on RTL and, under gatesim, on the
+synthesized and final netlists from all four start states:
+
+.. code-block:: text
+
+   header_wait: 10 headers, worst first output after 201 cycles (limit 206), worst 1718 symbols stored
+   PASS  gatesim      24 of 24 items passed
+
+Coverage (98.3% of lines, 96.8% of branches) and the mutant draw (29 of
+30, 19 of 20 control) are those of run r12.
+
+The whole ``make signoff`` took 2 hours 40 minutes, with bench and
+proof work of up to 8 threads beside it: the flow 2,229 s, the
+ECO 505 s, the own checks 2,030 s and the sign-off run 4,850 s, of which
+DRC took 4,843 s.
+
+3 Not met or not run
+====================
+
+The lock check had nothing to compare in the clean checkout, and
+``signoff lock`` passes on the project's checkout. Control mutant 91
+survives every bench run, and all-mutant 23 survives at the ports and is
+caught by ``make check-gate-quiet``. The occupancy model tests run in CI
+(``make model-test``), and ``make signoff`` does not run them.

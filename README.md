@@ -12,15 +12,15 @@ demapper as 10-bit I and Q.
 
 ![Routed cpr_top, run r12](doc/cpr_top_routed.png)
 
-The picture is the routed layout of run r12 after its ECO: four macros in
-rows against the north and south edges, facing one central channel that
-holds all the logic (Metal3 in yellow), with a pocket at the southwest
+The picture is the routed layout of run r12 after its ECO, whose DEF
+files run r13 repeated exactly: four macros in rows against the north
+and south edges, facing one central channel that holds all the logic (Metal3 in yellow), with a pocket at the southwest
 corner for the clock root and the symbol inputs.
 
 ## Status
 
-cpr_top is signed off. Run r12 built it with one `make signoff` from a
-clean checkout of commit 300c395: the flow to GDS, the ECO stage, the
+cpr_top is signed off. Run r13 built it with one `make signoff` from a
+clean checkout of commit 7073fba: the flow to GDS, the ECO stage, the
 gating proofs, every own script with its failing input and the full
 `signoff run --record` in both modes. The sign-off run ended with
 SIGNOFF PASS (28 checks passed, and lock, frozen, rebuilt, levels,
@@ -29,47 +29,43 @@ run's log), and all 21 own scripts passed. A clean checkout holds no
 locked limits to compare, and `signoff lock` passes separately on the
 project's checkout. signoff/pending keeps one row, the locked planned
 size (66,000 cells), which disagrees with the specification's 33,000
-cells.
+cells. The layout of run r13 is that of runs r11 and r12, DEF for DEF.
 
 Three later commits add checks and change no RTL, constraint or flow
-script. Commit 947d71a bounds the header latency under contention
-(specification section 4.1) and adds the `header_wait` bench run, commit
-bf3f354 adds the same case with the output allowance stall to the
-occupancy model, and commit c77cc75 adds passes in which the other
-header's carrier keeps sending. Runs r12b and r12c ran sign-off's design,
-bench and gatesim checks of commits bf3f354 and c77cc75 on the build of
-run r12, and CI ran their function group and model tests. The working
-tree based on commit 7073fba bounds the pilot-block latency under
-contention (specification section 4.2) and adds the `pilot_wait` bench
-run. Of sign-off's checks only design and bench have run it.
+script. Commit 0904f42 adds `header_wait` passes that reach the
+derotator case of section 4.1 and combine the output allowance stall
+with the contention, commit 504ae11 adds the proof that control mutant
+91 changes no output, and commit ae34b3b bounds the pilot-block latency
+under contention (specification section 4.2) and adds the `pilot_wait`
+bench run. CI ran all three on commit ae34b3b. No `make signoff` run
+holds them yet.
 
-The figures below come from run r12 (commit 300c395, RTL of commit
-61b768e), or from the run or commit that the source names. The layout of
-run r12 is the same as that of run r11, DEF for DEF.
+The figures below come from run r13 (commit 7073fba, RTL of commit
+61b768e), or from the run or commit that the source names.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Core clock | 117.5 MHz (8.51 ns) | setup WNS +0.469 ns at slow, hold +0.042 ns at fast, both modes | sign-off, run r12 |
-| Register port clock | 50 MHz (20 ns) | met in sign-off, both modes | sign-off, run r12 |
-| Throughput | a symbol every cycle without loss | 1000 symbols per kcycle (`test=workload`), also on the final netlist (gatesim) | sign-off, run r12 |
-| Pilot latency | at most 47 cycles | 40 cycles, worst of 44 pilot blocks, and 40 after 200 idle cycles (`test=gap`) | bench in sign-off, run r12 |
-| Header latency to first output | at most 83 cycles | 70 cycles, also after 200 idle cycles | bench in sign-off, run r12 |
-| Header latency under contention | at most 206 cycles (section 4.1, from the buffer budget) | 201 cycles, worst of 10 headers, with at most 1,718 symbols stored, on RTL and on the synthesized and final netlists | bench and gatesim, run r12c |
-| Pilot latency under contention | 138 cycles for the carrier taken last, 182 beside a header segment (section 4.2) | 136 and 165 cycles, worst of 34 pilot blocks; a carrier that stops sending waited 4,359 cycles | bench run `pilot_wait`, working tree based on commit 7073fba |
-| Buffer occupancy | 2,048 symbols, 2,030 budgeted with the allowance | 1,996 at the worst contention with the 300-cycle stall (abstract occupancy model) | `test_contention_allowance`, commit bf3f354 |
-| Size | about 33,000 cells | 31,255 logic cells (31,260 in the synthesis report), 562,275 um2 | sign-off size check and synthesis, run r12 |
-| Utilization at first placement | 53% | 53.00% in the outline frozen at run r05 (53.03% there) | `make check-floorplan`, CI run of commit bf3f354 |
+| Core clock | 117.5 MHz (8.51 ns) | setup WNS +0.469 ns at slow, hold +0.042 ns at fast, both modes | sign-off, run r13 |
+| Register port clock | 50 MHz (20 ns) | met in sign-off, both modes | sign-off, run r13 |
+| Throughput | a symbol every cycle without loss | 1000 symbols per kcycle (`test=workload`), also on the final netlist (gatesim) | sign-off, run r13 |
+| Pilot latency | at most 47 cycles | 40 cycles, worst of 44 pilot blocks, and 40 after 200 idle cycles (`test=gap`) | bench in sign-off, run r13 |
+| Pilot latency under contention | 138 cycles, 182 beside a header segment (section 4.2) | 136 and 165 cycles (`test=pilot_wait`) | bench in CI, commit ae34b3b |
+| Header latency to first output | at most 83 cycles | 70 cycles, also after 200 idle cycles | bench in sign-off, run r13 |
+| Header latency under contention | at most 206 cycles (section 4.1, from the buffer budget) | 202 cycles, worst of 17 headers (`test=header_wait`); 201 of 10 on both netlists in run r13 | bench in CI, commit ae34b3b; gatesim, run r13 |
+| Buffer occupancy | 2,048 symbols, 2,030 budgeted with the allowance | 2,003 with the 300-cycle stall and contention at RTL (`test=header_wait`); 1,996 in the abstract occupancy model | bench in CI, commit ae34b3b; `test_contention_allowance` |
+| Size | about 33,000 cells | 31,255 logic cells (31,260 in the synthesis report), 562,275 um2 | sign-off size check and synthesis, run r13 |
+| Utilization at first placement | 53% | 53.00% in the outline frozen at run r05 (53.03% there) | `make check-floorplan`, CI of commit ae34b3b |
 | Outline | 1.4:1, fixed at freeze | core 1,826.40 x 1,304.10 um, die 1,846.56 x 1,326.78 um (2,449,979 um2) | run r05, frozen in flow/config.mk |
-| Insertion delay, skew | 2.7 ns, 0.6 ns | 2.397 ns, 0.500 ns at slow (typical 1.548 / 0.291, fast 1.091 / 0.211); each SRAM pin 0.041 to 0.399 ns ahead of its registers at slow | `make check-clock`, run r12 |
-| Flops behind clock gates | at least 90% | 99.34% (6,819 of 6,864) | `make check-gated`, run r12 |
-| Static IR drop | 2% per rail | 0.074% VDD (0.89 mV), 0.108% VSS (1.29 mV), fed from TopMetal2 straps at a 302.4 um pitch | sign-off ir, run r12 |
-| Idle power | at most 15% of full load | 5.9% (1.47 of 24.76 mW, standard cells, typical) | `make power`, run r12 |
-| Two carriers on a third of the cycles | at most 45% of full load | 39.3% (9.73 of 24.76 mW) | `make power`, run r12 |
-| Scan | full, chains shift | 8 chains (973 to 974 flops, and 50 on clk_reg) return their pattern | `make scan-shift`, run r12 |
-| Routing | Metal1 to Metal5, no DRC | 0 overflow, 0 router violations, 0 antenna, KLayout DRC clean, LVS passes | sign-off, run r12 |
-| Coverage | 90% lines and branches | 98.3% lines (1,301 of 1,323), 96.8% branches (644 of 665) | sign-off, run r12 |
-| Mutants | 85% of all, 70% of control | 29 of 30 and 19 of 20 | sign-off, run r12 |
-| Sign-off | SIGNOFF PASS and every own script | **SIGNOFF PASS**, 28 checks; 21 of 21 own scripts pass | `make signoff`, run r12 |
+| Insertion delay, skew | 2.7 ns, 0.6 ns | 2.397 ns, 0.500 ns at slow (typical 1.548 / 0.291, fast 1.091 / 0.211); each SRAM pin 0.041 to 0.399 ns ahead of its registers at slow | `make check-clock`, run r13 |
+| Flops behind clock gates | at least 90% | 99.34% (6,819 of 6,864) | `make check-gated`, run r13 |
+| Static IR drop | 2% per rail | 0.074% VDD (0.89 mV), 0.108% VSS (1.29 mV), fed from TopMetal2 straps at a 302.4 um pitch | sign-off ir, run r13 |
+| Idle power | at most 15% of full load | 5.9% (1.47 of 24.76 mW, standard cells, typical) | `make power`, run r13 |
+| Two carriers on a third of the cycles | at most 45% of full load | 39.3% (9.73 of 24.76 mW) | `make power`, run r13 |
+| Scan | full, chains shift | 8 chains (973 to 974 flops, and 50 on clk_reg) return their pattern | `make scan-shift`, run r13 |
+| Routing | Metal1 to Metal5, no DRC | 0 overflow, 0 router violations, 0 antenna, KLayout DRC clean, LVS passes | sign-off, run r13 |
+| Coverage | 90% lines and branches | 98.3% lines (1,301 of 1,323), 96.8% branches (644 of 665) | sign-off, run r13 |
+| Mutants | 85% of all, 70% of control | 29 of 30 and 19 of 20; control mutant 91 proved to change no tracker output under the decoder bound | sign-off, run r13; `make check-confirmed-proof`, CI of commit ae34b3b |
+| Sign-off | SIGNOFF PASS and every own script | **SIGNOFF PASS**, 28 checks; 21 of 21 own scripts pass | `make signoff`, run r13 |
 
 The design is flat, so sign-off's timing is the flat timing of the block.
 
@@ -79,35 +75,41 @@ insertion, the floorplan, grid, own clock trunk with its SRAM windows,
 routing and ECO scripts, clock gates that follow the work and their hold
 proofs, the full sign-off run in both modes with SIGNOFF PASS, the own
 figures (clock tree, gating, scan shift, power, chip feed for the drop),
-the hand-off views, and `make signoff` from a clean checkout with every
-own script passing (run r12).
+the hand-off views, `make signoff` from a clean checkout with every own
+script passing (run r13), the header and pilot latency under contention
+(sections 4.1 and 4.2, with bench runs), and the proof for control
+mutant 91.
 
 Open: the locked planned size, which stands in signoff/pending. The
-`header_wait` bench run and the occupancy model test came after the
-commit of run r12, so no `make signoff` run holds them yet (runs r12b
-and r12c and CI ran them). Control mutant 91 (carrier 1's `confirmed` never reset in
-the frame tracker) survives every bench run and is taken as equivalent
-at the ports by reasoning. The flag is read only in the tracking state
-and at a pilot block of the first frame, both of which follow the
-decoder answer that rewrites it, and that first pilot block comes 1,530
-symbols after the header start, far beyond the decoder's answer. No
-proof or test shows this. Mutant 23 of all (a carrier's pending term
-stuck at 1) survives at the ports and is caught by
-`make check-gate-quiet`.
+checks of commits 0904f42 to ae34b3b (the new `header_wait` passes, the
+`pilot_wait` run, the mutant 91 proof and the failing inputs of the two
+runs) are in `make signoff` from commit ae34b3b on, and no such run has
+finished yet. CI runs the bench, coverage, mutants and the proof, and
+`make check-header-wait-bad` and `make check-pilot-wait-bad` passed on
+a checkout of commit ae34b3b. Gatesim has not run the new passes on the
+netlists.
+
+Control mutant 91 (carrier 1's `confirmed` never reset in the frame
+tracker) survives every bench run. `make check-confirmed-proof` proves
+by k-induction, on Yices and Z3, that the tracker without that reset
+gives the same value on every output in every cycle, from a common reset
+and under any other inputs, when the header decoder answers within 270
+accepted symbols of the SOF hit (64 header symbols and the 206 cycles of
+section 4.1). With the bound at 1,600 symbols the induction fails and a
+trace from reset differs (`make check-confirmed-proof-bad`). Section 4.1
+states its bound for the fullest carrier only, so for the others the
+assumption rests on the decoder's order rule. Mutant 23 of all (a
+carrier's pending term stuck at 1) survives at the ports and is caught
+by `make check-gate-quiet`.
 
 The header latency is met without contention (70 cycles against 83).
-With another carrier's header ahead in the decoder and a CORDIC pass
-ahead, specification section 4.1 bounds it at 206 cycles for the fullest
-carrier, which the buffer budget of section 5 carries. In the
-`header_wait` run of the working tree based on commit 7073fba, the
-derotator holds words of another carrier's segment when the header's
-descriptor arrives, and in one pass also a full output queue after an
-`out_ready` stall. Its worst pass comes within 4 cycles of the bound (202
-cycles), so the derotator step's 22 cycles are not reached. Four passes
-add the 300-cycle allowance stall to the contention at RTL: carrier 2
-peaked at 2,003 stored symbols against 2,048 (the abstract occupancy
-model gives 1,996), with no overrun. These passes have not run on the
-netlists.
+Specification section 4.1 bounds it at 206 cycles for the fullest carrier
+with another header and a CORDIC pass ahead, and the `header_wait` run
+comes within 4 cycles (202). Its passes reach the case of the derotator
+row (three words and five symbols of another carrier ahead), but not that
+row's 22 cycles. The bound holds while `out_ready` is high from the
+header on. With the 300-cycle allowance stall at four alignments, carrier
+2 peaked at 2,003 stored symbols against 2,048, with no overrun.
 
 Section 4.2 bounds the pilot-block latency under contention at 138
 cycles for the carrier taken last in the CORDIC, and at 182 cycles beside
@@ -118,9 +120,11 @@ carrier that stopped sending after a pilot block waited 4,359 cycles for
 its first output, and while three carriers used the full input its segment
 left at about 100 symbols in 4,428 cycles, so the whole segment would take
 about 0.5 ms. This follows from the fullest-first rule and is a weakness
-for a demapper that expects a bounded delay per carrier. The first pilot
-block after a contended header, which waits for the header's backlog (up
-to 170 cycles), is not driven by any bench run.
+for a demapper that expects a bounded delay per carrier. A header that
+closes a short last segment beside carriers with full segments waits the
+same way, and no bench run drives it. The first pilot block after a
+contended header, which waits for the header's backlog (up to 170
+cycles), is not driven by any bench run either.
 
 The sign-off bench prints that its clock gate check is skipped, because
 the gate probes are bound only in `make check-gate-quiet`.
@@ -132,12 +136,14 @@ it needs. It runs the model tests, checks that the committed cases are what
 the generator makes, runs the sign-off function group (lock, design,
 bench, coverage, mutants), the four-state reset check, the hold proof of
 the carrier gates with its failing input, the hold proof of the shared
-gate (header decoder, estimator, derotator, carrier control), the clock
-gate edge check of the idle and gap runs with its failing input, the flow through placement
-with its structural checks, the floorplan check with its failing input,
-the clock-gating check on the placed database with its failing input,
-and the early sign-off run on the placed database. It took 17 minutes on a
-clean checkout of commit df7bdbd.
+gate (header decoder, estimator, derotator, carrier control), the proof
+for control mutant 91 with its failing input, the clock gate edge check
+of the idle and gap runs with its failing input, the flow through
+placement with its structural checks, the floorplan check with its
+failing input, the clock-gating check on the placed database with its
+failing input, and the early sign-off run on the placed database. It
+took 29 minutes on a clean checkout of commit ae34b3b, beside a
+`make signoff` run on 8 threads.
 
 | Command | What it does |
 |---|---|
@@ -156,11 +162,13 @@ clean checkout of commit df7bdbd.
 | `make check-gating`, `make check-gating-shared` | proofs that no flop under a carrier gate, or under the shared gate, needs an edge while its enable is low (failing inputs: `make check-gating-bad`, `make check-gating-shared-bad`) |
 | `make check-gate-quiet` | the idle and gap runs with an edge probe on every coarse clock gate |
 | `make check-pilot-wait-bad` | the `pilot_wait` run with each limit one below its worst wait, which must fail |
+| `make check-confirmed-proof` | proof that the frame tracker without the reset of `confirmed` changes no output (failing input: `make check-confirmed-proof-bad`) |
 | `signoff run signoff/cpr_top.toml --only function` | the testbench, coverage and mutants |
 
 The project needs the machine's tools where they are installed: the
 `signoff` command (the project's sign-off), OpenROAD-flow-scripts with
-OpenROAD and Yosys, SymbiYosys with ABC (for `make check-gating-shared`),
+OpenROAD and Yosys, SymbiYosys with ABC, Yices and Z3 (for
+`make check-gating-shared` and `make check-confirmed-proof`),
 Verilator, Icarus Verilog, KLayout, the IHP SG13G2 kit, and Python 3 with
 NumPy and pytest. Build results go to `build/`.
 
