@@ -48,6 +48,23 @@ proof work of up to 8 threads beside it: the flow 2,229 s, the
 ECO 505 s, the own checks 2,030 s and the sign-off run 4,850 s, of which
 DRC took 4,843 s.
 
+Run r13b then checked out commit 8aec531 beside the build of run r13 and
+ran ``signoff run signoff/cpr_top.toml --only design,bench,gatesim`` at 4
+threads. Commits 0904f42 to 8aec531 add bench passes, a proof and
+documents and change no RTL, constraint or flow script, so the netlists
+of run r13 are those of commit 8aec531. The new ``header_wait`` passes
+and the ``pilot_wait`` run passed on RTL and on the synthesized and final
+netlists from all four start states:
+
+.. code-block:: text
+
+   header_wait: 17 headers, worst first output after 202 cycles (limit 206), worst 1718 symbols stored
+   header_wait: peak stored symbols, carrier 1 1635, carrier 2 2003 (limit 2048, occupancy model 1996), out_ready low at most 300 cycles in 15000
+   pilot_wait: 34 pilot blocks, worst first output after 136 cycles (limit 138), 165 beside a header segment (limit 182), worst 1559 symbols stored
+   PASS  design       14 of 14 items passed, 1 s
+   PASS  bench        16 of 16 items passed, 62 s
+   PASS  gatesim      24 of 24 items passed, 1270 s
+
 3 Not met or not run
 ====================
 

@@ -37,8 +37,9 @@ derotator case of section 4.1 and combine the output allowance stall
 with the contention, commit 504ae11 adds the proof that control mutant
 91 changes no output, and commit ae34b3b bounds the pilot-block latency
 under contention (specification section 4.2) and adds the `pilot_wait`
-bench run. CI ran all three on commit ae34b3b. No `make signoff` run
-holds them yet.
+bench run. CI ran all three on commit ae34b3b, and run r13b ran the
+bench and gatesim of commit 8aec531 on the netlists of run r13. No
+`make signoff` run holds them yet.
 
 The figures below come from run r13 (commit 7073fba, RTL of commit
 61b768e), or from the run or commit that the source names.
@@ -49,10 +50,10 @@ The figures below come from run r13 (commit 7073fba, RTL of commit
 | Register port clock | 50 MHz (20 ns) | met in sign-off, both modes | sign-off, run r13 |
 | Throughput | a symbol every cycle without loss | 1000 symbols per kcycle (`test=workload`), also on the final netlist (gatesim) | sign-off, run r13 |
 | Pilot latency | at most 47 cycles | 40 cycles, worst of 44 pilot blocks, and 40 after 200 idle cycles (`test=gap`) | bench in sign-off, run r13 |
-| Pilot latency under contention | 138 cycles, 182 beside a header segment (section 4.2) | 136 and 165 cycles (`test=pilot_wait`) | bench in CI, commit ae34b3b |
+| Pilot latency under contention | 138 cycles, 182 beside a header segment (section 4.2) | 136 and 165 cycles (`test=pilot_wait`), also on both netlists | bench in CI, commit ae34b3b; gatesim, run r13b |
 | Header latency to first output | at most 83 cycles | 70 cycles, also after 200 idle cycles | bench in sign-off, run r13 |
-| Header latency under contention | at most 206 cycles (section 4.1, from the buffer budget) | 202 cycles, worst of 17 headers (`test=header_wait`); 201 of 10 on both netlists in run r13 | bench in CI, commit ae34b3b; gatesim, run r13 |
-| Buffer occupancy | 2,048 symbols, 2,030 budgeted with the allowance | 2,003 with the 300-cycle stall and contention at RTL (`test=header_wait`); 1,996 in the abstract occupancy model | bench in CI, commit ae34b3b; `test_contention_allowance` |
+| Header latency under contention | at most 206 cycles (section 4.1, from the buffer budget) | 202 cycles, worst of 17 headers (`test=header_wait`), also on both netlists | bench in CI, commit ae34b3b; gatesim, run r13b |
+| Buffer occupancy | 2,048 symbols, 2,030 budgeted with the allowance | 2,003 with the 300-cycle stall and contention (`test=header_wait`), on RTL and both netlists; 1,996 in the abstract occupancy model | bench in CI, commit ae34b3b; gatesim, run r13b; `test_contention_allowance` |
 | Size | about 33,000 cells | 31,255 logic cells (31,260 in the synthesis report), 562,275 um2 | sign-off size check and synthesis, run r13 |
 | Utilization at first placement | 53% | 53.00% in the outline frozen at run r05 (53.03% there) | `make check-floorplan`, CI of commit ae34b3b |
 | Outline | 1.4:1, fixed at freeze | core 1,826.40 x 1,304.10 um, die 1,846.56 x 1,326.78 um (2,449,979 um2) | run r05, frozen in flow/config.mk |
@@ -86,8 +87,9 @@ checks of commits 0904f42 to ae34b3b (the new `header_wait` passes, the
 runs) are in `make signoff` from commit ae34b3b on, and no such run has
 finished yet. CI runs the bench, coverage, mutants and the proof, and
 `make check-header-wait-bad` and `make check-pilot-wait-bad` passed on
-a checkout of commit ae34b3b. Gatesim has not run the new passes on the
-netlists.
+a checkout of commit ae34b3b. Run r13b ran sign-off's design, bench and
+gatesim checks of commit 8aec531 on the build of run r13, and the new
+passes held on both netlists.
 
 Control mutant 91 (carrier 1's `confirmed` never reset in the frame
 tracker) survives every bench run. `make check-confirmed-proof` proves
