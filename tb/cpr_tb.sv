@@ -1714,10 +1714,9 @@ endtask
 // Symbols stored, counted at the ports from the oldest symbol that has
 // not left yet. The derotator releases a word when it reads it, so this
 // is at least the occupancy of the buffer.
-task automatic watch_stored();
+always @(posedge clk_core) begin : watch_stored
     int stored;
-    while (watching) begin
-        @(posedge clk_core);
+    if (watching) begin
         for (int c = 0; c < 8; c++) begin
             if (position[c] < output_symbol[c].size()) begin
                 stored = queue_sent[c] - (output_symbol[c][position[c]] & ~3);
@@ -1737,7 +1736,7 @@ task automatic watch_stored();
             end
         end
     end
-endtask
+end
 
 // out_ready low from the given queue entries of the run, counted from the
 // first entry of the passes
@@ -2011,7 +2010,6 @@ task automatic run_header_wait();
     segment_cycle  = -1;
     watching       = 1;
     fork
-        watch_stored();
         stall_output(total, stall_start, stall_length);
     join_none
 
