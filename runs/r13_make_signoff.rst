@@ -20,7 +20,8 @@ run whose bench holds the ``header_wait`` run of specification section
 2 Result
 ========
 
-The sign-off run passed, and so did all 21 own scripts:
+The sign-off run passed, and so did all 21 steps of ``make signoff`` (the
+flow, the ECO, the sign-off run and 18 own checks):
 
 .. code-block:: text
 

@@ -13,60 +13,65 @@ demapper as 10-bit I and Q.
 ![Routed cpr_top, run r12](doc/cpr_top_routed.png)
 
 The picture is the routed layout of run r12 after its ECO, whose DEF
-files run r13 repeated exactly: four macros in rows against the north
+files runs r13 and r14 repeated exactly: four macros in rows against the north
 and south edges, facing one central channel that holds all the logic (Metal3 in yellow), with a pocket at the southwest
 corner for the clock root and the symbol inputs.
 
 ## Status
 
-cpr_top is signed off. Run r13 built it with one `make signoff` from a
-clean checkout of commit 7073fba: the flow to GDS, the ECO stage, the
+cpr_top is signed off. Run r14 built it with one `make signoff` from a
+clean checkout of commit ae34b3b: the flow to GDS, the ECO stage, the
 gating proofs, every own script with its failing input and the full
 `signoff run --record` in both modes. The sign-off run ended with
 SIGNOFF PASS (28 checks passed, and lock, frozen, rebuilt, levels,
 faults and record had nothing to judge, each with its reason in the
-run's log), and all 21 own scripts passed. A clean checkout holds no
-locked limits to compare, and `signoff lock` passes separately on the
-project's checkout. signoff/pending keeps one row, the locked planned
-size (66,000 cells), which disagrees with the specification's 33,000
-cells. The layout of run r13 is that of runs r11 and r12, DEF for DEF.
+run's log), and 23 of the 25 steps of `make signoff` passed (the flow,
+the ECO, the sign-off run and 20 of 22 own checks). `make power` and
+`make power-bad` failed there, because Verilator stopped with an internal
+error while building the netlist simulation with SAIF tracing on a
+forked task of the `header_wait` run. Commit c62d765 rewrites that task
+as an always block, and run r14p passed both on the final netlist of run
+r14 with the figures of run r13. Run r13 (commit 7073fba) is the last
+`make signoff` in which every step passed (21 of 21, with 18 own
+checks). The layout of runs r13 and r14 is that of runs r11 and r12, DEF
+for DEF. A clean checkout holds no locked limits to compare, and `signoff lock` passes
+separately on the project's checkout. signoff/pending keeps one row, the
+locked planned size (66,000 cells), which disagrees with the
+specification's 33,000 cells.
 
-Three later commits add checks and change no RTL, constraint or flow
-script. Commit 0904f42 adds `header_wait` passes that reach the
-derotator case of section 4.1 and combine the output allowance stall
-with the contention, commit 504ae11 adds the proof that control mutant
-91 changes no output, and commit ae34b3b bounds the pilot-block latency
-under contention (specification section 4.2) and adds the `pilot_wait`
-bench run. CI ran all three on commit ae34b3b, and run r13b ran the
-bench and gatesim of commit 8aec531 on the netlists of run r13. No
-`make signoff` run holds them yet.
+Run r14 holds the checks of commits 0904f42 to ae34b3b: `header_wait`
+passes that reach the derotator case of section 4.1 and combine the
+output allowance stall with the contention, the proof that control
+mutant 91 changes no output, and the pilot-block latency under
+contention (specification section 4.2) with the `pilot_wait` run, each
+with its failing input. CI passed on commit c62d765.
 
-The figures below come from run r13 (commit 7073fba, RTL of commit
+The figures below come from run r14 (commit ae34b3b, RTL of commit
 61b768e), or from the run or commit that the source names.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Core clock | 117.5 MHz (8.51 ns) | setup WNS +0.469 ns at slow, hold +0.042 ns at fast, both modes | sign-off, run r13 |
-| Register port clock | 50 MHz (20 ns) | met in sign-off, both modes | sign-off, run r13 |
-| Throughput | a symbol every cycle without loss | 1000 symbols per kcycle (`test=workload`), also on the final netlist (gatesim) | sign-off, run r13 |
-| Pilot latency | at most 47 cycles | 40 cycles, worst of 44 pilot blocks, and 40 after 200 idle cycles (`test=gap`) | bench in sign-off, run r13 |
-| Pilot latency under contention | 138 cycles, 182 beside a header segment (section 4.2) | 136 and 165 cycles (`test=pilot_wait`), also on both netlists | bench in CI, commit ae34b3b; gatesim, run r13b |
-| Header latency to first output | at most 83 cycles | 70 cycles, also after 200 idle cycles | bench in sign-off, run r13 |
-| Header latency under contention | at most 206 cycles (section 4.1, from the buffer budget) | 202 cycles, worst of 17 headers (`test=header_wait`), also on both netlists | bench in CI, commit ae34b3b; gatesim, run r13b |
-| Buffer occupancy | 2,048 symbols, 2,030 budgeted with the allowance | 2,003 with the 300-cycle stall and contention (`test=header_wait`), on RTL and both netlists; 1,996 in the abstract occupancy model | bench in CI, commit ae34b3b; gatesim, run r13b; `test_contention_allowance` |
-| Size | about 33,000 cells | 31,255 logic cells (31,260 in the synthesis report), 562,275 um2 | sign-off size check and synthesis, run r13 |
-| Utilization at first placement | 53% | 53.00% in the outline frozen at run r05 (53.03% there) | `make check-floorplan`, CI of commit ae34b3b |
+| Core clock | 117.5 MHz (8.51 ns) | setup WNS +0.469 ns at slow, hold +0.042 ns at fast, both modes | sign-off, run r14 |
+| Register port clock | 50 MHz (20 ns) | met in sign-off, both modes | sign-off, run r14 |
+| Throughput | a symbol every cycle without loss | 1000 symbols per kcycle (`test=workload`), also on the final netlist (gatesim) | sign-off, run r14 |
+| Pilot latency | at most 47 cycles | 40 cycles, worst of 44 pilot blocks, and 40 after 200 idle cycles (`test=gap`) | bench in sign-off, run r14 |
+| Pilot latency under contention | 138 cycles, 182 beside a header segment (section 4.2) | 136 and 165 cycles (`test=pilot_wait`), also on both netlists | bench and gatesim in sign-off, run r14 |
+| Header latency to first output | at most 83 cycles | 70 cycles, also after 200 idle cycles | bench in sign-off, run r14 |
+| Header latency under contention | at most 206 cycles (section 4.1, from the buffer budget) | 202 cycles, worst of 17 headers (`test=header_wait`), also on both netlists | bench and gatesim in sign-off, run r14 |
+| Buffer occupancy | 2,048 symbols, 2,030 budgeted with the allowance | 2,003 with the 300-cycle stall and contention (`test=header_wait`), on RTL and both netlists; 1,996 in the abstract occupancy model | bench and gatesim in sign-off, run r14; `test_contention_allowance` |
+| Size | about 33,000 cells | 31,255 logic cells (31,260 in the synthesis report), 562,275 um2 | sign-off size check and synthesis, run r14 |
+| Utilization at first placement | 53% | 53.00% in the outline frozen at run r05 (53.03% there) | `make check-floorplan`, CI of commit c62d765 |
 | Outline | 1.4:1, fixed at freeze | core 1,826.40 x 1,304.10 um, die 1,846.56 x 1,326.78 um (2,449,979 um2) | run r05, frozen in flow/config.mk |
-| Insertion delay, skew | 2.7 ns, 0.6 ns | 2.397 ns, 0.500 ns at slow (typical 1.548 / 0.291, fast 1.091 / 0.211); each SRAM pin 0.041 to 0.399 ns ahead of its registers at slow | `make check-clock`, run r13 |
-| Flops behind clock gates | at least 90% | 99.34% (6,819 of 6,864) | `make check-gated`, run r13 |
-| Static IR drop | 2% per rail | 0.074% VDD (0.89 mV), 0.108% VSS (1.29 mV), fed from TopMetal2 straps at a 302.4 um pitch | sign-off ir, run r13 |
-| Idle power | at most 15% of full load | 5.9% (1.47 of 24.76 mW, standard cells, typical) | `make power`, run r13 |
-| Two carriers on a third of the cycles | at most 45% of full load | 39.3% (9.73 of 24.76 mW) | `make power`, run r13 |
-| Scan | full, chains shift | 8 chains (973 to 974 flops, and 50 on clk_reg) return their pattern | `make scan-shift`, run r13 |
-| Routing | Metal1 to Metal5, no DRC | 0 overflow, 0 router violations, 0 antenna, KLayout DRC clean, LVS passes | sign-off, run r13 |
-| Coverage | 90% lines and branches | 98.3% lines (1,301 of 1,323), 96.8% branches (644 of 665) | sign-off, run r13 |
-| Mutants | 85% of all, 70% of control | 29 of 30 and 19 of 20; control mutant 91 proved to change no tracker output under the decoder bound | sign-off, run r13; `make check-confirmed-proof`, CI of commit ae34b3b |
-| Sign-off | SIGNOFF PASS and every own script | **SIGNOFF PASS**, 28 checks; 21 of 21 own scripts pass | `make signoff`, run r13 |
+| Insertion delay, skew | 2.7 ns, 0.6 ns | 2.397 ns, 0.500 ns at slow (typical 1.548 / 0.291, fast 1.091 / 0.211); each SRAM pin 0.041 to 0.399 ns ahead of its registers at slow | `make check-clock`, run r14 |
+| Flops behind clock gates | at least 90% | 99.34% (6,819 of 6,864) | `make check-gated`, run r14 |
+| Static IR drop | 2% per rail | 0.074% VDD (0.89 mV), 0.108% VSS (1.29 mV), fed from TopMetal2 straps at a 302.4 um pitch | sign-off ir, run r14 |
+| Idle power | at most 15% of full load | 5.9% (1.47 of 24.76 mW, standard cells, typical) | `make power`, run r14p (commit c62d765 on the build of run r14) |
+| Two carriers on a third of the cycles | at most 45% of full load | 39.3% (9.73 of 24.76 mW) | `make power`, run r14p (commit c62d765 on the build of run r14) |
+| Scan | full, chains shift | 8 chains (973 to 974 flops, and 50 on clk_reg) return their pattern | `make scan-shift`, run r14 |
+| Routing | Metal1 to Metal5, no DRC | 0 overflow, 0 router violations, 0 antenna, KLayout DRC clean, LVS passes | sign-off, run r14 |
+| Coverage | 90% lines and branches | 98.3% lines (1,301 of 1,323), 96.8% branches (644 of 665) | sign-off, run r14 |
+| Mutants | 85% of all, 70% of control | 29 of 30 and 19 of 20; control mutant 91 proved to change no tracker output under the decoder bound | sign-off and `make check-confirmed-proof`, run r14 |
+| Sign-off | SIGNOFF PASS and every own script | **SIGNOFF PASS**, 28 checks; 20 of 22 own checks pass (power and power-bad failed to build, and pass in run r14p); every step of run r13 passed | `make signoff`, runs r14 and r13 |
 
 The design is flat, so sign-off's timing is the flat timing of the block.
 
@@ -76,20 +81,16 @@ insertion, the floorplan, grid, own clock trunk with its SRAM windows,
 routing and ECO scripts, clock gates that follow the work and their hold
 proofs, the full sign-off run in both modes with SIGNOFF PASS, the own
 figures (clock tree, gating, scan shift, power, chip feed for the drop),
-the hand-off views, `make signoff` from a clean checkout with every own
-script passing (run r13), the header and pilot latency under contention
+the hand-off views, `make signoff` from a clean checkout with every step
+passing (run r13), the header and pilot latency under contention
 (sections 4.1 and 4.2, with bench runs), and the proof for control
 mutant 91.
 
-Open: the locked planned size, which stands in signoff/pending. The
-checks of commits 0904f42 to ae34b3b (the new `header_wait` passes, the
-`pilot_wait` run, the mutant 91 proof and the failing inputs of the two
-runs) are in `make signoff` from commit ae34b3b on, and no such run has
-finished yet. CI runs the bench, coverage, mutants and the proof, and
-`make check-header-wait-bad` and `make check-pilot-wait-bad` passed on
-a checkout of commit ae34b3b. Run r13b ran sign-off's design, bench and
-gatesim checks of commit 8aec531 on the build of run r13, and the new
-passes held on both netlists.
+Open: the locked planned size, which stands in signoff/pending. The power
+steps of run r14 failed to build on commit ae34b3b, and the fix of commit
+c62d765 has passed `make power` and `make power-bad` (run r14p), the
+sign-off bench and CI, but no whole `make signoff` run of it has been
+made.
 
 Control mutant 91 (carrier 1's `confirmed` never reset in the frame
 tracker) survives every bench run. `make check-confirmed-proof` proves
@@ -144,7 +145,7 @@ of the idle and gap runs with its failing input, the flow through
 placement with its structural checks, the floorplan check with its
 failing input, the clock-gating check on the placed database with its
 failing input, and the early sign-off run on the placed database. It
-took 29 minutes on a clean checkout of commit ae34b3b, beside a
+took 26 minutes on a clean checkout of commit c62d765, beside a
 `make signoff` run on 8 threads.
 
 | Command | What it does |
