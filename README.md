@@ -13,9 +13,10 @@ demapper as 10-bit I and Q.
 ![Routed cpr_top, run r12](doc/cpr_top_routed.png)
 
 The picture is the routed layout of run r12 after its ECO, whose DEF
-files runs r13 and r14 repeated exactly: four macros in rows against the north
-and south edges, facing one central channel that holds all the logic (Metal3 in yellow), with a pocket at the southwest
-corner for the clock root and the symbol inputs.
+files runs r13 and r14 repeated exactly: four macros in rows against the
+north and south edges, facing one central channel that holds all the
+logic (Metal3 in yellow), with a pocket at the southwest corner for the
+clock root and the symbol inputs.
 
 ## Status
 
