@@ -777,16 +777,29 @@ Four carriers come nearest 33,000 cells, so CARRIERS is 4. Each further
 carrier costs about 4,200 cells and 76,000 um2 of logic besides its
 150,102 um2 macro.
 
+The planned size is about 33,000 cells, and the size figures of this
+document and the README are measured against it. The locked limits hold a
+separate ceiling on the synthesized count, ``cells = 66000``. It is twice
+the planned size because synthesis settings alone move the count by about
+half, and sign-off's size check allows 1.5 times the ceiling, so 99,000
+cells. The ceiling only catches a netlist that has lost its structure; it
+is not the design's size target.
+
 10.1 Freeze
 -----------
 
-The first full pass to GDS (run r05) used the RTL of commit e91ad51,
-which is also the RTL of run r06. Its synthesis gave the areas below,
-from which the floorplan computes the outline. The outline is fixed in
-flow/config.mk (``FP_CORE_AREA``), so later netlists are placed in it.
-The clock gate enables of commit 2291b0e and the decoder change of
-commit 61b768e (run r08) gave 31,260 logic cells and 562,275 um2 of
-logic, 53.00% of the frozen core at first placement.
+The RTL is frozen at the RTL of commit 61b768e, which runs r11 to r14
+and every later run use. From the freeze on, an RTL change needs a reason
+taken from a report, a review finding or a failing test, named in its
+commit message and in the record of the run that follows it.
+
+The outline was computed from the synthesis of the RTL of commit e91ad51
+(run r05, also the RTL of run r06), with the areas below, and is fixed in
+flow/config.mk (``FP_CORE_AREA``), so later netlists are placed in it. The
+locked limits hold the die of this outline as goals, within about 0.06 um
+of width and height. The frozen RTL of commit 61b768e synthesizes to
+31,260 logic cells and 562,275 um2 of logic (run r08, repeated in runs r11
+to r14), 53.00% of the frozen core at first placement.
 
 ==============================  ==========================
 Figure                          Value

@@ -5,77 +5,69 @@
 
 set -uo pipefail
 cd "$(dirname "$0")/.."
-mkdir -p build/signoff-own
+STEP_LOGS=build/signoff-own
+. scripts/steps.sh
 
-passed=0
-failed=0
-failures=()
-
-step() {
-    local name=$1
-    shift
-    echo "=== $name"
-    local start=$SECONDS
-    if "$@" > "build/signoff-own/$name.log" 2>&1; then
-        passed=$((passed + 1))
-        echo "=== $name: pass ($((SECONDS - start)) s)"
-    else
-        failed=$((failed + 1))
-        failures+=("$name")
-        echo "=== $name: FAIL ($((SECONDS - start)) s), see build/signoff-own/$name.log"
-    fi
-    tail -n 15 "build/signoff-own/$name.log"
-}
+cores=${NUM_CORES:-8}
 
 # Flow from a clean folder
 if [ "${SIGNOFF_KEEP_FLOW:-0}" != 1 ]; then
     rm -rf build/flow
 fi
-step flow make --no-print-directory finish NUM_CORES="${NUM_CORES:-8}"
-step eco  make --no-print-directory eco NUM_CORES="${NUM_CORES:-8}"
-if [ "$failed" -ne 0 ]; then
+expect flow eco
+step flow make --no-print-directory finish NUM_CORES="$cores"
+step eco  make --no-print-directory eco NUM_CORES="$cores"
+if [ "$(cat "$STEP_LOGS/eco.status" "$STEP_LOGS/flow.status" | grep -c '^pass')" -ne 2 ]; then
+    summary
     echo "signoff.sh: the flow failed, nothing to sign off"
     exit 1
 fi
 
-# Hold proofs of the clock gate enables
-step gating        make --no-print-directory check-gating
-step gating_bad    make --no-print-directory check-gating-bad
-step gating_shared make --no-print-directory check-gating-shared
-step gating_shared_bad make --no-print-directory check-gating-shared-bad
-step gate_quiet    make --no-print-directory check-gate-quiet
-step gate_quiet_bad make --no-print-directory check-gate-quiet-bad
-
-# Proof that the tracker needs no reset of confirmed
-step confirmed     make --no-print-directory check-confirmed-proof
-step confirmed_bad make --no-print-directory check-confirmed-proof-bad
-
-# Failing inputs of the bench's wait checks
-step header_wait_bad make --no-print-directory check-header-wait-bad NUM_CORES="${NUM_CORES:-8}"
-step pilot_wait_bad  make --no-print-directory check-pilot-wait-bad NUM_CORES="${NUM_CORES:-8}"
-
-# Own figures on the final layout, which is the eco variant
+# Views first, since sign-off compares the committed ones with them
 final=FLOW_RESULTS=build/flow/results/ihp-sg13g2/cpr_top/eco
-step clock       make --no-print-directory check-clock "$final"
-step clock_bad   make --no-print-directory check-clock-bad "$final"
-step gated       make --no-print-directory check-gated "$final"
-step gated_bad   make --no-print-directory check-gated-bad "$final"
-step scan        make --no-print-directory scan-shift "$final"
-step scan_bad    make --no-print-directory scan-shift-bad "$final"
-step power       make --no-print-directory power "$final"
-step power_bad   make --no-print-directory power-bad "$final"
-step sources     make --no-print-directory check-power-sources "$final"
-step views       make --no-print-directory views check-views "$final"
-step views_bad   make --no-print-directory check-views-bad "$final"
-step sources_bad make --no-print-directory check-power-sources-bad "$final"
+expect views
+step views make --no-print-directory views check-views "$final" NUM_CORES="$cores"
 
-# Sign-off command, which renews runs/signoff.csv. OPEN means every
-# failure stands in signoff/pending.
-step signoff signoff run signoff/cpr_top.toml --record
+# The sign-off command holds the cores it is given. The own checks run
+# beside it in three lanes of two or three threads, which share no build
+# folder with it or with each other.
+expect signoff
+(
+    step signoff signoff run signoff/cpr_top.toml --record -j "$cores"
+) &
 
-echo
-for name in "${failures[@]}"; do
-    echo "failed: $name"
-done
-echo "$passed passed, $failed failed"
-[ "$failed" -eq 0 ]
+expect gating gating_bad gating_shared gating_shared_bad confirmed confirmed_bad
+(
+    step gating        make --no-print-directory check-gating NUM_CORES=2
+    step gating_bad    make --no-print-directory check-gating-bad NUM_CORES=2
+    step gating_shared make --no-print-directory check-gating-shared NUM_CORES=2
+    step gating_shared_bad make --no-print-directory check-gating-shared-bad NUM_CORES=2
+    step confirmed     make --no-print-directory check-confirmed-proof
+    step confirmed_bad make --no-print-directory check-confirmed-proof-bad
+) &
+
+expect gate_quiet gate_quiet_bad header_wait_bad pilot_wait_bad power power_bad
+(
+    step gate_quiet      make --no-print-directory check-gate-quiet NUM_CORES=3
+    step gate_quiet_bad  make --no-print-directory check-gate-quiet-bad NUM_CORES=3
+    step header_wait_bad make --no-print-directory check-header-wait-bad NUM_CORES=3
+    step pilot_wait_bad  make --no-print-directory check-pilot-wait-bad NUM_CORES=3
+    step power           make --no-print-directory power "$final" NUM_CORES=3
+    step power_bad       make --no-print-directory power-bad "$final" NUM_CORES=3
+) &
+
+expect clock clock_bad gated gated_bad scan scan_bad sources sources_bad views_bad
+(
+    step clock       make --no-print-directory check-clock "$final" NUM_CORES=2
+    step clock_bad   make --no-print-directory check-clock-bad "$final" NUM_CORES=2
+    step gated       make --no-print-directory check-gated "$final" NUM_CORES=2
+    step gated_bad   make --no-print-directory check-gated-bad "$final" NUM_CORES=2
+    step scan        make --no-print-directory scan-shift "$final" NUM_CORES=2
+    step scan_bad    make --no-print-directory scan-shift-bad "$final" NUM_CORES=2
+    step sources     make --no-print-directory check-power-sources "$final" NUM_CORES=2
+    step sources_bad make --no-print-directory check-power-sources-bad "$final" NUM_CORES=2
+    step views_bad   make --no-print-directory check-views-bad "$final" NUM_CORES=2
+) &
+
+wait
+summary

@@ -93,3 +93,23 @@ load_ff    = 50.0
 [[goal]]
 figure = "bench_symbols_per_kcycle"
 min    = 1000
+
+# --------------------------------------------------------------
+# Outline, fixed at RTL freeze
+# --------------------------------------------------------------
+
+# die of the 53% outline at 1.4:1 (core 1,826.40 x 1,304.10 um)
+[[goal]]
+figure = "die_area_um2"
+min    = 2449900
+max    = 2450060
+
+[[goal]]
+figure = "die_width_um"
+min    = 1846.50
+max    = 1846.62
+
+[[goal]]
+figure = "die_height_um"
+min    = 1326.72
+max    = 1326.84

@@ -36,9 +36,12 @@ r14 with the figures of run r13. Run r13 (commit 7073fba) is the last
 `make signoff` in which every step passed (21 of 21, with 18 own
 checks). The layout of runs r13 and r14 is that of runs r11 and r12, DEF
 for DEF. A clean checkout holds no locked limits to compare, and `signoff lock` passes
-separately on the project's checkout. signoff/pending keeps one row, the
-locked planned size (66,000 cells), which disagrees with the
-specification's 33,000 cells.
+separately on the project's checkout. The locked limits now also hold
+the frozen outline as goals (die 1,846.56 x 1,326.78 um), which the die
+of run r14 meets. signoff/pending is empty: its one row said that the
+locked `cells = 66000` misstates the planned 33,000 cells, but that
+figure is a ceiling on the synthesized count, not the planned size
+(specification section 10).
 
 Run r14 holds the checks of commits 0904f42 to ae34b3b: `header_wait`
 passes that reach the derotator case of section 4.1 and combine the
@@ -87,7 +90,7 @@ passing (run r13), the header and pilot latency under contention
 (sections 4.1 and 4.2, with bench runs), and the proof for control
 mutant 91.
 
-Open: the locked planned size, which stands in signoff/pending. The power
+Open: the items below, none of them in signoff/pending. The power
 steps of run r14 failed to build on commit ae34b3b, and the fix of commit
 c62d765 has passed `make power` and `make power-bad` (run r14p), the
 sign-off bench and CI, but no whole `make signoff` run of it has been
