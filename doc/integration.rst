@@ -19,8 +19,8 @@ straps would run parallel to the rails and never cross them. Over the
 macros, east-west Metal5 straps cross the macros' Metal4 supply pins and
 rise to TopMetal1.
 
-2 Floorplan
-===========
+2 Outline and keep-outs
+=======================
 
 The core is 1.4 times as wide as it is tall and is sized for 53% use by
 the synthesized cells and the macros, with every flip-flop counted at the
@@ -62,61 +62,101 @@ and 10 um elsewhere. The read capture registers stand within 100 um of
 their macro's pins. The north row leaves a 257 um gap between its
 macros, where the register port pins enter.
 
-Pins are placed by side, as given below.
+The block is a hard macro with its own grid, so the chip places no cell
+inside the die and routes only TopMetal2 over it (section 8). The 10 um
+ring between the die edge and the core holds the pins and the ends of the
+grid, and no standard-cell row.
 
-=========================================  ======================================
-Ports                                      Edge
-=========================================  ======================================
-clk_core, rst_core_n                       west, at the southwest corner
-in_*                                       west, just above the corner
-out_*                                      east, in the south channel
-reg_*, clk_reg, rst_reg_n                  north, within the spine
-scan_*, test_*                             south, in the southwest pocket
-=========================================  ======================================
+3 Pins
+======
 
-3 Timing
+Signal pins stand on the die edge, one shape each, at the positions given
+below. Positions are the pin centres in um along the edge, measured from
+the die's south-west corner (y on the west and east edges, x on the south
+and north edges).
+
+.. include:: pins.rst
+
+Every input is driven in the constraints by an ``sg13g2_buf_4``. The
+demapper outputs are loaded with 20 fF in the functional mode and 50 fF in
+shift, the other outputs with 50 fF. The budgets by mode are given below
+as delays outside the block, counted from the mean clock arrival at the
+block's port registers (section 4), with a minimum of 0 ns everywhere.
+
+==============================================  =========  =========================  =================
+Ports                                           Clock      func (ns)                  shift (ns)
+==============================================  =========  =========================  =================
+in_valid, in_carrier, in_i, in_q                clk_core   3.4 input                  10.0 input
+out_ready                                       clk_core   4.3 input                  10.0 input
+out_* (demapper outputs)                        clk_core   4.3 output                 10.0 output
+scan_in[0:6], scan_out[0:6]                     clk_core   2.13 in and out            10.0 in and out
+test_mode, scan_enable, rst_core_n              clk_core   2.13 input                 10.0 input
+reg_req, reg_write, reg_addr, reg_wdata         clk_reg    9.0 input                  10.0 input
+reg_ack, reg_rdata                              clk_reg    9.0 output                 10.0 output
+scan_in[7], scan_out[7], rst_reg_n              clk_reg    5.0 in and out             10.0 in and out
+==============================================  =========  =========================  =================
+
+The periods are 8.51 ns (clk_core) and 20 ns (clk_reg) in the functional
+mode, and 40 ns for both clocks in shift. The reset inputs are also held
+to one clk_core period by ``set_max_delay`` with hold false paths, since
+their release is synchronized inside the block. The constraints are
+flow/func.sdc and flow/shift.sdc, which both read flow/cpr_top.sdc, and
+the views carry each mode as written by the timer (section 8).
+
+4 Clocks
 ========
 
-The port budgets of the specification are met from the mean clock arrival
-at the port registers, so the chip must deliver clk_core and clk_reg with
-their insertion delays balanced to that arrival. The constraints by mode
-are flow/func.sdc and flow/shift.sdc, both reading flow/cpr_top.sdc.
+clk_core and clk_reg are balanced by the block's own trees. The chip's
+tree must deliver each clock to its pin so that the pin's arrival plus the
+block's insertion delay meets the chip-side register of each interface.
+The figures below are from ``make check-clock`` on the final layout of
+run r14 (late arrivals at every register and SRAM clock pin, 5% OCV, one
+corner a session, RC of the flow's extraction rules), the same in the
+func and shift modes.
+
+=======  ======================  ======================  ===================
+Corner   clk_core latest (ns)    clk_core earliest (ns)  clk_reg latest (ns)
+=======  ======================  ======================  ===================
+slow     2.397                   1.897                   0.839
+typical  1.548                   1.257                   0.546
+fast     1.091                   0.880                   0.375
+=======  ======================  ======================  ===================
+
+The clk_core limits are 2.7 ns of insertion and 0.6 ns of skew. The
+latest clk_core sink is an ``arrive`` register of the input stage, and the
+earliest is a correlator register of carrier 0 at slow and typical and
+carrier 1's SRAM clock pin at fast. clk_reg reaches its 50 flip-flops
+with 0.011 to 0.016 ns of skew. Each SRAM clock pin is held 0 to 0.45 ns
+ahead of its own registers at slow (the window scaled by insertion delay
+at typical and fast). In run r14 those registers arrive 0.041 to 0.399 ns
+after their SRAM pin at slow.
 
 The clk_core to clk_reg crossings and both asynchronous resets carry
 ``set_max_delay -ignore_clock_latency`` with ``set_false_path -hold``. The
 crossings are two-stage synchronizers with held data, so their bound only
 has to keep the skew between a level and its held data below one clk_reg
-period.
+period. The two clocks need no phase relation at the chip.
 
-The clk_core tree is given below as measured by ``make check-clock`` on
-the final layout (late arrivals at every register and SRAM clock pin,
-5% OCV, one corner a session, RC of the flow's extraction rules). The
-figures are from run r12 after its ECO, and are the same in the func
-and shift modes.
-
-=======  =================  ===========  =================
-Corner   Insertion (ns)     Skew (ns)    clk_reg insertion
-=======  =================  ===========  =================
-slow     2.397              0.500        0.839
-typical  1.548              0.291        0.546
-fast     1.091              0.211        0.375
-=======  =================  ===========  =================
-
-The limits are 2.7 ns and 0.6 ns. The latest sink is an ``arrive``
-register of the input stage, and the earliest is a correlator register
-of carrier 0 at slow and typical and the clock pin of carrier 1's SRAM at
-fast. Each SRAM clock pin is held by the same script 0 to 0.45 ns ahead
-of its own registers at slow (the window scaled by insertion delay at
-typical and fast). In run r12 those registers arrive 0.041 to 0.399 ns
-after their SRAM pin at slow and 0.016 to 0.177 ns at fast.
-
-The design is flat, so sign-off's timing is the flat timing of the block
-and no separate check across a hierarchy exists.
-
-4 Supply
+5 Resets
 ========
 
-4.1 Pins
+rst_core_n and rst_reg_n are active low, asserted asynchronously and
+released through a two-stage synchronizer in their own domain. Each must
+be held low for at least 120 ns, which covers three edges of each clock in
+every mode, and the two can be asserted and released in any order. The
+outcome of each case at the ports is given in the interface
+specification, section 4.2. In short, a core reset stops the output at
+once and leaves reg_ack low within three clk_reg edges. After both
+resets are released, a register request is taken no earlier than the
+fifth clk_reg edge after rst_reg_n rises, and reg_ack rises no earlier
+than the eighth. No symbol is accepted while the core is in reset. In test
+mode both synchronizers are bypassed, so the reset pins reach the
+flip-flops directly.
+
+6 Supply
+========
+
+6.1 Pins
 --------
 
 The block's VDD and VSS pins are the TopMetal1 straps of its grid. They
@@ -136,7 +176,7 @@ VSS    1038.86                1      10.7 to 211.9
 VDD    1047.98                1      11.1 to 212.3
 =====  =====================  =====  ===================
 
-4.2 Chip feed
+6.2 Chip feed
 -------------
 
 The chip feeds the block from east-west TopMetal2 straps, which cross the
@@ -165,7 +205,7 @@ scripts/power_sources.py into signoff/cpr_top.power.toml
 ``power.sources``. ``make check-power-sources`` fails when the committed
 file no longer matches the database.
 
-4.3 Static drop
+6.3 Static drop
 ---------------
 
 Sign-off's static drop at its workload power (typical corner, run
@@ -191,14 +231,26 @@ limit, leaving the rest to the chip's own grid. The analysis leaves out
 the TopVia2 cuts and the TopMetal2 straps, which belong to the chip, as
 well as dynamic drop and current density.
 
-5 Scan
+7 Scan
 ======
 
-Scan is full and is inserted by the flow. Chains 0 to 6 hold the clk_core
-flip-flops, 973 or 974 each, and chain 7 the 50 clk_reg flip-flops.
-``scan_in[k]`` and ``scan_out[k]`` belong to chain k. In test mode every
-clock gate is transparent, both reset synchronizers are bypassed and the
-SRAMs are disabled. No chain ends on a synchronizer's first stage and no
+Scan is full and is inserted by the flow. The chains are given below,
+with lengths from the chain trace of ``make scan-shift`` on the final
+netlist of run r14.
+
+=====  ==========================  ========  ==========================
+Chain  Ports                       Clock     Flip-flops
+=====  ==========================  ========  ==========================
+0-6    scan_in[k], scan_out[k]     clk_core  973 or 974 each
+7      scan_in[7], scan_out[7]     clk_reg   50
+=====  ==========================  ========  ==========================
+
+test_mode must be high for the whole test. It makes every clock gate
+transparent, bypasses both reset synchronizers and holds the SRAMs
+disabled (A_MEN low), so the SRAMs are not tested through scan.
+scan_enable high selects shift, and low selects capture, in which the
+functional paths are clocked once. Shift is timed at 40 ns on both clocks
+(flow/shift.sdc). No chain ends on a synchronizer's first stage and no
 chain crosses a clock, so no lockup latch is used.
 
 ``make scan-shift`` simulates the final netlist in Verilator with cells
@@ -208,7 +260,7 @@ through every chain. It fails unless each scan_out returns its pattern
 after exactly the traced chain length. The simulation has no delays, so
 shift-mode hold is left to sign-off's shift mode.
 
-6 Hand-off views
+8 Hand-off views
 ================
 
 The views are made by ``make views`` from one routed database (the flow's
@@ -262,14 +314,15 @@ supply pin, or when a model lacks a port, a clock pin or the arc of a
 timed input or output. ``make check-views-bad`` runs it on a damaged copy
 (tests/cases/views_bad).
 
-7 Power
+9 Power
 =======
 
 Power is given at typical from testbench activity on the final netlist
 (``make power``: Verilator with cells from Liberty, SAIF over a steady
 window of each run, OpenROAD's report_power with the flow's extraction).
-The ratio targets count standard cells only. The figures are from run r12
-after its ECO (RTL of commit 61b768e), and run r08 gave the same.
+The ratio targets count standard cells only. The figures are from run
+r14p (``make power`` of commit c62d765 on the final layout of run r14,
+RTL of commit 61b768e), and runs r08 and r12 gave the same.
 
 ============  =============  =======  ==========  =====  =====  ========  ======
 Run           Window (us)    Total    Std cells   SRAM   Clock  Ratio     Target
@@ -290,8 +343,8 @@ section 8). In run r06, whose gates followed the carrier enables, the
 two-carrier case took 50.5% of full load (27.72 mW) and missed its
 target.
 
-8 Known weaknesses
-==================
+10 Known weaknesses
+===================
 
 A header hit at the track threshold on an SOF lost in noise, with an
 intact PLS code, decodes the code against a random SOF sum. The
@@ -306,6 +359,15 @@ delays lock by one frame.
 The enable logic of the clock gates cannot be observed by scan, because
 every gate is transparent in test mode. A stuck enable term costs power
 or drops an edge in functional mode and passes every scan pattern.
+
+The derotator serves the carrier with the most stored symbols first, so
+a carrier that sends slowly or stops has no bounded output delay while
+others send at the full rate. In the bench, a carrier that stopped after
+a pilot block beside three full carriers waited 4,359 cycles for its
+first output (commit ae34b3b), and its segment would take about 0.5 ms to
+leave. No buffer can overrun, but the demapper must not rely on a
+per-carrier delay. The interface specification, section 3, gives the
+rule.
 
 The hold proof of the gated domains (``make check-gating``,
 ``make check-gating-shared``) covers the carriers, the header decoder,

@@ -23,28 +23,28 @@ place=build/flow/results/ihp-sg13g2/cpr_top/base/3_place.odb
 
 # Each lane holds about four threads, so the four lanes fill the machine.
 # The lanes share no build folder.
-expect model cases function fourstate gating gating_bad gating_shared confirmed confirmed_bad
+expect model cases function fourstate
 (
     step model      make --no-print-directory model-test
     step cases      make --no-print-directory check-cases
     step function   signoff_verdict build/ci/function.log --only lock,design,bench,coverage,mutants \
         --out build/ci/so-function -j 4
     step fourstate  make --no-print-directory fourstate
+) &
+
+expect gate_quiet gating gating_bad gating_shared
+(
+    step gate_quiet make --no-print-directory check-gate-quiet
     step gating     make --no-print-directory check-gating NUM_CORES=4
     step gating_bad make --no-print-directory check-gating-bad NUM_CORES=4
     step gating_shared make --no-print-directory check-gating-shared NUM_CORES=4
-    step confirmed  make --no-print-directory check-confirmed-proof
-    step confirmed_bad make --no-print-directory check-confirmed-proof-bad
 ) &
 
-expect gate_quiet
-(
-    step gate_quiet make --no-print-directory check-gate-quiet
-) &
-
-expect gate_quiet_bad
+expect gate_quiet_bad confirmed confirmed_bad
 (
     step gate_quiet_bad make --no-print-directory check-gate-quiet-bad
+    step confirmed  make --no-print-directory check-confirmed-proof
+    step confirmed_bad make --no-print-directory check-confirmed-proof-bad
 ) &
 
 expect place floorplan floorplan_bad gated gated_bad early

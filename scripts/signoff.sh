@@ -56,7 +56,7 @@ expect gate_quiet gate_quiet_bad header_wait_bad pilot_wait_bad power power_bad
     step power_bad       make --no-print-directory power-bad "$final" NUM_CORES=3
 ) &
 
-expect clock clock_bad gated gated_bad scan scan_bad sources sources_bad views_bad
+expect clock clock_bad gated gated_bad scan scan_bad sources sources_bad views_bad pins pins_bad
 (
     step clock       make --no-print-directory check-clock "$final" NUM_CORES=2
     step clock_bad   make --no-print-directory check-clock-bad "$final" NUM_CORES=2
@@ -67,6 +67,8 @@ expect clock clock_bad gated gated_bad scan scan_bad sources sources_bad views_b
     step sources     make --no-print-directory check-power-sources "$final" NUM_CORES=2
     step sources_bad make --no-print-directory check-power-sources-bad "$final" NUM_CORES=2
     step views_bad   make --no-print-directory check-views-bad "$final" NUM_CORES=2
+    step pins        make --no-print-directory check-pin-table "$final"
+    step pins_bad    make --no-print-directory check-pin-table-bad "$final"
 ) &
 
 wait
