@@ -79,7 +79,7 @@
       "+test=allowance",
       "+test=beyond",
       "+test=contention",
-      "+test=resets +seed=7",
+      "+test=resets,collide +seed=7",
       "+test=directed,header_order,header_wait"
     ]
   },

@@ -82,8 +82,14 @@ request may be raised in any cycle after ``reg_ack`` has fallen.
 
 The command is registered in clk_reg, crosses to clk_core as a level
 through a two-stage synchronizer, and the access is made in clk_core.
-The acknowledge returns the same way. A read returns the register value at
-the clk_core edge where the access is made.
+The acknowledge returns the same way. A request raised four or more
+clk_reg cycles after ``reg_ack`` fell is taken at the first clk_reg edge
+that samples ``reg_req`` high. The access is made at the third clk_core
+edge after that clk_reg edge (the access edge), or one edge later when
+the synchronizer resolves late in silicon. A write takes effect at the
+access edge. A read returns the value that the register holds in the
+clk_core cycle that ends at the access edge, and a write returns 0 on
+``reg_rdata``.
 
 4.2 Resets
 ----------
@@ -142,17 +148,134 @@ Address  Name             Access  Reset       Fields
 0x18+c   PLS_c            RO      0           [6:0] PLS code, [7] code valid
 =======  ===============  ======  ==========  ==============================================
 
-A write to GAIN_c takes effect at the carrier's next reference. A write to
-SOF_THRESHOLD or LOCK_MISSES takes effect at the next symbol, and a write
-to SOF_TRACK_THRESHOLD when the next track window closes. PLS_THRESHOLD
-is read at the last symbol of a header and PILOT_THRESHOLD at the last
-symbol of a pilot block. Setting an
-ENABLE bit of an idle carrier starts it in search at its next symbol.
-Clearing an ENABLE bit drains the carrier. Setting it again while the
-carrier drains takes effect when the drain ends. A status bit set by the
-core in the same cycle as a write of 1 to it stays set.
+Kp of GAIN_c is read in the 16th cycle and Kf in the 26th cycle after the
+CORDIC takes a reference of the carrier. SOF_THRESHOLD is compared with
+the metric of every symbol, and LOCK_MISSES is read when a miss is
+decided. SOF_TRACK_THRESHOLD is read when a track window closes,
+PLS_THRESHOLD when the decoder finishes a header, and PILOT_THRESHOLD in
+the cycle after the last symbol of a pilot block. Setting an ENABLE bit
+of an idle carrier starts it in search, and clearing it drains the
+carrier. Section 6 gives the outcome of these writes when they meet the
+carrier's own traffic.
 
-6 Test
+6 Requests that meet
+====================
+
+The register port serves one access at a time, and one symbol enters per
+cycle, so two symbols or two accesses never meet. Requests meet where an
+access falls on an edge at which the core changes the same state, and
+where two carriers wait for one shared unit or one carrier's macro is
+asked for two accesses. The outcome of each case is given below. The
+cycle relations refer to the access edge of section 4.1 and, for
+symbols, to the clk_core edge that samples them at the pins. Where the
+order is free, the table says what can be relied on. The last column
+names the testbench runs that show the outcome, and the ``collide`` run
+drives each of its cases in the same cycle.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 50 24
+
+   * - Case
+     - Outcome
+     - Testbench run
+   * - Read of OVERRUN, LOCK_LOST, STATE or PLS_c at the edge where the
+       core updates it
+     - The read returns the value before the update, and the next read
+       returns the new value. The map holds no counters and no register
+       that is cleared by a read.
+     - ``collide`` (OVERRUN, overrun symbol sampled 1 to 4 cycles
+       ahead of the access edge)
+   * - Write of 1 to an OVERRUN or LOCK_LOST bit at the edge where the
+       core sets it
+     - The bit stays set. A write of 1 clears exactly the bits that a
+       read at the same access edge would return as set.
+     - ``collide`` (OVERRUN). LOCK_LOST uses the same logic and is not
+       driven at the edge.
+   * - ENABLE bit set while symbols of the carrier arrive
+     - The first symbol taken is the one sampled at the first clk_core
+       edge after the access edge. Symbols sampled at or before the access
+       edge are dropped.
+     - ``collide`` (first header symbol sampled from 1 cycle before to
+       2 cycles after the access edge)
+   * - ENABLE bit cleared while symbols of the carrier arrive
+     - The last symbol taken is the one sampled at the access edge. The
+       drain then drops every symbol of the carrier that has not reached
+       the output queue, so the cut is not seen at the ports.
+     - ``enable`` (disable in mid-segment, not at the edge)
+   * - ENABLE bit set again while the carrier drains
+     - The drain and its clear cycle complete, and the carrier then starts
+       in search. Only the ENABLE value of the clear cycle counts, so a
+       bit cleared and set again within one drain restarts the carrier.
+     - ``collide`` (drain held by an ``out_ready`` stall)
+   * - ENABLE bit cleared at the edge of an overrun, a loss of lock or a
+       flush
+     - The status bit is set, the carrier drains once, and it then stays
+       idle.
+     - not driven
+   * - Threshold or LOCK_MISSES write while the carrier runs
+     - Every compare uses the value held in its own cycle (section 5).
+       Which symbol, window, header or pilot block is the first to see a
+       new value is free. A value written while the carrier is disabled
+       applies to all of its traffic.
+     - not driven at the edge
+   * - GAIN_c write while a reference of the carrier is in the CORDIC or
+       recursion
+     - Which reference is the first to use a new Kp or Kf is free. A write
+       that lands between the two reads of section 5 gives one reference
+       the old Kp and the new Kf. This is a weakness, because the two
+       fields of one write are applied together only if GAIN_c is written
+       while the carrier is disabled.
+     - not driven
+   * - Symbol write and header or derotator read of one macro in one cycle
+     - The write is made. A header read goes before a derotator read, and
+       a refused read is asked again in the next cycle (specification
+       section 3.2).
+     - ``header_wait`` (writes refuse the decoder's reads and a segment's
+       first read)
+   * - Two headers waiting for the decoder
+     - One symbol arrives per cycle, so two headers never complete in the
+       same cycle. They meet at the decoder's registered pick, which takes
+       a complete header first, then the carrier with the most stored
+       symbols, then the lower carrier. A complete header preempts one
+       that is still arriving.
+     - ``collide`` (carriers 3 and 1 complete behind carrier 0 with equal
+       occupancy, carrier 1 decoded first), ``header_order``,
+       ``header_wait``
+   * - Two references waiting for the CORDIC
+     - At the end of a pass the carrier with the most stored symbols goes
+       first, and the lower carrier on a tie. References offered to an
+       idle CORDIC in one cycle are ordered the same way. One offered a
+       cycle later waits for the pass of the first.
+     - ``collide`` (pilot blocks of carriers 3 and 1 behind carrier 0 with
+       equal occupancy, carrier 1 first), ``pilot_wait``
+   * - Two carriers with an open segment at the derotator's pick
+     - Descriptors of two carriers that arrive in one cycle meet here.
+       The carrier with the most stored symbols goes first, and the lower
+       carrier on a tie. A carrier whose read was refused keeps its turn
+       for one retry.
+     - ``collide`` (carriers 3 and 1 with equal occupancy after an
+       ``out_ready`` stall, carrier 1 first), ``pilot_wait``
+   * - Descriptor stored and taken in one cycle, or stored in the first
+       cycle of a drain
+     - Both take effect, since each carrier has its own queue of two. A
+       descriptor of a draining carrier is dropped.
+     - not seen at the ports
+   * - Decoder result in the first cycle of the carrier's drain
+     - The result is dropped.
+     - not driven
+   * - Symbol at a full ring in the cycle of a read grant or the cycle
+       after it
+     - The symbol is an overrun. The word of a read granted in cycle k
+       counts as free from cycle k + 2.
+     - not driven
+   * - Access or symbol in the first cycle after a reset
+     - As section 4.2 gives. Carriers are disabled after a core reset, so
+       a symbol is dropped until ENABLE is written.
+     - ``resets`` (each reset alone and both, in every cycle of a read and
+       a write)
+
+7 Test
 ======
 
 In test mode (``test_mode`` high) every clock gate is transparent, both

@@ -40,11 +40,12 @@ expect gate_quiet gating gating_bad gating_shared
     step gating_shared make --no-print-directory check-gating-shared NUM_CORES=4
 ) &
 
-expect gate_quiet_bad confirmed confirmed_bad
+expect gate_quiet_bad confirmed confirmed_bad collide_bad
 (
     step gate_quiet_bad make --no-print-directory check-gate-quiet-bad
     step confirmed  make --no-print-directory check-confirmed-proof
     step confirmed_bad make --no-print-directory check-confirmed-proof-bad
+    step collide_bad make --no-print-directory check-collide-bad NUM_CORES=4
 ) &
 
 expect place floorplan floorplan_bad gated gated_bad early

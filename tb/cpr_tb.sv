@@ -2688,6 +2688,393 @@ task automatic run_gap();
 endtask
 
 // ==============================================================
+// Collision run
+// ==============================================================
+
+// The first header's release keeps the ring from symbol 128, so carrier
+// 0 cannot overrun before symbol 2,177. The search starts two words below.
+localparam int       COLLIDE_LEAD_NS   = 300;
+localparam int       COLLIDE_FILL_LOW  = 2168;
+localparam int       COLLIDE_FILL_STEP = 64;
+localparam int       COLLIDE_TRIALS    = 4;
+
+longint    collide_core_ps;
+string     collide_flip;
+int        collide_checks;
+
+function automatic longint now_ps();
+    return longint'($realtime * 1000.0);
+endfunction
+
+// first clk_core edge strictly after t
+function automatic longint core_edge_after(longint t);
+    longint half;
+    half = collide_core_ps / 2;
+    if (t < half) return half;
+    return half + ((t - half) / collide_core_ps + 1) * collide_core_ps;
+endfunction
+
+// A check named in +collide_flip expects the other outcome, which must
+// make the run fail.
+function automatic bit flipped(string name);
+    for (int k = 0; k + name.len() <= collide_flip.len(); k++) begin
+        if (collide_flip.substr(k, k + name.len() - 1) == name) return 1;
+    end
+    return 0;
+endfunction
+
+// Picks the clk_reg edge after which reg_req is raised. The request is
+// taken at the next clk_reg edge, and the access is made at the third
+// clk_core edge after that. Take edges within 1 ns of a clk_core edge
+// are skipped, so that no edge pair is left to the simulator's order.
+task automatic collide_plan(output longint raise_edge, output longint access);
+    longint reg_period;
+    longint phase;
+    longint take;
+    longint next;
+    longint n;
+    reg_period = longint'(2.0 * REG_HALF_NS * 1000.0);
+    phase      = longint'(reg_phase_ns * 1000.0);
+    n          = (now_ps() + COLLIDE_LEAD_NS * 1000 - phase) / reg_period + 1;
+    forever begin
+        raise_edge = phase + n * reg_period;
+        take       = raise_edge + reg_period;
+        next       = core_edge_after(take);
+        if (next - take >= 1000 && take - (next - collide_core_ps) >= 1000) break;
+        n++;
+    end
+    access = next + 2 * collide_core_ps;
+endtask
+
+task automatic collide_access(input bit write, input bit [7:0] address, input bit [15:0] data,
+                              input longint raise_edge, output bit [15:0] rdata);
+    real ack_time;
+    if (raise_edge - 1000 < now_ps() || reg_busy) abort("collide: register access planned too late");
+    #((raise_edge - 1000 - now_ps()) / 1000.0);
+    reg_access(write, address, data, rdata, ack_time);
+endtask
+
+// The first entry is sampled at the clk_core edge first_sample.
+task automatic collide_place(longint first_sample, bit [20:0] entries [$]);
+    longint load;
+    load = first_sample - collide_core_ps + 100;
+    if (load < now_ps()) abort("collide: symbols planned too late");
+    #((load - now_ps()) / 1000.0);
+    if (source != SOURCE_QUEUE || directed_symbols.size() != 0) abort("collide: symbol queue busy");
+    foreach (entries[k]) directed_symbols.push_back(entries[k]);
+endtask
+
+task automatic collide_configure(bit [15:0] enable);
+    reg_write_word(ADDR_SOF_THRESHOLD, 16'(SOF_METRIC_MAX));
+    reg_write_word(ADDR_SOF_TRACK_THRESHOLD, 16'd20);
+    reg_write_word(ADDR_PLS_THRESHOLD, 16'h0200);
+    reg_write_word(ADDR_LOCK_MISSES, 16'd2);
+    if (enable != 0) reg_write_word(ADDR_ENABLE, enable);
+endtask
+
+task automatic collide_wait_queue();
+    while (directed_symbols.size() != 0) @(posedge clk_core);
+endtask
+
+// Carrier 0 from a core reset: a header, its first segment and pilot
+// block, and data up to the given count, with out_ready low so that the
+// derotator stops after its first words.
+task automatic collide_fill(int symbols);
+    restart_core();
+    fork
+        watchdog(20000);
+    join_none
+    collide_configure(16'h0001);
+    ready_mode = READY_LOW;
+    source     = SOURCE_QUEUE;
+    send_data(0, 40);
+    send_header(0, CODE_APSK32, 0, 0, 0);
+    send_data(0, 1440);
+    send_pilot(0);
+    send_data(0, symbols - 1606);
+    collide_wait_queue();
+    repeat (200) @(posedge clk_core);
+endtask
+
+// OVERRUN against a write of 1 or a read at the edge of the event
+task automatic collide_status();
+    int        fill;
+    int        boundary;
+    bit [15:0] data;
+    bit [15:0] after;
+    bit        seen [COLLIDE_TRIALS + 1];
+    bit        kept [COLLIDE_TRIALS + 1];
+    bit        wins;
+    longint    raise_edge;
+    longint    access;
+    bit [20:0] trigger [$];
+
+    // symbols that carrier 0 holds before the one that overruns
+    collide_fill(COLLIDE_FILL_LOW);
+    fill = COLLIDE_FILL_LOW;
+    data = 0;
+    while (data[0] == 0 && fill < COLLIDE_FILL_LOW + COLLIDE_FILL_STEP) begin
+        send_data(0, 1);
+        collide_wait_queue();
+        repeat (10) @(posedge clk_core);
+        reg_read_word(ADDR_OVERRUN, data);
+        if (data[0] == 0) fill++;
+    end
+    if (data[0] == 0) begin
+        fail($sformatf("collide: carrier 0 did not overrun within %0d symbols", fill));
+        return;
+    end
+    $display("collide: carrier 0 overruns at symbol %0d with out_ready low", fill + 1);
+
+    // Symbol fill + 1 is sampled d cycles before the access edge, for a
+    // read and for a write of 1 in turn.
+    trigger = '{{1'b0, 1'b1, 3'd0, UNIT, UNIT}};
+    for (int d = 1; d <= COLLIDE_TRIALS; d++) begin
+        for (int clear = 0; clear < 2; clear++) begin
+            collide_fill(fill);
+            collide_plan(raise_edge, access);
+            fork
+                collide_place(access - d * collide_core_ps, trigger);
+                collide_access(clear, ADDR_OVERRUN, clear ? 16'h0001 : 16'h0000, raise_edge, data);
+            join
+            repeat (10) @(posedge clk_core);
+            reg_read_word(ADDR_OVERRUN, after);
+            if (clear) begin
+                kept[d] = after[0];
+            end else begin
+                seen[d] = data[0];
+                if (!after[0]) fail($sformatf("collide: symbol %0d did not overrun carrier 0", fill + 1));
+            end
+        end
+        $display("collide: overrun %0d cycles ahead of the access edge: read gives %0b, bit after a write of 1 is %0b",
+                 d, seen[d], kept[d]);
+    end
+
+    // The last offset whose read misses the bit puts the event at the
+    // access edge. Elsewhere a write of 1 clears exactly what a read sees.
+    boundary = 0;
+    for (int d = 1; d <= COLLIDE_TRIALS; d++) begin
+        if (!seen[d]) boundary = d;
+    end
+    if (boundary == 0 || boundary == COLLIDE_TRIALS || seen[boundary + 1] != 1) begin
+        fail("collide: the overrun did not pass the access edge within the offsets swept");
+        return;
+    end
+    wins = !flipped("status");
+    for (int d = 1; d <= COLLIDE_TRIALS; d++) begin
+        if (d == boundary) begin
+            if (kept[d] != wins) begin
+                fail($sformatf("collide: OVERRUN set at the edge of a write of 1 reads %0b, expected %0b",
+                               kept[d], wins));
+            end
+        end else if (kept[d] != !seen[d]) begin
+            fail($sformatf("collide: write of 1 %0d cycles after the overrun leaves %0b, a read there gave %0b",
+                           d, kept[d], seen[d]));
+        end
+    end
+    collide_checks++;
+    $display("collide: status bit set at the edge of a write of 1 to it stays set (%0d offsets)",
+             COLLIDE_TRIALS);
+    ready_mode = READY_HIGH;
+endtask
+
+// ENABLE set while the carrier's symbols arrive in every cycle. At
+// SOF_THRESHOLD 26 the header is found only if its first symbol is taken.
+task automatic collide_enable();
+    bit [15:0] data;
+    bit        found;
+    bit        expected;
+    int        first;
+    longint    raise_edge;
+    longint    access;
+    bit [20:0] entries [$];
+
+    restart_core();
+    fork
+        watchdog(20000);
+    join_none
+    collide_configure(16'h0000);
+    source = SOURCE_QUEUE;
+    first  = flipped("enable") ? 0 : 1;
+    for (int d = -1; d <= 2; d++) begin
+        build_lanes = 1;
+        send_data(1, 4 + d);
+        send_header(1, CODE_APSK32, 0, 0, 0);
+        send_data(1, 8);
+        build_lanes = 0;
+        entries = lane_symbols[1];
+        lane_symbols[1].delete();
+
+        collide_plan(raise_edge, access);
+        fork
+            collide_place(access - 4 * collide_core_ps, entries);
+            collide_access(1, ADDR_ENABLE, 16'h0002, raise_edge, data);
+        join
+        collide_wait_queue();
+        repeat (150) @(posedge clk_core);
+        reg_read_word(ADDR_PLS + 1, data);
+        found    = data[7];
+        expected = d >= first;
+        $display("collide: ENABLE set with the header's first symbol %0d cycles after the access edge: header found %0b",
+                 d, found);
+        if (found != expected) begin
+            fail($sformatf("collide: header starting %0d cycles after the ENABLE edge found %0b, expected %0b",
+                           d, found, expected));
+        end
+        reg_write_word(ADDR_ENABLE, 16'h0000);
+        wait_drained("after the ENABLE collision");
+    end
+    collide_checks++;
+    $display("collide: first symbol taken after ENABLE is set is the one sampled at the edge after the access");
+endtask
+
+// Three carriers with identical streams, ends in the order 0, 3, 1.
+// Carrier 0 holds the decoder and then the CORDIC, so that carriers 3 and
+// 1 wait there with equal occupancy.
+task automatic collide_frames(bit poll);
+    bit [15:0] data;
+    bit [15:0] other_data;
+    int        winner;
+    int        loser;
+    int        polls;
+    int        order [$];
+
+    order = '{0, 3, 1};
+    restart_core();
+    fork
+        watchdog(30000);
+    join_none
+    collide_configure(16'h000B);
+    source = SOURCE_QUEUE;
+    for (int c = 0; c < 8; c++) first_output[c] = -1;
+
+    build_lanes = 1;
+    foreach (order[k]) begin
+        send_data(order[k], 40);
+        send_header(order[k], CODE_APSK32, 0, 0, 0);
+    end
+    merge_lanes(order);
+    send_idle(250);
+
+    // decoder order, seen as the first PLS code that turns valid
+    winner = flipped("decoder") ? 3 : 1;
+    loser  = 4 - winner;
+    if (poll) begin
+        polls = 0;
+        do begin
+            reg_read_word(ADDR_PLS + 8'(winner), data);
+            polls++;
+        end while (!data[7] && polls < 100);
+        reg_read_word(ADDR_PLS + 8'(loser), other_data);
+        $display("collide: headers of carriers 3 and 1 complete behind carrier 0: PLS_%0d 0x%04h, then PLS_%0d 0x%04h",
+                 winner, data, loser, other_data);
+        if (!data[7]) begin
+            fail($sformatf("collide: header of carrier %0d never decoded", winner));
+        end else if (other_data[7]) begin
+            fail($sformatf("collide: carrier %0d was decoded with or before carrier %0d", loser, winner));
+        end
+        collide_checks++;
+    end
+    collide_wait_queue();
+
+    build_lanes = 1;
+    foreach (order[k]) begin
+        send_data(order[k], 1440);
+        send_pilot(order[k]);
+    end
+    merge_lanes(order);
+endtask
+
+task automatic collide_first(string unit, string when);
+    int winner;
+    int loser;
+    int waited;
+    winner = flipped(unit) ? 3 : 1;
+    loser  = 4 - winner;
+    waited = 0;
+    while ((first_output[1] < 0 || first_output[3] < 0) && waited < 5000) begin
+        @(posedge clk_core);
+        waited++;
+    end
+    $display("collide: %s, first outputs of carriers 1 and 3 %0d and %0d cycles after that of carrier 0",
+             when, first_output[1] - first_output[0], first_output[3] - first_output[0]);
+    if (first_output[1] < 0 || first_output[3] < 0) begin
+        fail($sformatf("collide: %s, carrier 1 or 3 gave no output", when));
+    end else if (first_output[winner] >= first_output[loser]) begin
+        fail($sformatf("collide: %s, carrier %0d was served before carrier %0d", when, loser, winner));
+    end
+    collide_checks++;
+endtask
+
+task automatic collide_run();
+    bit [15:0] state;
+    bit [15:0] data;
+    bit        restarted;
+    int        waited;
+
+    collide_flip   = "";
+    collide_checks = 0;
+    void'($value$plusargs("collide_flip=%s", collide_flip));
+    collide_core_ps = longint'(period_ns * 1000.0);
+
+    collide_status();
+    collide_enable();
+
+    // CORDIC: carrier 1 must reach the derotator first
+    collide_frames(1);
+    play_directed();
+    collide_first("cordic", "pilot blocks of carriers 3 and 1 wait behind carrier 0 in the CORDIC");
+
+    // Derotator: out_ready low until every descriptor is in, so that the
+    // read of carrier 0 stops and carriers 3 and 1 wait with equal
+    // occupancy.
+    collide_frames(0);
+    ready_mode = READY_LOW;
+    play_directed();
+    ready_mode = READY_HIGH;
+    collide_first("derotator", "segments of carriers 3 and 1 wait at the derotator with equal occupancy");
+
+    // Carrier 3 is disabled while its words wait behind a word of carrier
+    // 1, which holds its drain while out_ready is low, and enabled again.
+    waited = 0;
+    while (carrier_outputs[3] < 8 && waited < 2000) begin
+        @(posedge clk_core);
+        waited++;
+    end
+    ready_mode = READY_LOW;
+    repeat (40) @(posedge clk_core);
+    reg_write_word(ADDR_ENABLE, 16'h0003);
+    reg_read_word(ADDR_STATE, state);
+    if (!state[11]) fail($sformatf("collide: STATE 0x%04h, the drain of carrier 3 was not held", state));
+    reg_write_word(ADDR_ENABLE, 16'h000B);
+    reg_read_word(ADDR_STATE, state);
+    $display("collide: ENABLE of carrier 3 set again while it drains, STATE 0x%04h", state);
+    if (!state[11]) fail($sformatf("collide: STATE 0x%04h, carrier 3 left its drain before it was enabled again",
+                                   state));
+    ready_mode = READY_HIGH;
+    repeat (100) @(posedge clk_core);
+    reg_read_word(ADDR_STATE, state);
+    if (state[11]) fail($sformatf("collide: STATE 0x%04h, carrier 3 still drains", state));
+    send_data(3, 40);
+    send_header(3, CODE_APSK32, 0, 0, 0);
+    send_data(3, 8);
+    play_directed();
+    reg_read_word(ADDR_PLS + 3, data);
+    restarted = data[7];
+    $display("collide: carrier 3 after its drain ended: PLS_3 0x%04h", data);
+    if (restarted && flipped("drain")) begin
+        fail("collide: carrier 3 restarted after an ENABLE set during its drain");
+    end else if (!restarted && !flipped("drain")) begin
+        fail("collide: carrier 3 stayed idle after an ENABLE set during its drain");
+    end
+    collide_checks++;
+
+    reg_write_word(ADDR_ENABLE, 16'h0000);
+    wait_drained("end of the collision run");
+    $display("collide: %0d checks made", collide_checks);
+endtask
+
+// ==============================================================
 // Main
 // ==============================================================
 
@@ -2765,6 +3152,8 @@ task automatic run_test();
         run_header_wait();
     end else if (test_name == "pilot_wait") begin
         run_pilot_wait();
+    end else if (test_name == "collide") begin
+        collide_run();
     end else if (test_name == "workload" || test_name == "idle" || test_name == "two_carrier"
                  || test_name == "modcods" || test_name == "slips" || test_name == "enable"
                  || test_name == "latency" || test_name == "allowance" || test_name == "beyond"

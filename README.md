@@ -136,6 +136,15 @@ cycles), is not driven by any bench run either.
 The sign-off bench prints that its clock gate check is skipped, because
 the gate probes are bound only in `make check-gate-quiet`.
 
+Kp and Kf of GAIN_c are read ten cycles apart in a reference's recursion,
+so a write that lands between them gives that reference the old Kp and
+the new Kf (interface specification, section 6). GAIN_c must be written
+while the carrier is disabled to apply both fields together. The
+`collide` run, added to the sign-off entry of the `resets` run, drives
+six cases of that section in the same cycle. The sign-off bench passed
+with it on the working tree based on commit 16a939c. Five cases of the
+section are not driven at the edge.
+
 ## Use
 
 The test command is `make ci`, which `.ci/run` calls after installing what
@@ -169,6 +178,7 @@ took 26 minutes on a clean checkout of commit c62d765, beside a
 | `make check-gating`, `make check-gating-shared` | proofs that no flop under a carrier gate, or under the shared gate, needs an edge while its enable is low (failing inputs: `make check-gating-bad`, `make check-gating-shared-bad`) |
 | `make check-gate-quiet` | the idle and gap runs with an edge probe on every coarse clock gate |
 | `make check-pilot-wait-bad` | the `pilot_wait` run with each limit one below its worst wait, which must fail |
+| `make check-collide-bad` | the `collide` run with each expected outcome inverted, which must fail |
 | `make check-confirmed-proof` | proof that the frame tracker without the reset of `confirmed` changes no output (failing input: `make check-confirmed-proof-bad`) |
 | `signoff run signoff/cpr_top.toml --only function` | the testbench, coverage and mutants |
 
@@ -184,7 +194,7 @@ NumPy and pytest. Build results go to `build/`.
 | Document | Contents |
 |---|---|
 | doc/spec.rst | the design specification, with the numeric formats, budgets and size |
-| doc/interface.rst | ports, protocols, register map and resets |
+| doc/interface.rst | ports, protocols, register map, resets and the outcome of requests that meet |
 | doc/integration.rst | floorplan, pins, timing, clock tree, supply, scan, views and power for chip integration |
 | doc/proposals/gating.rst | the clock-gate enable change for the two-carrier power target, as proposed (implemented in commit 2291b0e) |
 | doc/design_review.rst | the review findings and the tests that cover them |
