@@ -268,51 +268,142 @@ The views are made by ``make views`` from one routed database (the flow's
 written to build/views. They belong together and must be taken from the
 same run. The views are listed below.
 
-=======================  ======================================================
-View                     Contents
-=======================  ======================================================
-cpr_top.gds              the flow's streamed layout with the SRAMs merged
-cpr_top.lef              abstract, written by ``write_abstract_lef``
-cpr_top.v                final netlist without supply ports, fill or decap cells
-cpr_top_nom.spef         parasitics at the nominal RC corner
-cpr_top.sdc              functional-mode constraints, written by ``write_sdc``
-cpr_top_slow.lib         timing model at the slow corner
-cpr_top_typ.lib          timing model at the typical corner
-cpr_top_fast.lib         timing model at the fast corner
-=======================  ======================================================
+========================  =====================================================
+View                      Contents
+========================  =====================================================
+cpr_top.gds               the flow's streamed layout with the SRAMs merged
+cpr_top.lef               abstract, written by ``write_abstract_lef``
+cpr_top.v                 final netlist without supply ports, fill or decap cells
+cpr_top_rcmax.spef        parasitics at the maximum RC corner
+cpr_top_rcnom.spef        parasitics at the nominal RC corner
+cpr_top_rcmin.spef        parasitics at the minimum RC corner
+cpr_top_func.sdc          functional mode constraints, written by ``write_sdc``
+cpr_top_shift.sdc         scan shift mode constraints, written by ``write_sdc``
+cpr_top_slow.lib          timing model at the slow corner
+cpr_top_typ.lib           timing model at the typical corner
+cpr_top_fast.lib          timing model at the fast corner
+========================  =====================================================
+
+Each Liberty corner is paired with the RC corner that sign-off times it
+with. The pairs are given below.
+
+=========  ===========================  =========  ==================
+Corner     Kit Liberty                  RC         Views
+=========  ===========================  =========  ==================
+slow       1.08 V, 125 C                maximum    cpr_top_slow.lib
+                                                   cpr_top_rcmax.spef
+typical    1.20 V, 25 C                 nominal    cpr_top_typ.lib
+                                                   cpr_top_rcnom.spef
+fast       1.32 V, -40 C (SRAM -55 C)   minimum    cpr_top_fast.lib
+                                                   cpr_top_rcmin.spef
+=========  ===========================  =========  ==================
+
+8.1 Abstract and netlist
+------------------------
 
 The abstract obstructs Metal1 to TopMetal1 over the whole outline, so the
 chip may route only TopMetal2 over the block. It carries no antenna
 figures, so an antenna diode should be placed on every chip net that
 enters the block. The netlist keeps tie cells, antenna diodes and the
 clock tree's dummy loads, and serves simulation and timing but not LVS.
-The parasitics are extracted by OpenRCX with the flow's rule file, which
-holds one nominal model, so the same SPEF goes with every Liberty corner.
-Sign-off extracts its own minimum and maximum RC corners, so slow and fast
-figures from this SPEF are estimates.
 
-cpr_top.sdc is written by ``write_sdc`` once flow/func.sdc has been read
-on the routed database with propagated clocks. It is not a copy, because
-flow/cpr_top.sdc is a Tcl script that finds its reference register from
-the built tree. The reference pins lie inside the block, so the file
-applies to cpr_top.v with the SPEF. The scan shift mode is not delivered.
+8.2 Parasitics
+--------------
+
+The parasitics are extracted once by OpenRCX with the flow's rule file,
+which holds one nominal model. The via resistances of the flow's
+technology LEF are those that sign-off sets. The maximum and minimum RC
+corners are formed from that extraction as sign-off forms its own, by
+scaling every capacitance by 1.12 and 0.88 in the SPEF's unit line with
+the resistances unchanged. On the final database of run r14 the three
+files equal sign-off's SPEFs of that run apart from the date line.
+
+8.3 Constraints by mode
+-----------------------
+
+cpr_top_func.sdc and cpr_top_shift.sdc are written by ``write_sdc`` after
+flow/func.sdc or flow/shift.sdc has been read on cpr_top.v with all three
+corners and their SPEFs loaded and the clocks propagated. The mode is
+named in the file's name and in its header. The modes are given below.
+
+=======  ========================  =========  ========
+Mode     test_mode, scan_enable    clk_core   clk_reg
+=======  ========================  =========  ========
+func     0                         8.51 ns    20 ns
+shift    1                         40 ns      40 ns
+=======  ========================  =========  ========
+
+The files are not copies, because flow/cpr_top.sdc is a Tcl script that
+finds its reference registers from the built tree. The reference pins
+lie inside the block, so each file applies to cpr_top.v with the SPEFs.
+
+8.4 Timing models
+-----------------
 
 Each timing model is written by ``write_timing_model`` in a session of
-its own, from cpr_top.v, the SPEF and cpr_top.sdc without its driving
-cells, because with several corners loaded the fast model would get the
-slow clock-to-output. The fast model pairs the kit's -40 C cells with the
-SRAM's -55 C view, since the kit has no -40 C SRAM view. All arcs count
-from the clock pin and include the block's own clock tree. Clock-to-output
-arcs hold the late arrival only, so a chip hold check on a block output is
-optimistic by the block's spread between early and late arrival. The
+its own, from cpr_top.v, its own corner's SPEF and cpr_top_func.sdc
+without its driving cells, because with several corners loaded the fast
+model would get the slow clock-to-output. The models hold the functional
+mode only. The fast model pairs the kit's -40 C cells with the SRAM's
+-55 C view, since the kit has no -40 C SRAM view. All arcs count from
+the clock pin and include the block's own clock tree. Clock-to-output
+arcs hold the late arrival only, so a chip hold check on a block output
+is optimistic by the block's spread between early and late arrival. The
 models carry no OCV derate and no power data.
+
+8.5 Committed views
+-------------------
+
+The abstract and the three timing models of the release are committed
+in views/, each with a header that names ``make views`` as its source.
+Sign-off's rebuilt check holds them equal to the files in build/views
+that ``make views`` has just made, with Liberty figures within 1% or
+0.5 ps. When a new layout changes them, ``make release-views`` copies the
+built files into views/, where they are committed. The headers hold no
+date or path, so two builds from one database are equal byte for byte.
+The GDS, netlist, SPEFs and SDC files are not committed and are made by
+``make views``.
+
+8.6 Checks
+----------
 
 ``make check-views`` fails when a view is missing or empty, when the
 netlist holds fill, decap or tap cells, when the abstract's signal pins
 differ from the netlist's ports, when VDD or VSS is not a TopMetal1
-supply pin, or when a model lacks a port, a clock pin or the arc of a
-timed input or output. ``make check-views-bad`` runs it on a damaged copy
-(tests/cases/views_bad).
+supply pin, when a model lacks a port, a clock pin or the arc of a timed
+input or output, or when a mode file does not name its mode or holds
+test_mode and scan_enable at another value than its mode's.
+
+It also times each model against the netlist at the model's own corner.
+The netlist is timed with its corner's Liberty and SPEF, and the model in
+a boundary of the same ports. Both are timed with cpr_top_func.sdc
+without OCV derates, with port delays counted from the clock ports and
+with the clock latency kept in every ``set_max_delay``, because the model
+holds no derate and counts its arcs from the clock pins. The bound on the
+reset ports is left out, because it also ends on pins that no clock
+checks. The setup and hold slacks of every input and the setup slack of
+every output, rise and fall, must agree within 20 ps. The model's
+clock-to-output tables follow the output driver's own delay table along
+the load axis, which leaves up to 14 ps at the 50 fF load of
+``scan_out[7]``, and 20 ps is below a tenth of the setup uncertainty of
+clk_core. Output hold is not compared, because the model holds the late
+clock-to-output only.
+
+On the final database of run r14 the check gave the worst differences
+below (338 slacks compared at each corner).
+
+=======  ==========================  ==========================  ===========================
+Corner   Setup                       Hold                        Output hold, not compared
+=======  ==========================  ==========================  ===========================
+slow     13.8 ps (``scan_out[7]``)   0.1 ps (``reg_req``)        101.3 ps (``scan_out[0]``)
+typical  14.3 ps (``scan_out[7]``)   0.1 ps (``in_q[6]``)        78.6 ps (``scan_out[0]``)
+fast     14.0 ps (``scan_out[6]``)   0.1 ps (``in_q[7]``)        61.0 ps (``scan_out[0]``)
+=======  ==========================  ==========================  ===========================
+
+A slow model built on the nominal RC corner differs from the netlist by
+up to 176 ps in setup and 115 ps in hold at slow. ``make check-views-bad``
+runs the check on a damaged copy that includes such a model
+(tests/cases/views_bad), and fails unless every planted fault is named.
 
 9 Power
 =======

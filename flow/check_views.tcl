@@ -30,9 +30,14 @@ proc loaded {name script} {
 # Presence
 # ==============================================================
 
-set files [list cpr_top.gds cpr_top.lef cpr_top.v cpr_top_nom.spef cpr_top.sdc]
+set modes $::env(VIEWS_MODES)
+
+set files [list cpr_top.gds cpr_top.lef cpr_top.v]
 foreach corner $corners {
-    lappend files cpr_top_$corner.lib
+    lappend files cpr_top_$corner.lib cpr_top_rc$::env(VIEWS_RC_$corner).spef
+}
+foreach mode $modes {
+    lappend files cpr_top_$mode.sdc
 }
 foreach name $files {
     set path $views/$name
@@ -142,8 +147,30 @@ if {$master ne "NULL"} {
 # Constraints
 # ==============================================================
 
+# Each mode file names its mode and holds the test controls at the
+# mode's value: 0 in func, 1 in shift.
+foreach mode $modes {
+    set path $views/cpr_top_$mode.sdc
+    if {![file isfile $path]} {
+        continue
+    }
+    set file [open $path]
+    set text [read $file]
+    close $file
+    set held {}
+    foreach {-> value port} [regexp -all -inline {set_case_analysis (\S+) \[get_ports \{(test_mode|scan_enable)\}\]} $text] {
+        dict set held $port $value
+    }
+    set expected [expr {$mode eq "shift" ? 1 : 0}]
+    set named [regexp -line "^# cpr_top_$mode.sdc .* $mode mode\$" $text]
+    verdict "sdc_mode $mode" \
+        [expr {$named && [dict size $held] == 2 && [lsort -unique [dict values $held]] eq $expected}] \
+        "mode named [expr {$named ? "in the header" : "nowhere"}], case analysis {$held}"
+    puts "INFO sdc_periods $mode: [regexp -all -inline {create_clock -name \S+ -period \S+} $text]"
+}
+
 set clock_ports {}
-if {[loaded sdc {read_sdc $views/cpr_top.sdc}]} {
+if {[loaded sdc {read_sdc $views/cpr_top_func.sdc}]} {
     foreach clock [all_clocks] {
         foreach source [get_property $clock sources] {
             lappend clock_ports [get_property $source name]
@@ -226,6 +253,89 @@ foreach corner $corners {
                 [expr {$name in $launched ? "clock-to-output arc" : "no clock-to-output arc"}]
         }
     }
+}
+
+# ==============================================================
+# Model against netlist
+# ==============================================================
+
+# Reads a port slack table of view_figures.tcl: {port {direction figures}}.
+proc figure_table {path} {
+    set table {}
+    set file [open $path]
+    gets $file
+    while {[gets $file line] >= 0} {
+        set fields [split $line \t]
+        dict set table [lindex $fields 0] [lrange $fields 1 end]
+    }
+    close $file
+    return $table
+}
+
+set tolerance [expr {$::env(VIEWS_TOLERANCE_PS) * 1e-3}]
+set names {setup_rise setup_fall hold_rise hold_fall}
+foreach corner $corners {
+    set tables {}
+    foreach design {netlist model} {
+        set path $::env(VIEWS_FIGURES)/${design}_$corner.tsv
+        if {[file isfile $path]} {
+            dict set tables $design [figure_table $path]
+        } else {
+            verdict "timing $corner $design" 0 "no port slacks, see [file rootname $path].log"
+        }
+    }
+    if {[dict size $tables] != 2} {
+        continue
+    }
+
+    # Worst difference of each kind, and every port beyond the tolerance
+    set worst {setup {0 -} hold {0 -} output_hold {0 -}}
+    set beyond {}
+    set compared 0
+    dict for {name row} [dict get $tables netlist] {
+        if {$name in $clock_ports || $name in $constant} {
+            continue
+        }
+        set direction [lindex $row 0]
+        set model_row [expr {[dict exists $tables model $name] ? [dict get $tables model $name] : {}}]
+        foreach figure $names netlist_value [lrange $row 1 end] model_value [lrange $model_row 1 end] {
+            set kind [lindex [split $figure _] 0]
+            if {$direction eq "output" && $kind eq "hold"} {
+                set kind output_hold
+            }
+            if {$netlist_value eq "none" && $model_value eq "none"} {
+                continue
+            }
+            if {![string is double -strict $netlist_value] || ![string is double -strict $model_value]} {
+                if {$kind ne "output_hold"} {
+                    lappend beyond "$name $figure netlist $netlist_value model $model_value"
+                }
+                continue
+            }
+            set difference [expr {abs($netlist_value - $model_value)}]
+            if {$difference > [lindex [dict get $worst $kind] 0]} {
+                dict set worst $kind [list $difference "$name $figure netlist $netlist_value model $model_value ns"]
+            }
+            if {$kind ne "output_hold"} {
+                incr compared
+                if {$difference > $tolerance} {
+                    lappend beyond "$name $figure netlist $netlist_value model $model_value"
+                }
+            }
+        }
+    }
+
+    foreach kind {setup hold} {
+        lassign [dict get $worst $kind] difference where
+        set over [lsearch -all -inline -glob $beyond "* ${kind}_*"]
+        verdict "timing $corner $kind" [expr {![llength $over]}] \
+            [format "worst difference %.1f ps (%s), limit %s ps%s" [expr {$difference * 1e3}] $where \
+                $::env(VIEWS_TOLERANCE_PS) [expr {[llength $over] ? ", beyond: [join $over {; }]" : ""}]]
+    }
+    lassign [dict get $worst output_hold] difference where
+    puts [format "INFO timing %s output_hold: not compared, the model holds the late clock-to-output only; worst difference %.1f ps (%s)" \
+        $corner [expr {$difference * 1e3}] $where]
+    puts "INFO timing $corner: $compared figures compared"
 }
 
 puts "check_views: $passed passed, $failed failed"

@@ -84,3 +84,15 @@ from   = ["rst_reg_n"]
 to     = ["u_reg_reset.stage1", "u_reg_reset.stage2", "u_reg_file.u_reg_reset_sync.stage1"]
 modes  = ["func"]
 reason = "asserted asynchronously, released through a two-stage synchronizer in each domain; test_mode bypasses it"
+
+# --------------------------------------------------------------
+# Committed views, renewed by make release-views
+# --------------------------------------------------------------
+
+[[rebuilt]]
+committed = "views/cpr_top.lef"
+built     = "build/views/cpr_top.lef"
+
+[[rebuilt]]
+committed = "views/cpr_top_*.lib"
+built     = "build/views/cpr_top_*.lib"

@@ -2,8 +2,8 @@
 # damage.tcl  Hand-off views with planted faults
 # ==============================================================
 
-# Usage: tclsh damage.tcl GOOD_VIEWS BAD_VIEWS
-lassign $argv good bad
+# Usage: tclsh damage.tcl GOOD_VIEWS BAD_VIEWS SLOW_MODEL_ON_NOMINAL_RC
+lassign $argv good bad slow_nominal
 file mkdir $bad
 
 proc read_lines {path} {
@@ -20,9 +20,13 @@ proc write_lines {path lines} {
 }
 
 # Undamaged views
-file copy -force $good/cpr_top.v   $bad/cpr_top.v
-file copy -force $good/cpr_top.sdc $bad/cpr_top.sdc
-file link -symbolic $bad/cpr_top_nom.spef [file normalize $good/cpr_top_nom.spef]
+file copy -force $good/cpr_top.v        $bad/cpr_top.v
+file copy -force $good/cpr_top_func.sdc $bad/cpr_top_func.sdc
+foreach rc {max nom} {
+    file link -symbolic $bad/cpr_top_rc$rc.spef [file normalize $good/cpr_top_rc$rc.spef]
+}
+
+# Minimum RC parasitics missing, so nothing is linked for them
 
 # Empty layout
 close [open $bad/cpr_top.gds w]
@@ -36,17 +40,23 @@ if {$first < 0 || $last < $first} {
 }
 write_lines $bad/cpr_top.lef [lreplace $lines $first $last]
 
-# Slow model with clk_core no longer a clock
-set lines [read_lines $good/cpr_top_slow.lib]
-set pin [lsearch -regexp $lines {^\s*pin\("clk_core"\)}]
+# Slow model built on the nominal RC corner instead of the maximum one
+set lines [read_lines $slow_nominal]
+if {$lines eq [read_lines $good/cpr_top_slow.lib]} {
+    error "damage.tcl: $slow_nominal equals the slow model"
+}
+write_lines $bad/cpr_top_slow.lib $lines
+
+# Fast model with clk_reg no longer a clock
+set lines [read_lines $good/cpr_top_fast.lib]
+set pin [lsearch -regexp $lines {^\s*pin\("clk_reg"\)}]
 set flag [lsearch -start $pin -regexp $lines {^\s*clock : true;}]
 if {$pin < 0 || $flag < 0 || $flag > $pin + 3} {
-    error "damage.tcl: no clock attribute on clk_core in cpr_top_slow.lib"
+    error "damage.tcl: no clock attribute on clk_reg in cpr_top_fast.lib"
 }
-write_lines $bad/cpr_top_slow.lib [lreplace $lines $flag $flag]
+set lines [lreplace $lines $flag $flag]
 
-# Fast model without the setup arc of in_valid
-set lines [read_lines $good/cpr_top_fast.lib]
+# and without the setup arc of in_valid
 set pin [lsearch -regexp $lines {^\s*pin\("in_valid"\)}]
 set setup [lsearch -start $pin -regexp $lines {timing_type : setup_rising;}]
 set next_pin [lsearch -start [expr {$pin + 1}] -regexp $lines {^\s*pin\(}]
@@ -61,5 +71,31 @@ if {![regexp {^\s*timing\(\) \{$} [lindex $lines $group]] || $close < 0} {
 }
 write_lines $bad/cpr_top_fast.lib [lreplace $lines $group $close]
 
-# Typical model missing
-file delete $bad/cpr_top_typ.lib
+# Typical model with the setup and hold of in_valid 25 ps too small,
+# just beyond the tolerance of the comparison with the netlist
+set lines [read_lines $good/cpr_top_typ.lib]
+set pin [lsearch -regexp $lines {^\s*pin\("in_valid"\)}]
+if {$pin < 0} {
+    error "damage.tcl: no pin in_valid in cpr_top_typ.lib"
+}
+foreach type {setup_rising hold_rising} {
+    set arc [lsearch -start $pin -regexp $lines "timing_type : $type;"]
+    set value [lsearch -start $arc -regexp $lines {values\("[-0-9.]+"\)}]
+    if {$arc < 0 || $value < 0 || $value > $arc + 3} {
+        error "damage.tcl: no $type value on in_valid in cpr_top_typ.lib"
+    }
+    regexp {values\("([-0-9.]+)"\)} [lindex $lines $value] -> number
+    set line [regsub {values\("[-0-9.]+"\)} [lindex $lines $value] \
+        [format {values("%.5f")} [expr {$number - 0.025}]]]
+    lset lines $value $line
+}
+write_lines $bad/cpr_top_typ.lib $lines
+
+# Shift mode constraints with test_mode left at 0
+set text [join [read_lines $good/cpr_top_shift.sdc] \n]
+set count [regsub -all {set_case_analysis 1 \[get_ports \{test_mode\}\]} $text \
+    {set_case_analysis 0 [get_ports {test_mode}]} text]
+if {$count != 1} {
+    error "damage.tcl: no case analysis on test_mode in cpr_top_shift.sdc"
+}
+write_lines $bad/cpr_top_shift.sdc [split $text \n]

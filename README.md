@@ -172,7 +172,8 @@ took 26 minutes on a clean checkout of commit c62d765, beside a
 | `make scan-shift` | shifts a pattern through every scan chain of the final netlist |
 | `make power` | full-load, idle and two-carrier power at typical from testbench activity |
 | `make power-sources`, `make check-power-sources` | the chip's TopMetal2 feed points for sign-off's drop analysis |
-| `make views`, `make check-views` | GDS, LEF, netlist, SPEF, SDC and Liberty for integration |
+| `make views`, `make check-views` | GDS, LEF, netlist, SPEF at each RC corner, SDC of each mode and Liberty at each corner for integration; the check times each model against the netlist (failing input: `make check-views-bad`) |
+| `make release-views` | copies the built LEF and Liberty models into views/, where they are committed and sign-off holds them equal to a new build |
 | `make cases` | regenerates the tables and tests/cases from the model |
 | `make check-floorplan` | holds the placed design to the floorplan and scan targets |
 | `make check-gating`, `make check-gating-shared` | proofs that no flop under a carrier gate, or under the shared gate, needs an edge while its enable is low (failing inputs: `make check-gating-bad`, `make check-gating-shared-bad`) |
