@@ -711,5 +711,10 @@ header figure is the specification's, against the plan's 71 cycles with
        pilot_wait of the working tree based on commit 7073fba).
        ``make check-pilot-wait-bad`` shows that the run fails with each
        limit one below its worst wait. The header row of the bound is not
-       reached, and the first pilot block after a contended header is not
-       driven.
+       reached. Section 4.1 bounds a header that closes a short last
+       segment beside full segments at 3,467 cycles for carriers at
+       equal rates, and ``test=short_header`` (run after ``pilot_wait``)
+       measured 3,339. Section 4.2 bounds the first pilot block after a
+       contended header at 192 cycles, and ``test=header_wait`` measured
+       159 (both on the working tree based on commit fb13306, each with
+       its failing input).

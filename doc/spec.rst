@@ -438,6 +438,61 @@ output after 200 cycles. The worst of the run is 202 cycles, 4 below the
 bound. The run thus reaches the case of the derotator row, but not its 22
 cycles.
 
+A header that closes a short last segment is not the fullest carrier's
+while other carriers hold full segments. The derotator takes its segment
+only when its carrier holds more symbols than every other carrier with an
+open segment (section 4.2), so its wait depends on the symbol rates. While
+every carrier receives one symbol in four cycles, the difference between
+two carriers changes only when the derotator reads one of them, and the
+wait is the time that the derotator needs to read the other carriers
+down to the header's carrier. The longest wait falls on carrier 3, which
+loses every tie, on frames with r = 4 (a last segment of 360 symbols,
+16APSK normal or 32APSK short), when the three other carriers end headers
+that close segments of 1,440 symbols in the same round. Its first output
+then follows its last header symbol within 3,467 cycles, as summed below.
+The sum holds while ``out_ready`` is high, every carrier receives one
+symbol in four cycles from the last header symbol on, and the segments
+before these references have left. With other rates the wait has no fixed
+limit, as for the slow carrier of section 4.2.
+
+======================================================  ======  ======================
+Step                                                    Cycles  Unit
+======================================================  ======  ======================
+first segment of another carrier taken by the           184     header decoder,
+derotator (the sum above less its derotator row)                reference estimator
+symbols of the three other carriers above its own, at   3,249   derotator
+most 1,533 each (a segment of 1,440, a header of 90
+and 3 of word alignment) against 450 (its segment of
+360 and its header), read at one symbol a cycle
+one word more of each, since ties go to the lower       12      derotator
+carrier
+first read to first output, behind three words and      22      derotator
+five symbols of other carriers
+total                                                   3,467
+======================================================  ======  ======================
+
+The bench run ``short_header``, which follows ``pilot_wait`` in the same
+simulation, tracks carriers 0 to 2 on normal 32APSK frames and carrier 3
+on short 32APSK frames, all sending in turn, and lets the earlier segments
+leave before each pass. The results of the working tree based on commit
+fb13306 are given below.
+
+===================================  ============  =============================
+References of carriers 0 to 2,       Header of     Carriers 0 to 2
+ending in the three cycles before    carrier 3
+the header of carrier 3
+===================================  ============  =============================
+first pilot blocks after search      3,113 cycles  40, 73, 105 cycles (limit 138)
+headers closing 1,440 symbols        3,339 cycles  98, 159, 215 cycles
+===================================  ============  =============================
+
+The worst, 3,339 cycles, is 128 below the bound. The first of the other
+header segments started to leave 98 cycles after its header, so the first
+read came about 90 cycles after the header of carrier 3, against 184 in
+the sum. The three headers of carriers 0 to 2 are decoded one after
+another, and section 4.1 bounds only the fullest carrier's, so the run
+prints them without a limit. Every output was bit-exact, with no overrun.
+
 4.2 Pilot latency under contention
 ----------------------------------
 
@@ -516,9 +571,9 @@ carrier's occupancy never falls while it waits, the others stay ahead of it
 only while they hold more, and over any 15,000 cycles in which the
 derotator reads only them their total falls by at least the spare capacity
 of section 5 (60 symbols at full load). A carrier is also read whenever no
-other carrier has an open segment. The same holds for a header that closes a
-short last segment (r = 4) beside carriers with full segments, which the
-bench does not drive.
+other carrier has an open segment. A header that closes a short last
+segment beside carriers with full segments waits in the same way, and
+section 4.1 bounds it for carriers that send at equal rates.
 
 In the same run carrier 3 ends a pilot block with the three others and
 then sends nothing while they share the input. Read fullest first at the
@@ -535,12 +590,31 @@ fullest-first rule, and a demapper cannot count on a bounded delay for
 each carrier.
 
 A pilot segment also starts only after its carrier's previous segment has
-been read. After a header that waited as in section 4.1, the first pilot
-block of a frame whose last segment holds 1,440 symbols waits for that
-backlog, up to 206 + 1,440 - 1,476 = 170 cycles at full rate, and up to
-300 more when an allowance stall falls in between. The occupancy model of section 5 counts this
-case, whose peak falls at that pilot block. The ``pilot_wait`` run does
-not drive it.
+been read. After a header that waited as in section 4.1 and closed a
+segment of 1,440 symbols, the first pilot block of the new frame waits for
+that backlog. The header's segment starts to leave at most 206 cycles
+after the last header symbol, and the pilot block ends at least 1,476
+cycles after it. At the boundary the last word of one segment and the
+first word of the next are both partial, so words of another carrier can
+be read in between, as in the derotator row of section 4.1. At full rate
+the pilot segment's first output therefore follows the last pilot symbol
+within 206 + 1,440 + 22 - 1,476 = 192 cycles. The bound holds under the
+conditions of section 4.1 while ``out_ready`` stays high up to that output.
+A stall that ends after the header's derotator row has begun adds its
+length, so the allowance gives up to 492 cycles. The occupancy model of
+section 5 counts this case, whose peak falls at that pilot block.
+
+The ``header_wait`` run of the working tree based on commit fb13306
+measures this pilot block after each of its 20 headers. In three passes
+carrier 2 sends in every cycle from its header to the pilot block, and
+the pilot segment reached its first output after 127 to 159 cycles. The
+worst, 159 cycles, is 33 below the bound. It followed a header whose first
+output came after 188 cycles, and the pilot segment's first output left
+1,448 cycles after that. The stall passes gave 124 and 127 cycles with the
+stall ending before the header's derotator row, and 435 and 401 cycles
+with it ending 800 and 460 cycles after the header. In the other passes
+carrier 2 sends in every second cycle from 300 cycles after the header,
+and the pilot block reached its first output after 42 to 45 cycles.
 
 The occupancy that these waits add stays inside the budget of section 5,
 which carries the header case at 1,726 symbols, or 2,026 with the
@@ -641,6 +715,11 @@ Stall ends after the header  Peak, carrier 1  Peak, carrier 2  First output
 460 cycles                   1,482            1,969            474 cycles
 800 cycles                   1,635            2,003            200 cycles
 ===========================  ===============  ===============  ============
+
+In the working tree based on commit fb13306 three more passes follow the
+stall ending 460 cycles after the header, so the rest of that frame
+alternates symbols of carriers 1 and 2, and carrier 1 peaks there at
+1,637 symbols. The other figures of the table are unchanged.
 
 The peak of 2,003 symbols came 1,535 cycles after the header, just after
 the next pilot block of carrier 2, and is 45 below 2,048. It lies 7

@@ -8,15 +8,18 @@ cd "$(dirname "$0")/.."
 STEP_LOGS=build/signoff-own
 . scripts/steps.sh
 
+# The layout repeats exactly only at one thread count, so the flow, the
+# ECO and the views keep theirs whatever the sign-off command is given.
 cores=${NUM_CORES:-8}
+flow_cores=${FLOW_CORES:-4}
 
 # Flow from a clean folder
 if [ "${SIGNOFF_KEEP_FLOW:-0}" != 1 ]; then
     rm -rf build/flow
 fi
 expect flow eco
-step flow make --no-print-directory finish NUM_CORES="$cores"
-step eco  make --no-print-directory eco NUM_CORES="$cores"
+step flow make --no-print-directory finish NUM_CORES="$flow_cores"
+step eco  make --no-print-directory eco NUM_CORES="$flow_cores"
 if [ "$(cat "$STEP_LOGS/eco.status" "$STEP_LOGS/flow.status" | grep -c '^pass')" -ne 2 ]; then
     summary
     echo "signoff.sh: the flow failed, nothing to sign off"
@@ -26,7 +29,7 @@ fi
 # Views first, since sign-off compares the committed ones with them
 final=FLOW_RESULTS=build/flow/results/ihp-sg13g2/cpr_top/eco
 expect views
-step views make --no-print-directory views check-views "$final" NUM_CORES="$cores"
+step views make --no-print-directory views check-views "$final" NUM_CORES="$flow_cores"
 
 # The sign-off command holds the cores it is given. The own checks run
 # beside it in three lanes of two or three threads, which share no build

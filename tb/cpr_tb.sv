@@ -1639,6 +1639,7 @@ localparam int       WAIT_AFTER         = 300;
 localparam int       STALL_AFTER        = 1600;
 localparam int       MODEL_PEAK         = 1996;
 localparam int       DEROTATOR_STEP     = 22;
+localparam int       PILOT_BACKLOG      = 192;
 
 typedef struct packed {
     bit               idle_path;
@@ -1649,6 +1650,7 @@ typedef struct packed {
     bit [7:0]         word;
     bit [8:0]         stall;
     bit signed [15:0] stall_end;
+    bit               full;
 } wait_pass;
 
 int        lane_sent [8];
@@ -1659,6 +1661,10 @@ int        low_start [$];
 int        low_length [$];
 int        segment_target;
 int        segment_cycle;
+int        backlog_symbol;
+int        backlog_output;
+int        backlog_cycle;
+int        backlog_out_cycle;
 bit        watching;
 
 // Clean frames keep every phase estimate at zero, so a data symbol at
@@ -1738,6 +1744,15 @@ always @(posedge clk_core) begin : watch_stored
     end
 end
 
+// last symbol of the first pilot block after the header, and the first
+// output of the segment it closes
+always @(posedge clk_core) begin : watch_backlog
+    if (watching) begin
+        if (backlog_cycle < 0 && queue_sent[2] > backlog_symbol) backlog_cycle = int'(core_cycle);
+        if (backlog_out_cycle < 0 && position[2] > backlog_output) backlog_out_cycle = int'(core_cycle);
+    end
+end
+
 // out_ready low from the given queue entries of the run, counted from the
 // first entry of the passes
 task automatic stall_output(int total, int starts [$], int lengths [$]);
@@ -1772,13 +1787,17 @@ endtask
 // write refuses the first read of that segment and moves its word
 // boundaries by one cycle. In a stall pass out_ready is low for the given
 // cycles, and carrier 2 sends in every cycle up to its next pilot block,
-// where the backlog peaks. A pass ends with 200 idle cycles unless the
+// where the backlog peaks. In a full pass carrier 2 also sends in every
+// cycle up to its next pilot block, whose segment then waits for the
+// header's segment to leave. A pass ends with 200 idle cycles unless the
 // next one stalls, so that a stall before a header finds a backlog.
 task automatic run_header_wait();
     wait_pass  wait_passes [$];
     int        header_start [$];
     int        search_start [4][$];
     int        segment_output [$];
+    int        backlog_symbols [$];
+    int        backlog_outputs [$];
     int        pilot_end [$];
     int        pass_start [$];
     int        pass_mark [$];
@@ -1799,6 +1818,9 @@ task automatic run_header_wait();
     int        stored;
     int        segment_start;
     int        worst_latency;
+    int        worst_backlog;
+    int        backlog_limit;
+    int        limit;
     int        worst_stored;
     int        worst_peak [8];
     int        wait_limit;
@@ -1814,30 +1836,35 @@ task automatic run_header_wait();
     // idle path, ends of carriers 3 and 0 before, end of the pilot block
     // after, cycles after in which the decoded carrier sends, end of the
     // word of carrier 1, cycles and end of the stall
-    wait_passes = '{'{0, 8'd3, 8'd2, 8'd114, 8'd0, 8'd0, 9'd0, 16'sd0},
-                    '{0, 8'd4, 8'd3, 8'd112, 8'd0, 8'd0, 9'd0, 16'sd0},
-                    '{0, 8'd5, 8'd4, 8'd112, 8'd0, 8'd0, 9'd0, 16'sd0},
-                    '{1, 8'd30, 8'd2, 8'd115, 8'd0, 8'd0, 9'd0, 16'sd0},
-                    '{1, 8'd31, 8'd2, 8'd116, 8'd0, 8'd0, 9'd0, 16'sd0},
-                    '{1, 8'd32, 8'd2, 8'd113, 8'd0, 8'd0, 9'd0, 16'sd0},
-                    '{0, 8'd3, 8'd2, 8'd124, 8'd32, 8'd0, 9'd0, 16'sd0},
-                    '{0, 8'd3, 8'd2, 8'd125, 8'd34, 8'd0, 9'd0, 16'sd0},
-                    '{1, 8'd30, 8'd2, 8'd126, 8'd34, 8'd0, 9'd0, 16'sd0},
-                    '{1, 8'd30, 8'd2, 8'd127, 8'd32, 8'd0, 9'd0, 16'sd0},
-                    '{1, 8'd30, 8'd2, 8'd125, 8'd32, 8'd154, 9'd0, 16'sd0},
-                    '{1, 8'd30, 8'd2, 8'd127, 8'd32, 8'd158, 9'd0, 16'sd0},
-                    '{1, 8'd30, 8'd2, 8'd125, 8'd32, 8'd154, 9'd300, 16'sd0},
-                    '{1, 8'd30, 8'd2, 8'd127, 8'd32, 8'd156, 9'd0, 16'sd0},
-                    '{1, 8'd30, 8'd2, 8'd125, 8'd32, 8'd154, 9'd300, 16'sd184},
-                    '{1, 8'd30, 8'd2, 8'd127, 8'd32, 8'd158, 9'd300, 16'sd800},
-                    '{1, 8'd30, 8'd2, 8'd125, 8'd32, 8'd154, 9'd300, 16'sd460}};
+    wait_passes = '{'{0, 8'd3, 8'd2, 8'd114, 8'd0, 8'd0, 9'd0, 16'sd0, 1'b0},
+                    '{0, 8'd4, 8'd3, 8'd112, 8'd0, 8'd0, 9'd0, 16'sd0, 1'b0},
+                    '{0, 8'd5, 8'd4, 8'd112, 8'd0, 8'd0, 9'd0, 16'sd0, 1'b0},
+                    '{1, 8'd30, 8'd2, 8'd115, 8'd0, 8'd0, 9'd0, 16'sd0, 1'b0},
+                    '{1, 8'd31, 8'd2, 8'd116, 8'd0, 8'd0, 9'd0, 16'sd0, 1'b0},
+                    '{1, 8'd32, 8'd2, 8'd113, 8'd0, 8'd0, 9'd0, 16'sd0, 1'b0},
+                    '{0, 8'd3, 8'd2, 8'd124, 8'd32, 8'd0, 9'd0, 16'sd0, 1'b0},
+                    '{0, 8'd3, 8'd2, 8'd125, 8'd34, 8'd0, 9'd0, 16'sd0, 1'b0},
+                    '{1, 8'd30, 8'd2, 8'd126, 8'd34, 8'd0, 9'd0, 16'sd0, 1'b0},
+                    '{1, 8'd30, 8'd2, 8'd127, 8'd32, 8'd0, 9'd0, 16'sd0, 1'b0},
+                    '{1, 8'd30, 8'd2, 8'd125, 8'd32, 8'd154, 9'd0, 16'sd0, 1'b0},
+                    '{1, 8'd30, 8'd2, 8'd127, 8'd32, 8'd158, 9'd0, 16'sd0, 1'b0},
+                    '{1, 8'd30, 8'd2, 8'd125, 8'd32, 8'd154, 9'd300, 16'sd0, 1'b0},
+                    '{1, 8'd30, 8'd2, 8'd127, 8'd32, 8'd156, 9'd0, 16'sd0, 1'b0},
+                    '{1, 8'd30, 8'd2, 8'd125, 8'd32, 8'd154, 9'd300, 16'sd184, 1'b0},
+                    '{1, 8'd30, 8'd2, 8'd127, 8'd32, 8'd158, 9'd300, 16'sd800, 1'b0},
+                    '{1, 8'd30, 8'd2, 8'd125, 8'd32, 8'd154, 9'd300, 16'sd460, 1'b0},
+                    '{0, 8'd3, 8'd2, 8'd114, 8'd0, 8'd0, 9'd0, 16'sd0, 1'b1},
+                    '{1, 8'd30, 8'd2, 8'd125, 8'd32, 8'd154, 9'd0, 16'sd0, 1'b1},
+                    '{1, 8'd30, 8'd2, 8'd127, 8'd32, 8'd156, 9'd0, 16'sd0, 1'b1}};
 
     // limits and stalls, changed only to show that the checks fail
     wait_limit   = HEADER_WAIT;
     stored_limit = RING_SYMBOLS;
     stall_window = ALLOWANCE_WINDOW;
     stall_cycles = 0;
+    backlog_limit = PILOT_BACKLOG;
     void'($value$plusargs("wait_limit=%d", wait_limit));
+    void'($value$plusargs("backlog_limit=%d", backlog_limit));
     void'($value$plusargs("stored_limit=%d", stored_limit));
     void'($value$plusargs("stall_window=%d", stall_window));
     void'($value$plusargs("stall_cycles=%d", stall_cycles));
@@ -1868,15 +1895,19 @@ task automatic run_header_wait();
         header_start.push_back(lane_symbols[2].size());
         send_header(2, CODE_APSK32_NORMAL, 0, 0, p > 0);
         if (p == wait_passes.size()) break;
+        backlog_outputs.push_back(expected[2].size());
         for (int j = 0; j < 8; j++) begin
             send_segment(2, 1440, j == 0, CODE_APSK32_NORMAL, 1);
             send_pilot(2);
+            if (j == 0) backlog_symbols.push_back(lane_symbols[2].size() - 1);
         end
         segment_output.push_back(expected[2].size());
         send_segment(2, 1440, 0, CODE_APSK32_NORMAL, 1);
     end
+    backlog_outputs.push_back(expected[2].size());
     send_segment(2, 1440, 1, CODE_APSK32_NORMAL, 1);
     send_pilot(2);
+    backlog_symbols.push_back(lane_symbols[2].size() - 1);
     send_data(2, 2 * WAIT_AFTER);
 
     // carrier 1, short frames up to the pilot block of the last pass
@@ -1960,6 +1991,10 @@ task automatic run_header_wait();
                               wait_passes[p].stall_end);
             after = STALL_AFTER;
         end
+        if (wait_passes[p].full) begin
+            name  = $sformatf("%s, carrier 2 sending up to its pilot block", name);
+            after = STALL_AFTER;
+        end
         pass_name.push_back(name);
         pass_start.push_back(directed_symbols.size());
 
@@ -2006,9 +2041,13 @@ task automatic run_header_wait();
     end
     total = directed_symbols.size();
 
-    segment_target = segment_output[0];
-    segment_cycle  = -1;
-    watching       = 1;
+    segment_target    = segment_output[0];
+    segment_cycle     = -1;
+    backlog_symbol    = backlog_symbols[1];
+    backlog_output    = backlog_outputs[1];
+    backlog_cycle     = -1;
+    backlog_out_cycle = -1;
+    watching          = 1;
     fork
         stall_output(total, stall_start, stall_length);
     join_none
@@ -2018,6 +2057,7 @@ task automatic run_header_wait();
     // ----------------------------------------------------------
 
     worst_latency = 0;
+    worst_backlog = 0;
     worst_stored  = 0;
     mark_carrier  = 2;
     stalls        = 0;
@@ -2075,6 +2115,31 @@ task automatic run_header_wait();
             end
         end
 
+        // First pilot block after the header. A stall that ends inside the
+        // derotator step of the header or later adds its length.
+        latency = backlog_out_cycle - backlog_cycle;
+        limit   = backlog_limit;
+        if (wait_passes[p].stall != 0 && int'(wait_passes[p].stall_end) > HEADER_WAIT - DEROTATOR_STEP) begin
+            limit += length;
+        end
+        if (backlog_cycle < 0 || backlog_out_cycle < 0) begin
+            fail($sformatf("first pilot block of carrier 2 (%s): no output of its segment", name));
+        end else begin
+            $display("header_wait: %s: first pilot block after the header, first output after %0d cycles (limit %0d)",
+                     name, latency, limit);
+            if (limit == backlog_limit && latency > worst_backlog) worst_backlog = latency;
+            if (latency > limit) begin
+                fail($sformatf("first pilot block of carrier 2 (%s): first output after %0d cycles (limit %0d)",
+                               name, latency, limit));
+            end
+        end
+        backlog_cycle     = -1;
+        backlog_out_cycle = -1;
+        if (p + 2 < backlog_symbols.size()) begin
+            backlog_symbol = backlog_symbols[p + 2];
+            backlog_output = backlog_outputs[p + 2];
+        end
+
         // peak of the stored symbols since the previous pass
         $display("header_wait: %s: peak stored symbols, carrier 1 %0d, carrier 2 %0d at %0d after (limit %0d)",
                  name, peak_stored[1], peak_stored[2], peak_cycle[2] - mark_cycle, stored_limit);
@@ -2115,6 +2180,8 @@ task automatic run_header_wait();
 
     $display("header_wait: %0d headers, worst first output after %0d cycles (limit %0d), worst %0d symbols stored",
              wait_passes.size(), worst_latency, wait_limit, worst_stored);
+    $display("header_wait: first pilot blocks after the headers, worst first output after %0d cycles without a stall between (limit %0d)",
+             worst_backlog, backlog_limit);
     $display("header_wait: peak stored symbols, carrier 1 %0d, carrier 2 %0d (limit %0d, occupancy model %0d), out_ready low at most %0d cycles in %0d",
              worst_peak[1], worst_peak[2], stored_limit, MODEL_PEAK, most_low, ALLOWANCE_WINDOW);
 endtask
@@ -2405,6 +2472,205 @@ task automatic run_pilot_wait();
              blocks, worst, bound, worst_header, header_bound, worst_stored);
     $display("pilot_wait: carrier 3 waited %0d cycles sending nothing (%0d symbols of its segment out when the others stopped), %0d cycles sending one symbol in %0d",
              quiet_wait, quiet_out, slow_wait, slow.len());
+
+    // short last segment beside full ones, from a core reset
+    restart_core();
+    run_short_header();
+endtask
+
+// ==============================================================
+// Short segment run
+// ==============================================================
+
+localparam int SHORT_WAIT   = 3467;
+localparam int SHORT_ROUNDS = 40;
+localparam int SHORT_AFTER  = 4000;
+
+// Carriers 0 to 2 track normal 32APSK frames, whose segments hold 1,440
+// symbols, and carrier 3 short 32APSK frames, whose last segment holds 360.
+// In each pass the lanes are sent up to SHORT_ROUNDS rounds before the
+// pass's references and the earlier segments are let out. The four lanes
+// then send in turn, so that the others' references end in the three
+// cycles before the header of carrier 3 that closes a short segment:
+// their first pilot blocks in the first pass and their second headers in
+// the second.
+task automatic run_short_header();
+    int    event_index [2][4];
+    int    anchor [4];
+    int    target [4];
+    int    output_index;
+    int    segment;
+    int    waited;
+    int    latency;
+    int    stored;
+    int    short_limit;
+    int    worst;
+    bit    header;
+    string kind;
+    string name;
+    string result;
+
+    short_limit = SHORT_WAIT;
+    void'($value$plusargs("short_limit=%d", short_limit));
+
+    fork
+        watchdog(160000);
+    join_none
+    score_on    = 1;
+    expect_mask = 8'h0F;
+    reg_write_word(ADDR_SOF_THRESHOLD, 16'(SOF_METRIC_MAX));
+    reg_write_word(ADDR_SOF_TRACK_THRESHOLD, 16'd20);
+    reg_write_word(ADDR_PLS_THRESHOLD, 16'h0200);
+    reg_write_word(ADDR_LOCK_MISSES, 16'd2);
+    reg_write_word(ADDR_ENABLE, 16'h000F);
+
+    build_lanes = 1;
+    for (int c = 0; c < 8; c++) lane_sent[c] = 0;
+    for (int c = 0; c < 4; c++) begin
+        lane_symbols[c].delete();
+        reference_end[c].delete();
+        reference_output[c].delete();
+        reference_start[c].delete();
+        reference_header[c].delete();
+        carrier_mark_output[c] = -2;
+    end
+
+    // carriers 0 to 2, a normal frame and the first pilot block of the next
+    for (int c = 0; c < 3; c++) begin
+        send_data(c, 41);
+        send_header(c, CODE_APSK32_NORMAL, 0, 0, 0);
+        for (int j = 0; j <= 8; j++) begin
+            output_index = expected[c].size();
+            segment      = lane_symbols[c].size();
+            send_segment(c, 1440, j == 0, CODE_APSK32_NORMAL, 1);
+            if (j == 8) break;
+            send_pilot(c);
+            add_reference(c, 0, output_index, segment);
+            if (j == 0) event_index[0][c] = reference_end[c].size() - 1;
+        end
+        send_header(c, CODE_APSK32_NORMAL, 0, 0, 0);
+        add_reference(c, 1, output_index, segment);
+        event_index[1][c] = reference_end[c].size() - 1;
+        output_index = expected[c].size();
+        segment      = lane_symbols[c].size();
+        send_segment(c, 1440, 1, CODE_APSK32_NORMAL, 1);
+        send_pilot(c);
+        add_reference(c, 0, output_index, segment);
+        send_data(c, 40);
+    end
+
+    // carrier 3, three short frames after its first header and the first
+    // pilot block of a fourth
+    send_data(3, 41);
+    send_header(3, CODE_APSK32, 0, 0, 0);
+    for (int f = 0; f < 3; f++) begin
+        for (int j = 0; j < 3; j++) begin
+            output_index = expected[3].size();
+            segment      = lane_symbols[3].size();
+            send_segment(3, j == 2 ? 360 : 1440, j == 0, CODE_APSK32, 1);
+            if (j < 2) begin
+                send_pilot(3);
+                add_reference(3, 0, output_index, segment);
+            end
+        end
+        send_header(3, CODE_APSK32, 0, 0, 0);
+        add_reference(3, 1, output_index, segment);
+    end
+    output_index = expected[3].size();
+    segment      = lane_symbols[3].size();
+    send_segment(3, 1440, 1, CODE_APSK32, 1);
+    send_pilot(3);
+    add_reference(3, 0, output_index, segment);
+    send_data(3, 40);
+
+    // headers of the first and third short frames, three references a frame
+    event_index[0][3] = 2;
+    event_index[1][3] = 8;
+
+    worst = 0;
+    for (int pass = 0; pass < 2; pass++) begin
+
+        // lanes up to the rounds, then the earlier segments out
+        for (int c = 0; c < 4; c++) begin
+            anchor[c] = reference_end[c][event_index[pass][c]];
+            target[c] = anchor[c] - SHORT_ROUNDS;
+        end
+        emit_until(target);
+        play_directed();
+        for (int c = 0; c < 4; c++) begin
+            waited = 0;
+            while (position[c] < reference_output[c][event_index[pass][c]] && waited < 20000) begin
+                @(posedge clk_core);
+                waited++;
+            end
+            if (position[c] < reference_output[c][event_index[pass][c]]) begin
+                fail($sformatf("short_header pass %0d: carrier %0d stopped at output %0d", pass, c, position[c]));
+            end
+            lane_symbols[c][anchor[c] - lane_sent[c]][20] = 1'b1;
+            carrier_mark_output[c] = -2;
+        end
+
+        // rounds in turn, and on in turn past the bound
+        if (pass == 0) $display("short_header: pass 0, first pilot blocks of carriers 0 to 2 with the header of carrier 3");
+        else $display("short_header: pass 1, second headers of carriers 0 to 2 with the header of carrier 3");
+        emit_pattern("0123", 4 * (SHORT_ROUNDS + 1) + SHORT_AFTER);
+        play_directed();
+        waited = 0;
+        while (carrier_mark_output[3] < 0 && waited < 20000) begin
+            @(posedge clk_core);
+            waited++;
+        end
+
+        for (int c = 0; c < 4; c++) begin
+            header  = reference_header[c][event_index[pass][c]];
+            latency = carrier_mark_output[c] - carrier_mark_cycle[c];
+            stored  = carrier_mark_stored[c] - (reference_start[c][event_index[pass][c]] & ~3);
+            kind    = "pilot block";
+            if (header) kind = "header";
+            name    = $sformatf("pass %0d, %s of carrier %0d", pass, kind, c);
+            if (carrier_mark_output[c] < 0) begin
+                fail($sformatf("short_header %s: no first output", name));
+                continue;
+            end
+            if (carrier_mark_position[c] != reference_output[c][event_index[pass][c]]) begin
+                fail($sformatf("short_header %s: first output is output %0d, expected %0d", name,
+                               carrier_mark_position[c], reference_output[c][event_index[pass][c]]));
+            end
+
+            // A header is bounded only for the fullest carrier, and carriers
+            // 0 to 2 end theirs together, so those are printed without a limit.
+            if (c == 3) result = $sformatf("limit %0d", short_limit);
+            else if (header) result = "not held to a limit";
+            else result = $sformatf("limit %0d", PILOT_WAIT);
+            $display("short_header: %s: first output after %0d cycles (%s), %0d symbols stored", name, latency,
+                     result, stored);
+            if (c == 3) begin
+                if (latency > worst) worst = latency;
+                if (latency > short_limit) begin
+                    fail($sformatf("short_header %s: first output after %0d cycles (limit %0d)", name, latency,
+                                   short_limit));
+                end
+            end else if (!header && latency > PILOT_WAIT) begin
+                fail($sformatf("short_header %s: first output after %0d cycles (limit %0d)", name, latency,
+                               PILOT_WAIT));
+            end
+            if (stored + ALLOWANCE_LOW > RING_SYMBOLS) begin
+                fail($sformatf("short_header %s: %0d symbols stored at the first output, with the allowance over %0d",
+                               name, stored, RING_SYMBOLS));
+            end
+        end
+    end
+
+    for (int c = 0; c < 4; c++) target[c] = lane_sent[c] + lane_symbols[c].size();
+    emit_until(target);
+    play_directed();
+    build_lanes = 0;
+
+    drain_outputs();
+    check_positions();
+    final_checks();
+    $display("short_header: 2 headers closing a segment of 360 symbols, worst first output after %0d cycles (limit %0d)",
+             worst, short_limit);
 endtask
 
 // ==============================================================
@@ -3154,6 +3420,8 @@ task automatic run_test();
         run_pilot_wait();
     end else if (test_name == "collide") begin
         collide_run();
+    end else if (test_name == "short_header") begin
+        run_short_header();
     end else if (test_name == "workload" || test_name == "idle" || test_name == "two_carrier"
                  || test_name == "modcods" || test_name == "slips" || test_name == "enable"
                  || test_name == "latency" || test_name == "allowance" || test_name == "beyond"

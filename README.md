@@ -129,9 +129,17 @@ left at about 100 symbols in 4,428 cycles, so the whole segment would take
 about 0.5 ms. This follows from the fullest-first rule and is a weakness
 for a demapper that expects a bounded delay per carrier. A header that
 closes a short last segment beside carriers with full segments waits the
-same way, and no bench run drives it. The first pilot block after a
-contended header, which waits for the header's backlog (up to 170
-cycles), is not driven by any bench run either.
+same way. Section 4.1 bounds it at 3,467 cycles while every carrier sends
+one symbol in four cycles, and at other rates it has no fixed limit. The
+`short_header` run, which follows `pilot_wait`, measured 3,113 cycles
+beside three pilot blocks and 3,339 beside three headers. The first pilot
+block after a contended header waits for the header's backlog, and
+section 4.2 bounds it at 192 cycles at full rate, or 492 with a stall in
+between. The `header_wait` run measures it after each of its 20 headers,
+worst 159 cycles in the three passes in which carrier 2 sends in every
+cycle up to that pilot block. Both figures come from the sign-off bench
+of the working tree based on commit fb13306, and neither case has been
+run on the netlists.
 
 The sign-off bench prints that its clock gate check is skipped, because
 the gate probes are bound only in `make check-gate-quiet`.
@@ -178,7 +186,7 @@ took 26 minutes on a clean checkout of commit c62d765, beside a
 | `make check-floorplan` | holds the placed design to the floorplan and scan targets |
 | `make check-gating`, `make check-gating-shared` | proofs that no flop under a carrier gate, or under the shared gate, needs an edge while its enable is low (failing inputs: `make check-gating-bad`, `make check-gating-shared-bad`) |
 | `make check-gate-quiet` | the idle and gap runs with an edge probe on every coarse clock gate |
-| `make check-pilot-wait-bad` | the `pilot_wait` run with each limit one below its worst wait, which must fail |
+| `make check-pilot-wait-bad` | the `pilot_wait` run, and the `short_header` run that follows it, with each limit one below its worst wait, which must fail |
 | `make check-collide-bad` | the `collide` run with each expected outcome inverted, which must fail |
 | `make check-confirmed-proof` | proof that the frame tracker without the reset of `confirmed` changes no output (failing input: `make check-confirmed-proof-bad`) |
 | `signoff run signoff/cpr_top.toml --only function` | the testbench, coverage and mutants |
