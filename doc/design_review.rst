@@ -718,3 +718,37 @@ header figure is the specification's, against the plan's 71 cycles with
        contended header at 192 cycles, and ``test=header_wait`` measured
        159 (both on the working tree based on commit fb13306, each with
        its failing input).
+   * - 65
+     - The rule that multiplier, CORDIC and table operand registers load
+       only on a valid symbol had no check. A probe on the 64 operand
+       registers of the header decoder, estimator and derotator found seven
+       that reloaded without a valid symbol in the gap and two-carrier runs
+       (``load_block``, ``block_signs``, ``first_block``, ``select_one``,
+       ``select_two``, ``negate`` and ``cordic_iteration``).
+     - low
+     - The RTL loads the block registers only with a read in the second
+       read stage, the Booth selects only in the compute steps, and the
+       CORDIC iteration only while the recursion runs (commit after
+       9745e6f). Eight entries of tests/cases/gating_exceptions.txt that
+       the shared gating proof now finds held were removed.
+     - ``make check-operand-hold``: the idle, gap and two_carrier runs with
+       a hold probe on each register of tests/cases/operand_registers.txt,
+       no change in any cycle without a valid symbol of its unit, on the
+       working tree based on commit 9745e6f. ``make
+       check-operand-hold-bad`` drops the running guard of
+       ``cordic_iteration`` and sees the check fail on that register
+       alone. The sign-off function group passed on the same tree (29 of
+       30 and 19 of 20 mutants, 98.3% lines, 96.9% branches).
+   * - 66
+     - The interface did not say what happens where two requests meet on
+       one register, queue or arbiter. Reading the recursion found that
+       Kp and Kf of GAIN_c are read ten cycles apart, so a write between
+       them gives one reference the old Kp and the new Kf.
+     - low
+     - None in the RTL. Interface section 6 gives the outcome of each
+       case, or that the order is free, and tells software to write
+       GAIN_c only while the carrier is disabled.
+     - ``test=collide`` (in the entry of the ``resets`` run) drives six
+       of the cases in the same cycle, and ``make check-collide-bad``
+       inverts each expected outcome and sees it fail. Five cases are not
+       driven at the edge, and the GAIN_c split was not simulated.

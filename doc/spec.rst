@@ -797,8 +797,8 @@ set only together with the carrier's ``read_issued``. While a carrier
 receives no symbols its gate stays closed, and its write pointer, release
 index and tracker state hold. Below them,
 register groups that share an enable have their own gate, and multiplier,
-CORDIC and table operand registers load only on a valid symbol. At least
-90% of flip-flops are behind a gate.
+CORDIC and table operand registers load only on a valid symbol (section
+8.1). At least 90% of flip-flops are behind a gate.
 
 The tree is built in two parts. From the southwest pin a trunk of
 repeaters at most 550 um apart reaches a hub at the centre of the gated
@@ -820,6 +820,76 @@ SRAM wrapper holds A_MEN low in test mode.
 
 Scan is full. Chains 0 to 6 hold the clk_core flip-flops, balanced, and
 chain 7 the clk_reg flip-flops. In shift mode both clocks run at 25 MHz.
+
+8.1 Operand hold
+----------------
+
+The shared header decoder, estimator and derotator each have a valid
+condition, the OR of their own pipeline valid flags. An operand register
+of a shared multiplier, CORDIC or table may change only at a clock edge
+that ends a cycle in which its unit's condition is true. Where the next
+value is decoded from a free-running step or block count, the register
+therefore loads under that unit's stage flag. The Hadamard block registers
+(``load_block``, ``block_signs``, ``first_block``) load on
+``read_valid_2``, the Booth selects (``select_one``, ``select_two``,
+``negate``) and ``mac_first`` load in ``compute``, and the recursion's
+``cordic_iteration`` loads while ``running`` is set. The valid condition
+of each unit is given below.
+
+==============  ====================================================================
+Unit            Valid condition (OR of the flags)
+==============  ====================================================================
+header decoder  ``take``, ``read_valid_1``, ``read_valid_2``, ``word_valid``,
+                ``load_valid``, ``share_valid``, ``row_valid``, ``scan_valid``,
+                ``survivor_valid``, ``compute``
+estimator       every bit of ``ref_valid``, ``engine_active``
+derotator       ``emit``, ``index_valid``, ``table_valid``, ``rotate_valid``
+==============  ====================================================================
+
+The rule covers the 64 operand registers below, named by their path in
+the unit.
+
+==============  =====================  ================================================
+Unit            Datapath               Operand registers
+==============  =====================  ================================================
+header decoder  Hadamard transform     ``bank_word``, ``hold_word``, ``block_signs``,
+                                       ``first_block``, ``load_block``,
+                                       ``u_hadamard.row``,
+                                       ``u_hadamard.result_first``,
+                                       ``u_hadamard.result_second``, and
+                                       ``top_line`` and ``bottom_line`` of the
+                                       commutators of ``u_stage_1`` to ``u_stage_3``
+                                       and ``u_commutator_4`` (16)
+header decoder  correlation MAC        ``share_re``, ``share_im``, ``sof_re``,
+                                       ``sof_im``, ``u_operands``, ``v_operands``,
+                                       ``winner_re``, ``winner_im``, ``select_one``,
+                                       ``select_two``, ``negate``, ``mac_first``,
+                                       ``accumulator`` (13)
+estimator       CORDIC and             ``carrier``, ``u_cordic.x``, ``u_cordic.y``,
+                reciprocal table       ``u_cordic.z``, ``u_recursion.cordic_iteration``,
+                                       ``u_recursion.reciprocal`` (6)
+estimator       recursion multiplier   in ``u_recursion``: ``theta_old``,
+                                       ``frequency_old``, ``predicted``,
+                                       ``error_shifted``, ``step``, ``partial``,
+                                       ``m_frequency``, ``m_frequency_16``,
+                                       ``m_frequency_256``, ``m_predicted``,
+                                       ``m_quotient``, ``m_step``, ``m_step_16``,
+                                       ``m_error``, ``low_one``, ``low_two``,
+                                       ``low_neg``, ``high_one``, ``high_two``,
+                                       ``high_neg`` (20)
+derotator       octant table and       ``index_symbol``, ``table_symbol``, and in
+                rotator                ``u_sincos``: ``table_phase``, ``sine``,
+                                       ``cosine``, ``sine_negative``,
+                                       ``cosine_negative``, and in ``u_rotator``:
+                                       ``saved_i``, ``saved_q`` (9)
+==============  =====================  ================================================
+
+The rule is checked in simulation on the ``idle``, ``gap`` and
+``two_carrier`` runs of the testbench, where one probe per register
+counts every change that follows a cycle without its unit's condition.
+The check fails on any such change, on a register that is not found, and
+on a run that does not pass. The list is kept in
+tests/cases/operand_registers.txt.
 
 9 Floorplan
 ===========

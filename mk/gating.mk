@@ -60,13 +60,29 @@ check-gating-shared-bad:
 		$(GATING_WORK)/shared-bad/tag.log
 
 # ==============================================================
-# Clock gate edges in the idle and gap runs
+# Clock gate edges and operand hold in the bench runs
 # ==============================================================
 
-.PHONY: check-gate-quiet check-gate-quiet-bad
+# One Verilator build serves both checks. Its verdict file is remade
+# when the RTL, the bench or a probe changes, so the second check of a
+# make run reads the same build and runs.
+GATE_QUIET_WORK    = build/gate-quiet
+GATE_QUIET_SOURCES = $(wildcard rtl/*.v) tb/cpr_tb.sv $(wildcard tests/gating/*) \
+	tests/cases/operand_registers.txt tests/power/sg13g2_slgcp_1.v \
+	$(shell find tests/cases/idle tests/cases/latency tests/cases/two_carrier -type f)
 
-check-gate-quiet:
-	GATE_QUIET_WORK=$(abspath build/gate-quiet) tests/gating/run.sh rtl
+.PHONY: check-gate-quiet check-gate-quiet-bad check-operand-hold check-operand-hold-bad
+
+# A crash leaves no verdict file, which fails both checks.
+$(GATE_QUIET_WORK)/verdict.txt: $(GATE_QUIET_SOURCES)
+	NUM_CORES=$(NUM_CORES) GATE_QUIET_WORK=$(abspath $(GATE_QUIET_WORK)) tests/gating/run.sh rtl || true
+
+check-gate-quiet: $(GATE_QUIET_WORK)/verdict.txt
+	grep -x 'gate-quiet: PASS' $<
+
+check-operand-hold: $(GATE_QUIET_WORK)/verdict.txt
+	cat $(GATE_QUIET_WORK)/operand.log
+	grep -x 'operand-hold: PASS' $<
 
 # The check must fail once every carrier's pending term is stuck at 1,
 # which keeps the carrier gates open in every cycle.
@@ -76,7 +92,31 @@ check-gate-quiet-bad:
 	cp rtl/*.v build/gate-quiet-bad/rtl/
 	sed -i 's/assign pending = metric_valid | write_req/assign pending = 1'"'"'b1 | write_req/' \
 		build/gate-quiet-bad/rtl/cpr_carrier.v
-	! grep -q 'assign pending = metric_valid' build/gate-quiet-bad/rtl/cpr_carrier.v
-	! GATE_QUIET_WORK=$(abspath build/gate-quiet-bad) tests/gating/run.sh build/gate-quiet-bad/rtl \
-		> build/gate-quiet-bad/run.log 2>&1
-	grep -E 'clock gate of carrier [0-3] .* passed an edge' build/gate-quiet-bad/run.log | head -3
+	grep -qF "assign pending = 1'b1 | write_req" build/gate-quiet-bad/rtl/cpr_carrier.v
+	NUM_CORES=$(NUM_CORES) GATE_QUIET_WORK=$(abspath build/gate-quiet-bad) tests/gating/run.sh build/gate-quiet-bad/rtl \
+		> build/gate-quiet-bad/run.log 2>&1 || true
+	grep -x 'gate-quiet: FAIL' build/gate-quiet-bad/verdict.txt
+	grep -m 3 -E 'clock gate of carrier [0-3] .* passed an edge' build/gate-quiet-bad/run.log
+
+# The check must fail once the CORDIC iteration register of the
+# recursion loses its running guard, so it reloads on every edge, and
+# name that register alone.
+OPERAND_BAD_REGISTER = estimator u_recursion\.cordic_iteration
+
+check-operand-hold-bad:
+	rm -rf build/operand-hold-bad/rtl
+	mkdir -p build/operand-hold-bad/rtl
+	cp rtl/*.v build/operand-hold-bad/rtl/
+	sed -i '/^ *if (running)$$/{N;s/^ *if (running)\n *\(cordic_iteration <= upcoming\[3:0\];\)/            \1/}' \
+		build/operand-hold-bad/rtl/cpr_recursion.v
+	grep -qx '            cordic_iteration <= upcoming\[3:0\];' build/operand-hold-bad/rtl/cpr_recursion.v
+	test "$$(diff rtl/cpr_recursion.v build/operand-hold-bad/rtl/cpr_recursion.v | grep -c '^[<>]')" -eq 3
+	NUM_CORES=$(NUM_CORES) GATE_QUIET_WORK=$(abspath build/operand-hold-bad) tests/gating/run.sh build/operand-hold-bad/rtl \
+		> build/operand-hold-bad/run.log 2>&1 || true
+	grep -x 'gate-quiet: PASS' build/operand-hold-bad/verdict.txt
+	grep -x 'operand-hold: FAIL' build/operand-hold-bad/verdict.txt
+	grep -m 3 -E '^operand hold (idle|gap|two_carrier): $(OPERAND_BAD_REGISTER) changed in cycle [0-9]+ without a valid symbol' \
+		build/operand-hold-bad/run.log
+	grep ' changed in cycle ' build/operand-hold-bad/run.log > build/operand-hold-bad/changed.log
+	! grep -v -E '^operand hold [a-z_]+: $(OPERAND_BAD_REGISTER) changed ' build/operand-hold-bad/changed.log
+	grep -E '^operand hold [a-z_]+: $(OPERAND_BAD_REGISTER) watched ' build/operand-hold-bad/run.log

@@ -313,9 +313,12 @@ module cpr_header_decoder #(
             read_valid_2 <= ~cancel & read_valid_1;
             word_valid   <= ~cancel & read_valid_2;
             load_valid   <= ~cancel & read_valid_2 & ((start_lane != 2'd3) | (arrived_words != 5'd0));
-            load_block   <= next_block;
-            block_signs  <= SIGNS[91 - 4*next_block -: 4];
-            first_block  <= (next_block == 5'd0);
+
+            if (read_valid_2) begin
+                load_block  <= next_block;
+                block_signs <= SIGNS[91 - 4*next_block -: 4];
+                first_block <= (next_block == 5'd0);
+            end
 
             if (take) begin
                 arrived_words <= 5'd0;
@@ -688,10 +691,12 @@ module cpr_header_decoder #(
     reg mac_first;
 
     always @(posedge clk) begin
-        select_one <= select_one_next;
-        select_two <= select_two_next;
-        negate     <= negate_next;
-        mac_first  <= (step == STEP_MAC - 5'd1);
+        if (compute) begin
+            select_one <= select_one_next;
+            select_two <= select_two_next;
+            negate     <= negate_next;
+            mac_first  <= (step == STEP_MAC - 5'd1);
+        end
     end
 
     // Booth terms

@@ -220,7 +220,9 @@ module cpr_recursion (
             theta_slot       <= running & (upcoming == ERROR_AGAIN);
             frequency_slot   <= running & (upcoming == WRITE_LAST);
             cordic_run       <= running & (upcoming <= CORDIC_LAST) & ~missed;
-            cordic_iteration <= upcoming[3:0];
+
+            if (running)
+                cordic_iteration <= upcoming[3:0];
         end
     end
 

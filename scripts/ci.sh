@@ -1,6 +1,6 @@
 #!/usr/bin/env bash
 # ==============================================================
-# ci.sh  Landing checks of cpr_top, in four lanes
+# ci.sh  Landing checks of cpr_top, in five lanes
 # ==============================================================
 
 set -uo pipefail
@@ -21,7 +21,7 @@ signoff_verdict() {
 
 place=build/flow/results/ihp-sg13g2/cpr_top/base/3_place.odb
 
-# Each lane holds about four threads, so the four lanes fill the machine.
+# Each lane holds two to four threads, so the five lanes fill the machine.
 # The lanes share no build folder.
 expect model cases function fourstate
 (
@@ -32,9 +32,10 @@ expect model cases function fourstate
     step fourstate  make --no-print-directory fourstate
 ) &
 
-expect gate_quiet gating gating_bad gating_shared
+expect gate_quiet operand_hold gating gating_bad gating_shared
 (
     step gate_quiet make --no-print-directory check-gate-quiet
+    step operand_hold make --no-print-directory check-operand-hold
     step gating     make --no-print-directory check-gating NUM_CORES=4
     step gating_bad make --no-print-directory check-gating-bad NUM_CORES=4
     step gating_shared make --no-print-directory check-gating-shared NUM_CORES=4
@@ -46,6 +47,11 @@ expect gate_quiet_bad confirmed confirmed_bad collide_bad
     step confirmed  make --no-print-directory check-confirmed-proof
     step confirmed_bad make --no-print-directory check-confirmed-proof-bad
     step collide_bad make --no-print-directory check-collide-bad NUM_CORES=4
+) &
+
+expect operand_hold_bad
+(
+    step operand_hold_bad make --no-print-directory check-operand-hold-bad NUM_CORES=2
 ) &
 
 expect place floorplan floorplan_bad gated gated_bad early

@@ -49,10 +49,12 @@ expect gating gating_bad gating_shared gating_shared_bad confirmed confirmed_bad
     step confirmed_bad make --no-print-directory check-confirmed-proof-bad
 ) &
 
-expect gate_quiet gate_quiet_bad header_wait_bad pilot_wait_bad collide_bad power power_bad
+expect gate_quiet operand_hold gate_quiet_bad operand_hold_bad header_wait_bad pilot_wait_bad collide_bad power power_bad
 (
     step gate_quiet      make --no-print-directory check-gate-quiet NUM_CORES=3
+    step operand_hold    make --no-print-directory check-operand-hold NUM_CORES=3
     step gate_quiet_bad  make --no-print-directory check-gate-quiet-bad NUM_CORES=3
+    step operand_hold_bad make --no-print-directory check-operand-hold-bad NUM_CORES=3
     step header_wait_bad make --no-print-directory check-header-wait-bad NUM_CORES=3
     step pilot_wait_bad  make --no-print-directory check-pilot-wait-bad NUM_CORES=3
     step collide_bad     make --no-print-directory check-collide-bad NUM_CORES=3
