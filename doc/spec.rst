@@ -937,16 +937,19 @@ is not the design's size target.
 10.1 Freeze
 -----------
 
-The RTL is frozen at the RTL of commit 61b768e, which runs r11 to r14
-and every later run use. From the freeze on, an RTL change needs a reason
-taken from a report, a review finding or a failing test, named in its
-commit message and in the record of the run that follows it.
+The RTL was frozen at the RTL of commit 61b768e, which runs r11 to r14
+use. From the freeze on, an RTL change needs a reason taken from a
+report, a review finding or a failing test, named in its commit message
+and in the record of the run that follows it. One change has been made
+since. Commit 85d6fef guards the loads of seven operand registers of the
+header decoder and the recursion, because the operand hold check of
+section 8.1 failed on them, and run r15 is the first to use it.
 
 The outline was computed from the synthesis of the RTL of commit e91ad51
 (run r05, also the RTL of run r06), with the areas below, and is fixed in
 flow/config.mk (``FP_CORE_AREA``), so later netlists are placed in it. The
 locked limits hold the die of this outline as goals, within about 0.06 um
-of width and height. The frozen RTL of commit 61b768e synthesizes to
+of width and height. The RTL of commit 61b768e synthesizes to
 31,260 logic cells and 562,275 um2 of logic (run r08, repeated in runs r11
 to r14), 53.00% of the frozen core at first placement.
 
