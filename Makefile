@@ -35,18 +35,24 @@ synth floorplan place cts route finish:
 # ECO: setup and hold repair on the routed base database, with sign-off's own
 # parasitics of that database, as the variant eco. The stages before
 # filler placement are copied, so ORFS starts again at the filler step.
-ECO_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/cpr_top/eco
-ECO_WORK    = build/eco
+# The stage then checks its routing with the PDK's DRC deck and routes the
+# nets at each marker again, for at most ECO_DRC_ROUNDS rounds.
+ECO_RESULTS    = $(FLOW_WORK)/results/ihp-sg13g2/cpr_top/eco
+ECO_WORK       = build/eco
+ECO_DRC_ROUNDS ?= 3
 
-.PHONY: eco
-eco:
-	rm -rf $(ECO_WORK)/signoff
+.PHONY: eco check-eco-drc check-eco-drc-bad
+eco: $(FLOW_WORK)/flow_settings.sh
+	rm -rf $(ECO_WORK)/signoff $(ECO_WORK)/drc
 	signoff run signoff/cpr_top.toml -D variant=base --only parasitics --out $(ECO_WORK)/signoff -j $(NUM_CORES)
 	rm -rf $(ECO_RESULTS) $(FLOW_WORK)/logs/ihp-sg13g2/cpr_top/eco $(FLOW_WORK)/reports/ihp-sg13g2/cpr_top/eco
 	mkdir -p $(ECO_RESULTS)
 	cp -p $(FLOW_RESULTS)/1_* $(FLOW_RESULTS)/2_* $(FLOW_RESULTS)/3_* $(FLOW_RESULTS)/4_* \
 		$(FLOW_RESULTS)/5_1_grt.* $(FLOW_RESULTS)/5_2_route.odb $(FLOW_RESULTS)/route.guide \
 		$(FLOW_RESULTS)/clock_period.txt $(ECO_RESULTS)/
+	# The empty-cell pattern of the PDK goes in the environment, because
+	# ORFS passes command-line values on with the backslash of \d lost.
+	ECO_GDS_ALLOW_EMPTY="$$(. ./$< && echo "$$GDS_ALLOW_EMPTY")" \
 	$(MAKE) --no-print-directory -C $(FLOW_HOME) \
 		DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
 		WORK_HOME=$(abspath $(FLOW_WORK)) \
@@ -54,11 +60,36 @@ eco:
 		NUM_CORES=$(NUM_CORES) \
 		VERILOG_FILES="$(abspath $(RTL_FILES))" \
 		PRE_FILLCELL_TCL=$(CURDIR)/flow/eco.tcl \
-		ECO_REROUTE=$(CURDIR)/flow/eco_reroute.txt \
+		ECO_DRC_DIR=$(abspath $(ECO_WORK))/drc \
+		ECO_DRC_ROUNDS=$(ECO_DRC_ROUNDS) \
 		ECO_PARASITICS=$(abspath $(ECO_WORK))/signoff/parasitics \
 		ECO_SETUP_MARGIN=0.05 \
 		ECO_HOLD_MARGIN=0.05 \
 		finish
+
+# The same deck tables on a finished layout, without routing
+ECO_DRC_ODB ?= $(ECO_RESULTS)/6_final.odb
+ECO_DRC_RUN  = UTILS_DIR=$(FLOW_HOME)/util NUM_CORES=$(NUM_CORES) ECO_GDS_ALLOW_EMPTY="$$GDS_ALLOW_EMPTY" \
+	openroad -exit -no_init -threads $(NUM_CORES) scripts/check_eco_drc.tcl
+
+check-eco-drc: $(FLOW_WORK)/flow_settings.sh
+	. ./$< && ECO_DRC_ODB=$(ECO_DRC_ODB) ECO_DRC_DIR=$(ECO_WORK)/drc_final $(ECO_DRC_RUN)
+
+# The check must fail on planted Metal2 spacing faults, one of them on
+# no routed net, with each line that expected.txt names.
+ECO_DRC_BAD = tests/cases/eco_drc_bad
+
+check-eco-drc-bad: $(FLOW_WORK)/flow_settings.sh
+	mkdir -p $(ECO_WORK)/drc_bad
+	GOOD_ODB=$(ECO_DRC_ODB) BAD_ODB=$(ECO_WORK)/drc_bad/eco_drc_bad.odb \
+		openroad -exit -no_init $(ECO_DRC_BAD)/damage.tcl > $(ECO_WORK)/drc_bad/damage.log 2>&1
+	. ./$< && ! ECO_DRC_ODB=$(ECO_WORK)/drc_bad/eco_drc_bad.odb ECO_DRC_DIR=$(ECO_WORK)/drc_bad/check \
+		$(ECO_DRC_RUN) > $(ECO_WORK)/drc_bad/check.log 2>&1
+	while read -r line; do \
+		grep -qE "$$line" $(ECO_WORK)/drc_bad/check.log \
+			|| { echo "check_eco_drc missed: $$line"; exit 1; }; \
+	done < $(ECO_DRC_BAD)/expected.txt
+	grep '^eco drc: ' $(ECO_WORK)/drc_bad/check.log
 
 # ==============================================================
 # Flow checks
@@ -68,7 +99,7 @@ eco:
 
 FLOW_SETTINGS = SLOW_LIB_FILES TECH_LEF SC_LEF ADDITIONAL_LEFS PLATFORM_DIR \
 	FP_UTILIZATION FP_ASPECT FP_HALO_PIN FP_HALO_EDGE SCAN_CORE_CHAINS \
-	MIN_ROUTING_LAYER MAX_ROUTING_LAYER
+	MIN_ROUTING_LAYER MAX_ROUTING_LAYER GDS_FILES GDS_ALLOW_EMPTY KLAYOUT_TECH_FILE
 
 # Checks read the flow's settings as ORFS resolves them.
 $(FLOW_WORK)/flow_settings.sh: flow/config.mk

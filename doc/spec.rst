@@ -904,6 +904,36 @@ that holds all the logic. The arrangement for each carrier count, the
 regions and the pin sides are given in the floorplan section of the
 integration notes.
 
+9.1 Routing check of the ECO
+----------------------------
+
+The detailed router's own rules accept some shapes that the PDK's DRC
+deck flags. In run r10 it joined a stacked Via1 and Via2 with a 5 nm
+Metal2 jog, which the deck reports as M2.b (Metal2 space or notch), and
+the same kind of jog can appear on any net after any change upstream.
+The ECO stage (``make eco``) therefore checks its own routing with the
+deck before filler placement, as follows:
+
+1. The block is written as DEF and streamed to GDS with the layouts of
+   the standard cells and the SRAM, as the flow streams the final layout.
+2. The deck's tables that a detailed route can break run on it flat:
+   metal1, metaln, via1 and vian (rules M1 to M5 and V1 to V4).
+3. Each marker is mapped to the signal and clock nets whose wire, patch
+   or via shapes in the database touch the marker's bounding box on its
+   layers (Metaln for an Mn rule, Vian and Metaln for a Vn rule).
+4. The routing of those nets is removed and the detailed router draws
+   them again, with the antenna repair of the stage.
+
+The steps repeat until the deck finds no marker, for at most
+``ECO_DRC_ROUNDS`` rounds (3). The stage fails when markers remain after
+the last round, and at once when a marker touches no routed net, since a
+marker on a cell, a macro or a supply wire cannot be removed by routing.
+Each round leaves its markers and nets under build/eco/drc.
+``make check-eco-drc`` runs the same check on the final layout without
+routing, and ``make check-eco-drc-bad`` shows it failing on planted
+Metal2 spacing faults. Sign-off's drc check still runs the whole deck on
+the final GDS, which carries the fillers that this check does not see.
+
 10 Size
 =======
 

@@ -86,24 +86,6 @@ foreach inst [$block getInsts] {
         }
     }
 }
-# Nets at a sign-off DRC marker of an earlier run (flow/eco_reroute.txt)
-set rerouted 0
-set file [open $::env(ECO_REROUTE)]
-foreach line [split [read $file] "\n"] {
-    if {[regexp {^\s*(#|$)} $line]} {
-        continue
-    }
-    set name [lindex [regexp -inline {^\S+} $line] 0]
-    set net [$block findNet $name]
-    if {$net eq "NULL"} {
-        error "eco: no net $name from $::env(ECO_REROUTE)"
-    }
-    dict set touched [$net getName] $net
-    incr rerouted
-}
-close $file
-puts "eco: $rerouted nets rerouted for DRC markers"
-
 foreach net [dict values $touched] {
     set wire [$net getWire]
     if {$wire ne "NULL"} {
@@ -115,17 +97,40 @@ puts "eco: [dict size $touched] nets rerouted"
 # Route the touched nets
 global_route -end_incremental
 set route_args [list -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -verbose 1]
-detailed_route {*}$route_args
 
-# Antennas
 # Rerouted nets can break the antenna rule again, so repair and route
 # until the check is clean, as the flow's own route step does.
-for {set round 0} {$round < 3 && [check_antennas] > 0} {incr round} {
-    repair_antennas
+proc eco_route {route_args} {
     detailed_route {*}$route_args
+    for {set round 0} {$round < 3 && [check_antennas] > 0} {incr round} {
+        repair_antennas
+        detailed_route {*}$route_args
+    }
+    if {[check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log] > 0} {
+        error "eco: antenna violations remain after $round repair rounds"
+    }
 }
-if {[check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log] > 0} {
-    error "eco: antenna violations remain after $round repair rounds"
+eco_route $route_args
+
+# PDK deck rounds
+# The router's own rules accept some shapes that the PDK's DRC deck flags
+# (run r10: a 5 nm Metal2 jog between stacked Via1 and Via2 pads). The
+# routing tables of the deck run on the routed block, and the nets at
+# its markers are routed again, for at most ECO_DRC_ROUNDS rounds.
+source [file join [file dirname [info script]] eco_drc.tcl]
+for {set round 0} {1} {incr round} {
+    lassign [eco_drc_check $::env(ECO_DRC_DIR)/round_$round] markers nets
+    if {[llength $markers] == 0} {
+        break
+    }
+    if {$round >= $::env(ECO_DRC_ROUNDS)} {
+        error "eco: [llength $markers] deck markers remain after $round rounds"
+    }
+    foreach net [dict values $nets] {
+        odb::dbWire_destroy [$net getWire]
+    }
+    puts "eco: deck round [expr {$round + 1}] reroutes [dict size $nets] nets"
+    eco_route $route_args
 }
 
 report_worst_slack -min

@@ -62,7 +62,7 @@ expect gate_quiet operand_hold gate_quiet_bad operand_hold_bad header_wait_bad p
     step power_bad       make --no-print-directory power-bad "$final" NUM_CORES=3
 ) &
 
-expect clock clock_bad gated gated_bad scan scan_bad sources sources_bad views_bad pins pins_bad
+expect clock clock_bad gated gated_bad scan scan_bad sources sources_bad views_bad pins pins_bad eco_drc_bad
 (
     step clock       make --no-print-directory check-clock "$final" NUM_CORES=2
     step clock_bad   make --no-print-directory check-clock-bad "$final" NUM_CORES=2
@@ -75,6 +75,7 @@ expect clock clock_bad gated gated_bad scan scan_bad sources sources_bad views_b
     step views_bad   make --no-print-directory check-views-bad "$final" NUM_CORES=2
     step pins        make --no-print-directory check-pin-table "$final"
     step pins_bad    make --no-print-directory check-pin-table-bad "$final"
+    step eco_drc_bad make --no-print-directory check-eco-drc-bad NUM_CORES=2
 ) &
 
 wait

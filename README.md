@@ -20,35 +20,41 @@ clock root and the symbol inputs.
 
 ## Status
 
-cpr_top is signed off. Run r14 built it with one `make signoff` from a
-clean checkout of commit ae34b3b: the flow to GDS, the ECO stage, the
-gating proofs, every own script with its failing input and the full
-`signoff run --record` in both modes. The sign-off run ended with
-SIGNOFF PASS (28 checks passed, and lock, frozen, rebuilt, levels,
-faults and record had nothing to judge, each with its reason in the
-run's log), and 23 of the 25 steps of `make signoff` passed (the flow,
-the ECO, the sign-off run and 20 of 22 own checks). `make power` and
-`make power-bad` failed there, because Verilator stopped with an internal
-error while building the netlist simulation with SAIF tracing on a
-forked task of the `header_wait` run. Commit c62d765 rewrites that task
-as an always block, and run r14p passed both on the final netlist of run
-r14 with the figures of run r13. Run r13 (commit 7073fba) is the last
-`make signoff` in which every step passed (21 of 21, with 18 own
-checks). The layout of runs r13 and r14 is that of runs r11 and r12, DEF
-for DEF. A clean checkout holds no locked limits to compare, and `signoff lock` passes
-separately on the project's checkout. The locked limits now also hold
-the frozen outline as goals (die 1,846.56 x 1,326.78 um), which the die
-of run r14 meets. signoff/pending is empty: its one row said that the
-locked `cells = 66000` misstates the planned 33,000 cells, but that
-figure is a ceiling on the synthesized count, not the planned size
-(specification section 10).
+The RTL of this commit differs from the signed-off layout. Commit
+85d6fef guards the loads of seven operand registers of the header
+decoder and the recursion, because the new operand hold check
+(`make check-operand-hold`, specification section 8.1) failed on them.
+The sign-off function group (bench, coverage, mutants), the gating
+proofs, the gate-quiet and operand hold checks pass on it, and a flow
+of it at 4 threads reached the routed base layout with no setup
+violation in the flow's own timing. No `make signoff` of this RTL has
+been made yet, so the layout figures below are those of run r14.
 
-Run r14 holds the checks of commits 0904f42 to ae34b3b: `header_wait`
-passes that reach the derotator case of section 4.1 and combine the
-output allowance stall with the contention, the proof that control
-mutant 91 changes no output, and the pilot-block latency under
-contention (specification section 4.2) with the `pilot_wait` run, each
-with its failing input. CI passed on commit c62d765.
+Run r14 built the RTL of commit 61b768e with one `make signoff` from a
+clean checkout of commit ae34b3b. The sign-off run ended with SIGNOFF
+PASS (28 checks passed, and lock, frozen, rebuilt, levels, faults and
+record had nothing to judge, each with its reason in the run's log),
+and 23 of the 25 steps of `make signoff` passed. `make power` and
+`make power-bad` failed there on a Verilator internal error, fixed in
+commit c62d765 and passed in run r14p on the final netlist of run r14.
+A clean checkout holds no locked limits to compare, and `signoff lock`
+passes on the project's checkout. The locked limits now hold the frozen
+outline as goals (die 1,846.56 x 1,326.78 um), which the die of run
+r14 meets. signoff/pending is empty: its one row said that the locked
+`cells = 66000` misstates the planned 33,000 cells, but that figure is
+a ceiling on the synthesized count, not the planned size (specification
+section 10).
+
+Since run r14 the project has gained the operand hold check, the
+outcome of every request that meets (interface section 6, `collide`
+run), bounds and bench passes for a short last header segment beside
+full carriers and for the first pilot block after a contended header
+(specification sections 4.1 and 4.2), views at each sign-off corner
+with the constraints of both modes and the committed abstract and
+models in views/ (from run r14, so they must be renewed from the next
+layout), a pin table drawn from the layout (doc/pins.rst), and an ECO
+stage that finds its reroute nets from the kit's DRC deck. make signoff
+and CI now run their steps in lanes.
 
 The figures below come from run r14 (commit ae34b3b, RTL of commit
 61b768e), or from the run or commit that the source names.
@@ -174,7 +180,8 @@ took 26 minutes on a clean checkout of commit c62d765, beside a
 | `make ci` | the landing checks above |
 | `make check-header-wait-bad` | the `header_wait` run as committed, then with each failing input of tests/cases/header_wait_bad |
 | `make synth` ... `make finish` | the flow stages under build/flow (synth, floorplan, place, cts, route, finish) |
-| `make eco` | capacitance, setup and hold repair on the routed database with sign-off's parasitics, and a new route of the nets in flow/eco_reroute.txt (variant eco) |
+| `make eco` | capacitance, setup and hold repair on the routed database with sign-off's parasitics, then rounds of the PDK deck's routing rules with a new route of the nets at each marker (variant eco) |
+| `make check-eco-drc` | the deck's routing rules on the final layout, mapped to nets (failing input: `make check-eco-drc-bad`) |
 | `make signoff` | clean build to GDS, the ECO, the gating proofs, every own check with its failing input, and `signoff run --record`; about three hours on 8 cores |
 | `make check-clock`, `make check-gated` | insertion delay, skew and SRAM clock windows at every corner and mode, flops behind clock gates |
 | `make scan-shift` | shifts a pattern through every scan chain of the final netlist |
