@@ -51,10 +51,21 @@ run), bounds and bench passes for a short last header segment beside
 full carriers and for the first pilot block after a contended header
 (specification sections 4.1 and 4.2), views at each sign-off corner
 with the constraints of both modes and the committed abstract and
-models in views/ (from run r14, so they must be renewed from the next
-layout), a pin table drawn from the layout (doc/pins.rst), and an ECO
-stage that finds its reroute nets from the kit's DRC deck. make signoff
-and CI now run their steps in lanes.
+models in views/, a pin table drawn from the layout (doc/pins.rst), and
+an ECO stage that finds its reroute nets from the kit's DRC deck. make
+signoff and CI now run their steps in lanes.
+
+The views in views/ and the pin table come from a flow and ECO of this
+RTL at 4 threads, the thread count at which `make signoff` pins the
+flow, so the next run r15 must draw the same layout. On that layout the
+ECO's deck round found no marker, and `make check-views` failed at the
+fast corner. The model's setup slack at `scan_out[6]` differs from the
+netlist's by 21.0 ps against the check's 20 ps, where the layout of run
+r14 gave 14.3 ps. The cause is taken to be the interpolation of the
+model's clock-to-output table between its first two load points (1 fF
+and 187 fF) at the 50 fF load, but it has not been confirmed. The
+tolerance stays, so the miss stands until the model or the check is
+mended for a stated cause.
 
 The figures below come from run r14 (commit ae34b3b, RTL of commit
 61b768e), or from the run or commit that the source names.
