@@ -351,6 +351,42 @@ arcs hold the late arrival only, so a chip hold check on a block output
 is optimistic by the block's spread between early and late arrival. The
 models carry no OCV derate and no power data.
 
+An output's clock-to-output table is the delay table of the cell that
+drives the port, shifted to the port's arrival without external load.
+Its load axis is the total capacitance on the port. That includes the
+block's own output net, which the model gives as the pin's
+``capacitance`` and which the chip's timing adds to its own load. The
+table places the chip's load at the driver, however, and holds no
+resistance of the net between driver and pin. On a long port net the
+model is therefore early by roughly that resistance times the chip's
+load, and its output transition is the driver's, which is steeper than
+the transition at the pin.
+
+On the layout of the views committed with commit 259d420, scan_out[5]
+and scan_out[6] are driven by sg13g2_buf_8 cells through 721 ohm and
+746 ohm of routing. The falling clock-to-output of ``scan_out[6]`` at
+the fast corner with the minimum RC corner is given below, from
+cpr_top.v with its SPEF and from cpr_top_fast.lib in the check's
+boundary.
+
+=============  ============  ==========  ===========  =================  ===============
+External load  Netlist (ns)  Model (ns)  Model early  Netlist slew (ns)  Model slew (ns)
+=============  ============  ==========  ===========  =================  ===============
+0 fF           1.3920        1.3920      0.0 ps       0.163              0.062
+25 fF          1.4074        1.3968      10.6 ps      0.193              0.068
+50 fF          1.4227        1.4017      21.0 ps      0.223              0.074
+100 fF         1.4534        1.4113      42.1 ps      0.284              0.087
+187 fF         1.5061        1.4279      78.2 ps      0.388              0.109
+=============  ============  ==========  ===========  =================  ===============
+
+With the resistances of that net set to zero in the SPEF and the model
+written again from it, model and netlist agree within 0.1 ps at every
+load up to 243 fF. The linear interpolation between the load points
+(1 fF, then 187 fF) therefore adds no error. A chip that loads
+scan_out[5] or scan_out[6] with more than the specified 50 fF, or that
+needs the transition at these pins, should time them on cpr_top.v with
+its corner's SPEF.
+
 8.5 Committed views
 -------------------
 
@@ -382,12 +418,11 @@ with the clock latency kept in every ``set_max_delay``, because the model
 holds no derate and counts its arcs from the clock pins. The bound on the
 reset ports is left out, because it also ends on pins that no clock
 checks. The setup and hold slacks of every input and the setup slack of
-every output, rise and fall, must agree within 20 ps. The model's
-clock-to-output tables follow the output driver's own delay table along
-the load axis, which leaves up to 14 ps at the 50 fF load of
-``scan_out[7]``, and 20 ps is below a tenth of the setup uncertainty of
-clk_core. Output hold is not compared, because the model holds the late
-clock-to-output only.
+every output, rise and fall, must agree within 20 ps, which is below a
+tenth of the setup uncertainty of clk_core. The clock-to-output tables
+hold no resistance of the port nets (section 8.4), so the outputs with
+the longest port nets differ most. Output hold is not compared, because
+the model holds the late clock-to-output only.
 
 On the final database of run r14 the check gave the worst differences
 below (338 slacks compared at each corner).

@@ -61,11 +61,14 @@ flow, so the next run r15 must draw the same layout. On that layout the
 ECO's deck round found no marker, and `make check-views` failed at the
 fast corner. The model's setup slack at `scan_out[6]` differs from the
 netlist's by 21.0 ps against the check's 20 ps, where the layout of run
-r14 gave 14.3 ps. The cause is taken to be the interpolation of the
-model's clock-to-output table between its first two load points (1 fF
-and 187 fF) at the 50 fF load, but it has not been confirmed. The
-tolerance stays, so the miss stands until the model or the check is
-mended for a stated cause.
+r14 gave 14.3 ps. The cause is the resistance of the port net
+(746 ohm from its sg13g2_buf_8 driver), which `write_timing_model` does
+not keep: the model adds the 50 fF load at the driver, so it is 21 ps
+early at the pin. With that resistance set to zero in the SPEF, a model
+written from it agrees with the netlist within 0.1 ps at every load, so
+the table's interpolation is not the cause (integration notes, section
+8.4). The tolerance stays, so the miss stands until the model's output
+tables are measured at the pins or the port nets are shortened.
 
 The figures below come from run r14 (commit ae34b3b, RTL of commit
 61b768e), or from the run or commit that the source names.
