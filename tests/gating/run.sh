@@ -71,8 +71,10 @@ if [ "$operand_verdict" = PASS ]; then
     fi
 fi
 
+# The model is compiled at -O0, because the compile takes minutes at the
+# default level and the three runs take seconds either way.
 verilator --binary --timing -j "$threads" -DFUNCTIONAL -Wno-fatal -Wno-lint -Wno-style \
-    --timescale 1ns/1ps --top-module cpr_tb -Mdir "$work/obj" -o sim \
+    --timescale 1ns/1ps --top-module cpr_tb -Mdir "$work/obj" -o sim -MAKEFLAGS "OPT_FAST=-O0 OPT_GLOBAL=-O0" \
     $sources "$rtl"/*.v $models \
     > "$work/build.log" 2>&1 || {
     tail -30 "$work/build.log"
