@@ -351,41 +351,47 @@ arcs hold the late arrival only, so a chip hold check on a block output
 is optimistic by the block's spread between early and late arrival. The
 models carry no OCV derate and no power data.
 
-An output's clock-to-output table is the delay table of the cell that
-drives the port, shifted to the port's arrival without external load.
-Its load axis is the total capacitance on the port. That includes the
-block's own output net, which the model gives as the pin's
-``capacitance`` and which the chip's timing adds to its own load. The
-table places the chip's load at the driver, however, and holds no
-resistance of the net between driver and pin. On a long port net the
-model is therefore early by roughly that resistance times the chip's
-load, and its output transition is the driver's, which is steeper than
-the transition at the pin.
+``write_timing_model`` builds an output's clock-to-output table from the
+delay table of the cell that drives the port. It places the chip's load at
+the driver and keeps none of the resistance of the net between driver and
+pin, so on a long port net its table is early by roughly that resistance
+times the chip's load, and its transition is the driver's. Every output's
+tables are therefore timed again at the pin by flow/pin_tables.tcl, in a
+session of its own after ``write_timing_model`` with the same netlist,
+SPEF and constraints. For each load point of an output's table the load is
+set on the port and the SPEF is read again, because a load set after
+``read_spef`` does not reach the reduced port net. The arrival and the
+transition at the pin, counted from the clock pin without derate, replace
+the table's values at that point. The load axis then holds the chip's load
+alone, so each output pin's ``capacitance`` is 0 pF. A nonzero value would
+make the chip's timing count the port net a second time. Between the
+seven load points of a table the chip's timing interpolates linearly.
 
-On the layout of the views committed with commit 259d420, scan_out[5]
-and scan_out[6] are driven by sg13g2_buf_8 cells through 721 ohm and
-746 ohm of routing. The falling clock-to-output of ``scan_out[6]`` at
-the fast corner with the minimum RC corner is given below, from
-cpr_top.v with its SPEF and from cpr_top_fast.lib in the check's
-boundary.
+On the layout of the 4-thread pre-run of commit 259d420, scan_out[5] and
+scan_out[6] are driven by sg13g2_buf_8 cells through 721 ohm and 746 ohm
+of routing. The falling clock-to-output of ``scan_out[6]`` at the fast
+corner with the minimum RC corner is given below, from cpr_top.v with its
+SPEF, from the model with its tables timed at the pin, and from the model
+as ``write_timing_model`` writes it, each in the check's boundary.
+Times are in ns.
 
-=============  ============  ==========  ===========  =================  ===============
-External load  Netlist (ns)  Model (ns)  Model early  Netlist slew (ns)  Model slew (ns)
-=============  ============  ==========  ===========  =================  ===============
-0 fF           1.3920        1.3920      0.0 ps       0.163              0.062
-25 fF          1.4074        1.3968      10.6 ps      0.193              0.068
-50 fF          1.4227        1.4017      21.0 ps      0.223              0.074
-100 fF         1.4534        1.4113      42.1 ps      0.284              0.087
-187 fF         1.5061        1.4279      78.2 ps      0.388              0.109
-=============  ============  ==========  ===========  =================  ===============
+=============  =======  ==========  =============  ============  ===============  ==================
+External load  Netlist  Pin tables  Driver tables  Netlist slew  Pin tables slew  Driver tables slew
+=============  =======  ==========  =============  ============  ===============  ==================
+0 fF           1.3920   1.3920      1.3920         0.1630        0.1630           0.0615
+25 fF          1.4074   1.4072      1.3968         0.1931        0.1931           0.0678
+50 fF          1.4227   1.4225      1.4017         0.2233        0.2232           0.0740
+100 fF         1.4534   1.4530      1.4113         0.2839        0.2835           0.0866
+187 fF         1.5061   1.5061      1.4279         0.3884        0.3884           0.1089
+=============  =======  ==========  =============  ============  ===============  ==================
 
-With the resistances of that net set to zero in the SPEF and the model
-written again from it, model and netlist agree within 0.1 ps at every
-load up to 243 fF. The linear interpolation between the load points
-(1 fF, then 187 fF) therefore adds no error. A chip that loads
-scan_out[5] or scan_out[6] with more than the specified 50 fF, or that
-needs the transition at these pins, should time them on cpr_top.v with
-its corner's SPEF.
+The driver tables are early by 21.0 ps at the specified 50 fF and by
+78.2 ps at 187 fF. With the resistances of that net set to zero in the
+SPEF, the driver tables agree with the netlist within 0.1 ps at every load
+up to 243 fF, which places the whole miss in the port net. The pin tables
+agree within 0.4 ps at these loads. The remaining difference comes from
+the linear interpolation between the table's first two load points (1 fF
+and 187 fF).
 
 8.5 Committed views
 -------------------
@@ -398,7 +404,9 @@ that ``make views`` has just made, with Liberty figures within 1% or
 built files into views/, where they are committed. The headers hold no
 date or path, so two builds from one database are equal byte for byte.
 The GDS, netlist, SPEFs and SDC files are not committed and are made by
-``make views``.
+``make views``. The models committed with commit 259d420 still hold the
+driver tables of section 8.4 and are renewed by ``make release-views``
+from the next ``make signoff`` run.
 
 8.6 Checks
 ----------
@@ -419,26 +427,40 @@ holds no derate and counts its arcs from the clock pins. The bound on the
 reset ports is left out, because it also ends on pins that no clock
 checks. The setup and hold slacks of every input and the setup slack of
 every output, rise and fall, must agree within 20 ps, which is below a
-tenth of the setup uncertainty of clk_core. The clock-to-output tables
-hold no resistance of the port nets (section 8.4), so the outputs with
-the longest port nets differ most. Output hold is not compared, because
-the model holds the late clock-to-output only.
+tenth of the setup uncertainty of clk_core. The transition at every
+output pin must agree within 20 ps as well. A transition error moves the
+delay of the chip's first cell by only a fraction of itself, so the delay
+tolerance also covers it. The outputs are timed a second time with
+150 fF on every output, three times the specified load, and their setup
+slacks and transitions must agree there within the same tolerances. A
+model without the resistance of the port nets (section 8.4) misses in
+proportion to the load, so the specified load alone would hide most of
+such a miss. Output hold is not compared, because the model holds the
+late clock-to-output only.
 
-On the final database of run r14 the check gave the worst differences
-below (338 slacks compared at each corner).
+On the layout of the 4-thread pre-run of commit 259d420 the check gave
+the worst differences below (680 figures compared at each corner). The
+transitions are the worst of both loads.
 
-=======  ==========================  ==========================  ===========================
-Corner   Setup                       Hold                        Output hold, not compared
-=======  ==========================  ==========================  ===========================
-slow     13.8 ps (``scan_out[7]``)   0.1 ps (``reg_req``)        101.3 ps (``scan_out[0]``)
-typical  14.3 ps (``scan_out[7]``)   0.1 ps (``in_q[6]``)        78.6 ps (``scan_out[0]``)
-fast     14.0 ps (``scan_out[6]``)   0.1 ps (``in_q[7]``)        61.0 ps (``scan_out[0]``)
-=======  ==========================  ==========================  ===========================
+=======  ============================  ==========================  ============================  =====================  =========================
+Corner   Setup                         Hold                        Transition                    Setup at 150 fF        Output hold, not compared
+=======  ============================  ==========================  ============================  =====================  =========================
+slow     1.3 ps (``out_carrier[1]``)   0.1 ps (``in_carrier[1]``)  3.0 ps (``out_pls_code[0]``)  1.2 ps (``out_i[2]``)  86.9 ps (``out_valid``)
+typical  0.8 ps (``out_i[4]``)         0.1 ps (``reg_wdata[0]``)   3.2 ps (``out_i[4]``)         3.1 ps (``out_i[4]``)  64.3 ps (``out_valid``)
+fast     0.6 ps (``out_pls_code[6]``)  0.1 ps (``reg_req``)        5.0 ps (``out_i[4]``)         3.1 ps (``out_i[4]``)  51.4 ps (``scan_out[6]``)
+=======  ============================  ==========================  ============================  =====================  =========================
+
+With the tables as ``write_timing_model`` writes them, the setup
+differences on that layout were 15.3, 18.5 and 21.0 ps at
+``scan_out[6]`` (slow, typical, fast), and the fast corner failed.
 
 A slow model built on the nominal RC corner differs from the netlist by
-up to 176 ps in setup and 115 ps in hold at slow. ``make check-views-bad``
-runs the check on a damaged copy that includes such a model
-(tests/cases/views_bad), and fails unless every planted fault is named.
+up to 166 ps in setup and 101 ps in hold at slow. A typical model whose
+output with the largest change at the pin (``scan_out[6]`` on this
+layout) keeps its driver tables differs by 55.4 ps in setup at 150 fF
+and by 241.7 ps in transition. ``make check-views-bad`` runs the check
+on a damaged copy that includes both models (tests/cases/views_bad), and
+fails unless every planted fault is named.
 
 9 Power
 =======

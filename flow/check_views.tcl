@@ -259,7 +259,7 @@ foreach corner $corners {
 # Model against netlist
 # ==============================================================
 
-# Reads a port slack table of view_figures.tcl: {port {direction figures}}.
+# Reads a port table of view_figures.tcl: {port {direction figures}}.
 proc figure_table {path} {
     set table {}
     set file [open $path]
@@ -272,69 +272,101 @@ proc figure_table {path} {
     return $table
 }
 
-set tolerance [expr {$::env(VIEWS_TOLERANCE_PS) * 1e-3}]
-set names {setup_rise setup_fall hold_rise hold_fall}
-foreach corner $corners {
-    set tables {}
-    foreach design {netlist model} {
-        set path $::env(VIEWS_FIGURES)/${design}_$corner.tsv
-        if {[file isfile $path]} {
-            dict set tables $design [figure_table $path]
-        } else {
-            verdict "timing $corner $design" 0 "no port slacks, see [file rootname $path].log"
-        }
-    }
-    if {[dict size $tables] != 2} {
-        continue
-    }
-
-    # Worst difference of each kind, and every port beyond the tolerance
-    set worst {setup {0 -} hold {0 -} output_hold {0 -}}
+# Compares figures of the ports of one direction (or any) in two tables:
+# {worst where beyond count}. Clock and constant ports are skipped.
+proc compare {netlist model direction figures tolerance} {
+    set columns {direction setup_rise setup_fall hold_rise hold_fall slew_rise slew_fall}
+    set worst 0
+    set where -
     set beyond {}
-    set compared 0
-    dict for {name row} [dict get $tables netlist] {
-        if {$name in $clock_ports || $name in $constant} {
+    set count 0
+    dict for {name row} $netlist {
+        if {$name in $::clock_ports || $name in $::constant} {
             continue
         }
-        set direction [lindex $row 0]
-        set model_row [expr {[dict exists $tables model $name] ? [dict get $tables model $name] : {}}]
-        foreach figure $names netlist_value [lrange $row 1 end] model_value [lrange $model_row 1 end] {
-            set kind [lindex [split $figure _] 0]
-            if {$direction eq "output" && $kind eq "hold"} {
-                set kind output_hold
-            }
+        if {$direction ne "any" && [lindex $row 0] ne $direction} {
+            continue
+        }
+        set model_row [expr {[dict exists $model $name] ? [dict get $model $name] : {}}]
+        foreach figure $figures {
+            set column [lsearch -exact $columns $figure]
+            set netlist_value [lindex $row $column]
+            set model_value [lindex $model_row $column]
             if {$netlist_value eq "none" && $model_value eq "none"} {
                 continue
             }
             if {![string is double -strict $netlist_value] || ![string is double -strict $model_value]} {
-                if {$kind ne "output_hold"} {
-                    lappend beyond "$name $figure netlist $netlist_value model $model_value"
-                }
+                lappend beyond "$name $figure netlist $netlist_value model $model_value"
                 continue
             }
+            incr count
             set difference [expr {abs($netlist_value - $model_value)}]
-            if {$difference > [lindex [dict get $worst $kind] 0]} {
-                dict set worst $kind [list $difference "$name $figure netlist $netlist_value model $model_value ns"]
+            if {$difference > $worst} {
+                set worst $difference
+                set where "$name $figure netlist $netlist_value model $model_value ns"
             }
-            if {$kind ne "output_hold"} {
-                incr compared
-                if {$difference > $tolerance} {
-                    lappend beyond "$name $figure netlist $netlist_value model $model_value"
-                }
+            if {$difference > $tolerance} {
+                lappend beyond "$name $figure netlist $netlist_value model $model_value"
             }
         }
     }
+    return [list $worst $where $beyond $count]
+}
 
-    foreach kind {setup hold} {
-        lassign [dict get $worst $kind] difference where
-        set over [lsearch -all -inline -glob $beyond "* ${kind}_*"]
-        verdict "timing $corner $kind" [expr {![llength $over]}] \
-            [format "worst difference %.1f ps (%s), limit %s ps%s" [expr {$difference * 1e3}] $where \
-                $::env(VIEWS_TOLERANCE_PS) [expr {[llength $over] ? ", beyond: [join $over {; }]" : ""}]]
+proc timing_verdict {name result limit} {
+    lassign $result worst where beyond
+    verdict $name [expr {![llength $beyond]}] \
+        [format "worst difference %.1f ps (%s), limit %s ps%s" [expr {$worst * 1e3}] $where $limit \
+            [expr {[llength $beyond] ? ", beyond: [join $beyond {; }]" : ""}]]
+}
+
+set tolerance      [expr {$::env(VIEWS_TOLERANCE_PS) * 1e-3}]
+set slew_tolerance [expr {$::env(VIEWS_SLEW_TOLERANCE_PS) * 1e-3}]
+set second_load    $::env(VIEWS_SECOND_LOAD)
+foreach corner $corners {
+    set tables {}
+    set found 0
+    foreach design {netlist model} {
+        foreach {load suffix} {specified "" second _second_load} {
+            set path $::env(VIEWS_FIGURES)/${design}_$corner$suffix.tsv
+            if {[file isfile $path]} {
+                dict set tables $design $load [figure_table $path]
+                incr found
+            } else {
+                verdict "timing $corner $design$suffix" 0 "no port figures, see [file rootname $path].log"
+            }
+        }
     }
-    lassign [dict get $worst output_hold] difference where
+    if {$found != 4} {
+        continue
+    }
+    set netlist [dict get $tables netlist specified]
+    set model   [dict get $tables model specified]
+
+    # Slacks at the specified loads
+    set setup [compare $netlist $model any {setup_rise setup_fall} $tolerance]
+    set hold  [compare $netlist $model input {hold_rise hold_fall} $tolerance]
+    timing_verdict "timing $corner setup" $setup $::env(VIEWS_TOLERANCE_PS)
+    timing_verdict "timing $corner hold" $hold $::env(VIEWS_TOLERANCE_PS)
+    lassign [compare $netlist $model output {hold_rise hold_fall} $tolerance] worst where
     puts [format "INFO timing %s output_hold: not compared, the model holds the late clock-to-output only; worst difference %.1f ps (%s)" \
-        $corner [expr {$difference * 1e3}] $where]
+        $corner [expr {$worst * 1e3}] $where]
+
+    # Output slews at both loads and output setup at the second load
+    set second_netlist [dict get $tables netlist second]
+    set second_model   [dict get $tables model second]
+    set slew [compare $netlist $model output {slew_rise slew_fall} $slew_tolerance]
+    set second_slew [compare $second_netlist $second_model output {slew_rise slew_fall} $slew_tolerance]
+    if {[lindex $second_slew 0] > [lindex $slew 0]} {
+        lset slew 0 [lindex $second_slew 0]
+        lset slew 1 "[lindex $second_slew 1] at $second_load pF"
+    }
+    lset slew 2 [concat [lindex $slew 2] [lmap item [lindex $second_slew 2] {string cat $item " at $second_load pF"}]]
+    timing_verdict "timing $corner slew" $slew $::env(VIEWS_SLEW_TOLERANCE_PS)
+    set second_setup [compare $second_netlist $second_model output {setup_rise setup_fall} $tolerance]
+    timing_verdict "timing $corner setup at $second_load pF" $second_setup $::env(VIEWS_TOLERANCE_PS)
+
+    set compared [expr {[lindex $setup 3] + [lindex $hold 3] + [lindex $slew 3] + [lindex $second_slew 3] + [lindex $second_setup 3]}]
     puts "INFO timing $corner: $compared figures compared"
 }
 

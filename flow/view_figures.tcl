@@ -75,6 +75,11 @@ foreach command [split $text \n] {
 close $constraints
 read_sdc $::env(VIEWS_FIGURES).sdc
 
+# Another chip load on every output
+if {[info exists ::env(VIEWS_LOAD)]} {
+    set_load -pin_load $::env(VIEWS_LOAD) [all_outputs]
+}
+
 # The SPEF is read after the loads, which a reduced net would miss.
 if {$design eq "netlist"} {
     read_spef $::env(VIEWS_SPEF)
@@ -85,13 +90,18 @@ if {$design eq "netlist"} {
 # ==============================================================
 
 set figures [open $::env(VIEWS_FIGURES).tmp w]
-puts $figures "port\tdirection\tsetup_rise\tsetup_fall\thold_rise\thold_fall"
+puts $figures "port\tdirection\tsetup_rise\tsetup_fall\thold_rise\thold_fall\tslew_rise\tslew_fall"
 foreach port [get_ports *] {
     set name [get_property $port full_name]
-    set row [list $name [get_property $port direction]]
+    set direction [get_property $port direction]
+    set row [list $name $direction]
     foreach property {slack_max_rise slack_max_fall slack_min_rise slack_min_fall} {
         set slack [get_property $port $property]
         lappend row [expr {[string is double -strict $slack] && abs($slack) < 1e6 ? [format %.4f $slack] : "none"}]
+    }
+    foreach property {slew_max_rise slew_max_fall} {
+        set slew [expr {$direction eq "output" ? [get_property $port $property] : "none"}]
+        lappend row [expr {[string is double -strict $slew] ? [format %.4f $slew] : "none"}]
     }
     puts $figures [join $row \t]
 }

@@ -2,8 +2,8 @@
 # damage.tcl  Hand-off views with planted faults
 # ==============================================================
 
-# Usage: tclsh damage.tcl GOOD_VIEWS BAD_VIEWS SLOW_MODEL_ON_NOMINAL_RC
-lassign $argv good bad slow_nominal
+# Usage: tclsh damage.tcl GOOD_VIEWS BAD_VIEWS SLOW_MODEL_ON_NOMINAL_RC TYPICAL_MODEL_AT_DRIVERS
+lassign $argv good bad slow_nominal typ_driver
 file mkdir $bad
 
 proc read_lines {path} {
@@ -11,6 +11,15 @@ proc read_lines {path} {
     set lines [split [read $file] \n]
     close $file
     return $lines
+}
+
+# First and last line of a pin group, or {} when there is none
+proc pin_group {lines name} {
+    set first [lsearch -exact $lines "    pin(\"$name\") \{"]
+    if {$first < 0} {
+        return {}
+    }
+    return [list $first [lsearch -exact -start $first $lines "    \}"]]
 }
 
 proc write_lines {path lines} {
@@ -89,6 +98,66 @@ foreach type {setup_rising hold_rising} {
         [format {values("%.5f")} [expr {$number - 0.025}]]]
     lset lines $value $line
 }
+
+# and with the output whose delay at the pin moved most when its tables
+# were timed there left at the tables and capacitance of its driver
+proc delay_tables {lines first last} {
+    set tables {}
+    set capacitance 0
+    set kind ""
+    set points {}
+    foreach line [lrange $lines $first $last] {
+        regexp {^\s*capacitance : ([-0-9.]+);} $line -> capacitance
+        if {[regexp {^\s*(\w+)\(\w+\) \{$} $line -> kind]} {
+            set points {}
+        }
+        if {[regexp {^\s*index_1\("([^"]+)"\);} $line -> index]} {
+            set points [split [string map {" " ""} $index] ,]
+        }
+        if {[regexp {^\s*values\("([^"]+)"\);} $line -> values]
+            && $kind in {cell_rise cell_fall} && [llength $points]} {
+            dict set tables $kind [list $points [split $values ,]]
+        }
+    }
+    return [list $capacitance $tables]
+}
+
+proc lookup {points values load} {
+    set last [expr {[llength $points] - 2}]
+    for {set segment 0} {$segment < $last && $load > [lindex $points [expr {$segment + 1}]]} {incr segment} {}
+    lassign [lrange $points $segment $segment+1] low high
+    lassign [lrange $values $segment $segment+1] low_value high_value
+    return [expr {$low_value + ($load - $low) / ($high - $low) * ($high_value - $low_value)}]
+}
+
+set driver_lines [read_lines $typ_driver]
+set largest 0
+set moved ""
+foreach line $driver_lines {
+    if {![regexp {^    pin\("([^"]+)"\) \{$} $line -> name]} {
+        continue
+    }
+    lassign [delay_tables $lines {*}[pin_group $lines $name]] -> pin_tables
+    lassign [delay_tables $driver_lines {*}[pin_group $driver_lines $name]] capacitance driver_tables
+    dict for {kind table} $pin_tables {
+        lassign $table points values
+        lassign [dict get $driver_tables $kind] driver_points driver_values
+        foreach point $points value $values {
+            set change [expr {abs($value - [lookup $driver_points $driver_values [expr {$capacitance + $point}]])}]
+            if {$change > $largest} {
+                set largest $change
+                set moved $name
+            }
+        }
+    }
+}
+if {$moved eq ""} {
+    error "damage.tcl: the typical model equals its driver tables"
+}
+lassign [pin_group $lines $moved] first last
+lassign [pin_group $driver_lines $moved] driver_first driver_last
+set lines [lreplace $lines $first $last {*}[lrange $driver_lines $driver_first $driver_last]]
+puts "damage.tcl: $moved of the typical model left at its driver tables"
 write_lines $bad/cpr_top_typ.lib $lines
 
 # Shift mode constraints with test_mode left at 0

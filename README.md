@@ -59,16 +59,18 @@ The views in views/ and the pin table come from a flow and ECO of this
 RTL at 4 threads, the thread count at which `make signoff` pins the
 flow, so the next run r15 must draw the same layout. On that layout the
 ECO's deck round found no marker, and `make check-views` failed at the
-fast corner. The model's setup slack at `scan_out[6]` differs from the
-netlist's by 21.0 ps against the check's 20 ps, where the layout of run
-r14 gave 14.3 ps. The cause is the resistance of the port net
-(746 ohm from its sg13g2_buf_8 driver), which `write_timing_model` does
-not keep: the model adds the 50 fF load at the driver, so it is 21 ps
-early at the pin. With that resistance set to zero in the SPEF, a model
-written from it agrees with the netlist within 0.1 ps at every load, so
-the table's interpolation is not the cause (integration notes, section
-8.4). The tolerance stays, so the miss stands until the model's output
-tables are measured at the pins or the port nets are shortened.
+fast corner. The model's setup slack at `scan_out[6]` differed from the
+netlist's by 21.0 ps against the check's 20 ps, because
+`write_timing_model` adds the chip's load at the output's driver and
+keeps none of the 746 ohm of port net to the pin. `make views` now times
+every output's clock-to-output tables again at the pin on the corner's
+SPEF (flow/pin_tables.tcl) and gives the output pins 0 pF. On the same
+layout the model then agrees with the netlist within 1.3, 0.8 and 0.6 ps
+in setup (slow, typical, fast), within 5.0 ps in output transition, and
+within 3.1 ps in setup with 150 fF on every output, which the check now
+also compares (integration notes, sections 8.4 and 8.6). The models
+committed in views/ still hold the driver tables, so they must be
+renewed with `make release-views` from the next `make signoff` run.
 
 The figures below come from run r14 (commit ae34b3b, RTL of commit
 61b768e), or from the run or commit that the source names.
@@ -201,7 +203,7 @@ took 26 minutes on a clean checkout of commit c62d765, beside a
 | `make scan-shift` | shifts a pattern through every scan chain of the final netlist |
 | `make power` | full-load, idle and two-carrier power at typical from testbench activity |
 | `make power-sources`, `make check-power-sources` | the chip's TopMetal2 feed points for sign-off's drop analysis |
-| `make views`, `make check-views` | GDS, LEF, netlist, SPEF at each RC corner, SDC of each mode and Liberty at each corner for integration; the check times each model against the netlist (failing input: `make check-views-bad`) |
+| `make views`, `make check-views` | GDS, LEF, netlist, SPEF at each RC corner, SDC of each mode and Liberty at each corner for integration; the check times each model against the netlist at the specified loads and at 150 fF (failing input: `make check-views-bad`) |
 | `make release-views` | copies the built LEF and Liberty models into views/, where they are committed and sign-off holds them equal to a new build |
 | `make cases` | regenerates the tables and tests/cases from the model |
 | `make check-floorplan` | holds the placed design to the floorplan and scan targets |
