@@ -110,26 +110,28 @@ clk_core and clk_reg are balanced by the block's own trees. The chip's
 tree must deliver each clock to its pin so that the pin's arrival plus the
 block's insertion delay meets the chip-side register of each interface.
 The figures below are from ``make check-clock`` on the final layout of
-run r14 (late arrivals at every register and SRAM clock pin, 5% OCV, one
+run r15 (late arrivals at every register and SRAM clock pin, 5% OCV, one
 corner a session, RC of the flow's extraction rules), the same in the
 func and shift modes.
 
 =======  ======================  ======================  ===================
 Corner   clk_core latest (ns)    clk_core earliest (ns)  clk_reg latest (ns)
 =======  ======================  ======================  ===================
-slow     2.397                   1.897                   0.839
-typical  1.548                   1.257                   0.546
-fast     1.091                   0.880                   0.375
+slow     2.405                   1.927                   0.843
+typical  1.572                   1.261                   0.542
+fast     1.102                   0.885                   0.377
 =======  ======================  ======================  ===================
 
 The clk_core limits are 2.7 ns of insertion and 0.6 ns of skew. The
-latest clk_core sink is an ``arrive`` register of the input stage, and the
-earliest is a correlator register of carrier 0 at slow and typical and
-carrier 1's SRAM clock pin at fast. clk_reg reaches its 50 flip-flops
-with 0.011 to 0.016 ns of skew. Each SRAM clock pin is held 0 to 0.45 ns
-ahead of its own registers at slow (the window scaled by insertion delay
-at typical and fast). In run r14 those registers arrive 0.041 to 0.399 ns
-after their SRAM pin at slow.
+latest clk_core sink is a register of the header decoder at slow and
+typical and of the carrier control at fast, and the earliest is carrier
+1's SRAM clock pin at every corner. clk_reg reaches its 50 flip-flops
+with 0.006 to 0.013 ns of skew. Each SRAM clock pin should stand 0 to
+0.45 ns ahead of its own registers at slow (the window scaled by
+insertion delay at typical and fast). In run r15 this is missed at three
+SRAMs: their registers arrive -0.028 to 0.467 ns after their SRAM pin at
+slow, so a register of carriers 0 and 2 is clocked up to 28 ps before
+its SRAM. Sign-off's hold check passes on every SRAM pin (run r15).
 
 The clk_core to clk_reg crossings and both asynchronous resets carry
 ``set_max_delay -ignore_clock_latency`` with ``set_false_path -hold``. The
@@ -236,12 +238,12 @@ well as dynamic drop and current density.
 
 Scan is full and is inserted by the flow. The chains are given below,
 with lengths from the chain trace of ``make scan-shift`` on the final
-netlist of run r14.
+netlist of run r15.
 
 =====  ==========================  ========  ==========================
 Chain  Ports                       Clock     Flip-flops
 =====  ==========================  ========  ==========================
-0-6    scan_in[k], scan_out[k]     clk_core  973 or 974 each
+0-6    scan_in[k], scan_out[k]     clk_core  974 or 975 each
 7      scan_in[7], scan_out[7]     clk_reg   50
 =====  ==========================  ========  ==========================
 
@@ -468,16 +470,15 @@ fails unless every planted fault is named.
 Power is given at typical from testbench activity on the final netlist
 (``make power``: Verilator with cells from Liberty, SAIF over a steady
 window of each run, OpenROAD's report_power with the flow's extraction).
-The ratio targets count standard cells only. The figures are from run
-r14p (``make power`` of commit c62d765 on the final layout of run r14,
-RTL of commit 61b768e), and runs r08 and r12 gave the same.
+The ratio targets count standard cells only. The figures are from
+``make power`` in run r15 (commit 259d420, RTL of commit 85d6fef).
 
 ============  =============  =======  ==========  =====  =====  ========  ======
 Run           Window (us)    Total    Std cells   SRAM   Clock  Ratio     Target
 ============  =============  =======  ==========  =====  =====  ========  ======
-workload      100 to 1,700   27.34    24.76       2.58   11.00  100%      full load
-idle          20 to 170      1.47     1.47        0.00   1.13   5.9%      15%
-two_carrier   100 to 1,000   10.36    9.73        0.63   4.79   39.3%     45%
+workload      100 to 1,700   27.25    24.67       2.58   10.92  100%      full load
+idle          20 to 170      1.42     1.41        0.00   1.07   5.7%      15%
+two_carrier   100 to 1,000   10.29    9.66        0.63   4.72   39.2%     45%
 ============  =============  =======  ==========  =====  =====  ========  ======
 
 Power is in mW. The clock column is the clock network (buffers, delay

@@ -10,113 +10,104 @@ updates phase and frequency, and the data symbols between two references
 are read back, rotated by the interpolated phase and sent to the soft
 demapper as 10-bit I and Q.
 
-![Routed cpr_top, run r12](doc/cpr_top_routed.png)
+![Routed cpr_top, run r15](doc/cpr_top_routed.png)
 
-The picture is the routed layout of run r12 after its ECO, whose DEF
-files runs r13 and r14 repeated exactly: four macros in rows against the
-north and south edges, facing one central channel that holds all the
-logic (Metal3 in yellow), with a pocket at the southwest corner for the
-clock root and the symbol inputs.
+The picture is the routed layout of run r15 after its ECO: four macros in
+rows against the north and south edges, facing one central channel that
+holds all the logic (Metal3 in yellow), with a pocket at the southwest
+corner for the clock root and the symbol inputs.
 
 ## Status
 
-The RTL of this commit differs from the signed-off layout. Commit
-85d6fef guards the loads of seven operand registers of the header
-decoder and the recursion, because the new operand hold check
-(`make check-operand-hold`, specification section 8.1) failed on them.
-The sign-off function group (bench, coverage, mutants), the gating
-proofs, the gate-quiet and operand hold checks pass on it, and a flow
-of it at 4 threads reached the routed base layout with no setup
-violation in the flow's own timing. No `make signoff` of this RTL has
-been made yet, so the layout figures below are those of run r14.
+cpr_top is signed off with two own checks open. Run r15 built it with
+one `make signoff` from a clean checkout of commit 259d420, placed beside
+the locked limits so that the lock check was judged: the flow, the ECO
+and the views at 4 threads, and the full `signoff run --record` at 8
+threads beside the own checks. The sign-off run ended with SIGNOFF PASS
+(30 checks passed, lock, rebuilt and the outline goals among them;
+frozen, levels, faults and record had nothing to judge). 29 of the 31
+steps of `make signoff` passed. `make check-views` failed by 1 ps at the
+fast corner and `make check-clock` failed its SRAM clock windows, as
+described below. The record is runs/r15_make_signoff.rst.
 
-Run r14 built the RTL of commit 61b768e with one `make signoff` from a
-clean checkout of commit ae34b3b. The sign-off run ended with SIGNOFF
-PASS (28 checks passed, and lock, frozen, rebuilt, levels, faults and
-record had nothing to judge, each with its reason in the run's log),
-and 23 of the 25 steps of `make signoff` passed. `make power` and
-`make power-bad` failed there on a Verilator internal error, fixed in
-commit c62d765 and passed in run r14p on the final netlist of run r14.
-A clean checkout holds no locked limits to compare, and `signoff lock`
-passes on the project's checkout. The locked limits now hold the frozen
-outline as goals (die 1,846.56 x 1,326.78 um), which the die of run
-r14 meets. signoff/pending is empty: its one row said that the locked
-`cells = 66000` misstates the planned 33,000 cells, but that figure is
-a ceiling on the synthesized count, not the planned size (specification
-section 10).
+The RTL is frozen at commit 61b768e with one change since, commit 85d6fef,
+which guards the loads of seven operand registers because the operand
+hold check failed on them (specification section 10.1). It synthesizes
+to 31,174 logic cells (sign-off size check, run r15) in the outline
+frozen at run r05 (die 1,846.56 x 1,326.78 um), which the locked limits
+hold as goals. signoff/pending is empty, since `cells = 66000` of the
+locked limits is a ceiling on the synthesized count and not the planned
+size (specification section 10).
 
-Since run r14 the project has gained the operand hold check, the
-outcome of every request that meets (interface section 6, `collide`
-run), bounds and bench passes for a short last header segment beside
-full carriers and for the first pilot block after a contended header
-(specification sections 4.1 and 4.2), views at each sign-off corner
-with the constraints of both modes and the committed abstract and
-models in views/, a pin table drawn from the layout (doc/pins.rst), and
-an ECO stage that finds its reroute nets from the kit's DRC deck. make
-signoff and CI now run their steps in lanes.
+The head differs from commit 259d420 in the views and the CI build. The
+timing models' output tables are now measured at the pins (commit
+abcea22), and the models committed in views/ were rebuilt from the final
+database of run r15 (commit b59f7b4). On that database `make check-views`
+passes with a worst difference of 1.3 / 0.8 / 0.6 ps at slow, typical and
+fast, against 21.0 ps at fast in run r15, and sign-off's rebuilt check
+passes. The gate-quiet and operand hold simulations are compiled at -O0
+(commit 80ed520). No whole `make signoff` of the head has been made.
 
-The views in views/ and the pin table come from a flow and ECO of this
-RTL at 4 threads, the thread count at which `make signoff` pins the
-flow, so the next run r15 must draw the same layout. On that layout the
-ECO's deck round found no marker, and `make check-views` failed at the
-fast corner. The model's setup slack at `scan_out[6]` differed from the
-netlist's by 21.0 ps against the check's 20 ps, because
-`write_timing_model` adds the chip's load at the output's driver and
-keeps none of the 746 ohm of port net to the pin. `make views` now times
-every output's clock-to-output tables again at the pin on the corner's
-SPEF (flow/pin_tables.tcl) and gives the output pins 0 pF. On the same
-layout the model then agrees with the netlist within 1.3, 0.8 and 0.6 ps
-in setup (slow, typical, fast), within 5.0 ps in output transition, and
-within 3.1 ps in setup with 150 fF on every output, which the check now
-also compares (integration notes, sections 8.4 and 8.6). The models
-committed in views/ still hold the driver tables, so they must be
-renewed with `make release-views` from the next `make signoff` run.
+The SRAM clock window miss stays open. Three of the four SRAM clock pins
+leave the 0 to 0.45 ns window of their own registers at slow (offsets
+-0.028 to 0.467 ns). The post-CTS step judges each pin against the latest
+register of the whole design at placement, and routing moves the SRAM
+pins 0.05 to 0.1 ns further than the shared branch that sets the high
+end. A step that judges each pin against its own registers and
+re-centres it on the routed database has been drafted but not run to a
+routed layout. Sign-off's hold check passes and every SRAM data pin has
+at least +0.05 ns of hold after the ECO.
 
-The figures below come from run r14 (commit ae34b3b, RTL of commit
-61b768e), or from the run or commit that the source names.
+CI of commit b59f7b4 or later is given in the Use section.
+
+The figures below come from run r15 (commit 259d420), or from the run or
+commit that the source names.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Core clock | 117.5 MHz (8.51 ns) | setup WNS +0.469 ns at slow, hold +0.042 ns at fast, both modes | sign-off, run r14 |
-| Register port clock | 50 MHz (20 ns) | met in sign-off, both modes | sign-off, run r14 |
-| Throughput | a symbol every cycle without loss | 1000 symbols per kcycle (`test=workload`), also on the final netlist (gatesim) | sign-off, run r14 |
-| Pilot latency | at most 47 cycles | 40 cycles, worst of 44 pilot blocks, and 40 after 200 idle cycles (`test=gap`) | bench in sign-off, run r14 |
-| Pilot latency under contention | 138 cycles, 182 beside a header segment (section 4.2) | 136 and 165 cycles (`test=pilot_wait`), also on both netlists | bench and gatesim in sign-off, run r14 |
-| Header latency to first output | at most 83 cycles | 70 cycles, also after 200 idle cycles | bench in sign-off, run r14 |
-| Header latency under contention | at most 206 cycles (section 4.1, from the buffer budget) | 202 cycles, worst of 17 headers (`test=header_wait`), also on both netlists | bench and gatesim in sign-off, run r14 |
-| Buffer occupancy | 2,048 symbols, 2,030 budgeted with the allowance | 2,003 with the 300-cycle stall and contention (`test=header_wait`), on RTL and both netlists; 1,996 in the abstract occupancy model | bench and gatesim in sign-off, run r14; `test_contention_allowance` |
-| Size | about 33,000 cells | 31,255 logic cells (31,260 in the synthesis report), 562,275 um2 | sign-off size check and synthesis, run r14 |
-| Utilization at first placement | 53% | 53.00% in the outline frozen at run r05 (53.03% there) | `make check-floorplan`, CI of commit c62d765 |
-| Outline | 1.4:1, fixed at freeze | core 1,826.40 x 1,304.10 um, die 1,846.56 x 1,326.78 um (2,449,979 um2) | run r05, frozen in flow/config.mk |
-| Insertion delay, skew | 2.7 ns, 0.6 ns | 2.397 ns, 0.500 ns at slow (typical 1.548 / 0.291, fast 1.091 / 0.211); each SRAM pin 0.041 to 0.399 ns ahead of its registers at slow | `make check-clock`, run r14 |
-| Flops behind clock gates | at least 90% | 99.34% (6,819 of 6,864) | `make check-gated`, run r14 |
-| Static IR drop | 2% per rail | 0.074% VDD (0.89 mV), 0.108% VSS (1.29 mV), fed from TopMetal2 straps at a 302.4 um pitch | sign-off ir, run r14 |
-| Idle power | at most 15% of full load | 5.9% (1.47 of 24.76 mW, standard cells, typical) | `make power`, run r14p (commit c62d765 on the build of run r14) |
-| Two carriers on a third of the cycles | at most 45% of full load | 39.3% (9.73 of 24.76 mW) | `make power`, run r14p (commit c62d765 on the build of run r14) |
-| Scan | full, chains shift | 8 chains (973 to 974 flops, and 50 on clk_reg) return their pattern | `make scan-shift`, run r14 |
-| Routing | Metal1 to Metal5, no DRC | 0 overflow, 0 router violations, 0 antenna, KLayout DRC clean, LVS passes | sign-off, run r14 |
-| Coverage | 90% lines and branches | 98.3% lines (1,301 of 1,323), 96.8% branches (644 of 665) | sign-off, run r14 |
-| Mutants | 85% of all, 70% of control | 29 of 30 and 19 of 20; control mutant 91 proved to change no tracker output under the decoder bound | sign-off and `make check-confirmed-proof`, run r14 |
-| Sign-off | SIGNOFF PASS and every own script | **SIGNOFF PASS**, 28 checks; 20 of 22 own checks pass (power and power-bad failed to build, and pass in run r14p); every step of run r13 passed | `make signoff`, runs r14 and r13 |
+| Core clock | 117.5 MHz (8.51 ns) | setup WNS +0.282 ns at slow, hold +0.047 ns at fast, both modes | sign-off, run r15 |
+| Register port clock | 50 MHz (20 ns) | met in sign-off, both modes | sign-off, run r15 |
+| Throughput | a symbol every cycle without loss | 1000 symbols per kcycle (`test=workload`), also on the final netlist (gatesim) | sign-off, run r15 |
+| Pilot latency | at most 47 cycles | 40 cycles, worst of 44 pilot blocks, and 40 after 200 idle cycles (`test=gap`) | bench in sign-off, run r15 |
+| Pilot latency under contention | 138 cycles, 182 beside a header segment, 192 after a contended header (section 4.2) | 136, 165 and 159 cycles (`test=pilot_wait`, `test=header_wait`), also on both netlists | bench and gatesim in sign-off, run r15 |
+| Header latency to first output | at most 83 cycles | 70 cycles, also after 200 idle cycles | bench in sign-off, run r15 |
+| Header latency under contention | 206 cycles for the fullest carrier, 3,467 for a short last segment beside full ones (section 4.1) | 202 cycles, worst of 20 headers (`test=header_wait`); 3,339 cycles (`test=short_header`); also on both netlists | bench and gatesim in sign-off, run r15 |
+| Buffer occupancy | 2,048 symbols, 2,030 budgeted with the allowance | 2,003 with the 300-cycle stall and contention (`test=header_wait`), on RTL and both netlists; 1,996 in the abstract occupancy model | bench and gatesim in sign-off, run r15; `test_contention_allowance` |
+| Size | about 33,000 cells | 31,174 logic cells | sign-off size check, run r15 |
+| Utilization at first placement | 53% | 53.00% in the outline frozen at run r05 (53.03% there) | `make check-floorplan`, CI of commit 259d420 |
+| Outline | 1.4:1, fixed at freeze | die 1,846.56 x 1,326.78 um (2,449,979 um2), core 1,826.40 x 1,304.10 um | goals in sign-off, run r15 |
+| Insertion delay, skew | 2.7 ns, 0.6 ns | 2.405 ns, 0.478 ns at slow (typical 1.572 / 0.311, fast 1.102 / 0.217) | `make check-clock`, run r15 |
+| SRAM clock window | each SRAM pin 0 to 0.45 ns ahead of its registers at slow | **missed** at three SRAMs, offsets -0.028 to 0.467 ns | `make check-clock`, run r15 |
+| Flops behind clock gates | at least 90% | 99.34% (6,825 of 6,870) | `make check-gated`, run r15 |
+| Operand hold | shared operands held without a valid symbol | 64 registers, no change in idle, gap and two_carrier | `make check-operand-hold`, run r15 |
+| Static IR drop | 2% per rail | 0.076% VDD (0.91 mV), 0.079% VSS (0.95 mV), fed from TopMetal2 straps at a 302.4 um pitch | sign-off ir, run r15 |
+| Idle power | at most 15% of full load | 5.7% (1.41 of 24.67 mW, standard cells, typical) | `make power`, run r15 |
+| Two carriers on a third of the cycles | at most 45% of full load | 39.2% (9.66 of 24.67 mW) | `make power`, run r15 |
+| Scan | full, chains shift | 8 chains (974 to 975 flops, and 50 on clk_reg) return their pattern | `make scan-shift`, run r15 |
+| Routing | Metal1 to Metal5, no DRC | 0 overflow, 0 router violations, 0 antenna, 0 deck markers in the ECO, KLayout DRC clean, LVS passes | sign-off, run r15 |
+| Views | models within 20 ps of the netlist | 21.0 ps at fast in run r15 (**missed**); 1.3 / 0.8 / 0.6 ps with the pin tables of commit abcea22 on run r15's database | `make check-views`, run r15 and commit b59f7b4 |
+| Coverage | 90% lines and branches | 98.3% lines, 96.9% branches | sign-off, run r15 |
+| Mutants | 85% of all, 70% of control | 29 of 30 and 19 of 20; control mutant 91 proved to change no tracker output under the decoder bound | sign-off and `make check-confirmed-proof`, run r15 |
+| Sign-off | SIGNOFF PASS and every own script | **SIGNOFF PASS**, 30 checks with lock and rebuilt judged; 29 of 31 steps pass (views and clock fail) | `make signoff`, run r15 |
 
 The design is flat, so sign-off's timing is the flat timing of the block.
 
-Closed: the specification and interface, the review table, the model and
-its cases, the RTL and testbench, constraints for both modes, scan
-insertion, the floorplan, grid, own clock trunk with its SRAM windows,
-routing and ECO scripts, clock gates that follow the work and their hold
-proofs, the full sign-off run in both modes with SIGNOFF PASS, the own
-figures (clock tree, gating, scan shift, power, chip feed for the drop),
-the hand-off views, `make signoff` from a clean checkout with every step
-passing (run r13), the header and pilot latency under contention
-(sections 4.1 and 4.2, with bench runs), and the proof for control
-mutant 91.
+Closed: the specification and interface (with the outcome of every
+request that meets), the review table, the model and its cases, the RTL
+and testbench, constraints for both modes, scan insertion, the
+floorplan, grid, own clock trunk, routing and an ECO stage that reroutes
+at the kit's DRC markers, clock gates that follow the work and their
+hold proofs, operand hold, the full sign-off run in both modes with
+SIGNOFF PASS and the lock judged, the own figures (clock tree, gating,
+scan shift, power, chip feed for the drop), the hand-off views at each
+sign-off corner with the constraints of both modes, the header and pilot
+latency under contention (sections 4.1 and 4.2, with bench runs), and
+the proof for control mutant 91.
 
-Open: the items below, none of them in signoff/pending. The power
-steps of run r14 failed to build on commit ae34b3b, and the fix of commit
-c62d765 has passed `make power` and `make power-bad` (run r14p), the
-sign-off bench and CI, but no whole `make signoff` run of it has been
-made.
+Open: the SRAM clock window of `make check-clock`, a whole `make signoff`
+of the views fix (checked on run r15's database only), release 1.0 and
+its `signoff run --release`, and the items below. None of them is in
+signoff/pending, which holds sign-off's own checks.
 
 Control mutant 91 (carrier 1's `confirmed` never reset in the frame
 tracker) survives every bench run. `make check-confirmed-proof` proves
@@ -159,9 +150,11 @@ block after a contended header waits for the header's backlog, and
 section 4.2 bounds it at 192 cycles at full rate, or 492 with a stall in
 between. The `header_wait` run measures it after each of its 20 headers,
 worst 159 cycles in the three passes in which carrier 2 sends in every
-cycle up to that pilot block. Both figures come from the sign-off bench
-of the working tree based on commit fb13306, and neither case has been
-run on the netlists.
+cycle up to that pilot block. Both figures come from run r15, whose
+gatesim also ran both runs on the synthesized and final netlists. Only
+the fullest carrier's header is bounded when several headers end
+together, and in the `short_header` run the third of three such headers
+waited 215 cycles, above the 206 of the fullest.
 
 The sign-off bench prints that its clock gate check is skipped, because
 the gate probes are bound only in `make check-gate-quiet`.
@@ -171,25 +164,23 @@ so a write that lands between them gives that reference the old Kp and
 the new Kf (interface specification, section 6). GAIN_c must be written
 while the carrier is disabled to apply both fields together. The
 `collide` run, added to the sign-off entry of the `resets` run, drives
-six cases of that section in the same cycle. The sign-off bench passed
-with it on the working tree based on commit 16a939c. Five cases of the
-section are not driven at the edge.
+six cases of that section in the same cycle, and passed in run r15.
+Five cases of the section are not driven at the edge.
 
 ## Use
 
 The test command is `make ci`, which `.ci/run` calls after installing what
-it needs. It runs the model tests, checks that the committed cases are what
-the generator makes, runs the sign-off function group (lock, design,
-bench, coverage, mutants), the four-state reset check, the hold proof of
-the carrier gates with its failing input, the hold proof of the shared
-gate (header decoder, estimator, derotator, carrier control), the proof
-for control mutant 91 with its failing input, the clock gate edge check
-of the idle and gap runs with its failing input, the flow through
-placement with its structural checks, the floorplan check with its
-failing input, the clock-gating check on the placed database with its
-failing input, and the early sign-off run on the placed database. It
-took 26 minutes on a clean checkout of commit c62d765, beside a
-`make signoff` run on 8 threads.
+it needs. It runs in five lanes side by side, at two to four threads each:
+the model tests, the committed cases and the sign-off function group
+(lock, design, bench, coverage, mutants) with the four-state reset
+check; the clock gate edge and operand hold checks of the idle, gap and
+two-carrier runs with the hold proofs of the carrier and shared gates;
+the failing input of the gate edge check with the proof for control
+mutant 91 and the failing inputs of both and of the `collide` run; the
+failing input of the operand hold check; and the flow through placement
+with its structural checks, the floorplan and clock-gating checks with
+their failing inputs and the early sign-off run. Nothing is reused
+between runs. CI of commit 259d420 (20 steps, before the -O0 builds) took 16 min 45 s on a clean checkout beside the flow of run r15.
 
 | Command | What it does |
 |---|---|
@@ -198,7 +189,7 @@ took 26 minutes on a clean checkout of commit c62d765, beside a
 | `make synth` ... `make finish` | the flow stages under build/flow (synth, floorplan, place, cts, route, finish) |
 | `make eco` | capacitance, setup and hold repair on the routed database with sign-off's parasitics, then rounds of the PDK deck's routing rules with a new route of the nets at each marker (variant eco) |
 | `make check-eco-drc` | the deck's routing rules on the final layout, mapped to nets (failing input: `make check-eco-drc-bad`) |
-| `make signoff` | clean build to GDS, the ECO, the gating proofs, every own check with its failing input, and `signoff run --record`; about three hours on 8 cores |
+| `make signoff` | clean build to GDS and the ECO at 4 threads (`FLOW_CORES`), the views, then `signoff run --record` at 8 threads (`NUM_CORES`) beside every own check with its failing input in three lanes; 2 hours 50 minutes in run r15 |
 | `make check-clock`, `make check-gated` | insertion delay, skew and SRAM clock windows at every corner and mode, flops behind clock gates |
 | `make scan-shift` | shifts a pattern through every scan chain of the final netlist |
 | `make power` | full-load, idle and two-carrier power at typical from testbench activity |
@@ -208,7 +199,8 @@ took 26 minutes on a clean checkout of commit c62d765, beside a
 | `make cases` | regenerates the tables and tests/cases from the model |
 | `make check-floorplan` | holds the placed design to the floorplan and scan targets |
 | `make check-gating`, `make check-gating-shared` | proofs that no flop under a carrier gate, or under the shared gate, needs an edge while its enable is low (failing inputs: `make check-gating-bad`, `make check-gating-shared-bad`) |
-| `make check-gate-quiet` | the idle and gap runs with an edge probe on every coarse clock gate |
+| `make check-gate-quiet`, `make check-operand-hold` | the idle, gap and two-carrier runs with an edge probe on every coarse clock gate and a hold probe on the 64 operand registers of the shared units (failing inputs: `make check-gate-quiet-bad`, `make check-operand-hold-bad`) |
+| `make pin-table`, `make check-pin-table` | the pin table of the integration notes from the final layout (failing input: `make check-pin-table-bad`) |
 | `make check-pilot-wait-bad` | the `pilot_wait` run, and the `short_header` run that follows it, with each limit one below its worst wait, which must fail |
 | `make check-collide-bad` | the `collide` run with each expected outcome inverted, which must fail |
 | `make check-confirmed-proof` | proof that the frame tracker without the reset of `confirmed` changes no output (failing input: `make check-confirmed-proof-bad`) |
