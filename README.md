@@ -58,8 +58,6 @@ re-centres it on the routed database has been drafted but not run to a
 routed layout. Sign-off's hold check passes and every SRAM data pin has
 at least +0.05 ns of hold after the ECO.
 
-CI of commit b59f7b4 or later is given in the Use section.
-
 The figures below come from run r15 (commit 259d420), or from the run or
 commit that the source names.
 
@@ -180,7 +178,10 @@ mutant 91 and the failing inputs of both and of the `collide` run; the
 failing input of the operand hold check; and the flow through placement
 with its structural checks, the floorplan and clock-gating checks with
 their failing inputs and the early sign-off run. Nothing is reused
-between runs. CI of commit 259d420 (20 steps, before the -O0 builds) took 16 min 45 s on a clean checkout beside the flow of run r15.
+between runs. CI of commit f2a541d passed its 20 steps in 7 min 1 s on a
+clean checkout with the machine otherwise idle. Commit 259d420, before
+the -O0 builds, took 16 min 45 s beside the flow of run r15, and commit
+c62d765, whose steps ran one after another, 26 minutes.
 
 | Command | What it does |
 |---|---|
