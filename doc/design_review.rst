@@ -752,3 +752,28 @@ header figure is the specification's, against the plan's 71 cycles with
        of the cases in the same cycle, and ``make check-collide-bad``
        inverts each expected outcome and sees it fail. Five cases are not
        driven at the edge, and the GAIN_c split was not simulated.
+   * - 67
+     - Run r15 missed the SRAM clock window of ``make check-clock`` at three
+       of four SRAMs (offsets -0.028 to 0.467 ns at slow against 0 to
+       0.45 ns). On that run's base layout with sign-off's routed slow
+       parasitics, the registers on each SRAM's pins spread over 0.41 to
+       0.42 ns of the 0.45 ns window, because four address registers that
+       synthesis shares between the carriers (``hdr_rd_addr`` bits 0, 1, 2
+       and 5) sat 0.1 ns after every other register on those pins, behind
+       balance buffers of the tree builder. The post-CTS step sets the
+       pins on placement estimates and routing moves them by up to
+       0.12 ns, so no pin could be placed with that little room.
+     - medium
+     - A stage of the routed-database ECO (``flow/sram_clock_trim.tcl``):
+       the nearest delay buffer above a register more than 0.33 ns above
+       an SRAM's earliest register is removed, then each pin outside the
+       middle third of its room is moved through its private buffers.
+       Changes are judged on placement-estimate shifts added to the routed
+       arrivals.
+     - On the base layout of run r15 (a 4-thread flow of the same
+       commit), the stage removed three register delay buffers and
+       changed four SRAM clock paths, and ``make check-clock`` on the
+       finished layout passed at every corner and mode (slow offsets
+       0.060 to 0.408 ns, skew 0.499 ns). The release run repeats it.
+       The stage has no failing input of its own; ``make check-clock-bad``
+       is the window check's.

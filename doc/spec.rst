@@ -810,7 +810,21 @@ registers. The flow's tree builder then builds the nets below the inner
 gates and balances the whole clock. Delay buffers that lift registers
 past the latest unbuffered register are removed again, and the SRAM clock
 pins are left up to 0.45 ns ahead of the latest register, because the
-SRAM's write data needs about 1 ns of hold at slow. Insertion delay must
+SRAM's write data needs about 1 ns of hold at slow. Each SRAM clock pin
+must arrive 0 to 0.45 ns ahead of every clk_core register on the macro's
+own pins at slow, the window scaled by the mean insertion delay at the
+other corners. The pins are first set on placement estimates after the
+tree, and routing moves the SRAM branches against the others by up to
+0.12 ns (run r15), so the routed-database ECO measures each window again
+on sign-off's routed parasitics, in two stages. First, a register that
+lies more than 0.33 ns above the earliest register of a window loses the
+nearest delay buffer above it, so that each window keeps about 0.12 ns of
+room (in run r15 four address registers shared by all four SRAMs sat
+0.1 ns after every other register on those pins, behind balance buffers of
+the tree builder). Then a pin outside the middle third of its room is
+moved towards the middle through the buffers that drive it alone: a
+smaller buffer makes it later, and one delay buffer removed, alone or with
+a smaller buffer, makes it earlier. Insertion delay must
 not exceed 2.7 ns and skew 0.6 ns at any corner, both taken from late
 arrivals at every register and SRAM clock pin.
 

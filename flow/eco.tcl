@@ -66,12 +66,23 @@ puts "eco: $resized drivers resized for capacitance"
 # Repair
 source $::env(FASTROUTE_TCL)
 global_route -start_incremental
+
+# SRAM clock pins
+# Centred in their windows on the routed parasitics (sram_clock_trim.tcl),
+# ahead of the repair, which then times the new clock arrivals. The
+# candidates are judged on placement estimates, so sign-off's parasitics
+# are read again afterwards.
+source [file join [file dirname [info script]] sram_clock_trim.tcl]
+foreach {corner file} {slow slow_1p08V_125C fast fast_1p32V_m40C} {
+    read_spef -corner $corner $::env(ECO_PARASITICS)/$file.spef
+}
+
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -verbose
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
 detailed_placement
 check_placement -verbose
 
-# Wires of every net on a new, moved or resized cell
+# Wires of every net on a new, moved or resized cell,
 set touched [dict create]
 foreach inst [$block getInsts] {
     set name [$inst getName]
@@ -85,6 +96,14 @@ foreach inst [$block getInsts] {
             dict set touched [$net getName] $net
         }
     }
+}
+# and every clock net of the SRAM trim
+foreach name [dict keys $::trim_touched] {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+        error "eco: trimmed clock net $name is gone"
+    }
+    dict set touched $name $net
 }
 foreach net [dict values $touched] {
     set wire [$net getWire]

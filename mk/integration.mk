@@ -6,7 +6,7 @@
 
 PIN_TABLE      = doc/pins.rst
 PIN_TABLE_WORK = build/pin-table
-PIN_TABLE_RUN  ?= r15
+PIN_TABLE_RUN  ?= r16
 
 PIN_TABLE_MAKE = openroad -python -exit -no_splash -threads 1 scripts/pin_table.py \
 	$(FLOW_RESULTS)/6_final.odb

@@ -13,6 +13,13 @@ STEP_LOGS=build/signoff-own
 cores=${NUM_CORES:-8}
 flow_cores=${FLOW_CORES:-4}
 
+# SIGNOFF_RELEASE=1 runs the sign-off command with its release bars
+# (--release), as the release run does.
+release_args=()
+if [ "${SIGNOFF_RELEASE:-0}" = 1 ]; then
+    release_args=(--release)
+fi
+
 # Flow from a clean folder
 if [ "${SIGNOFF_KEEP_FLOW:-0}" != 1 ]; then
     rm -rf build/flow
@@ -36,7 +43,7 @@ step views make --no-print-directory views check-views "$final" NUM_CORES="$flow
 # folder with it or with each other.
 expect signoff
 (
-    step signoff signoff run signoff/cpr_top.toml --record -j "$cores"
+    step signoff signoff run signoff/cpr_top.toml --record "${release_args[@]}" -j "$cores"
 ) &
 
 expect gating gating_bad gating_shared gating_shared_bad confirmed confirmed_bad

@@ -1,0 +1,427 @@
+# ==============================================================
+# sram_clock_trim.tcl  SRAM clock windows on the routed wires
+# ==============================================================
+
+# Sourced by eco.tcl on the routed base database, with sign-off's slow
+# and fast parasitics of that database loaded. Each SRAM clock pin
+# (A_CLK) must arrive 0 to 0.45 ns (trim_lead) ahead of every clk_core
+# register on the macro's own pins at slow (spec, clock section;
+# scripts/clock_tree.tcl judges it on the finished layout).
+#
+# Run r15 missed it at three SRAMs by up to 0.028 ns. The base layout of
+# that run shows two causes:
+# - Four registers on every SRAM's address (hdr_rd_addr 0, 1, 2 and 5,
+#   which synthesis shares between the carriers) sit behind delay
+#   buffers that the tree builder added for balance, 0.1 ns after every
+#   other register on those pins, so the spread of each window's
+#   registers was 0.41 of its 0.45 ns.
+# - post_cts.tcl sets the pins on placement estimates against the
+#   latest register of the whole design, and routing moves the SRAM
+#   branches against the others by up to 0.12 ns.
+#
+# Stage 1 removes the nearest delay buffer ahead of a register that lies
+# more than trim_spread above the earliest register of an SRAM, so that
+# each window keeps at least 0.12 ns of room, the largest routing shift
+# seen in run r15. Stage 2 moves each pin that lies outside the middle
+# third of its room towards the middle, through the buffers that drive
+# that pin alone: a smaller drive strength makes it later, and a delay
+# buffer removed, alone or with one smaller buffer, makes it earlier. A change is judged by its shift
+# on placement estimates, added to the routed arrivals, and the window
+# is measured again by scripts/clock_tree.tcl on the finished layout.
+
+set ::trim_lead    0.45
+set ::trim_spread  0.33
+set ::trim_sizes   {8 4}
+set ::trim_clock   clk_core
+set trim_report $::env(REPORTS_DIR)/sram_clock_trim.rpt
+
+set ::trim_block [ord::get_db_block]
+set ::trim_touched [dict create]
+
+proc trim_arrival {pin} {
+    return [get_property $pin arrival_max_rise]
+}
+
+proc trim_output {inst} {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+            return $iterm
+        }
+    }
+    return ""
+}
+
+proc trim_driver {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return [$iterm getInst]
+        }
+    }
+    return ""
+}
+
+proc trim_inputs {net} {
+    set count 0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            incr count
+        }
+    }
+    return $count
+}
+
+proc trim_is_buffer {inst} {
+    return [string match sg13g2_buf_* [[$inst getMaster] getName]]
+}
+
+# Buffers that drive this A_CLK and nothing else, nearest first
+proc trim_chain {macro} {
+    set chain {}
+    set net [[$macro findITerm A_CLK] getNet]
+    while {[trim_inputs $net] == 1} {
+        set driver [trim_driver $net]
+        if {$driver eq "" || ![trim_is_buffer $driver]} {
+            break
+        }
+        lappend chain $driver
+        set net [[$driver findITerm A] getNet]
+    }
+    return $chain
+}
+
+# Whether a clock net reaches an SRAM clock pin
+proc trim_reaches_macro {net depth} {
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+            continue
+        }
+        set inst [$iterm getInst]
+        if {[[$inst getMaster] isBlock]} {
+            return 1
+        }
+        if {$depth > 0 && [trim_is_buffer $inst]
+                && [trim_reaches_macro [[trim_output $inst] getNet] [expr {$depth - 1}]]} {
+            return 1
+        }
+    }
+    return 0
+}
+
+# Nearest delay buffer above a register's clock pin, through buffers
+# only (a clock gate ends the search)
+proc trim_delay_above {iterm} {
+    set net [$iterm getNet]
+    for {set level 0} {$level < 4} {incr level} {
+        set driver [trim_driver $net]
+        if {$driver eq "" || ![trim_is_buffer $driver]} {
+            return ""
+        }
+        if {[string match delaybuf_* [$driver getName]]} {
+            return $driver
+        }
+        set net [[$driver findITerm A] getNet]
+    }
+    return ""
+}
+
+# Clock pins of the clk_core registers on the macro's own pins, found as
+# scripts/clock_tree.tcl finds them
+proc trim_registers {macro_name} {
+    set macro [get_cells $macro_name]
+    set inputs [get_pins -of_objects $macro -filter "direction == input"]
+    set outputs [get_pins -of_objects $macro -filter "direction == output"]
+    set cells [concat \
+        [get_fanin -to $inputs -flat -only_cells -startpoints_only] \
+        [get_fanout -from $outputs -flat -only_cells -endpoints_only]]
+    set pins {}
+    foreach cell [lsort -unique $cells] {
+        set inst [sta::sta_to_db_inst $cell]
+        if {$inst eq "NULL" || [[$inst getMaster] isBlock]} {
+            continue
+        }
+        foreach pin [get_pins -of_objects $cell] {
+            if {![get_property $pin is_register_clock]} {
+                continue
+            }
+            set clocks [get_property $pin clocks]
+            if {[llength $clocks] == 1 && [get_name [lindex $clocks 0]] eq $::trim_clock} {
+                lappend pins $pin
+            }
+        }
+    }
+    return $pins
+}
+
+# Arrival of every pin of interest under the present parasitics
+proc trim_sample {} {
+    set sample [dict create]
+    foreach pin [dict keys $::trim_pins] {
+        dict set sample $pin [trim_arrival $pin]
+    }
+    return $sample
+}
+
+# Predicted routed arrival: the routed figure plus the shift on
+# placement estimates since the first estimate
+proc trim_predicted {pin sample} {
+    return [expr {[dict get $::trim_routed $pin] + [dict get $sample $pin] - [dict get $::trim_base $pin]}]
+}
+
+# Earliest and latest register, and A_CLK, of one SRAM
+proc trim_window {macro_name sample} {
+    set arrivals {}
+    foreach pin [dict get $::trim_macros $macro_name] {
+        lappend arrivals [list [trim_predicted $pin $sample] $pin]
+    }
+    set arrivals [lsort -real -index 0 $arrivals]
+    return [list [lindex $arrivals 0 0] [lindex $arrivals end 0] \
+        [trim_predicted [dict get $::trim_clock_pins $macro_name] $sample] $arrivals]
+}
+
+proc trim_line {channel macro_name sample} {
+    lassign [trim_window $macro_name $sample] earliest latest arrival
+    set room [expr {$earliest - ($latest - $::trim_lead)}]
+    puts $channel [format "  %s  A_CLK %.3f ns  offset %.3f to %.3f ns  spread %.3f  room %.3f ns" \
+        $macro_name $arrival [expr {$earliest - $arrival}] [expr {$latest - $arrival}] \
+        [expr {$latest - $earliest}] $room]
+}
+
+# Loads of a buffer moved to its input net, and back
+proc trim_bypass {inst} {
+    set input [[$inst findITerm A] getNet]
+    set output [[trim_output $inst] getNet]
+    set loads {}
+    foreach iterm [$output getITerms] {
+        if {[$iterm getInst] ne $inst} {
+            lappend loads $iterm
+            $iterm disconnect
+            $iterm connect $input
+        }
+    }
+    return [list $input $output $loads]
+}
+
+proc trim_restore {bypass} {
+    lassign $bypass input output loads
+    foreach iterm $loads {
+        $iterm disconnect
+        $iterm connect $output
+    }
+}
+
+proc trim_touch {net} {
+    if {$net ne "NULL"} {
+        dict set ::trim_touched [$net getName] 1
+    }
+}
+
+proc trim_remove {inst} {
+    lassign [trim_bypass $inst] input output
+    odb::dbInst_destroy $inst
+    dict unset ::trim_touched [$output getName]
+    odb::dbNet_destroy $output
+    trim_touch $input
+}
+
+proc trim_resize {inst size} {
+    $inst swapMaster [[ord::get_db] findMaster sg13g2_buf_$size]
+    trim_touch [[$inst findITerm A] getNet]
+    trim_touch [[trim_output $inst] getNet]
+}
+
+# ==============================================================
+# Routed arrivals
+# ==============================================================
+
+set ::trim_macros [dict create]
+set ::trim_clock_pins [dict create]
+set ::trim_pins [dict create]
+foreach macro [$::trim_block getInsts] {
+    if {![[$macro getMaster] isBlock]} {
+        continue
+    }
+    set name [$macro getName]
+    set registers [trim_registers $name]
+    if {[llength $registers] == 0} {
+        error "sram_clock_trim: no $::trim_clock registers on the pins of $name"
+    }
+    set clock_pin [get_pins $name/A_CLK]
+    dict set ::trim_macros $name $registers
+    dict set ::trim_clock_pins $name $clock_pin
+    dict set ::trim_pins $clock_pin 1
+    foreach pin $registers {
+        dict set ::trim_pins $pin 1
+    }
+}
+if {[dict size $::trim_macros] == 0} {
+    error "sram_clock_trim: no SRAM in the block"
+}
+set ::trim_routed [trim_sample]
+set ::trim_base $::trim_routed
+
+set trim_channel [open $trim_report w]
+puts $trim_channel "SRAM clock windows at slow, sign-off's routed parasitics of the base database\
+    (offset = register - A_CLK, window 0 to $::trim_lead ns)"
+foreach name [dict keys $::trim_macros] {
+    trim_line $trim_channel $name $::trim_routed
+}
+
+# Shifts are taken on placement estimates from here on.
+estimate_parasitics -placement
+set ::trim_base [trim_sample]
+set sample $::trim_base
+
+# ==============================================================
+# Stage 1: registers lifted by delay buffers
+# ==============================================================
+
+puts $trim_channel "Stage 1: delay buffers ahead of registers more than $::trim_spread ns above an SRAM's earliest"
+set removed_count 0
+for {set round 0} {$round < 3} {incr round} {
+    set buffers [dict create]
+    dict for {name registers} $::trim_macros {
+        lassign [trim_window $name $sample] earliest latest arrival arrivals
+        foreach entry $arrivals {
+            lassign $entry time pin
+            if {$time - $earliest <= $::trim_spread} {
+                continue
+            }
+            set buffer [trim_delay_above [sta::sta_to_db_pin $pin]]
+            if {$buffer eq ""} {
+                puts $trim_channel [format "  %s  %+.3f ns above the earliest, no delay buffer above it" \
+                    [get_full_name $pin] [expr {$time - $earliest}]]
+                continue
+            }
+            if {[trim_reaches_macro [[trim_output $buffer] getNet] 8]} {
+                puts $trim_channel "  [get_full_name $pin]  [$buffer getName] also clocks an SRAM, kept"
+                continue
+            }
+            dict set buffers [$buffer getName] $buffer
+        }
+    }
+    if {[dict size $buffers] == 0} {
+        break
+    }
+    foreach {buffer_name buffer} $buffers {
+        puts $trim_channel "  round $round  $buffer_name removed"
+        trim_remove $buffer
+        incr removed_count
+    }
+    estimate_parasitics -placement
+    set sample [trim_sample]
+}
+foreach name [dict keys $::trim_macros] {
+    trim_line $trim_channel $name $sample
+}
+
+# ==============================================================
+# Stage 2: pins towards the middle of their room
+# ==============================================================
+
+puts $trim_channel "Stage 2: pins outside the middle third of their room"
+set trimmed 0
+dict for {name registers} $::trim_macros {
+    lassign [trim_window $name $sample] earliest latest arrival
+    set lowest [expr {$latest - $::trim_lead}]
+    set room [expr {$earliest - $lowest}]
+    if {$room <= 0.0} {
+        error [format "sram_clock_trim: registers of %s spread %.3f ns, over the %.3f ns window" \
+            $name [expr {$latest - $earliest}] $::trim_lead]
+    }
+    set target [expr {($lowest + $earliest) / 2.0}]
+    set wanted [expr {$target - $arrival}]
+    if {abs($wanted) <= $room / 6.0} {
+        continue
+    }
+
+    set macro [$::trim_block findInst $name]
+    set clock_pin [dict get $::trim_clock_pins $name]
+    set chain [trim_chain $macro]
+    set candidates {}
+    set first_delay ""
+    foreach buffer $chain {
+        foreach size $::trim_sizes {
+            if {"sg13g2_buf_$size" ne [[$buffer getMaster] getName]} {
+                lappend candidates [list resize $buffer $size]
+            }
+        }
+        if {[string match delaybuf_* [$buffer getName]]} {
+            lappend candidates [list remove $buffer ""]
+            if {$first_delay eq ""} {
+                set first_delay $buffer
+            }
+        }
+    }
+    # The delay buffers of one chain are alike, so only the first one
+    # is tried together with a smaller buffer.
+    if {$first_delay ne ""} {
+        foreach buffer $chain {
+            if {$buffer eq $first_delay} {
+                continue
+            }
+            foreach size $::trim_sizes {
+                if {"sg13g2_buf_$size" ne [[$buffer getMaster] getName]} {
+                    lappend candidates [list both $first_delay $size $buffer]
+                }
+            }
+        }
+    }
+
+    set best ""
+    set best_error $wanted
+    set best_shift 0.0
+    foreach candidate $candidates {
+        lassign $candidate kind buffer size other
+        set resized [expr {$kind eq "resize" ? $buffer : $other}]
+        if {$resized ne ""} {
+            set master [$resized getMaster]
+            $resized swapMaster [[ord::get_db] findMaster sg13g2_buf_$size]
+        }
+        if {$kind ne "resize"} {
+            set bypass [trim_bypass $buffer]
+        }
+        estimate_parasitics -placement
+        set shift [expr {[trim_arrival $clock_pin] - [dict get $sample $clock_pin]}]
+        if {$kind ne "resize"} {
+            trim_restore $bypass
+        }
+        if {$resized ne ""} {
+            $resized swapMaster $master
+        }
+        if {abs($wanted - $shift) < abs($best_error)} {
+            set best $candidate
+            set best_error [expr {$wanted - $shift}]
+            set best_shift $shift
+        }
+    }
+    if {$best eq ""} {
+        puts $trim_channel [format "  %s  %d candidates, none closer to the target (%+.3f ns)" \
+            $name [llength $candidates] $wanted]
+        estimate_parasitics -placement
+        continue
+    }
+    lassign $best kind buffer size other
+    if {$kind eq "resize"} {
+        set action "[$buffer getName] [[$buffer getMaster] getName] -> sg13g2_buf_$size"
+        trim_resize $buffer $size
+    } elseif {$kind eq "remove"} {
+        set action "[$buffer getName] removed"
+        trim_remove $buffer
+    } else {
+        set action "[$buffer getName] removed, [$other getName] [[$other getMaster] getName] -> sg13g2_buf_$size"
+        trim_resize $other $size
+        trim_remove $buffer
+    }
+    estimate_parasitics -placement
+    set sample [trim_sample]
+    puts $trim_channel [format "  %s  %s  shift %+.3f ns for %+.3f ns (room %.3f ns, %d candidates)" \
+        $name $action $best_shift $wanted $room [llength $candidates]]
+    incr trimmed
+}
+puts $trim_channel "Predicted on the routed arrivals plus the estimated shifts:"
+foreach name [dict keys $::trim_macros] {
+    trim_line $trim_channel $name $sample
+}
+close $trim_channel
+puts "sram_clock_trim: [dict size $::trim_macros] SRAMs, $removed_count register delay buffers removed,\
+    $trimmed SRAM clock paths changed, [dict size $::trim_touched] clock nets to route"

@@ -19,16 +19,36 @@ corner for the clock root and the symbol inputs.
 
 ## Status
 
-cpr_top is signed off with two own checks open. Run r15 built it with
-one `make signoff` from a clean checkout of commit 259d420, placed beside
-the locked limits so that the lock check was judged: the flow, the ECO
-and the views at 4 threads, and the full `signoff run --record` at 8
-threads beside the own checks. The sign-off run ended with SIGNOFF PASS
-(30 checks passed, lock, rebuilt and the outline goals among them;
-frozen, levels, faults and record had nothing to judge). 29 of the 31
-steps of `make signoff` passed. `make check-views` failed by 1 ps at the
-fast corner and `make check-clock` failed its SRAM clock windows, as
-described below. The record is runs/r15_make_signoff.rst.
+This commit is release 1.0 of cpr_top. Its release run, r16, is one
+`make signoff SIGNOFF_RELEASE=1` of this commit from a clean checkout,
+with the sign-off command's release bars (`--release`), and has not been
+recorded yet. The figures below come from run r15 (commit 259d420) and
+from the pre-run r16p, as each row names.
+
+Run r15 built cpr_top with one `make signoff` from a clean checkout of
+commit 259d420, placed beside the locked limits so that the lock check was
+judged: the flow, the ECO and the views at 4 threads, and the full
+`signoff run --record` at 8 threads beside the own checks. The sign-off
+run ended with SIGNOFF PASS (30 checks passed, lock, rebuilt and the
+outline goals among them; frozen, levels, faults and record had nothing to
+judge). 29 of the 31 steps of `make signoff` passed; `make check-views`
+failed by 1 ps at the fast corner and `make check-clock` failed its SRAM
+clock windows. The record is runs/r15_make_signoff.rst. A
+`signoff run --release` of run r15's build also ended with SIGNOFF PASS
+(31 passed; frozen, levels and faults not applicable).
+
+Both failures are fixed at their causes in this commit. The timing
+models' output tables are measured at the pins (commit abcea22), since
+write_timing_model keeps none of the port net's resistance. The SRAM
+window had 0.03 ns of room at three SRAMs on the routed base layout,
+because four address registers shared by all four SRAMs sat 0.1 ns after
+every other register on those pins, behind balance buffers of the tree
+builder; a new ECO stage (`flow/sram_clock_trim.tcl`) removes those
+buffers and centres each SRAM pin on the routed parasitics. Pre-run r16p
+(runs/r16p_sram_trim.rst), the 4-thread base layout of run r15 with this
+commit's ECO, passed `make check-clock` at every corner and mode (slow
+offsets 0.060 to 0.408 ns) and `make check-views` (worst 5.0 ps), and
+the committed models and pin table come from it.
 
 The RTL is frozen at commit 61b768e with one change since, commit 85d6fef,
 which guards the loads of seven operand registers because the operand
@@ -38,25 +58,6 @@ frozen at run r05 (die 1,846.56 x 1,326.78 um), which the locked limits
 hold as goals. signoff/pending is empty, since `cells = 66000` of the
 locked limits is a ceiling on the synthesized count and not the planned
 size (specification section 10).
-
-The head differs from commit 259d420 in the views and the CI build. The
-timing models' output tables are now measured at the pins (commit
-abcea22), and the models committed in views/ were rebuilt from the final
-database of run r15 (commit b59f7b4). On that database `make check-views`
-passes with a worst difference of 1.3 / 0.8 / 0.6 ps at slow, typical and
-fast, against 21.0 ps at fast in run r15, and sign-off's rebuilt check
-passes. The gate-quiet and operand hold simulations are compiled at -O0
-(commit 80ed520). No whole `make signoff` of the head has been made.
-
-The SRAM clock window miss stays open. Three of the four SRAM clock pins
-leave the 0 to 0.45 ns window of their own registers at slow (offsets
--0.028 to 0.467 ns). The post-CTS step judges each pin against the latest
-register of the whole design at placement, and routing moves the SRAM
-pins 0.05 to 0.1 ns further than the shared branch that sets the high
-end. A step that judges each pin against its own registers and
-re-centres it on the routed database has been drafted but not run to a
-routed layout. Sign-off's hold check passes and every SRAM data pin has
-at least +0.05 ns of hold after the ECO.
 
 The figures below come from run r15 (commit 259d420), or from the run or
 commit that the source names.
@@ -74,8 +75,8 @@ commit that the source names.
 | Size | about 33,000 cells | 31,174 logic cells | sign-off size check, run r15 |
 | Utilization at first placement | 53% | 53.00% in the outline frozen at run r05 (53.03% there) | `make check-floorplan`, CI of commit 259d420 |
 | Outline | 1.4:1, fixed at freeze | die 1,846.56 x 1,326.78 um (2,449,979 um2), core 1,826.40 x 1,304.10 um | goals in sign-off, run r15 |
-| Insertion delay, skew | 2.7 ns, 0.6 ns | 2.405 ns, 0.478 ns at slow (typical 1.572 / 0.311, fast 1.102 / 0.217) | `make check-clock`, run r15 |
-| SRAM clock window | each SRAM pin 0 to 0.45 ns ahead of its registers at slow | **missed** at three SRAMs, offsets -0.028 to 0.467 ns | `make check-clock`, run r15 |
+| Insertion delay, skew | 2.7 ns, 0.6 ns | 2.405 ns, 0.478 ns at slow (typical 1.572 / 0.311, fast 1.102 / 0.217); r16p 2.401 / 0.499 ns at slow | `make check-clock`, runs r15 and r16p |
+| SRAM clock window | each SRAM pin 0 to 0.45 ns ahead of its registers at slow | **missed** in r15 at three SRAMs (offsets -0.028 to 0.467 ns); met in r16p at every corner and mode, slow offsets 0.060 to 0.408 ns | `make check-clock`, runs r15 and r16p |
 | Flops behind clock gates | at least 90% | 99.34% (6,825 of 6,870) | `make check-gated`, run r15 |
 | Operand hold | shared operands held without a valid symbol | 64 registers, no change in idle, gap and two_carrier | `make check-operand-hold`, run r15 |
 | Static IR drop | 2% per rail | 0.076% VDD (0.91 mV), 0.079% VSS (0.95 mV), fed from TopMetal2 straps at a 302.4 um pitch | sign-off ir, run r15 |
@@ -83,7 +84,7 @@ commit that the source names.
 | Two carriers on a third of the cycles | at most 45% of full load | 39.2% (9.66 of 24.67 mW) | `make power`, run r15 |
 | Scan | full, chains shift | 8 chains (974 to 975 flops, and 50 on clk_reg) return their pattern | `make scan-shift`, run r15 |
 | Routing | Metal1 to Metal5, no DRC | 0 overflow, 0 router violations, 0 antenna, 0 deck markers in the ECO, KLayout DRC clean, LVS passes | sign-off, run r15 |
-| Views | models within 20 ps of the netlist | 21.0 ps at fast in run r15 (**missed**); 1.3 / 0.8 / 0.6 ps with the pin tables of commit abcea22 on run r15's database | `make check-views`, run r15 and commit b59f7b4 |
+| Views | models within 20 ps of the netlist | 21.0 ps at fast in run r15 (**missed**); 386 comparisons pass in r16p, worst 5.0 ps | `make check-views`, runs r15 and r16p |
 | Coverage | 90% lines and branches | 98.3% lines, 96.9% branches | sign-off, run r15 |
 | Mutants | 85% of all, 70% of control | 29 of 30 and 19 of 20; control mutant 91 proved to change no tracker output under the decoder bound | sign-off and `make check-confirmed-proof`, run r15 |
 | Sign-off | SIGNOFF PASS and every own script | **SIGNOFF PASS**, 30 checks with lock and rebuilt judged; 29 of 31 steps pass (views and clock fail) | `make signoff`, run r15 |
@@ -102,9 +103,9 @@ sign-off corner with the constraints of both modes, the header and pilot
 latency under contention (sections 4.1 and 4.2, with bench runs), and
 the proof for control mutant 91.
 
-Open: the SRAM clock window of `make check-clock`, a whole `make signoff`
-of the views fix (checked on run r15's database only), release 1.0 and
-its `signoff run --release`, and the items below. None of them is in
+Open: the release run r16 (a whole `make signoff` with `--release` of
+this commit, which no run has made yet: the SRAM window stage and the
+views fix have run in r16p only), and the items below. None of them is in
 signoff/pending, which holds sign-off's own checks.
 
 Control mutant 91 (carrier 1's `confirmed` never reset in the frame
@@ -188,9 +189,9 @@ c62d765, whose steps ran one after another, 26 minutes.
 | `make ci` | the landing checks above |
 | `make check-header-wait-bad` | the `header_wait` run as committed, then with each failing input of tests/cases/header_wait_bad |
 | `make synth` ... `make finish` | the flow stages under build/flow (synth, floorplan, place, cts, route, finish) |
-| `make eco` | capacitance, setup and hold repair on the routed database with sign-off's parasitics, then rounds of the PDK deck's routing rules with a new route of the nets at each marker (variant eco) |
+| `make eco` | capacitance resizing, the SRAM clock window stage, setup and hold repair on the routed database with sign-off's parasitics, then rounds of the PDK deck's routing rules with a new route of the nets at each marker (variant eco) |
 | `make check-eco-drc` | the deck's routing rules on the final layout, mapped to nets (failing input: `make check-eco-drc-bad`) |
-| `make signoff` | clean build to GDS and the ECO at 4 threads (`FLOW_CORES`), the views, then `signoff run --record` at 8 threads (`NUM_CORES`) beside every own check with its failing input in three lanes; 2 hours 50 minutes in run r15 |
+| `make signoff` | clean build to GDS and the ECO at 4 threads (`FLOW_CORES`), the views, then `signoff run --record` at 8 threads (`NUM_CORES`) beside every own check with its failing input in three lanes; 2 hours 50 minutes in run r15. `SIGNOFF_RELEASE=1` adds `--release`, the sign-off command's release bars |
 | `make check-clock`, `make check-gated` | insertion delay, skew and SRAM clock windows at every corner and mode, flops behind clock gates |
 | `make scan-shift` | shifts a pattern through every scan chain of the final netlist |
 | `make power` | full-load, idle and two-carrier power at typical from testbench activity |
