@@ -13,12 +13,11 @@ STEP_LOGS=build/signoff-own
 cores=${NUM_CORES:-8}
 flow_cores=${FLOW_CORES:-4}
 
-# SIGNOFF_RELEASE=1 runs the sign-off command with its release bars
-# (--release), as the release run does.
-release_args=()
-if [ "${SIGNOFF_RELEASE:-0}" = 1 ]; then
-    release_args=(--release)
-fi
+# SIGNOFF_RELEASE=1 adds a second sign-off run with the release bars
+# (--release), as the release run does. The command refuses --release
+# together with --record (run r16), so the release run follows the
+# recording run, in a folder of its own.
+release=${SIGNOFF_RELEASE:-0}
 
 # Flow from a clean folder
 if [ "${SIGNOFF_KEEP_FLOW:-0}" != 1 ]; then
@@ -42,8 +41,14 @@ step views make --no-print-directory views check-views "$final" NUM_CORES="$flow
 # beside it in three lanes of two or three threads, which share no build
 # folder with it or with each other.
 expect signoff
+if [ "$release" = 1 ]; then
+    expect release
+fi
 (
-    step signoff signoff run signoff/cpr_top.toml --record "${release_args[@]}" -j "$cores"
+    step signoff signoff run signoff/cpr_top.toml --record -j "$cores"
+    if [ "$release" = 1 ]; then
+        step release signoff run signoff/cpr_top.toml --release -j "$cores" --out build/signoff-release
+    fi
 ) &
 
 expect gating gating_bad gating_shared gating_shared_bad confirmed confirmed_bad
