@@ -110,28 +110,31 @@ clk_core and clk_reg are balanced by the block's own trees. The chip's
 tree must deliver each clock to its pin so that the pin's arrival plus the
 block's insertion delay meets the chip-side register of each interface.
 The figures below are from ``make check-clock`` on the final layout of
-run r15 (late arrivals at every register and SRAM clock pin, 5% OCV, one
-corner a session, RC of the flow's extraction rules), the same in the
-func and shift modes.
+the release run r16 (late arrivals at every register and SRAM clock pin,
+5% OCV, one corner a session, RC of the flow's extraction rules), the
+same in the func and shift modes.
 
 =======  ======================  ======================  ===================
 Corner   clk_core latest (ns)    clk_core earliest (ns)  clk_reg latest (ns)
 =======  ======================  ======================  ===================
-slow     2.405                   1.927                   0.843
-typical  1.572                   1.261                   0.542
-fast     1.102                   0.885                   0.377
+slow     2.401                   1.902                   0.843
+typical  1.563                   1.248                   0.542
+fast     1.102                   0.873                   0.377
 =======  ======================  ======================  ===================
 
 The clk_core limits are 2.7 ns of insertion and 0.6 ns of skew. The
-latest clk_core sink is a register of the header decoder at slow and
-typical and of the carrier control at fast, and the earliest is carrier
-1's SRAM clock pin at every corner. clk_reg reaches its 50 flip-flops
-with 0.006 to 0.013 ns of skew. Each SRAM clock pin should stand 0 to
-0.45 ns ahead of its own registers at slow (the window scaled by
-insertion delay at typical and fast). In run r15 this is missed at three
-SRAMs: their registers arrive -0.028 to 0.467 ns after their SRAM pin at
-slow, so a register of carriers 0 and 2 is clocked up to 28 ps before
-its SRAM. Sign-off's hold check passes on every SRAM pin (run r15).
+latest clk_core sink is a register of the input stage at slow, of the
+header decoder at typical and of the carrier control at fast, and the
+earliest is carrier 0's SRAM clock pin at slow and typical and carrier
+2's at fast. clk_reg reaches its 50 flip-flops with 0.006 to 0.013 ns of
+skew. Each SRAM clock pin stands 0 to 0.45 ns ahead of its own registers
+at slow (the window scaled by insertion delay at typical and fast). In
+run r16 the registers arrive 0.060 to 0.408 ns after their SRAM pin at
+slow, 0.039 to 0.273 ns at typical and 0.024 to 0.193 ns at fast, inside
+every window. Run r15 missed it at three SRAMs (-0.028 to 0.467 ns at
+slow); the ECO's SRAM clock stage now removes the balance buffers that
+held four shared address registers late and centres each SRAM pin on the
+routed parasitics (specification section 8).
 
 The clk_core to clk_reg crossings and both asynchronous resets carry
 ``set_max_delay -ignore_clock_latency`` with ``set_false_path -hold``. The
@@ -225,6 +228,11 @@ On the final layout of run r12, whose gates open only with work, the
 drops were 0.89 mV (0.074%) on VDD and 1.29 mV (0.108%) on VSS. Their
 worst points were not extracted.
 
+On the final layout of the release run r16 (sign-off power 26.15 mW) the
+drops were 0.90 mV (0.075%) on VDD, worst at a clock buffer at (975.6,
+726.3) um, and 0.95 mV (0.079%) on VSS, worst at an output buffer at
+(1,833.6, 623.9) um.
+
 The drop on run r04's layout was also analysed for coarser feeds, which
 gave 0.120% on VDD at a 604.8 um pitch and 0.362% with a single pair at
 the south edge. Most of the drop arises below TopMetal1, so the TopMetal2
@@ -238,7 +246,7 @@ well as dynamic drop and current density.
 
 Scan is full and is inserted by the flow. The chains are given below,
 with lengths from the chain trace of ``make scan-shift`` on the final
-netlist of run r15.
+netlist of run r16.
 
 =====  ==========================  ========  ==========================
 Chain  Ports                       Clock     Flip-flops
@@ -440,21 +448,21 @@ proportion to the load, so the specified load alone would hide most of
 such a miss. Output hold is not compared, because the model holds the
 late clock-to-output only.
 
-On the layout of the 4-thread pre-run of commit 259d420 the check gave
-the worst differences below (680 figures compared at each corner). The
-transitions are the worst of both loads.
+In the release run r16 the check gave the worst differences below (680
+figures compared at each corner). The transitions are the worst of both
+loads.
 
 =======  ============================  ==========================  ============================  =====================  =========================
 Corner   Setup                         Hold                        Transition                    Setup at 150 fF        Output hold, not compared
 =======  ============================  ==========================  ============================  =====================  =========================
-slow     1.3 ps (``out_carrier[1]``)   0.1 ps (``in_carrier[1]``)  3.0 ps (``out_pls_code[0]``)  1.2 ps (``out_i[2]``)  86.9 ps (``out_valid``)
-typical  0.8 ps (``out_i[4]``)         0.1 ps (``reg_wdata[0]``)   3.2 ps (``out_i[4]``)         3.1 ps (``out_i[4]``)  64.3 ps (``out_valid``)
-fast     0.6 ps (``out_pls_code[6]``)  0.1 ps (``reg_req``)        5.0 ps (``out_i[4]``)         3.1 ps (``out_i[4]``)  51.4 ps (``scan_out[6]``)
+slow     1.2 ps (``out_carrier[1]``)   0.1 ps (``in_i[7]``)        3.0 ps (``out_pls_code[0]``)  1.1 ps (``out_i[6]``)  89.3 ps (``out_valid``)
+typical  0.8 ps (``out_i[4]``)         0.1 ps (``in_carrier[0]``)  3.2 ps (``out_i[4]``)         3.1 ps (``out_i[4]``)  66.6 ps (``out_valid``)
+fast     0.6 ps (``out_pls_code[6]``)  0.1 ps (``reg_req``)        5.0 ps (``out_i[4]``)         3.1 ps (``out_i[4]``)  51.7 ps (``out_valid``)
 =======  ============================  ==========================  ============================  =====================  =========================
 
 With the tables as ``write_timing_model`` writes them, the setup
-differences on that layout were 15.3, 18.5 and 21.0 ps at
-``scan_out[6]`` (slow, typical, fast), and the fast corner failed.
+differences on the layout of run r15 were 15.3, 18.5 and 21.0 ps at
+``scan_out[6]`` (slow, typical, fast), and the fast corner failed there.
 
 A slow model built on the nominal RC corner differs from the netlist by
 up to 166 ps in setup and 101 ps in hold at slow. A typical model whose
@@ -471,14 +479,15 @@ Power is given at typical from testbench activity on the final netlist
 (``make power``: Verilator with cells from Liberty, SAIF over a steady
 window of each run, OpenROAD's report_power with the flow's extraction).
 The ratio targets count standard cells only. The figures are from
-``make power`` in run r15 (commit 259d420, RTL of commit 85d6fef).
+``make power`` in the release run r16 (commit 2c94377, RTL of commit
+85d6fef).
 
 ============  =============  =======  ==========  =====  =====  ========  ======
 Run           Window (us)    Total    Std cells   SRAM   Clock  Ratio     Target
 ============  =============  =======  ==========  =====  =====  ========  ======
-workload      100 to 1,700   27.25    24.67       2.58   10.92  100%      full load
-idle          20 to 170      1.42     1.41        0.00   1.07   5.7%      15%
-two_carrier   100 to 1,000   10.29    9.66        0.63   4.72   39.2%     45%
+workload      100 to 1,700   27.13    24.55       2.58   10.80  100%      full load
+idle          20 to 170      1.42     1.41        0.00   1.07   5.8%      15%
+two_carrier   100 to 1,000   10.25    9.62        0.63   4.68   39.2%     45%
 ============  =============  =======  ==========  =====  =====  ========  ======
 
 Power is in mW. The clock column is the clock network (buffers, delay

@@ -1,15 +1,15 @@
 name,figure,value
 cpr_top,bench_symbols_per_kcycle,1000
-cpr_top,cell_area_um2,833996
+cpr_top,cell_area_um2,833570
 cpr_top,core_area_um2,2.38181e+06
 cpr_top,die_area_um2,2.44998e+06
 cpr_top,excepted_endpoints,2744
 cpr_top,exceptions,10
-cpr_top,hold_slack_ns,0.046937
+cpr_top,hold_slack_ns,0.040487
 cpr_top,max_delays_ns,48.51
 cpr_top,period_ns,8.51
-cpr_top,power_mw,26.2705
-cpr_top,setup_slack_ns,0.282228
+cpr_top,power_mw,26.1545
+cpr_top,setup_slack_ns,0.274244
 cpr_top,synth_cells,39747
 cpr_top,timed_endpoints,30230
-cpr_top,wire_length_um,2.45181e+06
+cpr_top,wire_length_um,2.45119e+06
