@@ -312,10 +312,29 @@ fast       1.32 V, -40 C (SRAM -55 C)   minimum    cpr_top_fast.lib
 ------------------------
 
 The abstract obstructs Metal1 to TopMetal1 over the whole outline, so the
-chip may route only TopMetal2 over the block. It carries no antenna
-figures, so an antenna diode should be placed on every chip net that
-enters the block. The netlist keeps tie cells, antenna diodes and the
-clock tree's dummy loads, and serves simulation and timing but not LVS.
+chip may route only TopMetal2 over the block. ``write_abstract_lef``
+writes no antenna figures, so flow/abstract_antenna.py adds them to every
+signal pin from the final database, in the LEF terms given below. The
+chip's antenna check can then count the block's side of each net that
+crosses the edge.
+
+=======================  =================================================
+LEF statement            Value
+=======================  =================================================
+ANTENNAGATEAREA          gate area of the cell inputs on the pin's net
+                         (the input buffers), oxide model OXIDE1
+ANTENNADIFFAREA          diffusion area on the net (the output buffer or
+                         tie cell, and an antenna diode where one is placed)
+ANTENNAPARTIALMETALAREA  area of the net's routed metal inside the block,
+                         by layer, with the pin shape
+ANTENNAPARTIALCUTAREA    area of the net's vias inside the block, by cut
+                         layer
+=======================  =================================================
+
+The areas of the routed metal are the sums of the stored wire rectangles,
+so the overlaps at bends count twice and the figures are slightly high.
+The netlist keeps tie cells, antenna diodes and the clock tree's dummy
+loads, and serves simulation and timing but not LVS.
 
 8.2 Parasitics
 --------------

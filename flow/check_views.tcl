@@ -128,6 +128,34 @@ if {$master ne "NULL"} {
     verdict lef_pin_layers [expr {![llength $high_pins]}] \
         "signal pins above $::env(VIEWS_SIGNAL_TOP_LAYER): {[lsort -unique $high_pins]}"
 
+    # Antenna figures, read from the text since odb gives them to Tcl only
+    # through output arguments
+    set file [open $views/cpr_top.lef]
+    set pin ""
+    set figures {}
+    foreach line [split [read $file] \n] {
+        if {[regexp {^  PIN (\S+)$} $line -> pin]} {
+            continue
+        }
+        if {$pin ne "" && [regexp {^    (ANTENNAGATEAREA|ANTENNADIFFAREA) ([0-9.]+) ;$} $line -> kind value]
+            && $value > 0} {
+            dict lappend figures $pin $kind
+        }
+        if {[regexp {^  END } $line]} {
+            set pin ""
+        }
+    }
+    close $file
+    set bare {}
+    dict for {name direction} $pins {
+        set kind [expr {$direction eq "OUTPUT" ? "ANTENNADIFFAREA" : "ANTENNAGATEAREA"}]
+        if {![dict exists $figures $name] || $kind ni [dict get $figures $name]} {
+            lappend bare $name
+        }
+    }
+    verdict lef_antenna [expr {![llength $bare]}] \
+        "signal pins without their gate or diffusion area: {[lsort $bare]}"
+
     foreach {name use} {VDD POWER VSS GROUND} {
         set found [expr {[dict exists $supplies $name] ? [dict get $supplies $name] : {}}]
         verdict "lef_supply $name" \

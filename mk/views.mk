@@ -83,7 +83,14 @@ $(VIEWS_SESSION_OUT) &: $(FLOW_RESULTS)/6_final.odb flow/views.tcl
 	echo "views: abstract, netlist and nominal SPEF in $$((SECONDS - start)) s"
 	grep '^INFO views' $(VIEWS_WORK)/views.log
 
-$(VIEWS_DIR)/cpr_top.lef: $(VIEWS_WORK)/cpr_top_abstract.lef
+$(VIEWS_WORK)/cpr_top_antenna.lef: $(VIEWS_WORK)/cpr_top_abstract.lef $(FLOW_RESULTS)/6_final.odb flow/abstract_antenna.py
+	rm -f $@
+	$(VIEWS_RUN) openroad -python -exit -no_splash flow/abstract_antenna.py $(FLOW_RESULTS)/6_final.odb $< $@ \
+		> $(VIEWS_WORK)/abstract_antenna.log 2>&1 \
+		|| { tail -20 $(VIEWS_WORK)/abstract_antenna.log; rm -f $@; exit 1; }
+	grep '^INFO abstract_antenna' $(VIEWS_WORK)/abstract_antenna.log
+
+$(VIEWS_DIR)/cpr_top.lef: $(VIEWS_WORK)/cpr_top_antenna.lef
 	{ $(call views_header,#,cpr_top.lef,Abstract of cpr_top,committed); cat $<; } > $@.tmp
 	mv $@.tmp $@
 

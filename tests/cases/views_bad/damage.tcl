@@ -47,7 +47,16 @@ set last  [lsearch -exact $lines "  END out_valid"]
 if {$first < 0 || $last < $first} {
     error "damage.tcl: no pin out_valid in cpr_top.lef"
 }
-write_lines $bad/cpr_top.lef [lreplace $lines $first $last]
+set lines [lreplace $lines $first $last]
+
+# and without the gate area of in_valid
+set first [lsearch -exact $lines "  PIN in_valid"]
+set gate  [lsearch -regexp -start $first $lines {^    ANTENNAGATEAREA }]
+set last  [lsearch -exact -start $first $lines "  END in_valid"]
+if {$first < 0 || $gate < 0 || $gate > $last} {
+    error "damage.tcl: no gate area on in_valid in cpr_top.lef"
+}
+write_lines $bad/cpr_top.lef [lreplace $lines $gate $gate]
 
 # Slow model built on the nominal RC corner instead of the maximum one
 set lines [read_lines $slow_nominal]
