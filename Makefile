@@ -35,8 +35,10 @@ synth floorplan place cts route finish:
 # ECO: setup and hold repair on the routed base database, with sign-off's own
 # parasitics of that database, as the variant eco. The stages before
 # filler placement are copied, so ORFS starts again at the filler step.
-# The stage then checks its routing with the PDK's DRC deck and routes the
-# nets at each marker again, for at most ECO_DRC_ROUNDS rounds.
+# The stage then gives an antenna diode to each macro input whose net
+# breaks the cumulative ratio once the macro's own ratio is added, checks
+# its routing with the PDK's DRC deck and routes the nets at each marker
+# again, for at most ECO_DRC_ROUNDS rounds.
 ECO_RESULTS    = $(FLOW_WORK)/results/ihp-sg13g2/cpr_top/eco
 ECO_WORK       = build/eco
 ECO_DRC_ROUNDS ?= 3
@@ -62,6 +64,8 @@ eco: $(FLOW_WORK)/flow_settings.sh
 		PRE_FILLCELL_TCL=$(CURDIR)/flow/eco.tcl \
 		ECO_DRC_DIR=$(abspath $(ECO_WORK))/drc \
 		ECO_DRC_ROUNDS=$(ECO_DRC_ROUNDS) \
+		MACRO_ANTENNA_ROUNDS=2 \
+		MACRO_ANTENNA_DIODE=sg13g2_antennanp \
 		ECO_PARASITICS=$(abspath $(ECO_WORK))/signoff/parasitics \
 		ECO_SETUP_MARGIN=0.05 \
 		ECO_HOLD_MARGIN=0.05 \
@@ -90,6 +94,30 @@ check-eco-drc-bad: $(FLOW_WORK)/flow_settings.sh
 			|| { echo "check_eco_drc missed: $$line"; exit 1; }; \
 	done < $(ECO_DRC_BAD)/expected.txt
 	grep '^eco drc: ' $(ECO_WORK)/drc_bad/check.log
+
+# Antenna ratio of every SRAM input and port net input with the areas that
+# check_antennas leaves out added (flow/macro_antenna.tcl). The check must
+# fail on the base layout, whose two such inputs the ECO stage mends.
+MACRO_ANTENNA_ODB     ?= $(ECO_RESULTS)/6_final.odb
+MACRO_ANTENNA_BAD_ODB ?= $(FLOW_WORK)/results/ihp-sg13g2/cpr_top/base/6_final.odb
+MACRO_ANTENNA_WORK     = build/macro-antenna
+MACRO_ANTENNA_BAD      = tests/cases/macro_antenna_bad
+MACRO_ANTENNA_RUN      = openroad -exit -no_init -threads $(NUM_CORES) scripts/check_macro_antenna.tcl
+
+.PHONY: check-macro-antenna check-macro-antenna-bad
+check-macro-antenna: $(FLOW_WORK)/flow_settings.sh
+	. ./$< && MACRO_ANTENNA_ODB=$(MACRO_ANTENNA_ODB) $(MACRO_ANTENNA_RUN)
+
+check-macro-antenna-bad: $(FLOW_WORK)/flow_settings.sh
+	rm -rf $(MACRO_ANTENNA_WORK)
+	mkdir -p $(MACRO_ANTENNA_WORK)
+	. ./$< && ! MACRO_ANTENNA_ODB=$(MACRO_ANTENNA_BAD_ODB) $(MACRO_ANTENNA_RUN) \
+		> $(MACRO_ANTENNA_WORK)/check_bad.log 2>&1
+	while read -r line; do \
+		grep -qE "$$line" $(MACRO_ANTENNA_WORK)/check_bad.log \
+			|| { echo "check_macro_antenna missed: $$line"; exit 1; }; \
+	done < $(MACRO_ANTENNA_BAD)/expected.txt
+	grep -E '^FAIL macro_antenna|^macro_antenna: ' $(MACRO_ANTENNA_WORK)/check_bad.log
 
 # ==============================================================
 # Flow checks

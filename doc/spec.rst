@@ -948,6 +948,37 @@ routing, and ``make check-eco-drc-bad`` shows it failing on planted
 Metal2 spacing faults. Sign-off's drc check still runs the whole deck on
 the final GDS, which carries the fillers that this check does not see.
 
+9.2 Antenna ratio at macro inputs and ports
+-------------------------------------------
+
+The router's antenna check (``check_antennas``) counts the routed wires
+of a net against the gates that the cell and macro LEFs give, and leaves
+out two areas that the kit's antenna deck counts in the GDS. An SRAM
+input carries its own metal inside the macro, which the SRAM's LEF gives
+as a cumulative ratio (ANTENNAMAXAREACAR, 54 to 56 on the address pins),
+and a port's net carries the block's pin shape (0.144 um2 on Metal2 or
+Metal3). On the final layout of run r16 the two nets below passed the
+router's check and broke the kit's cumulative limit of 200 once the
+deck's count was made with a diode counted only on the layers that join
+it to the gate.
+
+=========================================  ================  ======  =====================
+Input                                      check_antennas    Added   Deck, diode by layer
+=========================================  ================  ======  =====================
+SRAM of carrier 0, A_ADDR[6] (Metal2)      171.5             55.4    227.3
+input buffer of reg_wdata[13] (Metal3)     199.95            0.72    200.7
+=========================================  ================  ======  =====================
+
+The ECO stage therefore takes, after its routing, each SRAM input and
+each cell input on the net of an input port, adds the missing ratio to
+the cumulative ratios that ``check_antennas`` reports for that pin, and
+gives an input at or over the limit an antenna diode (sg13g2_antennanp)
+beside its pin, with every other cell held in place. The nets with a new
+diode are routed again, and the check repeats for at most two rounds,
+after which the stage fails. ``make check-macro-antenna`` runs the same
+check on the final layout, and ``make check-macro-antenna-bad`` shows it
+failing on the base layout, which holds the two inputs above.
+
 10 Size
 =======
 

@@ -131,6 +131,30 @@ proc eco_route {route_args} {
 }
 eco_route $route_args
 
+# Macro input antennas
+# The diodes are placed in an incremental global route of their own,
+# so that the nets that gain a pin get new guides.
+source [file join [file dirname [info script]] macro_antenna.tcl]
+set antenna_figures [macro_antenna_figures]
+for {set round 0} {1} {incr round} {
+    set over [macro_antenna_check $antenna_figures]
+    if {[llength $over] == 0} {
+        break
+    }
+    if {$round >= $::env(MACRO_ANTENNA_ROUNDS)} {
+        error "eco: [llength $over] macro inputs over the antenna rule after $round rounds"
+    }
+    global_route -start_incremental
+    foreach net [macro_antenna_diodes $over] {
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+        }
+    }
+    global_route -end_incremental
+    eco_route $route_args
+}
+
 # PDK deck rounds
 # The router's own rules accept some shapes that the PDK's DRC deck flags
 # (run r10: a 5 nm Metal2 jog between stacked Via1 and Via2 pads). The

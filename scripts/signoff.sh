@@ -74,7 +74,8 @@ expect gate_quiet operand_hold gate_quiet_bad operand_hold_bad header_wait_bad p
     step power_bad       make --no-print-directory power-bad "$final" NUM_CORES=3
 ) &
 
-expect clock clock_bad gated gated_bad scan scan_bad sources sources_bad views_bad pins pins_bad eco_drc_bad
+expect clock clock_bad gated gated_bad scan scan_bad sources sources_bad views_bad pins pins_bad eco_drc_bad \
+    macro_antenna macro_antenna_bad
 (
     step clock       make --no-print-directory check-clock "$final" NUM_CORES=2
     step clock_bad   make --no-print-directory check-clock-bad "$final" NUM_CORES=2
@@ -88,6 +89,8 @@ expect clock clock_bad gated gated_bad scan scan_bad sources sources_bad views_b
     step pins        make --no-print-directory check-pin-table "$final"
     step pins_bad    make --no-print-directory check-pin-table-bad "$final"
     step eco_drc_bad make --no-print-directory check-eco-drc-bad NUM_CORES=2
+    step macro_antenna     make --no-print-directory check-macro-antenna NUM_CORES=2
+    step macro_antenna_bad make --no-print-directory check-macro-antenna-bad NUM_CORES=2
 ) &
 
 wait
