@@ -12,8 +12,8 @@ and propagated after it (r03). Overflow is the count of overflowed global
 cells, and DRC the detailed router's final violation count. The r04 slack
 is the final report's, with the flow SDC (test_mode and scan_enable free).
 From r05 on, WNS and hold are sign-off's worst over both modes and all
-three corners, r05 before its ECO and r06 and r08 to r16 after it (r16p
-from sign-off's timing group alone). For r07 they
+three corners, r05 before its ECO and r06 and r08 to r18 after it (r16p
+and r18p from sign-off's timing group alone). For r07 they
 are the slacks that its ECO session read on sign-off's parasitics before
 the repair, since its sign-off run was stopped.
 
@@ -37,6 +37,9 @@ r14    sign-off    +0.469    0.00    +0.042        0         0    562,275      r
 r15    sign-off    +0.282    0.00    +0.047        0         0    562,131      r15_make_signoff.rst (operand hold RTL)
 r16p   timing      +0.274    0.00    +0.040        0         0    562,131      r16p_sram_trim.rst (SRAM window ECO)
 r16    sign-off    +0.274    0.00    +0.040        0         0    562,131      r16_make_signoff.rst (release 1.0)
+r17    sign-off    +0.274    0.00    +0.040        0         0    562,131      r17_make_signoff.rst (make signoff)
+r18p   timing      +0.274    0.00    +0.040        0         0    562,131      r18p_macro_antenna.rst (antenna ECO)
+r18    sign-off    +0.274    0.00    +0.040        0         0    562,131      r18_make_signoff.rst (release 1.1)
 =====  ==========  ========  ======  ============  ========  ===  ===========  ======================================
 
 Cell area is the synthesized logic area in um2, buffers and ties aside.

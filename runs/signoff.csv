@@ -1,6 +1,6 @@
 name,figure,value
 cpr_top,bench_symbols_per_kcycle,1000
-cpr_top,cell_area_um2,833570
+cpr_top,cell_area_um2,833581
 cpr_top,core_area_um2,2.38181e+06
 cpr_top,die_area_um2,2.44998e+06
 cpr_top,excepted_endpoints,2744
@@ -12,4 +12,4 @@ cpr_top,power_mw,26.1545
 cpr_top,setup_slack_ns,0.274244
 cpr_top,synth_cells,39747
 cpr_top,timed_endpoints,30230
-cpr_top,wire_length_um,2.45119e+06
+cpr_top,wire_length_um,2.4512e+06
