@@ -110,7 +110,7 @@ clk_core and clk_reg are balanced by the block's own trees. The chip's
 tree must deliver each clock to its pin so that the pin's arrival plus the
 block's insertion delay meets the chip-side register of each interface.
 The figures below are from ``make check-clock`` on the final layout of
-the release run r16 (late arrivals at every register and SRAM clock pin,
+the release run r18 (late arrivals at every register and SRAM clock pin,
 5% OCV, one corner a session, RC of the flow's extraction rules), the
 same in the func and shift modes.
 
@@ -129,10 +129,10 @@ earliest is carrier 0's SRAM clock pin at slow and typical and carrier
 2's at fast. clk_reg reaches its 50 flip-flops with 0.006 to 0.013 ns of
 skew. Each SRAM clock pin stands 0 to 0.45 ns ahead of its own registers
 at slow (the window scaled by insertion delay at typical and fast). In
-run r16 the registers arrive 0.060 to 0.408 ns after their SRAM pin at
+run r18 the registers arrive 0.060 to 0.408 ns after their SRAM pin at
 slow, 0.039 to 0.273 ns at typical and 0.024 to 0.193 ns at fast, inside
-every window. Run r15 missed it at three SRAMs (-0.028 to 0.467 ns at
-slow); the ECO's SRAM clock stage now removes the balance buffers that
+every window, as in run r16. Run r15 missed it at three SRAMs (-0.028
+to 0.467 ns at slow); the ECO's SRAM clock stage now removes the balance buffers that
 held four shared address registers late and centres each SRAM pin on the
 routed parasitics (specification section 8).
 
@@ -228,7 +228,8 @@ On the final layout of run r12, whose gates open only with work, the
 drops were 0.89 mV (0.074%) on VDD and 1.29 mV (0.108%) on VSS. Their
 worst points were not extracted.
 
-On the final layout of the release run r16 (sign-off power 26.15 mW) the
+On the final layout of the release run r18 (sign-off power 26.15 mW, as
+in run r16) the
 drops were 0.90 mV (0.075%) on VDD, worst at a clock buffer at (975.6,
 726.3) um, and 0.95 mV (0.079%) on VSS, worst at an output buffer at
 (1,833.6, 623.9) um.
@@ -246,7 +247,7 @@ well as dynamic drop and current density.
 
 Scan is full and is inserted by the flow. The chains are given below,
 with lengths from the chain trace of ``make scan-shift`` on the final
-netlist of run r16.
+netlist of run r18, the same as in run r16.
 
 =====  ==========================  ========  ==========================
 Chain  Ports                       Clock     Flip-flops
@@ -467,7 +468,8 @@ proportion to the load, so the specified load alone would hide most of
 such a miss. Output hold is not compared, because the model holds the
 late clock-to-output only.
 
-In the release run r16 the check gave the worst differences below (680
+In the release run r18 the check gave the worst differences below, the
+same as in run r16 (680
 figures compared at each corner). The transitions are the worst of both
 loads.
 
@@ -498,7 +500,7 @@ Power is given at typical from testbench activity on the final netlist
 (``make power``: Verilator with cells from Liberty, SAIF over a steady
 window of each run, OpenROAD's report_power with the flow's extraction).
 The ratio targets count standard cells only. The figures are from
-``make power`` in the release run r16 (commit 2c94377, RTL of commit
+``make power`` in the release run r18 (commit e84cd36, RTL of commit
 85d6fef).
 
 ============  =============  =======  ==========  =====  =====  ========  ======

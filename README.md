@@ -10,162 +10,111 @@ updates phase and frequency, and the data symbols between two references
 are read back, rotated by the interpolated phase and sent to the soft
 demapper as 10-bit I and Q.
 
-![Routed cpr_top, run r16](doc/cpr_top_routed.png)
+![Routed cpr_top, run r18](doc/cpr_top_routed.png)
 
-The picture is the routed layout of run r16 after its ECO: four macros in
+The picture is the routed layout of run r18 after its ECO: four macros in
 rows against the north and south edges, facing one central channel that
 holds all the logic (Metal3 in yellow), with a pocket at the southwest
 corner for the clock root and the symbol inputs.
 
 ## Status
 
-Release 1.0 of cpr_top is commit 2c94377 (tag `v1.0`). Its release run,
-r16, built it with one `make signoff SIGNOFF_RELEASE=1 NUM_CORES=8` from
-a clean checkout placed beside the locked limits, so that the lock check
-was judged: the flow, the ECO and the views at 4 threads, then the own
-checks in three lanes. All 30 own steps passed, `make check-views` and
-`make check-clock` among them, which had failed in run r15. The sign-off
-step itself failed at once with SIGNOFF ERROR, because the script gave
-the command `--release` together with `--record`, which it refuses ("CI
-and releases compare figures with the record; write it in a run of your
-own"). The two sign-off runs were then made by hand on the same build,
-as the corrected scripts/signoff.sh now makes them: `signoff run
---release` ended with **SIGNOFF PASS** (31 passed; frozen, levels and
-faults not applicable), and `signoff run --record`, which also runs the
-kit's extra DRC rules, ended with **SIGNOFF PASS** as well (30 passed;
-frozen, levels, faults and record not applicable, the record written to
-runs/signoff.csv). The record is runs/r16_make_signoff.rst. The
-correction is commit e1e17c7, and no whole `make signoff` of it has been
-made.
+Release 1.1 of cpr_top is commit e84cd36. Its release run, r18, built it
+with one `make signoff SIGNOFF_RELEASE=1 NUM_CORES=8` from a clean
+checkout placed beside the locked limits, so that the lock check was
+judged: the flow, the ECO and the views at 4 threads, then the recording
+sign-off run, the release sign-off run and the own checks in three lanes.
+All 34 steps passed, and `signoff run --record` ended with **SIGNOFF PASS** (30 passed;
+frozen, levels, faults and record not applicable) and `signoff run
+--release` with **SIGNOFF PASS** (31 passed). The record is
+runs/r18_make_signoff.rst, and runs/signoff.csv holds its figures.
+signoff/pending is empty.
 
-The layout of run r16 is the layout of its pre-run r16p, DEF for DEF.
-Two fixes at their causes separate it from run r15. The timing models'
-output tables are measured at the pins (commit abcea22), since
-write_timing_model keeps none of the port net's resistance; the worst
-model difference is now 5.0 ps against 20 ps. The SRAM clock window had
-0.03 ns of room at three SRAMs on the routed base layout, because four
-address registers shared by all four SRAMs sat 0.1 ns after every other
-register on those pins, behind balance buffers of the tree builder. A
-new ECO stage (`flow/sram_clock_trim.tcl`) removes those buffers and
-centres each SRAM pin on the routed parasitics, and every window is now
-met at every corner and mode (runs/r16p_sram_trim.rst).
+Release 1.1 differs from release 1.0 (commit 2c94377, tag `v1.0`) in two
+antenna diodes and the hand-off abstract. The router's antenna check
+leaves out an SRAM input's own metal and the block's pin shapes, so on
+the layout of release 1.0 an SRAM address net reached a cumulative ratio
+of 227 and the net of port reg_wdata[13] 200.7 against the kit's 200,
+counted by the kit's antenna deck with each diode taken only on the
+layers that join it. The ECO stage now adds those areas and puts a diode
+beside each such input (`flow/macro_antenna.tcl`, spec section 9.2,
+runs/r18p_macro_antenna.rst), and the abstract carries antenna figures
+on every signal pin. Run r17, one whole `make signoff` of release 1.0
+with its record (commit e6c3ece), passed all 32 steps with both sign-off
+runs.
 
 The RTL is frozen at commit 61b768e with one change since, commit 85d6fef,
 which guards the loads of seven operand registers because the operand
 hold check failed on them (specification section 10.1). It synthesizes
-to 31,174 logic cells (sign-off size check, runs r15 and r16) in the outline
-frozen at run r05 (die 1,846.56 x 1,326.78 um), which the locked limits
-hold as goals. signoff/pending is empty, since `cells = 66000` of the
-locked limits is a ceiling on the synthesized count and not the planned
-size (specification section 10).
+to 31,174 logic cells (sign-off size check, runs r15 to r18) in the
+outline frozen at run r05 (die 1,846.56 x 1,326.78 um), which the locked
+limits hold as goals. `cells = 66000` of the locked limits is a ceiling on
+the synthesized count and not the planned size (specification section
+10).
 
-The figures below come from the release run r16 (commit 2c94377), or from
-the run or commit that the source names.
+The figures below come from the release run r18 (commit e84cd36), or
+from the run or commit that the source names.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Core clock | 117.5 MHz (8.51 ns) | setup WNS +0.274 ns at slow, hold +0.040 ns at fast, both modes | sign-off, run r16 |
-| Register port clock | 50 MHz (20 ns) | met in sign-off, both modes | sign-off, run r16 |
-| Throughput | a symbol every cycle without loss | 1000 symbols per kcycle (`test=workload`), also on the final netlist (gatesim) | sign-off, run r16 |
-| Pilot latency | at most 47 cycles | 40 cycles, worst of 44 pilot blocks, and 40 after 200 idle cycles (`test=gap`) | bench in sign-off, run r16 |
-| Pilot latency under contention | 138 cycles, 182 beside a header segment, 192 after a contended header (section 4.2) | 136, 165 and 159 cycles (`test=pilot_wait`, `test=header_wait`), also on both netlists | bench and gatesim in sign-off, run r16 |
-| Header latency to first output | at most 83 cycles | 70 cycles, also after 200 idle cycles | bench in sign-off, run r16 |
-| Header latency under contention | 206 cycles for the fullest carrier, 3,467 for a short last segment beside full ones (section 4.1) | 202 cycles, worst of 20 headers (`test=header_wait`); 3,339 cycles (`test=short_header`); also on both netlists | bench and gatesim in sign-off, run r16 |
-| Buffer occupancy | 2,048 symbols, 2,030 budgeted with the allowance | 2,003 with the 300-cycle stall and contention (`test=header_wait`), on RTL and both netlists; 1,996 in the abstract occupancy model | bench and gatesim in sign-off, run r16; `test_contention_allowance` |
-| Size | about 33,000 cells | 31,174 logic cells | sign-off size check, run r16 |
+| Core clock | 117.5 MHz (8.51 ns) | setup WNS +0.274 ns at slow, hold +0.040 ns at fast, both modes | sign-off, run r18 |
+| Register port clock | 50 MHz (20 ns) | met in sign-off, both modes | sign-off, run r18 |
+| Throughput | a symbol every cycle without loss | 1000 symbols per kcycle (`test=workload`), also on the final netlist (gatesim) | sign-off, run r18 |
+| Pilot latency | at most 47 cycles | 40 cycles, worst of 44 pilot blocks, and 40 after 200 idle cycles (`test=gap`) | bench in sign-off, run r18 |
+| Pilot latency under contention | 138 cycles, 182 beside a header segment, 192 after a contended header (section 4.2) | 136, 165 and 159 cycles (`test=pilot_wait`, `test=header_wait`), also on both netlists | bench and gatesim in sign-off, run r18 |
+| Header latency to first output | at most 83 cycles | 70 cycles, also after 200 idle cycles | bench in sign-off, run r18 |
+| Header latency under contention | 206 cycles for the fullest carrier, 3,467 for a short last segment beside full ones (section 4.1) | 202 cycles, worst of 20 headers (`test=header_wait`); 3,339 cycles (`test=short_header`); also on both netlists | bench and gatesim in sign-off, run r18 |
+| Buffer occupancy | 2,048 symbols, 2,030 budgeted with the allowance | 2,003 with the 300-cycle stall and contention (`test=header_wait`), on RTL and both netlists; 1,996 in the abstract occupancy model | bench and gatesim in sign-off, run r18; `test_contention_allowance` |
+| Size | about 33,000 cells | 31,174 logic cells | sign-off size check, run r18 |
 | Utilization at first placement | 53% | 53.00% in the outline frozen at run r05 (53.03% there) | `make check-floorplan`, CI of commit 2c94377 |
-| Outline | 1.4:1, fixed at freeze | die 1,846.56 x 1,326.78 um (2,449,979 um2), core 1,826.40 x 1,304.10 um | goals in sign-off, run r16 |
-| Insertion delay, skew | 2.7 ns, 0.6 ns | 2.401 ns, 0.499 ns at slow (typical 1.563 / 0.315, fast 1.102 / 0.230) | `make check-clock`, run r16 |
-| SRAM clock window | each SRAM pin 0 to 0.45 ns ahead of its registers at slow | offsets 0.060 to 0.408 ns at slow, inside the scaled window at typical and fast, both modes (run r15: **missed** at three SRAMs, -0.028 to 0.467 ns) | `make check-clock`, run r16 |
-| Flops behind clock gates | at least 90% | 99.34% (6,825 of 6,870) | `make check-gated`, run r16 |
-| Operand hold | shared operands held without a valid symbol | 64 registers, no change in idle, gap and two_carrier | `make check-operand-hold`, run r16 |
-| Static IR drop | 2% per rail | 0.075% VDD (0.90 mV), 0.079% VSS (0.95 mV), fed from TopMetal2 straps at a 302.4 um pitch | sign-off ir, run r16 |
-| Idle power | at most 15% of full load | 5.8% (1.41 of 24.55 mW, standard cells, typical) | `make power`, run r16 |
-| Two carriers on a third of the cycles | at most 45% of full load | 39.2% (9.62 of 24.55 mW) | `make power`, run r16 |
-| Scan | full, chains shift | 8 chains (974 to 975 flops, and 50 on clk_reg) return their pattern | `make scan-shift`, run r16 |
-| Routing | Metal1 to Metal5, no DRC | 0 overflow, 0 router violations, 0 antenna, 0 deck markers in the ECO, KLayout DRC clean, LVS passes | sign-off, run r16 |
-| Views | models within 20 ps of the netlist | 386 comparisons pass, worst 5.0 ps (transition at 150 fF, fast); 21.0 ps (**missed**) in run r15 before the fix | `make check-views`, run r16 |
-| Coverage | 90% lines and branches | 98.3% lines, 96.9% branches | sign-off, run r16 |
-| Mutants | 85% of all, 70% of control | 29 of 30 and 19 of 20; control mutant 91 proved to change no tracker output under the decoder bound | sign-off and `make check-confirmed-proof`, run r16 |
-| Sign-off | SIGNOFF PASS and every own script | **SIGNOFF PASS** with `--release` (31 checks, lock and rebuilt judged); **SIGNOFF PASS** with `--record` (30 checks); 30 of 30 own steps pass; the script's combined sign-off step failed with SIGNOFF ERROR | `make signoff SIGNOFF_RELEASE=1` and sign-off by hand, run r16 |
+| Outline | 1.4:1, fixed at freeze | die 1,846.56 x 1,326.78 um (2,449,979 um2), core 1,826.40 x 1,304.10 um | goals in sign-off, run r18 |
+| Insertion delay, skew | 2.7 ns, 0.6 ns | 2.401 ns, 0.499 ns at slow (typical 1.563 / 0.315, fast 1.102 / 0.230) | `make check-clock`, run r18 |
+| SRAM clock window | each SRAM pin 0 to 0.45 ns ahead of its registers at slow | offsets 0.060 to 0.408 ns at slow, inside the scaled window at typical and fast, both modes | `make check-clock`, run r18 |
+| Flops behind clock gates | at least 90% | 99.34% (6,825 of 6,870) | `make check-gated`, run r18 |
+| Operand hold | shared operands held without a valid symbol | 64 registers, no change in idle, gap and two_carrier | `make check-operand-hold`, run r18 |
+| Static IR drop | 2% per rail | 0.075% VDD (0.90 mV), 0.079% VSS (0.95 mV), fed from TopMetal2 straps at a 302.4 um pitch | sign-off ir, run r18 |
+| Idle power | at most 15% of full load | 5.8% (1.41 of 24.55 mW, standard cells, typical) | `make power`, run r18 |
+| Two carriers on a third of the cycles | at most 45% of full load | 39.2% (9.62 of 24.55 mW) | `make power`, run r18 |
+| Scan | full, chains shift | 8 chains (974 to 975 flops, and 50 on clk_reg) return their pattern | `make scan-shift`, run r18 |
+| Routing | Metal1 to Metal5, no DRC | 0 overflow, 0 router violations, 0 antenna, 0 deck markers in the ECO, KLayout DRC clean, LVS passes | sign-off, run r18 |
+| Antenna ratio of SRAM and port inputs | the kit's cumulative limit (200) | every input under it with the SRAM's own ratio and the pin shapes counted, after two diodes | `make check-macro-antenna`, run r18 |
+| Views | models within 20 ps of the netlist | 387 comparisons pass, worst 5.0 ps (transition at 150 fF, fast); the abstract carries antenna figures on its 119 signal pins | `make check-views`, run r18 |
+| Coverage | 90% lines and branches | 98.3% lines, 96.9% branches | sign-off, run r18 |
+| Mutants | 85% of all, 70% of control | 29 of 30 and 19 of 20; control mutant 91 proved to change no tracker output under the decoder bound | sign-off and `make check-confirmed-proof`, run r18 |
+| Sign-off | SIGNOFF PASS and every own script | **SIGNOFF PASS** with `--record` (30 checks) and with `--release` (31 checks, lock and rebuilt judged); 34 of 34 steps of `make signoff` pass | `make signoff SIGNOFF_RELEASE=1`, run r18 |
 
 The design is flat, so sign-off's timing is the flat timing of the block.
 
-Closed: release 1.0 with its release run, the specification and
+Closed: release 1.1 with its release run, the specification and
 interface (with the outcome of every request that meets), the review
 table, the model and its cases, the RTL and testbench, constraints for
 both modes, scan insertion, the floorplan, grid, own clock trunk,
-routing and an ECO stage that reroutes at the kit's DRC markers, clock
-gates that follow the work and their hold proofs, operand hold, the SRAM
-clock windows, the full sign-off run in both modes with SIGNOFF PASS and
-the lock judged, with and without the release bars, the own figures
-(clock tree, gating, scan shift, power, chip feed for the drop), the
-hand-off views at each sign-off corner with the constraints of both
-modes, the header and pilot latency under contention (sections 4.1 and
-4.2, with bench runs), and the proof for control mutant 91.
+routing and an ECO stage that reroutes at the kit's DRC markers and
+mends the antenna ratios that the router undercounts, clock gates that
+follow the work and their hold proofs, operand hold, the SRAM clock
+windows, the full sign-off run in both modes with SIGNOFF PASS and the
+lock judged, with and without the release bars, the own figures (clock
+tree, gating, scan shift, power, chip feed for the drop), the hand-off
+views at each sign-off corner with the constraints of both modes and
+antenna figures in the abstract, the header and pilot latency under
+contention (sections 4.1 and 4.2, with bench runs), and the proof for
+control mutant 91.
 
-Open: one whole `make signoff` of the corrected sign-off step (run r16
-made its two sign-off runs by hand after the script's step failed), and
-the items below. None of them is in signoff/pending, which holds
-sign-off's own checks.
+Open: the weaknesses below. None of them is in signoff/pending, which
+holds sign-off's own checks.
 
-Control mutant 91 (carrier 1's `confirmed` never reset in the frame
-tracker) survives every bench run. `make check-confirmed-proof` proves
-by k-induction, on Yices and Z3, that the tracker without that reset
-gives the same value on every output in every cycle, from a common reset
-and under any other inputs, when the header decoder answers within 270
-accepted symbols of the SOF hit (64 header symbols and the 206 cycles of
-section 4.1). With the bound at 1,600 symbols the induction fails and a
-trace from reset differs (`make check-confirmed-proof-bad`). Section 4.1
-states its bound for the fullest carrier only, so for the others the
-assumption rests on the decoder's order rule. Mutant 23 of all (a
-carrier's pending term stuck at 1) survives at the ports and is caught
-by `make check-gate-quiet`.
-
-The header latency is met without contention (70 cycles against 83).
-Specification section 4.1 bounds it at 206 cycles for the fullest carrier
-with another header and a CORDIC pass ahead, and the `header_wait` run
-comes within 4 cycles (202). Its passes reach the case of the derotator
-row (three words and five symbols of another carrier ahead), but not that
-row's 22 cycles. The bound holds while `out_ready` is high from the
-header on. With the 300-cycle allowance stall at four alignments, carrier
-2 peaked at 2,003 stored symbols against 2,048, with no overrun.
-
-Section 4.2 bounds the pilot-block latency under contention at 138
-cycles for the carrier taken last in the CORDIC, and at 182 cycles beside
-a header segment of another carrier. The `pilot_wait` run measures 136 and
-165 cycles, and its header row is not reached. A carrier that holds fewer
-symbols than the others has no fixed limit at the derotator. In the run a
-carrier that stopped sending after a pilot block waited 4,359 cycles for
-its first output, and while three carriers used the full input its segment
-left at about 100 symbols in 4,428 cycles, so the whole segment would take
-about 0.5 ms. This follows from the fullest-first rule and is a weakness
-for a demapper that expects a bounded delay per carrier. A header that
-closes a short last segment beside carriers with full segments waits the
-same way. Section 4.1 bounds it at 3,467 cycles while every carrier sends
-one symbol in four cycles, and at other rates it has no fixed limit. The
-`short_header` run, which follows `pilot_wait`, measured 3,113 cycles
-beside three pilot blocks and 3,339 beside three headers. The first pilot
-block after a contended header waits for the header's backlog, and
-section 4.2 bounds it at 192 cycles at full rate, or 492 with a stall in
-between. The `header_wait` run measures it after each of its 20 headers,
-worst 159 cycles in the three passes in which carrier 2 sends in every
-cycle up to that pilot block. Both figures come from run r16, whose
-gatesim also ran both runs on the synthesized and final netlists. Only
-the fullest carrier's header is bounded when several headers end
-together, and in the `short_header` run the third of three such headers
-waited 215 cycles, above the 206 of the fullest.
-
-The sign-off bench prints that its clock gate check is skipped, because
-the gate probes are bound only in `make check-gate-quiet`.
-
-Kp and Kf of GAIN_c are read ten cycles apart in a reference's recursion,
-so a write that lands between them gives that reference the old Kp and
-the new Kf (interface specification, section 6). GAIN_c must be written
-while the carrier is disabled to apply both fields together. The
-`collide` run, added to the sign-off entry of the `resets` run, drives
-six cases of that section in the same cycle, and passed in run r16.
-Five cases of the section are not driven at the edge.
+| Weakness | Where it shows | Document |
+|---|---|---|
+| Control mutant 91 (carrier 1's `confirmed` never reset) survives every bench run. `make check-confirmed-proof` proves by k-induction (Yices and Z3) that no output changes when the header decoder answers within 270 accepted symbols of the SOF hit, and fails with the bound at 1,600. Section 4.1 bounds only the fullest carrier, so for the others the assumption rests on the decoder's order rule. | sign-off mutants | spec section 4.1 |
+| Mutant 23 of all (a carrier's pending term stuck at 1) survives at the ports; only the clock gate probes of `make check-gate-quiet` catch it. | sign-off mutants | doc/design_review.rst |
+| The `header_wait` run reaches the case of the derotator row of section 4.1 but not its 22 cycles (worst header 202 against 206). | bench | spec section 4.1 |
+| Only the fullest carrier's header is bounded when several headers end together; in the `short_header` run the third of three waited 215 cycles. | bench | spec section 4.1 |
+| The derotator serves the fullest carrier first, so a slow carrier has no bounded output delay: one that stopped after a pilot block waited 4,359 cycles beside three full carriers (about 0.5 ms for its segment), and a short last segment has a stated bound (3,467 cycles) only at one symbol in four cycles per carrier. | bench (`pilot_wait`, `short_header`) | spec sections 4.1 and 4.2, integration notes section 10 |
+| Kp and Kf of GAIN_c are read ten cycles apart in a reference's recursion, so GAIN_c must be written while the carrier is disabled to apply both together. The `collide` run drives six cases of that section; five are not driven at the edge. | bench (`collide`) | interface specification section 6 |
+| The timing models hold the late clock-to-output only, so a chip hold check on an output is optimistic by up to 89 ps (`out_valid`, slow); reset arcs are not modelled. | `make check-views` (not compared) | integration notes section 8 |
+| `make check-views` times the models at the specified loads and at 150 fF only. | `make check-views` | integration notes section 8.6 |
+| The sign-off bench prints that its clock gate check is skipped, because the gate probes are bound only in `make check-gate-quiet`. | sign-off bench | this list |
+| The SRAM clock window stage has no failing input of its own; `make check-clock-bad` is the window check's. | `make eco` | this list |
 
 ## Use
 
@@ -191,14 +140,15 @@ commit c62d765, whose steps ran one after another, 26 minutes.
 | `make ci` | the landing checks above |
 | `make check-header-wait-bad` | the `header_wait` run as committed, then with each failing input of tests/cases/header_wait_bad |
 | `make synth` ... `make finish` | the flow stages under build/flow (synth, floorplan, place, cts, route, finish) |
-| `make eco` | capacitance resizing, the SRAM clock window stage, setup and hold repair on the routed database with sign-off's parasitics, then rounds of the PDK deck's routing rules with a new route of the nets at each marker (variant eco) |
+| `make eco` | capacitance resizing, the SRAM clock window stage, setup and hold repair on the routed database with sign-off's parasitics, antenna diodes on SRAM and port inputs that `check_antennas` undercounts, then rounds of the PDK deck's routing rules with a new route of the nets at each marker (variant eco) |
+| `make check-macro-antenna` | the cumulative antenna ratio of every SRAM input and port net input with the SRAM's own ratio and the pin shapes added (failing input: `make check-macro-antenna-bad`, on the base layout) |
 | `make check-eco-drc` | the deck's routing rules on the final layout, mapped to nets (failing input: `make check-eco-drc-bad`) |
-| `make signoff` | clean build to GDS and the ECO at 4 threads (`FLOW_CORES`), the views, then `signoff run --record` at 8 threads (`NUM_CORES`) beside every own check with its failing input in three lanes; 2 hours 50 minutes in run r15. `SIGNOFF_RELEASE=1` adds a second sign-off run with the release bars (`--release`) after the recording run |
+| `make signoff` | clean build to GDS and the ECO at 4 threads (`FLOW_CORES`), the views, then `signoff run --record` at 8 threads (`NUM_CORES`) beside every own check with its failing input in three lanes; 3 hours 8 minutes in run r18. `SIGNOFF_RELEASE=1` adds a second sign-off run with the release bars (`--release`) after the recording run |
 | `make check-clock`, `make check-gated` | insertion delay, skew and SRAM clock windows at every corner and mode, flops behind clock gates |
 | `make scan-shift` | shifts a pattern through every scan chain of the final netlist |
 | `make power` | full-load, idle and two-carrier power at typical from testbench activity |
 | `make power-sources`, `make check-power-sources` | the chip's TopMetal2 feed points for sign-off's drop analysis |
-| `make views`, `make check-views` | GDS, LEF, netlist, SPEF at each RC corner, SDC of each mode and Liberty at each corner for integration; the check times each model against the netlist at the specified loads and at 150 fF (failing input: `make check-views-bad`) |
+| `make views`, `make check-views` | GDS, LEF with antenna figures, netlist, SPEF at each RC corner, SDC of each mode and Liberty at each corner for integration; the check times each model against the netlist at the specified loads and at 150 fF (failing input: `make check-views-bad`) |
 | `make release-views` | copies the built LEF and Liberty models into views/, where they are committed and sign-off holds them equal to a new build |
 | `make cases` | regenerates the tables and tests/cases from the model |
 | `make check-floorplan` | holds the placed design to the floorplan and scan targets |
