@@ -19,14 +19,14 @@ corner for the clock root and the symbol inputs.
 
 ## Status
 
-Release 1.1 of cpr_top is commit e84cd36. Its release run, r18, built it
+Release 1.1 of cpr_top is commit e84cd36 (tag `v1.1`). Its release run, r18, built it
 with one `make signoff SIGNOFF_RELEASE=1 NUM_CORES=8` from a clean
 checkout placed beside the locked limits, so that the lock check was
 judged: the flow, the ECO and the views at 4 threads, then the recording
 sign-off run, the release sign-off run and the own checks in three lanes.
-All 34 steps passed, and `signoff run --record` ended with **SIGNOFF PASS** (30 passed;
-frozen, levels, faults and record not applicable) and `signoff run
---release` with **SIGNOFF PASS** (31 passed). The record is
+All 34 steps passed. `signoff run --record` ended with **SIGNOFF PASS**
+(30 passed; frozen, levels, faults and record not applicable) and
+`signoff run --release` with **SIGNOFF PASS** (31 passed). The record is
 runs/r18_make_signoff.rst, and runs/signoff.csv holds its figures.
 signoff/pending is empty.
 
@@ -129,9 +129,9 @@ mutant 91 and the failing inputs of both and of the `collide` run; the
 failing input of the operand hold check; and the flow through placement
 with its structural checks, the floorplan and clock-gating checks with
 their failing inputs and the early sign-off run. Nothing is reused
-between runs. CI of commit 2c94377 passed its 20 steps in 6 min 58 s on a
-clean checkout beside the flow of run r16 (4 threads), and CI of commit
-f2a541d in 7 min 1 s with the machine otherwise idle. Commit 259d420,
+between runs. CI of commit d2e47b8 passed its 20 steps in 7 min 24 s on
+a clean checkout with the machine otherwise idle, and CI of commit
+2c94377 in 6 min 58 s beside the flow of run r16 (4 threads). Commit 259d420,
 before the -O0 builds, took 16 min 45 s beside the flow of run r15, and
 commit c62d765, whose steps ran one after another, 26 minutes.
 
