@@ -290,24 +290,34 @@ cpr_top_rcnom.spef        parasitics at the nominal RC corner
 cpr_top_rcmin.spef        parasitics at the minimum RC corner
 cpr_top_func.sdc          functional mode constraints, written by ``write_sdc``
 cpr_top_shift.sdc         scan shift mode constraints, written by ``write_sdc``
-cpr_top_slow.lib          timing model at the slow corner
-cpr_top_typ.lib           timing model at the typical corner
-cpr_top_fast.lib          timing model at the fast corner
+cpr_top_M_C_late.lib      late timing model of mode M (func, shift) at corner C
+                          (slow, typ, fast), for setup at the chip
+cpr_top_M_C_early.lib     early timing model of mode M at corner C, for hold at
+                          the chip
 ========================  =====================================================
 
 Each Liberty corner is paired with the RC corner that sign-off times it
 with. The pairs are given below.
 
-=========  ===========================  =========  ==================
+=========  ===========================  =========  ====================================
 Corner     Kit Liberty                  RC         Views
-=========  ===========================  =========  ==================
-slow       1.08 V, 125 C                maximum    cpr_top_slow.lib
+=========  ===========================  =========  ====================================
+slow       1.08 V, 125 C                maximum    cpr_top_func_slow_late.lib,
+                                                   cpr_top_func_slow_early.lib,
+                                                   cpr_top_shift_slow_late.lib,
+                                                   cpr_top_shift_slow_early.lib,
                                                    cpr_top_rcmax.spef
-typical    1.20 V, 25 C                 nominal    cpr_top_typ.lib
+typical    1.20 V, 25 C                 nominal    cpr_top_func_typ_late.lib,
+                                                   cpr_top_func_typ_early.lib,
+                                                   cpr_top_shift_typ_late.lib,
+                                                   cpr_top_shift_typ_early.lib,
                                                    cpr_top_rcnom.spef
-fast       1.32 V, -40 C (SRAM -55 C)   minimum    cpr_top_fast.lib
+fast       1.32 V, -40 C (SRAM -55 C)   minimum    cpr_top_func_fast_late.lib,
+                                                   cpr_top_func_fast_early.lib,
+                                                   cpr_top_shift_fast_late.lib,
+                                                   cpr_top_shift_fast_early.lib,
                                                    cpr_top_rcmin.spef
-=========  ===========================  =========  ==================
+=========  ===========================  =========  ====================================
 
 8.1 Abstract and netlist
 ------------------------
@@ -370,32 +380,60 @@ lie inside the block, so each file applies to cpr_top.v with the SPEFs.
 8.4 Timing models
 -----------------
 
-Each timing model is written by ``write_timing_model`` in a session of
-its own, from cpr_top.v, its own corner's SPEF and cpr_top_func.sdc
-without its driving cells, because with several corners loaded the fast
-model would get the slow clock-to-output. The models hold the functional
-mode only. The fast model pairs the kit's -40 C cells with the SRAM's
--55 C view, since the kit has no -40 C SRAM view. All arcs count from
-the clock pin and include the block's own clock tree. Clock-to-output
-arcs hold the late arrival only, so a chip hold check on a block output
-is optimistic by the block's spread between early and late arrival. The
-models carry no OCV derate and no power data.
+Each mode (func, shift) and corner has two Liberty models of the cell
+cpr_top: a late model, whose clock-to-output tables hold the latest
+arrival at each output, and an early model, whose tables hold the
+earliest. Both hold, for every input, the setup constraint of the
+latest path and the hold constraint of the earliest. Liberty gives one
+delay per arc and table, so a chip takes the early and the late delay
+from two libraries of the same cell: in OpenSTA with ``read_liberty -max``
+on the late model and ``read_liberty -min`` on the early one, or with
+``define_scene -liberty_max`` and ``-liberty_min``. Setup is then timed
+on the late tables and hold on the early ones. The file name gives the
+mode, the corner and the kind (section 8), and so does the library name
+inside (``cpr_top_func_slow_late``).
+
+The models are written by flow/timing_model.tcl and flow/pin_tables.tcl,
+one session a mode and corner, because with several corners loaded the
+fast model gets the slow clock-to-output. ``write_timing_model`` writes
+the model from cpr_top.v, the corner's SPEF and the mode's SDC without its
+driving cells. All arcs count from the clock pin and include the block's
+own clock tree. The fast models pair the kit's -40 C cells with the
+SRAM's -55 C view, since the kit has no -40 C SRAM view.
 
 ``write_timing_model`` builds an output's clock-to-output table from the
-delay table of the cell that drives the port. It places the chip's load at
-the driver and keeps none of the resistance of the net between driver and
-pin, so on a long port net its table is early by roughly that resistance
-times the chip's load, and its transition is the driver's. Every output's
-tables are therefore timed again at the pin by flow/pin_tables.tcl, in a
-session of its own after ``write_timing_model`` with the same netlist,
-SPEF and constraints. For each load point of an output's table the load is
-set on the port and the SPEF is read again, because a load set after
-``read_spef`` does not reach the reduced port net. The arrival and the
-transition at the pin, counted from the clock pin without derate, replace
-the table's values at that point. The load axis then holds the chip's load
-alone, so each output pin's ``capacitance`` is 0 pF. A nonzero value would
-make the chip's timing count the port net a second time. Between the
-seven load points of a table the chip's timing interpolates linearly.
+delay table of the cell that drives the port, with the late arrival only.
+It places the chip's load at the driver and keeps none of the resistance
+of the net between driver and pin, so on a long port net its table is
+early by roughly that resistance times the chip's load, and its transition
+is the driver's. Every output's tables are therefore timed again at the
+pin by flow/pin_tables.tcl, in a session of its own with the same
+netlist, SPEF and constraints. For each load point of an output's table
+the load is set on the port and the SPEF is read again, because a load
+set after ``read_spef`` does not reach the reduced port net. The arrival
+and the transition at the pin along the latest path fill the late model's
+table at that point, and those along the earliest path the early model's,
+counted from the clock pin without derate. The load axis then holds the
+chip's load alone, so each output pin's ``capacitance`` is 0 pF. A nonzero
+value would make the chip's timing count the port net a second time.
+Between the load points of a table the chip's timing interpolates
+linearly.
+
+The early clock-to-output lies before the late one by up to the figures
+below (the ``INFO pin_tables`` lines of ``make views``, pre-run r19p). A chip
+that timed hold on the late tables, as with the models of release 1.1,
+was optimistic by these amounts.
+
+=======  ==============================================
+Corner   Early before late, worst output
+=======  ==============================================
+slow     89.6 ps (``out_valid`` rising, 108 fF)
+typical  66.6 ps (``out_valid`` rising, 1 fF)
+fast     51.9 ps (``out_valid`` falling, 23.4 fF)
+=======  ==============================================
+
+The figures are those of the functional models; the shift models give
+the same, since their paths to the outputs are the same.
 
 On the layout of the 4-thread pre-run of commit 259d420, scan_out[5] and
 scan_out[6] are driven by sg13g2_buf_8 cells through 721 ohm and 746 ohm
@@ -423,75 +461,172 @@ agree within 0.4 ps at these loads. The remaining difference comes from
 the linear interpolation between the table's first two load points (1 fF
 and 187 fF).
 
+Leakage
+~~~~~~~
+
+Each model carries the block's leakage at its corner as the cell's
+``cell_leakage_power``, from ``report_power`` on cpr_top.v with the
+kit's views of that corner: the standard cells (sequential, combinational
+and clock rows) and the four SRAMs (macro row), with a comment in the
+model that gives the two parts. Leakage does not depend on the activity
+that ``report_power`` assumes. The functional models of pre-run r19p give:
+
+=======  ==========  ===============  =========
+Corner   Total       Standard cells   SRAMs
+=======  ==========  ===============  =========
+slow     63.319 uW   52.866 uW        10.453 uW
+typical  13.271 uW   11.687 uW        1.584 uW
+fast     29.362 uW   25.606 uW        3.757 uW
+=======  ==========  ===============  =========
+
+The shift models differ by less than 0.2 uW, since the held test inputs
+change the state that the kit's leakage tables read. The power figures of
+section 9 are unchanged and do not add this leakage a second time.
+
+OCV derate
+~~~~~~~~~~
+
+The models hold no derate. The block's own sign-off derates cells and
+nets by 0.95 (early) and 1.05 (late) (flow/cpr_top.sdc). A chip applies
+its derate to the models as to any cell, with ``set_timing_derate -early``
+and ``-late`` on cell delays. A clock-to-output arc is a path of the
+block's cells and nets from the clock pin, so it is scaled as the block's
+own derate scales it: ``make check-views`` times both designs once more
+with the block's derate commands at 50 fF, and the derated models agree
+with the derated netlist within 0.8 ps at every output (pre-run r19p).
+
+An input's setup or hold constraint is a difference of a data path and a
+clock path inside the block, which a derate on cell delays does not
+reach, and a derate on check arcs (``-cell_check``) scales the difference
+and not its two parts. The constraints are therefore those of the block
+without derate, and a chip that derates the models so is optimistic at
+the block's inputs by up to the figures below (pre-run r19p, the same in both
+modes). Its margin at the block's inputs must cover them.
+
+=======  ===========================  ===========================
+Corner   Input setup                  Input hold
+=======  ===========================  ===========================
+slow     243.4 ps (``out_ready``)     164.6 ps (``in_valid``)
+typical  150.2 ps (``out_ready``)     104.8 ps (``in_valid``)
+fast     97.8 ps (``out_ready``)      72.6 ps (``in_valid``)
+=======  ===========================  ===========================
+
+Reset and test ports
+~~~~~~~~~~~~~~~~~~~~
+
+rst_core_n and rst_reg_n carry the arcs that ``write_timing_model``
+writes for the paths that the functional constraints time from them: a
+setup arc to clk_core (the recovery of the core reset's own
+synchronizer) and a setup arc to clk_reg (the first stage of the
+synchronizer that brings the other reset into the register domain). They
+carry no hold arc, because the constraints set ``set_false_path -hold``
+on them. Both are compared with the netlist like any input.
+
+flow/cpr_top.sdc also bounds the reset assertion from each reset port to
+one core period (``set_max_delay 8.51 -ignore_clock_latency``). A
+Liberty arc cannot carry that bound: every constraint arc of a model is
+a check against an edge of one of its clock pins, taken with the chip's
+clock latency and period, while this bound is a fixed time that ignores
+clock latency, and some of its endpoints are pins that no clock checks
+(the test bypass inputs of the reset muxes, held off in functional
+mode). The chip sets it instead, at the block's pin:
+
+.. code-block:: tcl
+
+   set_max_delay [expr {8.51 - D}] -ignore_clock_latency \
+       -from <reset source> -to [get_pins <instance>/rst_core_n]
+
+where D is the part of the bound inside the block, from the pin to the
+farthest endpoint with its setup. ``make check-views`` gives D at each
+corner (``INFO reset_assertion``); in pre-run r19p D is 0.747 ns for
+rst_core_n and 0.920 ns for rst_reg_n at slow, 0.491 and 0.530 ns at
+typical and 0.336 and 0.326 ns at fast. The chip's largest D, 0.920 ns,
+leaves 7.59 ns for the path to the pin.
+
+test_mode and scan_enable carry no arc in any model. The functional mode
+holds both at 0 and the shift mode at 1 (section 8.3), so no timed path
+starts at them in either mode, and the chip holds them so by case
+analysis in the mode that it times with each model. Their change between
+modes (scan_enable switching between shift and capture) is timed in
+neither of the block's two modes and is not modelled.
+
 8.5 Committed views
 -------------------
 
-The abstract and the three timing models of the release are committed
+The abstract and the twelve timing models of the release are committed
 in views/, each with a header that names ``make views`` as its source.
 Sign-off's rebuilt check holds them equal to the files in build/views
 that ``make views`` has just made, with Liberty figures within 1% or
-0.5 ps. When a new layout changes them, ``make release-views`` copies the
-built files into views/, where they are committed. The headers hold no
-date or path, so two builds from one database are equal byte for byte.
-The GDS, netlist, SPEFs and SDC files are not committed and are made by
-``make views``. The models committed with commit 259d420 still hold the
-driver tables of section 8.4 and are renewed by ``make release-views``
-from the next ``make signoff`` run.
+0.5 ps. When a new layout or model writer changes them, ``make
+release-views`` copies the built files into views/, where they are
+committed. The headers hold no date or path, so two builds from one
+database are equal byte for byte. The GDS, netlist, SPEFs and SDC files
+are not committed and are made by ``make views``. Which file times which
+mode is given by its name: cpr_top_func_* with cpr_top_func.sdc,
+cpr_top_shift_* with cpr_top_shift.sdc.
 
 8.6 Checks
 ----------
 
 ``make check-views`` fails when a view is missing or empty, when the
 netlist holds fill, decap or tap cells, when the abstract's signal pins
-differ from the netlist's ports, when VDD or VSS is not a TopMetal1
-supply pin, when a model lacks a port, a clock pin or the arc of a timed
-input or output, or when a mode file does not name its mode or holds
-test_mode and scan_enable at another value than its mode's.
+differ from the netlist's ports or lack antenna figures, when VDD or VSS
+is not a TopMetal1 supply pin, when a model lacks a port, a clock pin,
+its leakage or the arc of a timed input or output, when an input's
+constraint is a table rather than a single value, or when a mode file
+does not name its mode or holds test_mode and scan_enable at another
+value than its mode's.
 
-It also times each model against the netlist at the model's own corner.
-The netlist is timed with its corner's Liberty and SPEF, and the model in
-a boundary of the same ports. Both are timed with cpr_top_func.sdc
-without OCV derates, with port delays counted from the clock ports and
-with the clock latency kept in every ``set_max_delay``, because the model
-holds no derate and counts its arcs from the clock pins. The bound on the
-reset ports is left out, because it also ends on pins that no clock
-checks. The setup and hold slacks of every input and the setup slack of
-every output, rise and fall, must agree within 20 ps, which is below a
-tenth of the setup uncertainty of clk_core. The transition at every
-output pin must agree within 20 ps as well. A transition error moves the
-delay of the chip's first cell by only a fraction of itself, so the delay
-tolerance also covers it. The outputs are timed a second time with
-150 fF on every output, three times the specified load, and their setup
-slacks and transitions must agree there within the same tolerances. A
-model without the resistance of the port nets (section 8.4) misses in
-proportion to the load, so the specified load alone would hide most of
-such a miss. Output hold is not compared, because the model holds the
-late clock-to-output only.
+It also times the models of each mode and corner against the netlist.
+The netlist is timed with its corner's Liberty and SPEF, and the late and
+early models together (``read_liberty -max`` and ``-min``) in a boundary
+of the same ports. Both are timed with the mode's SDC without OCV
+derates, with port delays counted from the clock ports and with the clock
+latency kept in every ``set_max_delay``, because the models hold no
+derate and count their arcs from the clock pins. The bound on the reset
+ports is left out (section 8.4). Every output is timed at every load
+point of its own tables (seven points, 1 fF to 300 fF, or 1 fF to
+2.4 pF on the scan outputs), and at 50 fF and 150 fF between them, where
+the chip's timing interpolates. The inputs' constraints are single values,
+so each input is timed at its one point. Each kind of figure must agree
+within 20 ps, which is below a tenth of the setup uncertainty of
+clk_core: input setup and hold slacks, output setup slacks (late model)
+and output hold slacks (early model), and the output transitions of the
+latest and of the earliest path, rise and fall. A transition error moves
+the delay of the chip's first cell by only a fraction of itself, so the
+delay tolerance also covers it.
 
-In the release run r18 the check gave the worst differences below, the
-same as in run r16 (680
-figures compared at each corner). The transitions are the worst of both
-loads.
+In pre-run r19p all 1,512 items passed, with 4,328 figures
+compared in each mode and corner. The worst difference of each kind was:
 
-=======  ============================  ==========================  ============================  =====================  =========================
-Corner   Setup                         Hold                        Transition                    Setup at 150 fF        Output hold, not compared
-=======  ============================  ==========================  ============================  =====================  =========================
-slow     1.2 ps (``out_carrier[1]``)   0.1 ps (``in_i[7]``)        3.0 ps (``out_pls_code[0]``)  1.1 ps (``out_i[6]``)  89.3 ps (``out_valid``)
-typical  0.8 ps (``out_i[4]``)         0.1 ps (``in_carrier[0]``)  3.2 ps (``out_i[4]``)         3.1 ps (``out_i[4]``)  66.6 ps (``out_valid``)
-fast     0.6 ps (``out_pls_code[6]``)  0.1 ps (``reg_req``)        5.0 ps (``out_i[4]``)         3.1 ps (``out_i[4]``)  51.7 ps (``out_valid``)
-=======  ============================  ==========================  ============================  =====================  =========================
+================  =======  =================================================
+Kind              Worst    Where
+================  =======  =================================================
+input setup       0.1 ps   ``in_i[0]`` rising, shift, typical
+input hold        0.1 ps   ``in_carrier[0]`` rising, func, typical
+output late       3.1 ps   ``out_i[4]`` falling at 150 fF, func, typical
+output early      3.1 ps   ``out_i[4]`` falling at 150 fF, func, fast
+transition late   5.0 ps   ``out_i[4]`` rising at 150 fF, func, fast
+transition early  5.0 ps   ``out_i[4]`` rising at 150 fF, func, fast
+================  =======  =================================================
 
-With the tables as ``write_timing_model`` writes them, the setup
-differences on the layout of run r15 were 15.3, 18.5 and 21.0 ps at
-``scan_out[6]`` (slow, typical, fast), and the fast corner failed there.
+At the table points the models agree within 0.1 ps; the larger
+differences lie between points, from the linear interpolation.
+
+With the block's derate on both designs, pre-run r19p gave the differences of
+section 8.4: within 0.8 ps at the outputs, and up to 243.4 ps (setup)
+and 164.6 ps (hold) at the inputs, which are reported and not judged.
 
 A slow model built on the nominal RC corner differs from the netlist by
-up to 166 ps in setup and 101 ps in hold at slow. A typical model whose
-output with the largest change at the pin (``scan_out[6]`` on this
-layout) keeps its driver tables differs by 55.4 ps in setup at 150 fF
-and by 241.7 ps in transition. ``make check-views-bad`` runs the check
-on a damaged copy that includes both models (tests/cases/views_bad), and
-fails unless every planted fault is named.
+up to 101 ps in input setup and 777 ps in output setup at slow. A
+typical late model whose output with the largest change at the pin
+(``scan_out[6]`` on this layout) keeps its driver tables differs by up to
+892 ps in output setup and 2.3 ns in transition at 2.4 pF. An early slow
+model whose tables are the late ones differs by 89.7 ps in output hold
+at ``out_valid``. ``make check-views-bad`` runs the check on a damaged
+copy that holds these models and the faults listed in
+tests/cases/views_bad/expected.txt, and fails unless every planted fault
+is named, where the list asks it, at its port and load.
 
 9 Power
 =======

@@ -32,12 +32,18 @@ proc loaded {name script} {
 
 set modes $::env(VIEWS_MODES)
 
+set kinds $::env(VIEWS_KINDS)
 set files [list cpr_top.gds cpr_top.lef cpr_top.v]
 foreach corner $corners {
-    lappend files cpr_top_$corner.lib cpr_top_rc$::env(VIEWS_RC_$corner).spef
+    lappend files cpr_top_rc$::env(VIEWS_RC_$corner).spef
 }
 foreach mode $modes {
     lappend files cpr_top_$mode.sdc
+    foreach corner $corners {
+        foreach kind $kinds {
+            lappend files cpr_top_${mode}_${corner}_$kind.lib
+        }
+    }
 }
 foreach name $files {
     set path $views/$name
@@ -207,28 +213,91 @@ if {[loaded sdc {read_sdc $views/cpr_top_func.sdc}]} {
     verdict sdc_clocks [expr {[llength $clock_ports] > 0}] "clock ports {$clock_ports}"
 }
 
-# Ports held constant in functional mode (case analysis or a tie cell)
-# carry no arc.
-set constant {}
-foreach name [dict keys $ports] {
-    set value [sta::pin_sim_logic_value [sta::get_port_pin [get_ports $name]]]
-    if {$value in {0 1}} {
-        lappend constant $name
+# Ports held constant in a mode (case analysis or a tie cell) carry no
+# arc. The shift file is read after the functional one; its case analysis
+# takes the place of the functional one on the same ports.
+proc constant_ports {} {
+    set constant {}
+    foreach name [dict keys $::ports] {
+        set value [sta::pin_sim_logic_value [sta::get_port_pin [get_ports $name]]]
+        if {$value in {0 1}} {
+            lappend constant $name
+        }
+    }
+    return $constant
+}
+dict set constant func [constant_ports]
+puts "INFO constant ports func: [dict get $constant func]"
+if {"shift" in $modes} {
+    if {[loaded "sdc shift" {read_sdc $views/cpr_top_shift.sdc}]} {
+        dict set constant shift [constant_ports]
+        puts "INFO constant ports shift: [dict get $constant shift]"
+    } else {
+        dict set constant shift {}
     }
 }
-puts "INFO constant ports: $constant"
 
 # ==============================================================
 # Timing models
 # ==============================================================
 
+# Load points of the comparison with the netlist
+set loads [lsort -real -unique $::env(VIEWS_LOADS)]
+set between_loads $::env(VIEWS_BETWEEN_LOADS)
+set pin_points {}
+puts "INFO loads of the comparison: {$loads} pF"
+
+foreach mode $modes {
 foreach corner $corners {
-    set library cpr_top_$corner
-    if {![loaded "liberty $corner" {read_liberty $views/cpr_top_$corner.lib}]} {
+foreach kind $kinds {
+    set model "$mode $corner $kind"
+    set library cpr_top_${mode}_${corner}_$kind
+    set path $views/$library.lib
+    if {![file isfile $path]} {
+        continue
+    }
+
+    # Text of the model: leakage, and the load points of its output tables
+    set file [open $path]
+    set text [read $file]
+    close $file
+    set leakage [regexp -inline {\n    cell_leakage_power : ([0-9.eE+-]+);} $text]
+    verdict "liberty_leakage $model" [expr {[llength $leakage] == 2 && [lindex $leakage 1] > 0}] \
+        [expr {[llength $leakage] == 2 ? "[lindex $leakage 1] pW" : "no cell_leakage_power"}]
+    # Load points of each output's tables, which the comparison with the
+    # netlist takes in turn. They cover every index only while the inputs
+    # hold scalar constraints.
+    set indexed_inputs {}
+    set output_points {}
+    set direction ""
+    foreach line [split $text \n] {
+        if {[regexp {^\s*pin\("([^"]+)"\)} $line -> pin_name]} {
+            set direction ""
+        } elseif {[regexp {^\s*direction : (\w+);} $line -> direction]} {
+        } elseif {$direction eq "input" && [regexp {^\s*index_\d\(} $line]} {
+            lappend indexed_inputs $pin_name
+        } elseif {$direction eq "output" && [regexp {^\s*index_1\("([^"]+)"\);} $line -> index]} {
+            foreach point [split $index ,] {
+                dict lappend output_points $pin_name [expr {double([string trim $point])}]
+            }
+        }
+    }
+    set merged [expr {[dict exists $pin_points "$mode $corner"] ? [dict get $pin_points "$mode $corner"] : {}}]
+    dict for {pin_name pin_loads} $output_points {
+        if {[dict exists $merged $pin_name]} {
+            set pin_loads [concat $pin_loads [dict get $merged $pin_name]]
+        }
+        dict set merged $pin_name [lsort -real -unique $pin_loads]
+    }
+    dict set pin_points "$mode $corner" $merged
+    verdict "liberty_scalar_inputs $model" [expr {![llength $indexed_inputs]}] \
+        "inputs with an indexed table: {[lsort -unique $indexed_inputs]}"
+
+    if {![loaded "liberty $model" [list read_liberty $path]]} {
         continue
     }
     set cell [get_lib_cells -quiet $library/cpr_top]
-    verdict "liberty_cell $corner" [expr {[llength $cell] == 1}] "cell $library/cpr_top"
+    verdict "liberty_cell $model" [expr {[llength $cell] == 1}] "cell $library/cpr_top"
     if {[llength $cell] != 1} {
         continue
     }
@@ -246,15 +315,16 @@ foreach corner $corners {
     }
     set missing [lmap name [dict keys $ports] {expr {$name in $lib_pins ? [continue] : $name}}]
     set extra   [lmap name $lib_pins {expr {[dict exists $ports $name] ? [continue] : $name}}]
-    verdict "liberty_pins $corner" [expr {![llength $missing] && ![llength $extra]}] \
+    verdict "liberty_pins $model" [expr {![llength $missing] && ![llength $extra]}] \
         "[llength $lib_pins] pins; missing {$missing}, extra {$extra}"
 
     foreach name $clock_ports {
-        verdict "liberty_clock $corner $name" [expr {$name in $lib_clocks}] \
+        verdict "liberty_clock $model $name" [expr {$name in $lib_clocks}] \
             [expr {$name in $lib_clocks ? "clock pin" : "not a clock pin"}]
     }
 
     set checked {}
+    set held {}
     set launched {}
     foreach arcs [$cell timing_arc_sets] {
         set from [$arcs from]
@@ -265,137 +335,228 @@ foreach corner $corners {
         set role [$arcs role]
         if {$role in {setup recovery}} {
             lappend checked $to
+        } elseif {$role in {hold removal}} {
+            lappend held $to
         } elseif {$role eq "Reg Clk to Q"} {
             lappend launched $to
         }
     }
+    set no_hold {}
     foreach name [dict keys $ports] {
-        if {$name in $clock_ports || $name in $constant} {
+        if {$name in $clock_ports || $name in [dict get $constant $mode]} {
             continue
         }
         if {[dict get $ports $name] eq "INPUT"} {
-            verdict "liberty_arcs $corner $name" [expr {$name in $checked}] \
+            verdict "liberty_arcs $model $name" [expr {$name in $checked}] \
                 [expr {$name in $checked ? "setup or recovery arc" : "no setup or recovery arc"}]
+            if {$name ni $held} {
+                lappend no_hold $name
+            }
         } else {
-            verdict "liberty_arcs $corner $name" [expr {$name in $launched}] \
+            verdict "liberty_arcs $model $name" [expr {$name in $launched}] \
                 [expr {$name in $launched ? "clock-to-output arc" : "no clock-to-output arc"}]
         }
     }
+    puts "INFO liberty_arcs $model: inputs without a hold or removal arc: {$no_hold}"
+
+}
+}
 }
 
 # ==============================================================
 # Model against netlist
 # ==============================================================
 
-# Reads a port table of view_figures.tcl: {port {direction figures}}.
+# Reads a port table of view_figures.tcl: {{port load} {direction figures}}.
 proc figure_table {path} {
     set table {}
     set file [open $path]
     gets $file
     while {[gets $file line] >= 0} {
         set fields [split $line \t]
-        dict set table [lindex $fields 0] [lrange $fields 1 end]
+        dict set table [list [lindex $fields 0] [lindex $fields 2]] [concat [lindex $fields 1] [lrange $fields 3 end]]
     }
     close $file
     return $table
 }
 
-# Compares figures of the ports of one direction (or any) in two tables:
-# {worst where beyond count}. Clock and constant ports are skipped.
-proc compare {netlist model direction figures tolerance} {
-    set columns {direction setup_rise setup_fall hold_rise hold_fall slew_rise slew_fall}
+# Compares figures of the ports of one direction in two tables, at every
+# load for outputs and at the first for inputs (whose figures the chip's
+# load does not move): {worst where beyond count}. Clock ports and the
+# mode's constant ports are skipped.
+proc compare {netlist model direction figures tolerance skip points} {
+    set columns {direction setup_rise setup_fall hold_rise hold_fall slew_max_rise slew_max_fall slew_min_rise slew_min_fall}
     set worst 0
     set where -
     set beyond {}
     set count 0
-    dict for {name row} $netlist {
-        if {$name in $::clock_ports || $name in $::constant} {
+    set first ""
+    foreach key [dict keys $netlist] {
+        if {$first eq "" || [lindex $key 1] < $first} {
+            set first [lindex $key 1]
+        }
+    }
+    dict for {key row} $netlist {
+        lassign $key name load
+        if {$name in $::clock_ports || $name in $skip || [lindex $row 0] ne $direction} {
             continue
         }
-        if {$direction ne "any" && [lindex $row 0] ne $direction} {
+        if {$direction eq "input" && $load != $first} {
             continue
         }
-        set model_row [expr {[dict exists $model $name] ? [dict get $model $name] : {}}]
+        # An output is compared at the load points of its own tables and at
+        # the loads between them.
+        if {$direction eq "output" && [lsearch -exact -real $::between_loads $load] < 0
+                && (![dict exists $points $name] || [lsearch -exact -real [dict get $points $name] $load] < 0)} {
+            continue
+        }
+        set model_row [expr {[dict exists $model $key] ? [dict get $model $key] : {}}]
         foreach figure $figures {
             set column [lsearch -exact $columns $figure]
             set netlist_value [lindex $row $column]
             set model_value [lindex $model_row $column]
+            set at [expr {$direction eq "output" ? " at $load pF" : ""}]
             if {$netlist_value eq "none" && $model_value eq "none"} {
                 continue
             }
             if {![string is double -strict $netlist_value] || ![string is double -strict $model_value]} {
-                lappend beyond "$name $figure netlist $netlist_value model $model_value"
+                lappend beyond "$name $figure$at netlist $netlist_value model $model_value"
                 continue
             }
             incr count
             set difference [expr {abs($netlist_value - $model_value)}]
             if {$difference > $worst} {
                 set worst $difference
-                set where "$name $figure netlist $netlist_value model $model_value ns"
+                set where "$name $figure$at netlist $netlist_value model $model_value ns"
             }
             if {$difference > $tolerance} {
-                lappend beyond "$name $figure netlist $netlist_value model $model_value"
+                lappend beyond "$name $figure$at netlist $netlist_value model $model_value"
             }
         }
     }
-    return [list $worst $where $beyond $count]
+    # A model row that the netlist lacks is a port or load it does not have,
+    # and every table point of an output must have been timed.
+    dict for {key row} $model {
+        if {![dict exists $netlist $key]} {
+            lappend beyond "[join $key { at }] only in the model"
+        }
+    }
+    if {$direction eq "output"} {
+        set timed {}
+        foreach key [dict keys $netlist] {
+            dict lappend timed [lindex $key 0] [expr {double([lindex $key 1])}]
+        }
+        dict for {name pin_loads} $points {
+            foreach point [lsort -real -unique $pin_loads] {
+                if {![dict exists $timed $name] || [lsearch -exact -real [dict get $timed $name] $point] < 0} {
+                    lappend beyond "$name not timed at its table point $point pF"
+                }
+            }
+        }
+    }
+    return [list $worst $where [lsort -unique $beyond] $count]
 }
 
 proc timing_verdict {name result limit} {
-    lassign $result worst where beyond
-    verdict $name [expr {![llength $beyond]}] \
-        [format "worst difference %.1f ps (%s), limit %s ps%s" [expr {$worst * 1e3}] $where $limit \
-            [expr {[llength $beyond] ? ", beyond: [join $beyond {; }]" : ""}]]
+    lassign $result worst where beyond count
+    verdict $name [expr {![llength $beyond] && $count > 0}] \
+        [format "%d figures, worst difference %.1f ps (%s), limit %s ps%s" $count [expr {$worst * 1e3}] $where $limit \
+            [expr {[llength $beyond] ? ", beyond: [join [lrange $beyond 0 9] {; }][expr {[llength $beyond] > 10 ? " and [expr {[llength $beyond] - 10}] more" : ""}]" : ""}]]
 }
 
 set tolerance      [expr {$::env(VIEWS_TOLERANCE_PS) * 1e-3}]
 set slew_tolerance [expr {$::env(VIEWS_SLEW_TOLERANCE_PS) * 1e-3}]
-set second_load    $::env(VIEWS_SECOND_LOAD)
-foreach corner $corners {
-    set tables {}
-    set found 0
-    foreach design {netlist model} {
-        foreach {load suffix} {specified "" second _second_load} {
-            set path $::env(VIEWS_FIGURES)/${design}_$corner$suffix.tsv
+
+# Each kind of figure: name, direction, columns, tolerance in ps
+set comparisons [list \
+    [list input_setup   input  {setup_rise setup_fall}       $::env(VIEWS_TOLERANCE_PS)] \
+    [list input_hold    input  {hold_rise hold_fall}         $::env(VIEWS_TOLERANCE_PS)] \
+    [list output_late   output {setup_rise setup_fall}       $::env(VIEWS_TOLERANCE_PS)] \
+    [list output_early  output {hold_rise hold_fall}         $::env(VIEWS_TOLERANCE_PS)] \
+    [list slew_late     output {slew_max_rise slew_max_fall} $::env(VIEWS_SLEW_TOLERANCE_PS)] \
+    [list slew_early    output {slew_min_rise slew_min_fall} $::env(VIEWS_SLEW_TOLERANCE_PS)]]
+set worst_of {}
+foreach mode $modes {
+    foreach corner $corners {
+        set tables {}
+        foreach design {netlist model} {
+            set path $::env(VIEWS_FIGURES)/${design}_${mode}_$corner.tsv
             if {[file isfile $path]} {
-                dict set tables $design $load [figure_table $path]
-                incr found
+                dict set tables $design [figure_table $path]
             } else {
-                verdict "timing $corner $design$suffix" 0 "no port figures, see [file rootname $path].log"
+                verdict "timing $mode $corner $design" 0 "no port figures, see [file rootname $path].log"
             }
         }
+        if {[dict size $tables] != 2} {
+            continue
+        }
+        set netlist [dict get $tables netlist]
+        set model   [dict get $tables model]
+
+        set compared 0
+        foreach comparison $comparisons {
+            lassign $comparison kind direction columns limit
+            set points [expr {[dict exists $pin_points "$mode $corner"] ? [dict get $pin_points "$mode $corner"] : {}}]
+            set result [compare $netlist $model $direction $columns [expr {$limit * 1e-3}] [dict get $constant $mode] $points]
+            timing_verdict "timing $mode $corner $kind" $result $limit
+            incr compared [lindex $result 3]
+            if {![dict exists $worst_of $kind] || [lindex $result 0] > [lindex [dict get $worst_of $kind] 0]} {
+                dict set worst_of $kind [list [lindex $result 0] "$mode $corner: [lindex $result 1]"]
+            }
+        }
+        puts "INFO timing $mode $corner: $compared figures compared"
     }
-    if {$found != 4} {
+}
+dict for {kind worst} $worst_of {
+    puts [format "INFO worst %s: %.1f ps (%s)" $kind [expr {[lindex $worst 0] * 1e3}] [lindex $worst 1]]
+}
+
+# With the block's OCV derate on both designs (the model's arcs derated
+# as cell delays), at the specified load: how far a chip that derates the
+# model so stands from the block's own derated timing. Reported, not
+# judged against the tolerance.
+foreach mode $modes {
+    foreach corner $corners {
+        set tables {}
+        foreach design {netlist model} {
+            set path $::env(VIEWS_FIGURES)/${design}_${mode}_${corner}_derated.tsv
+            if {[file isfile $path]} {
+                dict set tables $design [figure_table $path]
+            }
+        }
+        verdict "derate_figures $mode $corner" [expr {[dict size $tables] == 2}] \
+            [expr {[dict size $tables] == 2 ? "both designs timed with the block's derate" : "no derated figures"}]
+        if {[dict size $tables] != 2} {
+            continue
+        }
+        set parts {}
+        foreach comparison [lrange $comparisons 0 3] {
+            lassign $comparison kind direction columns
+            set points [expr {[dict exists $pin_points "$mode $corner"] ? [dict get $pin_points "$mode $corner"] : {}}]
+            lassign [compare [dict get $tables netlist] [dict get $tables model] $direction $columns 1e9 \
+                [dict get $constant $mode] $points] worst where
+            lappend parts [format "%s %.1f ps (%s)" $kind [expr {$worst * 1e3}] $where]
+        }
+        puts "INFO derated $mode $corner: [join $parts {; }]"
+    }
+}
+
+# Reset assertion as the block's constraints bound it, from the netlist
+# sessions of the functional mode
+foreach corner $corners {
+    set path $::env(VIEWS_FIGURES)/netlist_func_${corner}_reset.tsv
+    if {![file isfile $path]} {
+        verdict "reset_assertion $corner" 0 "no reset figures, see [file rootname $::env(VIEWS_FIGURES)/netlist_func_$corner.tsv].log"
         continue
     }
-    set netlist [dict get $tables netlist specified]
-    set model   [dict get $tables model specified]
-
-    # Slacks at the specified loads
-    set setup [compare $netlist $model any {setup_rise setup_fall} $tolerance]
-    set hold  [compare $netlist $model input {hold_rise hold_fall} $tolerance]
-    timing_verdict "timing $corner setup" $setup $::env(VIEWS_TOLERANCE_PS)
-    timing_verdict "timing $corner hold" $hold $::env(VIEWS_TOLERANCE_PS)
-    lassign [compare $netlist $model output {hold_rise hold_fall} $tolerance] worst where
-    puts [format "INFO timing %s output_hold: not compared, the model holds the late clock-to-output only; worst difference %.1f ps (%s)" \
-        $corner [expr {$worst * 1e3}] $where]
-
-    # Output slews at both loads and output setup at the second load
-    set second_netlist [dict get $tables netlist second]
-    set second_model   [dict get $tables model second]
-    set slew [compare $netlist $model output {slew_rise slew_fall} $slew_tolerance]
-    set second_slew [compare $second_netlist $second_model output {slew_rise slew_fall} $slew_tolerance]
-    if {[lindex $second_slew 0] > [lindex $slew 0]} {
-        lset slew 0 [lindex $second_slew 0]
-        lset slew 1 "[lindex $second_slew 1] at $second_load pF"
+    set file [open $path]
+    gets $file
+    while {[gets $file line] >= 0} {
+        lassign [split $line \t] port bound delay endpoint
+        puts [format "INFO reset_assertion %s %s: %.3f ns from the pin to %s with its setup, so %.3f ns of the %.2f ns bound remain outside" \
+            $corner $port $delay $endpoint [expr {$bound - $delay}] $bound]
     }
-    lset slew 2 [concat [lindex $slew 2] [lmap item [lindex $second_slew 2] {string cat $item " at $second_load pF"}]]
-    timing_verdict "timing $corner slew" $slew $::env(VIEWS_SLEW_TOLERANCE_PS)
-    set second_setup [compare $second_netlist $second_model output {setup_rise setup_fall} $tolerance]
-    timing_verdict "timing $corner setup at $second_load pF" $second_setup $::env(VIEWS_TOLERANCE_PS)
-
-    set compared [expr {[lindex $setup 3] + [lindex $hold 3] + [lindex $slew 3] + [lindex $second_slew 3] + [lindex $second_setup 3]}]
-    puts "INFO timing $corner: $compared figures compared"
+    close $file
 }
 
 puts "check_views: $passed passed, $failed failed"

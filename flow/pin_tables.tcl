@@ -1,8 +1,19 @@
 # ==============================================================
-# pin_tables.tcl  Output tables of a timing model timed at the pins
+# pin_tables.tcl  Early and late timing models with output tables
+#                 timed at the pins
 # ==============================================================
 
+# The model that write_timing_model writes holds the late clock-to-output
+# at the output drivers. This session times every output at the pin,
+# along the latest path and along the earliest, and writes two models of
+# the corner: the late one (setup at the chip) with the latest arrivals
+# and slews, the early one (hold at the chip) with the earliest. Both
+# keep the setup and hold constraints of the inputs as written, which
+# come from the late and the early paths respectively, and both carry
+# the block's leakage at the corner.
+
 set views $::env(VIEWS_DIR)
+set library $::env(VIEWS_LIBRARY)
 
 # ==============================================================
 # Output tables of the written model
@@ -142,32 +153,64 @@ for {set round 0} {$round < $rounds} {incr round} {
         set load [lindex $points $round]
         set transition [expr {[string match *rise* $kind] ? "rise" : "fall"}]
         set key [list $port $related $edge $transition $load]
-        if {[dict exists $measured $key]} {
+        if {[dict exists $measured [list max {*}$key]]} {
             continue
         }
         if {![dict exists $clock_of $related]} {
             error "pin_tables.tcl: no clock on $related"
         }
-        set command [list report_checks -${edge}_from [dict get $clock_of $related] \
-            -${transition}_to [get_ports $port] -path_delay max -unconstrained \
-            -fields {slew} -digits 5]
-        with_output_to_variable report $command
-        set found {}
-        foreach report_line [split $report \n] {
-            if {[regexp {^\s+(\S+)\s+\S+\s+(\S+) [v^] \S+ \(out\)} $report_line -> slew arrival]
-                && [string is double -strict $slew] && [string is double -strict $arrival]} {
-                lappend found [list $arrival $slew]
+        foreach path {max min} {
+            set command [list report_checks -${edge}_from [dict get $clock_of $related] \
+                -${transition}_to [get_ports $port] -path_delay $path -unconstrained \
+                -fields {slew} -digits 5]
+            with_output_to_variable report $command
+            set found {}
+            foreach report_line [split $report \n] {
+                if {[regexp {^\s+(\S+)\s+\S+\s+(\S+) [v^] \S+ \(out\)} $report_line -> slew arrival]
+                    && [string is double -strict $slew] && [string is double -strict $arrival]} {
+                    lappend found [list $arrival $slew]
+                }
             }
+            if {[llength $found] != 1} {
+                error "pin_tables.tcl: [llength $found] port lines for $path $key"
+            }
+            dict set measured [list $path {*}$key] [lindex $found 0]
         }
-        if {[llength $found] != 1} {
-            error "pin_tables.tcl: [llength $found] port lines for $key"
-        }
-        dict set measured $key [lindex $found 0]
     }
 }
 
 # ==============================================================
-# Model with the pin tables
+# Leakage
+# ==============================================================
+
+# Leakage of the final netlist at this corner: standard cells (sequential,
+# combinational and clock rows of report_power) and the SRAMs (its macro
+# row). Leakage does not depend on the activity that report_power assumes.
+with_output_to_variable report {report_power -digits 9}
+set leakage {}
+foreach report_line [split $report \n] {
+    if {[regexp {^(Sequential|Combinational|Clock|Macro|Pad|Total)\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)} \
+            $report_line -> group internal switching leak total]} {
+        if {![string is double -strict $leak]} {
+            error "pin_tables.tcl: unread leakage in: $report_line"
+        }
+        dict set leakage $group $leak
+    }
+}
+foreach group {Sequential Combinational Clock Macro Pad Total} {
+    if {![dict exists $leakage $group]} {
+        error "pin_tables.tcl: no $group row in report_power"
+    }
+}
+set leakage_total [dict get $leakage Total]
+set leakage_sram  [dict get $leakage Macro]
+set leakage_cells [expr {$leakage_total - $leakage_sram - [dict get $leakage Pad]}]
+if {!($leakage_total > 0) || !($leakage_sram > 0) || !($leakage_cells > 0)} {
+    error "pin_tables.tcl: leakage total $leakage_total W, SRAMs $leakage_sram W"
+}
+
+# ==============================================================
+# Models with the pin tables
 # ==============================================================
 
 # Value of a driver table at a load, extrapolated from the end segments
@@ -179,43 +222,83 @@ proc lookup {index values load} {
     return [expr {$low_value + ($load - $low) / ($high - $low) * ($high_value - $low_value)}]
 }
 
-# The change of a delay is taken as the chip saw it, with the driver
-# table read at the pin capacitance plus the chip's load.
-set largest {0 -}
-foreach table $tables {
-    lassign $table number port related edge kind index
-    set transition [expr {[string match *rise* $kind] ? "rise" : "fall"}]
-    set column [expr {[string match cell_* $kind] ? 0 : 1}]
-    set driver_values [split [lindex [regexp -inline {values\("([^"]+)"\)} [lindex $lines $number]] 1] ,]
-    set pin_capacitance [lindex [regexp -inline {capacitance : ([-0-9.]+);} \
-        [lindex $lines [dict get $capacitance_lines $port]]] 1]
-    set values {}
-    foreach point $index {
-        set point [lindex [dict get $loads $port] [lsearch -exact -real [dict get $loads $port] $point]]
-        set value [lindex [dict get $measured [list $port $related $edge $transition $point]] $column]
-        lappend values [format %.5f $value]
-        set change [expr {$value - [lookup $index $driver_values [expr {$pin_capacitance + $point}]]}]
-        if {$column == 0 && abs($change) > abs([lindex $largest 0])} {
-            set largest [list $change "$port $kind at $point pF"]
-        }
-    }
-    lset lines $number [regsub {values\("[^"]+"\)} [lindex $lines $number] "values(\"[join $values ,]\")"]
-}
-
 # The tables count from the chip's load alone, so the output pins carry
 # no capacitance of their own. With the port net's capacitance on the pin
 # the chip's timing would add it to the load a second time.
+set driver_lines $lines
 dict for {port number} $capacitance_lines {
     if {[dict exists $loads $port]} {
-        lset lines $number [regsub {capacitance : [-0-9.]+;} [lindex $lines $number] {capacitance : 0.0000;}]
+        lset driver_lines $number [regsub {capacitance : [-0-9.]+;} [lindex $driver_lines $number] {capacitance : 0.0000;}]
     }
 }
 
-set file [open $::env(VIEWS_MODEL).tmp w]
-puts -nonewline $file [join $lines \n]
-close $file
-file rename -force $::env(VIEWS_MODEL).tmp $::env(VIEWS_MODEL)
+# Library name, the cell's area statement (which write_timing_model
+# leaves without its semicolon) and the leakage in the library's unit
+set library_line [lsearch -regexp $driver_lines {^library \(\S+\) \{$}]
+set unit_line    [lsearch -regexp $driver_lines {^\s*leakage_power_unit\s*:\s*1pW;$}]
+set cell_line    [lsearch -regexp $driver_lines {^  cell \("cpr_top"\) \{$}]
+set area_line    [lsearch -regexp $driver_lines {^\s*area : [0-9.]+\s*;?\s*$}]
+if {$library_line < 0 || $unit_line < 0 || $cell_line < 0 || $area_line != $cell_line + 1} {
+    error "pin_tables.tcl: unexpected library, leakage unit, cell or area line in $::env(VIEWS_DRIVER_MODEL)"
+}
+lset driver_lines $area_line [regsub {^(\s*area : [0-9.]+)\s*;?\s*$} [lindex $driver_lines $area_line] {\1;}]
+set leakage_line [format {    cell_leakage_power : %.1f;} [expr {$leakage_total * 1e12}]]
+
+set largest {0 -}
+foreach {path kind_name} {max late min early} {
+    set model_lines $driver_lines
+    lset model_lines $library_line "library (${library}_$kind_name) \{"
+    foreach table $tables {
+        lassign $table number port related edge kind index
+        set transition [expr {[string match *rise* $kind] ? "rise" : "fall"}]
+        set column [expr {[string match cell_* $kind] ? 0 : 1}]
+        set driver_values [split [lindex [regexp -inline {values\("([^"]+)"\)} [lindex $lines $number]] 1] ,]
+        set pin_capacitance [lindex [regexp -inline {capacitance : ([-0-9.]+);} \
+            [lindex $lines [dict get $capacitance_lines $port]]] 1]
+        set values {}
+        foreach point $index {
+            set point [lindex [dict get $loads $port] [lsearch -exact -real [dict get $loads $port] $point]]
+            set value [lindex [dict get $measured [list $path $port $related $edge $transition $point]] $column]
+            lappend values [format %.5f $value]
+            # The change of a delay is taken as the chip saw it, with the
+            # driver table read at the pin capacitance plus the chip's load.
+            set change [expr {$value - [lookup $index $driver_values [expr {$pin_capacitance + $point}]]}]
+            if {$path eq "max" && $column == 0 && abs($change) > abs([lindex $largest 0])} {
+                set largest [list $change "$port $kind at $point pF"]
+            }
+        }
+        lset model_lines $number [regsub {values\("[^"]+"\)} [lindex $model_lines $number] "values(\"[join $values ,]\")"]
+    }
+    set model_lines [linsert $model_lines [expr {$area_line + 1}] \
+        [format {    /* Leakage of cpr_top.v at this corner by report_power: standard cells %.3f uW, SRAMs %.3f uW. */} \
+            [expr {$leakage_cells * 1e6}] [expr {$leakage_sram * 1e6}]] \
+        $leakage_line]
+
+    set output $::env(VIEWS_MODEL_[string toupper $kind_name])
+    set file [open $output.tmp w]
+    puts -nonewline $file [join $model_lines \n]
+    close $file
+    file rename -force $output.tmp $output
+}
+
+# Earliest against latest clock-to-output at each table point
+set spread {0 -}
+dict for {key value} $measured {
+    lassign $key path port related edge transition point
+    if {$path ne "min"} {
+        continue
+    }
+    set late [lindex [dict get $measured [list max $port $related $edge $transition $point]] 0]
+    set difference [expr {$late - [lindex $value 0]}]
+    if {$difference > [lindex $spread 0]} {
+        set spread [list $difference "$port $transition at $point pF"]
+    }
+}
 
 puts [format "INFO pin_tables: %d tables of %d outputs timed at the pins in %d rounds, largest delay change at the pin %+.1f ps (%s)" \
     [llength $tables] [dict size $loads] $rounds [expr {[lindex $largest 0] * 1e3}] [lindex $largest 1]]
+puts [format "INFO pin_tables: early clock-to-output up to %.1f ps before the late one (%s)" \
+    [expr {[lindex $spread 0] * 1e3}] [lindex $spread 1]]
+puts [format "INFO pin_tables: leakage %.3f uW (standard cells %.3f uW, SRAMs %.3f uW)" \
+    [expr {$leakage_total * 1e6}] [expr {$leakage_cells * 1e6}] [expr {$leakage_sram * 1e6}]]
 report_parasitic_annotation

@@ -1,12 +1,21 @@
 # ==============================================================
-# view_figures.tcl  Port slacks of the netlist or the model
+# view_figures.tcl  Port slacks and slews of the netlist or the model
+#                   at each chip load
 # ==============================================================
 
 set views  $::env(VIEWS_DIR)
 set design $::env(VIEWS_DESIGN)
 
-foreach lib $::env(VIEWS_LIBS) {
-    read_liberty $lib
+# The netlist reads the kit's views of the corner. The model is read as
+# the chip reads it: the late model for the latest paths (-max), the early
+# one for the earliest (-min).
+if {$design eq "netlist"} {
+    foreach lib $::env(VIEWS_LIBS) {
+        read_liberty $lib
+    }
+} else {
+    read_liberty -max $::env(VIEWS_MODEL_LATE)
+    read_liberty -min $::env(VIEWS_MODEL_EARLY)
 }
 
 # Ports as the final netlist declares them
@@ -75,38 +84,103 @@ foreach command [split $text \n] {
 close $constraints
 read_sdc $::env(VIEWS_FIGURES).sdc
 
-# Another chip load on every output
-if {[info exists ::env(VIEWS_LOAD)]} {
-    set_load -pin_load $::env(VIEWS_LOAD) [all_outputs]
-}
-
-# The SPEF is read after the loads, which a reduced net would miss.
-if {$design eq "netlist"} {
-    read_spef $::env(VIEWS_SPEF)
-}
-
 # ==============================================================
-# Port slacks
+# Port slacks at each chip load
 # ==============================================================
 
+# Every output is loaded with each point of the tables' load index in
+# turn. The SPEF is read again after every change of load, because a
+# load set after read_spef is not seen by the reduced port net.
 set figures [open $::env(VIEWS_FIGURES).tmp w]
-puts $figures "port\tdirection\tsetup_rise\tsetup_fall\thold_rise\thold_fall\tslew_rise\tslew_fall"
-foreach port [get_ports *] {
-    set name [get_property $port full_name]
-    set direction [get_property $port direction]
-    set row [list $name $direction]
-    foreach property {slack_max_rise slack_max_fall slack_min_rise slack_min_fall} {
-        set slack [get_property $port $property]
-        lappend row [expr {[string is double -strict $slack] && abs($slack) < 1e6 ? [format %.4f $slack] : "none"}]
+puts $figures "port\tdirection\tload\tsetup_rise\tsetup_fall\thold_rise\thold_fall\tslew_max_rise\tslew_max_fall\tslew_min_rise\tslew_min_fall"
+foreach load $::env(VIEWS_LOADS) {
+    set_load -pin_load $load [all_outputs]
+    if {$design eq "netlist"} {
+        read_spef $::env(VIEWS_SPEF)
     }
-    foreach property {slew_max_rise slew_max_fall} {
-        set slew [expr {$direction eq "output" ? [get_property $port $property] : "none"}]
-        lappend row [expr {[string is double -strict $slew] ? [format %.4f $slew] : "none"}]
+    foreach port [get_ports *] {
+        set name [get_property $port full_name]
+        set direction [get_property $port direction]
+        set row [list $name $direction $load]
+        foreach property {slack_max_rise slack_max_fall slack_min_rise slack_min_fall} {
+            set slack [get_property $port $property]
+            lappend row [expr {[string is double -strict $slack] && abs($slack) < 1e6 ? [format %.4f $slack] : "none"}]
+        }
+        foreach property {slew_max_rise slew_max_fall slew_min_rise slew_min_fall} {
+            set slew [expr {$direction eq "output" ? [get_property $port $property] : "none"}]
+            lappend row [expr {[string is double -strict $slew] ? [format %.4f $slew] : "none"}]
+        }
+        puts $figures [join $row \t]
     }
-    puts $figures [join $row \t]
 }
 close $figures
 file rename -force $::env(VIEWS_FIGURES).tmp $::env(VIEWS_FIGURES)
+
+# ==============================================================
+# Port slacks with the block's OCV derate
+# ==============================================================
+
+# The block's constraints derate cells and nets (set_timing_derate). The
+# netlist is timed here with those derates, and the model with the same
+# commands, which reach its arcs as cell delays: that is how a chip
+# applies its derate to the model. Outputs carry the specified load.
+if {[info exists ::env(VIEWS_DERATED_FIGURES)]} {
+    set derates [regexp -all -inline -line {^set_timing_derate .*$} $text]
+    if {![llength $derates]} {
+        error "view_figures.tcl: no set_timing_derate in $::env(VIEWS_MODEL_SDC)"
+    }
+    foreach command $derates {
+        eval $command
+    }
+    set_load -pin_load $::env(VIEWS_DERATE_LOAD) [all_outputs]
+    if {$design eq "netlist"} {
+        read_spef $::env(VIEWS_SPEF)
+    }
+    set derated [open $::env(VIEWS_DERATED_FIGURES).tmp w]
+    puts $derated "port\tdirection\tload\tsetup_rise\tsetup_fall\thold_rise\thold_fall"
+    foreach port [get_ports *] {
+        set row [list [get_property $port full_name] [get_property $port direction] $::env(VIEWS_DERATE_LOAD)]
+        foreach property {slack_max_rise slack_max_fall slack_min_rise slack_min_fall} {
+            set slack [get_property $port $property]
+            lappend row [expr {[string is double -strict $slack] && abs($slack) < 1e6 ? [format %.4f $slack] : "none"}]
+        }
+        puts $derated [join $row \t]
+    }
+    close $derated
+    file rename -force $::env(VIEWS_DERATED_FIGURES).tmp $::env(VIEWS_DERATED_FIGURES)
+    unset_timing_derate
+}
+
+# ==============================================================
+# Reset assertion
+# ==============================================================
+
+# The constraints bound the reset assertion from each reset port to one
+# core period, with the clock latency ignored. A timing model cannot
+# carry that bound (see doc/integration.rst), so the functional netlist
+# session writes the part of it that lies inside the block: the delay
+# from the pin to the farthest endpoint of the bound with that
+# endpoint's setup, timed with the port's input delay at 0.
+if {$design eq "netlist" && [info exists ::env(VIEWS_RESET_FIGURES)]} {
+    set bound [get_property [get_clocks clk_core] period]
+    set_input_delay 0 -clock [get_clocks clk_core] [get_ports rst_core_n]
+    set_input_delay 0 -clock [get_clocks clk_reg]  [get_ports rst_reg_n]
+    set_max_delay $bound -ignore_clock_latency -from [get_ports {rst_core_n rst_reg_n}]
+    set reset [open $::env(VIEWS_RESET_FIGURES).tmp w]
+    puts $reset "port\tbound\tdelay\tendpoint"
+    foreach port {rst_core_n rst_reg_n} {
+        # with_output_to_variable runs its body in a scope of its own
+        set command [list report_checks -from [get_ports $port] -path_delay max -digits 4]
+        with_output_to_variable report $command
+        if {![regexp {Endpoint: (\S+)} $report -> endpoint]
+            || ![regexp {\n\s+(-?[0-9.]+)\s+slack \((MET|VIOLATED)\)} $report -> slack]} {
+            error "view_figures.tcl: no reset assertion path from $port"
+        }
+        puts $reset [join [list $port $bound [format %.4f [expr {$bound - $slack}]] $endpoint] \t]
+    }
+    close $reset
+    file rename -force $::env(VIEWS_RESET_FIGURES).tmp $::env(VIEWS_RESET_FIGURES)
+}
 
 if {$design eq "netlist"} {
     report_parasitic_annotation

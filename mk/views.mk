@@ -38,11 +38,16 @@ VIEWS_CAP_min   = 0.88
 VIEWS_SIGNAL_TOP_LAYER = $(shell sed -n 's/^top_layer *= *"\(.*\)"/\1/p' signoff/cpr_top.limits.toml)
 VIEWS_SUPPLY_LAYER     = $(shell sed -n 's/^top_supply_layer *= *"\(.*\)"/\1/p' signoff/cpr_top.limits.toml)
 
-VIEWS_LIB_FILES   = $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_DIR)/cpr_top_$(corner).lib)
+# One model for each mode, corner and kind of path: the late model holds
+# the latest clock-to-output (for setup at the chip), the early model the
+# earliest (for hold); the chip reads them with read_liberty -max and -min.
+VIEWS_KINDS       = early late
+VIEWS_MODEL_NAMES = $(foreach mode,$(VIEWS_MODES),$(foreach corner,$(VIEWS_CORNERS),cpr_top_$(mode)_$(corner)))
+VIEWS_LIB_FILES   = $(foreach name,$(VIEWS_MODEL_NAMES),$(foreach kind,$(VIEWS_KINDS),$(VIEWS_DIR)/$(name)_$(kind).lib))
 VIEWS_SPEF_FILES  = $(foreach rc,max nom min,$(VIEWS_DIR)/cpr_top_rc$(rc).spef)
 VIEWS_SDC_FILES   = $(foreach mode,$(VIEWS_MODES),$(VIEWS_DIR)/cpr_top_$(mode).sdc)
 VIEWS_SESSION_OUT = $(VIEWS_WORK)/cpr_top_abstract.lef $(VIEWS_DIR)/cpr_top.v $(VIEWS_DIR)/cpr_top_rcnom.spef
-VIEWS_MODEL_SDC   = $(VIEWS_WORK)/cpr_top_model.sdc
+VIEWS_MODEL_SDCS  = $(foreach mode,$(VIEWS_MODES),$(VIEWS_WORK)/cpr_top_model_$(mode).sdc)
 
 VIEWS_RUN = timeout $(VIEWS_TIMEOUT)
 
@@ -61,8 +66,11 @@ VIEWS_LIB_NOTE = Output tables include the port nets and are indexed by the chip
 
 .PHONY: views release-views check-views check-views-bad clean-views
 
+# The models are made by a make of their own, so that their single-thread
+# sessions run side by side.
 views: $(VIEWS_DIR)/cpr_top.gds $(VIEWS_DIR)/cpr_top.lef $(VIEWS_DIR)/cpr_top.v \
-	$(VIEWS_SPEF_FILES) $(VIEWS_SDC_FILES) $(VIEWS_LIB_FILES)
+	$(VIEWS_SPEF_FILES) $(VIEWS_SDC_FILES) $(VIEWS_MODEL_SDCS)
+	$(MAKE) --no-print-directory -j$(NUM_CORES) $(VIEWS_LIB_FILES)
 
 # ==============================================================
 # Layout, abstract, netlist and parasitics
@@ -123,41 +131,55 @@ $(VIEWS_DIR)/cpr_top_%.sdc: $(VIEWS_DIR)/cpr_top.v $(VIEWS_SPEF_FILES) flow/view
 # Timing models
 # ==============================================================
 
-# The models read the functional SDC without drivers (see timing_model.tcl).
-$(VIEWS_MODEL_SDC): $(VIEWS_DIR)/cpr_top_func.sdc
+# The models read each mode's SDC without drivers (see timing_model.tcl).
+$(VIEWS_WORK)/cpr_top_model_%.sdc: $(VIEWS_DIR)/cpr_top_%.sdc
 	mkdir -p $(@D)
 	sed '/^set_driving_cell /d' $< > $@
 	! grep -q set_driving_cell $@
 
-# One sta session a corner, each on its own RC corner, because with
-# several corners loaded the fast model takes the slow clock-to-output.
+# Mode, corner and kind of a model name's stem (func_slow_late)
+views_mode   = $(word 1,$(subst _, ,$(1)))
+views_corner = $(word 2,$(subst _, ,$(1)))
+views_kind   = $(word 3,$(subst _, ,$(1)))
+
+# One sta session a mode and corner, each on its own RC corner, because
+# with several corners loaded the fast model takes the slow clock-to-output.
 # write_timing_model puts the chip's load at each output's driver, so a
-# second session times every output at the pin with the port net's SPEF
-# and writes those arrivals and slews into the output tables.
-$(VIEWS_DIR)/cpr_top_%.lib: $(VIEWS_DIR)/cpr_top.v $(VIEWS_SPEF_FILES) $(VIEWS_MODEL_SDC) \
-		flow/timing_model.tcl flow/pin_tables.tcl
-	rm -f $@ $(VIEWS_WORK)/cpr_top_$*.lib $(VIEWS_WORK)/cpr_top_$*_driver.lib
+# second session times every output at the pin with the port net's SPEF,
+# along the latest and along the earliest path, and writes those arrivals
+# and slews into the output tables of the late and the early model.
+$(VIEWS_WORK)/cpr_top_%_early.lib $(VIEWS_WORK)/cpr_top_%_late.lib: $(VIEWS_DIR)/cpr_top.v $(VIEWS_SPEF_FILES) \
+		$(VIEWS_MODEL_SDCS) flow/timing_model.tcl flow/pin_tables.tcl
+	rm -f $(VIEWS_WORK)/cpr_top_$*_early.lib $(VIEWS_WORK)/cpr_top_$*_late.lib $(VIEWS_WORK)/cpr_top_$*_driver.lib
 	start=$$SECONDS; \
-	VIEWS_DIR=$(VIEWS_DIR) VIEWS_CORNER=$* VIEWS_LIBS="$(VIEWS_LIBS_$*)" \
-	VIEWS_SPEF=$(VIEWS_DIR)/cpr_top_rc$(VIEWS_RC_$*).spef VIEWS_MODEL_SDC=$(VIEWS_MODEL_SDC) \
+	VIEWS_DIR=$(VIEWS_DIR) VIEWS_CORNER=$* VIEWS_LIBS="$(VIEWS_LIBS_$(call views_corner,$*))" \
+	VIEWS_SPEF=$(VIEWS_DIR)/cpr_top_rc$(VIEWS_RC_$(call views_corner,$*)).spef \
+	VIEWS_MODEL_SDC=$(VIEWS_WORK)/cpr_top_model_$(call views_mode,$*).sdc \
 	VIEWS_MODEL=$(VIEWS_WORK)/cpr_top_$*_driver.lib \
 		$(VIEWS_RUN) sta -no_init -no_splash -threads 1 -exit flow/timing_model.tcl \
 		> $(VIEWS_WORK)/timing_model_$*.log 2>&1 \
 		|| { tail -20 $(VIEWS_WORK)/timing_model_$*.log; exit 1; }; \
-	echo "views: $* timing model on $(VIEWS_RC_$*) RC in $$((SECONDS - start)) s"
+	echo "views: $* timing model on $(VIEWS_RC_$(call views_corner,$*)) RC in $$((SECONDS - start)) s"
 	test -s $(VIEWS_WORK)/cpr_top_$*_driver.lib
 	start=$$SECONDS; \
-	VIEWS_DIR=$(VIEWS_DIR) VIEWS_LIBS="$(VIEWS_LIBS_$*)" \
-	VIEWS_SPEF=$(VIEWS_DIR)/cpr_top_rc$(VIEWS_RC_$*).spef VIEWS_MODEL_SDC=$(VIEWS_MODEL_SDC) \
-	VIEWS_DRIVER_MODEL=$(VIEWS_WORK)/cpr_top_$*_driver.lib VIEWS_MODEL=$(VIEWS_WORK)/cpr_top_$*.lib \
+	VIEWS_DIR=$(VIEWS_DIR) VIEWS_LIBS="$(VIEWS_LIBS_$(call views_corner,$*))" VIEWS_LIBRARY=cpr_top_$* \
+	VIEWS_SPEF=$(VIEWS_DIR)/cpr_top_rc$(VIEWS_RC_$(call views_corner,$*)).spef \
+	VIEWS_MODEL_SDC=$(VIEWS_WORK)/cpr_top_model_$(call views_mode,$*).sdc \
+	VIEWS_DRIVER_MODEL=$(VIEWS_WORK)/cpr_top_$*_driver.lib \
+	VIEWS_MODEL_LATE=$(VIEWS_WORK)/cpr_top_$*_late.lib VIEWS_MODEL_EARLY=$(VIEWS_WORK)/cpr_top_$*_early.lib \
 		$(VIEWS_RUN) sta -no_init -no_splash -threads 1 -exit flow/pin_tables.tcl \
 		> $(VIEWS_WORK)/pin_tables_$*.log 2>&1 \
-		|| { tail -20 $(VIEWS_WORK)/pin_tables_$*.log; rm -f $(VIEWS_WORK)/cpr_top_$*.lib; exit 1; }; \
-	echo "views: $* output tables at the pins in $$((SECONDS - start)) s"
-	grep '^INFO pin_tables' $(VIEWS_WORK)/pin_tables_$*.log
-	test -s $(VIEWS_WORK)/cpr_top_$*.lib
-	{ echo '/*'; $(call views_header,*,cpr_top_$*.lib,Timing model of cpr_top at $* with $(VIEWS_RC_$*) RC,committed,$(VIEWS_LIB_NOTE)); \
-		echo '*/'; cat $(VIEWS_WORK)/cpr_top_$*.lib; } > $@.tmp
+		|| { tail -20 $(VIEWS_WORK)/pin_tables_$*.log; rm -f $(VIEWS_WORK)/cpr_top_$*_early.lib $(VIEWS_WORK)/cpr_top_$*_late.lib; exit 1; }; \
+	echo "views: $* early and late output tables at the pins in $$((SECONDS - start)) s"
+	sed -n 's/^INFO pin_tables: /INFO pin_tables $*: /p' $(VIEWS_WORK)/pin_tables_$*.log
+	test -s $(VIEWS_WORK)/cpr_top_$*_early.lib -a -s $(VIEWS_WORK)/cpr_top_$*_late.lib
+
+views_kind_text = $(if $(filter early,$(1)),early paths: the chip reads it with read_liberty -min for hold,late paths: the chip reads it with read_liberty -max for setup)
+
+$(VIEWS_DIR)/cpr_top_%.lib: $(VIEWS_WORK)/cpr_top_%.lib
+	{ echo '/*'; $(call views_header,*,cpr_top_$*.lib,Timing model of cpr_top in $(call views_mode,$*) mode at $(call views_corner,$*) with $(VIEWS_RC_$(call views_corner,$*)) RC,committed,$(VIEWS_LIB_NOTE)); \
+		echo '* Model of the $(call views_kind_text,$(call views_kind,$*)).'; \
+		echo '*/'; cat $<; } > $@.tmp
 	mv $@.tmp $@
 
 # Committed copies of the abstract and the models, which sign-off holds
@@ -179,63 +201,95 @@ VIEWS_TOLERANCE_PS = 20
 # so the delay's tolerance also bounds it.
 VIEWS_SLEW_TOLERANCE_PS = 20
 
-# Outputs are timed again at three times the specified 50 fF, because a
-# model that keeps no port net resistance misses in proportion to load.
-VIEWS_SECOND_LOAD = 0.15
+# Every output is timed at every load point of its tables, and every
+# input at the point of its scalar constraints, in each mode and at each
+# corner, in the netlist and in the model. The points are those of every
+# table index of the models, all of which index the load of an output
+# (check_views.tcl fails a model whose inputs hold a table with an index).
+views_loads = $$({ sed -n 's/.*index_1("\(.*\)");.*/\1/p' $(1)/cpr_top_*_*_*.lib | tr ',' '\n'; \
+	printf '%s\n' $(VIEWS_BETWEEN_LOADS); } | tr -d ' ' | sort -gu | tr '\n' ' ')
 
-# Port slacks and output slews of the netlist and of a model at one
-# corner: $(1) views, $(2) results, $(3) corner, $(4) file suffix, $(5) load
-views_figure_runs = \
-	$(5) VIEWS_DIR=$(1) VIEWS_DESIGN=netlist VIEWS_LIBS="$(VIEWS_LIBS_$(3))" \
-		VIEWS_SPEF=$(1)/cpr_top_rc$(VIEWS_RC_$(3)).spef VIEWS_MODEL_SDC=$(VIEWS_MODEL_SDC) \
-		VIEWS_FIGURES=$(2)/netlist_$(3)$(4).tsv \
+# Outputs are also timed between table points, at the specified 50 fF
+# and at three times that, where the chip's timing interpolates linearly.
+VIEWS_BETWEEN_LOADS = 0.05 0.15
+
+# Both designs are also timed with the block's OCV derate at the
+# specified load, for the integration notes (not a pass or fail figure).
+VIEWS_DERATE_LOAD = 0.05
+
+# Port figures of the netlist and of the models of every mode and corner,
+# written by a make of their own so that the sessions run side by side:
+# $(1) views, $(2) results. A session that fails leaves no figures, which
+# check_views.tcl fails.
+views_figures = rm -rf $(2); mkdir -p $(2); \
+	loads="$(call views_loads,$(1))"; \
+	echo "views: figures at the loads $$loads pF"; \
+	$(MAKE) --no-print-directory -k -j$(NUM_CORES) views-figures \
+		VIEWS_FIGURE_VIEWS=$(1) VIEWS_FIGURE_OUT=$(2) VIEWS_LOADS="$$loads" || true;
+
+ifdef VIEWS_FIGURE_OUT
+VIEWS_FIGURE_FILES = $(foreach design,netlist model,$(foreach name,$(VIEWS_MODEL_NAMES),$(VIEWS_FIGURE_OUT)/$(design)_$(name:cpr_top_%=%).tsv))
+
+.PHONY: views-figures
+views-figures: $(VIEWS_FIGURE_FILES)
+
+$(VIEWS_FIGURE_OUT)/netlist_%.tsv:
+	VIEWS_DIR=$(VIEWS_FIGURE_VIEWS) VIEWS_DESIGN=netlist VIEWS_LIBS="$(VIEWS_LIBS_$(call views_corner,$*))" \
+	VIEWS_SPEF=$(VIEWS_FIGURE_VIEWS)/cpr_top_rc$(VIEWS_RC_$(call views_corner,$*)).spef \
+	VIEWS_MODEL_SDC=$(VIEWS_WORK)/cpr_top_model_$(call views_mode,$*).sdc \
+	VIEWS_FIGURES=$@ VIEWS_LOADS="$(VIEWS_LOADS)" \
+	$(if $(filter func,$(call views_mode,$*)),VIEWS_RESET_FIGURES=$(@:.tsv=_reset.tsv)) \
+	VIEWS_DERATED_FIGURES=$(@:.tsv=_derated.tsv) VIEWS_DERATE_LOAD=$(VIEWS_DERATE_LOAD) \
 		$(VIEWS_RUN) sta -no_init -no_splash -threads 1 -exit flow/view_figures.tcl \
-		> $(2)/netlist_$(3)$(4).log 2>&1 || rm -f $(2)/netlist_$(3)$(4).tsv; \
-	$(5) VIEWS_DIR=$(1) VIEWS_DESIGN=model VIEWS_LIBS=$(1)/cpr_top_$(3).lib \
-		VIEWS_MODEL_SDC=$(VIEWS_MODEL_SDC) VIEWS_FIGURES=$(2)/model_$(3)$(4).tsv \
+		> $(@:.tsv=.log) 2>&1 || { rm -f $@; exit 1; }
+
+$(VIEWS_FIGURE_OUT)/model_%.tsv:
+	VIEWS_DIR=$(VIEWS_FIGURE_VIEWS) VIEWS_DESIGN=model \
+	VIEWS_MODEL_LATE=$(VIEWS_FIGURE_VIEWS)/cpr_top_$*_late.lib VIEWS_MODEL_EARLY=$(VIEWS_FIGURE_VIEWS)/cpr_top_$*_early.lib \
+	VIEWS_MODEL_SDC=$(VIEWS_WORK)/cpr_top_model_$(call views_mode,$*).sdc \
+	VIEWS_DERATED_FIGURES=$(@:.tsv=_derated.tsv) VIEWS_DERATE_LOAD=$(VIEWS_DERATE_LOAD) \
+	VIEWS_FIGURES=$@ VIEWS_LOADS="$(VIEWS_LOADS)" \
 		$(VIEWS_RUN) sta -no_init -no_splash -threads 1 -exit flow/view_figures.tcl \
-		> $(2)/model_$(3)$(4).log 2>&1 || rm -f $(2)/model_$(3)$(4).tsv;
+		> $(@:.tsv=.log) 2>&1 || { rm -f $@; exit 1; }
+endif
 
-# Every corner at the specified loads and at the second load
-views_figures = mkdir -p $(2); \
-	$(foreach corner,$(VIEWS_CORNERS), \
-	$(call views_figure_runs,$(1),$(2),$(corner),,) \
-	$(call views_figure_runs,$(1),$(2),$(corner),_second_load,VIEWS_LOAD=$(VIEWS_SECOND_LOAD)))
-
-VIEWS_CHECK = VIEWS_CORNERS="$(VIEWS_CORNERS)" VIEWS_MODES="$(VIEWS_MODES)" VIEWS_LEFS="$(VIEWS_LEFS)" \
-	VIEWS_LIBS="$(VIEWS_LIBS_typ)" VIEWS_TOLERANCE_PS=$(VIEWS_TOLERANCE_PS) \
-	VIEWS_SLEW_TOLERANCE_PS=$(VIEWS_SLEW_TOLERANCE_PS) VIEWS_SECOND_LOAD=$(VIEWS_SECOND_LOAD) \
+VIEWS_CHECK = VIEWS_CORNERS="$(VIEWS_CORNERS)" VIEWS_MODES="$(VIEWS_MODES)" VIEWS_KINDS="$(VIEWS_KINDS)" \
+	VIEWS_BETWEEN_LOADS="$(VIEWS_BETWEEN_LOADS)" \
+	VIEWS_LEFS="$(VIEWS_LEFS)" VIEWS_LIBS="$(VIEWS_LIBS_typ)" VIEWS_TOLERANCE_PS=$(VIEWS_TOLERANCE_PS) \
+	VIEWS_SLEW_TOLERANCE_PS=$(VIEWS_SLEW_TOLERANCE_PS) \
 	$(foreach corner,$(VIEWS_CORNERS),VIEWS_RC_$(corner)=$(VIEWS_RC_$(corner))) \
 	VIEWS_SIGNAL_TOP_LAYER=$(VIEWS_SIGNAL_TOP_LAYER) VIEWS_SUPPLY_LAYER=$(VIEWS_SUPPLY_LAYER) \
 	$(VIEWS_RUN) openroad -exit -no_init -no_splash -threads $(NUM_CORES) flow/check_views.tcl
 
-check-views: $(VIEWS_MODEL_SDC)
+check-views: $(VIEWS_MODEL_SDCS)
 	test -n "$(VIEWS_SIGNAL_TOP_LAYER)" -a -n "$(VIEWS_SUPPLY_LAYER)"
-	rm -rf $(VIEWS_WORK)/figures
-	$(call views_figures,$(VIEWS_DIR),$(VIEWS_WORK)/figures)
-	VIEWS_DIR=$(VIEWS_DIR) VIEWS_FIGURES=$(VIEWS_WORK)/figures $(VIEWS_CHECK) \
-		> $(VIEWS_WORK)/check_views.log 2>&1; \
+	start=$$SECONDS; $(call views_figures,$(VIEWS_DIR),$(VIEWS_WORK)/figures) \
+	echo "views: figures in $$((SECONDS - start)) s"
+	VIEWS_DIR=$(VIEWS_DIR) VIEWS_FIGURES=$(VIEWS_WORK)/figures VIEWS_LOADS="$(call views_loads,$(VIEWS_DIR))" \
+	$(VIEWS_CHECK) > $(VIEWS_WORK)/check_views.log 2>&1; \
 		status=$$?; \
 		grep -E '^(FAIL|INFO) |^PASS timing|^check_views:' $(VIEWS_WORK)/check_views.log; \
 		[ $$status -eq 0 ] && grep -q '^check_views: [1-9][0-9]* passed, 0 failed$$' $(VIEWS_WORK)/check_views.log
 
 # The check must fail on a copy of the views with the faults that
-# damage.tcl plants, and name each one that expected.txt lists.
-check-views-bad: $(VIEWS_MODEL_SDC)
+# damage.tcl plants, and name each one that expected.txt lists (a FAIL
+# line that starts with the item's name and holds the text after '|').
+check-views-bad: $(VIEWS_MODEL_SDCS)
 	rm -rf $(VIEWS_WORK)/bad $(VIEWS_WORK)/bad_figures
-	VIEWS_DIR=$(VIEWS_DIR) VIEWS_CORNER=slow VIEWS_LIBS="$(VIEWS_LIBS_slow)" \
-	VIEWS_SPEF=$(VIEWS_DIR)/cpr_top_rcnom.spef VIEWS_MODEL_SDC=$(VIEWS_MODEL_SDC) \
+	VIEWS_DIR=$(VIEWS_DIR) VIEWS_CORNER=func_slow VIEWS_LIBS="$(VIEWS_LIBS_slow)" \
+	VIEWS_SPEF=$(VIEWS_DIR)/cpr_top_rcnom.spef VIEWS_MODEL_SDC=$(VIEWS_WORK)/cpr_top_model_func.sdc \
 	VIEWS_MODEL=$(VIEWS_WORK)/slow_on_nominal.lib \
 		$(VIEWS_RUN) sta -no_init -no_splash -threads 1 -exit flow/timing_model.tcl \
 		> $(VIEWS_WORK)/slow_on_nominal.log 2>&1
 	tclsh $(VIEWS_BAD)/damage.tcl $(VIEWS_DIR) $(VIEWS_WORK)/bad $(VIEWS_WORK)/slow_on_nominal.lib \
-		$(VIEWS_WORK)/cpr_top_typ_driver.lib
+		$(VIEWS_WORK)/cpr_top_func_typ_driver.lib
 	$(call views_figures,$(VIEWS_WORK)/bad,$(VIEWS_WORK)/bad_figures)
-	! VIEWS_DIR=$(VIEWS_WORK)/bad VIEWS_FIGURES=$(VIEWS_WORK)/bad_figures $(VIEWS_CHECK) \
+	! VIEWS_DIR=$(VIEWS_WORK)/bad VIEWS_FIGURES=$(VIEWS_WORK)/bad_figures \
+	VIEWS_LOADS="$(call views_loads,$(VIEWS_WORK)/bad)" $(VIEWS_CHECK) \
 		> $(VIEWS_WORK)/check_views_bad.log 2>&1
-	while read -r expected; do \
-		grep -q "^FAIL $$expected: " $(VIEWS_WORK)/check_views_bad.log \
-			|| { echo "check_views.tcl missed: $$expected"; exit 1; }; \
+	while IFS='|' read -r name text; do \
+		grep "^FAIL $$name: " $(VIEWS_WORK)/check_views_bad.log | grep -qF -- "$$text" \
+			|| { echo "check_views.tcl missed: $$name$${text:+ with $$text}"; exit 1; }; \
 	done < $(VIEWS_BAD)/expected.txt
 	grep -E '^FAIL |^check_views:' $(VIEWS_WORK)/check_views_bad.log
 

@@ -40,6 +40,7 @@ r16    sign-off    +0.274    0.00    +0.040        0         0    562,131      r
 r17    sign-off    +0.274    0.00    +0.040        0         0    562,131      r17_make_signoff.rst (make signoff)
 r18p   timing      +0.274    0.00    +0.040        0         0    562,131      r18p_macro_antenna.rst (antenna ECO)
 r18    sign-off    +0.274    0.00    +0.040        0         0    562,131      r18_make_signoff.rst (release 1.1)
+r19p   views       n/a       n/a     n/a           n/a       n/a  n/a          r19p_views.rst (models on r18 layout)
 =====  ==========  ========  ======  ============  ========  ===  ===========  ======================================
 
 Cell area is the synthesized logic area in um2, buffers and ties aside.

@@ -3,6 +3,9 @@
 # ==============================================================
 
 # Usage: tclsh damage.tcl GOOD_VIEWS BAD_VIEWS SLOW_MODEL_ON_NOMINAL_RC TYPICAL_MODEL_AT_DRIVERS
+#
+# Every model of the good views is copied, and the faults below are
+# planted in some of them. Models are named cpr_top_MODE_CORNER_KIND.lib.
 lassign $argv good bad slow_nominal typ_driver
 file mkdir $bad
 
@@ -31,6 +34,9 @@ proc write_lines {path lines} {
 # Undamaged views
 file copy -force $good/cpr_top.v        $bad/cpr_top.v
 file copy -force $good/cpr_top_func.sdc $bad/cpr_top_func.sdc
+foreach path [glob $good/cpr_top_*_*_*.lib] {
+    file copy -force $path $bad/[file tail $path]
+}
 foreach rc {max nom} {
     file link -symbolic $bad/cpr_top_rc$rc.spef [file normalize $good/cpr_top_rc$rc.spef]
 }
@@ -58,19 +64,44 @@ if {$first < 0 || $gate < 0 || $gate > $last} {
 }
 write_lines $bad/cpr_top.lef [lreplace $lines $gate $gate]
 
-# Slow model built on the nominal RC corner instead of the maximum one
-set lines [read_lines $slow_nominal]
-if {$lines eq [read_lines $good/cpr_top_slow.lib]} {
+# Renames the library of a model's text to that of the file it replaces
+proc rename_library {lines name} {
+    set line [lsearch -regexp $lines {^library \(\S+\) \{$}]
+    if {$line < 0} {
+        error "damage.tcl: no library line"
+    }
+    return [lreplace $lines $line $line "library ($name) \{"]
+}
+
+# Leakage line of a good model
+proc leakage_line {lines} {
+    set line [lsearch -regexp $lines {^    cell_leakage_power : }]
+    if {$line < 0} {
+        error "damage.tcl: no leakage line"
+    }
+    return [lindex $lines $line]
+}
+
+# Late slow model built on the nominal RC corner instead of the maximum
+# one, with the good model's library name and leakage
+set good_lines [read_lines $good/cpr_top_func_slow_late.lib]
+set lines [rename_library [read_lines $slow_nominal] cpr_top_func_slow_late]
+if {$lines eq $good_lines} {
     error "damage.tcl: $slow_nominal equals the slow model"
 }
-write_lines $bad/cpr_top_slow.lib $lines
+set area [lsearch -regexp $lines {^\s*area : }]
+set lines [linsert $lines [expr {$area + 1}] [leakage_line $good_lines]]
+write_lines $bad/cpr_top_func_slow_late.lib $lines
 
-# Fast model with clk_reg no longer a clock
-set lines [read_lines $good/cpr_top_fast.lib]
+# Early slow model whose output tables are the late ones
+write_lines $bad/cpr_top_func_slow_early.lib [rename_library $good_lines cpr_top_func_slow_early]
+
+# Late fast model with clk_reg no longer a clock
+set lines [read_lines $good/cpr_top_func_fast_late.lib]
 set pin [lsearch -regexp $lines {^\s*pin\("clk_reg"\)}]
 set flag [lsearch -start $pin -regexp $lines {^\s*clock : true;}]
 if {$pin < 0 || $flag < 0 || $flag > $pin + 3} {
-    error "damage.tcl: no clock attribute on clk_reg in cpr_top_fast.lib"
+    error "damage.tcl: no clock attribute on clk_reg in cpr_top_func_fast_late.lib"
 }
 set lines [lreplace $lines $flag $flag]
 
@@ -79,7 +110,7 @@ set pin [lsearch -regexp $lines {^\s*pin\("in_valid"\)}]
 set setup [lsearch -start $pin -regexp $lines {timing_type : setup_rising;}]
 set next_pin [lsearch -start [expr {$pin + 1}] -regexp $lines {^\s*pin\(}]
 if {$pin < 0 || $setup < 0 || ($next_pin >= 0 && $setup > $next_pin)} {
-    error "damage.tcl: no setup arc on in_valid in cpr_top_fast.lib"
+    error "damage.tcl: no setup arc on in_valid in cpr_top_func_fast_late.lib"
 }
 set group [expr {$setup - 2}]
 set indent [lindex [regexp -inline {^\s*} [lindex $lines $group]] 0]
@@ -87,26 +118,40 @@ set close [lsearch -exact -start $group $lines "$indent\}"]
 if {![regexp {^\s*timing\(\) \{$} [lindex $lines $group]] || $close < 0} {
     error "damage.tcl: unexpected layout of the in_valid setup group"
 }
-write_lines $bad/cpr_top_fast.lib [lreplace $lines $group $close]
+write_lines $bad/cpr_top_func_fast_late.lib [lreplace $lines $group $close]
 
-# Typical model with the setup and hold of in_valid 25 ps too small,
-# just beyond the tolerance of the comparison with the netlist
-set lines [read_lines $good/cpr_top_typ.lib]
-set pin [lsearch -regexp $lines {^\s*pin\("in_valid"\)}]
-if {$pin < 0} {
-    error "damage.tcl: no pin in_valid in cpr_top_typ.lib"
-}
-foreach type {setup_rising hold_rising} {
-    set arc [lsearch -start $pin -regexp $lines "timing_type : $type;"]
-    set value [lsearch -start $arc -regexp $lines {values\("[-0-9.]+"\)}]
-    if {$arc < 0 || $value < 0 || $value > $arc + 3} {
-        error "damage.tcl: no $type value on in_valid in cpr_top_typ.lib"
+# Moves the first value of an arc of a pin by an amount in ns:
+# lines, pin, timing type, table kind or "" for the first, amount
+proc shift_value {lines pin type kind amount} {
+    set first [lsearch -regexp $lines "^\\s*pin\\(\"[string map {[ \\[ ] \\]} $pin]\"\\)"]
+    if {$first < 0} {
+        error "damage.tcl: no pin $pin"
     }
-    regexp {values\("([-0-9.]+)"\)} [lindex $lines $value] -> number
-    set line [regsub {values\("[-0-9.]+"\)} [lindex $lines $value] \
-        [format {values("%.5f")} [expr {$number - 0.025}]]]
-    lset lines $value $line
+    set arc [lsearch -start $first -regexp $lines "timing_type : $type;"]
+    set next_pin [lsearch -start [expr {$first + 1}] -regexp $lines {^\s*pin\(}]
+    if {$arc < 0 || ($next_pin >= 0 && $arc > $next_pin)} {
+        error "damage.tcl: no $type arc on $pin"
+    }
+    set table [expr {$kind eq "" ? $arc : [lsearch -start $arc -regexp $lines "^\\s*$kind\\("]}]
+    set value [lsearch -start $table -regexp $lines {values\("[^"]+"\)}]
+    if {$table < 0 || $value < 0 || $value > $table + 3} {
+        error "damage.tcl: no $type $kind values on $pin"
+    }
+    return [list $lines $value]
 }
+
+# Typical models with the setup (late) and hold (early) of in_valid 25 ps
+# too small, just beyond the tolerance of the comparison with the netlist
+foreach {kind type} {late setup_rising early hold_rising} {
+    set lines [read_lines $good/cpr_top_func_typ_$kind.lib]
+    lassign [shift_value $lines in_valid $type "" 0] lines value
+    regexp {values\("([-0-9.]+)"\)} [lindex $lines $value] -> number
+    lset lines $value [regsub {values\("[-0-9.]+"\)} [lindex $lines $value] \
+        [format {values("%.5f")} [expr {$number - 0.025}]]]
+    set typ_$kind $lines
+}
+write_lines $bad/cpr_top_func_typ_early.lib $typ_early
+set lines $typ_late
 
 # and with the output whose delay at the pin moved most when its tables
 # were timed there left at the tables and capacitance of its driver
@@ -166,8 +211,70 @@ if {$moved eq ""} {
 lassign [pin_group $lines $moved] first last
 lassign [pin_group $driver_lines $moved] driver_first driver_last
 set lines [lreplace $lines $first $last {*}[lrange $driver_lines $driver_first $driver_last]]
-puts "damage.tcl: $moved of the typical model left at its driver tables"
-write_lines $bad/cpr_top_typ.lib $lines
+puts "damage.tcl: $moved of the typical late model left at its driver tables"
+write_lines $bad/cpr_top_func_typ_late.lib $lines
+
+# Late slow shift model with the setup of scan_in[0] 25 ps too small
+set lines [read_lines $good/cpr_top_shift_slow_late.lib]
+lassign [shift_value $lines {scan_in[0]} setup_rising "" 0] lines value
+regexp {values\("([-0-9.]+)"\)} [lindex $lines $value] -> number
+lset lines $value [regsub {values\("[-0-9.]+"\)} [lindex $lines $value] \
+    [format {values("%.5f")} [expr {$number - 0.025}]]]
+write_lines $bad/cpr_top_shift_slow_late.lib $lines
+
+# Late typical shift model with the rising clock-to-output of out_valid
+# 25 ps too early at the last load point of its table alone, which no
+# comparison at the specified load sees
+set lines [read_lines $good/cpr_top_shift_typ_late.lib]
+lassign [shift_value $lines out_valid rising_edge cell_rise 0] lines value
+regexp {values\("([^"]+)"\)} [lindex $lines $value] -> numbers
+set numbers [split $numbers ,]
+lset numbers end [format %.5f [expr {[lindex $numbers end] - 0.025}]]
+lset lines $value [regsub {values\("[^"]+"\)} [lindex $lines $value] "values(\"[join $numbers ,]\")"]
+write_lines $bad/cpr_top_shift_typ_late.lib $lines
+
+# Early fast shift model without its leakage
+set lines [read_lines $good/cpr_top_shift_fast_early.lib]
+set line [lsearch -regexp $lines {^    cell_leakage_power : }]
+if {$line < 0} {
+    error "damage.tcl: no leakage in cpr_top_shift_fast_early.lib"
+}
+write_lines $bad/cpr_top_shift_fast_early.lib [lreplace $lines $line $line]
+
+# Late fast shift model whose setup of in_valid is a table over the input
+# transition, which a comparison at one input transition would not cover
+set lines [read_lines $good/cpr_top_shift_fast_late.lib]
+lassign [shift_value $lines in_valid setup_rising "" 0] lines value
+set table [expr {$value - 1}]
+if {![regexp {^(\s*)(rise|fall)_constraint\(scalar\) \{$} [lindex $lines $table] -> indent edge]
+    || ![regexp {values\("([-0-9.]+)"\)} [lindex $lines $value] -> number]} {
+    error "damage.tcl: unexpected setup table of in_valid in cpr_top_shift_fast_late.lib"
+}
+set lines [lreplace $lines $table $value \
+    "${indent}${edge}_constraint(constraint_1) \{" \
+    "${indent}  index_1(\"0.01000, 0.10000\");" \
+    "${indent}  values(\"$number, $number\");"]
+set template [lsearch -regexp $lines {^\s*lu_table_template\(}]
+if {$template < 0} {
+    error "damage.tcl: no table template in cpr_top_shift_fast_late.lib"
+}
+set lines [linsert $lines $template \
+    "  lu_table_template(constraint_1) \{" \
+    "    variable_1 : constrained_pin_transition;" \
+    "    index_1(\"0.01000, 0.10000\");" \
+    "  \}"]
+write_lines $bad/cpr_top_shift_fast_late.lib $lines
+
+# Early typical shift model with the last load point of the rising
+# clock-to-output table of out_valid moved off the compared points
+set lines [read_lines $good/cpr_top_shift_typ_early.lib]
+lassign [shift_value $lines out_valid rising_edge cell_rise 0] lines value
+set index [expr {$value - 1}]
+if {![regexp {^(\s*index_1\("[^"]*,\s*)[0-9.]+("\);)$} [lindex $lines $index] -> head tail]} {
+    error "damage.tcl: no load index before the out_valid values in cpr_top_shift_typ_early.lib"
+}
+lset lines $index "${head}0.40000$tail"
+write_lines $bad/cpr_top_shift_typ_early.lib $lines
 
 # Shift mode constraints with test_mode left at 0
 set text [join [read_lines $good/cpr_top_shift.sdc] \n]

@@ -1,0 +1,89 @@
+.. ==============================================================
+.. releases.rst  Releases of cpr_top
+.. ==============================================================
+
+=====================
+Releases of cpr_top
+=====================
+
+A release is named by the commit that builds it. Each release below was
+built by its release run: one ``make signoff SIGNOFF_RELEASE=1
+NUM_CORES=8`` from a clean checkout of that commit, placed beside the
+locked limits so that sign-off's lock check is judged, with the flow, the
+ECO and the views at 4 threads. The repository holds no tags; the commit
+is the name. A later commit that only adds the release run's record or
+documents names the same release.
+
+1 Release list
+==============
+
+=======  ========  ===========  =================================  ==========================================
+Version  Commit    Release run  Record                             Sign-off
+=======  ========  ===========  =================================  ==========================================
+1.0      2c94377   r16          runs/r16_make_signoff.rst          ``--record`` and ``--release`` SIGNOFF PASS
+1.1      e84cd36   r18          runs/r18_make_signoff.rst          ``--record`` and ``--release`` SIGNOFF PASS
+1.2      (below)   r19          runs/r19_make_signoff.rst          (below)
+=======  ========  ===========  =================================  ==========================================
+
+Each record names the commit that its run was made from, in its heading
+and first section.
+
+2 Release 1.0
+=============
+
+Commit 2c94377, release run r16 (runs/r16_make_signoff.rst).
+
+Changed from the run before it (r15, commit 259d420), and why:
+
+- The timing models' output tables are timed at the pins (commit
+  abcea22), because ``write_timing_model`` keeps none of the port net's
+  resistance and the fast model failed ``make check-views`` by 1 ps at
+  ``scan_out[6]`` in run r15.
+- A new ECO stage, ``flow/sram_clock_trim.tcl``, removes the balance
+  buffers that set four shared address registers 0.1 ns after the others
+  on three SRAM clock pins, and centres each SRAM pin in its window,
+  because ``make check-clock`` failed the SRAM clock windows in run r15.
+
+Result: all 30 own steps passed. The script's sign-off step asked for
+``--record`` and ``--release`` together, which the command refuses; the
+two sign-off runs were then made by hand on the same build and both gave
+SIGNOFF PASS (30 and 31 checks). scripts/signoff.sh now makes them one
+after the other, as run r17 showed on commit e6c3ece (32 of 32 steps).
+
+Left open: the weaknesses listed in the README of commit 2c94377, and the
+antenna ratios of two nets that release 1.1 mends.
+
+3 Release 1.1
+=============
+
+Commit e84cd36, release run r18 (runs/r18_make_signoff.rst).
+
+Changed from release 1.0, and why:
+
+- The ECO stage ``flow/macro_antenna.tcl`` adds an SRAM input's own
+  ``ANTENNAMAXAREACAR`` and the block's pin shapes to the router's
+  cumulative antenna ratios and places a diode beside each input at or
+  over the kit's limit, because on the layout of release 1.0 an SRAM
+  address net reached 227.3 and the net of ``reg_wdata[13]`` 200.7
+  against 200 in the kit's antenna deck with each diode counted only on
+  the layers that join it (pre-run r18p). Two diodes were added; the
+  rest of the layout is unchanged.
+- The abstract carries antenna figures on all 119 signal pins
+  (``flow/abstract_antenna.py``), and ``make check-views`` fails on a pin
+  without them.
+
+Result: 34 of 34 steps of ``make signoff`` passed; ``--record`` SIGNOFF
+PASS (30 passed) and ``--release`` SIGNOFF PASS (31 passed).
+
+Left open: the weaknesses in the README table of commit e84cd36, among
+them timing models with the late clock-to-output only (a chip hold check
+at an output optimistic by up to 89.3 ps at ``out_valid``, slow), no
+reset arcs, no model of the shift mode, and model checks at the
+specified loads and 150 fF only.
+
+4 Release 1.2
+=============
+
+Release 1.2 changes the hand-off views, their checks and the documents,
+and nothing in the RTL or the layout. Its commit and release run are
+named here once the run has been made from it.

@@ -19,7 +19,15 @@ corner for the clock root and the symbol inputs.
 
 ## Status
 
-Release 1.1 of cpr_top is commit e84cd36 (tag `v1.1`). Its release run, r18, built it
+This commit changes the hand-off views and their checks for release 1.2,
+and nothing in the RTL or the layout: an early and a late timing model
+for each mode (functional and scan shift) and corner, with the block's
+leakage, compared with the netlist at every point of their tables
+(integration notes, section 8). Its release run has not been made yet;
+the figures below are those of release 1.1.
+
+Release 1.1 of cpr_top is commit e84cd36 (doc/releases.rst lists every
+release by its commit). Its release run, r18, built it
 with one `make signoff SIGNOFF_RELEASE=1 NUM_CORES=8` from a clean
 checkout placed beside the locked limits, so that the lock check was
 judged: the flow, the ECO and the views at 4 threads, then the recording
@@ -30,7 +38,7 @@ All 34 steps passed. `signoff run --record` ended with **SIGNOFF PASS**
 runs/r18_make_signoff.rst, and runs/signoff.csv holds its figures.
 signoff/pending is empty.
 
-Release 1.1 differs from release 1.0 (commit 2c94377, tag `v1.0`) in two
+Release 1.1 differs from release 1.0 (commit 2c94377) in two
 antenna diodes and the hand-off abstract. The router's antenna check
 leaves out an SRAM input's own metal and the block's pin shapes, so on
 the layout of release 1.0 an SRAM address net reached a cumulative ratio
@@ -148,7 +156,7 @@ commit c62d765, whose steps ran one after another, 26 minutes.
 | `make scan-shift` | shifts a pattern through every scan chain of the final netlist |
 | `make power` | full-load, idle and two-carrier power at typical from testbench activity |
 | `make power-sources`, `make check-power-sources` | the chip's TopMetal2 feed points for sign-off's drop analysis |
-| `make views`, `make check-views` | GDS, LEF with antenna figures, netlist, SPEF at each RC corner, SDC of each mode and Liberty at each corner for integration; the check times each model against the netlist at the specified loads and at 150 fF (failing input: `make check-views-bad`) |
+| `make views`, `make check-views` | GDS, LEF with antenna figures, netlist, SPEF at each RC corner, SDC of each mode, and an early and a late Liberty model of each mode at each corner with the block's leakage, for integration; the check times the models of each mode and corner against the netlist at every load point of each output's tables and at 50 and 150 fF, inputs at their single constraint point (failing input: `make check-views-bad`) |
 | `make release-views` | copies the built LEF and Liberty models into views/, where they are committed and sign-off holds them equal to a new build |
 | `make cases` | regenerates the tables and tests/cases from the model |
 | `make check-floorplan` | holds the placed design to the floorplan and scan targets |
@@ -175,6 +183,7 @@ NumPy and pytest. Build results go to `build/`.
 | doc/interface.rst | ports, protocols, register map, resets and the outcome of requests that meet |
 | doc/integration.rst | floorplan, pins, timing, clock tree, supply, scan, views and power for chip integration |
 | doc/proposals/gating.rst | the clock-gate enable change for the two-carrier power target, as proposed (implemented in commit 2291b0e) |
+| doc/releases.rst | the releases by commit, with their release runs, changes and open items |
 | doc/design_review.rst | the review findings and the tests that cover them |
 | runs/runs.rst | the table of flow runs and their records |
 | tests/cases/README.rst | the case files and the model's rules |
