@@ -613,6 +613,13 @@ transition early  5.0 ps   ``out_i[4]`` rising at 150 fF, func, fast
 At the table points the models agree within 0.1 ps; the larger
 differences lie between points, from the linear interpolation.
 
+The input constraints are single values, taken with an ideal transition
+at the port because the models' SDC has no driving cells. Measured once
+by hand on pre-run r19p, with the functional constraints' driving cell
+(sg13g2_buf_4) on every port of both designs, the slow models stood
+within 4.9 ps (setup) and 6.0 ps (hold) of the netlist at every input
+(``in_valid``). ``make check-views`` does not make this comparison.
+
 With the block's derate on both designs, pre-run r19p gave the differences of
 section 8.4: within 0.8 ps at the outputs, and up to 243.4 ps (setup)
 and 164.6 ps (hold) at the inputs, which are reported and not judged.
@@ -690,3 +697,12 @@ seven lemmas, which say that every symbol and word in flight carries a
 carrier tag, so ``busy`` covers it. The lemmas are proven from reset in
 a run of their own before they are assumed. No bench run shows that the
 ``desc_valid`` term of the shared enable is needed.
+
+The timing models leave four things to the chip (section 8.4). Their
+input constraints hold no OCV derate, so a chip that derates the models
+on cell delays is optimistic at the block's inputs by up to 243.4 ps in
+setup and 164.6 ps in hold at slow (pre-run r19p). The reset assertion
+bound is not an arc and is set by the chip at the reset pins. The change
+of test_mode and scan_enable between modes is timed in neither mode. The
+input constraints are single values at an ideal input transition
+(section 8.6).

@@ -119,8 +119,10 @@ holds sign-off's own checks.
 | Only the fullest carrier's header is bounded when several headers end together; in the `short_header` run the third of three waited 215 cycles. | bench | spec section 4.1 |
 | The derotator serves the fullest carrier first, so a slow carrier has no bounded output delay: one that stopped after a pilot block waited 4,359 cycles beside three full carriers (about 0.5 ms for its segment), and a short last segment has a stated bound (3,467 cycles) only at one symbol in four cycles per carrier. | bench (`pilot_wait`, `short_header`) | spec sections 4.1 and 4.2, integration notes section 10 |
 | Kp and Kf of GAIN_c are read ten cycles apart in a reference's recursion, so GAIN_c must be written while the carrier is disabled to apply both together. The `collide` run drives six cases of that section; five are not driven at the edge. | bench (`collide`) | interface specification section 6 |
-| The timing models hold the late clock-to-output only, so a chip hold check on an output is optimistic by up to 89 ps (`out_valid`, slow); reset arcs are not modelled. | `make check-views` (not compared) | integration notes section 8 |
-| `make check-views` times the models at the specified loads and at 150 fF only. | `make check-views` | integration notes section 8.6 |
+| The models' input constraints hold no OCV derate. A chip that derates the models on cell delays is optimistic at the block's inputs by up to 243.4 ps in setup (`out_ready`) and 164.6 ps in hold (`in_valid`) at slow, and its margin there must cover them; at the outputs the derated models agree within 0.8 ps. | `make check-views` (reported, not judged) | integration notes section 8.4 |
+| The reset assertion bound of one core period is not a Liberty arc; the chip sets it at the reset pins, less the block's part D from `make check-views` (0.920 ns worst, `rst_reg_n` at slow). | `make check-views` (reported) | integration notes section 8.4 |
+| test_mode and scan_enable are constant in both modes, so their change between modes (scan_enable between shift and capture) is timed in neither and is in no model. | sign-off modes | integration notes section 8.4 |
+| The input constraints of the models are single values at an ideal input transition. With the constraints' driving cell on every port they were within 6.0 ps of the netlist at slow, measured once by hand on pre-run r19p and not by `make check-views`. | by hand | integration notes section 8.6 |
 | The sign-off bench prints that its clock gate check is skipped, because the gate probes are bound only in `make check-gate-quiet`. | sign-off bench | this list |
 | The SRAM clock window stage has no failing input of its own; `make check-clock-bad` is the window check's. | `make eco` | this list |
 
