@@ -569,19 +569,27 @@ cpr_top_shift_* with cpr_top_shift.sdc.
 ----------
 
 ``make check-views`` fails when a view is missing or empty, when the
-netlist holds fill, decap or tap cells, when the abstract's signal pins
-differ from the netlist's ports or lack antenna figures, when VDD or VSS
-is not a TopMetal1 supply pin, when a model lacks a port, a clock pin,
-its leakage or the arc of a timed input or output, when an input's
-constraint is a table rather than a single value, or when a mode file
-does not name its mode or holds test_mode and scan_enable at another
-value than its mode's.
+layout is not a GDSII stream naming cpr_top, when the netlist holds
+fill, decap or tap cells, or when the SPEF leaves a driver other than
+the clock tree's dummy loads without parasitics. The abstract must match
+the netlist's ports, carry antenna figures on every signal pin, have the
+die size of the locked goals with every signal pin on its outline and
+every layer up to TopMetal1 obstructed over it, and give VDD and VSS as
+TopMetal1 supply pins. A mode file must name its mode, hold test_mode
+and scan_enable at its mode's value with no other case analysis, and
+set the clock periods of the locked limits. A model must hold every
+port, the clock pins and the arc of every timed input and output, its
+leakage in pW, single-value input constraints, and input capacitances
+within 0.5 fF of the port nets' in the netlist. The early and late
+models of a mode and corner must hold the same inputs, clock pins and
+leakage and the same output arcs, with no early clock-to-output after
+the late one.
 
 It also times the models of each mode and corner against the netlist.
 The netlist is timed with its corner's Liberty and SPEF, and the late and
 early models together (``read_liberty -max`` and ``-min``) in a boundary
-of the same ports. Both are timed with the mode's SDC without OCV
-derates, with port delays counted from the clock ports and with the clock
+of the same ports. Both are timed with the mode SDC under check, without
+its driving cells and OCV derates, with port delays counted from the clock ports and with the clock
 latency kept in every ``set_max_delay``, because the models hold no
 derate and count their arcs from the clock pins. The bound on the reset
 ports is left out (section 8.4). Every output is timed at every load
@@ -594,7 +602,9 @@ clk_core: input setup and hold slacks, output setup slacks (late model)
 and output hold slacks (early model), and the output transitions of the
 latest and of the earliest path, rise and fall. A transition error moves
 the delay of the chip's first cell by only a fraction of itself, so the
-delay tolerance also covers it.
+delay tolerance also covers it. Every port that is neither a clock nor
+held constant must have a figure of each kind compared, except input
+hold, which the reset ports do not have.
 
 In pre-run r19p all 1,512 items passed, with 4,328 figures
 compared in each mode and corner. The worst difference of each kind was:
@@ -631,9 +641,13 @@ typical late model whose output with the largest change at the pin
 892 ps in output setup and 2.3 ns in transition at 2.4 pF. An early slow
 model whose tables are the late ones differs by 89.7 ps in output hold
 at ``out_valid``. ``make check-views-bad`` runs the check on a damaged
-copy that holds these models and the faults listed in
-tests/cases/views_bad/expected.txt, and fails unless every planted fault
-is named, where the list asks it, at its port and load.
+copy that holds these models and the other faults that
+tests/cases/views_bad/damage.tcl plants (a taller abstract, an SDC with
+a wrong period, an extra case analysis and an output without delays, a
+SPEF without the SRAM read data nets, an early arrival after the late
+one, a wrong input capacitance, among others), and fails unless every
+item of tests/cases/views_bad/expected.txt is named, where the list asks
+it, at its port and load.
 
 9 Power
 =======

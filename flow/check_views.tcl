@@ -52,6 +52,20 @@ foreach name $files {
         [expr {$size < 0 ? "missing" : "$size bytes"}]
 }
 
+# The layout is a GDSII stream (its HEADER record first) that names the
+# top cell.
+set path $views/cpr_top.gds
+if {[file isfile $path]} {
+    set file [open $path rb]
+    set stream [read $file]
+    close $file
+    binary scan $stream SuSu record_length record_type
+    set top [string first cpr_top $stream]
+    verdict gds_stream [expr {[info exists record_type] && $record_length == 6 && $record_type == 0x0002 && $top >= 0}] \
+        [expr {$top >= 0 ? "GDSII header and cell cpr_top" : "no GDSII header or no cell cpr_top"}]
+    unset stream
+}
+
 # ==============================================================
 # Netlist
 # ==============================================================
@@ -175,6 +189,54 @@ if {$master ne "NULL"} {
         dict incr blocked [expr {$layer eq "NULL" ? "cut" : [$layer getName]}]
     }
     puts "INFO lef_obstructions: $blocked"
+
+    # Outline against the locked die goals
+    set microns [expr {double([[[ord::get_db] getTech] getDbUnitsPerMicron])}]
+    set width  [expr {[$master getWidth] / $microns}]
+    set height [expr {[$master getHeight] / $microns}]
+    set file [open signoff/cpr_top.limits.toml]
+    set limits [read $file]
+    close $file
+    set outline_ok 1
+    foreach {figure size} [list die_width_um $width die_height_um $height] {
+        if {![regexp "figure = \"$figure\"\\s+min\\s+= (\\S+)\\s+max\\s+= (\\S+)" $limits -> low high]
+            || $size < $low || $size > $high} {
+            set outline_ok 0
+        }
+    }
+    verdict lef_size $outline_ok [format "%.2f x %.2f um against the locked die goals" $width $height]
+
+    # The whole outline obstructed on every layer up to the supply layer
+    set uncovered {}
+    foreach layer [[[ord::get_db] getTech] getLayers] {
+        if {[$layer getType] ne "ROUTING" || [$layer getRoutingLevel] > [[[[ord::get_db] getTech] findLayer $supply_layer] getRoutingLevel]} {
+            continue
+        }
+        set whole 0
+        foreach box [$master getObstructions] {
+            if {[$box getTechLayer] eq $layer && [$box xMin] <= 0 && [$box yMin] <= 0
+                && [$box xMax] >= [$master getWidth] && [$box yMax] >= [$master getHeight]} {
+                set whole 1
+            }
+        }
+        if {!$whole} {
+            lappend uncovered [$layer getName]
+        }
+    }
+    verdict lef_obstructions [expr {![llength $uncovered]}] "layers not obstructed over the outline: {$uncovered}"
+
+    # Every signal pin on the outline
+    set inside {}
+    foreach mterm [$master getMTerms] {
+        if {[$mterm getSigType] in {POWER GROUND}} {
+            continue
+        }
+        set box [$mterm getBBox]
+        if {[$box xMin] > 0 && [$box yMin] > 0 && [$box xMax] < [$master getWidth] && [$box yMax] < [$master getHeight]} {
+            lappend inside [$mterm getName]
+        }
+    }
+    verdict lef_pin_edges [expr {![llength $inside]}] "signal pins off the outline: {$inside}"
 }
 
 # ==============================================================
@@ -195,12 +257,39 @@ foreach mode $modes {
     foreach {-> value port} [regexp -all -inline {set_case_analysis (\S+) \[get_ports \{(test_mode|scan_enable)\}\]} $text] {
         dict set held $port $value
     }
+    # A case analysis on any other port would take it out of every
+    # comparison below, in the netlist and in the model alike.
+    set cases [regexp -all {(?n)^\s*set_case_analysis } $text]
     set expected [expr {$mode eq "shift" ? 1 : 0}]
     set named [regexp -line "^# cpr_top_$mode.sdc .* $mode mode\$" $text]
     verdict "sdc_mode $mode" \
-        [expr {$named && [dict size $held] == 2 && [lsort -unique [dict values $held]] eq $expected}] \
-        "mode named [expr {$named ? "in the header" : "nowhere"}], case analysis {$held}"
+        [expr {$named && $cases == 2 && [dict size $held] == 2 && [lsort -unique [dict values $held]] eq $expected}] \
+        "mode named [expr {$named ? "in the header" : "nowhere"}], case analysis {$held}, $cases case analysis commands"
     puts "INFO sdc_periods $mode: [regexp -all -inline {create_clock -name \S+ -period \S+} $text]"
+
+    # Clock periods of the mode against the locked limits
+    set limit_file [open signoff/cpr_top.limits.toml]
+    set limit_text [read $limit_file]
+    close $limit_file
+    set wanted {}
+    foreach {-> clock clock_modes period} [regexp -all -inline \
+            {\[\[timing\.clock\]\]\s*name\s*=\s*\["(\w+)"\]\s*modes\s*=\s*\[([^\]]*)\]\s*period_ns\s*=\s*([0-9.]+)} $limit_text] {
+        if {"\"$mode\"" in [split [string map {, " "} $clock_modes]]} {
+            dict set wanted $clock $period
+        }
+    }
+    set found {}
+    foreach {-> clock period} [regexp -all -inline {create_clock -name (\S+) -period (\S+)} $text] {
+        dict set found $clock $period
+    }
+    set wrong {}
+    dict for {clock period} $wanted {
+        if {![dict exists $found $clock] || abs([dict get $found $clock] - $period) > 1e-6} {
+            lappend wrong "$clock [expr {[dict exists $found $clock] ? [dict get $found $clock] : "none"}] against $period ns"
+        }
+    }
+    verdict "sdc_periods $mode" [expr {[dict size $wanted] > 0 && ![llength $wrong]}] \
+        "[dict size $wanted] clocks of the locked limits; differ: {$wrong}"
 }
 
 set clock_ports {}
@@ -245,6 +334,8 @@ if {"shift" in $modes} {
 set loads [lsort -real -unique $::env(VIEWS_LOADS)]
 set between_loads $::env(VIEWS_BETWEEN_LOADS)
 set pin_points {}
+set model_texts {}
+set model_capacitances {}
 puts "INFO loads of the comparison: {$loads} pF"
 
 foreach mode $modes {
@@ -261,6 +352,7 @@ foreach kind $kinds {
     set file [open $path]
     set text [read $file]
     close $file
+    dict set model_texts $model $text
     set leakage [regexp -inline {\n    cell_leakage_power : ([0-9.eE+-]+);} $text]
     verdict "liberty_leakage $model" [expr {[llength $leakage] == 2 && [lindex $leakage 1] > 0}] \
         [expr {[llength $leakage] == 2 ? "[lindex $leakage 1] pW" : "no cell_leakage_power"}]
@@ -270,10 +362,17 @@ foreach kind $kinds {
     set indexed_inputs {}
     set output_points {}
     set direction ""
+    set pin_name ""
     foreach line [split $text \n] {
         if {[regexp {^\s*pin\("([^"]+)"\)} $line -> pin_name]} {
             set direction ""
+        } elseif {[regexp {^\s*bus\(} $line]} {
+            set pin_name ""
+            set direction ""
+        } elseif {$pin_name eq ""} {
         } elseif {[regexp {^\s*direction : (\w+);} $line -> direction]} {
+        } elseif {$direction eq "input" && [regexp {^\s*capacitance : ([-0-9.eE+]+);} $line -> pin_capacitance]} {
+            dict set model_capacitances $model $pin_name $pin_capacitance
         } elseif {$direction eq "input" && [regexp {^\s*index_\d\(} $line]} {
             lappend indexed_inputs $pin_name
         } elseif {$direction eq "output" && [regexp {^\s*index_1\("([^"]+)"\);} $line -> index]} {
@@ -364,6 +463,114 @@ foreach kind $kinds {
 }
 
 # ==============================================================
+# Early against late model
+# ==============================================================
+
+# Pin groups of a model's text: {name {direction lines}}
+proc pin_groups {text} {
+    set groups {}
+    set name ""
+    foreach line [split $text \n] {
+        if {[regexp {^    pin\("([^"]+)"\) \{$} $line -> name]} {
+            set lines {}
+            set direction ""
+        }
+        if {$name eq ""} {
+            continue
+        }
+        regexp {^\s*direction : (\w+);} $line -> direction
+        lappend lines $line
+        if {$line eq "    \}"} {
+            dict set groups $name [list $direction $lines]
+            set name ""
+        }
+    }
+    return $groups
+}
+
+# Delay tables of an output's pin group: {kind values}
+proc cell_values {lines} {
+    set tables {}
+    set kind ""
+    foreach line $lines {
+        if {[regexp {^\s*(\w+)\(\w+\) \{$} $line -> kind]} {
+            continue
+        }
+        if {$kind in {cell_rise cell_fall} && [regexp {values\("([^"]+)"\)} $line -> values]} {
+            dict lappend tables $kind {*}[split $values ,]
+            set kind ""
+        }
+    }
+    return $tables
+}
+
+# The two kinds share every input and clock pin and the leakage, which
+# the chip reads from either, their outputs have the same arcs, and no
+# early arrival is after the late one.
+foreach mode $modes {
+    foreach corner $corners {
+        if {![dict exists $model_texts "$mode $corner early"] || ![dict exists $model_texts "$mode $corner late"]} {
+            continue
+        }
+        set early_text [dict get $model_texts "$mode $corner early"]
+        set late_text  [dict get $model_texts "$mode $corner late"]
+        set early [pin_groups $early_text]
+        set late  [pin_groups $late_text]
+        set differ {}
+        set inverted {}
+        foreach name [lsort -unique [concat [dict keys $early] [dict keys $late]]] {
+            if {![dict exists $early $name] || ![dict exists $late $name]} {
+                lappend differ $name
+                continue
+            }
+            lassign [dict get $early $name] direction early_lines
+            lassign [dict get $late $name] -> late_lines
+            if {$direction ne "output"} {
+                if {$early_lines ne $late_lines} {
+                    lappend differ $name
+                }
+                continue
+            }
+            # Outputs differ in their table values alone. With an arc in
+            # one model only, the chip would take that model's arc for both.
+            if {[regsub -all {values\("[^"]+"\)} $early_lines {values()}] ne [regsub -all {values\("[^"]+"\)} $late_lines {values()}]} {
+                lappend differ $name
+            }
+            set early_values [cell_values $early_lines]
+            set late_values  [cell_values $late_lines]
+            foreach kind {cell_rise cell_fall} {
+                if {![dict exists $early_values $kind] && ![dict exists $late_values $kind]} {
+                    continue
+                }
+                if {![dict exists $early_values $kind] || ![dict exists $late_values $kind]} {
+                    lappend inverted "$name $kind in one model only"
+                    continue
+                }
+                foreach early_value [dict get $early_values $kind] late_value [dict get $late_values $kind] {
+                    if {![string is double -strict $early_value] || ![string is double -strict $late_value]
+                        || $early_value > $late_value} {
+                        lappend inverted "$name $kind"
+                    }
+                }
+            }
+        }
+        verdict "liberty_kinds $mode $corner" [expr {![llength $differ]}] \
+            "pins whose arcs differ between the early and the late model: {[lsort -unique $differ]}"
+        verdict "liberty_order $mode $corner" [expr {![llength $inverted]}] \
+            "early clock-to-output after the late one: {[lsort -unique $inverted]}"
+        set units {}
+        set values {}
+        foreach text [list $early_text $late_text] {
+            lappend units [lindex [regexp -inline {\n\s*leakage_power_unit\s*:\s*(\S+);} $text] 1]
+            lappend values [lindex [regexp -inline {\n    cell_leakage_power : ([0-9.eE+-]+);} $text] 1]
+        }
+        verdict "liberty_leakage_unit $mode $corner" \
+            [expr {$units eq {1pW 1pW} && [lindex $values 0] ne "" && [lindex $values 0] eq [lindex $values 1]}] \
+            "units {$units}, leakage {$values}"
+    }
+}
+
+# ==============================================================
 # Model against netlist
 # ==============================================================
 
@@ -390,6 +597,7 @@ proc compare {netlist model direction figures tolerance skip points} {
     set where -
     set beyond {}
     set count 0
+    set numbers {}
     set first ""
     foreach key [dict keys $netlist] {
         if {$first eq "" || [lindex $key 1] < $first} {
@@ -424,6 +632,7 @@ proc compare {netlist model direction figures tolerance skip points} {
                 continue
             }
             incr count
+            dict incr numbers $name
             set difference [expr {abs($netlist_value - $model_value)}]
             if {$difference > $worst} {
                 set worst $difference
@@ -431,6 +640,17 @@ proc compare {netlist model direction figures tolerance skip points} {
             }
             if {$difference > $tolerance} {
                 lappend beyond "$name $figure$at netlist $netlist_value model $model_value"
+            }
+        }
+    }
+    # Every port of the direction that is compared has a figure, except
+    # for the hold of an input, which some inputs lack by design.
+    if {$figures ni {{hold_rise hold_fall}} || $direction eq "output"} {
+        foreach key [dict keys $netlist] {
+            set name [lindex $key 0]
+            if {$name ni $::clock_ports && $name ni $skip && [lindex [dict get $netlist $key] 0] eq $direction
+                && ![dict exists $numbers $name]} {
+                lappend beyond "$name has no figure compared"
             }
         }
     }
@@ -465,6 +685,7 @@ proc timing_verdict {name result limit} {
 }
 
 set tolerance      [expr {$::env(VIEWS_TOLERANCE_PS) * 1e-3}]
+set capacitance_tolerance [expr {$::env(VIEWS_CAPACITANCE_TOLERANCE_FF) * 1e-3}]
 set slew_tolerance [expr {$::env(VIEWS_SLEW_TOLERANCE_PS) * 1e-3}]
 
 # Each kind of figure: name, direction, columns, tolerance in ps
@@ -492,6 +713,64 @@ foreach mode $modes {
         }
         set netlist [dict get $tables netlist]
         set model   [dict get $tables model]
+
+        # Input capacitance of each model against the port net's
+        set path $::env(VIEWS_FIGURES)/netlist_${mode}_${corner}_capacitance.tsv
+        set net_capacitance {}
+        if {[file isfile $path]} {
+            set file [open $path]
+            gets $file
+            while {[gets $file line] >= 0} {
+                dict set net_capacitance {*}[split $line \t]
+            }
+            close $file
+        }
+        foreach kind $kinds {
+            set pins [expr {[dict exists $model_capacitances "$mode $corner $kind"] ? [dict get $model_capacitances "$mode $corner $kind"] : {}}]
+            set off {}
+            set worst 0
+            dict for {name capacitance} $net_capacitance {
+                if {![dict exists $pins $name]} {
+                    lappend off "$name missing"
+                    continue
+                }
+                set difference [expr {abs([dict get $pins $name] - $capacitance)}]
+                set worst [expr {max($worst, $difference)}]
+                if {$difference > $capacitance_tolerance} {
+                    lappend off "$name model [dict get $pins $name] net $capacitance pF"
+                }
+            }
+            verdict "liberty_capacitance $mode $corner $kind" [expr {[dict size $net_capacitance] > 0 && ![llength $off]}] \
+                [format "%d inputs, worst difference %.2f fF, limit %.1f fF%s" [dict size $net_capacitance] \
+                    [expr {$worst * 1e3}] [expr {$capacitance_tolerance * 1e3}] \
+                    [expr {[llength $off] ? ", beyond: [join [lrange $off 0 9] {; }]" : ""}]]
+        }
+
+        # Parasitics: only the clock tree's dummy loads drive no extracted net
+        set path $::env(VIEWS_FIGURES)/netlist_${mode}_${corner}_annotation.txt
+        set unannotated {}
+        set partial -1
+        set counted -1
+        set unread {}
+        if {[file isfile $path]} {
+            set file [open $path]
+            foreach line [split [read $file] \n] {
+                if {[regexp {^Found (\d+) unannotated drivers\.$} $line -> counted]} {
+                } elseif {[regexp {^Found (\d+) partially unannotated drivers\.$} $line -> partial]} {
+                } elseif {[regexp {^ (\S+)$} $line -> driver]} {
+                    if {![regexp {^clkload\d+/[XY]$} $driver]} {
+                        lappend unannotated $driver
+                    }
+                } elseif {[string trim $line] ne ""} {
+                    lappend unread $line
+                }
+            }
+            close $file
+        }
+        verdict "spef_annotation $mode $corner" \
+            [expr {$counted >= 0 && $partial == 0 && ![llength $unannotated] && ![llength $unread]}] \
+            "[expr {$counted < 0 ? "no annotation report" : "$counted unannotated drivers"}], [llength $unannotated] of them not a dummy load\
+             {[lrange $unannotated 0 9]}, $partial partially unannotated, unread lines {[lrange $unread 0 2]}"
 
         set compared 0
         foreach comparison $comparisons {

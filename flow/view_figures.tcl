@@ -117,6 +117,37 @@ close $figures
 file rename -force $::env(VIEWS_FIGURES).tmp $::env(VIEWS_FIGURES)
 
 # ==============================================================
+# Netlist: input capacitance and parasitic annotation
+# ==============================================================
+
+# The model's input pins carry the capacitance of the port's net. The
+# netlist gives it by report_net, whose range runs from the lowest to
+# the highest pin capacitance of the corner.
+if {$design eq "netlist"} {
+    set capacitances [open $::env(VIEWS_FIGURES)_capacitance.tmp w]
+    puts $capacitances "port\tcapacitance"
+    foreach port [get_ports *] {
+        if {[get_property $port direction] ne "input"} {
+            continue
+        }
+        set name [get_property $port full_name]
+        set command [list report_net -digits 5 $name]
+        with_output_to_variable report $command
+        if {![regexp {Total capacitance: (?:[-0-9.e]+-)?([-0-9.e]+)} $report -> total]} {
+            error "view_figures.tcl: no total capacitance of the net of $name"
+        }
+        puts $capacitances "$name\t$total"
+    }
+    close $capacitances
+    file rename -force $::env(VIEWS_FIGURES)_capacitance.tmp [file rootname $::env(VIEWS_FIGURES)]_capacitance.tsv
+
+    with_output_to_variable report {report_parasitic_annotation -report_unannotated}
+    set annotation [open [file rootname $::env(VIEWS_FIGURES)]_annotation.txt w]
+    puts -nonewline $annotation $report
+    close $annotation
+}
+
+# ==============================================================
 # Port slacks with the block's OCV derate
 # ==============================================================
 
@@ -180,8 +211,4 @@ if {$design eq "netlist" && [info exists ::env(VIEWS_RESET_FIGURES)]} {
     }
     close $reset
     file rename -force $::env(VIEWS_RESET_FIGURES).tmp $::env(VIEWS_RESET_FIGURES)
-}
-
-if {$design eq "netlist"} {
-    report_parasitic_annotation
 }

@@ -233,27 +233,38 @@ VIEWS_FIGURE_FILES = $(foreach design,netlist model,$(foreach name,$(VIEWS_MODEL
 .PHONY: views-figures
 views-figures: $(VIEWS_FIGURE_FILES)
 
-$(VIEWS_FIGURE_OUT)/netlist_%.tsv:
+# Both designs are timed with the mode SDC of the views under check,
+# without its driving cells.
+$(VIEWS_FIGURE_OUT)/sdc_%.sdc:
+	sed '/^set_driving_cell /d' $(VIEWS_FIGURE_VIEWS)/cpr_top_$*.sdc > $@
+	! grep -q set_driving_cell $@
+
+.SECONDEXPANSION:
+$(VIEWS_FIGURE_OUT)/netlist_%.tsv: $(VIEWS_FIGURE_OUT)/sdc_$$(word 1,$$(subst _, ,$$*)).sdc
 	VIEWS_DIR=$(VIEWS_FIGURE_VIEWS) VIEWS_DESIGN=netlist VIEWS_LIBS="$(VIEWS_LIBS_$(call views_corner,$*))" \
 	VIEWS_SPEF=$(VIEWS_FIGURE_VIEWS)/cpr_top_rc$(VIEWS_RC_$(call views_corner,$*)).spef \
-	VIEWS_MODEL_SDC=$(VIEWS_WORK)/cpr_top_model_$(call views_mode,$*).sdc \
+	VIEWS_MODEL_SDC=$(VIEWS_FIGURE_OUT)/sdc_$(call views_mode,$*).sdc \
 	VIEWS_FIGURES=$@ VIEWS_LOADS="$(VIEWS_LOADS)" \
 	$(if $(filter func,$(call views_mode,$*)),VIEWS_RESET_FIGURES=$(@:.tsv=_reset.tsv)) \
 	VIEWS_DERATED_FIGURES=$(@:.tsv=_derated.tsv) VIEWS_DERATE_LOAD=$(VIEWS_DERATE_LOAD) \
 		$(VIEWS_RUN) sta -no_init -no_splash -threads 1 -exit flow/view_figures.tcl \
 		> $(@:.tsv=.log) 2>&1 || { rm -f $@; exit 1; }
 
-$(VIEWS_FIGURE_OUT)/model_%.tsv:
+$(VIEWS_FIGURE_OUT)/model_%.tsv: $(VIEWS_FIGURE_OUT)/sdc_$$(word 1,$$(subst _, ,$$*)).sdc
 	VIEWS_DIR=$(VIEWS_FIGURE_VIEWS) VIEWS_DESIGN=model \
 	VIEWS_MODEL_LATE=$(VIEWS_FIGURE_VIEWS)/cpr_top_$*_late.lib VIEWS_MODEL_EARLY=$(VIEWS_FIGURE_VIEWS)/cpr_top_$*_early.lib \
-	VIEWS_MODEL_SDC=$(VIEWS_WORK)/cpr_top_model_$(call views_mode,$*).sdc \
+	VIEWS_MODEL_SDC=$(VIEWS_FIGURE_OUT)/sdc_$(call views_mode,$*).sdc \
 	VIEWS_DERATED_FIGURES=$(@:.tsv=_derated.tsv) VIEWS_DERATE_LOAD=$(VIEWS_DERATE_LOAD) \
 	VIEWS_FIGURES=$@ VIEWS_LOADS="$(VIEWS_LOADS)" \
 		$(VIEWS_RUN) sta -no_init -no_splash -threads 1 -exit flow/view_figures.tcl \
 		> $(@:.tsv=.log) 2>&1 || { rm -f $@; exit 1; }
 endif
 
+# Input pin capacitances are written to 0.1 fF.
+VIEWS_CAPACITANCE_TOLERANCE_FF = 0.5
+
 VIEWS_CHECK = VIEWS_CORNERS="$(VIEWS_CORNERS)" VIEWS_MODES="$(VIEWS_MODES)" VIEWS_KINDS="$(VIEWS_KINDS)" \
+	VIEWS_CAPACITANCE_TOLERANCE_FF=$(VIEWS_CAPACITANCE_TOLERANCE_FF) \
 	VIEWS_BETWEEN_LOADS="$(VIEWS_BETWEEN_LOADS)" \
 	VIEWS_LEFS="$(VIEWS_LEFS)" VIEWS_LIBS="$(VIEWS_LIBS_typ)" VIEWS_TOLERANCE_PS=$(VIEWS_TOLERANCE_PS) \
 	VIEWS_SLEW_TOLERANCE_PS=$(VIEWS_SLEW_TOLERANCE_PS) \

@@ -33,13 +33,51 @@ proc write_lines {path lines} {
 
 # Undamaged views
 file copy -force $good/cpr_top.v        $bad/cpr_top.v
-file copy -force $good/cpr_top_func.sdc $bad/cpr_top_func.sdc
 foreach path [glob $good/cpr_top_*_*_*.lib] {
     file copy -force $path $bad/[file tail $path]
 }
-foreach rc {max nom} {
-    file link -symbolic $bad/cpr_top_rc$rc.spef [file normalize $good/cpr_top_rc$rc.spef]
+file link -symbolic $bad/cpr_top_rcmax.spef [file normalize $good/cpr_top_rcmax.spef]
+
+# Nominal RC parasitics without the nets of the buffers' read data, whose
+# drivers are then unannotated
+set input [open $good/cpr_top_rcnom.spef]
+set output [open $bad/cpr_top_rcnom.spef w]
+set names {}
+set dropped 0
+set skip 0
+while {[gets $input line] >= 0} {
+    if {[regexp {^\*(\d+) (\S+)$} $line -> index name]} {
+        dict set names $index $name
+    }
+    if {[regexp {^\*D_NET \*(\d+) } $line -> index]} {
+        set skip [expr {[dict exists $names $index]
+            && [string match *u_buffer_port.read_data* [string map {\\ ""} [dict get $names $index]]]}]
+        incr dropped $skip
+    }
+    if {!$skip} {
+        puts $output $line
+    }
+    if {$skip && $line eq "*END"} {
+        set skip 0
+    }
 }
+close $input
+close $output
+if {$dropped == 0} {
+    error "damage.tcl: no read data net in cpr_top_rcnom.spef"
+}
+puts "damage.tcl: $dropped read data nets left out of cpr_top_rcnom.spef"
+
+# Functional constraints with clk_core at 10 ns, a case analysis on
+# reg_wdata[0] and no output delay on out_frame_start
+set text [join [read_lines $good/cpr_top_func.sdc] \n]
+set count [regsub {create_clock -name clk_core -period 8\.5100 } $text {create_clock -name clk_core -period 10.0000 } text]
+set removed [regsub -all -line {^set_output_delay .*\[get_ports \{out_frame_start\}\]$} $text {} text]
+if {$count != 1 || $removed != 2} {
+    error "damage.tcl: unexpected clk_core period or out_frame_start output delays in cpr_top_func.sdc"
+}
+append text "\nset_case_analysis 0 \[get_ports {reg_wdata\[0\]}\]\n"
+write_lines $bad/cpr_top_func.sdc [split $text \n]
 
 # Minimum RC parasitics missing, so nothing is linked for them
 
@@ -62,7 +100,16 @@ set last  [lsearch -exact -start $first $lines "  END in_valid"]
 if {$first < 0 || $gate < 0 || $gate > $last} {
     error "damage.tcl: no gate area on in_valid in cpr_top.lef"
 }
-write_lines $bad/cpr_top.lef [lreplace $lines $gate $gate]
+set lines [lreplace $lines $gate $gate]
+
+# and with the outline 100 um taller than the die
+set size [lsearch -regexp $lines {^  SIZE [0-9.]+ BY [0-9.]+ ;$}]
+if {$size < 0} {
+    error "damage.tcl: no SIZE in cpr_top.lef"
+}
+regexp {SIZE ([0-9.]+) BY ([0-9.]+)} [lindex $lines $size] -> width height
+lset lines $size [format {  SIZE %s BY %.2f ;} $width [expr {$height + 100}]]
+write_lines $bad/cpr_top.lef $lines
 
 # Renames the library of a model's text to that of the file it replaces
 proc rename_library {lines name} {
@@ -221,6 +268,25 @@ regexp {values\("([-0-9.]+)"\)} [lindex $lines $value] -> number
 lset lines $value [regsub {values\("[-0-9.]+"\)} [lindex $lines $value] \
     [format {values("%.5f")} [expr {$number - 0.025}]]]
 write_lines $bad/cpr_top_shift_slow_late.lib $lines
+
+# Early slow shift model with reg_ack falling 5 ps after the late model
+# at every load, and in_valid at a hundred times its capacitance
+set lines [read_lines $good/cpr_top_shift_slow_early.lib]
+set late_lines [read_lines $good/cpr_top_shift_slow_late.lib]
+lassign [shift_value $lines reg_ack rising_edge cell_fall 0] lines value
+lassign [shift_value $late_lines reg_ack rising_edge cell_fall 0] late_lines late_value
+regexp {values\("([^"]+)"\)} [lindex $late_lines $late_value] -> numbers
+set numbers [lmap number [split $numbers ,] {format %.5f [expr {$number + 0.005}]}]
+lset lines $value [regsub {values\("[^"]+"\)} [lindex $lines $value] "values(\"[join $numbers ,]\")"]
+set pin [lsearch -regexp $lines {^\s*pin\("in_valid"\)}]
+set capacitance [lsearch -start $pin -regexp $lines {^\s*capacitance : }]
+if {$pin < 0 || $capacitance < 0 || $capacitance > $pin + 3} {
+    error "damage.tcl: no capacitance on in_valid in cpr_top_shift_slow_early.lib"
+}
+regexp {capacitance : ([0-9.]+);} [lindex $lines $capacitance] -> number
+lset lines $capacitance [regsub {capacitance : [0-9.]+;} [lindex $lines $capacitance] \
+    [format {capacitance : %.4f;} [expr {$number * 100}]]]
+write_lines $bad/cpr_top_shift_slow_early.lib $lines
 
 # Late typical shift model with the rising clock-to-output of out_valid
 # 25 ps too early at the last load point of its table alone, which no

@@ -19,12 +19,15 @@ corner for the clock root and the symbol inputs.
 
 ## Status
 
-This commit changes the hand-off views and their checks for release 1.2,
-and nothing in the RTL or the layout: an early and a late timing model
-for each mode (functional and scan shift) and corner, with the block's
-leakage, compared with the netlist at every point of their tables
-(integration notes, section 8). Its release run has not been made yet;
-the figures below are those of release 1.1.
+Commit 1b8fcc8 is the candidate for release 1.2. It changes the hand-off
+views and their checks, and nothing in the RTL or the layout: an early
+and a late timing model for each mode (functional and scan shift) and
+corner, with the block's leakage, compared with the netlist at every
+point of their tables (integration notes, section 8). Its release run,
+r19, is under way; the figures below are those of release 1.1. The
+commits after it add checks to `make check-views` (the early against the
+late model, input capacitance, parasitic annotation, the abstract's
+outline, the mode SDCs' periods and case analysis) and change no view.
 
 Release 1.1 of cpr_top is commit e84cd36 (doc/releases.rst lists every
 release by its commit). Its release run, r18, built it
