@@ -579,8 +579,9 @@ TopMetal1 supply pins. A mode file must name its mode, hold test_mode
 and scan_enable at its mode's value with no other case analysis, and
 set the clock periods of the locked limits. A model must hold every
 port, the clock pins and the arc of every timed input and output, its
-leakage in pW, single-value input constraints, and input capacitances
-within 0.5 fF of the port nets' in the netlist. The early and late
+leakage in pW within 0.1% of the netlist's at the corner, single-value
+input constraints, and input capacitances within 0.5 fF of the port
+nets' in the netlist. The early and late
 models of a mode and corner must hold the same inputs, clock pins and
 leakage and the same output arcs, with no early clock-to-output after
 the late one.

@@ -746,6 +746,23 @@ foreach mode $modes {
                     [expr {[llength $off] ? ", beyond: [join [lrange $off 0 9] {; }]" : ""}]]
         }
 
+        # Leakage of each model against the netlist's at the corner
+        set path $::env(VIEWS_FIGURES)/netlist_${mode}_${corner}_leakage.txt
+        set net_leakage ""
+        if {[file isfile $path]} {
+            set file [open $path]
+            set net_leakage [string trim [read $file]]
+            close $file
+        }
+        foreach kind $kinds {
+            set text [expr {[dict exists $model_texts "$mode $corner $kind"] ? [dict get $model_texts "$mode $corner $kind"] : ""}]
+            set value [lindex [regexp -inline {\n    cell_leakage_power : ([0-9.eE+-]+);} $text] 1]
+            set ok [expr {[string is double -strict $net_leakage] && $net_leakage > 0 && [string is double -strict $value]
+                && abs($value * 1e-12 - $net_leakage) <= 1e-3 * $net_leakage}]
+            verdict "liberty_leakage_value $mode $corner $kind" $ok \
+                "model [expr {$value eq "" ? "none" : "$value pW"}], netlist [expr {$net_leakage eq "" ? "none" : "$net_leakage W"}], limit 0.1%"
+        }
+
         # Parasitics: only the clock tree's dummy loads drive no extracted net
         set path $::env(VIEWS_FIGURES)/netlist_${mode}_${corner}_annotation.txt
         set unannotated {}

@@ -117,7 +117,7 @@ close $figures
 file rename -force $::env(VIEWS_FIGURES).tmp $::env(VIEWS_FIGURES)
 
 # ==============================================================
-# Netlist: input capacitance and parasitic annotation
+# Netlist: input capacitance, leakage and parasitic annotation
 # ==============================================================
 
 # The model's input pins carry the capacitance of the port's net. The
@@ -140,6 +140,15 @@ if {$design eq "netlist"} {
     }
     close $capacitances
     file rename -force $::env(VIEWS_FIGURES)_capacitance.tmp [file rootname $::env(VIEWS_FIGURES)]_capacitance.tsv
+
+    with_output_to_variable report {report_power -digits 9}
+    if {![regexp -line {^Total\s+\S+\s+\S+\s+(\S+)\s+\S+} $report -> leakage]
+        || ![string is double -strict $leakage]} {
+        error "view_figures.tcl: no total leakage in report_power"
+    }
+    set file [open [file rootname $::env(VIEWS_FIGURES)]_leakage.txt w]
+    puts $file $leakage
+    close $file
 
     with_output_to_variable report {report_parasitic_annotation -report_unannotated}
     set annotation [open [file rootname $::env(VIEWS_FIGURES)]_annotation.txt w]

@@ -197,6 +197,15 @@ foreach {kind type} {late setup_rising early hold_rising} {
         [format {values("%.5f")} [expr {$number - 0.025}]]]
     set typ_$kind $lines
 }
+# and with their leakage a thousand times too large in both
+foreach kind {early late} {
+    set line [lsearch -regexp [set typ_$kind] {^    cell_leakage_power : }]
+    if {$line < 0} {
+        error "damage.tcl: no leakage in cpr_top_func_typ_$kind.lib"
+    }
+    regexp {cell_leakage_power : ([0-9.]+);} [lindex [set typ_$kind] $line] -> number
+    lset typ_$kind $line [format {    cell_leakage_power : %.1f;} [expr {$number * 1000}]]
+}
 write_lines $bad/cpr_top_func_typ_early.lib $typ_early
 set lines $typ_late
 
