@@ -578,7 +578,8 @@ every layer up to TopMetal1 obstructed over it, and give VDD and VSS as
 TopMetal1 supply pins. A mode file must name its mode, hold test_mode
 and scan_enable at its mode's value with no other case analysis, and
 set the clock periods of the locked limits. A model must hold every
-port, the clock pins and the arc of every timed input and output, its
+port, the clock pins with clock tree arcs within 20 ps of the netlist's
+clock latency, the arc of every timed input and output, its
 leakage in pW within 0.1% of the netlist's at the corner, single-value
 input constraints, and input capacitances within 0.5 fF of the port
 nets' in the netlist. The early and late

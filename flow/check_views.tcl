@@ -746,6 +746,50 @@ foreach mode $modes {
                     [expr {[llength $off] ? ", beyond: [join [lrange $off 0 9] {; }]" : ""}]]
         }
 
+        # Clock tree arcs of each model against the netlist's clock latency
+        set path $::env(VIEWS_FIGURES)/netlist_${mode}_${corner}_latency.tsv
+        set net_latency {}
+        if {[file isfile $path]} {
+            set file [open $path]
+            gets $file
+            while {[gets $file line] >= 0} {
+                lassign [split $line \t] clock edge low high
+                dict set net_latency "$clock $edge min" $low
+                dict set net_latency "$clock $edge max" $high
+            }
+            close $file
+        }
+        foreach kind $kinds {
+            set text [expr {[dict exists $model_texts "$mode $corner $kind"] ? [dict get $model_texts "$mode $corner $kind"] : ""}]
+            set groups [pin_groups $text]
+            set arcs {}
+            foreach clock $clock_ports {
+                if {![dict exists $groups $clock]} {
+                    continue
+                }
+                set type ""
+                set table ""
+                foreach line [lindex [dict get $groups $clock] 1] {
+                    if {[regexp {timing_type : (min|max)_clock_tree_path;} $line -> type]} {
+                    } elseif {[regexp {^\s*cell_(rise|fall)\(} $line -> table]} {
+                    } elseif {$type ne "" && $table ne "" && [regexp {values\("([-0-9.]+)"\)} $line -> value]} {
+                        dict set arcs "$clock $table $type" $value
+                        set table ""
+                    }
+                }
+            }
+            set off {}
+            dict for {key value} $net_latency {
+                if {![dict exists $arcs $key]} {
+                    lappend off "$key missing"
+                } elseif {abs([dict get $arcs $key] - $value) > $tolerance} {
+                    lappend off "$key model [dict get $arcs $key] netlist $value ns"
+                }
+            }
+            verdict "liberty_clock_tree $mode $corner $kind" [expr {[dict size $net_latency] > 0 && ![llength $off]}] \
+                "[dict size $net_latency] latencies against the netlist; beyond: {$off}"
+        }
+
         # Leakage of each model against the netlist's at the corner
         set path $::env(VIEWS_FIGURES)/netlist_${mode}_${corner}_leakage.txt
         set net_leakage ""

@@ -150,6 +150,22 @@ if {$design eq "netlist"} {
     puts $file $leakage
     close $file
 
+    # Clock latency of each clock, without derate as in the models
+    unset_timing_derate
+    set latency [open [file rootname $::env(VIEWS_FIGURES)]_latency.tsv w]
+    puts $latency "clock\tedge\tmin\tmax"
+    set clock ""
+    set edge ""
+    with_output_to_variable report {report_clock_latency -clock [all_clocks] -digits 5}
+    foreach line [split $report \n] {
+        if {[regexp {^Clock (\S+)$} $line -> clock]} {
+        } elseif {[regexp {^(rise|fall) -> (rise|fall)$} $line -> edge]} {
+        } elseif {[regexp {^(\S+) (\S+) latency$} $line -> low high]} {
+            puts $latency [join [list $clock $edge $low $high] \t]
+        }
+    }
+    close $latency
+
     with_output_to_variable report {report_parasitic_annotation -report_unannotated}
     set annotation [open [file rootname $::env(VIEWS_FIGURES)]_annotation.txt w]
     puts -nonewline $annotation $report

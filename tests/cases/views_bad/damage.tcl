@@ -340,9 +340,25 @@ set lines [linsert $lines $template \
     "  \}"]
 write_lines $bad/cpr_top_shift_fast_late.lib $lines
 
+# Typical shift models with the latest rising clock_core latency 1 ns
+# late in both
+foreach kind {early late} {
+    set lines [read_lines [expr {$kind eq "late" ? "$bad" : "$good"}]/cpr_top_shift_typ_$kind.lib]
+    set pin [lsearch -regexp $lines {^\s*pin\("clk_core"\)}]
+    set arc [lsearch -start $pin -regexp $lines {timing_type : max_clock_tree_path;}]
+    set value [lsearch -start $arc -regexp $lines {values\("[-0-9.]+"\)}]
+    if {$pin < 0 || $arc < 0 || $value < 0 || $value > $arc + 3} {
+        error "damage.tcl: no latest clock tree arc of clk_core in cpr_top_shift_typ_$kind.lib"
+    }
+    regexp {values\("([-0-9.]+)"\)} [lindex $lines $value] -> number
+    lset lines $value [regsub {values\("[-0-9.]+"\)} [lindex $lines $value] [format {values("%.5f")} [expr {$number + 1.0}]]]
+    set shift_typ_$kind $lines
+}
+write_lines $bad/cpr_top_shift_typ_late.lib $shift_typ_late
+
 # Early typical shift model with the last load point of the rising
 # clock-to-output table of out_valid moved off the compared points
-set lines [read_lines $good/cpr_top_shift_typ_early.lib]
+set lines $shift_typ_early
 lassign [shift_value $lines out_valid rising_edge cell_rise 0] lines value
 set index [expr {$value - 1}]
 if {![regexp {^(\s*index_1\("[^"]*,\s*)[0-9.]+("\);)$} [lindex $lines $index] -> head tail]} {
