@@ -420,7 +420,7 @@ Between the load points of a table the chip's timing interpolates
 linearly.
 
 The early clock-to-output lies before the late one by up to the figures
-below (the ``INFO pin_tables`` lines of ``make views``, pre-run r19p). A chip
+below (the ``INFO pin_tables`` lines of ``make views``, release run r19). A chip
 that timed hold on the late tables, as with the models of release 1.1,
 was optimistic by these amounts.
 
@@ -469,7 +469,7 @@ Each model carries the block's leakage at its corner as the cell's
 kit's views of that corner: the standard cells (sequential, combinational
 and clock rows) and the four SRAMs (macro row), with a comment in the
 model that gives the two parts. Leakage does not depend on the activity
-that ``report_power`` assumes. The functional models of pre-run r19p give:
+that ``report_power`` assumes. The functional models of the release run r19 give:
 
 =======  ==========  ===============  =========
 Corner   Total       Standard cells   SRAMs
@@ -493,14 +493,14 @@ and ``-late`` on cell delays. A clock-to-output arc is a path of the
 block's cells and nets from the clock pin, so it is scaled as the block's
 own derate scales it: ``make check-views`` times both designs once more
 with the block's derate commands at 50 fF, and the derated models agree
-with the derated netlist within 0.8 ps at every output (pre-run r19p).
+with the derated netlist within 0.8 ps at every output (run r19).
 
 An input's setup or hold constraint is a difference of a data path and a
 clock path inside the block, which a derate on cell delays does not
 reach, and a derate on check arcs (``-cell_check``) scales the difference
 and not its two parts. The constraints are therefore those of the block
 without derate, and a chip that derates the models so is optimistic at
-the block's inputs by up to the figures below (pre-run r19p, the same in both
+the block's inputs by up to the figures below (run r19, the same in both
 modes). Its margin at the block's inputs must cover them.
 
 =======  ===========================  ===========================
@@ -538,7 +538,7 @@ mode). The chip sets it instead, at the block's pin:
 
 where D is the part of the bound inside the block, from the pin to the
 farthest endpoint with its setup. ``make check-views`` gives D at each
-corner (``INFO reset_assertion``); in pre-run r19p D is 0.747 ns for
+corner (``INFO reset_assertion``); in run r19 D is 0.747 ns for
 rst_core_n and 0.920 ns for rst_reg_n at slow, 0.491 and 0.530 ns at
 typical and 0.336 and 0.326 ns at fast. The chip's largest D, 0.920 ns,
 leaves 7.59 ns for the path to the pin.
@@ -608,8 +608,9 @@ delay tolerance also covers it. Every port that is neither a clock nor
 held constant must have a figure of each kind compared, except input
 hold, which the reset ports do not have.
 
-In pre-run r19p all 1,512 items passed, with 4,328 figures
-compared in each mode and corner. The worst difference of each kind was:
+In the release run r19 all 1,512 items of the check of commit 1b8fcc8
+passed, with 4,328 figures compared in each mode and corner. The worst
+difference of each kind was:
 
 ================  =======  =================================================
 Kind              Worst    Where
@@ -623,7 +624,12 @@ transition early  5.0 ps   ``out_i[4]`` rising at 150 fF, func, fast
 ================  =======  =================================================
 
 At the table points the models agree within 0.1 ps; the larger
-differences lie between points, from the linear interpolation.
+differences lie between points, from the linear interpolation. The check
+of commit d8840fe, which adds the items of the first paragraph of this
+section that release 1.2 lacked (the early against the late model, input
+capacitance, leakage and clock tree arcs against the netlist, the
+parasitic annotation, the outline, the SDC periods and case analysis),
+passed all 1,578 items on the views of run r19 after the run.
 
 The input constraints are single values, taken with an ideal transition
 at the port because the models' SDC has no driving cells. Measured once
@@ -632,7 +638,7 @@ by hand on pre-run r19p, with the functional constraints' driving cell
 within 4.9 ps (setup) and 6.0 ps (hold) of the netlist at every input
 (``in_valid``). ``make check-views`` does not make this comparison.
 
-With the block's derate on both designs, pre-run r19p gave the differences of
+With the block's derate on both designs, run r19 gave the differences of
 section 8.4: within 0.8 ps at the outputs, and up to 243.4 ps (setup)
 and 164.6 ps (hold) at the inputs, which are reported and not judged.
 
@@ -717,7 +723,7 @@ a run of their own before they are assumed. No bench run shows that the
 The timing models leave four things to the chip (section 8.4). Their
 input constraints hold no OCV derate, so a chip that derates the models
 on cell delays is optimistic at the block's inputs by up to 243.4 ps in
-setup and 164.6 ps in hold at slow (pre-run r19p). The reset assertion
+setup and 164.6 ps in hold at slow (run r19). The reset assertion
 bound is not an arc and is set by the chip at the reset pins. The change
 of test_mode and scan_enable between modes is timed in neither mode. The
 input constraints are single values at an ideal input transition

@@ -22,7 +22,7 @@ Version  Commit    Release run  Record                             Sign-off
 =======  ========  ===========  =================================  ==========================================
 1.0      2c94377   r16          runs/r16_make_signoff.rst          ``--record`` and ``--release`` SIGNOFF PASS
 1.1      e84cd36   r18          runs/r18_make_signoff.rst          ``--record`` and ``--release`` SIGNOFF PASS
-1.2      (below)   r19          runs/r19_make_signoff.rst          (below)
+1.2      1b8fcc8   r19          runs/r19_make_signoff.rst          ``--record`` and ``--release`` SIGNOFF PASS
 =======  ========  ===========  =================================  ==========================================
 
 Each record names the commit that its run was made from, in its heading
@@ -84,6 +84,51 @@ specified loads and 150 fF only.
 4 Release 1.2
 =============
 
-Release 1.2 changes the hand-off views, their checks and the documents,
-and nothing in the RTL or the layout. Its commit and release run are
-named here once the run has been made from it.
+Commit 1b8fcc8, release run r19 (runs/r19_make_signoff.rst), whose log
+begins with the checkout's commit 1b8fcc809bbd.
+
+Changed from release 1.1, and why. Chip integration times the block from
+its models, and those of release 1.1 held the late clock-to-output of the
+functional mode only.
+
+- Each mode (func, shift) and corner has a late and an early model, read
+  with ``read_liberty -max`` and ``-min``, so that a chip hold check at an
+  output sees the earliest arrival. The late tables were up to 89.6 ps
+  later than the earliest path (``out_valid``, slow).
+- The shift mode has its own models, from cpr_top_shift.sdc.
+- Each model carries the block's leakage at its corner (standard cells
+  and SRAMs).
+- ``make check-views`` compares each mode and corner with the netlist at
+  every load point of each output's tables and at 50 and 150 fF, output
+  hold among the figures, and reports the reset assertion delay inside
+  the block and the models against the derated netlist. Its failing
+  input gains an early model with the late tables, which fails at
+  ``out_valid``.
+- The integration notes state how a chip applies its derate and the
+  reset bound, and list what the models do not carry.
+
+The RTL, the flow and the layout are those of release 1.1: no file that
+the flow or the ECO reads changed, and run r19's DEF files and layout
+figures equal run r18's.
+
+Result: 34 of 34 steps of ``make signoff`` passed; ``--record`` SIGNOFF
+PASS (30 passed) and ``--release`` SIGNOFF PASS (31 passed, 13 views
+rebuilt).
+
+Left open: the models' input constraints hold no derate (a chip that
+derates the models is optimistic at the inputs by up to 243.4 ps in
+setup and 164.6 ps in hold at slow), the reset assertion bound is set by
+the chip, the change of test_mode and scan_enable between modes is timed
+in neither mode, the input constraints are single values, and the other
+weaknesses of the README table of commit 1b8fcc8.
+
+5 After release 1.2
+===================
+
+The commits after 1b8fcc8 add checks to ``make check-views`` and change
+no view and no file of the flow. A probe of the check with views damaged
+by hand found wrong views that passed (an early model checked only
+through the late one, a wrong input capacitance, leakage or clock tree
+arc in both models, an SDC period or case analysis shared by both
+designs, a SPEF without some nets, a taller abstract). The check now
+fails on each, and its failing input plants them.

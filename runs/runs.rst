@@ -12,7 +12,7 @@ and propagated after it (r03). Overflow is the count of overflowed global
 cells, and DRC the detailed router's final violation count. The r04 slack
 is the final report's, with the flow SDC (test_mode and scan_enable free).
 From r05 on, WNS and hold are sign-off's worst over both modes and all
-three corners, r05 before its ECO and r06 and r08 to r18 after it (r16p
+three corners, r05 before its ECO and r06 and r08 to r19 after it (r16p
 and r18p from sign-off's timing group alone). For r07 they
 are the slacks that its ECO session read on sign-off's parasitics before
 the repair, since its sign-off run was stopped.
@@ -41,6 +41,7 @@ r17    sign-off    +0.274    0.00    +0.040        0         0    562,131      r
 r18p   timing      +0.274    0.00    +0.040        0         0    562,131      r18p_macro_antenna.rst (antenna ECO)
 r18    sign-off    +0.274    0.00    +0.040        0         0    562,131      r18_make_signoff.rst (release 1.1)
 r19p   views       n/a       n/a     n/a           n/a       n/a  n/a          r19p_views.rst (models on r18 layout)
+r19    sign-off    +0.274    0.00    +0.040        0         0    562,131      r19_make_signoff.rst (release 1.2)
 =====  ==========  ========  ======  ============  ========  ===  ===========  ======================================
 
 Cell area is the synthesized logic area in um2, buffers and ties aside.

@@ -12,91 +12,93 @@ demapper as 10-bit I and Q.
 
 ![Routed cpr_top, run r18](doc/cpr_top_routed.png)
 
-The picture is the routed layout of run r18 after its ECO: four macros in
+The picture is the routed layout of run r18 after its ECO, which run r19
+repeats DEF for DEF: four macros in
 rows against the north and south edges, facing one central channel that
 holds all the logic (Metal3 in yellow), with a pocket at the southwest
 corner for the clock root and the symbol inputs.
 
 ## Status
 
-Commit 1b8fcc8 is the candidate for release 1.2. It changes the hand-off
-views and their checks, and nothing in the RTL or the layout: an early
-and a late timing model for each mode (functional and scan shift) and
-corner, with the block's leakage, compared with the netlist at every
-point of their tables (integration notes, section 8). Its release run,
-r19, is under way; the figures below are those of release 1.1. The
-commits after it add checks to `make check-views` (the early against the
-late model, input capacitance, parasitic annotation, the abstract's
-outline, the mode SDCs' periods and case analysis) and change no view.
+Release 1.2 of cpr_top is commit 1b8fcc8 (doc/releases.rst lists every
+release by its commit, with its release run). Its release run, r19,
+built it with one `make signoff SIGNOFF_RELEASE=1 NUM_CORES=8` from a
+clean checkout of that commit placed beside the locked limits, so that
+the lock check was judged: the flow, the ECO and the views at 4 threads,
+then the recording sign-off run, the release sign-off run and the own
+checks in three lanes. All 34 steps passed. `signoff run --record` ended
+with **SIGNOFF PASS** (30 passed; frozen, levels, faults and record not
+applicable) and `signoff run --release` with **SIGNOFF PASS** (31 passed,
+the 13 committed views rebuilt equal). The record is
+runs/r19_make_signoff.rst, which gives every line of both sign-off runs,
+and runs/signoff.csv holds its figures. signoff/pending is empty.
 
-Release 1.1 of cpr_top is commit e84cd36 (doc/releases.rst lists every
-release by its commit). Its release run, r18, built it
-with one `make signoff SIGNOFF_RELEASE=1 NUM_CORES=8` from a clean
-checkout placed beside the locked limits, so that the lock check was
-judged: the flow, the ECO and the views at 4 threads, then the recording
-sign-off run, the release sign-off run and the own checks in three lanes.
-All 34 steps passed. `signoff run --record` ended with **SIGNOFF PASS**
-(30 passed; frozen, levels, faults and record not applicable) and
-`signoff run --release` with **SIGNOFF PASS** (31 passed). The record is
-runs/r18_make_signoff.rst, and runs/signoff.csv holds its figures.
-signoff/pending is empty.
+Release 1.2 differs from release 1.1 (commit e84cd36) in the hand-off
+views, their checks and the documents. Each mode (functional and scan
+shift) and corner now has a late and an early timing model, read by the
+chip with `read_liberty -max` and `-min`, so that hold at an output sees
+the earliest arrival (up to 89.6 ps before the late one, `out_valid` at
+slow). Each model carries the block's leakage, and `make check-views`
+compares the models with the netlist at every load point of their tables,
+output hold among the figures (integration notes, section 8). No file
+that the flow or the ECO reads changed, and run r19's DEF files and
+layout figures equal run r18's. Release 1.1 (run r18) added two antenna
+diodes and antenna figures in the abstract to release 1.0 (commit
+2c94377, run r16).
 
-Release 1.1 differs from release 1.0 (commit 2c94377) in two
-antenna diodes and the hand-off abstract. The router's antenna check
-leaves out an SRAM input's own metal and the block's pin shapes, so on
-the layout of release 1.0 an SRAM address net reached a cumulative ratio
-of 227 and the net of port reg_wdata[13] 200.7 against the kit's 200,
-counted by the kit's antenna deck with each diode taken only on the
-layers that join it. The ECO stage now adds those areas and puts a diode
-beside each such input (`flow/macro_antenna.tcl`, spec section 9.2,
-runs/r18p_macro_antenna.rst), and the abstract carries antenna figures
-on every signal pin. Run r17, one whole `make signoff` of release 1.0
-with its record (commit e6c3ece), passed all 32 steps with both sign-off
-runs.
+The commits after 1b8fcc8 add checks to `make check-views` and change no
+view and no file of the flow: the early against the late model, each
+model's input capacitance, leakage and clock tree arcs against the
+netlist, the parasitic annotation, the abstract's outline, the mode
+SDCs' periods and case analysis, and timing with the SDC under check.
+A probe of the check with views damaged by hand had found wrong views
+that passed. The check of the head commit passed on the views of run
+r19 (section below, and integration notes section 8.6).
 
 The RTL is frozen at commit 61b768e with one change since, commit 85d6fef,
 which guards the loads of seven operand registers because the operand
 hold check failed on them (specification section 10.1). It synthesizes
-to 31,174 logic cells (sign-off size check, runs r15 to r18) in the
+to 31,174 logic cells (sign-off size check, runs r15 to r19) in the
 outline frozen at run r05 (die 1,846.56 x 1,326.78 um), which the locked
 limits hold as goals. `cells = 66000` of the locked limits is a ceiling on
 the synthesized count and not the planned size (specification section
 10).
 
-The figures below come from the release run r18 (commit e84cd36), or
-from the run or commit that the source names.
+The figures below come from the release run r19 (commit 1b8fcc8), whose
+layout, sign-off figures and bench lines equal those of run r19, or from
+the run or commit that the source names.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Core clock | 117.5 MHz (8.51 ns) | setup WNS +0.274 ns at slow, hold +0.040 ns at fast, both modes | sign-off, run r18 |
-| Register port clock | 50 MHz (20 ns) | met in sign-off, both modes | sign-off, run r18 |
-| Throughput | a symbol every cycle without loss | 1000 symbols per kcycle (`test=workload`), also on the final netlist (gatesim) | sign-off, run r18 |
-| Pilot latency | at most 47 cycles | 40 cycles, worst of 44 pilot blocks, and 40 after 200 idle cycles (`test=gap`) | bench in sign-off, run r18 |
-| Pilot latency under contention | 138 cycles, 182 beside a header segment, 192 after a contended header (section 4.2) | 136, 165 and 159 cycles (`test=pilot_wait`, `test=header_wait`), also on both netlists | bench and gatesim in sign-off, run r18 |
-| Header latency to first output | at most 83 cycles | 70 cycles, also after 200 idle cycles | bench in sign-off, run r18 |
-| Header latency under contention | 206 cycles for the fullest carrier, 3,467 for a short last segment beside full ones (section 4.1) | 202 cycles, worst of 20 headers (`test=header_wait`); 3,339 cycles (`test=short_header`); also on both netlists | bench and gatesim in sign-off, run r18 |
-| Buffer occupancy | 2,048 symbols, 2,030 budgeted with the allowance | 2,003 with the 300-cycle stall and contention (`test=header_wait`), on RTL and both netlists; 1,996 in the abstract occupancy model | bench and gatesim in sign-off, run r18; `test_contention_allowance` |
-| Size | about 33,000 cells | 31,174 logic cells | sign-off size check, run r18 |
+| Core clock | 117.5 MHz (8.51 ns) | setup WNS +0.274 ns at slow, hold +0.040 ns at fast, both modes | sign-off, run r19 |
+| Register port clock | 50 MHz (20 ns) | met in sign-off, both modes | sign-off, run r19 |
+| Throughput | a symbol every cycle without loss | 1000 symbols per kcycle (`test=workload`), also on the final netlist (gatesim) | sign-off, run r19 |
+| Pilot latency | at most 47 cycles | 40 cycles, worst of 44 pilot blocks, and 40 after 200 idle cycles (`test=gap`) | bench in sign-off, run r19 |
+| Pilot latency under contention | 138 cycles, 182 beside a header segment, 192 after a contended header (section 4.2) | 136, 165 and 159 cycles (`test=pilot_wait`, `test=header_wait`), also on both netlists | bench and gatesim in sign-off, run r19 |
+| Header latency to first output | at most 83 cycles | 70 cycles, also after 200 idle cycles | bench in sign-off, run r19 |
+| Header latency under contention | 206 cycles for the fullest carrier, 3,467 for a short last segment beside full ones (section 4.1) | 202 cycles, worst of 20 headers (`test=header_wait`); 3,339 cycles (`test=short_header`); also on both netlists | bench and gatesim in sign-off, run r19 |
+| Buffer occupancy | 2,048 symbols, 2,030 budgeted with the allowance | 2,003 with the 300-cycle stall and contention (`test=header_wait`), on RTL and both netlists; 1,996 in the abstract occupancy model | bench and gatesim in sign-off, run r19; `test_contention_allowance` |
+| Size | about 33,000 cells | 31,174 logic cells | sign-off size check, run r19 |
 | Utilization at first placement | 53% | 53.00% in the outline frozen at run r05 (53.03% there) | `make check-floorplan`, CI of commit 2c94377 |
-| Outline | 1.4:1, fixed at freeze | die 1,846.56 x 1,326.78 um (2,449,979 um2), core 1,826.40 x 1,304.10 um | goals in sign-off, run r18 |
-| Insertion delay, skew | 2.7 ns, 0.6 ns | 2.401 ns, 0.499 ns at slow (typical 1.563 / 0.315, fast 1.102 / 0.230) | `make check-clock`, run r18 |
-| SRAM clock window | each SRAM pin 0 to 0.45 ns ahead of its registers at slow | offsets 0.060 to 0.408 ns at slow, inside the scaled window at typical and fast, both modes | `make check-clock`, run r18 |
-| Flops behind clock gates | at least 90% | 99.34% (6,825 of 6,870) | `make check-gated`, run r18 |
-| Operand hold | shared operands held without a valid symbol | 64 registers, no change in idle, gap and two_carrier | `make check-operand-hold`, run r18 |
-| Static IR drop | 2% per rail | 0.075% VDD (0.90 mV), 0.079% VSS (0.95 mV), fed from TopMetal2 straps at a 302.4 um pitch | sign-off ir, run r18 |
-| Idle power | at most 15% of full load | 5.8% (1.41 of 24.55 mW, standard cells, typical) | `make power`, run r18 |
-| Two carriers on a third of the cycles | at most 45% of full load | 39.2% (9.62 of 24.55 mW) | `make power`, run r18 |
-| Scan | full, chains shift | 8 chains (974 to 975 flops, and 50 on clk_reg) return their pattern | `make scan-shift`, run r18 |
-| Routing | Metal1 to Metal5, no DRC | 0 overflow, 0 router violations, 0 antenna, 0 deck markers in the ECO, KLayout DRC clean, LVS passes | sign-off, run r18 |
-| Antenna ratio of SRAM and port inputs | the kit's cumulative limit (200) | every input under it with the SRAM's own ratio and the pin shapes counted, after two diodes | `make check-macro-antenna`, run r18 |
-| Views | models within 20 ps of the netlist | 387 comparisons pass, worst 5.0 ps (transition at 150 fF, fast); the abstract carries antenna figures on its 119 signal pins | `make check-views`, run r18 |
-| Coverage | 90% lines and branches | 98.3% lines, 96.9% branches | sign-off, run r18 |
-| Mutants | 85% of all, 70% of control | 29 of 30 and 19 of 20; control mutant 91 proved to change no tracker output under the decoder bound | sign-off and `make check-confirmed-proof`, run r18 |
-| Sign-off | SIGNOFF PASS and every own script | **SIGNOFF PASS** with `--record` (30 checks) and with `--release` (31 checks, lock and rebuilt judged); 34 of 34 steps of `make signoff` pass | `make signoff SIGNOFF_RELEASE=1`, run r18 |
+| Outline | 1.4:1, fixed at freeze | die 1,846.56 x 1,326.78 um (2,449,979 um2), core 1,826.40 x 1,304.10 um | goals in sign-off, run r19 |
+| Insertion delay, skew | 2.7 ns, 0.6 ns | 2.401 ns, 0.499 ns at slow (typical 1.563 / 0.315, fast 1.102 / 0.230) | `make check-clock`, run r19 |
+| SRAM clock window | each SRAM pin 0 to 0.45 ns ahead of its registers at slow | offsets 0.060 to 0.408 ns at slow, inside the scaled window at typical and fast, both modes | `make check-clock`, run r19 |
+| Flops behind clock gates | at least 90% | 99.34% (6,825 of 6,870) | `make check-gated`, run r19 |
+| Operand hold | shared operands held without a valid symbol | 64 registers, no change in idle, gap and two_carrier | `make check-operand-hold`, run r19 |
+| Static IR drop | 2% per rail | 0.075% VDD (0.90 mV), 0.079% VSS (0.95 mV), fed from TopMetal2 straps at a 302.4 um pitch | sign-off ir, run r19 |
+| Idle power | at most 15% of full load | 5.8% (1.41 of 24.55 mW, standard cells, typical) | `make power`, run r19 |
+| Two carriers on a third of the cycles | at most 45% of full load | 39.2% (9.62 of 24.55 mW) | `make power`, run r19 |
+| Scan | full, chains shift | 8 chains (974 to 975 flops, and 50 on clk_reg) return their pattern | `make scan-shift`, run r19 |
+| Routing | Metal1 to Metal5, no DRC | 0 overflow, 0 router violations, 0 antenna, 0 deck markers in the ECO, KLayout DRC clean, LVS passes | sign-off, run r19 |
+| Antenna ratio of SRAM and port inputs | the kit's cumulative limit (200) | every input under it with the SRAM's own ratio and the pin shapes counted, after two diodes | `make check-macro-antenna`, run r19 |
+| Views | models within 20 ps of the netlist | 12 models (early and late, functional and shift, three corners) with leakage: 1,512 items pass with 4,328 figures in each mode and corner at every table point and at 50 and 150 fF, worst 5.0 ps (transition at 150 fF, fast), output hold 3.1 ps; the abstract carries antenna figures on its 119 signal pins; the check of the head commit passes on the same views | `make check-views`, run r19 |
+| Coverage | 90% lines and branches | 98.3% lines, 96.9% branches | sign-off, run r19 |
+| Mutants | 85% of all, 70% of control | 29 of 30 and 19 of 20; control mutant 91 proved to change no tracker output under the decoder bound | sign-off and `make check-confirmed-proof`, run r19 |
+| Sign-off | SIGNOFF PASS and every own script | **SIGNOFF PASS** with `--record` (30 checks) and with `--release` (31 checks, lock and 13 rebuilt views judged); 34 of 34 steps of `make signoff` pass | `make signoff SIGNOFF_RELEASE=1`, run r19 |
 
 The design is flat, so sign-off's timing is the flat timing of the block.
 
-Closed: release 1.1 with its release run, the specification and
+Closed: release 1.2 with its release run and the release list, the specification and
 interface (with the outcome of every request that meets), the review
 table, the model and its cases, the RTL and testbench, constraints for
 both modes, scan insertion, the floorplan, grid, own clock trunk,
@@ -106,8 +108,8 @@ follow the work and their hold proofs, operand hold, the SRAM clock
 windows, the full sign-off run in both modes with SIGNOFF PASS and the
 lock judged, with and without the release bars, the own figures (clock
 tree, gating, scan shift, power, chip feed for the drop), the hand-off
-views at each sign-off corner with the constraints of both modes and
-antenna figures in the abstract, the header and pilot latency under
+views at each sign-off corner with early and late models of both modes,
+their leakage and antenna figures in the abstract, the header and pilot latency under
 contention (sections 4.1 and 4.2, with bench runs), and the proof for
 control mutant 91.
 
@@ -126,6 +128,7 @@ holds sign-off's own checks.
 | The reset assertion bound of one core period is not a Liberty arc; the chip sets it at the reset pins, less the block's part D from `make check-views` (0.920 ns worst, `rst_reg_n` at slow). | `make check-views` (reported) | integration notes section 8.4 |
 | test_mode and scan_enable are constant in both modes, so their change between modes (scan_enable between shift and capture) is timed in neither and is in no model. | sign-off modes | integration notes section 8.4 |
 | The input constraints of the models are single values at an ideal input transition. With the constraints' driving cell on every port they were within 6.0 ps of the netlist at slow, measured once by hand on pre-run r19p and not by `make check-views`. | by hand | integration notes section 8.6 |
+| `make check-views` holds the abstract's pins to the netlist's names, directions and layers and to the outline, but not to their places along the edge, which `make check-pin-table` holds to the final layout only as the ranges of doc/pins.rst. | `make check-views` | integration notes section 8.6 |
 | The sign-off bench prints that its clock gate check is skipped, because the gate probes are bound only in `make check-gate-quiet`. | sign-off bench | this list |
 | The SRAM clock window stage has no failing input of its own; `make check-clock-bad` is the window check's. | `make eco` | this list |
 
@@ -156,7 +159,7 @@ commit c62d765, whose steps ran one after another, 26 minutes.
 | `make eco` | capacitance resizing, the SRAM clock window stage, setup and hold repair on the routed database with sign-off's parasitics, antenna diodes on SRAM and port inputs that `check_antennas` undercounts, then rounds of the PDK deck's routing rules with a new route of the nets at each marker (variant eco) |
 | `make check-macro-antenna` | the cumulative antenna ratio of every SRAM input and port net input with the SRAM's own ratio and the pin shapes added (failing input: `make check-macro-antenna-bad`, on the base layout) |
 | `make check-eco-drc` | the deck's routing rules on the final layout, mapped to nets (failing input: `make check-eco-drc-bad`) |
-| `make signoff` | clean build to GDS and the ECO at 4 threads (`FLOW_CORES`), the views, then `signoff run --record` at 8 threads (`NUM_CORES`) beside every own check with its failing input in three lanes; 3 hours 8 minutes in run r18. `SIGNOFF_RELEASE=1` adds a second sign-off run with the release bars (`--release`) after the recording run |
+| `make signoff` | clean build to GDS and the ECO at 4 threads (`FLOW_CORES`), the views, then `signoff run --record` at 8 threads (`NUM_CORES`) beside every own check with its failing input in three lanes; 3 hours 26 minutes in run r19. `SIGNOFF_RELEASE=1` adds a second sign-off run with the release bars (`--release`) after the recording run |
 | `make check-clock`, `make check-gated` | insertion delay, skew and SRAM clock windows at every corner and mode, flops behind clock gates |
 | `make scan-shift` | shifts a pattern through every scan chain of the final netlist |
 | `make power` | full-load, idle and two-carrier power at typical from testbench activity |
