@@ -145,9 +145,10 @@ mutant 91 and the failing inputs of both and of the `collide` run; the
 failing input of the operand hold check; and the flow through placement
 with its structural checks, the floorplan and clock-gating checks with
 their failing inputs and the early sign-off run. Nothing is reused
-between runs. CI of commit d2e47b8 passed its 20 steps in 7 min 24 s on
-a clean checkout with the machine otherwise idle, and CI of commit
-2c94377 in 6 min 58 s beside the flow of run r16 (4 threads). Commit 259d420,
+between runs. CI of commit 4567427 passed its 20 steps in 8 min 52 s on
+a clean checkout with the machine otherwise idle, CI of commit d2e47b8
+in 7 min 24 s, also idle, and CI of commit 2c94377 in 6 min 58 s beside
+the flow of run r16 (4 threads). Commit 259d420,
 before the -O0 builds, took 16 min 45 s beside the flow of run r15, and
 commit c62d765, whose steps ran one after another, 26 minutes.
 
