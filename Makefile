@@ -70,26 +70,35 @@ synth floorplan place cts route finish:
 # breaks the cumulative ratio once the macro's own ratio is added, checks
 # its routing with the PDK's DRC deck and routes the nets at each marker
 # again, for at most ECO_DRC_ROUNDS rounds.
-ECO_RESULTS    = $(FLOW_WORK)/results/ihp-sg13g2/$(LEVEL)/eco
-ECO_WORK       = $(LEVEL_BUILD)/eco
+#
+# A second round (ECO_FROM = eco, ECO_VARIANT = eco2) starts from the
+# first round's finished database, with sign-off's parasitics of that
+# database, and its own folders.
+ECO_FROM       ?= $(FLOW_VARIANT)
+ECO_VARIANT    ?= eco
+ECO_FROM_ODB   ?= $(if $(filter $(FLOW_VARIANT),$(ECO_FROM)),5_2_route.odb,6_final.odb)
+ECO_FROM_DIR    = $(FLOW_WORK)/results/ihp-sg13g2/$(LEVEL)/$(ECO_FROM)
+ECO_RESULTS    = $(FLOW_WORK)/results/ihp-sg13g2/$(LEVEL)/$(ECO_VARIANT)
+ECO_WORK       = $(LEVEL_BUILD)/$(ECO_VARIANT)
 ECO_DRC_ROUNDS ?= 3
 
 .PHONY: eco check-eco-drc check-eco-drc-bad
 eco: $(FLOW_WORK)/flow_settings.sh
 	rm -rf $(ECO_WORK)/signoff $(ECO_WORK)/drc
-	signoff run signoff/$(LEVEL).toml -D variant=base --only parasitics --out $(ECO_WORK)/signoff -j $(NUM_CORES)
-	rm -rf $(ECO_RESULTS) $(FLOW_WORK)/logs/ihp-sg13g2/$(LEVEL)/eco $(FLOW_WORK)/reports/ihp-sg13g2/$(LEVEL)/eco
+	signoff run signoff/$(LEVEL).toml -D variant=$(ECO_FROM) --only parasitics --out $(ECO_WORK)/signoff -j $(NUM_CORES)
+	rm -rf $(ECO_RESULTS) $(FLOW_WORK)/logs/ihp-sg13g2/$(LEVEL)/$(ECO_VARIANT) $(FLOW_WORK)/reports/ihp-sg13g2/$(LEVEL)/$(ECO_VARIANT)
 	mkdir -p $(ECO_RESULTS)
-	cp -p $(FLOW_RESULTS)/1_* $(FLOW_RESULTS)/2_* $(FLOW_RESULTS)/3_* $(FLOW_RESULTS)/4_* \
-		$(FLOW_RESULTS)/5_1_grt.* $(FLOW_RESULTS)/5_2_route.odb $(FLOW_RESULTS)/route.guide \
-		$(FLOW_RESULTS)/clock_period.txt $(ECO_RESULTS)/
+	cp -p $(ECO_FROM_DIR)/1_* $(ECO_FROM_DIR)/2_* $(ECO_FROM_DIR)/3_* $(ECO_FROM_DIR)/4_* \
+		$(ECO_FROM_DIR)/5_1_grt.* $(ECO_FROM_DIR)/route.guide \
+		$(ECO_FROM_DIR)/clock_period.txt $(ECO_RESULTS)/
+	cp -p $(ECO_FROM_DIR)/$(ECO_FROM_ODB) $(ECO_RESULTS)/5_2_route.odb
 	# The empty-cell pattern of the PDK goes in the environment, because
 	# ORFS passes command-line values on with the backslash of \d lost.
 	ECO_GDS_ALLOW_EMPTY="$$(. ./$< && echo "$$GDS_ALLOW_EMPTY")" \
 	$(MAKE) --no-print-directory -C $(FLOW_HOME) \
 		DESIGN_CONFIG=$(CURDIR)/$(FLOW_CONFIG) \
 		WORK_HOME=$(abspath $(FLOW_WORK)) \
-		FLOW_VARIANT=eco \
+		FLOW_VARIANT=$(ECO_VARIANT) \
 		NUM_CORES=$(NUM_CORES) \
 		VERILOG_FILES="$(abspath $(RTL_FILES))" \
 		PRE_FILLCELL_TCL=$(CURDIR)/flow/eco.tcl \

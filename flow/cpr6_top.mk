@@ -79,3 +79,10 @@ export ECO_CLONE_ENABLES = sg13g2_buf_4
 export ECO_SLEW_ROUNDS   = 3
 export ECO_SLEW_BUFFER   = sg13g2_buf_4
 export ECO_SETUP_ARGS    = -skip_buffering
+# Single-size cells and flops on failing paths that drive more than
+# 60 fF get a buffer (run d04: an xnor2_1 into 118 fF, two derotator
+# flops into 207 and 240 fF). SRAM clock paths may lose any buffer that
+# drives the pin alone (run d04: carrier 1's pin 0.13 ns late, with no
+# delay buffer of its own).
+export ECO_SETUP_LOAD        = 60
+export SRAM_TRIM_ANY_BUFFER  = 1

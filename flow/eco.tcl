@@ -3,10 +3,24 @@
 # ==============================================================
 
 # Sourced ahead of filler placement in the eco variant, on the routed
-# database of the base run. Sign-off's slow corner takes the maximum RC
+# database of the base run, or in a second round (eco2) on the finished
+# database of the first. Sign-off's slow corner takes the maximum RC
 # (12% over the flow's nominal extraction) and its fast corner the minimum,
 # so paths that the flow left with small margins miss there. The repair
 # runs on sign-off's own parasitics of the base run.
+
+# A second round starts from a finished database, whose fillers go first
+# so that new and resized cells find room (none in a routed database).
+set filler_count 0
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getType] eq "CORE_SPACER"} {
+        incr filler_count
+    }
+}
+if {$filler_count > 0} {
+    remove_fillers
+    puts "eco: $filler_count fillers removed"
+}
 
 # Parasitics
 foreach {corner file} {slow slow_1p08V_125C fast fast_1p32V_m40C} {
@@ -73,6 +87,46 @@ foreach line [split [read $file] "\n"] {
 close $file
 puts "eco: $resized drivers resized for capacitance, $unresized at their largest size"
 
+# With ECO_CAP_NEAR set (fF), a driver of size 1 whose net comes above it
+# takes the next size too. Every size-1 cell of the kit has a limit of
+# 300 fF, and rerouting after the repair moved one such net from under
+# its limit to 300.6 fF (run d05a).
+if {[info exists ::env(ECO_CAP_NEAR)] && $::env(ECO_CAP_NEAR) ne ""} {
+    set near_limit [expr {$::env(ECO_CAP_NEAR) * 1e-15}]
+    set near_count 0
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {[$master isBlock] || [$master getType] ne "CORE"
+                || ![regexp {^(.*_)1$} [$master getName] -> stem]} {
+            continue
+        }
+        set output ""
+        foreach iterm [$inst getITerms] {
+            if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+                set output $iterm
+            }
+        }
+        if {$output eq "" || [[$output getNet] getSigType] ne "SIGNAL"} {
+            continue
+        }
+        set pin [get_pins [string map {\\ ""} [$inst getName]]/[[$output getMTerm] getName]]
+        set load [[get_nets -of_objects $pin] capacitance [sta::cmd_scene] max]
+        if {$load <= $near_limit} {
+            continue
+        }
+        set larger [[ord::get_db] findMaster ${stem}2]
+        if {$larger eq "NULL"} {
+            puts [format "eco: %s %s at %.1f fF has no size 2" [$inst getName] [$master getName] [expr {$load * 1e15}]]
+            continue
+        }
+        $inst swapMaster $larger
+        incr near_count
+        puts [format "eco: %s %s -> %s at %.1f fF" [$inst getName] [$master getName] [$larger getName] \
+            [expr {$load * 1e15}]]
+    }
+    puts "eco: $near_count drivers of size 1 above $::env(ECO_CAP_NEAR) fF resized"
+}
+
 # Repair
 source $::env(FASTROUTE_TCL)
 global_route -start_incremental
@@ -87,6 +141,7 @@ if {[info exists ::env(ECO_SLEW_ROUNDS)] && $::env(ECO_SLEW_ROUNDS) ne ""} {
         set slew_report $::env(REPORTS_DIR)/eco_slew_$round.rpt
         report_check_types -max_slew -violators > $slew_report
         set drivers [dict create]
+        set macro_pins {}
         set file [open $slew_report]
         foreach line [split [read $file] "\n"] {
             if {![regexp {^(\S+)/(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> name pin]} {
@@ -103,6 +158,9 @@ if {[info exists ::env(ECO_SLEW_ROUNDS)] && $::env(ECO_SLEW_ROUNDS) ne ""} {
             set net [[$inst findITerm $pin] getNet]
             if {$net eq "NULL"} {
                 continue
+            }
+            if {[[$inst getMaster] isBlock] && [[$inst findITerm $pin] isInputSignal]} {
+                lappend macro_pins $name $pin
             }
             foreach iterm [$net getITerms] {
                 if {[$iterm isOutputSignal]} {
@@ -160,11 +218,103 @@ if {[info exists ::env(ECO_SLEW_ROUNDS)] && $::env(ECO_SLEW_ROUNDS) ne ""} {
                 -buffer_name eco_slew_${round}_$buffered -net_name eco_slew_net_${round}_$buffered
             puts "eco: slew $name $master buffered"
         }
-        puts "eco: slew round $round, [dict size $drivers] drivers over, $swapped resized, $buffered buffered"
-        if {$swapped + $buffered == 0} {
+        # With ECO_SLEW_MACRO_BUFFER set, a macro input over its limit
+        # whose driver has no larger size gets a buffer of its own at the
+        # pin (run d05a: carrier 1's SRAM address bits at the end of a
+        # 1.3 mm net from a sg13g2_buf_16, 0.392 ns at fast against 0.38).
+        set pin_buffered 0
+        if {[info exists ::env(ECO_SLEW_MACRO_BUFFER)] && $::env(ECO_SLEW_MACRO_BUFFER) ne ""} {
+            foreach {name pin} $macro_pins {
+                set inst [$block findInst $name]
+                if {$inst eq "NULL"} {
+                    set inst [$block findInst [string map {[ \\[ ] \\]} $name]]
+                }
+                set iterm [$inst findITerm $pin]
+                set net [$iterm getNet]
+                if {$net eq "NULL" || [info exists ::eco_macro_buffered([$iterm getName])]} {
+                    continue
+                }
+                set ::eco_macro_buffered([$iterm getName]) 1
+                lassign [$iterm getAvgXY] found x y
+                incr pin_buffered
+                insert_buffer -buffer_cell $::env(ECO_SLEW_BUFFER) -net [get_nets [$net getName]] \
+                    -load_pins [get_pins [string map {\\ ""} $name]/$pin] \
+                    -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] \
+                    -buffer_name eco_macro_slew_${round}_$pin_buffered -net_name eco_macro_slew_net_${round}_$pin_buffered
+                puts "eco: slew $name/$pin buffered at the pin"
+            }
+        }
+        puts "eco: slew round $round, [dict size $drivers] drivers over, $swapped resized, $buffered buffered,\
+            $pin_buffered macro pins buffered"
+        if {$swapped + $buffered + $pin_buffered == 0} {
             break
         }
     }
+}
+
+# Loads of single-size cells on failing paths
+# A cell that the library has in one size only (sg13g2_xnor2_1, for
+# one) can end a failing path with a long wire after routing (run d04:
+# 118 fF and 1.54 ns of slew into u_sincos.table_phase[8] at slow), and
+# the setup repair, which only resizes, cannot help it. With
+# ECO_SETUP_LOAD set (fF), every such cell whose output has less slack
+# than ECO_SETUP_MARGIN at slow and drives more than that load gets an
+# ECO_SLEW_BUFFER beside it in front of all its loads.
+if {[info exists ::env(ECO_SETUP_LOAD)] && $::env(ECO_SETUP_LOAD) ne ""} {
+    set load_limit [expr {$::env(ECO_SETUP_LOAD) * 1e-15}]
+    set load_count 0
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {[$master isBlock] || [$master getType] ne "CORE"
+                || ![regexp {^(.*_)([0-9]+)$} [$master getName] -> stem strength]
+                || [string match sg13g2_buf_* [$master getName]]
+                || [string match sg13g2_*lgcp* [$master getName]]} {
+            continue
+        }
+        set larger 0
+        foreach step {2 4 8 16} {
+            if {[[ord::get_db] findMaster $stem[expr {$strength * $step}]] ne "NULL"} {
+                set larger 1
+                break
+            }
+        }
+        if {$larger} {
+            continue
+        }
+        set output ""
+        foreach iterm [$inst getITerms] {
+            if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+                set output $iterm
+            }
+        }
+        if {$output eq "" || [[$output getNet] getSigType] eq "CLOCK"} {
+            continue
+        }
+        set pin [get_pins [string map {\\ ""} [$inst getName]]/[[$output getMTerm] getName]]
+        set slack [get_property $pin slack_max]
+        if {$slack eq "" || $slack == "INF" || $slack >= $::env(ECO_SETUP_MARGIN)} {
+            continue
+        }
+        set net [get_nets -of_objects $pin]
+        set load [$net capacitance [sta::cmd_scene] max]
+        if {$load <= $load_limit} {
+            continue
+        }
+        set loads {}
+        foreach iterm [[$output getNet] getITerms] {
+            if {[$iterm isInputSignal]} {
+                lappend loads [get_pins [$iterm getName]]
+            }
+        }
+        lassign [$output getAvgXY] found x y
+        incr load_count
+        insert_buffer -buffer_cell $::env(ECO_SLEW_BUFFER) -net [get_nets [[$output getNet] getName]] \
+            -load_pins $loads -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] \
+            -buffer_name eco_load_$load_count -net_name eco_load_net_$load_count
+        puts [format "eco: load %s %s slack %.3f ns into %.1f fF buffered" [$inst getName] [$master getName] \
+            $slack [expr {$load * 1e15}]]
+    }
+    puts "eco: $load_count single-size drivers on failing paths buffered"
 }
 
 # Enables of cloned gates

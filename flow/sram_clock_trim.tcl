@@ -31,8 +31,27 @@
 
 set ::trim_lead    0.45
 set ::trim_spread  0.33
+# A second ECO round of cpr6_top sets SRAM_TRIM_SPREAD lower: its windows
+# at fast are 0.48 of the slow one, and the registers' spread at slow
+# shrinks less than that (run d05a: carrier 4 spread 0.330 ns at slow and
+# 0.200 ns at fast against 0.217).
+if {[info exists ::env(SRAM_TRIM_SPREAD)] && $::env(SRAM_TRIM_SPREAD) ne ""} {
+    set ::trim_spread $::env(SRAM_TRIM_SPREAD)
+}
 set ::trim_sizes   {8 4}
 set ::trim_clock   clk_core
+# With SRAM_TRIM_ANY_BUFFER set, stage 2 may also remove a buffer of the
+# tree's own that drives the pin alone (run d04: carrier 1's pin 0.13 ns
+# late at slow behind two such buffers and no delay buffer).
+set ::trim_any_buffer [expr {[info exists ::env(SRAM_TRIM_ANY_BUFFER)] && $::env(SRAM_TRIM_ANY_BUFFER) ne ""
+    && $::env(SRAM_TRIM_ANY_BUFFER) ne "0"}]
+# With SRAM_TRIM_RETAP set, stage 2 may also move the input of the
+# chain's first buffer one or two buffers up the tree, past buffers that
+# also drive other loads (run d05a: carrier 1's pin still 0.06 ns later
+# than the middle of its room at slow after its last buffer went, and
+# 0.012 ns outside its window at fast).
+set ::trim_retap [expr {[info exists ::env(SRAM_TRIM_RETAP)] && $::env(SRAM_TRIM_RETAP) ne ""
+    && $::env(SRAM_TRIM_RETAP) ne "0"}]
 set trim_report $::env(REPORTS_DIR)/sram_clock_trim.rpt
 
 set ::trim_block [ord::get_db_block]
@@ -223,6 +242,29 @@ proc trim_remove {inst} {
     trim_touch $input
 }
 
+# Input of a chain's first buffer moved to the input net of the buffer
+# that drives it, levels times up, through buffers only. Returns the
+# old and new nets, or an empty list where the tree offers no such net.
+proc trim_retap_nets {first levels} {
+    set iterm [$first findITerm A]
+    set old [$iterm getNet]
+    set net $old
+    for {set level 0} {$level < $levels} {incr level} {
+        set driver [trim_driver $net]
+        if {$driver eq "" || ![trim_is_buffer $driver]} {
+            return {}
+        }
+        set net [[$driver findITerm A] getNet]
+    }
+    return [list $old $net]
+}
+
+proc trim_retap {first net} {
+    set iterm [$first findITerm A]
+    $iterm disconnect
+    $iterm connect $net
+}
+
 proc trim_resize {inst size} {
     $inst swapMaster [[ord::get_db] findMaster sg13g2_buf_$size]
     trim_touch [[$inst findITerm A] getNet]
@@ -260,7 +302,7 @@ set ::trim_routed [trim_sample]
 set ::trim_base $::trim_routed
 
 set trim_channel [open $trim_report w]
-puts $trim_channel "SRAM clock windows at slow, sign-off's routed parasitics of the base database\
+puts $trim_channel "SRAM clock windows at slow, sign-off's routed parasitics of the database repaired\
     (offset = register - A_CLK, window 0 to $::trim_lead ns)"
 foreach name [dict keys $::trim_macros] {
     trim_line $trim_channel $name $::trim_routed
@@ -281,6 +323,7 @@ for {set round 0} {$round < 3} {incr round} {
     set buffers [dict create]
     dict for {name registers} $::trim_macros {
         lassign [trim_window $name $sample] earliest latest arrival arrivals
+        set unbuffered 0
         foreach entry $arrivals {
             lassign $entry time pin
             if {$time - $earliest <= $::trim_spread} {
@@ -288,8 +331,11 @@ for {set round 0} {$round < 3} {incr round} {
             }
             set buffer [trim_delay_above [sta::sta_to_db_pin $pin]]
             if {$buffer eq ""} {
-                puts $trim_channel [format "  %s  %+.3f ns above the earliest, no delay buffer above it" \
-                    [get_full_name $pin] [expr {$time - $earliest}]]
+                # The first three of a window are named, the rest counted.
+                if {[incr unbuffered] <= 3} {
+                    puts $trim_channel [format "  %s  %+.3f ns above the earliest, no delay buffer above it" \
+                        [get_full_name $pin] [expr {$time - $earliest}]]
+                }
                 continue
             }
             if {[trim_reaches_macro [[trim_output $buffer] getNet] 8]} {
@@ -297,6 +343,9 @@ for {set round 0} {$round < 3} {incr round} {
                 continue
             }
             dict set buffers [$buffer getName] $buffer
+        }
+        if {$unbuffered > 3} {
+            puts $trim_channel "  [expr {$unbuffered - 3}] more registers of $name without a delay buffer above them"
         }
     }
     if {[dict size $buffers] == 0} {
@@ -350,6 +399,16 @@ dict for {name registers} $::trim_macros {
             if {$first_delay eq ""} {
                 set first_delay $buffer
             }
+        } elseif {$::trim_any_buffer} {
+            lappend candidates [list remove $buffer ""]
+        }
+    }
+    if {$::trim_retap && [llength $chain] > 0} {
+        foreach levels {1 2} {
+            set nets [trim_retap_nets [lindex $chain end] $levels]
+            if {[llength $nets] == 2} {
+                lappend candidates [list retap [lindex $chain end] $levels [lindex $nets 1]]
+            }
         }
     }
     # The delay buffers of one chain are alike, so only the first one
@@ -372,6 +431,13 @@ dict for {name registers} $::trim_macros {
     set best_shift 0.0
     foreach candidate $candidates {
         lassign $candidate kind buffer size other
+        if {$kind eq "retap"} {
+            set old_net [[$buffer findITerm A] getNet]
+            trim_retap $buffer $other
+            estimate_parasitics -placement
+            set shift [expr {[trim_arrival $clock_pin] - [dict get $sample $clock_pin]}]
+            trim_retap $buffer $old_net
+        } else {
         set resized [expr {$kind eq "resize" ? $buffer : $other}]
         if {$resized ne ""} {
             set master [$resized getMaster]
@@ -387,6 +453,7 @@ dict for {name registers} $::trim_macros {
         }
         if {$resized ne ""} {
             $resized swapMaster $master
+        }
         }
         if {abs($wanted - $shift) < abs($best_error)} {
             set best $candidate
@@ -407,6 +474,12 @@ dict for {name registers} $::trim_macros {
     } elseif {$kind eq "remove"} {
         set action "[$buffer getName] removed"
         trim_remove $buffer
+    } elseif {$kind eq "retap"} {
+        set old_net [[$buffer findITerm A] getNet]
+        set action "[$buffer getName] input moved $size buffers up, from [$old_net getName] to [$other getName]"
+        trim_retap $buffer $other
+        trim_touch $old_net
+        trim_touch $other
     } else {
         set action "[$buffer getName] removed, [$other getName] [[$other getMaster] getName] -> sg13g2_buf_$size"
         trim_resize $other $size

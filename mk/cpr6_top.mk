@@ -14,7 +14,7 @@ CPR6_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 	NUM_CORES=$(NUM_CORES) \
 	VERILOG_FILES="$(abspath $(CPR6_FILES))"
 
-.PHONY: cpr6-synth cpr6-floorplan cpr6-place cpr6-cts cpr6-grt cpr6-route cpr6-finish cpr6-eco cpr6-signoff
+.PHONY: cpr6-synth cpr6-floorplan cpr6-place cpr6-cts cpr6-grt cpr6-route cpr6-finish cpr6-eco cpr6-eco2 cpr6-signoff
 
 cpr6-synth cpr6-floorplan cpr6-place cpr6-cts cpr6-grt cpr6-route cpr6-finish:
 	$(CPR6_ORFS) $(patsubst cpr6-%,%,$@)
@@ -93,6 +93,24 @@ cpr6-check-floorplan: $(CPR6_WORK)/trial_settings.sh
 # sign-off configuration. The own checks take LEVEL=cpr6_top the same way.
 cpr6-eco:
 	$(MAKE) --no-print-directory eco LEVEL=cpr6_top FLOW_WORK=$(CPR6_WORK)
+
+# Second round on the first round's finished database, with sign-off's
+# parasitics of that database. The enables of cloned gates have their
+# buffers from the first round. The options of this round alone answer
+# what the first round left in run d05a (flow/eco.tcl and
+# flow/sram_clock_trim.tcl): the SRAM registers' spread held to 0.25 ns
+# at slow for the scaled windows at fast, a pin's chain moved up the
+# tree where removing buffers leaves it late, a buffer at a macro input
+# whose driver is at its largest size, and size-1 drivers resized from
+# 285 fF on.
+CPR6_ECO2_OPTIONS = ECO_CLONE_ENABLES= SRAM_TRIM_SPREAD=0.25 SRAM_TRIM_RETAP=1 \
+	ECO_SLEW_MACRO_BUFFER=1 ECO_CAP_NEAR=285
+CPR6_ECO2_FROM   ?= eco
+CPR6_ECO2_TO     ?= eco2
+
+cpr6-eco2:
+	$(MAKE) --no-print-directory eco LEVEL=cpr6_top FLOW_WORK=$(CPR6_WORK) \
+		ECO_FROM=$(CPR6_ECO2_FROM) ECO_VARIANT=$(CPR6_ECO2_TO) $(CPR6_ECO2_OPTIONS)
 
 cpr6-signoff:
 	scripts/cpr6_signoff.sh

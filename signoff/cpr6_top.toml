@@ -6,11 +6,12 @@ include  = ["signoff/cpr6_top.limits.toml", "signoff/cpr6_top.power.toml"]
 design   = "cpr6_top.json"
 patience = 4
 
-# The layout is the eco variant, the base run's routed database after the
-# hold repair. The ECO reads sign-off's parasitics of the base run
-# (-D variant=base).
+# The layout is the eco2 variant: the base run's routed database after
+# two ECO rounds, the first on sign-off's parasitics of the base run
+# (-D variant=base), the second on those of the first round's result
+# (-D variant=eco).
 [vars]
-variant = "eco"
+variant = "eco2"
 
 [files]
 synth = "build/cpr6_top/flow/results/ihp-sg13g2/cpr6_top/base/1_2_yosys.v"
