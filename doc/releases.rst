@@ -129,11 +129,15 @@ The commits after 1b8fcc8 add checks to ``make check-views`` and the
 six-carrier derivative cpr6_top, which has no release yet. They change no
 view of cpr_top, but they change files that its flow and ECO read
 (rtl/cpr_top.v, flow/cpr_top.sdc, flow/macros.tcl, flow/clock_trunk.tcl,
-flow/eco.tcl and the Makefile). cpr_top's synthesized netlist and its DEF
-files after floorplan, placement and the clock tree equal those of run
-r19, and CI proves its netlist equivalent to that of release 1.2. The
-routed and ECO stages were not run again, so the next release of cpr_top
-needs a release run that shows them unchanged. A probe of the check with views damaged
+flow/fastroute.tcl, flow/wire_rc.tcl, flow/eco.tcl,
+flow/sram_clock_trim.tcl and the Makefile). Run r20 built cpr_top again
+from synthesis through routing and the ECO with the files of commit
+3ff2ffe, at 4 threads: its DEF, netlist and SPEF after routing and after
+the ECO equal those of run r19 (the SPEF but for its date line), its
+synthesized netlist equals run r19's apart from source line attributes,
+and CI proves its netlist equivalent to that of release 1.2. The views
+were not built again in run r20, and a next release of cpr_top still
+takes its own release run. A probe of the check with views damaged
 by hand found wrong views that passed (an early model checked only
 through the late one, a wrong input capacitance, leakage or clock tree
 arc in both models, an SDC period or case analysis shared by both

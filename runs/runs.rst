@@ -42,6 +42,7 @@ r18p   timing      +0.274    0.00    +0.040        0         0    562,131      r
 r18    sign-off    +0.274    0.00    +0.040        0         0    562,131      r18_make_signoff.rst (release 1.1)
 r19p   views       n/a       n/a     n/a           n/a       n/a  n/a          r19p_views.rst (models on r18 layout)
 r19    sign-off    +0.274    0.00    +0.040        0         0    562,131      r19_make_signoff.rst (release 1.2)
+r20    ECO         as r19    as r19  as r19        0         0    562,131      r20_rebuild.rst (DEF equal to r19's)
 d01a   global rte  -0.376    n/a     not recorded  8         n/a  715,255      d01_floorplan_trials.rst (cpr6_top, A)
 d01b   global rte  -2.247    n/a     not recorded  0         n/a  715,255      d01_floorplan_trials.rst (cpr6_top, B)
 d02    global rte  0.00      n/a     not recorded  0         n/a  720,157      d03_first_pass.rst (cpr6_top, stopped)
@@ -55,4 +56,5 @@ after the tree with placement wires, since its global route stopped on
 overflow, and the d01b slack is at global route before repair. The d02
 slack is after placement. The d03 figures are sign-off's, on the routed
 base database, since its ECO stopped. The d04 figures are sign-off's on
-its ECO database.
+its ECO database. Run r20 made no sign-off run; its DEF files equal run
+r19's at every stage.

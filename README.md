@@ -52,18 +52,22 @@ diodes and antenna figures in the abstract to release 1.0 (commit
 The commits after 1b8fcc8 add checks to `make check-views` and the
 six-carrier derivative. They change no view of cpr_top, but they change
 files that its flow and ECO read: the Makefile (the level selection, with
-`make -n` printing cpr_top's commands unchanged), rtl/cpr_top.v (scan
-ports sized by CARRIERS and the registered pick occupancy selected from
-six carriers on), flow/cpr_top.sdc (scan ports found by count, its
-written SDC unchanged in both modes), flow/macros.tcl and
-flow/clock_trunk.tcl (six-carrier branches and options unset for
-cpr_top) and flow/eco.tcl (name lookup and drivers at their largest
-size). cpr_top's synthesized netlist equals run r19's apart from source
-line attributes, and its DEF files after floorplan, placement and the
-clock tree (commit 21c46a7, 4 threads) equal run r19's; CI proves its
-netlist equivalent to release 1.2's. The routed and ECO stages were not
-run again, so cpr_top is listed for a release run before its next
-release. A probe of the view check with views damaged by hand had found
+`make -n` printing cpr_top's commands unchanged at commit 88f2e90, and
+the ECO's source and target variants, whose defaults copy the same files
+for cpr_top in two commands), rtl/cpr_top.v (scan ports sized by CARRIERS and the
+registered pick occupancy selected from six carriers on),
+flow/cpr_top.sdc (scan ports found by count, its written SDC unchanged in
+both modes), flow/macros.tcl, flow/clock_trunk.tcl, flow/fastroute.tcl
+and flow/wire_rc.tcl (six-carrier rows, branches and clock layers, with
+options unset for cpr_top), flow/eco.tcl (name lookup, drivers at their
+largest size, and the derivative's steps under variables unset for
+cpr_top) and flow/sram_clock_trim.tcl (the same). Run r20 built cpr_top
+again from synthesis through routing and the ECO at 4 threads with the
+files of commit 3ff2ffe (`make finish`, then `make eco`): its DEF,
+netlist and SPEF after routing and after the ECO equal run r19's (the
+SPEF but for its date line), and its synthesized netlist equals run
+r19's apart from source line attributes. CI proves its netlist
+equivalent to release 1.2's. A probe of the view check with views damaged by hand had found
 wrong views that passed, and the check of commit d8840fe passed on the
 views of run r19 (section below, and integration notes section 8.6).
 
