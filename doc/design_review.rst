@@ -813,7 +813,8 @@ checked against the files, and the plan was changed as stated.
        from the slow Liberty, and an arrangement accepted only at an
        insertion estimate of about 2.55 ns after placement (specification
        section 9.3).
-     - Covered, apart from one SRAM window. On the first pass (run d03)
+     - Covered, apart from four SRAM windows by small margins. On the
+       first pass (run d03)
        the clock of gates whose registers
        lay on both sides of the middle macro row detoured round it, and
        ``make check-clock LEVEL=cpr6_top`` measured 4.374 ns of insertion
@@ -827,9 +828,15 @@ checked against the files, and the plan was changed as stated.
        layout after the ECO, ``make check-clock`` measured 2.455 ns of
        insertion and 0.586 ns of skew at slow (typical 1.703 / 0.456,
        fast 1.268 / 0.378) in both modes, within the limits, and
-       sign-off's clocks check passes. The SRAM windows are met at five
-       of six SRAMs at slow and three at typical and fast; carrier 1's
-       pin is late (runs/d04_second_pass.rst, listed in signoff/pending).
+       sign-off's clocks check passes. After the second ECO round of
+       run d05, ``make check-clock`` measured 2.457 ns and 0.584 ns at
+       slow (typical 1.705 / 0.446, fast 1.269 / 0.377), and sign-off's
+       clocks and slack checks pass. The SRAM windows are met at five of
+       six SRAMs at slow, four at typical and three at fast: carrier 1's
+       pin, late in run d04, is now 0.039 ns too early at slow, and
+       carriers 2, 4 and 5 miss their scaled windows at typical or fast
+       by up to 0.013 ns (runs/d05_eco_rounds.rst, listed in
+       signoff/pending).
    * - D2
      - Name collision. A level named ``cpr_top_c6`` matched cpr_top's
        committed-view pattern ``views/cpr_top_*.lib`` and its rule for

@@ -1315,6 +1315,26 @@ routed first pass (run d03) the tree reached 4.374 ns of insertion with
 registers 0.43 ns apart, and its routed layout after the ECO 2.455 ns of
 insertion with 0.586 ns of skew at slow (runs/d04_second_pass.rst).
 
+The derivative's routed layout is repaired in two ECO rounds: ``make
+cpr6-eco`` on the base run's routed database and ``make cpr6-eco2`` on the
+first round's finished database, each on sign-off's parasitics of the
+database it starts from, since each round's rerouting moves some nets
+past the limits that its repair had read (run d04). Beside cpr_top's
+steps, both rounds buffer a cell that the kit has in one size, or a flop,
+that drives more than 60 fF on a path short of the setup margin, and the
+window stage may remove any buffer that drives an SRAM clock pin alone.
+The second round also sizes up size-1 drivers from 285 fF (their limit
+is 300 fF), puts a buffer at a macro input whose driver has no larger
+size and is over the macro's slew limit, removes delay buffers above
+registers more than 0.25 ns above the earliest of a window, and may move
+the input of a pin's own chain one or two buffers up the tree. After both
+rounds (run d05) setup and hold, slew and capacitance are met at every
+corner in both modes, insertion and skew are 2.457 ns and 0.584 ns at
+slow, and four SRAM windows are missed by up to 0.039 ns: the stage
+judges its moves at slow on placement estimates, and the registers on
+one macro's pins spread about 0.20 ns at fast, against a window of
+0.217 ns (runs/d05_eco_rounds.rst).
+
 10 Size
 =======
 
