@@ -48,6 +48,7 @@ d01b   global rte  -2.247    n/a     not recorded  0         n/a  715,255      d
 d02    global rte  0.00      n/a     not recorded  0         n/a  720,157      d03_first_pass.rst (cpr6_top, stopped)
 d03    sign-off    -4.159    -357.9  -1.131        0         0    720,157      d03_first_pass.rst (cpr6_top, first pass)
 d04    sign-off    -0.126    -0.26   -0.008        0         0    720,157      d04_second_pass.rst (cpr6_top, clock by side)
+d05    sign-off    +0.132    0.00    +0.044        0         0    720,157      d05_eco_rounds.rst (cpr6_top, two ECOs)
 =====  ==========  ========  ======  ============  ========  ===  ===========  ======================================
 
 Cell area is the synthesized logic area in um2, buffers and ties aside.
@@ -56,5 +57,5 @@ after the tree with placement wires, since its global route stopped on
 overflow, and the d01b slack is at global route before repair. The d02
 slack is after placement. The d03 figures are sign-off's, on the routed
 base database, since its ECO stopped. The d04 figures are sign-off's on
-its ECO database. Run r20 made no sign-off run; its DEF files equal run
+its ECO database, and the d05 figures on its second ECO round's. Run r20 made no sign-off run; its DEF files equal run
 r19's at every stage.

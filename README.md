@@ -160,40 +160,44 @@ build/cpr6_top). Its RTL is frozen at commit 88f2e90, and its outline is
 computed from that RTL and fixed in flow/cpr6_top.mk. It has had two
 full passes through GDS and sign-off: runs d02 and d03 of commit 21c46a7
 (runs/d03_first_pass.rst), and run d04 (runs/d04_second_pass.rst), whose
-clock tree (commit 35407ad) was built on run d03's placement, routed by
-the flow of that commit and repaired by the ECO of commit 01d89f2. Run
-d04 is not signed off. cpr_top's release and CI are unchanged: CI proves
-cpr_top's netlist at four carriers equivalent to that of release 1.2.
+clock tree (commit 35407ad) was built on run d03's placement and routed
+by the flow of that commit. Run d05 (runs/d05_eco_rounds.rst) repaired
+run d04's routed database again in two ECO rounds with the scripts of
+commit 3ff2ffe, and sign-off ran on its result in both modes at every
+check. It is not signed off. cpr_top's release and CI are unchanged: CI
+proves cpr_top's netlist at four carriers equivalent to that of release
+1.2, and run r20 rebuilt cpr_top with the changed files to DEF files
+equal to run r19's.
 
-![Routed cpr6_top, run d04 after its ECO](doc/cpr6_top_routed_d04.png)
+![Routed cpr6_top, run d05 after its second ECO round](doc/cpr6_top_routed_d05.png)
 
-The figures below come from run d04 (its database after the ECO) and
-from CI of commit 6f0e4fb for the bench, unless the source names
-another.
+The figures below come from run d05 (its database after the second ECO
+round) and from CI of commit 6f0e4fb for the bench, unless the source
+names another.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Core clock | 117.5 MHz (8.51 ns), setup at slow, hold at slow and fast | **missed** by little: setup WNS -0.126 ns at slow (4 endpoints, functional mode), hold WNS -0.008 ns at fast (1 endpoint, both modes) | sign-off, run d04 |
-| Electrical | Liberty slew and capacitance limits at every corner | **missed** by little: slew on 7 pins at slow (2.575 ns against 2.507) and 2 SRAM address pins at fast (0.392 ns against 0.38), capacitance on 3 pins at slow (315.1 fF against 300) | sign-off, run d04 |
-| Throughput | a symbol every cycle across six carriers | 1000 symbols per kcycle (`test=workload`) | sign-off bench, run d04 |
+| Core clock | 117.5 MHz (8.51 ns), setup at slow, hold at slow and fast | met in both modes at every corner: setup WNS +0.132 ns, hold WNS +0.044 ns | sign-off, run d05 |
+| Electrical | Liberty slew and capacitance limits at every corner | met: 19 of 19 items | sign-off, run d05 |
+| Throughput | a symbol every cycle across six carriers | 1000 symbols per kcycle (`test=workload`) | sign-off bench, run d05 |
 | Pilot latency under contention | 198 cycles, 242 beside a header segment (section 4.2.1) | 193 and 194 cycles | bench, CI of commit 6f0e4fb |
 | Header latency under contention | 206 cycles for the fullest carrier, 5,641 for a short last segment (section 4.1.1) | 202 cycles; 5,165 and 5,499 cycles | bench, CI of commit 6f0e4fb |
 | Buffer occupancy | 2,048 symbols, 2,030 budgeted with the allowance | 2,003 | bench, CI of commit 6f0e4fb |
 | Size | cells ceiling 66,000 | 39,854 logic cells, 8,828 flip-flops | synthesis of the frozen RTL, run d02 |
 | Utilization at first placement | 53% | 53.02% | `make cpr6-check-floorplan`, run d03 |
 | Outline | 1.4:1, fixed at freeze | die 2,169.60 x 1,557.36 um (3,378,848 um2), core 2,149.44 x 1,534.68 um | flow/cpr6_top.mk, run d02 |
-| Insertion delay, skew | 2.7 ns, 0.6 ns | 2.455 ns, 0.586 ns at slow (typical 1.703 / 0.456, fast 1.268 / 0.378), both modes | `make check-clock LEVEL=cpr6_top`, run d04 |
-| SRAM clock window | each SRAM pin 0 to 0.45 ns ahead of its registers at slow, scaled at typical and fast | **missed** at carrier 1's SRAM (pin up to 0.132 ns late at slow), and at carriers 4 and 5 by up to 0.015 ns at typical and fast; met at the other five at slow | `make check-clock LEVEL=cpr6_top`, run d04 |
-| Flops behind clock gates | at least 90% | 99.33% (8,769 of 8,828) | `make check-gated LEVEL=cpr6_top`, run d04 |
-| Operand hold | shared operands held without a valid symbol | held in idle, gap and two_carrier | `make check-operand-hold LEVEL=cpr6_top`, run d04 |
-| Static IR drop | 2% per rail | 0.06% on the worse rail (0.68 mV) | sign-off ir, run d04 |
-| Idle power | at most 15% of full load | 5.3% (1.617 of 30.690 mW, standard cells, typical; 32.625 mW in all at full load) | `make power LEVEL=cpr6_top`, run d04 |
-| Two carriers on a third of the cycles | at most 45% of full load | 38.9% (11.945 of 30.690 mW) | `make power LEVEL=cpr6_top`, run d04 |
-| Scan | full, chains near 1,000 flops | 10 chains (975 to 976 flops, and 50 on clk_reg) return their pattern | `make scan-shift LEVEL=cpr6_top`, run d04 |
-| Routing | Metal1 to Metal5, no DRC | 0 overflow, 0 router violations, KLayout DRC clean, LVS passes, routing and antenna checks pass | sign-off, run d04 |
-| Coverage | 90% lines and branches | 98.9% lines, 97.6% branches | sign-off, run d04 |
-| Mutants | 85% of all, 70% of control | **missed**: 24 of 30, the six survivors changing no port by the reasons below, two of them proved on their unit; 15 of 20 | `signoff run signoff/cpr6_top.toml --only mutants`, working tree based on commit d369f41 and again on commit f14d375; signoff/pending |
-| Sign-off | SIGNOFF PASS and every own script | **SIGNOFF OPEN**: 26 checks pass; slack, electrical and mutants fail only on their rows in signoff/pending | `scripts/cpr6_signoff.sh` (`signoff run signoff/cpr6_top.toml --record`), run d04 |
+| Insertion delay, skew | 2.7 ns, 0.6 ns | 2.457 ns, 0.584 ns at slow (typical 1.705 / 0.446, fast 1.269 / 0.377), both modes | `make check-clock LEVEL=cpr6_top`, run d05 |
+| SRAM clock window | each SRAM pin 0 to 0.45 ns ahead of its registers at slow, scaled at typical and fast | **missed** by small margins: carrier 1's pin 0.039 ns too early at slow and 0.002 ns at typical, carriers 2, 4 and 5 outside their scaled windows at typical or fast by up to 0.013 ns; five of six met at slow | `make check-clock LEVEL=cpr6_top`, run d05 |
+| Flops behind clock gates | at least 90% | 99.33% (8,769 of 8,828) | `make check-gated LEVEL=cpr6_top`, run d05 |
+| Operand hold | shared operands held without a valid symbol | held in idle, gap and two_carrier | `make check-operand-hold LEVEL=cpr6_top`, run d05 |
+| Static IR drop | 2% per rail | 0.06% on the worse rail (0.67 mV, VDD; VSS 0.65 mV) | sign-off ir, run d05 |
+| Idle power | at most 15% of full load | 5.3% (1.616 of 30.641 mW, standard cells, typical; 32.576 mW in all at full load) | `make power LEVEL=cpr6_top`, run d05 |
+| Two carriers on a third of the cycles | at most 45% of full load | 38.9% (11.928 of 30.641 mW) | `make power LEVEL=cpr6_top`, run d05 |
+| Scan | full, chains near 1,000 flops | 10 chains (975 to 976 flops, and 50 on clk_reg) return their pattern | `make scan-shift LEVEL=cpr6_top`, run d05 |
+| Routing | Metal1 to Metal5, no DRC | 0 overflow, 0 router violations, KLayout DRC clean, LVS passes, routing and antenna checks pass | sign-off, run d05 |
+| Coverage | 90% lines and branches | 98.9% lines, 97.6% branches | sign-off, run d05 |
+| Mutants | 85% of all, 70% of control | **missed**: 24 of 30, the six survivors changing no port by the reasons below, two of them proved on their unit, four of them in 400 probe runs with seeds 1 to 10; 15 of 20 | `signoff run signoff/cpr6_top.toml --only mutants`, working tree based on commit d369f41, again on commit f14d375 and in run d05; signoff/pending |
+| Sign-off | SIGNOFF PASS and every own script | **SIGNOFF FAIL**, on stale rows: 26 checks pass, mutants fail only on their row in signoff/pending, and slack and electrical failed only because signoff/pending still held their run-d04 rows (every item passed); with the rows removed, `signoff run --only slack,electrical` passes both | `scripts/cpr6_signoff.sh` (`signoff run signoff/cpr6_top.toml --record`), run d05 |
 
 Closed for the derivative: the specification and interface at six
 carriers with the bounds of sections 4.1, 4.2 and 5 restated, the review
@@ -203,17 +207,19 @@ arrangement A), placed timing at slow within the aim (0.00 ns after
 placement), the clock insertion estimate of finding D1 (2.238 ns after
 the tree against 2.55, `make cpr6-clock-estimate`), insertion and skew
 on the routed layout at every corner and mode, two passes through GDS
-and sign-off in both modes, the RTL freeze and the outline.
+and sign-off in both modes, setup, hold, slew and capacitance at every
+corner in both modes after two ECO rounds (run d05), the RTL freeze and
+the outline.
 
-Open for the derivative: setup (-0.126 ns at slow, 4 endpoints), hold
-(-0.008 ns at fast, one scan input), slew on 9 pins and capacitance on 3
-by small margins after run d04's ECO, which a further ECO round has to
-close; carrier 1's SRAM clock window, whose pin arrives late and which the
-ECO's window stage cannot move, and the scaled windows of carriers 4 and
-5 at typical and fast (by up to 0.015 ns); the mutant count of the
-six-carrier bench (24 of 30, listed in signoff/pending); the outline's
-goals in the locked limits, which are the lock's to add; views and
-release.
+Open for the derivative: four SRAM clock windows by small margins
+(carrier 1's pin 0.039 ns too early at slow, after the second round's
+move, read on placement estimates, came out twice as large on the routed
+wires; carriers 2, 4 and 5 at typical or fast by up to 0.013 ns, since
+the window stage judges slow alone); the mutant count of the six-carrier
+bench (24 of 30, listed in signoff/pending); a full sign-off run with
+the pending list of commit c3e1de9, whose verdict would then be OPEN on
+the mutant row alone if nothing else moved; the outline's goals in the
+locked limits, which are the lock's to add; views and release.
 
 The derivative's mutant draw left seven survivors in the bench of commit
 d369f41. One of them, bit 58 of the Hadamard row register inverted
@@ -225,7 +231,9 @@ mutants 1 and 24 the reason is proved on the unit that holds the mutant
 (second table below). The reasons for the other four come from reading
 the RTL, and no formal tool was run on them apart from
 `make check-gating`, on which mutants 11 and 20 rest and which passes on
-the same working tree. With six survivors that no test can reach, the
+the same working tree. In run d05 a probe ran sign-off's mutant build of
+run d04 with each of these four on, in ten bench tests with seeds 1 to
+10 (400 runs), and every run passed (runs/d05_eco_rounds.rst). With six survivors that no test can reach, the
 draw stays two below the bar of 26 of 30.
 
 | Mutant | Change | Why no port shows it |
@@ -311,9 +319,9 @@ commit c62d765, whose steps ran one after another, 26 minutes.
 | `make check-macro-antenna` | the cumulative antenna ratio of every SRAM input and port net input with the SRAM's own ratio and the pin shapes added (failing input: `make check-macro-antenna-bad`, on the base layout) |
 | `make check-eco-drc` | the deck's routing rules on the final layout, mapped to nets (failing input: `make check-eco-drc-bad`) |
 | `make signoff` | clean build to GDS and the ECO at 4 threads (`FLOW_CORES`), the views, then `signoff run --record` at 8 threads (`NUM_CORES`) beside every own check with its failing input in three lanes; 3 hours 26 minutes in run r19. `SIGNOFF_RELEASE=1` adds a second sign-off run with the release bars (`--release`) after the recording run |
-| `make cpr6-synth` ... `make cpr6-finish`, `make cpr6-eco` | the flow stages and the ECO of the six-carrier derivative cpr6_top (flow/cpr6_top.mk) under build/cpr6_top/flow |
+| `make cpr6-synth` ... `make cpr6-finish`, `make cpr6-eco`, `make cpr6-eco2` | the flow stages and the two ECO rounds of the six-carrier derivative cpr6_top (flow/cpr6_top.mk) under build/cpr6_top/flow; the second round starts from the first's finished database |
 | `make cpr6-clock-estimate` | the clock tree path to the latest register without a balance buffer at slow after the tree, on placement wires (or `CPR6_CLOCK_PARASITICS=global_route`), failing above finding D1's 2.55 ns (seen to fail at 2.679 ns on run d03's tree) |
-| `make cpr6-signoff` | the derivative's full pass: flow to GDS and ECO at 4 threads, its chip feed points from the base layout while none are committed, then `signoff run signoff/cpr6_top.toml --record` beside its own checks and their failing inputs in two lanes. A failed check stops no later step, so that a first pass is recorded in full |
+| `make cpr6-signoff` | the derivative's full pass: flow to GDS and both ECO rounds at 4 threads (`SIGNOFF_KEEP_FLOW=1` and `SIGNOFF_KEEP_ECO=1` keep results made before), its chip feed points from the base layout while none are committed, then `signoff run signoff/cpr6_top.toml --record` beside its own checks and their failing inputs in two lanes. A failed check stops no later step, so that a first pass is recorded in full |
 | `LEVEL=cpr6_top` | runs the ECO, a layout check, `make power` or `make check-operand-hold` on the derivative, with its build folder, sign-off configuration, bench define (CPR6_TOP) and cases (tests/cases/cpr6_top) |
 | `make check-clock`, `make check-gated` | insertion delay, skew and SRAM clock windows at every corner and mode, flops behind clock gates |
 | `make scan-shift` | shifts a pattern through every scan chain of the final netlist |
