@@ -98,9 +98,9 @@ parasitics of it) with the steps of the table, at 4 threads, in
     eco drc: 0 markers on 0 nets in 457 s
 
 Its window stage removed carrier 1's last buffer (cpr_clk_37426255,
--0.162 ns for a wanted -0.242 ns on placement estimates). On sign-off's
-parasitics of this database, which the second round read, setup was
--0.45 ns and hold 0.00 ns.
+-0.162 ns for a wanted -0.242 ns on placement estimates). The second
+round's session, on sign-off's parasitics of this database, read its
+worst setup slack at -0.45 ns and hold at 0.00 ns before its repair.
 
 4 Second round
 ==============

@@ -290,8 +290,11 @@ cases and function group of the six-carrier derivative cpr6_top, with
 the failing inputs of its model tests and cases check. The fourth lane
 also holds the view name check and the release equivalence proof with
 their failing inputs. Nothing is reused between runs. CI of commit
-d994d50 passed its 33 steps in 14 min 33 s on a clean checkout with an
-empty HOME and the machine otherwise idle. CI of commit 5c9c4aa passed its 33 steps in 15 min 11 s on a clean checkout with an
+b09ec18 passed its 33 steps in 15 min 4 s on a clean checkout with an
+empty HOME and the machine otherwise idle, and CI of commit c3e1de9 in
+18 min 37 s beside the mutants and drc checks of sign-off run d05. CI of
+commit d994d50 passed its 33 steps in 14 min 33 s on a clean checkout
+with an empty HOME and the machine otherwise idle. CI of commit 5c9c4aa passed its 33 steps in 15 min 11 s on a clean checkout with an
 empty HOME, beside the drc check of sign-off run d04, and CI of
 commit 01d89f2 its 29 steps in 12 min 57 s beside the ECO of run d04.
 CI of commit 0b4e46b passed its 29 steps in 12 min 27 s on a clean checkout with the
