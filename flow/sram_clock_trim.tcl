@@ -52,6 +52,29 @@ set ::trim_any_buffer [expr {[info exists ::env(SRAM_TRIM_ANY_BUFFER)] && $::env
 # 0.012 ns outside its window at fast).
 set ::trim_retap [expr {[info exists ::env(SRAM_TRIM_RETAP)] && $::env(SRAM_TRIM_RETAP) ne ""
     && $::env(SRAM_TRIM_RETAP) ne "0"}]
+# With SRAM_TRIM_PIN_FILE set (a third ECO round of cpr6_top), stages 1
+# and 2 are left out and stage 3 puts the buffer that each line of the
+# file names ('MACRO CHANGE', from flow/sram_pin_choose.py) at that
+# SRAM's A_CLK, or resizes a buffer of the pin's own chain
+# (flow/sram_pin_delay.tcl). Run d05: stage 2's move of carrier
+# 1's chain up the tree read -0.116 ns on placement estimates and came
+# to -0.253 ns on the routed wires, and stages 1 and 2 judge slow alone,
+# so four windows ended outside at slow, typical or fast by up to 0.039
+# ns. A buffer under the pin leaves the routed net above it as it was,
+# and its shift was measured at every corner (flow/sram_pin_probe.tcl).
+set ::trim_pin_file ""
+# New buffers are named after the round (SRAM_TRIM_ROUND), so that a
+# later round's names differ from an earlier one's.
+set ::trim_round ""
+if {[info exists ::env(SRAM_TRIM_ROUND)] && $::env(SRAM_TRIM_ROUND) ne ""} {
+    set ::trim_round $::env(SRAM_TRIM_ROUND)_
+}
+if {[info exists ::env(SRAM_TRIM_PIN_FILE)] && $::env(SRAM_TRIM_PIN_FILE) ne ""} {
+    set ::trim_pin_file $::env(SRAM_TRIM_PIN_FILE)
+    if {![file readable $::trim_pin_file]} {
+        error "sram_clock_trim: cannot read $::trim_pin_file"
+    }
+}
 set trim_report $::env(REPORTS_DIR)/sram_clock_trim.rpt
 
 set ::trim_block [ord::get_db_block]
@@ -317,8 +340,10 @@ set sample $::trim_base
 # Stage 1: registers lifted by delay buffers
 # ==============================================================
 
-puts $trim_channel "Stage 1: delay buffers ahead of registers more than $::trim_spread ns above an SRAM's earliest"
 set removed_count 0
+set trimmed 0
+if {$::trim_pin_file eq ""} {
+puts $trim_channel "Stage 1: delay buffers ahead of registers more than $::trim_spread ns above an SRAM's earliest"
 for {set round 0} {$round < 3} {incr round} {
     set buffers [dict create]
     dict for {name registers} $::trim_macros {
@@ -368,7 +393,6 @@ foreach name [dict keys $::trim_macros] {
 # ==============================================================
 
 puts $trim_channel "Stage 2: pins outside the middle third of their room"
-set trimmed 0
 dict for {name registers} $::trim_macros {
     lassign [trim_window $name $sample] earliest latest arrival
     set lowest [expr {$latest - $::trim_lead}]
@@ -490,6 +514,50 @@ dict for {name registers} $::trim_macros {
     puts $trim_channel [format "  %s  %s  shift %+.3f ns for %+.3f ns (room %.3f ns, %d candidates)" \
         $name $action $best_shift $wanted $room [llength $candidates]]
     incr trimmed
+}
+} else {
+
+# ==============================================================
+# Stage 3: a change at chosen SRAM clock pins
+# ==============================================================
+
+source [file join [file dirname [info script]] sram_pin_delay.tcl]
+puts $trim_channel "Stage 3: changes at the SRAM clock pins of $::trim_pin_file (stages 1 and 2 left out)"
+set channel [open $::trim_pin_file]
+set lines [split [read $channel] "\n"]
+close $channel
+foreach line $lines {
+    if {[string trim $line] eq ""} {
+        continue
+    }
+    # Words as written: the database keeps the brackets of a generate
+    # index escaped, which list parsing would drop.
+    set fields [regexp -all -inline {\S+} $line]
+    if {[llength $fields] != 2} {
+        error "sram_clock_trim: unreadable line '$line' in $::trim_pin_file"
+    }
+    lassign $fields name cell
+    set macro [$::trim_block findInst $name]
+    if {$macro eq "NULL" || ![dict exists $::trim_macros $name]} {
+        error "sram_clock_trim: no SRAM $name"
+    }
+    lassign [pin_delay_apply $macro $cell sram_pin_delay_$::trim_round$trimmed] record nets
+    pin_delay_commit $record
+    foreach net $nets {
+        trim_touch $net
+    }
+    estimate_parasitics -placement
+    set before $sample
+    set sample [trim_sample]
+    set clock_pin [dict get $::trim_clock_pins $name]
+    puts $trim_channel [format "  %s  %s  A_CLK shift %+.3f ns" $name $cell \
+        [expr {[dict get $sample $clock_pin] - [dict get $before $clock_pin]}]]
+    incr trimmed
+}
+# The new buffers' supply pins are joined by the global connection of
+# the flow's final report, as every cell that OpenROAD adds. Joining them
+# here left the hold repair with EST-0104 (inconsistent parasitics
+# state) in the first attempt at round 3.
 }
 puts $trim_channel "Predicted on the routed arrivals plus the estimated shifts:"
 foreach name [dict keys $::trim_macros] {

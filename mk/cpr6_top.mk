@@ -112,5 +112,88 @@ cpr6-eco2:
 	$(MAKE) --no-print-directory eco LEVEL=cpr6_top FLOW_WORK=$(CPR6_WORK) \
 		ECO_FROM=$(CPR6_ECO2_FROM) ECO_VARIANT=$(CPR6_ECO2_TO) $(CPR6_ECO2_OPTIONS)
 
+# Third round on the second round's finished database: a buffer at the
+# SRAM clock pin, or another size of a buffer of the pin's own chain,
+# where the probe chooses one, and nothing else of the window stage
+# (flow/sram_clock_trim.tcl, stage 3). Run d05 left four
+# windows outside at slow, typical or fast by up to 0.039 ns, and the
+# stage's first two steps judge slow alone on placement estimates. The
+# probe measures each candidate at slow, typical and fast, one session
+# a corner, on the routed windows as scripts/clock_tree.tcl reads them,
+# and flow/sram_pin_choose.py picks from the three.
+# The probe of one round (flow/sram_pin_probe.sh, then the chooser):
+# its database, folder, cells tried at the pins, sizes tried in the
+# chains, and the span under which chain buffers are tried taken out.
+CPR6_PIN_FROM    ?= eco2
+CPR6_PIN_WORK    ?= build/cpr6_top/eco3_pin_probe
+CPR6_PIN_CELLS   ?= sg13g2_buf_1 sg13g2_buf_4 sg13g2_buf_16
+CPR6_PIN_SIZES   ?= 2 4 8
+CPR6_PIN_REMOVE  ?=
+CPR6_PIN_SKIP_ANTENNA ?=
+CPR6_PIN_ODB      = $(CPR6_WORK)/results/ihp-sg13g2/cpr6_top/$(CPR6_PIN_FROM)/6_final.odb
+CPR6_PIN_ENV      = PROBE_CELLS="$(CPR6_PIN_CELLS)" PROBE_SIZES="$(CPR6_PIN_SIZES)" \
+	PROBE_REMOVE_SPAN="$(CPR6_PIN_REMOVE)" SRAM_PIN_SKIP_ANTENNA="$(CPR6_PIN_SKIP_ANTENNA)" PLATFORM_DIR=$(FLOW_HOME)/platforms/ihp-sg13g2 \
+	CLOCK_WIRE_LAYERS="$$(sed -n 's/^export CLOCK_WIRE_LAYERS *= *//p' flow/cpr6_top.mk)"
+CPR6_PIN_CORNERS  = slow typ fast
+
+.PHONY: cpr6-pin-probe cpr6-eco3 cpr6-eco4
+cpr6-pin-probe:
+	rm -rf $(CPR6_PIN_WORK)
+	test -s $(CPR6_PIN_ODB)
+	$(CPR6_PIN_ENV) flow/sram_pin_probe.sh $(CPR6_PIN_ODB) $(CPR6_PIN_WORK)/single
+	python3 flow/sram_pin_choose.py propose $(CPR6_PIN_WORK)/pairs.txt $(CPR6_PIN_WORK)/propose.rpt \
+		$(foreach c,$(CPR6_PIN_CORNERS),$(CPR6_PIN_WORK)/single/$(c).txt)
+	$(CPR6_PIN_ENV) flow/sram_pin_probe.sh $(CPR6_PIN_ODB) $(CPR6_PIN_WORK)/pairs $(abspath $(CPR6_PIN_WORK))/pairs.txt
+	python3 flow/sram_pin_choose.py choose $(CPR6_PIN_WORK)/chosen.txt $(CPR6_PIN_WORK)/choose.rpt \
+		$(foreach c,$(CPR6_PIN_CORNERS),$(CPR6_PIN_WORK)/single/$(c).txt $(CPR6_PIN_WORK)/pairs/$(c).txt)
+
+# Round 3 (run d06) on round 2's database, with buffers at the pins.
+CPR6_ECO3_OPTIONS = ECO_CLONE_ENABLES= ECO_SLEW_MACRO_BUFFER=1 ECO_CAP_NEAR=285 \
+	SRAM_TRIM_PIN_FILE=$(abspath build/cpr6_top/eco3_pin_probe)/chosen.txt
+
+cpr6-eco3:
+	$(MAKE) --no-print-directory cpr6-pin-probe CPR6_PIN_FROM=eco2 CPR6_PIN_WORK=build/cpr6_top/eco3_pin_probe
+	$(MAKE) --no-print-directory eco LEVEL=cpr6_top FLOW_WORK=$(CPR6_WORK) \
+		ECO_FROM=eco2 ECO_VARIANT=eco3 $(CPR6_ECO3_OPTIONS)
+
+# Round 4 (run d06) on round 3's database. Round 3's buffers at the ends
+# of long nets (carriers 2 and 5) came 0.085 to 0.10 ns later at slow
+# than their estimates, since the nets were routed again with about
+# twice their wire capacitance, while its resizes came within 0.005 ns.
+# This round tries no buffer at a pin: chain buffers at sizes 2 to 16,
+# and chain buffers on nets spanning less than 300 um taken out; its
+# chains run past antenna diodes (carrier 2's stopped at one).
+CPR6_ECO4_OPTIONS = ECO_CLONE_ENABLES= ECO_SLEW_MACRO_BUFFER=1 ECO_CAP_NEAR=285 \
+	SRAM_TRIM_ROUND=eco4 SRAM_PIN_SKIP_ANTENNA=1 SRAM_TRIM_PIN_FILE=$(abspath build/cpr6_top/eco4_pin_probe)/chosen.txt
+
+cpr6-eco4:
+	$(MAKE) --no-print-directory cpr6-pin-probe CPR6_PIN_FROM=eco3 CPR6_PIN_WORK=build/cpr6_top/eco4_pin_probe \
+		CPR6_PIN_CELLS= CPR6_PIN_SIZES="2 4 8 16" CPR6_PIN_REMOVE=300 CPR6_PIN_SKIP_ANTENNA=1
+	$(MAKE) --no-print-directory eco LEVEL=cpr6_top FLOW_WORK=$(CPR6_WORK) \
+		ECO_FROM=eco3 ECO_VARIANT=eco4 $(CPR6_ECO4_OPTIONS)
+
 cpr6-signoff:
 	scripts/cpr6_signoff.sh
+
+# The chooser on a written case: the expected choice, and a failure with
+# a corner left out and with an unreadable figure.
+PIN_CHOOSE_CASE = tests/cases/sram_pin_choose
+PIN_CHOOSE_WORK = build/pin-choose
+
+.PHONY: check-pin-choose check-pin-choose-bad
+check-pin-choose:
+	mkdir -p $(PIN_CHOOSE_WORK)
+	python3 flow/sram_pin_choose.py choose $(PIN_CHOOSE_WORK)/chosen.txt $(PIN_CHOOSE_WORK)/choose.rpt \
+		$(PIN_CHOOSE_CASE)/slow.txt $(PIN_CHOOSE_CASE)/typ.txt $(PIN_CHOOSE_CASE)/fast.txt
+	diff $(PIN_CHOOSE_CASE)/expected.txt $(PIN_CHOOSE_WORK)/chosen.txt
+
+check-pin-choose-bad:
+	mkdir -p $(PIN_CHOOSE_WORK)/bad
+	! python3 flow/sram_pin_choose.py choose $(PIN_CHOOSE_WORK)/bad/chosen.txt $(PIN_CHOOSE_WORK)/bad/choose.rpt \
+		$(PIN_CHOOSE_CASE)/slow.txt $(PIN_CHOOSE_CASE)/fast.txt 2> $(PIN_CHOOSE_WORK)/bad/corner.log
+	grep -F 'no mean insertion delay at typ' $(PIN_CHOOSE_WORK)/bad/corner.log
+	sed '2s/0\.1000/0.1O00/' $(PIN_CHOOSE_CASE)/slow.txt > $(PIN_CHOOSE_WORK)/bad/slow.txt
+	! python3 flow/sram_pin_choose.py choose $(PIN_CHOOSE_WORK)/bad/chosen.txt $(PIN_CHOOSE_WORK)/bad/choose.rpt \
+		$(PIN_CHOOSE_WORK)/bad/slow.txt $(PIN_CHOOSE_CASE)/typ.txt $(PIN_CHOOSE_CASE)/fast.txt \
+		2> $(PIN_CHOOSE_WORK)/bad/figure.log
+	grep -F 'slow.txt:2: unreadable line' $(PIN_CHOOSE_WORK)/bad/figure.log

@@ -76,12 +76,14 @@ expect place floorplan floorplan_bad gated gated_bad early
 ) &
 
 # The six-carrier derivative's model, cases and function group
-expect cpr6_model cpr6_model_bad cpr6_cases cpr6_cases_bad cpr6_function
+expect cpr6_model cpr6_model_bad cpr6_cases cpr6_cases_bad pin_choose pin_choose_bad cpr6_function
 (
     step cpr6_model make --no-print-directory cpr6-model-test
     step cpr6_model_bad make --no-print-directory cpr6-model-test-bad
     step cpr6_cases make --no-print-directory cpr6-check-cases
     step cpr6_cases_bad make --no-print-directory cpr6-check-cases-bad
+    step pin_choose make --no-print-directory check-pin-choose
+    step pin_choose_bad make --no-print-directory check-pin-choose-bad
     step cpr6_function signoff_verdict signoff/cpr6_top.toml build/ci/cpr6-function.log \
         --only lock,design,bench,coverage,mutants --out build/ci/so6-function -j 4
 ) &

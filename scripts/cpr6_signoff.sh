@@ -14,7 +14,7 @@ cores=${NUM_CORES:-8}
 flow_cores=${FLOW_CORES:-4}
 
 results=build/cpr6_top/flow/results/ihp-sg13g2/cpr6_top
-level=(LEVEL=cpr6_top "FLOW_RESULTS=$results/eco2")
+level=(LEVEL=cpr6_top "FLOW_RESULTS=$results/eco4")
 
 # Flow from a clean folder
 if [ "${SIGNOFF_KEEP_FLOW:-0}" != 1 ]; then
@@ -33,19 +33,26 @@ if [ ! -f signoff/cpr6_top.power.toml ]; then
         FLOW_RESULTS="$results/base" NUM_CORES=2
 fi
 
-# Two ECO rounds: the second starts from the first's finished database
-# with sign-off's parasitics of it.
+# Four ECO rounds: the second starts from the first's finished database
+# with sign-off's parasitics of it, and the third and fourth, which
+# change only SRAM clock paths that their probes choose, each from the
+# round before.
 # With SIGNOFF_KEEP_ECO=1, the rounds' results of an earlier run of the
 # same targets are kept, and the steps only find them.
-expect eco eco2
+expect eco eco2 eco3 eco4
 if [ "${SIGNOFF_KEEP_ECO:-0}" = 1 ]; then
     step eco  test -s "$results/eco/6_final.gds"
     step eco2 test -s "$results/eco2/6_final.gds"
+    step eco3 test -s "$results/eco3/6_final.gds"
+    step eco4 test -s "$results/eco4/6_final.gds"
 else
     step eco  make --no-print-directory cpr6-eco NUM_CORES="$flow_cores"
     step eco2 make --no-print-directory cpr6-eco2 NUM_CORES="$flow_cores"
+    step eco3 make --no-print-directory cpr6-eco3 NUM_CORES="$flow_cores"
+    step eco4 make --no-print-directory cpr6-eco4 NUM_CORES="$flow_cores"
 fi
-if [ "$(cat "$STEP_LOGS/eco.status" "$STEP_LOGS/eco2.status" "$STEP_LOGS/flow.status" | grep -c '^pass')" -ne 3 ]; then
+if [ "$(cat "$STEP_LOGS/eco.status" "$STEP_LOGS/eco2.status" "$STEP_LOGS/eco3.status" "$STEP_LOGS/eco4.status" \
+        "$STEP_LOGS/flow.status" | grep -c '^pass')" -ne 5 ]; then
     summary
     echo "cpr6_signoff.sh: the flow failed, nothing to sign off"
     exit 1
@@ -78,7 +85,7 @@ expect clock clock_bad gated gated_bad scan scan_bad sources sources_bad eco_drc
     step scan_bad      make --no-print-directory scan-shift-bad "${level[@]}" NUM_CORES=2 SCAN_THREADS=2
     step sources       make --no-print-directory check-power-sources "${level[@]}" NUM_CORES=2
     step sources_bad   make --no-print-directory check-power-sources-bad "${level[@]}" NUM_CORES=2
-    step eco_drc_bad   make --no-print-directory check-eco-drc-bad LEVEL=cpr6_top ECO_VARIANT=eco2 NUM_CORES=2
+    step eco_drc_bad   make --no-print-directory check-eco-drc-bad LEVEL=cpr6_top ECO_VARIANT=eco4 NUM_CORES=2
     step macro_antenna make --no-print-directory check-macro-antenna LEVEL=cpr6_top NUM_CORES=2
 ) &
 

@@ -6,12 +6,14 @@ include  = ["signoff/cpr6_top.limits.toml", "signoff/cpr6_top.power.toml"]
 design   = "cpr6_top.json"
 patience = 4
 
-# The layout is the eco2 variant: the base run's routed database after
-# two ECO rounds, the first on sign-off's parasitics of the base run
-# (-D variant=base), the second on those of the first round's result
-# (-D variant=eco).
+# The layout is the eco4 variant: the base run's routed database after
+# four ECO rounds, each on sign-off's parasitics of the database it
+# starts from: the first on the base run's (-D variant=base), the second
+# on the first round's (-D variant=eco), and the third and fourth, which
+# change SRAM clock paths, on the second's and third's (-D variant=eco2,
+# -D variant=eco3).
 [vars]
-variant = "eco2"
+variant = "eco4"
 
 [files]
 synth = "build/cpr6_top/flow/results/ihp-sg13g2/cpr6_top/base/1_2_yosys.v"
