@@ -813,7 +813,7 @@ checked against the files, and the plan was changed as stated.
        from the slow Liberty, and an arrangement accepted only at an
        insertion estimate of about 2.55 ns after placement (specification
        section 9.3).
-     - Covered, apart from four SRAM windows by small margins. On the
+     - Covered. On the
        first pass (run d03)
        the clock of gates whose registers
        lay on both sides of the middle macro row detoured round it, and
@@ -831,12 +831,14 @@ checked against the files, and the plan was changed as stated.
        sign-off's clocks check passes. After the second ECO round of
        run d05, ``make check-clock`` measured 2.457 ns and 0.584 ns at
        slow (typical 1.705 / 0.446, fast 1.269 / 0.377), and sign-off's
-       clocks and slack checks pass. The SRAM windows are met at five of
-       six SRAMs at slow, four at typical and three at fast: carrier 1's
-       pin, late in run d04, is now 0.039 ns too early at slow, and
-       carriers 2, 4 and 5 miss their scaled windows at typical or fast
-       by up to 0.013 ns (runs/d05_eco_rounds.rst, listed in
-       signoff/pending).
+       clocks and slack checks pass, but four SRAM windows were missed
+       by up to 0.039 ns (runs/d05_eco_rounds.rst). Two more rounds that
+       change SRAM clock paths alone, chosen from each change's shift at
+       slow, typical and fast (run d06), bring every SRAM window in at
+       every corner in both modes, the least margin 0.003 ns (carrier 4
+       at fast), with 2.457 ns and 0.524 ns of insertion and skew at
+       slow (typical 1.705 / 0.407, fast 1.269 / 0.337;
+       runs/d06_sram_clock_rounds.rst).
    * - D2
      - Name collision. A level named ``cpr_top_c6`` matched cpr_top's
        committed-view pattern ``views/cpr_top_*.lib`` and its rule for

@@ -135,8 +135,12 @@ from synthesis through routing and the ECO with the files of commit
 3ff2ffe, at 4 threads: its DEF, netlist and SPEF after routing and after
 the ECO equal those of run r19 (the SPEF but for its date line), its
 synthesized netlist equals run r19's apart from source line attributes,
-and CI proves its netlist equivalent to that of release 1.2. The views
-were not built again in run r20, and a next release of cpr_top still
+and CI proves its netlist equivalent to that of release 1.2. Commit
+c2002ef changed flow/sram_clock_trim.tcl again, under a variable unset
+for cpr_top, and run r21 ran cpr_top's ECO again with its files: DEF and
+netlist equal run r19's, and the SPEF but for its date line
+(runs/r21_eco_again.rst). The views were not built again in runs r20
+and r21, and a next release of cpr_top still
 takes its own release run. A probe of the check with views damaged
 by hand found wrong views that passed (an early model checked only
 through the late one, a wrong input capacitance, leakage or clock tree

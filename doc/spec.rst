@@ -1315,25 +1315,42 @@ routed first pass (run d03) the tree reached 4.374 ns of insertion with
 registers 0.43 ns apart, and its routed layout after the ECO 2.455 ns of
 insertion with 0.586 ns of skew at slow (runs/d04_second_pass.rst).
 
-The derivative's routed layout is repaired in two ECO rounds: ``make
-cpr6-eco`` on the base run's routed database and ``make cpr6-eco2`` on the
-first round's finished database, each on sign-off's parasitics of the
-database it starts from, since each round's rerouting moves some nets
-past the limits that its repair had read (run d04). Beside cpr_top's
-steps, both rounds buffer a cell that the kit has in one size, or a flop,
-that drives more than 60 fF on a path short of the setup margin, and the
-window stage may remove any buffer that drives an SRAM clock pin alone.
-The second round also sizes up size-1 drivers from 285 fF (their limit
-is 300 fF), puts a buffer at a macro input whose driver has no larger
-size and is over the macro's slew limit, removes delay buffers above
-registers more than 0.25 ns above the earliest of a window, and may move
-the input of a pin's own chain one or two buffers up the tree. After both
-rounds (run d05) setup and hold, slew and capacitance are met at every
-corner in both modes, insertion and skew are 2.457 ns and 0.584 ns at
-slow, and four SRAM windows are missed by up to 0.039 ns: the stage
-judges its moves at slow on placement estimates, and the registers on
-one macro's pins spread about 0.20 ns at fast, against a window of
-0.217 ns (runs/d05_eco_rounds.rst).
+The derivative's routed layout is repaired in four ECO rounds: ``make
+cpr6-eco`` on the base run's routed database, and ``make cpr6-eco2``,
+``make cpr6-eco3`` and ``make cpr6-eco4`` each on the finished database
+of the round before, each on sign-off's parasitics of the database it
+starts from, since each round's rerouting moves some nets past the
+limits that its repair had read (run d04). Beside cpr_top's steps, the
+first two rounds buffer a cell that the kit has in one size, or a flop,
+that drives more than 60 fF on a path short of the setup margin, and
+their window stage may remove any buffer that drives an SRAM clock pin
+alone. The second round also sizes up size-1 drivers from 285 fF (their
+limit is 300 fF), puts a buffer at a macro input whose driver has no
+larger size and is over the macro's slew limit, removes delay buffers
+above registers more than 0.25 ns above the earliest of a window, and
+may move the input of a pin's own chain one or two buffers up the tree.
+After the second round (run d05) setup and hold, slew and capacitance
+were met, but four SRAM windows were missed by up to 0.039 ns, since
+that stage judges its moves at slow alone on placement estimates.
+
+Rounds 3 and 4 change SRAM clock paths alone (run d06). A probe
+(flow/sram_pin_probe.tcl) measures, one corner a session on the
+parasitics that ``make check-clock`` extracts, what each change would
+shift: a buffer at the pin, a buffer of the pin's own chain at another
+size, and in round 4 a chain buffer on nets spanning less than 300 um
+taken out. flow/sram_pin_choose.py gives each SRAM with less than
+0.02 ns of margin over slow, typical and fast the change, or pair of
+changes, with the largest margin, if it gains at least 0.005 ns and
+keeps the pin's slew at typical under 0.135 ns. Round 3 brought
+carriers 1 and 4 into their windows by resizes and a buffer at carrier
+1's pin, but the buffers at the pins of carriers 2 and 5, at the ends
+of nets 450 and 615 um long, came out about 0.1 ns later than their
+estimates, since those nets were routed again with about twice their
+wire capacitance; round 4 therefore tries no buffer at a pin, and took a
+delay buffer out of carrier 2's chain and sized carrier 5's up. After
+round 4 every SRAM window is met at every corner, the least margin
+0.003 ns (carrier 4 at fast), with insertion and skew 2.457 ns and
+0.524 ns at slow (runs/d06_sram_clock_rounds.rst).
 
 10 Size
 =======

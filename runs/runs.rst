@@ -43,12 +43,14 @@ r18    sign-off    +0.274    0.00    +0.040        0         0    562,131      r
 r19p   views       n/a       n/a     n/a           n/a       n/a  n/a          r19p_views.rst (models on r18 layout)
 r19    sign-off    +0.274    0.00    +0.040        0         0    562,131      r19_make_signoff.rst (release 1.2)
 r20    ECO         as r19    as r19  as r19        0         0    562,131      r20_rebuild.rst (DEF equal to r19's)
+r21    ECO         as r19    as r19  as r19        0         0    562,131      r21_eco_again.rst (DEF equal to r19's)
 d01a   global rte  -0.376    n/a     not recorded  8         n/a  715,255      d01_floorplan_trials.rst (cpr6_top, A)
 d01b   global rte  -2.247    n/a     not recorded  0         n/a  715,255      d01_floorplan_trials.rst (cpr6_top, B)
 d02    global rte  0.00      n/a     not recorded  0         n/a  720,157      d03_first_pass.rst (cpr6_top, stopped)
 d03    sign-off    -4.159    -357.9  -1.131        0         0    720,157      d03_first_pass.rst (cpr6_top, first pass)
 d04    sign-off    -0.126    -0.26   -0.008        0         0    720,157      d04_second_pass.rst (cpr6_top, clock by side)
 d05    sign-off    +0.132    0.00    +0.044        0         0    720,157      d05_eco_rounds.rst (cpr6_top, two ECOs)
+d06    sign-off    +0.130    0.00    +0.051        0         0    720,157      d06_sram_clock_rounds.rst (cpr6_top, ECOs 3, 4)
 =====  ==========  ========  ======  ============  ========  ===  ===========  ======================================
 
 Cell area is the synthesized logic area in um2, buffers and ties aside.
@@ -57,5 +59,7 @@ after the tree with placement wires, since its global route stopped on
 overflow, and the d01b slack is at global route before repair. The d02
 slack is after placement. The d03 figures are sign-off's, on the routed
 base database, since its ECO stopped. The d04 figures are sign-off's on
-its ECO database, and the d05 figures on its second ECO round's. Run r20 made no sign-off run; its DEF files equal run
-r19's at every stage.
+its ECO database, the d05 figures on its second ECO round's, and the
+d06 figures on its fourth's. Run r20 made no sign-off run; its DEF files equal run
+r19's at every stage. Run r21 ran cpr_top's ECO alone, and made no
+sign-off run; its DEF equals run r19's.

@@ -66,7 +66,11 @@ again from synthesis through routing and the ECO at 4 threads with the
 files of commit 3ff2ffe (`make finish`, then `make eco`): its DEF,
 netlist and SPEF after routing and after the ECO equal run r19's (the
 SPEF but for its date line), and its synthesized netlist equals run
-r19's apart from source line attributes. CI proves its netlist
+r19's apart from source line attributes. Commit c2002ef changed
+flow/sram_clock_trim.tcl again (a third stage under a variable unset for
+cpr_top), and run r21 ran cpr_top's ECO again with the files of that
+commit: its DEF and netlist equal run r19's, and its SPEF but for its
+date line (runs/r21_eco_again.rst). CI proves its netlist
 equivalent to release 1.2's. A probe of the view check with views damaged by hand had found
 wrong views that passed, and the check of commit d8840fe passed on the
 views of run r19 (section below, and integration notes section 8.6).
@@ -163,41 +167,43 @@ full passes through GDS and sign-off: runs d02 and d03 of commit 21c46a7
 clock tree (commit 35407ad) was built on run d03's placement and routed
 by the flow of that commit. Run d05 (runs/d05_eco_rounds.rst) repaired
 run d04's routed database again in two ECO rounds with the scripts of
-commit 3ff2ffe, and sign-off ran on its result in both modes at every
-check. It is not signed off. cpr_top's release and CI are unchanged: CI
+commit 3ff2ffe, and run d06 (runs/d06_sram_clock_rounds.rst) added two
+rounds that change SRAM clock paths alone, with the scripts of commit
+c2002ef; sign-off ran on run d06's result in both modes at every check.
+It is not signed off. cpr_top's release and CI are unchanged: CI
 proves cpr_top's netlist at four carriers equivalent to that of release
 1.2, and run r20 rebuilt cpr_top with the changed files to DEF files
 equal to run r19's.
 
-![Routed cpr6_top, run d05 after its second ECO round](doc/cpr6_top_routed_d05.png)
+![Routed cpr6_top, run d06 after its fourth ECO round](doc/cpr6_top_routed_d06.png)
 
-The figures below come from run d05 (its database after the second ECO
+The figures below come from run d06 (its database after the fourth ECO
 round) and from CI of commit 6f0e4fb for the bench, unless the source
 names another.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Core clock | 117.5 MHz (8.51 ns), setup at slow, hold at slow and fast | met in both modes at every corner: setup WNS +0.132 ns, hold WNS +0.044 ns | sign-off, run d05 |
-| Electrical | Liberty slew and capacitance limits at every corner | met: 19 of 19 items | sign-off, run d05 |
-| Throughput | a symbol every cycle across six carriers | 1000 symbols per kcycle (`test=workload`) | sign-off bench, run d05 |
+| Core clock | 117.5 MHz (8.51 ns), setup at slow, hold at slow and fast | met in both modes at every corner: setup WNS +0.130 ns, hold WNS +0.051 ns | sign-off, run d06 |
+| Electrical | Liberty slew and capacitance limits at every corner | met: 19 of 19 items | sign-off, run d06 |
+| Throughput | a symbol every cycle across six carriers | 1000 symbols per kcycle (`test=workload`) | sign-off bench, run d06 |
 | Pilot latency under contention | 198 cycles, 242 beside a header segment (section 4.2.1) | 193 and 194 cycles | bench, CI of commit 6f0e4fb |
 | Header latency under contention | 206 cycles for the fullest carrier, 5,641 for a short last segment (section 4.1.1) | 202 cycles; 5,165 and 5,499 cycles | bench, CI of commit 6f0e4fb |
 | Buffer occupancy | 2,048 symbols, 2,030 budgeted with the allowance | 2,003 | bench, CI of commit 6f0e4fb |
 | Size | cells ceiling 66,000 | 39,854 logic cells, 8,828 flip-flops | synthesis of the frozen RTL, run d02 |
 | Utilization at first placement | 53% | 53.02% | `make cpr6-check-floorplan`, run d03 |
 | Outline | 1.4:1, fixed at freeze | die 2,169.60 x 1,557.36 um (3,378,848 um2), core 2,149.44 x 1,534.68 um | flow/cpr6_top.mk, run d02 |
-| Insertion delay, skew | 2.7 ns, 0.6 ns | 2.457 ns, 0.584 ns at slow (typical 1.705 / 0.446, fast 1.269 / 0.377), both modes | `make check-clock LEVEL=cpr6_top`, run d05 |
-| SRAM clock window | each SRAM pin 0 to 0.45 ns ahead of its registers at slow, scaled at typical and fast | **missed** by small margins: carrier 1's pin 0.039 ns too early at slow and 0.002 ns at typical, carriers 2, 4 and 5 outside their scaled windows at typical or fast by up to 0.013 ns; five of six met at slow | `make check-clock LEVEL=cpr6_top`, run d05 |
-| Flops behind clock gates | at least 90% | 99.33% (8,769 of 8,828) | `make check-gated LEVEL=cpr6_top`, run d05 |
-| Operand hold | shared operands held without a valid symbol | held in idle, gap and two_carrier | `make check-operand-hold LEVEL=cpr6_top`, run d05 |
-| Static IR drop | 2% per rail | 0.06% on the worse rail (0.67 mV, VDD; VSS 0.65 mV) | sign-off ir, run d05 |
-| Idle power | at most 15% of full load | 5.3% (1.616 of 30.641 mW, standard cells, typical; 32.576 mW in all at full load) | `make power LEVEL=cpr6_top`, run d05 |
-| Two carriers on a third of the cycles | at most 45% of full load | 38.9% (11.928 of 30.641 mW) | `make power LEVEL=cpr6_top`, run d05 |
-| Scan | full, chains near 1,000 flops | 10 chains (975 to 976 flops, and 50 on clk_reg) return their pattern | `make scan-shift LEVEL=cpr6_top`, run d05 |
-| Routing | Metal1 to Metal5, no DRC | 0 overflow, 0 router violations, KLayout DRC clean, LVS passes, routing and antenna checks pass | sign-off, run d05 |
-| Coverage | 90% lines and branches | 98.9% lines, 97.6% branches | sign-off, run d05 |
-| Mutants | 85% of all, 70% of control | **missed**: 24 of 30, the six survivors changing no port by the reasons below, two of them proved on their unit, four of them in 400 probe runs with seeds 1 to 10; 15 of 20 | `signoff run signoff/cpr6_top.toml --only mutants`, working tree based on commit d369f41, again on commit f14d375 and in run d05; signoff/pending |
-| Sign-off | SIGNOFF PASS and every own script | **SIGNOFF FAIL**, on stale rows: 26 checks pass, mutants fail only on their row in signoff/pending, and slack and electrical failed only because signoff/pending still held their run-d04 rows (every item passed); with the rows removed, `signoff run --only slack,electrical` passes both | `scripts/cpr6_signoff.sh` (`signoff run signoff/cpr6_top.toml --record`), run d05 |
+| Insertion delay, skew | 2.7 ns, 0.6 ns | 2.457 ns, 0.524 ns at slow (typical 1.705 / 0.407, fast 1.269 / 0.337), both modes | `make check-clock LEVEL=cpr6_top`, run d06 |
+| SRAM clock window | each SRAM pin 0 to 0.45 ns ahead of its registers at slow, scaled at typical and fast | met by all six SRAMs at every corner in both modes; least margin 0.003 ns (carrier 4 at fast: 0.014 to 0.214 ns against 0.217) | `make check-clock LEVEL=cpr6_top`, run d06 |
+| Flops behind clock gates | at least 90% | 99.33% (8,769 of 8,828) | `make check-gated LEVEL=cpr6_top`, run d06 |
+| Operand hold | shared operands held without a valid symbol | held in idle, gap and two_carrier | `make check-operand-hold LEVEL=cpr6_top`, run d06 |
+| Static IR drop | 2% per rail | 0.06% on the worse rail (0.67 mV, VDD; VSS 0.65 mV) | sign-off ir, run d06 |
+| Idle power | at most 15% of full load | 5.3% (1.616 of 30.641 mW, standard cells, typical; 32.576 mW in all at full load) | `make power LEVEL=cpr6_top`, run d06 |
+| Two carriers on a third of the cycles | at most 45% of full load | 38.9% (11.933 of 30.641 mW) | `make power LEVEL=cpr6_top`, run d06 |
+| Scan | full, chains near 1,000 flops | 10 chains (975 to 976 flops, and 50 on clk_reg) return their pattern | `make scan-shift LEVEL=cpr6_top`, run d06 |
+| Routing | Metal1 to Metal5, no DRC | 0 overflow, 0 router violations, KLayout DRC clean, LVS passes, routing and antenna checks pass | sign-off, run d06 |
+| Coverage | 90% lines and branches | 98.9% lines, 97.6% branches | sign-off, run d06 |
+| Mutants | 85% of all, 70% of control | **missed**: 24 of 30, the six survivors changing no port by the reasons below, two of them proved on their unit, four of them in 400 probe runs with seeds 1 to 10; 15 of 20 | `signoff run signoff/cpr6_top.toml --only mutants`, working tree based on commit d369f41, again on commit f14d375 and in runs d05 and d06; signoff/pending |
+| Sign-off | SIGNOFF PASS and every own script | **SIGNOFF OPEN**, on the mutant row alone: 28 checks pass (drc, lvs, slack, electrical, clocks, ir, gatesim, rtl, equiv among them), mutants is open on its row in signoff/pending; every own script passes | `scripts/cpr6_signoff.sh` (`signoff run signoff/cpr6_top.toml --record`), run d06 |
 
 Closed for the derivative: the specification and interface at six
 carriers with the bounds of sections 4.1, 4.2 and 5 restated, the review
@@ -205,21 +211,19 @@ rows D1 to D4, the six-carrier model, cases and bench with its function
 group in CI, the floorplan chosen at global route (run d01,
 arrangement A), placed timing at slow within the aim (0.00 ns after
 placement), the clock insertion estimate of finding D1 (2.238 ns after
-the tree against 2.55, `make cpr6-clock-estimate`), insertion and skew
-on the routed layout at every corner and mode, two passes through GDS
-and sign-off in both modes, setup, hold, slew and capacitance at every
-corner in both modes after two ECO rounds (run d05), the RTL freeze and
-the outline.
+the tree against 2.55, `make cpr6-clock-estimate`), insertion, skew and
+the six SRAM clock windows on the routed layout at every corner and mode
+(run d06), two passes through GDS and sign-off in both modes, setup,
+hold, slew and capacitance at every corner in both modes after the ECO
+rounds (runs d05 and d06), the RTL freeze and the outline.
 
-Open for the derivative: four SRAM clock windows by small margins
-(carrier 1's pin 0.039 ns too early at slow, after the second round's
-move, read on placement estimates, came out twice as large on the routed
-wires; carriers 2, 4 and 5 at typical or fast by up to 0.013 ns, since
-the window stage judges slow alone); the mutant count of the six-carrier
-bench (24 of 30, listed in signoff/pending); a full sign-off run with
-the pending list of commit c3e1de9, whose verdict would then be OPEN on
-the mutant row alone if nothing else moved; the outline's goals in the
-locked limits, which are the lock's to add; views and release.
+Open for the derivative: the mutant count of the six-carrier bench (24
+of 30, listed in signoff/pending), so that sign-off ends OPEN and not
+PASS; the outline's goals in the locked limits, which are the lock's to
+add; views and release. Listed as weaknesses in signoff/pending: the
+SRAM clock probe judges its changes on placement estimates, which missed
+two buffers at the ends of long nets by about 0.1 ns in round 3 (round 4
+undid them), and carrier 4's window at fast is met by 0.003 ns.
 
 The derivative's mutant draw left seven survivors in the bench of commit
 d369f41. One of them, bit 58 of the Hadamard row register inverted
@@ -233,8 +237,13 @@ the RTL, and no formal tool was run on them apart from
 `make check-gating`, on which mutants 11 and 20 rest and which passes on
 the same working tree. In run d05 a probe ran sign-off's mutant build of
 run d04 with each of these four on, in ten bench tests with seeds 1 to
-10 (400 runs), and every run passed (runs/d05_eco_rounds.rst). With six survivors that no test can reach, the
-draw stays two below the bar of 26 of 30.
+10 (400 runs), and every run passed (runs/d05_eco_rounds.rst). A run of
+the mutants check on the RTL and bench of commit c701a5c with the
+configuration's patience raised from 4 to 12 caught the same 24 of 30
+with the same survivors: the limits of its proofs and of its set-aside
+analysis that its logs show (20 and 18 s of CPU, 8 frames) stayed as
+they were, so patience was left at 4. With six survivors that no test
+can reach, the draw stays two below the bar of 26 of 30.
 
 | Mutant | Change | Why no port shows it |
 |---|---|---|
@@ -289,7 +298,10 @@ their failing inputs and the early sign-off run; and the model tests,
 cases and function group of the six-carrier derivative cpr6_top, with
 the failing inputs of its model tests and cases check. The fourth lane
 also holds the view name check and the release equivalence proof with
-their failing inputs. Nothing is reused between runs. CI of commit
+their failing inputs, and the SRAM clock chooser's case with its
+failing input. Nothing is reused between runs. CI of commit c2002ef
+passed its 35 steps in 16 min 57 s on a clean checkout with an empty
+HOME, beside the fourth ECO round of run d06 at 4 threads. CI of commit
 b09ec18 passed its 33 steps in 15 min 4 s on a clean checkout with an
 empty HOME and the machine otherwise idle, and CI of commit c3e1de9 in
 18 min 37 s beside the mutants and drc checks of sign-off run d05. CI of
@@ -322,9 +334,10 @@ commit c62d765, whose steps ran one after another, 26 minutes.
 | `make check-macro-antenna` | the cumulative antenna ratio of every SRAM input and port net input with the SRAM's own ratio and the pin shapes added (failing input: `make check-macro-antenna-bad`, on the base layout) |
 | `make check-eco-drc` | the deck's routing rules on the final layout, mapped to nets (failing input: `make check-eco-drc-bad`) |
 | `make signoff` | clean build to GDS and the ECO at 4 threads (`FLOW_CORES`), the views, then `signoff run --record` at 8 threads (`NUM_CORES`) beside every own check with its failing input in three lanes; 3 hours 26 minutes in run r19. `SIGNOFF_RELEASE=1` adds a second sign-off run with the release bars (`--release`) after the recording run |
-| `make cpr6-synth` ... `make cpr6-finish`, `make cpr6-eco`, `make cpr6-eco2` | the flow stages and the two ECO rounds of the six-carrier derivative cpr6_top (flow/cpr6_top.mk) under build/cpr6_top/flow; the second round starts from the first's finished database |
+| `make cpr6-synth` ... `make cpr6-finish`, `make cpr6-eco`, `make cpr6-eco2`, `make cpr6-eco3`, `make cpr6-eco4` | the flow stages and the four ECO rounds of the six-carrier derivative cpr6_top (flow/cpr6_top.mk) under build/cpr6_top/flow; each round after the first starts from the finished database of the one before, and rounds 3 and 4 first run their probe |
+| `make cpr6-pin-probe` | the SRAM clock probe of a round (flow/sram_pin_probe.tcl at slow, typical and fast, then flow/sram_pin_choose.py) on the database that `CPR6_PIN_FROM` names; `make check-pin-choose` runs the chooser on tests/cases/sram_pin_choose (failing input: `make check-pin-choose-bad`) |
 | `make cpr6-clock-estimate` | the clock tree path to the latest register without a balance buffer at slow after the tree, on placement wires (or `CPR6_CLOCK_PARASITICS=global_route`), failing above finding D1's 2.55 ns (seen to fail at 2.679 ns on run d03's tree) |
-| `make cpr6-signoff` | the derivative's full pass: flow to GDS and both ECO rounds at 4 threads (`SIGNOFF_KEEP_FLOW=1` and `SIGNOFF_KEEP_ECO=1` keep results made before), its chip feed points from the base layout while none are committed, then `signoff run signoff/cpr6_top.toml --record` beside its own checks and their failing inputs in two lanes. A failed check stops no later step, so that a first pass is recorded in full |
+| `make cpr6-signoff` | the derivative's full pass: flow to GDS and the four ECO rounds at 4 threads (`SIGNOFF_KEEP_FLOW=1` and `SIGNOFF_KEEP_ECO=1` keep results made before), its chip feed points from the base layout while none are committed, then `signoff run signoff/cpr6_top.toml --record` beside its own checks and their failing inputs in two lanes. A failed check stops no later step, so that a first pass is recorded in full |
 | `LEVEL=cpr6_top` | runs the ECO, a layout check, `make power` or `make check-operand-hold` on the derivative, with its build folder, sign-off configuration, bench define (CPR6_TOP) and cases (tests/cases/cpr6_top) |
 | `make check-clock`, `make check-gated` | insertion delay, skew and SRAM clock windows at every corner and mode, flops behind clock gates |
 | `make scan-shift` | shifts a pattern through every scan chain of the final netlist |
