@@ -13,13 +13,16 @@ Bushchat-CPR interface specification
 have the ports below. They differ only in the width of ``scan_in`` and
 ``scan_out``, which is C + 4, with C the carrier count (CARRIERS) of
 section 1.1. Data ports are synchronous to the clock named in the table.
+Either clock may stop, high or low, outside a reset: clk_reg between
+requests, and clk_core at any time, a request already taken then being
+made when clk_core runs again.
 
 =================================  ===  =====  ========  ===============================================
 Port                               Dir  Width  Clock     Function
 =================================  ===  =====  ========  ===============================================
 clk_core                           in   1                core clock, 117.5 MHz
 rst_core_n                         in   1      async     core reset, active low
-clk_reg                            in   1                register port clock, 50 MHz, asynchronous
+clk_reg                            in   1                register port clock, 25 to 50 MHz, asynchronous
 rst_reg_n                          in   1      async     register port reset, active low
 in_valid                           in   1      clk_core  symbol valid, no back-pressure
 in_carrier                         in   3      clk_core  carrier of the symbol
@@ -95,7 +98,7 @@ moves when both are high at a clk_core edge. While ``out_valid`` is high and
 while the core is in reset. The symbols of one carrier leave in input
 order. The order between carriers is set by the derotator's arbitration and
 is not specified. ``out_ready`` may be low for at most 300 cycles in any
-window of 15,000 cycles at full load without an overrun.
+window of 15,000 cycles at any load without an overrun.
 
 The derotator serves the carrier with the most stored symbols first, so
 the delay of a carrier that sends slowly or stops is not bounded by the
@@ -118,12 +121,14 @@ be held from the rise of ``reg_req`` to the rise of ``reg_ack``. A new
 request may be raised in any cycle after ``reg_ack`` has fallen.
 
 The command is registered in clk_reg, crosses to clk_core as a level
-through a two-stage synchronizer, and the access is made in clk_core.
-The acknowledge returns the same way. A request raised four or more
-clk_reg cycles after ``reg_ack`` fell is taken at the first clk_reg edge
-that samples ``reg_req`` high. The access is made at the third clk_core
-edge after that clk_reg edge (the access edge), or one edge later when
-the synchronizer resolves late in silicon. A write takes effect at the
+through a two-stage synchronizer, and the access is made in clk_core. The
+acknowledge returns the same way. Edges are rising edges. A request raised
+four or more clk_reg cycles after ``reg_ack`` fell is taken at the first
+clk_reg edge that samples ``reg_req`` high. The access is made at the third
+clk_core edge after that clk_reg edge (the access edge), or one edge later
+when the synchronizer resolves late in silicon. ``reg_ack`` rises at the
+third clk_reg edge after the access edge, or one edge later when the
+acknowledge's synchronizer resolves late. A write takes effect at the
 access edge. A read returns the value that the register holds in the
 clk_core cycle that ends at the access edge, and a write returns 0 on
 ``reg_rdata``.
@@ -183,7 +188,10 @@ Address  Name             Access  Reset       Fields
 0x09     PILOT_THRESHOLD  RW      0x0800      [15:0] first pilot metric threshold
 0x0A     SOF_TRACK_THR    RW      0x000C      [15:0] SOF track threshold (SOF_TRACK_THRESHOLD)
 0x10+c   GAIN_c           RW      0x0102      [3:0] Kp, [8:4] Kf (reset Kp 2, Kf 16)
-0x18+c   PLS_c            RO      0           [6:0] PLS code, [7] code valid
+0x18+c   PLS_c            RO      0           [6:0] PLS code of the last accepted header
+                                              (0 after the carrier's clear), [7] code
+                                              valid, from the first accepted header
+                                              until a flush or the carrier's clear
 =======  ===============  ======  ==========  ==============================================
 
 The registers and bits of carrier c exist only for c below C. The bits of

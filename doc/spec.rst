@@ -81,14 +81,16 @@ descrambled, and the PL header is not scrambled.
 
 The structure below is counted from the first SOF symbol of a frame.
 
-======================  ===================  ==============================
-Part                    Symbols              Position of first symbol
-======================  ===================  ==============================
-PL header               90 (SOF 26, PLS 64)  0
-data segment j < P      1,440 (16 slots)     90 + 1,476 j
-pilot block j (1..P)    36                   54 + 1,476 j
-last data segment       90 r                 90 + 1,476 P
-======================  ===================  ==============================
+======================  =========================  ==============================
+Part                    Symbols                    Position of first symbol
+======================  =========================  ==============================
+PL header               90 (SOF 26, PLS 64)        0
+data segment j < P      1,440 (16 slots)           90 + 1,476 j
+pilot block j (1..P)    36                         54 + 1,476 j
+last data segment       90 r + off, with off the   90 + 1,476 P
+                        offset of the next header
+                        (section 3.3)
+======================  =========================  ==============================
 
 S is the number of 90-symbol slots, P = floor((S - 1) / 16) the number of
 pilot blocks and r = S - 16 P the slots of the last segment. The values for
@@ -417,8 +419,9 @@ The first segment of a frame cannot start before the previous frame's last
 segment has left. That segment holds up to 1,440 symbols, and the first
 pilot block of the new frame ends 1,476 symbols after the header. The first
 output of a segment closed by a header must therefore appear within
-83 cycles of the header's last symbol (the reference reaches the derotator
-within 71). The header budget is given below.
+83 cycles of the header's last symbol once the carrier's previous segment
+has left (the reference reaches the derotator within 71). The header
+budget is given below.
 
 ======================================================  ======
 Step                                                    Cycles
@@ -525,6 +528,10 @@ first read to first output, behind three words and      22      derotator
 five symbols of other carriers
 total                                                   3,467
 ======================================================  ======  ======================
+
+With C carriers, each receiving one symbol in C cycles, the same sum gives
+206 + 1,087 (C - 1) cycles: 3,467 at four carriers, 5,641 at six
+(section 4.1.1) and 6,728 at seven.
 
 The bench run ``short_header``, which follows ``pilot_wait`` in the same
 simulation, tracks carriers 0 to 2 on normal 32APSK frames and carrier 3
@@ -659,6 +666,10 @@ total                                                   138
 eleven words of a header segment taken just before      44      derotator
 total beside a header segment                           182
 ======================================================  ======  ======================
+
+With C carriers sending in turn, the sum is 48 + 30 (C - 1) cycles, and
+44 cycles more beside a header segment: 138 and 182 at four carriers, 198
+and 242 at six (section 4.2.1), and 228 and 272 at seven.
 
 A header segment holds more symbols than a pilot segment closed at the
 same time. Its 1,440 data symbols and a header window of 92 stand against
@@ -980,7 +991,10 @@ header, the CORDIC and recursion drop its entry, and the derotator drops
 its words in flight. When nothing of the carrier is left in flight, one
 clear cycle resets its packer, buffer port, tracker, estimator and
 derotator state. The carrier is then idle, or, if still enabled, starts in
-search. Words already in the output queue leave normally.
+search. Words already in the output queue leave normally. The drain does
+not wait for the output queue. An ``out_ready`` stall holds it only while
+words of the carrier wait in the derotator behind a word of another
+carrier.
 
 Carrier control drives the enables of the CARRIERS carrier gates and of
 the shared gate (section 8).

@@ -95,7 +95,7 @@ the run or commit that the source names.
 | Throughput | a symbol every cycle without loss | 1000 symbols per kcycle (`test=workload`), also on the final netlist (gatesim) | sign-off, run r19 |
 | Pilot latency | at most 47 cycles | 40 cycles, worst of 44 pilot blocks, and 40 after 200 idle cycles (`test=gap`) | bench in sign-off, run r19 |
 | Pilot latency under contention | 138 cycles, 182 beside a header segment, 192 after a contended header (section 4.2) | 136, 165 and 159 cycles (`test=pilot_wait`, `test=header_wait`), also on both netlists | bench and gatesim in sign-off, run r19 |
-| Header latency to first output | at most 83 cycles | 70 cycles, also after 200 idle cycles | bench in sign-off, run r19 |
+| Header latency to first output | at most 83 cycles once the carrier's previous segment has left | 70 cycles, also after 200 idle cycles | bench in sign-off, run r19 |
 | Header latency under contention | 206 cycles for the fullest carrier, 3,467 for a short last segment beside full ones (section 4.1) | 202 cycles, worst of 20 headers (`test=header_wait`); 3,339 cycles (`test=short_header`); also on both netlists | bench and gatesim in sign-off, run r19 |
 | Buffer occupancy | 2,048 symbols, 2,030 budgeted with the allowance | 2,003 with the 300-cycle stall and contention (`test=header_wait`), on RTL and both netlists; 1,996 in the abstract occupancy model | bench and gatesim in sign-off, run r19; `test_contention_allowance` |
 | Size | about 33,000 cells | 31,174 logic cells | sign-off size check, run r19 |
@@ -299,7 +299,9 @@ cases and function group of the six-carrier derivative cpr6_top, with
 the failing inputs of its model tests and cases check. The fourth lane
 also holds the view name check and the release equivalence proof with
 their failing inputs, and the SRAM clock chooser's case with its
-failing input. Nothing is reused between runs. CI of commit c2002ef
+failing input. Nothing is reused between runs. CI of commit bee368b
+passed its 35 steps in 18 min 7 s on a clean checkout with an empty HOME
+and the machine otherwise idle. CI of commit c2002ef
 passed its 35 steps in 16 min 57 s on a clean checkout with an empty
 HOME, beside the fourth ECO round of run d06 at 4 threads. CI of commit
 b09ec18 passed its 33 steps in 15 min 4 s on a clean checkout with an
